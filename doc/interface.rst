@@ -1,0 +1,321 @@
+.. ============================================================================
+.. interface.rst  Ports, formats and registers of the kernel-map builder
+.. ============================================================================
+
+======================================
+Vinaros-KMB Kernel-Map Builder: Interface
+======================================
+
+1 Overview
+==========
+
+The block ``kmb`` takes the active voxels of one lidar tile on a 64-bit
+AXI4-Stream, sorts them by Z-order key and returns one map record for every
+pair of voxels that are neighbours under a 3x3x3 kernel. Records leave on a
+second 64-bit AXI4-Stream to the gather engine. A 32-bit register ring,
+clocked separately, reads status and counters and issues commands.
+
+Everything below is seen at the ports of ``kmb``. Unit names and internal
+structure are in the specification.
+
+2 Ports
+=======
+
+The ports are listed by interface in the following table. Every input is
+sampled and every output is launched on the rising edge of the clock named in
+the last column.
+
+.. table:: Ports
+
+   ==================  =====  =====  ==========  ================================================
+   Port                Dir    Width  Clock       Function
+   ==================  =====  =====  ==========  ================================================
+   ``clk``             in     1      --          Core clock, 937 ps
+   ``rst_n``           in     1      async       Core reset, active low
+   ``s_vox_tvalid``    in     1      clk         Voxel beat valid
+   ``s_vox_tready``    out    1      clk         Voxel beat accepted
+   ``s_vox_tdata``     in     64     clk         Two voxel slots
+   ``s_vox_tkeep``     in     8      clk         Slot presence, four bits a slot
+   ``s_vox_tlast``     in     1      clk         Last beat of a tile
+   ``m_map_tvalid``    out    1      clk         Record beat valid
+   ``m_map_tready``    in     1      clk         Record beat accepted
+   ``m_map_tdata``     out    64     clk         One record in the low slot
+   ``m_map_tkeep``     out    8      clk         Slot presence
+   ``m_map_tlast``     out    1      clk         Last beat of a tile
+   ``ring_clk``        in     1      --          Ring clock, 10 ns, asynchronous to ``clk``
+   ``ring_rst_n``      in     1      async       Ring reset, active low
+   ``ring_in_valid``   in     1      ring_clk    Ring word valid, upstream
+   ``ring_in_data``    in     32     ring_clk    Ring word, upstream
+   ``ring_out_valid``  out    1      ring_clk    Ring word valid, downstream
+   ``ring_out_data``   out    32     ring_clk    Ring word, downstream
+   ``ring_id``         in     4      static      Node number on the ring
+   ``test_mode``       in     1      static      Reset synchronizer bypass for test
+   ``scan_en``         in     1      clk         Scan shift enable
+   ``scan_in``         in     10     clk         Scan chain inputs (chain 9 on ``ring_clk``)
+   ``scan_out``        out    10     clk         Scan chain outputs (chain 9 on ``ring_clk``)
+   ==================  =====  =====  ==========  ================================================
+
+In functional operation ``test_mode`` and ``scan_en`` are 0. ``ring_id`` is a
+strap that must not change while ``ring_rst_n`` is high.
+
+3 Voxel Input
+=============
+
+3.1 Beat Format
+---------------
+
+Each 32-bit half of ``s_vox_tdata`` is one voxel slot. The low slot is bits
+31:0 with ``s_vox_tkeep[3:0]``, and the high slot is bits 63:32 with
+``s_vox_tkeep[7:4]``. A slot is present when all four of its ``tkeep`` bits
+are 1. A slot whose ``tkeep`` bits are mixed is taken as absent. The slot
+fields are given in the following table.
+
+.. table:: Voxel slot
+
+   =====  =======  =====================================
+   Bits   Field    Meaning
+   =====  =======  =====================================
+   6:0    ``x``    Tile-local x, 0 to 127
+   13:7   ``y``    Tile-local y, 0 to 127
+   19:14  ``z``    Tile-local z, 0 to 63
+   30:20  ``row``  Feature row of the voxel, 0 to 2,047
+   31     --       Reserved, ignored
+   =====  =======  =====================================
+
+3.2 Tile Framing
+----------------
+
+A tile is the sequence of beats up to and including the beat with
+``s_vox_tlast`` set. Any beat may carry zero, one or two voxels. Voxel n of a
+tile is the nth present slot in beat order, the low slot before the high slot
+of the same beat.
+
+* An empty tile is a single beat with ``tlast`` set and no slot present. It
+  produces no record and one end beat on the map output (section 4.2).
+* A tile may hold up to 2,048 voxels. Voxels past the 2,048th are dropped and
+  the tile is mapped with its first 2,048. Every dropped voxel is an overflow
+  event (section 6.3).
+* The voxels of a tile must have distinct coordinates. With a duplicate, the
+  search finds one of the copies, and which one is not specified.
+
+3.3 Flow Control
+----------------
+
+A beat is transferred on a rising edge of ``clk`` at which ``s_vox_tvalid``
+and ``s_vox_tready`` are both 1. ``s_vox_tready`` does not depend on
+``s_vox_tvalid`` in the same cycle. The block accepts one beat a cycle while
+it loads a tile. Between the ``tlast`` beat of tile n+1 and the start of the
+load of tile n+2, ``s_vox_tready`` is 0 for as long as the sort of tile n+1
+and the search of tile n occupy the bank sets (specification, section 4).
+
+4 Map Output
+============
+
+4.1 Record Format
+-----------------
+
+A record says that input voxel ``in_row`` contributes to output voxel
+``out_row`` through kernel offset ``offset``. The output voxel is the centre,
+and the input voxel lies at the centre's coordinates plus the offset. Each
+beat carries one record in the low slot, with ``m_map_tkeep`` equal to
+``8'h0F``. The high slot is 0. The record fields are given in the following
+table.
+
+.. table:: Record slot
+
+   =====  ===========  ===============================================
+   Bits   Field        Meaning
+   =====  ===========  ===============================================
+   4:0    ``offset``   Offset index, 0 to 26
+   15:5   ``in_row``   Row of the input (neighbour) voxel
+   26:16  ``out_row``  Row of the output (centre) voxel
+   31:27  --           0
+   63:32  --           0
+   =====  ===========  ===============================================
+
+The offset index is ``9*(dz+1) + 3*(dy+1) + (dx+1)`` for ``dx``, ``dy`` and
+``dz`` in -1, 0 and 1, so that index 13 is the centre itself. In release A0
+every voxel of a tile yields its own offset-13 record.
+
+4.2 Tile Framing
+----------------
+
+The records of one tile are sent as one packet, and the last beat of the
+packet has ``m_map_tlast`` set. The record order within a packet is free: the
+gather engine must take the packet as a set. A tile that yields no record (an
+empty tile) is sent as a single null beat with ``m_map_tkeep`` equal to 0,
+``m_map_tdata`` equal to 0 and ``m_map_tlast`` set. Packets leave in tile
+order.
+
+4.3 Flow Control
+----------------
+
+A beat is transferred on a rising edge at which ``m_map_tvalid`` and
+``m_map_tready`` are both 1. Once ``m_map_tvalid`` is 1 it stays 1, with the
+beat unchanged, until the beat is transferred. ``m_map_tready`` may be held
+low for any time, and the search stalls behind a 16-record buffer.
+
+4.4 Hit Test in the Two Releases
+--------------------------------
+
+Each probe finds the first entry of the sorted tile whose key is not below the
+probe's key, and is a hit when that entry's key equals the probe's key. A tile
+of N voxels is padded to 2,048 entries with entries of key ``20'hFFFFF``, row 0
+and valid flag 0. The key ``20'hFFFFF`` is that of the far corner (127, 127,
+63). The outcome of a probe of the far corner is given in the following table.
+
+.. table:: Far-corner probe
+
+   ===================================  ======================  ======================
+   Case                                 Release A0              Release B1
+   ===================================  ======================  ======================
+   Voxel present at (127, 127, 63)      Record, its own row     Record, its own row
+   No voxel there, N < 2,048            Record with in_row 0    No record
+   ===================================  ======================  ======================
+
+The A0 row is kept as released. Gather engines for A0 must drop a record whose
+input voxel is the far corner when the tile has no voxel there.
+
+5 Register Ring
+===============
+
+5.1 Packets
+-----------
+
+The ring carries one 32-bit word a ``ring_clk`` cycle while ``ring_in_valid``
+is 1. A packet is two words on consecutive valid cycles: a header and a
+payload. Packets may follow one another with no gap. The node forwards every
+word to ``ring_out`` two ``ring_clk`` cycles after it arrives. A request whose
+node field equals ``ring_id`` is replaced in the forwarded stream by its
+response, in the same two cycles, so the ring has no ready signal and the node
+never holds a packet back. The header fields are given in the following
+table.
+
+.. table:: Ring header
+
+   =====  ==========  ============================================================
+   Bits   Field       Meaning
+   =====  ==========  ============================================================
+   31     ``resp``    0 for a request, 1 for a response
+   30:27  ``node``    Target node of a request, answering node of a response
+   26     ``write``   1 for a write
+   25:24  ``code``    Response code (section 5.2); 0 in a request
+   23:16  ``tag``     Free for the master, returned unchanged
+   15:8   --          0
+   7:0    ``addr``    Register address
+   =====  ==========  ============================================================
+
+A request's payload is the write data, or 0 for a read. A response's payload
+is the read data, or 0 for a write. A response or a request for another node
+passes unchanged. A word that arrives without ``ring_in_valid`` is not
+forwarded, and ``ring_out_valid`` is 0 two cycles later.
+
+5.2 Response Codes
+------------------
+
+Every request to this node is answered, and the response code says what was
+done. The codes are given in the following table.
+
+.. table:: Response codes
+
+   ======  ==========  ===============================================================
+   Code    Name        Meaning
+   ======  ==========  ===============================================================
+   0       ``OK``      Performed; read data valid
+   1       ``RESET``   The core is in reset or leaving it; not performed, data 0
+   2       ``BUSY``    An earlier command has not reached the core; not performed
+   3       ``ERROR``   No such register, or a write to a read-only one; not performed
+   ======  ==========  ===============================================================
+
+``RESET`` is returned for an access to a core register (``COMMAND``, ``STATUS``,
+``TILES``, ``RECORDS``) from the cycle in which the ring node sees ``rst_n``
+asserted until the first status snapshot taken after the core has left reset.
+An access that meets a core reset is therefore never lost silently.
+
+5.3 Register Map
+----------------
+
+The registers are given in the following table. Addresses are word addresses
+of the ``addr`` field.
+
+.. table:: Registers
+
+   =======  ============  ======  ============  ==========================================
+   Addr     Name          Access  Domain        Contents
+   =======  ============  ======  ============  ==========================================
+   ``00``   ``ID``        RO      ring          31:16 ``16'h4B4D``, 15:8 0, 7:0 revision
+   ``01``   ``SCRATCH``   RW      ring          Ring test word, reset 0
+   ``02``   ``COMMAND``   WO      core          Bit 0: clear status and counters
+   ``03``   ``STATUS``    RO      core          See below
+   ``04``   ``TILES``     RO      core          Tiles whose last record has left
+   ``05``   ``RECORDS``   RO      core          Records that have left
+   =======  ============  ======  ============  ==========================================
+
+The revision is ``8'hA0`` in release A0 and ``8'hB1`` in release B1. The
+``STATUS`` bits are given in the following table.
+
+.. table:: STATUS
+
+   =====  ============  ==================================================
+   Bit    Name          Meaning
+   =====  ============  ==================================================
+   0      ``busy``      A tile is being loaded, sorted or searched
+   1      ``overflow``  A0: always 0. B1: sticky, set by an overflow event
+   31:2   --            0
+   =====  ============  ==================================================
+
+``TILES`` and ``RECORDS`` count up from 0, wrap at 2^32, and are cleared by a
+clear command and by a core reset. The clear command also clears the B1
+overflow flag. A read of ``STATUS``, ``TILES`` or ``RECORDS`` returns a
+snapshot that the core took at most 60 ns before the request arrived. The
+three values of one snapshot are consistent with one another.
+
+5.4 Commands and Snapshots on One Resource
+------------------------------------------
+
+A write to ``COMMAND`` is posted: the response ``OK`` means that the command
+will reach the core, about 10 ns later. A second write to ``COMMAND`` before
+the first has reached the core is answered ``BUSY`` and dropped. A read of a
+core register that arrives while a clear is in flight returns the last
+snapshot, which may precede the clear. The first snapshot that follows the
+core's execution of the clear shows the cleared counters.
+
+6 Resets
+========
+
+6.1 Core Reset
+--------------
+
+``rst_n`` is asserted asynchronously and released synchronously to ``clk``
+inside the block. It is the cluster's core reset, shared with the voxelizer and
+the gather engine, so both streams must restart at a tile boundary after it.
+While it is asserted and for two ``clk`` cycles after it rises,
+``s_vox_tready`` and ``m_map_tvalid`` are 0. It drops the tile being loaded,
+sorted or searched, the records not yet sent, ``TILES`` and ``RECORDS``. It
+leaves the ring registers (``SCRATCH``) and the ring's traffic untouched. In
+the first cycle in which ``s_vox_tready`` is 1 again, a beat is accepted as the
+start of a new tile.
+
+6.2 Ring Reset
+--------------
+
+``ring_rst_n`` is asserted asynchronously and released synchronously to
+``ring_clk``. It clears ``SCRATCH``, drops packets in the node and a command
+not yet sent to the core, and leaves the core mapping. The ring master must
+send nothing in the first three ``ring_clk`` cycles after ``ring_rst_n``
+rises. A request in the fourth cycle is answered.
+
+6.3 Overflow Events
+-------------------
+
+An overflow event is a voxel past the 2,048th of its tile. In A0 it has no
+visible effect beyond the dropped voxel. In B1 it sets ``STATUS.overflow``,
+which stays set until a clear command or a core reset.
+
+7 Throughput
+============
+
+The throughput figures are stated for 16 search contexts and scale as
+16/``NUM_CONTEXTS``. A sustained stream of 256-voxel lidar tiles, with
+``m_map_tready`` held at 1, completes a tile every 16,000 cycles or fewer and
+searches a probe every 2.0 cycles or fewer on average.

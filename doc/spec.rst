@@ -1,0 +1,423 @@
+.. ============================================================================
+.. spec.rst  Specification of the kernel-map builder
+.. ============================================================================
+
+==========================================
+Vinaros-KMB Kernel-Map Builder: Specification
+==========================================
+
+1 Design
+========
+
+The kernel-map builder ``kmb`` takes the active voxels of one lidar tile,
+sorts them by Z-order key and, for every voxel and each of the 27 offsets of a
+3x3x3 kernel, searches the sorted tile for the neighbour. Each neighbour found
+becomes one map record (offset, input row, output row) for the gather engine.
+The block is one of two on the accelerator and is hardened flat in ASAP7 at
+1.067 GHz, with about 50,000 placed cells and twelve 256x64 SRAMs
+(``fakeram_256x64``).
+
+Tiles overlap in the pipeline. Tile n+1 is loaded and radix sorted in two
+bank sets while tile n is searched in the third. The sets rotate roles only
+when the search of tile n has drained and the sort of tile n+1 has ended,
+padding and top-level capture included.
+
+Ports, formats, registers and reset behaviour seen from outside are given in
+the interface document (*Vinaros-KMB Kernel-Map Builder: Interface*). This
+document gives the structure behind them.
+
+2 Clocks and Sizes
+==================
+
+The main figures are given in the following table.
+
+.. table:: Main figures
+
+   ==========================  ==================  =========================================
+   Item                        Value               Note
+   ==========================  ==================  =========================================
+   ``clk``                     937 ps              1.067 GHz
+   ``ring_clk``                10 ns               Asynchronous to ``clk``
+   Shift mode                  10 ns, both clocks  ``scan_en`` and ``test_mode`` at 1
+   Voxels a tile               2,048 at most       Padded to 2,048 entries
+   Key                         20 bits             Z-order of x, y, z
+   Bank sets                   3 of 4 banks        Each bank 256 x 64 bits
+   ``NUM_CONTEXTS``            16                  8 to 24 allowed
+   Probe latency               18 cycles           Without bank contention
+   ==========================  ==================  =========================================
+
+3 Data Formats
+==============
+
+3.1 Key
+-------
+
+The key interleaves the coordinate bits from bit 0 upward as x, y, z, so that
+key bit 3i is x\ :sub:`i`, bit 3i+1 is y\ :sub:`i` and bit 3i+2 is
+z\ :sub:`i` for i from 0 to 5. Key bit 18 is x\ :sub:`6` and key bit 19 is
+y\ :sub:`6`. The far corner (127, 127, 63) has key ``20'hFFFFF``.
+
+3.2 Entry and Word
+------------------
+
+An entry is 32 bits: key in 19:0, row in 30:20 and valid in 31. A padding
+entry is ``32'h000FFFFF`` (key all ones, row 0, valid 0). Entry 2w is the low
+half of word w and entry 2w+1 its high half, so one set of four banks holds
+2,048 entries in 1,024 words.
+
+3.3 Bank Map
+------------
+
+Word w (10 bits) lies in bank ``w[1:0] ^ w[3:2] ^ w[5:4] ^ w[7:6] ^ w[9:8]``
+at address ``w[9:2]``. The four words of an aligned group (the same
+``w[9:2]``) therefore lie in four different banks. The padding writes use this
+to write four words a cycle.
+
+3.4 Top Levels
+--------------
+
+The search of the top four levels reads entries 128m-1 for m from 1 to 15.
+These 15 entries, with entry 2,047, are the 16 captured entries. Entry 128m-1
+is the high half of word 64m-1, so top-level index m-1 (0 to 15) is captured
+whenever word 64m-1 of the sorted set is written.
+
+4 Bank Sets and Roles
+=====================
+
+Each of the three sets can be loaded, sorted or searched. The role register
+``search_set`` (0 to 2) names the searched set. The load set is
+``(search_set + 1) mod 3`` and the other sort set is
+``(search_set + 2) mod 3``. A tile is loaded into the load set in arrival
+order and sorted by four passes that alternate between the two sort sets, so
+the sorted tile ends in the load set. When the sorted tile is ready and the
+search of the previous tile has drained, ``search_set`` advances by one (a
+rotation), the sorted set becomes the searched set, and the next load starts.
+
+After reset ``search_set`` is 0 and no tile is being searched, so the first
+tile is loaded into set 1.
+
+Each SRAM has one user in a cycle. The SRAM of the searched set takes only
+search reads. An SRAM of a sort set takes the sort's write if one is addressed
+to it, else the sort's read. The sort never reads and writes one SRAM in the
+same cycle.
+
+5 Units
+=======
+
+Each unit is one module in one file under ``rtl/``. The units, in data-flow
+order, are listed in the following table.
+
+.. table:: Units
+
+   ==================  ==========================================================
+   Unit                Function
+   ==================  ==========================================================
+   ``vox_in``          Skid buffer, slot packing, voxel count, tile framing,
+                       overflow event
+   ``morton_enc``      Key from x, y and z (two copies)
+   ``radix_sort``      Load, four passes of 5 bits, padding, top-level capture,
+                       role register and rotation
+   ``bank_slice``      One bank position (four copies): three SRAM wrappers,
+                       role multiplexers, search arbiter, return bus
+   ``top_levels``      Captured entries of the searched and the next set, the
+                       first four search steps, context allocation
+   ``probe_gen``       Centre voxels in order, 27 offsets by dilated Morton
+                       addition, drop of probes that leave the tile
+   ``search_ctx``      One probe: seven bank steps of a lower-bound search
+                       (``NUM_CONTEXTS`` copies)
+   ``search_retire``   One finished probe a cycle, hit test, record, tile end
+   ``map_writer``      Record buffer, AXI4-Stream master, record and tile
+                       counters
+   ``ring_node``       Ring protocol, registers, clock-domain crossings
+   ``sram_256x64``     Wrapper of ``fakeram_256x64``
+   ``clock_gate``      Wrapper of ``ICGx1_ASAP7_75t_R``
+   ``sync_cell``       Two-flop synchronizer
+   ``reset_sync``      Reset synchronizer of ``DFFASRHQNx1_ASAP7_75t_R``
+   ``kmb``             Top: reset synchronizer of the core, instances, wiring
+   ==================  ==========================================================
+
+Shared constants, the entry layout and the bank map are in the package
+``kmb_pkg``.
+
+5.1 Voxel Input
+---------------
+
+``vox_in`` registers ``s_vox_tready`` and holds a two-beat skid buffer, so a
+beat offered while the sort cannot take it is never lost. Present slots are
+packed through a 32-bit pending register, so that voxel n of the tile is always
+entry n. The unit passes words of two voxels to the sort, and at the tile's
+end a last word of zero or one voxel. It counts the tile's voxels, drops
+those past 2,048 and raises ``overflow_event`` for one cycle for each dropped
+voxel. ``overflow_event`` is a named net, kept for release B1.
+
+The load stream from ``vox_in`` to ``radix_sort`` is given in the following
+table. A word moves when ``load_valid`` and ``load_ready`` are both 1.
+
+.. table:: Load stream
+
+   ================  =====  ==================================================
+   Signal            Width  Meaning
+   ================  =====  ==================================================
+   ``load_valid``    1      Word valid
+   ``load_ready``    1      The sort takes the word
+   ``load_voxel0``   31     First voxel: row 30:20, z 19:14, y 13:7, x 6:0
+   ``load_voxel1``   31     Second voxel, same layout
+   ``load_count``    2      Voxels in the word: 0, 1 or 2
+   ``load_last``     1      Last word of the tile
+   ================  =====  ==================================================
+
+Only the last word of a tile may have a count below 2. Two ``morton_enc``
+instances in ``kmb`` turn the two voxels into entries on their way to the
+sort.
+
+5.2 Radix Sort
+--------------
+
+``radix_sort`` loads each word into the load set in arrival order, one word a
+cycle, and counts the first digit (key bits 4:0) into a histogram on the way.
+It then runs four least-significant-digit passes over the N entries, digit d
+of pass p being key bits 5p+4:5p. A pass reads one word every two cycles from
+the source set and writes each entry to the position that its bucket pointer
+gives in the destination set, one entry a cycle. Each pass counts the next
+digit into the second histogram, so the bucket pointers of the next pass are
+ready when the pass ends.
+
+The banks have no write mask, so whole words are written. Each bucket holds
+the first entry of a word in a pending half-word until the second entry
+arrives. A bucket that starts at an odd position writes its first word with a
+stale low half. At the end of the pass, each bucket whose last entry is still
+pending is written by read-modify-write of that word, which mends the stale
+low half of the next bucket's first word. At the end of the fourth pass the
+entries N to 2,047 are written with padding, four words a cycle where an
+aligned group is free of sorted entries, and the word that holds entry N is
+mended if N is odd.
+
+During the fourth pass, the mending and the padding, every write of word
+64m-1 also captures its high half as top-level entry m-1 on the capture port.
+When all 16 entries are captured and the set is complete, the tile is ready.
+The sort raises ``tile_ready`` and waits for ``search_idle``, then rotates:
+``search_set`` advances, ``rotate`` pulses for one cycle with
+``rotate_count`` (N), and the next load may start.
+
+A full tile sorts in about 1,024 + 4 x 2,048 = 9,216 cycles, a 256-voxel tile
+in about 1,500.
+
+The sort's ports to each bank position b are given in the following table.
+Read data arrive in the cycle after the read.
+
+.. table:: Sort port of one bank position
+
+   ======================  =====  ================================================
+   Signal                  Width  Meaning
+   ======================  =====  ================================================
+   ``sort_rd_en[b]``       1      Read the source set
+   ``sort_rd_addr[b]``     8      Word address in the bank
+   ``sort_rd_set``         2      Set read by every bank (shared)
+   ``sort_rd_data[b]``     64     Read data, one cycle later
+   ``sort_wr_en[b]``       1      Write
+   ``sort_wr_addr[b]``     8      Word address in the bank
+   ``sort_wr_data[b]``     64     Word written
+   ``sort_wr_set``         2      Set written by every bank (shared)
+   ======================  =====  ================================================
+
+The capture port to ``top_levels`` is ``capture_valid``, ``capture_index``
+(4 bits) and ``capture_entry`` (32 bits).
+
+5.3 Bank Slice
+--------------
+
+A ``bank_slice`` holds the three SRAMs of one bank position, one for each set.
+The SRAM of ``search_set`` is addressed by the search arbiter. The others are
+addressed by the sort port.
+
+Search requests come from ``probe_gen`` and from every context. A context
+requests one bank at a time with ``req_valid``, ``req_bank`` and ``req_addr``.
+The arbiter grants one request a cycle. ``probe_gen`` has the first claim. The
+contexts are served round robin, starting after the last context granted. A
+request for the word that was granted in the previous cycle is not eligible,
+because that word is already on its way to the return bus.
+
+The return bus of each bank carries ``ret_valid``, ``ret_addr`` (the 8-bit
+word address) and ``ret_data`` (64 bits) in the cycle after a grant. Every
+context that waits for that word of that bank takes it, whether or not it won
+the grant, and withdraws its request. This is read sharing, and the rate of
+section 7 depends on it. A granted context withdraws its request in the next
+cycle.
+
+5.4 Top Levels
+--------------
+
+``top_levels`` holds two copies of the 16 captured entries: one for the
+searched set and one for the set being sorted. The capture port writes the
+second copy, and a rotation makes it the first. Each copy has its own clock
+gate.
+
+A probe from ``probe_gen`` carries its key, offset index and centre row. The
+unit runs steps b = 10 to 7 of the search on the registered entries in a
+two-cycle pipeline, up to one probe a cycle, and starts the probe's candidate
+as entry 2,047. It then hands the probe to the lowest-numbered free context,
+with ``lo`` (bits 10:7 set by the steps, bits 6:0 zero) and the candidate. If
+no context is free the pipeline stalls and so does ``probe_gen``.
+
+5.5 Probe Generator
+-------------------
+
+``probe_gen`` starts at each rotation with the tile's count N. It reads the
+words 0 to ceil(N/2)-1 of the searched set in order through the bank arbiters,
+with the first claim on a bank, and takes both halves of each word, which are
+two centre voxels. For each centre voxel it forms the 27 probe keys by dilated
+Morton addition of dx, dy and dz in -1, 0 and 1 on the key's x, y and z bit
+fields. A probe whose coordinate leaves 0 to 127 (x, y) or 0 to 63 (z) is
+dropped. It issues the surviving probes of one centre, one a cycle, before the
+next centre's, so that probes of one centre meet on the same upper search path
+and share its reads. It reads the next word while it issues.
+
+5.6 Search Context
+------------------
+
+A context holds one probe through steps b = 6 to 0. The step for bit b reads
+entry ``e = lo + 2^b - 1``, which is word ``e[10:1]`` and half ``e[0]``. When
+the word arrives, the context compares the entry's key with the probe key. If
+the entry's key is below it, ``lo`` advances by 2^b. Otherwise the entry
+replaces the candidate (equal flag, valid flag, row). A step takes two cycles:
+the compare in the cycle of the return bus, then the next entry, its bank and
+address, and the request in the next. After step 0 the context offers the
+probe to ``search_retire`` and is free once the probe is taken.
+
+The candidate is the lower bound: the first entry whose key is not below the
+probe key. Entry 2,047 is never read, because no step reaches it, so it is
+the starting candidate.
+
+5.7 Retire
+----------
+
+``search_retire`` takes one finished probe a cycle, round robin over the
+contexts. It registers the candidate's equal flag and valid flag side by side.
+In release A0 the hit test reads the equal flag alone. A hit becomes a record
+for ``map_writer``. When the probe generator has issued its last probe and
+every context and pipeline stage is empty, the unit sends the tile's end
+token to ``map_writer`` after its last record, then raises ``search_idle``.
+``search_idle`` falls at the rotation.
+
+5.8 Map Writer
+--------------
+
+``map_writer`` buffers 16 records and drives the map output. It holds the
+newest record back until the next record or the tile's end token arrives, so
+that the tile's last record carries ``m_map_tlast``. For a tile with no record
+the end token becomes a null beat. It counts transferred records and
+``tlast`` beats for the ring's ``RECORDS`` and ``TILES`` registers. The buffer
+has its own clock gate.
+
+5.9 Ring Node
+-------------
+
+``ring_node`` forwards ring words with two cycles of latency and answers its
+own requests in place (interface, section 5). The ring-domain registers are
+``SCRATCH``, the command in flight and the ring-side copy of the core status.
+Two crossings join the domains, described in section 6.
+
+6 Clocks, Resets and Crossings
+==============================
+
+6.1 Clock Gates
+---------------
+
+``clk`` clocks everything except the ring side of ``ring_node``. Clock gates
+stop each group of four contexts, the histograms, each copy in ``top_levels``,
+the map buffer and the ring registers when they are idle. The ``clock_gate``
+wrapper takes ``scan_en`` as its test enable and ORs its domain's reset into
+the enable, so that every gated register sees its synchronous reset.
+
+6.2 Reset Synchronizers
+-----------------------
+
+Each domain has a ``reset_sync`` built from ``DFFASRHQNx1_ASAP7_75t_R``: the
+reset asserts asynchronously and releases after two edges of the domain's
+clock. These are the only flops with an asynchronous reset, and ``test_mode``
+bypasses them. Every other flop resets synchronously, so that each maps to a
+scan flop. An idle SRAM has ``ce_in`` low.
+
+6.3 Crossings
+-------------
+
+Ring commands reach the core as a request toggle with the command held in the
+ring domain. The core synchronizes the toggle through a ``sync_cell``,
+executes the command on a change, and returns its own toggle, which the ring
+side synchronizes to free the command register. A clear command reaches the
+core's logic as a one-cycle pulse, ``status_clear``.
+
+Core status reaches the ring as a snapshot. The ring side toggles a snapshot
+request. The core, on a change of the synchronized request, captures
+``STATUS``, ``TILES`` and ``RECORDS`` into a held snapshot register and
+returns the toggle. The ring side, on a change of the synchronized return,
+copies the snapshot into its own registers and requests the next one. The
+snapshot is stable from its capture until the ring side has copied it, so it
+is qualified by the returned toggle.
+
+6.4 Resets of One Domain
+------------------------
+
+A reset of one domain alone returns that domain to idle and leaves the other
+running. The core reset drops the tile in progress, the search and the output
+stream, and keeps the ring registers. The ring reset clears the ring
+registers and drops ring packets, while the core keeps mapping.
+
+The two halves of each crossing are reset together, whatever the pulse width.
+Each half's crossing reset is the OR of three terms:
+
+* its own domain's synchronized reset;
+* the other domain's reset pin, taken through a ``reset_sync`` of the
+  receiving domain and then through a ``sync_cell`` of it, so that assertion
+  and release are both synchronous and timed;
+* the other domain's own synchronized reset, taken through a ``sync_cell`` of
+  the receiving domain, so that a half leaves reset only after the other
+  half's reset has released.
+
+The second term catches a pulse of any width. The third covers a short
+pulse whose copy would otherwise release before the other half has been
+reset. The ring side answers a core access with ``RESET`` from the time it
+sees the core reset until the first snapshot after the core's release.
+
+No port accepts a transfer while the logic behind it is in reset.
+``s_vox_tready`` and ``m_map_tvalid`` are 0 while the core reset is asserted
+and in the first two cycles after it releases.
+
+6.5 Scan
+--------
+
+Every flop except the reset synchronizers is a scan flop. ``SDFHx*`` has only
+QN, so chains invert. Chains stay within one clock domain, with no lockup
+latch, and never end on a synchronizer's first stage. Nine chains serve
+``clk`` and chain 9 serves ``ring_clk``. In ``func`` mode ``scan_en`` and
+``test_mode`` are 0, and in ``shift`` mode both are 1. The scan ports stand in
+the RTL, with the outputs tied low, and are connected by the flow.
+
+7 Search Rate
+=============
+
+A bank step takes two cycles, and each bank can start a read in every cycle.
+A probe makes seven bank reads, so with no sharing four banks carry at most
+4/7 probe a cycle. In a 256-voxel tile every probe's first bank step reads
+entry 63 or 191, in banks 1 and 0, which caps the unshared rate at one probe
+every two cycles. The probes of one centre voxel share the upper part of their
+search path, and read sharing removes most of those repeated reads.
+
+The goals are a 256-voxel tile every 16,000 cycles and one probe every 2.0
+cycles, at 16 contexts. They scale as 16/``NUM_CONTEXTS``.
+
+8 Release B1
+============
+
+Release A0 keeps the hooks that B1 needs, through synthesis and repair:
+
+1. ``search_retire`` registers the candidate's valid flag beside its equal
+   flag, though A0's hit test reads only the equal flag.
+2. ``overflow_event`` is a named net in ``vox_in``.
+3. The clear command reaches the core as the pulse ``status_clear``.
+4. ``STATUS`` bit 1 comes from a kept core-domain snapshot register whose
+   input A0 ties low.
+5. The revision field comes from kept tie cells.
+
+B1 adds the valid flag to the hit test and a sticky overflow flag, set by
+``overflow_event`` and cleared by ``status_clear`` or the core reset.

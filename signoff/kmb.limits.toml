@@ -1,0 +1,95 @@
+# ==============================================================================
+# kmb.limits.toml  Sign-off limits of the kernel-map builder
+# ==============================================================================
+
+kind  = "block"
+kit   = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 2.5
+
+[routing]
+top_layer = "M7"
+
+[power]
+macro_mw.fakeram_256x64 = 3.0
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["func"]
+period_ns      = 0.937
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = ["ring_clk"]
+modes          = ["func"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = ["ring_clk"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["s_vox_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name      = ["m_map_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name      = ["ring_*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["func"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# ------------------------------------------------------------------------------
+# Throughput
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_tile_cycles"
+max    = 16000
+
+[[goal]]
+figure = "bench_cycles_per_probe"
+max    = 2.0
