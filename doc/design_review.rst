@@ -1,0 +1,246 @@
+.. ============================================================================
+.. design_review.rst  Findings against the plan and their fixes
+.. ============================================================================
+
+=============================================
+Vinaros-KMB Kernel-Map Builder: Design Review
+=============================================
+
+1 Findings
+==========
+
+The architecture plan was reviewed by reading, before any design work, and
+the plan was then fixed. Each finding below was shown with a concrete case
+worked through the plan step by step. Cycle and rate figures in the cases come
+from small reading models, not from the design, and are estimates. Findings
+DR-1 to DR-21 are against the plan as a whole. Findings R2-1 to R2-3 came from
+a second review of the reset scheme, after the fix of DR-4.
+
+Section numbers in the table refer to the specification unless the interface
+is named. A test is a run of the top-level testbench, chosen with
+``+test=NAME``. A run is a step of the flow or one of the project's own
+scripts, and names its record under ``runs/`` once one exists. "Planned" means
+that the test or run does not exist yet. At the time of writing the testbench
+and the layout runs are not yet written, so no row is covered yet.
+
+The findings are listed in the following table.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 34 7 33 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A one-voxel tile is searched in about 75 cycles, and the full tile
+       behind it takes about 9,300 cycles to load and sort. Rotating the sets
+       when the search ends hands a half-sorted set, without its top levels,
+       to the search.
+     - serious
+     - The sets rotate only when the search has drained and the next sort has
+       ended, padding and top-level capture included (section 4).
+     - Planned test ``small_then_full``: an empty, a one-voxel and a 100-voxel tile,
+       each followed by a 2,048-voxel tile.
+   * - DR-2
+     - No search step reads entry 2,047. In a full tile the probe of the
+       largest key ends with no candidate, so that voxel misses its own record
+       and every neighbour that points at it.
+     - serious
+     - ``top_levels`` captures entry 2,047, and every context starts with it
+       as the candidate (sections 3.4 and 5.6).
+     - Planned test ``full_tile``: a 2,048-voxel tile whose largest-key voxel has
+       neighbours, checked record by record.
+   * - DR-3
+     - The return bus carried one half word while sharing matched on the
+       word. With a centre at rank 100, the probes that want entries 100 and
+       101 both wait for word 50 and each takes the other's entry.
+     - serious
+     - Each bank's return bus carries the word address and all 64 bits, and
+       each context selects its own half (section 5.3).
+     - Planned tests ``sharing`` (a centre at an even rank with a neighbour at
+       the next rank) and ``workload`` (every record checked).
+   * - DR-4
+     - A three-cycle ``rst_n`` pulse clears the core's toggle, and the ring
+       side, sampling every 10 ns, misses it about half the time. A held
+       command then runs again, or a snapshot is taken in reset.
+     - serious
+     - Each domain takes the other's reset pin through a ``reset_sync`` of its
+       own, and a crossing half leaves reset only after the other side's copy
+       has released (section 6.4).
+     - Planned test ``reset_pulses``: core pulses of 1, 3 and 20 cycles during ring
+       writes and status reads, and ring pulses during core traffic, each
+       followed by a checked ring access.
+   * - DR-5
+     - With ``m_map_tready`` low from power-up, the map buffer's gated clock
+       never ticks. From an all-ones start its count stays non-zero and
+       ``m_map_tvalid`` is 1 after reset.
+     - serious
+     - The ``clock_gate`` wrapper ORs its domain's synchronized reset into the
+       enable (section 6.1).
+     - Planned: the four-state reset simulation with ``m_map_tready`` low, and
+       gate-level runs from all ones and from random starts.
+   * - DR-6
+     - Beats {A, B}, {C, -}, {D, E} with ``tlast`` gave entries A, B, C,
+       stale, D, E and a count of 5, so a stale entry was sorted and E was
+       lost. In a full tile one such beat overruns the set.
+     - serious
+     - ``vox_in`` packs present slots through a 32-bit pending register, so
+       voxel n of a tile is always entry n (section 5.1).
+     - Planned test ``sparse_beats``: empty and one-slot beats at random places,
+       including a 2,048-voxel tile.
+   * - DR-7
+     - A core reset at beat 40 of 128 made the block take beats 41 to 128 as
+       a new tile and append its records to an open output packet.
+     - serious
+     - The core reset is the cluster's, shared with the voxelizer and the
+       gather engine, so both streams restart at a tile boundary (interface,
+       section 6.1).
+     - Planned test ``core_reset``: resets in mid-tile and in mid-output with the
+       bench's source and sink reset alongside, and a beat offered in the
+       first cycle after reset.
+   * - DR-8
+     - A 35 um grid over the outline gives 24 spare groups, 7 of them on
+       SRAMs or the keep-out. That is 480 to 670 spare cells, 1.0% to 1.5% of
+       the instances.
+     - serious
+     - 36 groups of 28 cells (section 11).
+     - Planned: the spare-cell script counts spares against all instances on
+       the placed database.
+   * - DR-9
+     - Pin channels about 43 um apart get no grid point, so a cell at a
+       channel's end lies about 50 um from a group. The centre of a 35 um
+       square is 24.75 um from its corners, with no margin.
+     - serious
+     - One group in the middle of each pin channel, and the rest on a grid of
+       at most 28 um (section 11).
+     - Planned: the spare-cell script measures each cell's distance to its
+       nearest group, and is seen to fail once with one group removed.
+   * - DR-10
+     - In a 256-voxel tile every probe's first bank step reads entry 63 or
+       191, which lie in two banks. Without sharing those banks carry two
+       reads a probe and cap the rate at exactly one probe every two cycles.
+       Spreading probes over distant centres raised the reads a probe from
+       about 4.7 to 5.8.
+     - serious
+     - Read sharing is required, and the probes of one centre are issued
+       together. Bank fold and probe order are no longer remedies (sections
+       5.3, 5.5 and 7).
+     - The bank-occupancy model (``bank_occupancy``), with sharing on and off,
+       which has no run record yet. Planned test ``workload`` with both
+       throughput figures.
+   * - DR-11
+     - The bank map was said to spread any four consecutive words over four
+       banks, but words 3 to 6 fall in banks 3, 1, 0 and 3.
+     - minor
+     - The claim is limited to aligned groups of four words, which the
+       padding writes use (section 3.3).
+     - Planned test ``sparse_beats`` (tiles of odd voxel count, padded).
+   * - DR-12
+     - The SRAM of each position that stands in a row's middle channel
+       reaches its slice across the neighbouring macros, and the step budget
+       had no line for that hop.
+     - minor
+     - The role multiplexer line of the bank-step budget includes the hop
+       (section 12.1).
+     - Planned: placed timing reports the worst path of each step cycle.
+   * - DR-13
+     - The ring has no ready signal, and the node is held for two ring edges
+       after its reset releases, so a packet in those cycles was lost
+       silently.
+     - minor
+     - The ring master sends nothing in the first three ``ring_clk`` cycles
+       after ``ring_rst_n`` rises (interface, section 6.2).
+     - Planned test ``ring_reset``: an access in the first allowed cycle after a ring
+       reset.
+   * - DR-14
+     - The scan ports of the ring-domain chain were timed against ``clk``,
+       which made an unbounded crossing.
+     - minor
+     - Those ports are timed against ``ring_clk``.
+     - Planned: the early sign-off run's constraint and crossing checks in
+       both modes.
+   * - DR-15
+     - B1's sticky overflow flag had no reset term, and the route from
+       ``vox_in`` to the status register was left out of the gate count.
+     - minor
+     - The flag clears on the clear pulse or the core reset (NOR2 and OAI21),
+       uses a spare flop on an ungated leaf, and takes spare buffers on the
+       route, about ten cells in all (section 13).
+     - Planned: the B1 gate count, and gate-level simulation of B1 from all
+       ones.
+   * - DR-16
+     - The bank-step budget under-counted flop clock to output, setup, the
+       SRAM hold buffers and the 180 um return bus.
+     - minor
+     - The budget uses library figures: 690 ps and 755 ps of 937 ps (section
+       12.1).
+     - Planned: placed timing at SS with scan flops, clock gates, OCV and
+       uncertainty.
+   * - DR-17
+     - The spare groups listed a MUX2, which ASAP7 does not have.
+     - minor
+     - The groups carry AO22 in its place (section 11).
+     - Planned: the floorplan script places the groups by cell name, so a
+       cell missing from the kit stops it.
+   * - DR-18
+     - The plan abutted the backs of macro pairs for a reason that holds in
+       another kit, not in ASAP7.
+     - minor
+     - No row between macros is narrower than 14 um, and every pin channel is
+       at least 14 um wide, because the tap step can leave a narrower row
+       without taps (section 9.2).
+     - Planned: the early sign-off run's tap check on the floorplan.
+   * - DR-19
+     - The outline was sized from the placed area, while the 53% starting
+       utilization counts the synthesized cells and the SRAMs.
+     - minor
+     - A core of about 25,900 um2, about 197 x 131 um, fixed at RTL freeze
+       from the synthesized area (section 9.1).
+     - Planned: the floorplan's utilization check.
+   * - DR-20
+     - The throughput goals scale with ``NUM_CONTEXTS``. A count near 22 asks
+       for 1.45 cycles a probe, beyond the unshared bank bound, and the
+       locked goals did not follow the count.
+     - minor
+     - Read sharing makes the rate reachable, and the goals are rescaled by
+       16/``NUM_CONTEXTS`` when the count is set (section 7).
+     - Planned test ``workload`` at the chosen count.
+   * - DR-21
+     - A front end that issues one probe every two cycles cannot average 2.0
+       cycles a probe once fill and drain are counted.
+     - minor
+     - ``probe_gen`` and ``top_levels`` issue up to one probe a cycle
+       (sections 5.4 and 5.5).
+     - Planned test ``workload``.
+   * - R2-1
+     - With the ring alone in reset, the core's synchronized request toggle
+       and its previous value are both 1. If ``ring_rst_n`` falls just before
+       a ``clk`` edge, a ``reset_sync`` output used directly as a synchronous
+       reset can clear the previous-value flop while the toggle's second
+       stage misses it. The core then executes the held command again or goes
+       metastable.
+     - serious
+     - The other domain's ``reset_sync`` output passes through a
+       ``sync_cell`` of the receiving domain, and only that drives the
+       crossing half's synchronous reset (section 6.4).
+     - Planned tests ``ring_reset`` and ``reset_pulses``, and the sign-off
+       crossing check.
+   * - R2-2
+     - A ring access that met a core reset was lost, and a status read was
+       never answered.
+     - serious
+     - The ring side answers every core access met by a core reset with the
+       response code ``RESET`` (interface, sections 5.2 and 6).
+     - Planned tests ``core_reset`` and ``reset_pulses``: ring reads and writes
+       during core resets, each answered.
+   * - R2-3
+     - After a short ring reset the core half left reset before the ring half
+       had been reset, and executed the old command again.
+     - serious
+     - Each crossing half is held in reset until the other domain's own reset
+       synchronizer has released, seen through a ``sync_cell`` (section 6.4).
+     - Planned test ``reset_pulses``: ring pulses of one ``ring_clk`` cycle and
+       shorter with a command held.
