@@ -421,3 +421,318 @@ Release A0 keeps the hooks that B1 needs, through synthesis and repair:
 
 B1 adds the valid flag to the hit test and a sticky overflow flag, set by
 ``overflow_event`` and cleared by ``status_clear`` or the core reset.
+
+9 Floorplan and Outline
+=======================
+
+9.1 Outline
+-----------
+
+The outline is sized from the synthesized netlist. The starting utilization
+of 53% counts the synthesized cells, scan flops included, and the twelve SRAMs
+against the core area. The outline is a 3:2 rectangle. The figures at the
+planned size are given in the following table. They rest on the cell estimate
+of the architecture plan, not on a synthesis run.
+
+.. table:: Outline at the planned size
+
+   ===============================  ================  ==========================================
+   Item                             Value             Derivation
+   ===============================  ================  ==========================================
+   Synthesized cells                about 5,300 um2   About 36,000 cells at 16 contexts
+   SRAMs                            8,427 um2         12 x 16.72 x 42.0 um
+   Core area                        about 25,900 um2  (5,300 + 8,427) / 0.53
+   Core width                       about 197 um      sqrt(1.5 x 25,900)
+   Core height                      about 131 um      25,900 / 197
+   Free area                        about 16,570 um2  Core less the SRAMs and the 900 um2 keep-out
+   Cell density at the start        about 32%         5,300 / 16,570
+   Added after synthesis            about 1,200 um2   Clock tree, repair and spares
+   Cell density after the tree      about 39%         6,500 / 16,570
+   ===============================  ================  ==========================================
+
+The outline is fixed at RTL freeze from the synthesized area of that
+netlist, and the die area then joins the sign-off limits. The utilization
+that the sign-off run reports also counts the tap cells, so it reads slightly
+above the floorplan's figure.
+
+9.2 SRAM Rows
+-------------
+
+The SRAMs stand in two rows of six, one along the north edge and one along
+the south edge. The north row holds bank positions 0 and 1, the south row
+positions 2 and 3. Each row is three pairs of macros. In a pair an MY macro
+and an R0 macro face each other across a pin channel, because the pins of
+``fakeram_256x64`` lie on M4 along its west edge in R0 and along its east edge
+in MY. The channel holds the bank slice's role multiplexers, the SRAM hold
+buffers and the return-bus drivers. The SRAMs of each row are assigned to the
+channels as the following table gives.
+
+.. table:: SRAMs by channel, west to east
+
+   =========  ======================  ======================  ======================
+   Row        West channel            Middle channel          East channel
+   =========  ======================  ======================  ======================
+   North      Position 0, two sets    Positions 0 and 1       Position 1, two sets
+   South      Position 2, two sets    Positions 2 and 3       Position 3, two sets
+   =========  ======================  ======================  ======================
+
+Which set stands in the middle channel is free, because every set is searched
+in turn. The pins of a middle-channel SRAM reach their slice in the next
+channel over two macro widths. Neighbouring channel centres are about
+2 x 16.72 + 14 = 47.4 um apart, and this hop is part of the role multiplexer
+line of the bank-step budget (section 12.1).
+
+Tap cells are placed at a fixed step along each row, with alternate rows
+offset by half a step, so a row between macros narrower than about 14 um can
+fall between tap positions and be left without a tap. Every pin channel
+therefore keeps rows at least 14 um wide inside the SRAM halos, and the backs
+of neighbouring pairs abut at the halo, which leaves no row between them. A
+row is then 6 x 16.72 + 3 x 14 = 142.3 um long, plus two halos in each
+channel. The south row ends at least 14 um west of the keep-out, which starts
+197 - 30 = 167 um from the west edge.
+
+9.3 Centre Band
+---------------
+
+The two rows leave 131 - 2 x 42 = 47 um between them. The centre band is
+that height less the two SRAM halos, and spans the width of the core. The
+units are placed as the following table gives, in data-flow order from west
+to east.
+
+.. table:: Placement regions
+
+   =============================  ==========================================================
+   Region                         Contents
+   =============================  ==========================================================
+   Centre band, west              ``vox_in``, the two ``morton_enc``, ``radix_sort``
+   Centre band, middle            ``search_ctx`` copies, search arbiters, ``top_levels``,
+                                  ``probe_gen``, ``search_retire``
+   Centre band, east              ``map_writer``
+   Pin channels                   ``bank_slice`` multiplexers, hold buffers and return drivers
+   North row, east end            ``ring_node``, in the 55 um gap east of the row
+   South row, east end            Clock, reset and test pins, between the row and the keep-out
+   =============================  ==========================================================
+
+9.4 Keep-out
+------------
+
+The chip's process monitor takes a 30 x 30 um square at the south-east corner
+of the core. It carries a placement blockage and a routing blockage on M1 to
+M4, and no rails are drawn in it. Straps on M5 and above may cross it.
+
+9.5 Pins
+--------
+
+Pins are placed by query on their interface's edge, as the following table
+gives. Signals are routed on M1 to M7.
+
+.. table:: Pin edges
+
+   ========================  =====  =====  =====  ==========================================
+   Interface                 Edge   Layer  Pins   Span
+   ========================  =====  =====  =====  ==========================================
+   Voxel input               west   M4     75     Height of the centre band
+   Map output                east   M4     75     Centre band, above the keep-out
+   Register ring             north  M5     72     Above ``ring_node``
+   Clock, reset and test     south  M5     24     Between the south row and the keep-out
+   ========================  =====  =====  =====  ==========================================
+
+The SRAMs block M1 to M4 over their whole area, so the M4 pins on the west
+edge must stand between the two rows. The pins on M5 may stand over an SRAM,
+but the clock, reset and test pins are kept clear of the row so that their
+wires drop to the cells without a detour.
+
+10 Power Grid
+=============
+
+M1 and M2 carry the rails along the cell rows. Straps run on M5 (vertical)
+and M6 (horizontal) over the whole core. The M7 straps are the block's supply
+pins, where the accelerator's grid lands. The SRAMs' supply pins are
+horizontal M4 bars across the full width of each macro, and the M5 straps
+cross them with vias. At least two M5 straps of each supply cross every SRAM,
+so the pitch of a VDD and VSS pair on M5 is at most 16.72 / 2 = 8.36 um. The
+keep-out has no rails.
+
+The static drop is budgeted at the slow corner, whose libraries in the kit
+are characterized at 0.63 V and 100 C. The budget is given in the following
+table.
+
+.. table:: Static drop budget
+
+   ===============================  ==============  ============================================
+   Item                             Value           Derivation
+   ===============================  ==============  ============================================
+   Supply                           0.63 V          SS Liberty of the kit (``PVT_0P63V_100C``)
+   Drop limit, each of VDD and VSS  15.75 mV        2.5% of 0.63 V
+   Current of one SRAM              4.76 mA         3 mW / 0.63 V
+   Current of twelve SRAMs          57.1 mA         12 x 4.76 mA, all active
+   Current of the standard cells    not measured    Workload power of the sign-off run / 0.63 V
+   ===============================  ==============  ============================================
+
+The drop is measured from the M7 pins to the rails. The sign-off run takes
+its power at the typical corner unless told otherwise. There the same 3 mW
+draws 4.29 mA and the limit is 17.5 mV, so for the SRAMs' share the slow
+corner is the stricter budget.
+
+In a hierarchy the drops of the levels add, so the limit is shared out
+between them. This block is flat and its grid starts at the M7 pins, so the
+accelerator's grid above must keep its own share of the chip's budget, from
+its supply to these pins, apart from the block's 2.5%.
+
+11 Spare Cells
+==============
+
+About 2% of the instances are spare cells, in 36 groups of 28 cells
+(1,008 cells against about 50,000 instances). Each group holds the cells in
+the following table, with every input tied.
+
+.. table:: Spare group
+
+   ========================  =====  ==================================================
+   Cell                      Count  Note
+   ========================  =====  ==================================================
+   Scan flop (``SDFHx*``)    2      On an ungated leaf of the ``clk`` tree, D tied,
+                                    in a scan chain
+   NAND2                     4
+   NOR2                      4
+   AND2                      2
+   OR2                       2
+   Inverter                  4
+   Buffer                    2
+   AOI21                     2
+   OAI21                     2
+   XOR2                      2
+   AO22                      2      In place of a MUX2, which ASAP7 does not have
+   ========================  =====  ==================================================
+
+The group beside ``ring_node`` holds two more scan flops on ``ring_clk``, in
+the ring-domain chain.
+
+One group stands in the middle of each of the six pin channels. The other 30
+stand on a grid of at most 28 um, laid over the free regions (the centre band
+and the free ends of the rows) rather than over the whole outline. Every cell
+must be within 25 um of a group. A cell inside a grid square of side s is at
+most s/sqrt(2) from the nearest corner, which is 19.8 um for s = 28 um. That
+leaves 5.2 um for a group that has to move off its grid point to free sites.
+A 35 um grid reaches 24.75 um with no such margin, and it puts no point in
+the channels, whose ends then lie about 50 um from a group. A 28 um grid laid
+over the whole outline fails as well. On the nominal outline 17 of its 35
+points fall on the SRAMs or the keep-out, and the west end of the centre band
+is then about 31 um from a group. Laid over the free regions of the nominal
+outline, the grid puts 24 groups in the centre band (8 columns of about 25 um
+and 3 rows of about 16 um), four in the free north-east end and two in the
+south-east end.
+
+The spare count and every standard cell's distance to its nearest group are
+measured on the placed database.
+
+12 Timing Budgets
+=================
+
+12.1 Bank Step
+--------------
+
+A bank step takes two cycles, because every read depends on the one before
+it. The two cycles are budgeted in the following table at SS with library
+figures, 5% OCV and 30 ps of uncertainty. The SRAM has only a typical view,
+so its figures (218 ps clock to ``rd_out`` and 50 ps setup) carry a 10%
+derate, and the budget is an estimate until placed timing replaces it.
+
+.. table:: Bank-step budget (ps)
+
+   =====  ===========================================================  ======
+   Cycle  Stage                                                        Budget
+   =====  ===========================================================  ======
+   1      SRAM clock to ``rd_out``                                     240
+   1      Role multiplexer, with the hop from the middle channel       70
+   1      Return bus of about 180 um to the contexts                   120
+   1      Half select and key compare                                  150
+   1      Setup of the context register                                40
+   1      Uncertainty                                                  30
+   1      Skew and OCV                                                 40
+   1      Total, of 937                                                690
+   2      Clock to QN of an RVT scan flop                              90
+   2      Next index and request                                       80
+   2      Request wire                                                 120
+   2      Round-robin arbiter                                          150
+   2      Address multiplexer                                          90
+   2      SRAM hold buffers                                            100
+   2      SRAM setup                                                   55
+   2      Uncertainty                                                  30
+   2      Skew and OCV                                                 40
+   2      Total, of 937                                                755
+   =====  ===========================================================  ======
+
+12.2 Ports
+----------
+
+The external delays, drivers and loads of the ports are the specification's
+sign-off limits. Every input is driven by ``BUFx2_ASAP7_75t_R`` and every
+output loads 5 fF. The time left inside the block is the period less the
+external delay and the uncertainty, as the following table gives. The setup
+of the first register, about 40 ps, comes off an input's share, and the clock
+to output of the last register, about 90 ps, comes off an output's.
+
+.. table:: Port budgets
+
+   ==============================  =====  ========  ===========  ======================
+   Interface                       Mode   External  Uncertainty  Left inside (ps)
+   ==============================  =====  ========  ===========  ======================
+   Voxel input                     func   380 ps    30 ps        937 - 380 - 30 = 527
+   Map output                      func   470 ps    30 ps        937 - 470 - 30 = 437
+   Register ring                   func   4.5 ns    300 ps       10,000 - 4,500 - 300
+                                                                 = 5,200
+   Clock, reset and test           func   375 ps    30 ps        937 - 375 - 30 = 532
+   Scan ports, ``clk`` chains      shift  4.5 ns    30 ps        10,000 - 4,500 - 30
+                                                                 = 5,470
+   Scan ports, ``ring_clk`` chain  shift  4.5 ns    300 ps       5,200
+   ==============================  =====  ========  ===========  ======================
+
+The external delay of the clock, reset and test ports in ``func`` is 40% of
+the period. In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by case
+analysis, so the scan paths are timed only in ``shift``. The delays are given
+against the clock at the block's clock pin, so the clock tree's insertion
+delay comes off every output path and is added to every input path. The
+insertion delay and the skew at the port registers are not yet measured.
+
+12.3 Scan Chains
+----------------
+
+Ten chains serve the block. Chains 0 to 8 hold the ``clk`` flops, about 700
+each at the planned flop count, and chain 9 holds the ``ring_clk`` flops.
+A chain of 700 flops loads in 7 us at the shift clock of 100 MHz. The chains
+are stitched by location after global placement and include the spare flops
+of their domain.
+
+13 Release B1 and the ECO
+=========================
+
+B1 makes the two changes of section 8 in metal only, with spare cells and the
+hooks that A0 keeps. The cells it needs are given in the following table.
+
+.. table:: B1 cells
+
+   ===========================================  ===========================================
+   Change                                       Cells
+   ===========================================  ===========================================
+   Valid flag in the hit test                   One AND2
+   Sticky overflow flag                         One spare flop, one NOR2, one OAI21
+   Route from ``vox_in`` to the status bit      Spare buffers, as the route needs
+   ``STATUS`` bit 1 and the revision field      Tie connections moved (revision bits 0
+                                                and 4 to high), no new cell
+   ===========================================  ===========================================
+
+The total is about ten cells, under the 30 gates allowed. Placement, the
+clock tree and every layer below M1 stay as they are in A0, and a KLayout XOR
+of those layers between the A0 and B1 GDS must be empty.
+
+The frozen design's RTL and scripts stay as they are, so that make rebuilds
+A0's routed database. The ECO is a script that edits a copy of that routed
+database. The RTL and testbench changes are a patch in ``eco/``, which make
+applies to a copy of the sources, and the B1 netlist synthesized from it
+serves only as the reference for equivalence. B1 has its own sign-off
+configuration, ``signoff/kmb_b1.toml``, with the same limits, a ``[frozen]``
+table that holds placement, clock tree, base layers, outline and pins against
+A0, and its own targets. Each flow stage records the netlist, constraints and
+libraries that it read, with checksums, and a later stage refuses an input
+whose record disagrees, so B1 is never timed against A0's database.
