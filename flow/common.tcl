@@ -1,0 +1,143 @@
+# =============================================================================
+# common.tcl  Records, strict constraint reading and library loading
+# =============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set layout_dir $::env(LAYOUT_DIR)
+set netlist    $::env(NETLIST)
+set sdc_file   $::env(SDC_FUNC)
+file mkdir $layout_dir
+
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+}
+
+# -----------------------------------------------------------------------------
+# Records
+# -----------------------------------------------------------------------------
+
+proc file_sha256 {path} {
+  if {![file isfile $path]} {
+    error "record: $path is missing"
+  }
+  return [lindex [exec sha256sum $path] 0]
+}
+
+proc read_record {path} {
+  if {![file isfile $path]} {
+    error "record: $path is missing, so its inputs cannot be trusted"
+  }
+  set entries {}
+  set channel [open $path r]
+  while {[gets $channel line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[llength $line] != 3} {
+      close $channel
+      error "record: $path has an unparsed line: $line"
+    }
+    lappend entries $line
+  }
+  close $channel
+  return $entries
+}
+
+# Every file of the previous record must be unchanged, and the files that this
+# stage names as required must be in it.
+proc check_record {path required} {
+  set entries [read_record $path]
+  set listed {}
+  foreach entry $entries {
+    lassign $entry kind sum file
+    lappend listed [file normalize $file]
+    if {![file isfile $file]} {
+      error "record: $file of $path is missing"
+    }
+    set now [file_sha256 $file]
+    if {$now ne $sum} {
+      error "record: $file ($kind) has changed since $path was written (recorded $sum, now $now)"
+    }
+  }
+  foreach file $required {
+    if {[lsearch -exact $listed [file normalize $file]] < 0} {
+      error "record: $file is not among the inputs recorded in $path"
+    }
+  }
+  puts "record: $path agrees ([llength $entries] files)"
+}
+
+proc write_record {path entries} {
+  set channel [open $path w]
+  foreach entry $entries {
+    lassign $entry kind file
+    puts $channel [format "%-8s %s %s" $kind [file_sha256 $file] $file]
+  }
+  close $channel
+  puts "record: wrote $path"
+}
+
+proc input_entries {} {
+  set entries [list [list netlist $::netlist] [list sdc $::sdc_file] [list lef $::tech_lef]]
+  foreach lef [concat $::cell_lefs [list $::sram_lef]] {
+    lappend entries [list lef $lef]
+  }
+  foreach lib $::lib_files {
+    lappend entries [list lib $lib]
+  }
+  return $entries
+}
+
+# -----------------------------------------------------------------------------
+# Libraries and constraints
+# -----------------------------------------------------------------------------
+
+proc read_libraries {} {
+  foreach lib $::lib_files {
+    read_liberty $lib
+  }
+}
+
+proc read_lefs {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  read_lef $::sram_lef
+}
+
+# A constraint whose object list comes back empty is an error here, not a
+# warning, so a renamed port or pin stops the flow.
+proc read_sdc_strict {path} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $path} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error "constraints: $path: $message"
+  }
+  set misses [regexp -all -inline -line {^.*(not found|does nothing|matches nothing|no objects).*$} $log]
+  if {[llength $misses] > 0} {
+    error "constraints: [llength $misses] constraints of $path match nothing:\n[join $misses \n]"
+  }
+}
+
+proc check_setup_strict {} {
+  utl::teeStringBegin
+  check_setup -verbose
+  set log [utl::teeStringEnd]
+  set warnings [regexp -all -inline -line {^Warning:.*$} $log]
+  if {[llength $warnings] > 0} {
+    error "constraints: check_setup found gaps:\n[join $warnings \n]"
+  }
+  puts "constraints: check_setup clean"
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {units} {
+  return [expr {double($units) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}

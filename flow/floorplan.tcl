@@ -1,0 +1,305 @@
+# =============================================================================
+# floorplan.tcl  Outline, SRAM rows, keep-out, pins, taps and scan flops
+# =============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+
+check_record $::env(NETLIST_RECORD) [list $netlist]
+
+read_lefs
+read_libraries
+read_verilog $netlist
+link_design $design_top
+read_sdc_strict $sdc_file
+check_setup_strict
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# The starting utilization counts every flop as the scan flop that replaces it.
+set swap_master [dict create]
+foreach {plain scan} $scan_swap {
+  dict set swap_master $plain [$db findMaster $scan]
+}
+set cell_area 0.0
+set sram_area 0.0
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[dict exists $swap_master [$master getName]]} {
+    set master [dict get $swap_master [$master getName]]
+  }
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master getName] eq $sram_master} {
+    set sram_area [expr {$sram_area + $area}]
+    lappend srams $inst
+  } elseif {[$master isBlock]} {
+    error "floorplan: unexpected macro [$inst getName] ([$master getName])"
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {[llength $srams] != 12} {
+  error "floorplan: found [llength $srams] instances of $sram_master, expected 12"
+}
+
+# The die steps by 0.54 um in height and 0.81 um in width, so it stays exactly
+# 3:2 and the core, inset by the margin, stays on the row and site grid.
+set row_height  0.27
+set site_width  0.054
+set step_height [expr {2 * $row_height}]
+set step_width  [expr {$step_height * $aspect_ratio}]
+set best_step 0
+set best_error 1.0
+set core_target [expr {($cell_area + $sram_area) / $target_util}]
+set first_step [expr {int(sqrt($core_target / $aspect_ratio) / $step_height)}]
+for {set step [expr {$first_step - 3}]} {$step <= $first_step + 6} {incr step} {
+  set core_width  [expr {$step * $step_width - 2 * $core_margin}]
+  set core_height [expr {$step * $step_height - 2 * $core_margin}]
+  set util [expr {($cell_area + $sram_area) / ($core_width * $core_height)}]
+  if {abs($util - $target_util) < $best_error} {
+    set best_error [expr {abs($util - $target_util)}]
+    set best_step $step
+  }
+}
+set die_width   [expr {$best_step * $step_width}]
+set die_height  [expr {$best_step * $step_height}]
+set core_x0     $core_margin
+set core_y0     $core_margin
+set core_x1     [expr {$die_width - $core_margin}]
+set core_y1     [expr {$die_height - $core_margin}]
+set core_area   [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set start_util  [expr {($cell_area + $sram_area) / $core_area}]
+puts [format "floorplan: cells %.1f um2 (scan flops), SRAMs %.1f um2" $cell_area $sram_area]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, starting utilization %.2f%%" \
+  $die_width $die_height [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] [expr {100 * $start_util}]]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# -----------------------------------------------------------------------------
+# SRAM rows
+# -----------------------------------------------------------------------------
+
+# Each row holds three pairs, MY then R0, whose pin edges face a shared
+# channel. Backs of neighbouring pairs abut. Two halos come off each channel,
+# so the rows left in it are still as wide as the tap rule needs.
+set sram [$db findMaster $sram_master]
+set sram_width  [microns [$sram getWidth]]
+set sram_height [microns [$sram getHeight]]
+set channel [expr {$channel_min + 2 * $sram_halo}]
+
+proc snap_up {value origin pitch} {
+  return [expr {$origin + ceil(($value - $origin) / $pitch - 1e-9) * $pitch}]
+}
+proc snap_down {value origin pitch} {
+  return [expr {$origin + floor(($value - $origin) / $pitch + 1e-9) * $pitch}]
+}
+
+set slot_x {}
+set x $core_x0
+for {set slot 0} {$slot < 6} {incr slot} {
+  if {$slot % 2 == 1} {
+    set x [snap_up $x $core_x0 $site_width]
+  }
+  lappend slot_x $x
+  set x [expr {$x + $sram_width}]
+  if {$slot % 2 == 0} {
+    set x [expr {$x + $channel}]
+  }
+}
+set row_end [expr {[lindex $slot_x 5] + $sram_width}]
+
+# M4 pins of the macro sit on the M4 track grid when its y is on a 0.048 step.
+set south_y [snap_up $core_y0 0 0.048]
+set north_y [snap_down [expr {$core_y1 - $sram_height}] 0 0.048]
+set band_y0 [expr {$south_y + $sram_height + $sram_halo}]
+set band_y1 [expr {$north_y - $sram_halo}]
+
+set keepout_x0 [expr {$die_width - $keepout_size}]
+set keepout_y1 $keepout_size
+if {$row_end + $sram_halo + $channel_min > $keepout_x0} {
+  error [format "floorplan: the south row ends at %.2f um, too close to the keep-out at %.2f um" $row_end $keepout_x0]
+}
+puts [format "floorplan: SRAM rows %.2f um long, channels %.2f um, centre band %.2f um" \
+  [expr {$row_end - $core_x0}] $channel [expr {$band_y1 - $band_y0}]]
+
+# Bank slice b owns the channel of its own pair, and its third SRAM sits in
+# the middle channel next to the other bank of the row.
+set slot_sets {0 1 2 2 1 0}
+set row_banks {north {0 1} south {2 3}}
+set placed_srams {}
+foreach inst $srams {
+  set name [$inst getName]
+  if {![regexp {bank_slice[^0-9]*([0-9]+)} $name -> bank] || ![regexp {set[^0-9]*([0-9]+)} $name -> set_index]} {
+    error "floorplan: cannot tell bank and set from SRAM $name"
+  }
+  dict set bank_sram $bank $set_index $inst
+}
+foreach {row banks} $row_banks {
+  set y [expr {$row eq "north" ? $north_y : $south_y}]
+  for {set slot 0} {$slot < 6} {incr slot} {
+    set bank [lindex $banks [expr {$slot / 3}]]
+    set set_index [lindex $slot_sets $slot]
+    if {![dict exists $bank_sram $bank $set_index]} {
+      error "floorplan: no SRAM for bank $bank set $set_index"
+    }
+    set inst [dict get $bank_sram $bank $set_index]
+    set orient [expr {$slot % 2 == 0 ? "MY" : "R0"}]
+    place_macro -macro_name [$inst getName] -location [list [lindex $slot_x $slot] $y] -orientation $orient
+    $inst setPlacementStatus FIRM
+    lappend placed_srams $inst
+    puts [format "floorplan: %-32s bank %d set %d  %s row slot %d  %s at (%.3f, %.3f)" \
+      [$inst getName] $bank $set_index $row $slot $orient \
+      [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] yMin]]]
+  }
+}
+
+# legal macro placement
+set grid [$db getTech]
+set manufacturing_grid [expr {[$grid hasManufacturingGrid] ? [$grid getManufacturingGrid] : 1}]
+set die [$block getDieArea]
+foreach inst $placed_srams {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    error "floorplan: [$inst getName] lies outside the die"
+  }
+  lassign [$inst getOrigin] origin_x origin_y
+  if {$origin_x % $manufacturing_grid != 0 || $origin_y % $manufacturing_grid != 0} {
+    error "floorplan: [$inst getName] is off the manufacturing grid"
+  }
+  foreach other $placed_srams {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "floorplan: [$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Keep-out
+# -----------------------------------------------------------------------------
+
+# Rows are cut back from the keep-out, so neither cells nor rails reach it.
+set keepout_box [list [dbu $keepout_x0] 0 [dbu $die_width] [dbu $keepout_y1]]
+odb::dbBlockage_create $block {*}$keepout_box
+foreach layer_name $keepout_layers {
+  odb::dbObstruction_create $block [[$db getTech] findLayer $layer_name] {*}$keepout_box
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= [dbu $keepout_y1] || [$box xMax] <= [dbu $keepout_x0]} {
+    continue
+  }
+  set site [$row getSite]
+  set sites [expr {([dbu $keepout_x0] - [$box xMin]) / [$site getWidth]}]
+  set name [$row getName]
+  set origin [$row getOrigin]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+}
+
+# -----------------------------------------------------------------------------
+# Taps and supplies
+# -----------------------------------------------------------------------------
+
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+proc port_names {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return $names
+}
+
+set edge_range [dict create \
+  left   [format "left:%.2f-%.2f"   [expr {$band_y0 + 2}] [expr {$band_y1 - 2}]] \
+  right  [format "right:%.2f-%.2f"  [expr {$band_y0 + 2}] [expr {$band_y1 - 2}]] \
+  top    [format "top:%.2f-%.2f"    [expr {$row_end + $sram_halo + 2}] [expr {$die_width - 4}]] \
+  bottom [format "bottom:%.2f-%.2f" [expr {$row_end + $sram_halo + 2}] [expr {$keepout_x0 - 2}]]]
+set assigned {}
+foreach entry $pin_edges {
+  lassign $entry pattern edge layer
+  set names [port_names $pattern]
+  if {[llength $names] == 0} {
+    error "floorplan: no port matches $pattern"
+  }
+  set_io_pin_constraint -pin_names $names -region [dict get $edge_range $edge]
+  set assigned [concat $assigned $names]
+}
+foreach bterm [$block getBTerms] {
+  if {[lsearch -exact $assigned [$bterm getName]] < 0 && [$bterm getSigType] ni {POWER GROUND}} {
+    error "floorplan: port [$bterm getName] has no edge"
+  }
+}
+place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_top -corner_avoidance 2
+
+# -----------------------------------------------------------------------------
+# Scan flops
+# -----------------------------------------------------------------------------
+
+# Each plain flop becomes the scan flop of the same drive. SDFH has only QN,
+# like the DFFHQN it replaces, so the functional polarity is kept. SI stays
+# open until the chains are stitched after global placement.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[dict exists $swap_master $master_name]} {
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block [dict get $swap_master $master_name] $name]
+    foreach pin {D CLK QN} {
+      [$scan_inst findITerm $pin] connect [dict get $nets $pin]
+    }
+    [$scan_inst findITerm SE] connect $scan_enable
+    incr swapped
+  } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master_name] && [lsearch -exact $scan_exempt_masters $master_name] < 0 &&
+            ![string match SDFH* $master_name]} {
+    error "floorplan: flop [$inst getName] ($master_name) has no scan replacement"
+  }
+}
+puts "floorplan: $swapped flops swapped to scan flops"
+global_connect
+
+# -----------------------------------------------------------------------------
+# Outputs
+# -----------------------------------------------------------------------------
+
+set odb_file $layout_dir/1_floorplan.odb
+set def_file $layout_dir/1_floorplan.def
+write_db  $odb_file
+write_def $def_file
+write_record $layout_dir/1_floorplan.record [concat [input_entries] [list [list odb $odb_file] [list def $def_file]]]
+exit

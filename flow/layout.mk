@@ -1,0 +1,52 @@
+# =============================================================================
+# layout.mk  Floorplan, power grid, placement and picture of kmb
+# =============================================================================
+
+LAYOUT_DIR     ?= build/layout
+NETLIST        ?= build/synth/kmb.v
+NETLIST_RECORD ?= build/synth/synth.record
+SDC_FUNC       ?= constraints/func.sdc
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_PICTURE ?= runs/layout_placed.png
+PICTURE_TOOL   ?= openroad
+CHECK_TOOL     ?= openroad
+
+export LAYOUT_DIR NETLIST NETLIST_RECORD SDC_FUNC PLATFORM_DIR THREADS
+
+LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl
+
+.PHONY: floorplan pdn place layout_picture floorplan_check floorplan_check_fails
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+pdn:       $(LAYOUT_DIR)/2_pdn.odb
+place:     $(LAYOUT_DIR)/3_place.odb
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl $(LAYOUT_SCRIPTS) $(NETLIST) $(NETLIST_RECORD) $(SDC_FUNC)
+	@mkdir -p $(LAYOUT_DIR)
+	$(PNR_CMD) flow/floorplan.tcl 2>&1 | tee $(LAYOUT_DIR)/1_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+$(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/1_floorplan.odb
+	$(PNR_CMD) flow/pdn.tcl 2>&1 | tee $(LAYOUT_DIR)/2_pdn.log; test $${PIPESTATUS[0]} -eq 0
+
+$(LAYOUT_DIR)/3_place.odb: flow/place.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/2_pdn.odb
+	$(PNR_CMD) flow/place.tcl 2>&1 | tee $(LAYOUT_DIR)/3_place.log; test $${PIPESTATUS[0]} -eq 0
+
+# -----------------------------------------------------------------------------
+# Picture and floorplan check
+# -----------------------------------------------------------------------------
+
+layout_picture: $(LAYOUT_DIR)/3_place.odb flow/picture.tcl
+	LAYOUT_DEF=$(LAYOUT_DIR)/3_place.def LAYOUT_PICTURE=$(LAYOUT_PICTURE) \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit flow/picture.tcl
+
+floorplan_check: $(LAYOUT_DIR)/3_place.odb
+	$(CHECK_TOOL) -exit checks/floorplan_check.tcl $(LAYOUT_DIR)/3_place.def
+
+# The check must fail on a layout with a moved pin and a cell in the keep-out.
+floorplan_check_fails: $(LAYOUT_DIR)/3_place.odb
+	$(CHECK_TOOL) -exit checks/floorplan_bad_input.tcl $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/bad_input.def
+	! $(CHECK_TOOL) -exit checks/floorplan_check.tcl $(LAYOUT_DIR)/bad_input.def
