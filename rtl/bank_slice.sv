@@ -26,7 +26,6 @@ module bank_slice
   input  logic [ADDR_BITS-1:0]                 claim_addr,
 
   input  logic [NUM_CONTEXTS-1:0]              req_valid,
-  input  logic [NUM_CONTEXTS-1:0][1:0]         req_bank,
   input  logic [NUM_CONTEXTS-1:0][ADDR_BITS-1:0] req_addr,
 
   output logic                                 ret_valid,
@@ -57,9 +56,7 @@ module bank_slice
   // is not granted again.
   always_comb begin
     for (int c = 0; c < NUM_CONTEXTS; c++) begin
-      eligible[c] = req_valid[c]
-                    && (req_bank[c] == 2'(BANK))
-                    && !(ret_valid_q && (req_addr[c] == ret_addr_q));
+      eligible[c] = req_valid[c] && !(ret_valid_q && (req_addr[c] == ret_addr_q));
     end
   end
 

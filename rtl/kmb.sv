@@ -159,12 +159,20 @@ module kmb
   logic                                     claim_valid;
   logic [1:0]                               claim_bank;
   logic [ADDR_BITS-1:0]                     claim_addr;
-  logic [NUM_CONTEXTS-1:0]                  req_valid;
-  logic [NUM_CONTEXTS-1:0][1:0]             req_bank;
+  logic [NUM_CONTEXTS-1:0][BANKS-1:0]      req_valid;
+  logic [BANKS-1:0][NUM_CONTEXTS-1:0]      bank_req_valid;
   logic [NUM_CONTEXTS-1:0][ADDR_BITS-1:0]   req_addr;
   logic [BANKS-1:0]                         ret_valid;
   logic [BANKS-1:0][ADDR_BITS-1:0]          ret_addr;
   logic [BANKS-1:0][WORD_BITS-1:0]          ret_data;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int c = 0; c < NUM_CONTEXTS; c++) begin
+        bank_req_valid[b][c] = req_valid[c][b];
+      end
+    end
+  end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     bank_slice #(
@@ -185,8 +193,7 @@ module kmb
       .claim_valid  (claim_valid),
       .claim_bank   (claim_bank),
       .claim_addr   (claim_addr),
-      .req_valid    (req_valid),
-      .req_bank     (req_bank),
+      .req_valid    (bank_req_valid[b]),
       .req_addr     (req_addr),
       .ret_valid    (ret_valid[b]),
       .ret_addr     (ret_addr[b]),
@@ -308,7 +315,6 @@ module kmb
       .load_cand_row   (load_cand_row),
       .free            (ctx_free[c]),
       .req_valid       (req_valid[c]),
-      .req_bank        (req_bank[c]),
       .req_addr        (req_addr[c]),
       .ret_valid       (ret_valid),
       .ret_addr        (ret_addr),

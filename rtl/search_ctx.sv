@@ -20,8 +20,7 @@ module search_ctx
   input  logic [ROW_BITS-1:0]                 load_cand_row,
   output logic                                free,
 
-  output logic                                req_valid,
-  output logic [1:0]                          req_bank,
+  output logic [BANKS-1:0]                    req_valid,
   output logic [ADDR_BITS-1:0]                req_addr,
 
   input  logic [BANKS-1:0]                    ret_valid,
@@ -39,6 +38,13 @@ module search_ctx
 
   localparam int STEPS = 7;
 
+  function automatic logic [2*BANKS-1:0] word_select(input logic [INDEX_BITS-1:0] index);
+    logic [2*BANKS-1:0] select;
+    select = '0;
+    select[{word_bank(index[INDEX_BITS-1:1]), index[0]}] = 1'b1;
+    return select;
+  endfunction
+
   logic                     busy_q;
   logic                     wait_q;
   logic                     done_q;
@@ -46,7 +52,7 @@ module search_ctx
   logic [4:0]               offset_q;
   logic [ROW_BITS-1:0]      row_q;
   logic [INDEX_BITS-1:0]    index_q;
-  logic [1:0]               bank_q;
+  logic [2*BANKS-1:0]       select_q;
   logic [STEPS-1:0]         step_q;
   logic                     cand_equal_q;
   logic                     cand_valid_q;
@@ -57,14 +63,29 @@ module search_ctx
   // ---------------------------------------------------------------------------
 
   logic                     arrived;
-  logic [WORD_BITS-1:0]     word;
+  logic [BANKS-1:0]         bank_select;
+  logic                     bus_valid;
+  logic [ADDR_BITS-1:0]     bus_addr;
   logic [ENTRY_BITS-1:0]    entry;
   logic                     below;
   logic                     equal;
 
-  assign arrived = wait_q && ret_valid[bank_q] && (ret_addr[bank_q] == index_q[INDEX_BITS-1:3]);
-  assign word    = ret_data[bank_q];
-  assign entry   = index_q[0] ? word[63:32] : word[31:0];
+  // The one-hot select of bank and half is a register, so only the data is
+  // late in this cycle.
+  always_comb begin
+    bus_valid = 1'b0;
+    bus_addr  = '0;
+    entry     = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      bank_select[b] = select_q[2 * b] | select_q[2 * b + 1];
+      bus_valid      = bus_valid | (ret_valid[b] & bank_select[b]);
+      bus_addr       = bus_addr  | (ret_addr[b] & {ADDR_BITS{bank_select[b]}});
+      entry          = entry     | (ret_data[b][31:0]  & {ENTRY_BITS{select_q[2 * b]}})
+                                 | (ret_data[b][63:32] & {ENTRY_BITS{select_q[2 * b + 1]}});
+    end
+  end
+
+  assign arrived = wait_q && bus_valid && (bus_addr == index_q[INDEX_BITS-1:3]);
   assign below   = entry_key(entry) < key_q;
   assign equal   = entry_key(entry) == key_q;
 
@@ -77,15 +98,15 @@ module search_ctx
   // banks are ready before the compare ends.
   logic [INDEX_BITS-1:0]    index_below;
   logic [INDEX_BITS-1:0]    index_above;
-  logic [1:0]               bank_below;
-  logic [1:0]               bank_above;
+  logic [2*BANKS-1:0]       select_below;
+  logic [2*BANKS-1:0]       select_above;
   logic [INDEX_BITS-1:0]    start_index;
 
   assign index_above = index_q & ~{4'b0, step_q >> 1};
   assign index_below = index_above | {4'b0, step_q};
 
-  assign bank_below  = word_bank(index_below[INDEX_BITS-1:1]);
-  assign bank_above  = word_bank(index_above[INDEX_BITS-1:1]);
+  assign select_below = word_select(index_below);
+  assign select_above = word_select(index_above);
   assign start_index = {load_lo, 7'b011_1111};
 
   // ---------------------------------------------------------------------------
@@ -121,11 +142,11 @@ module search_ctx
   always_ff @(posedge clk) begin
     if (load) begin
       index_q <= start_index;
-      bank_q  <= word_bank(start_index[INDEX_BITS-1:1]);
+      select_q <= word_select(start_index);
       step_q  <= 7'b100_0000;
     end else if (arrived) begin
       index_q <= below ? index_below : index_above;
-      bank_q  <= below ? bank_below : bank_above;
+      select_q <= below ? select_below : select_above;
       step_q  <= step_q >> 1;
     end
   end
@@ -148,8 +169,7 @@ module search_ctx
   // ---------------------------------------------------------------------------
 
   assign free            = !busy_q;
-  assign req_valid       = wait_q;
-  assign req_bank        = bank_q;
+  assign req_valid       = {BANKS{wait_q}} & bank_select;
   assign req_addr        = index_q[INDEX_BITS-1:3];
   assign done            = done_q;
   assign done_offset     = offset_q;
