@@ -1,0 +1,17 @@
+# =============================================================================
+# tools.mk  Commands of the synthesis, layout, simulation and equivalence tools
+# =============================================================================
+
+THREADS      ?= 4
+
+# commands
+SYNTH_CMD    ?= gatesyn
+PNR_CMD      ?= laypnr -exit -no_init -no_splash -threads $(THREADS)
+SIM_CMD      ?= poppy
+EQ_CMD       ?= eqcheck
+
+# scripts that hold the tools' own options
+SYNTH_SCRIPT := tools/synth.tcl
+EQ_SCRIPT    := tools/equiv.sh
+
+export SYNTH_CMD PNR_CMD SIM_CMD EQ_CMD THREADS
