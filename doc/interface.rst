@@ -224,13 +224,17 @@ done. The codes are given in the following table.
    0       ``OK``      Performed; read data valid
    1       ``RESET``   The core is in reset or leaving it; not performed, data 0
    2       ``BUSY``    An earlier command has not reached the core; not performed
-   3       ``ERROR``   No such register, or a write to a read-only one; not performed
+   3       ``ERROR``   No such register, a write to a read-only one or a read of a
+                       write-only one; not performed
    ======  ==========  ===============================================================
 
 ``RESET`` is returned for an access to a core register (``COMMAND``, ``STATUS``,
 ``TILES``, ``RECORDS``) from the cycle in which the ring node sees ``rst_n``
-asserted until the first status snapshot taken after the core has left reset.
-An access that meets a core reset is therefore never lost silently.
+asserted, or leaves its own reset, until the first status snapshot taken
+after both domains have left reset. An access that meets a core reset is
+therefore never lost silently. The ring node sees ``rst_n`` about two
+``ring_clk`` cycles after it falls. In that window a read of a core register
+is answered ``OK`` with the last snapshot.
 
 5.3 Register Map
 ----------------
@@ -278,7 +282,9 @@ will reach the core, about 10 ns later. A second write to ``COMMAND`` before
 the first has reached the core is answered ``BUSY`` and dropped. A read of a
 core register that arrives while a clear is in flight returns the last
 snapshot, which may precede the clear. The first snapshot that follows the
-core's execution of the clear shows the cleared counters.
+core's execution of the clear shows the cleared counters. A command answered
+``OK`` is dropped if a core or ring reset follows it before it reaches the
+core.
 
 6 Resets
 ========
@@ -303,7 +309,10 @@ start of a new tile.
 ``ring_clk``. It clears ``SCRATCH``, drops packets in the node and a command
 not yet sent to the core, and leaves the core mapping. The ring master must
 send nothing in the first three ``ring_clk`` cycles after ``ring_rst_n``
-rises. A request in the fourth cycle is answered.
+rises. A request in the fourth cycle is answered. Core registers are answered
+``RESET`` until the first snapshot after the ring reset, about seven
+``ring_clk`` cycles after ``ring_rst_n`` rises, while ``ID`` and ``SCRATCH``
+are answered ``OK``.
 
 6.3 Overflow Events
 -------------------

@@ -364,20 +364,34 @@ stream, and keeps the ring registers. The ring reset clears the ring
 registers and drops ring packets, while the core keeps mapping.
 
 The two halves of each crossing are reset together, whatever the pulse width.
-Each half's crossing reset is the OR of three terms:
+The ring half's crossing reset is a register, ``ring_half_reset_q``, loaded
+on every ``ring_clk`` edge with the OR of three terms:
 
-* its own domain's synchronized reset;
-* the other domain's reset pin, taken through a ``reset_sync`` of the
-  receiving domain and then through a ``sync_cell`` of it, so that assertion
-  and release are both synchronous and timed;
-* the other domain's own synchronized reset, taken through a ``sync_cell`` of
-  the receiving domain, so that a half leaves reset only after the other
-  half's reset has released.
+* the ring domain's synchronized reset;
+* the core reset pin, taken through a ``reset_sync`` of the ring domain and
+  then through a ``sync_cell`` of it, so that assertion and release are both
+  synchronous and timed;
+* the core's synchronized reset, taken through a ``sync_cell`` of the ring
+  domain.
 
-The second term catches a pulse of any width. The third covers a short
-pulse whose copy would otherwise release before the other half has been
-reset. The ring side answers a core access with ``RESET`` from the time it
-sees the core reset until the first snapshot after the core's release.
+The core half's crossing reset is the OR of the core's synchronized reset,
+the ring reset pin taken through a ``reset_sync`` and a ``sync_cell`` of the
+core domain, ``ring_half_reset_q`` taken through a ``sync_cell`` of the core
+domain, and a hold register. The hold is set by the core reset or by the ring
+pin's copy, and clears only once the core has seen ``ring_half_reset_q`` rise
+and then fall.
+
+The pin copies catch a pulse of any width. The hold keeps the core half in
+reset until the ring half has been reset as well. Without it, a core reset of
+three cycles releases the core half before the ring half sees the reset, and
+the core compares its cleared toggle with the ring's held request and runs
+the last command again. A ring pulse of about 2 ns does the same through the
+pin copy, which releases before the ring half's reset is seen. Both cases are
+covered by the testbench.
+
+The ring side answers a core access with ``RESET`` from the time it sees the
+core reset, or its own crossing reset, until the first snapshot after the
+release.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``s_vox_tready`` and ``m_map_tvalid`` are 0 while the core reset is asserted
