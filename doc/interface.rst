@@ -2,9 +2,9 @@
 .. interface.rst  Ports, formats and registers of the kernel-map builder
 .. ============================================================================
 
-======================================
+=========================================
 Vinaros-KMB Kernel-Map Builder: Interface
-======================================
+=========================================
 
 1 Overview
 ==========

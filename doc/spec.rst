@@ -2,9 +2,9 @@
 .. spec.rst  Specification of the kernel-map builder
 .. ============================================================================
 
-==========================================
+=============================================
 Vinaros-KMB Kernel-Map Builder: Specification
-==========================================
+=============================================
 
 1 Design
 ========
