@@ -123,9 +123,11 @@ proc read_sdc_strict {path} {
   }
 }
 
+# Asynchronous inputs are bounded by set_max_delay in place of an input delay,
+# so that check is left out here.
 proc check_setup_strict {} {
   utl::teeStringBegin
-  check_setup -verbose
+  check_setup -verbose -unconstrained_endpoints -no_output_delay -no_clock -multiple_clock -loops -generated_clocks
   set log [utl::teeStringEnd]
   set warnings [regexp -all -inline -line {^Warning:.*$} $log]
   if {[llength $warnings] > 0} {

@@ -44,9 +44,11 @@ layout_picture: $(LAYOUT_DIR)/3_place.odb flow/picture.tcl
 	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit flow/picture.tcl
 
 floorplan_check: $(LAYOUT_DIR)/3_place.odb
-	$(CHECK_TOOL) -exit checks/floorplan_check.tcl $(LAYOUT_DIR)/3_place.def
+	CHECK_DEF=$(LAYOUT_DIR)/3_place.def $(CHECK_TOOL) -exit checks/floorplan_check.tcl
 
 # The check must fail on a layout with a moved pin and a cell in the keep-out.
 floorplan_check_fails: $(LAYOUT_DIR)/3_place.odb
-	$(CHECK_TOOL) -exit checks/floorplan_bad_input.tcl $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/bad_input.def
-	! $(CHECK_TOOL) -exit checks/floorplan_check.tcl $(LAYOUT_DIR)/bad_input.def
+	CHECK_DEF=$(LAYOUT_DIR)/3_place.def BAD_DEF=$(LAYOUT_DIR)/bad_input.def \
+	  $(CHECK_TOOL) -exit checks/floorplan_bad_input.tcl
+	CHECK_DEF=$(LAYOUT_DIR)/bad_input.def CHECK_FLOORPLAN_DEF=$(LAYOUT_DIR)/1_floorplan.def \
+	  $(CHECK_TOOL) -exit checks/floorplan_check.tcl && exit 1 || test $$? -eq 1

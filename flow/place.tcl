@@ -429,8 +429,10 @@ class_slack "output ports"                -to [all_outputs]
 
 set odb_file $layout_dir/3_place.odb
 set def_file $layout_dir/3_place.def
+set verilog_file $layout_dir/3_place.v
 write_db  $odb_file
 write_def $def_file
+write_verilog $verilog_file
 write_record $layout_dir/3_place.record [concat [input_entries] \
-  [list [list record $layout_dir/2_pdn.record] [list odb $odb_file] [list def $def_file]]]
+  [list [list record $layout_dir/2_pdn.record] [list odb $odb_file] [list def $def_file] [list netlist $verilog_file]]]
 exit
