@@ -278,14 +278,15 @@ module radix_sort (
   );
 
   // The scan shifts the histogram toward bucket 0 and fills it with zeros,
-  // so a histogram is clear again when its prefix sum is done.
+  // so a histogram is clear again when its prefix sum is done. A gate opens
+  // only for its own scan or count, so the count arm needs no enable.
   always_ff @(posedge histogram_a_clk) begin
     for (int d = 0; d < BUCKETS; d++) begin
       if (rst) begin
         histogram_a[d] <= '0;
       end else if (scan_a) begin
         histogram_a[d] <= (d == BUCKETS - 1) ? '0 : histogram_a[(d + 1) % BUCKETS];
-      end else if (count_active && !count_to_b_q) begin
+      end else begin
         histogram_a[d] <= histogram_sum[d];
       end
     end
@@ -297,7 +298,7 @@ module radix_sort (
         histogram_b[d] <= '0;
       end else if (scan_b) begin
         histogram_b[d] <= (d == BUCKETS - 1) ? '0 : histogram_b[(d + 1) % BUCKETS];
-      end else if (count_active && count_to_b_q) begin
+      end else begin
         histogram_b[d] <= histogram_sum[d];
       end
     end
@@ -329,26 +330,38 @@ module radix_sort (
 
   assign position_word = position[10:1];
 
-  always_ff @(posedge clk) begin
-    for (int d = 0; d < BUCKETS; d++) begin
-      if (rst) begin
-        bucket_pointer[d] <= '0;
-      end else if (state_q == SCAN) begin
-        bucket_pointer[d] <= (d == BUCKETS - 1) ? scan_sum_q : bucket_pointer[(d + 1) % BUCKETS];
-      end else if (stage_onehot_q[d]) begin
-        bucket_pointer[d] <= position + COUNT_BITS'(1);
-      end
-    end
-  end
+  // One gate a bucket opens for the scan and for the bucket's entries, so the
+  // pointers and pending half-words need no hold multiplexer. They need no
+  // reset either, because each scan loads every pointer and a pending
+  // half-word is read as valid only after it is written.
+  logic [BUCKETS-1:0] bucket_clk;
+  logic               scan_active;
 
-  always_ff @(posedge clk) begin
-    for (int d = 0; d < BUCKETS; d++) begin
-      if (rst) begin
-        pending_entry[d] <= '0;
-      end else if (stage_onehot_q[d] && !position[0]) begin
-        pending_entry[d] <= stage_entry_q;
+  assign scan_active = (state_q == SCAN);
+
+  for (genvar d = 0; d < BUCKETS; d++) begin : g_bucket
+    clock_gate u_bucket_gate (
+      .clk         (clk),
+      .enable      (scan_active | stage_onehot_q[d]),
+      .test_enable (scan_en),
+      .reset       (rst),
+      .gated_clk   (bucket_clk[d])
+    );
+
+    logic [COUNT_BITS-1:0] pointer_q;
+    logic [ENTRY_BITS-1:0] pending_q;
+
+    always_ff @(posedge bucket_clk[d]) begin
+      if (scan_active) begin
+        pointer_q <= (d == BUCKETS - 1) ? scan_sum_q : bucket_pointer[(d + 1) % BUCKETS];
+      end else begin
+        pointer_q <= position + COUNT_BITS'(1);
       end
+      pending_q <= stage_entry_q;
     end
+
+    assign bucket_pointer[d] = pointer_q;
+    assign pending_entry[d]  = pending_q;
   end
 
   // ---------------------------------------------------------------------------
