@@ -227,7 +227,7 @@ foreach macro $macros {
     continue
   }
   set name [$inst getName]
-  if {[regexp {bank_slice[^0-9]*([0-9]+)} $name -> bank]} {
+  if {[regexp {bank[^0-9]*([0-9]+)} $name -> bank]} {
     set north [expr {$y0 > $die_height / 2}]
     if {$north != ($bank < 2)} {
       lappend faults "$name of bank $bank in the [expr {$north ? "north" : "south"}] row"

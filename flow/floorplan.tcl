@@ -141,7 +141,7 @@ set row_banks {north {0 1} south {2 3}}
 set placed_srams {}
 foreach inst $srams {
   set name [$inst getName]
-  if {![regexp {bank_slice[^0-9]*([0-9]+)} $name -> bank] || ![regexp {set[^0-9]*([0-9]+)} $name -> set_index]} {
+  if {![regexp {bank[^0-9]*([0-9]+)} $name -> bank] || ![regexp {set[^0-9]*([0-9]+)} $name -> set_index]} {
     error "floorplan: cannot tell bank and set from SRAM $name"
   }
   dict set bank_sram $bank $set_index $inst

@@ -25,6 +25,9 @@ place:     $(LAYOUT_DIR)/3_place.odb
 # Stages
 # -----------------------------------------------------------------------------
 
+# Synthesis writes its record with the netlist.
+$(NETLIST_RECORD): $(NETLIST) ;
+
 $(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl $(LAYOUT_SCRIPTS) $(NETLIST) $(NETLIST_RECORD) $(SDC_FUNC)
 	@mkdir -p $(LAYOUT_DIR)
 	$(PNR_CMD) flow/floorplan.tcl 2>&1 | tee $(LAYOUT_DIR)/1_floorplan.log; test $${PIPESTATUS[0]} -eq 0

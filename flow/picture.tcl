@@ -12,7 +12,7 @@ read_lef $sram_lef
 read_def $::env(LAYOUT_DEF)
 
 # supplies hidden, so the cells and channels show
-save_image -width 900 \
+save_image -resolution 0.25 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Layers/M1 false} \
