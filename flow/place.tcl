@@ -403,7 +403,7 @@ report_tns
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $timing_report
 
 proc class_slack {name args} {
-  set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
+  set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$args]
   if {[llength $paths] == 0} {
     puts [format "place: class %-26s no path" $name]
     return
@@ -416,6 +416,7 @@ proc class_slack {name args} {
 set sram_cells [get_cells -filter "ref_name == $sram_master" *]
 set context_flops [get_cells -filter "is_sequential == true" $context_pattern]
 set sort_flops [get_cells -filter "is_sequential == true" $sort_pattern]
+class_slack "worst of all"
 class_slack "bank step 1 (SRAM-context)" -from $sram_cells -to $context_flops
 class_slack "bank step 2 (context-SRAM)" -from $context_flops -to [get_pins -of_objects $sram_cells -filter "direction == input"]
 class_slack "SRAM to any register"        -from $sram_cells
