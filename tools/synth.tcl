@@ -39,13 +39,26 @@ set_keep_hierarchy -all -across
 read_rtl -top kmb -parameter NUM_CONTEXTS=$::env(NUM_CONTEXTS) {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Case analysis cuts paths here but is not carried through logic, so the
+# reset bypass of test_mode would put the reset pins on every flop's data
+# path within the functional bound, and the clock would be relaxed for them.
+# Synthesis leaves the reset pins untimed. They reach only the reset
+# synchronizers in functional mode, and the layout flow and sign-off time them
+# with the case analysis applied.
+set_false_path -from [get_ports {rst_n ring_rst_n}]
+
 # -----------------------------------------------------------------------------
 # Kept cells and nets
 # -----------------------------------------------------------------------------
 
+# A pattern with a path names one place, a plain name every level.
 proc keep_objects {kind patterns} {
   foreach pattern $patterns {
-    set found [get_$kind -hierarchical $pattern]
+    if {[string first / $pattern] >= 0} {
+      set found [get_$kind $pattern]
+    } else {
+      set found [get_$kind -hierarchical $pattern]
+    }
     if {![llength $found]} {
       error "no $kind matches $pattern"
     }
@@ -72,6 +85,7 @@ write_netlist -flat -paths $out_dir/kmb.v
 write_register_record -flat $out_dir/registers.tsv
 report_cell_usage > $out_dir/cell_usage.txt
 report_checks -path_count 20 > $out_dir/timing.txt
+report_estimate -path_count 4 > $out_dir/estimate.txt
 
 # -----------------------------------------------------------------------------
 # Cells by unit
