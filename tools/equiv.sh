@@ -5,7 +5,9 @@
 #
 # usage: equiv.sh NETLIST OUT_DIR
 # Environment: SYNTH_RTL, SYNTH_LIBS, NUM_CONTEXTS, SYNTH_DIR (the stages of
-# the synthesis run), THREADS, EQ_BUDGET_S, SYNTH_CMD, EQ_CMD.
+# the synthesis run), EQ_LIBS (every library that the netlist may use),
+# EQ_IGNORED_CELLS (cells without logic, such as taps), THREADS, EQ_BUDGET_S,
+# SYNTH_CMD, EQ_CMD.
 
 set -euo pipefail
 
@@ -55,7 +57,8 @@ if grep -Eq '^(x|undriven|full_case|parallel_case)\b' in/ref.findings; then
   golden_x=dont_care
 fi
 
-lib_list=$(for lib in $SYNTH_LIBS; do printf "'%s', " "$(realpath "$lib")"; done)
+lib_list=$(for lib in $EQ_LIBS; do printf "'%s', " "$(realpath "$lib")"; done)
+ignored=$(for cell in ${EQ_IGNORED_CELLS:-}; do printf "'%s', " "$cell"; done)
 cat > job.yaml <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -63,6 +66,7 @@ input_paths:
 verilog_design1_top: 'kmb'
 verilog_design2_top: 'kmb'
 liberty_files: [${lib_list%, }]
+ignored_cells: [${ignored%, }]
 mode: replace
 golden_x: $golden_x
 coarse_cells: true
