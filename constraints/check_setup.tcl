@@ -11,8 +11,12 @@ read_verilog $::env(CHECK_NETLIST)
 link_design kmb
 
 # Warnings while the constraints are read mean a name that matches nothing.
+set sdc_file constraints/$::env(CHECK_MODE).sdc
+if {[info exists ::env(CHECK_SDC)]} {
+  set sdc_file $::env(CHECK_SDC)
+}
 with_output_to_variable reading {
-  read_sdc constraints/$::env(CHECK_MODE).sdc
+  read_sdc $::sdc_file
 }
 
 # OpenSTA passes no edge through a clock gate whose test enable is held at 1,
@@ -41,7 +45,7 @@ foreach line [split $missing "\n"] {
 
 set failed 0
 if {[regexp -nocase {warning|error} $reading]} {
-  puts "reading $::env(CHECK_MODE).sdc:\n$reading"
+  puts "reading $sdc_file:\n$reading"
   set failed 1
 }
 if {[string trim $findings] ne ""} {
