@@ -1,0 +1,98 @@
+# ==============================================================================
+# kmb.toml  Sign-off configuration of the kernel-map builder
+# ==============================================================================
+
+include = "signoff/kmb.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/kmb.v"
+def   = "build/layout/6_final.def"
+gds   = "build/layout/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the layout flow; the RTL ties scan_out low"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.command_request_q", "u_ring_node.command_ack_q",
+          "u_ring_node.snapshot_request_q", "u_ring_node.snapshot_ack_q"]
+reason = "request and return toggles of the command and snapshot handshakes, each into a sync_cell"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.u_stage2", "u_ring_node.ring_half_reset_q"]
+reason = "each domain's own synchronized reset, taken into a sync_cell of the other domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.u_stage1", "u_core_reset.u_stage2",
+          "u_ring_node.u_core_pin_reset.u_stage1", "u_ring_node.u_core_pin_reset.u_stage2"]
+reason = "core reset pin into the reset synchronizers of both domains"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_node.u_ring_reset.u_stage1", "u_ring_node.u_ring_reset.u_stage2",
+          "u_ring_node.u_ring_pin_reset.u_stage1", "u_ring_node.u_ring_pin_reset.u_stage2"]
+reason = "ring reset pin into the reset synchronizers of both domains"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_node.u_ring_pin_sync.stage1_q"]
+reason = "the core domain's copy of the ring reset pin, asserted at once by its reset synchronizer, passes a second sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.command_clear_q"]
+to     = ["u_ring_node.status_clear_q"]
+reason = "the command is held in the ring domain until its request toggle, synchronized into the core, is returned"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.snapshot_busy_q", "u_ring_node.snapshot_overflow_q",
+          "u_ring_node.snapshot_tiles_q", "u_ring_node.snapshot_records_q"]
+to     = ["u_ring_node.copy_status_q", "u_ring_node.copy_tiles_q", "u_ring_node.copy_records_q"]
+reason = "the snapshot is held in the core domain from its capture until the ring copies it on the synchronized return toggle"
+
+[[crossing]]
+scheme = "static"
+from   = ["ring_id"]
+reason = "ring_id is a strap that may change only while ring_rst_n holds the ring node in reset"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+reason = "the core reset asserts at once through the second stage of its synchronizer, and every core flop takes it as a synchronous reset held for two clk edges or more; its release is synchronized"
