@@ -1,0 +1,235 @@
+# =============================================================================
+# Makefile  Synthesis, layout, checks and sign-off of kmb
+# =============================================================================
+
+SHELL         := bash
+.SHELLFLAGS   := -eu -o pipefail -c
+.DEFAULT_GOAL := synth
+
+NUM_CONTEXTS  ?= 16
+FLOW_HOME     ?= /opt/orfs/flow
+
+include tools/tools.mk
+-include flow/layout.mk
+
+# -----------------------------------------------------------------------------
+# Sources, libraries and folders
+# -----------------------------------------------------------------------------
+
+RTL           := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_SDC     := constraints/func.sdc
+SDC_FILES     := constraints/func.sdc constraints/common.sdc /opt/signoff/sdc.tcl
+
+PLATFORM_HOME := $(FLOW_HOME)/platforms/asap7
+LIB_HOME      := $(PLATFORM_HOME)/lib/NLDM
+LEF_HOME      := $(PLATFORM_HOME)/lef
+
+# The first library sets the units. Flops come from RVT alone, and the SRAM's
+# view is the only one it has (typical).
+CELL_LIBS     := $(LIB_HOME)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+                 $(foreach vt,RVT LVT SLVT, \
+                   $(LIB_HOME)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                   $(LIB_HOME)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_HOME)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_HOME)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+SRAM_LIB      := $(LIB_HOME)/fakeram_256x64.lib
+SYNTH_LIBS    := $(CELL_LIBS) $(SRAM_LIB)
+
+SYNTH_LEFS    := $(LEF_HOME)/asap7_tech_1x_201209.lef \
+                 $(LEF_HOME)/asap7sc7p5t_28_R_1x_220121a.lef \
+                 $(LEF_HOME)/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(LEF_HOME)/asap7sc7p5t_28_SL_1x_220121a.lef \
+                 $(LEF_HOME)/fakeram_256x64.lef
+
+# The layout may size flops into any Vt, and taps carry no logic.
+EQ_LIBS       := $(SYNTH_LIBS) \
+                 $(foreach vt,LVT SLVT,$(LIB_HOME)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+EQ_IGNORED    := TAPCELL_ASAP7_75t_R
+
+SYNTH_DIR     := build/synth
+EQ_DIR        := build/eq
+CI_DIR        := build/ci
+SIGNOFF_OUT   := build/signoff
+
+# Cells and nets that synthesis must keep: the instantiated clock gates and
+# the hooks of release B1.
+SYNTH_KEEP_CELLS := u_icg
+SYNTH_HOOK_CELLS := u_retire/lb_valid_q* u_ring_node/snapshot_overflow_q* \
+                    u_ring_node/u_revision_tie_*
+SYNTH_HOOK_NETS  := u_vox_in/overflow_event status_clear
+
+# The layout flow's last netlist and DEF before routing.
+LAYOUT_DIR     ?= build/layout
+PLACED_NETLIST ?= $(LAYOUT_DIR)/3_place.v
+PLACED_DEF     ?= $(LAYOUT_DIR)/3_place.def
+
+export SYNTH_DIR SYNTH_SDC SYNTH_LIBS SYNTH_LEFS NUM_CONTEXTS
+export SYNTH_KEEP_CELLS SYNTH_HOOK_CELLS SYNTH_HOOK_NETS EQ_LIBS
+export EQ_IGNORED_CELLS := $(EQ_IGNORED)
+export SYNTH_RTL := $(RTL)
+
+# -----------------------------------------------------------------------------
+# Records of content
+# -----------------------------------------------------------------------------
+
+# One line a file: KIND SHA256 PATH.
+record = sha256sum $(2) | awk '{ print "$(1)", $$1, $$2 }'
+
+# A stamp is rewritten only when its content changes, so a stage is redone
+# when the content of its inputs changes and not when their dates do.
+define update_stamp
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE build-folder commands
+commands:
+	@echo $(firstword $(SYNTH_CMD)) $(firstword $(PNR_CMD)) $(firstword $(SIM_CMD)) $(firstword $(EQ_CMD)) sta signoff
+
+.SECONDARY:
+FORCE:
+
+build-folder:
+	@mkdir -p "$$(readlink -f build)"
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/kmb.v
+
+$(SYNTH_DIR)/inputs.stamp: FORCE | build-folder
+	@mkdir -p $(@D)
+	@{ $(call record,rtl,$(RTL)); \
+	   $(call record,sdc,$(SDC_FILES)); \
+	   $(call record,lib,$(SYNTH_LIBS)); \
+	   $(call record,lef,$(SYNTH_LEFS)); \
+	   $(call record,script,$(SYNTH_SCRIPT)); \
+	   echo "setting NUM_CONTEXTS=$(NUM_CONTEXTS) keep=$(SYNTH_KEEP_CELLS) hooks=$(SYNTH_HOOK_CELLS) $(SYNTH_HOOK_NETS)"; \
+	 } > $@.new
+	$(update_stamp)
+
+$(SYNTH_DIR)/kmb.v: $(SYNTH_DIR)/inputs.stamp
+	@echo "synthesis of kmb, NUM_CONTEXTS=$(NUM_CONTEXTS), log in $(SYNTH_DIR)/synth.log"
+	@rm -f $@ $(SYNTH_DIR)/synth.record
+	@$(SYNTH_CMD) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@{ grep -E '^(rtl|sdc|lib|lef) ' $<; $(call record,netlist,$@); } > $(SYNTH_DIR)/synth.record
+	@cat $(SYNTH_DIR)/cells_by_unit.txt
+
+# -----------------------------------------------------------------------------
+# Constraints on the synthesized netlist
+# -----------------------------------------------------------------------------
+
+# Synthesis warns of a constraint that it could not apply; the timer then
+# checks each mode for unconstrained endpoints and names that match nothing.
+.PHONY: check-sdc
+check-sdc: $(SYNTH_DIR)/kmb.v
+	@! grep -F '[SDC-' $(SYNTH_DIR)/synth.log
+	@for mode in func shift; do \
+	  CHECK_MODE=$$mode CHECK_NETLIST=$< CHECK_LIBS="$(SYNTH_LIBS)" \
+	    sta -no_init -exit constraints/check_setup.tcl > $(SYNTH_DIR)/check_setup_$$mode.log 2>&1 \
+	    || { grep -v '^Warning 1212' $(SYNTH_DIR)/check_setup_$$mode.log | tail -n 30; exit 1; }; \
+	  tail -n 2 $(SYNTH_DIR)/check_setup_$$mode.log; \
+	done
+
+# The check must fail on constraints that name a port the design lacks.
+.PHONY: check-sdc-fails
+check-sdc-fails: $(SYNTH_DIR)/kmb.v
+	@mkdir -p $(SYNTH_DIR)/bad_sdc
+	@cp constraints/func.sdc $(SYNTH_DIR)/bad_sdc/
+	@sed 's/get_ports rst_n]/get_ports rst_in]/' constraints/common.sdc > $(SYNTH_DIR)/bad_sdc/common.sdc
+	@status=0; CHECK_MODE=func CHECK_SDC=$(SYNTH_DIR)/bad_sdc/func.sdc CHECK_NETLIST=$< CHECK_LIBS="$(SYNTH_LIBS)" \
+	    sta -no_init -exit constraints/check_setup.tcl > $(SYNTH_DIR)/bad_sdc/check.log 2>&1 || status=$$?; \
+	  grep -A3 '^reading' $(SYNTH_DIR)/bad_sdc/check.log || true; \
+	  if [ $$status -eq 1 ]; then echo "check_setup failed on the changed constraints, as it must"; \
+	  else echo "check_setup gave exit $$status on the changed constraints, where 1 was due"; exit 1; fi
+
+# -----------------------------------------------------------------------------
+# Equivalence of a netlist with the RTL
+# -----------------------------------------------------------------------------
+
+.PHONY: eq eq-synth
+eq: $(EQ_DIR)/placed/pass
+eq-synth: $(EQ_DIR)/synth/pass
+
+$(EQ_DIR)/%/inputs.stamp: FORCE | build-folder
+	@mkdir -p $(@D)
+	@test -f "$(EQ_NETLIST)" || { echo "no netlist $(EQ_NETLIST)"; exit 1; }
+	@{ $(call record,netlist,$(EQ_NETLIST)); \
+	   $(call record,rtl,$(RTL)); \
+	   $(call record,script,$(EQ_SCRIPT) $(SYNTH_DIR)/synth.record); \
+	 } > $@.new
+	$(update_stamp)
+
+$(EQ_DIR)/placed/inputs.stamp: EQ_NETLIST = $(PLACED_NETLIST)
+$(EQ_DIR)/synth/inputs.stamp: EQ_NETLIST = $(SYNTH_DIR)/kmb.v
+$(EQ_DIR)/synth/inputs.stamp: $(SYNTH_DIR)/kmb.v
+
+$(EQ_DIR)/%/pass: $(EQ_DIR)/%/inputs.stamp
+	@rm -f $@
+	@$(EQ_SCRIPT) $$(awk '$$1 == "netlist" { print $$3 }' $<) $(EQ_DIR)/$*/run
+	@cp $< $@
+
+# The check must fail on a netlist with one AND gate turned into an OR gate.
+.PHONY: eq-fails
+eq-fails: $(SYNTH_DIR)/kmb.v
+	@mkdir -p $(EQ_DIR)/bad
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text, count = re.subn(r"\bAND2x2_ASAP7_75t_R\b", "OR2x2_ASAP7_75t_R", text, count=1); \
+	  assert count == 1; open(sys.argv[2], "w").write(text)' $< $(EQ_DIR)/bad/kmb.v
+	@status=0; $(EQ_SCRIPT) $(EQ_DIR)/bad/kmb.v $(EQ_DIR)/bad/run || status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "equivalence failed on the changed netlist, as it must"; \
+	  else echo "equivalence gave exit $$status on the changed netlist, where 1 was due"; exit 1; fi
+
+# -----------------------------------------------------------------------------
+# Constraints before routing
+# -----------------------------------------------------------------------------
+
+.PHONY: early early-synth
+early:
+	signoff run -j $(THREADS) signoff/kmb.toml --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/kmb.early
+
+early-synth: $(SYNTH_DIR)/kmb.v
+	signoff run -j $(THREADS) signoff/kmb.toml --early $(SYNTH_DIR)/kmb.v --out $(SIGNOFF_OUT)/kmb.early-synth
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+.PHONY: function ci
+function:
+	signoff run -j $(THREADS) signoff/kmb.toml --only lock,design,bench --out $(SIGNOFF_OUT)/kmb.function
+
+# Steps after a failed synthesis or placement have nothing to judge and are
+# counted as failed without a run.
+CI_STEPS    := function synth check-sdc place floorplan_check eq early
+CI_NEEDED   := synth place
+
+ci: | build-folder
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; blocked=""; start=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  if [ -n "$$blocked" ]; then \
+	    echo "FAIL  $$step (not run: $$blocked failed)"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  begin=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    echo "PASS  $$step ($$(( $$(date +%s) - begin )) s)"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL  $$step ($$(( $$(date +%s) - begin )) s, $(CI_DIR)/$$step.log)"; failed=$$((failed + 1)); \
+	    tail -n 15 $(CI_DIR)/$$step.log | sed 's/^/      /'; \
+	    case " $(CI_NEEDED) " in *" $$step "*) blocked=$$step;; esac; \
+	  fi; \
+	done; \
+	echo "ci took $$(( $$(date +%s) - start )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+.PHONY: signoff
+signoff: synth route
+	signoff run -j $(THREADS) signoff/kmb.toml
