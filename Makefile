@@ -54,9 +54,11 @@ SIGNOFF_OUT   := build/signoff
 # Cells and nets that synthesis must keep: the instantiated clock gates and
 # the hooks of release B1.
 SYNTH_KEEP_CELLS := u_icg
+# The overflow_event net of vox_in is the output of the kept overflow_q, whose
+# name it takes in the netlist.
 SYNTH_HOOK_CELLS := u_retire/lb_valid_q* u_ring_node/snapshot_overflow_q* \
-                    u_ring_node/u_revision_tie_*
-SYNTH_HOOK_NETS  := u_vox_in/overflow_event status_clear
+                    u_ring_node/u_revision_tie_* u_vox_in/overflow_q*
+SYNTH_HOOK_NETS  := status_clear
 
 # The layout flow's last netlist and DEF before routing.
 LAYOUT_DIR     ?= build/layout
@@ -72,7 +74,8 @@ export SYNTH_RTL := $(RTL)
 # Records of content
 # -----------------------------------------------------------------------------
 
-# One line a file: KIND SHA256 PATH.
+# One line a file: KIND SHA256 PATH. A later stage compares these checksums
+# with the files it reads ("Reading the Netlist", sections 3 to 5).
 record = sha256sum $(2) | awk '{ print "$(1)", $$1, $$2 }'
 
 # A stamp is rewritten only when its content changes, so a stage is redone
@@ -197,13 +200,16 @@ early-synth: $(SYNTH_DIR)/kmb.v
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-.PHONY: function ci
+.PHONY: function mutants ci
 function:
 	signoff run -j $(THREADS) signoff/kmb.toml --only lock,design,bench --out $(SIGNOFF_OUT)/kmb.function
 
+mutants:
+	signoff run -j $(THREADS) signoff/kmb.toml --only mutants --out $(SIGNOFF_OUT)/kmb.mutants
+
 # Steps after a failed synthesis or placement have nothing to judge and are
 # counted as failed without a run.
-CI_STEPS    := function synth check-sdc place floorplan_check eq early
+CI_STEPS    := function mutants synth check-sdc place floorplan_check eq early
 CI_NEEDED   := synth place
 
 ci: | build-folder
