@@ -132,6 +132,7 @@ close $netlist
 
 set report [open $out_dir/cells_by_unit.txt w]
 puts $report "# Synthesized cells of kmb by unit, NUM_CONTEXTS=$::env(NUM_CONTEXTS), from build/synth/kmb.v"
+puts $report "# The run's inputs and netlist are listed with their checksums in build/synth/synth.record"
 puts $report "# Cells are standard cells (SLVT included), SRAMs are counted apart; areas in um2"
 puts $report [format "%-32s %9s %9s %9s %11s %11s" unit instances cells slvt cell_area sram_area]
 set units [lsort [lmap key [dict keys $counts] { lindex $key 0 }]]
