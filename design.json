@@ -30,8 +30,11 @@
     "files": ["model/kmb_model.sv", "tb/kmb_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "seconds": 8,
+    "plusargs": ["+test=workload", "+test=full", "+test=small_full", "+test=slots",
+                 "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=core_reset",
+                 "+test=ring", "+test=ring_reset", "+test=core_pulse"]
   },
   "spec": "doc/spec.rst",
   "model": "model/kmb_model.sv",
