@@ -6,7 +6,7 @@ SHELL         := bash
 .SHELLFLAGS   := -eu -o pipefail -c
 .DEFAULT_GOAL := synth
 
-NUM_CONTEXTS  ?= 16
+NUM_CONTEXTS  ?= 24
 FLOW_HOME     ?= /opt/orfs/flow
 
 include tools/tools.mk

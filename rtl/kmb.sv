@@ -5,7 +5,7 @@
 module kmb
   import kmb_pkg::*;
 #(
-  parameter int NUM_CONTEXTS = 16
+  parameter int NUM_CONTEXTS = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,
