@@ -31,7 +31,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 8,
+    "seconds": 9,
     "plusargs": ["+test=workload", "+test=full", "+test=small_full", "+test=slots",
                  "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=core_reset",
                  "+test=ring", "+test=ring_reset", "+test=core_pulse"]
