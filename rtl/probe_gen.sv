@@ -107,7 +107,11 @@ module probe_gen
   end
 
   always_ff @(posedge clk) begin
-    if (rotate) begin
+    if (rst) begin
+      words_left_q <= '0;
+      word_q       <= '0;
+      odd_count_q  <= 1'b0;
+    end else if (rotate) begin
       words_left_q <= INDEX_BITS'((rotate_count + 1'b1) >> 1);
       word_q       <= '0;
       odd_count_q  <= rotate_count[0];
