@@ -19,9 +19,9 @@ a second review of the reset scheme, after the fix of DR-4.
 Section numbers in the table refer to the specification unless the interface
 is named. A test is a run of the top-level testbench, chosen with
 ``+test=NAME``. A run is a step of the flow or one of the project's own
-scripts, and names its record under ``runs/`` once one exists. "Planned" means
-that the test or run does not exist yet. At the time of writing the testbench
-and the layout runs are not yet written, so no row is covered yet.
+scripts, and names its record under ``runs/``. "Planned" means that the test
+or run does not exist yet. Every named test passes on the RTL in the run
+recorded in ``runs/bench_a0.rst``.
 
 The findings are listed in the following table.
 
@@ -42,8 +42,8 @@ The findings are listed in the following table.
      - serious
      - The sets rotate only when the search has drained and the next sort has
        ended, padding and top-level capture included (section 4).
-     - Planned test ``small_then_full``: an empty, a one-voxel and a 100-voxel tile,
-       each followed by a 2,048-voxel tile.
+     - Test ``small_full``: an empty, a one-voxel and a 100-voxel tile, each
+       followed by a 2,048-voxel tile.
    * - DR-2
      - No search step reads entry 2,047. In a full tile the probe of the
        largest key ends with no candidate, so that voxel misses its own record
@@ -51,7 +51,7 @@ The findings are listed in the following table.
      - serious
      - ``top_levels`` captures entry 2,047, and every context starts with it
        as the candidate (sections 3.4 and 5.6).
-     - Planned test ``full_tile``: a 2,048-voxel tile whose largest-key voxel has
+     - Test ``full``: a 2,048-voxel tile whose largest-key voxel has
        neighbours, checked record by record.
    * - DR-3
      - The return bus carried one half word while sharing matched on the
@@ -60,8 +60,8 @@ The findings are listed in the following table.
      - serious
      - Each bank's return bus carries the word address and all 64 bits, and
        each context selects its own half (section 5.3).
-     - Planned tests ``sharing`` (a centre at an even rank with a neighbour at
-       the next rank) and ``workload`` (every record checked).
+     - Tests ``full`` (centres at even ranks 36, 100 and 254 with neighbours
+       at the next rank) and ``workload`` (every record checked).
    * - DR-4
      - A three-cycle ``rst_n`` pulse clears the core's toggle, and the ring
        side, sampling every 10 ns, misses it about half the time. A held
@@ -70,9 +70,9 @@ The findings are listed in the following table.
      - Each domain takes the other's reset pin through a ``reset_sync`` of its
        own, and a crossing half leaves reset only after the other side's copy
        has released (section 6.4).
-     - Planned test ``reset_pulses``: core pulses of 1, 3 and 20 cycles during ring
-       writes and status reads, and ring pulses during core traffic, each
-       followed by a checked ring access.
+     - Tests ``core_pulse`` (core pulses of 1, 3 and 20 cycles during ring
+       traffic) and ``ring_reset`` (ring pulses of 0.5 to 9.5 ns during core
+       traffic), each followed by a checked ring access.
    * - DR-5
      - With ``m_map_tready`` low from power-up, the map buffer's gated clock
        never ticks. From an all-ones start its count stays non-zero and
@@ -81,7 +81,7 @@ The findings are listed in the following table.
      - The ``clock_gate`` wrapper ORs its domain's synchronized reset into the
        enable (section 6.1).
      - Planned: the four-state reset simulation with ``m_map_tready`` low, and
-       gate-level runs from all ones and from random starts.
+       the sign-off gate-level runs from all ones and from random starts.
    * - DR-6
      - Beats {A, B}, {C, -}, {D, E} with ``tlast`` gave entries A, B, C,
        stale, D, E and a count of 5, so a stale entry was sorted and E was
@@ -89,8 +89,8 @@ The findings are listed in the following table.
      - serious
      - ``vox_in`` packs present slots through a 32-bit pending register, so
        voxel n of a tile is always entry n (section 5.1).
-     - Planned test ``sparse_beats``: empty and one-slot beats at random places,
-       including a 2,048-voxel tile.
+     - Test ``slots``: empty, one-slot and mixed-``tkeep`` beats at random
+       places, including a 2,048-voxel tile.
    * - DR-7
      - A core reset at beat 40 of 128 made the block take beats 41 to 128 as
        a new tile and append its records to an open output packet.
@@ -98,9 +98,9 @@ The findings are listed in the following table.
      - The core reset is the cluster's, shared with the voxelizer and the
        gather engine, so both streams restart at a tile boundary (interface,
        section 6.1).
-     - Planned test ``core_reset``: resets in mid-tile and in mid-output with the
-       bench's source and sink reset alongside, and a beat offered in the
-       first cycle after reset.
+     - Test ``core_reset``: resets in mid-tile, during a search with the next
+       tile sorting, and in mid-output, with the bench's source and sink reset
+       alongside, and a beat offered in the first cycle after reset.
    * - DR-8
      - A 35 um grid over the outline gives 24 spare groups, 7 of them on
        SRAMs or the keep-out. That is 480 to 670 spare cells, 1.0% to 1.5% of
@@ -128,8 +128,8 @@ The findings are listed in the following table.
      - Read sharing is required, and the probes of one centre are issued
        together. Bank fold and probe order are no longer remedies (sections
        5.3, 5.5 and 7).
-     - The bank-occupancy model (``bank_occupancy``), with sharing on and off,
-       which has no run record yet. Planned test ``workload`` with both
+     - The bank-occupancy model with sharing on and off
+       (``runs/model_bank_occupancy.rst``), and test ``workload`` with both
        throughput figures.
    * - DR-11
      - The bank map was said to spread any four consecutive words over four
@@ -137,7 +137,8 @@ The findings are listed in the following table.
      - minor
      - The claim is limited to aligned groups of four words, which the
        padding writes use (section 3.3).
-     - Planned test ``sparse_beats`` (tiles of odd voxel count, padded).
+     - Tests ``slots`` and ``small_full`` (tiles of odd voxel count,
+       padded).
    * - DR-12
      - The SRAM of each position that stands in a row's middle channel
        reaches its slice across the neighbouring macros, and the step budget
@@ -153,7 +154,7 @@ The findings are listed in the following table.
      - minor
      - The ring master sends nothing in the first three ``ring_clk`` cycles
        after ``ring_rst_n`` rises (interface, section 6.2).
-     - Planned test ``ring_reset``: an access in the first allowed cycle after a ring
+     - Test ``ring``: an access in the fourth ``ring_clk`` cycle after a ring
        reset.
    * - DR-14
      - The scan ports of the ring-domain chain were timed against ``clk``,
@@ -207,14 +208,15 @@ The findings are listed in the following table.
      - minor
      - Read sharing makes the rate reachable, and the goals are rescaled by
        16/``NUM_CONTEXTS`` when the count is set (section 7).
-     - Planned test ``workload`` at the chosen count.
+     - Test ``workload`` at 24 contexts, against goals of 1.333 cycles a
+       probe and 10,667 cycles a tile.
    * - DR-21
      - A front end that issues one probe every two cycles cannot average 2.0
        cycles a probe once fill and drain are counted.
      - minor
      - ``probe_gen`` and ``top_levels`` issue up to one probe a cycle
        (sections 5.4 and 5.5).
-     - Planned test ``workload``.
+     - Test ``workload``.
    * - R2-1
      - With the ring alone in reset, the core's synchronized request toggle
        and its previous value are both 1. If ``ring_rst_n`` falls just before
@@ -226,21 +228,23 @@ The findings are listed in the following table.
      - The other domain's ``reset_sync`` output passes through a
        ``sync_cell`` of the receiving domain, and only that drives the
        crossing half's synchronous reset (section 6.4).
-     - Planned tests ``ring_reset`` and ``reset_pulses``, and the sign-off
-       crossing check.
+     - Test ``ring_reset`` (three clears, then a ring reset while the core
+       maps: no clear runs again), and the sign-off crossing check.
    * - R2-2
      - A ring access that met a core reset was lost, and a status read was
        never answered.
      - serious
      - The ring side answers every core access met by a core reset with the
        response code ``RESET`` (interface, sections 5.2 and 6).
-     - Planned tests ``core_reset`` and ``reset_pulses``: ring reads and writes
-       during core resets, each answered.
+     - Test ``core_pulse``: accesses while ``rst_n`` is low answered
+       ``RESET``, and six accesses in flight when it falls all answered.
    * - R2-3
      - After a short ring reset the core half left reset before the ring half
        had been reset, and executed the old command again.
      - serious
      - Each crossing half is held in reset until the other domain's own reset
-       synchronizer has released, seen through a ``sync_cell`` (section 6.4).
-     - Planned test ``reset_pulses``: ring pulses of one ``ring_clk`` cycle and
-       shorter with a command held.
+       synchronizer has released, seen through a ``sync_cell``. The ring
+       half's reset is a register, and the core half holds its reset until it
+       has seen that register rise and fall (section 6.4).
+     - Test ``ring_reset``: ring pulses of 1, 2 and 3 ns just after a
+       ``ring_clk`` edge, with no command and with a clear pending.
