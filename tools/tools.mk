@@ -10,6 +10,10 @@ PNR_CMD      ?= laypnr -exit -no_init -no_splash -threads $(THREADS)
 SIM_CMD      ?= poppy
 EQ_CMD       ?= eqcheck
 
+# simulator options of the project's own checks
+SIM_RUN        ?= $(SIM_CMD) sim --top
+SIM_ZERO_DELAY ?= -nospecify
+
 # scripts that hold the tools' own options
 SYNTH_SCRIPT := tools/synth.tcl
 EQ_SCRIPT    := tools/equiv.sh
