@@ -11,6 +11,7 @@ FLOW_HOME     ?= /opt/orfs/flow
 
 include tools/tools.mk
 -include flow/layout.mk
+-include checks/checks.mk
 
 # -----------------------------------------------------------------------------
 # Sources, libraries and folders
@@ -209,7 +210,9 @@ mutants:
 
 # Steps after a failed synthesis or placement have nothing to judge and are
 # counted as failed without a run.
-CI_STEPS    := function mutants synth check-sdc place floorplan_check eq early
+CI_STEPS    := function mutants synth check-sdc place floorplan_check \
+               check-chains check-shift check-vt check-spares check-reset-x \
+               check-flow-fails eq early
 CI_NEEDED   := synth place
 
 ci: | build-folder

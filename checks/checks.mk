@@ -11,10 +11,6 @@ CHECK_CTS_ODB   ?= $(LAYOUT_DIR)/4_cts.odb
 CHECK_SYNTH     ?= $(SYNTH_DIR)/kmb.v
 CHECK_SDC       ?= constraints/func.sdc
 
-# Simulator run and its zero-delay option for netlists.
-SIM_RUN         ?= $(SIM_CMD) sim --top
-SIM_ZERO_DELAY  ?= -nospecify
-
 PLATFORM_HOME   ?= $(FLOW_HOME)/platforms/asap7
 CELL_MODEL_DIR  := $(CHECKS_DIR)/models
 CELL_MODELS     := $(CELL_MODEL_DIR)/primitives.v $(CELL_MODEL_DIR)/cells_R.v \
