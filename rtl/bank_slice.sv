@@ -33,6 +33,9 @@ module bank_slice
   output logic [WORD_BITS-1:0]                 ret_data
 );
 
+  localparam int LANES     = 4;
+  localparam int LANE_BITS = WORD_BITS / LANES;
+
   // ---------------------------------------------------------------------------
   // Search arbiter
   // ---------------------------------------------------------------------------
@@ -100,8 +103,8 @@ module bank_slice
   logic [SETS-1:0]                ram_we;
   logic [SETS-1:0][ADDR_BITS-1:0] ram_addr;
   logic [SETS-1:0][WORD_BITS-1:0] ram_rdata;
-  logic [SETS-1:0]                search_sel_q;
-  logic [SETS-1:0]                sort_sel_q;
+  logic [LANES-1:0][SETS-1:0]     search_sel_q;
+  logic [LANES-1:0][SETS-1:0]     sort_sel_q;
 
   always_comb begin
     for (int s = 0; s < SETS; s++) begin
@@ -149,10 +152,14 @@ module bank_slice
   );
 
   // read data selects
+  // Each 16-bit lane has its own copy of the selects, so that a select drives
+  // 16 gates of the return path rather than 64.
   always_ff @(posedge clk) begin
-    for (int s = 0; s < SETS; s++) begin
-      search_sel_q[s] <= (search_set == 2'(s));
-      sort_sel_q[s]   <= (sort_rd_set == 2'(s));
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int s = 0; s < SETS; s++) begin
+        search_sel_q[lane][s] <= (search_set == 2'(s));
+        sort_sel_q[lane][s]   <= (sort_rd_set == 2'(s));
+      end
     end
   end
 
@@ -160,8 +167,14 @@ module bank_slice
     ret_data     = '0;
     sort_rd_data = '0;
     for (int s = 0; s < SETS; s++) begin
-      ret_data     = ret_data     | (ram_rdata[s] & {WORD_BITS{search_sel_q[s]}});
-      sort_rd_data = sort_rd_data | (ram_rdata[s] & {WORD_BITS{sort_sel_q[s]}});
+      for (int lane = 0; lane < LANES; lane++) begin
+        ret_data[lane * LANE_BITS +: LANE_BITS] =
+          ret_data[lane * LANE_BITS +: LANE_BITS]
+          | (ram_rdata[s][lane * LANE_BITS +: LANE_BITS] & {LANE_BITS{search_sel_q[lane][s]}});
+        sort_rd_data[lane * LANE_BITS +: LANE_BITS] =
+          sort_rd_data[lane * LANE_BITS +: LANE_BITS]
+          | (ram_rdata[s][lane * LANE_BITS +: LANE_BITS] & {LANE_BITS{sort_sel_q[lane][s]}});
+      end
     end
   end
 

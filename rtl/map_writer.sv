@@ -132,8 +132,7 @@ module map_writer (
     end
   end
 
-  // Valid is also gated by the core reset, which asserts between edges.
-  assign m_map_tvalid = out_valid_q & ~rst;
+  assign m_map_tvalid = out_valid_q;
   assign m_map_tdata  = {37'd0, out_record_q};
   assign m_map_tkeep  = {4'd0, {4{out_keep_q}}};
   assign m_map_tlast  = out_last_q;

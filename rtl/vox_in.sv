@@ -45,9 +45,7 @@ module vox_in (
   logic        head_valid;
   logic        pop;
 
-  // The core reset asserts between edges, so ready is also gated by it to
-  // avoid a handshake at an edge that the reset has already claimed.
-  assign s_vox_tready = ready_q & ~rst;
+  assign s_vox_tready = ready_q;
   assign accept       = s_vox_tvalid & ready_q;
   assign head_valid   = (fifo_count != 2'd0);
 
