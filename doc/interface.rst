@@ -295,8 +295,11 @@ core.
 ``rst_n`` is asserted asynchronously and released synchronously to ``clk``
 inside the block. It is the cluster's core reset, shared with the voxelizer and
 the gather engine, so both streams must restart at a tile boundary after it.
-While it is asserted and for two ``clk`` cycles after it rises,
-``s_vox_tready`` and ``m_map_tvalid`` are 0. It drops the tile being loaded,
+``s_vox_tready`` and ``m_map_tvalid`` are 0 from the first rising edge of
+``clk`` after ``rst_n`` falls until at least two ``clk`` cycles after it
+rises. Both are register outputs, so a handshake at that first edge is
+dropped together with the voxelizer's and the gather engine's state, which
+the same reset clears. It drops the tile being loaded,
 sorted or searched, the records not yet sent, ``TILES`` and ``RECORDS``. It
 leaves the ring registers (``SCRATCH``) and the ring's traffic untouched. In
 the first cycle in which ``s_vox_tready`` is 1 again, a beat is accepted as the

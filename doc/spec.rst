@@ -394,8 +394,12 @@ core reset, or its own crossing reset, until the first snapshot after the
 release.
 
 No port accepts a transfer while the logic behind it is in reset.
-``s_vox_tready`` and ``m_map_tvalid`` are 0 while the core reset is asserted
-and in the first two cycles after it releases.
+``s_vox_tready`` and ``m_map_tvalid`` are registers that the core reset
+clears, so they are 0 from the first ``clk`` edge at which the reset is seen
+until two cycles after it releases. They are not gated by the reset itself,
+because the path from ``rst_n`` through the synchronizer's set arc and its
+tree to the ports does not fit the 40% port budgets on both ends. The stream
+partners share ``rst_n`` and drop their side of a handshake at that edge.
 
 6.5 Scan
 --------
