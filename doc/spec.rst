@@ -42,7 +42,7 @@ The main figures are given in the following table.
    Voxels a tile               2,048 at most       Padded to 2,048 entries
    Key                         20 bits             Z-order of x, y, z
    Bank sets                   3 of 4 banks        Each bank 256 x 64 bits
-   ``NUM_CONTEXTS``            16                  8 to 24 allowed
+   ``NUM_CONTEXTS``            24                  8 to 24 allowed, 16 planned
    Probe latency               18 cycles           Without bank contention
    ==========================  ==================  =========================================
 
@@ -189,8 +189,9 @@ stale low half. At the end of the pass, each bucket whose last entry is still
 pending is written by read-modify-write of that word, which mends the stale
 low half of the next bucket's first word. At the end of the fourth pass the
 entries N to 2,047 are written with padding, four words a cycle where an
-aligned group is free of sorted entries, and the word that holds entry N is
-mended if N is odd.
+aligned group is free of sorted entries. When N is odd, entry N-1 is still
+pending at the end of the fourth pass, and its mend writes the word with
+padding in the high half, with no read.
 
 During the fourth pass, the mending and the padding, every write of word
 64m-1 also captures its high half as top-level entry m-1 on the capture port.
@@ -199,8 +200,11 @@ The sort raises ``tile_ready`` and waits for ``search_idle``, then rotates:
 ``search_set`` advances, ``rotate`` pulses for one cycle with
 ``rotate_count`` (N), and the next load may start.
 
-A full tile sorts in about 1,024 + 4 x 2,048 = 9,216 cycles, a 256-voxel tile
-in about 1,500.
+The passes alone take 1,024 + 4 x 2,048 = 9,216 cycles for a full tile. The
+prefix sums (32 cycles before each pass), the mending (up to four cycles for
+each bucket with a pending entry) and the padding ((1,024 - N/2)/4 cycles)
+come on top. A unit simulation measured 9,622 cycles from the first load word
+to the rotation for a full tile and 1,801 for a 256-voxel tile.
 
 The sort's ports to each bank position b are given in the following table.
 Read data arrive in the cycle after the read.
@@ -241,8 +245,14 @@ The return bus of each bank carries ``ret_valid``, ``ret_addr`` (the 8-bit
 word address) and ``ret_data`` (64 bits) in the cycle after a grant. Every
 context that waits for that word of that bank takes it, whether or not it won
 the grant, and withdraws its request. This is read sharing, and the rate of
-section 7 depends on it. A granted context withdraws its request in the next
-cycle.
+section 7 depends on it. A context takes the word even in the cycle in which
+it first raises its request, which is the cycle in which that request is not
+eligible. A granted context therefore needs no grant signal: its word is on
+the bus in the next cycle, and it drops the request as it takes the word.
+Requests are one-hot by bank (``req_valid[3:0]``).
+
+Each bank slice registers its read-data selects, one copy for each 16-bit
+lane of the return bus, so that no select drives more than 16 gates.
 
 5.4 Top Levels
 --------------
@@ -296,7 +306,8 @@ contexts. It registers the candidate's equal flag and valid flag side by side.
 In release A0 the hit test reads the equal flag alone. A hit becomes a record
 for ``map_writer``. When the probe generator has issued its last probe and
 every context and pipeline stage is empty, the unit sends the tile's end
-token to ``map_writer`` after its last record, then raises ``search_idle``.
+token (``rec_valid`` and ``rec_end`` both 1) to ``map_writer`` after its
+last record, then raises ``search_idle``.
 ``search_idle`` falls at the rotation.
 
 5.8 Map Writer
@@ -324,8 +335,9 @@ Two crossings join the domains, described in section 6.
 ---------------
 
 ``clk`` clocks everything except the ring side of ``ring_node``. Clock gates
-stop each group of four contexts, the histograms, each copy in ``top_levels``,
-the map buffer and the ring registers when they are idle. The ``clock_gate``
+stop each group of four contexts, the two histograms, each of the 32 bucket
+registers of the sort, each copy in ``top_levels``, the map buffer and the
+ring registers when they are idle. The ``clock_gate``
 wrapper takes ``scan_en`` as its test enable and ORs its domain's reset into
 the enable, so that every gated register sees its synchronous reset.
 
