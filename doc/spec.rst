@@ -428,13 +428,19 @@ the RTL, with the outputs tied low, and are connected by the flow.
 
 A bank step takes two cycles, and each bank can start a read in every cycle.
 A probe makes seven bank reads, so with no sharing four banks carry at most
-4/7 probe a cycle. In a 256-voxel tile every probe's first bank step reads
-entry 63 or 191, in banks 1 and 0, which caps the unshared rate at one probe
-every two cycles. The probes of one centre voxel share the upper part of their
-search path, and read sharing removes most of those repeated reads.
+4/7 probe a cycle. In a 256-voxel tile the first bank step of every probe
+whose key is not above the tile's largest key reads entry 63 or 191, in banks
+1 and 0, which caps the unshared rate at one probe every two cycles. The
+probes of one centre voxel share the upper part of their search path, and
+read sharing removes most of those repeated reads.
 
 The goals are a 256-voxel tile every 16,000 cycles and one probe every 2.0
-cycles, at 16 contexts. They scale as 16/``NUM_CONTEXTS``.
+cycles, at 16 contexts. They scale as 16/``NUM_CONTEXTS``, so at 24 contexts
+they are 10,667 cycles and 1.333 cycles. The occupancy model
+(``runs/model_bank_occupancy.rst``) estimated 1.003 cycles a probe at 24
+contexts with sharing and 2.426 without, and the testbench's ``workload`` run
+measured 1.007 cycles a probe and 6,974 cycles a tile on the RTL
+(``runs/bench_a0.rst``).
 
 8 Release B1
 ============
