@@ -20,11 +20,13 @@ read_db $floorplan_odb
 
 # Rails follow the rows, which stop short of the keep-out, so it gets none.
 # M7 straps are the block's supply pins, where the accelerator's grid lands.
+# M5 straps stop at the core, clear of the M5 signal pins on the top and
+# bottom edges.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 1.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
