@@ -143,3 +143,56 @@ proc dbu {microns} {
 proc microns {units} {
   return [expr {double($units) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
+
+# -----------------------------------------------------------------------------
+# Corners
+# -----------------------------------------------------------------------------
+
+proc read_corner_libraries {} {
+  define_corners {*}$::corners
+  foreach lib $::lib_files {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_lib_files {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc corner_entries {} {
+  set entries [input_entries]
+  foreach lib $::fast_lib_files {
+    if {[lsearch -exact $::lib_files $lib] < 0} {
+      lappend entries [list lib $lib]
+    }
+  }
+  return $entries
+}
+
+# Scan enable is left free after the clock tree, so that the shift paths
+# between neighbouring scan flops get hold repair too. Sign-off holds it in
+# each mode.
+proc read_flow_sdc {path} {
+  read_sdc_strict $path
+  unset_case_analysis [get_ports scan_en]
+}
+
+# Worst setup and hold slack, and setup TNS, of each corner.
+proc report_corner_slack {stage} {
+  set lines {}
+  foreach corner $::corners {
+    foreach delay {max min} {
+      set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
+      if {[llength $paths] == 0} {
+        error "$stage: no $delay path at corner $corner"
+      }
+      set path [lindex $paths 0]
+      set check [expr {$delay eq "max" ? "setup" : "hold"}]
+      set line [format "%s: %-4s %-5s WNS %8s ps  %s -> %s" $stage $corner $check \
+        [sta::format_time [$path slack] 1] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+      puts $line
+      lappend lines $line
+    }
+  }
+  puts "$stage: TNS setup [sta::format_time [sta::total_negative_slack_cmd max] 1] ps, hold [sta::format_time [sta::total_negative_slack_cmd min] 1] ps (all corners)"
+  return $lines
+}

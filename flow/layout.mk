@@ -55,3 +55,34 @@ floorplan_check_fails: $(LAYOUT_DIR)/3_place.odb
 	  $(CHECK_TOOL) -exit checks/floorplan_bad_input.tcl
 	CHECK_DEF=$(LAYOUT_DIR)/bad_input.def CHECK_FLOORPLAN_DEF=$(LAYOUT_DIR)/1_floorplan.def \
 	  $(CHECK_TOOL) -exit checks/floorplan_check.tcl && exit 1 || test $$? -eq 1
+
+# -----------------------------------------------------------------------------
+# Clock tree, routing and final views
+# -----------------------------------------------------------------------------
+
+ROUTED_PICTURE ?= runs/layout_routed.png
+
+.PHONY: cts grt route final routed_picture
+
+cts:   $(LAYOUT_DIR)/4_cts.odb
+grt:   $(LAYOUT_DIR)/5_1_grt.odb
+route: $(LAYOUT_DIR)/5_2_route.odb
+final: $(LAYOUT_DIR)/6_final.gds
+
+$(LAYOUT_DIR)/4_cts.odb: flow/cts.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/3_place.odb
+	$(PNR_CMD) flow/cts.tcl 2>&1 | tee $(LAYOUT_DIR)/4_cts.log; test $${PIPESTATUS[0]} -eq 0
+
+$(LAYOUT_DIR)/5_1_grt.odb: flow/grt.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/4_cts.odb
+	$(PNR_CMD) flow/grt.tcl 2>&1 | tee $(LAYOUT_DIR)/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
+
+$(LAYOUT_DIR)/5_2_route.odb: flow/route.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/5_1_grt.odb
+	$(PNR_CMD) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/5_2_route.log; test $${PIPESTATUS[0]} -eq 0
+
+$(LAYOUT_DIR)/6_final.gds: flow/final.tcl flow/stream_gds.py $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/5_2_route.odb
+	$(PNR_CMD) flow/final.tcl 2>&1 | tee $(LAYOUT_DIR)/6_final.log; test $${PIPESTATUS[0]} -eq 0
+
+$(LAYOUT_DIR)/6_final.def: $(LAYOUT_DIR)/6_final.gds ;
+
+routed_picture: $(LAYOUT_DIR)/6_final.def flow/picture.tcl
+	LAYOUT_DEF=$(LAYOUT_DIR)/6_final.def LAYOUT_PICTURE=$(ROUTED_PICTURE) \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit flow/picture.tcl

@@ -26,6 +26,14 @@ foreach vt {RVT LVT SLVT} {
 }
 lappend lib_files   $lib_dir/$sram_master.lib
 
+# The fast corner takes the FF views. The SRAM has one view, used at both.
+set corners         {slow fast}
+set fast_lib_files  {}
+foreach lib $lib_files {
+  lappend fast_lib_files [string map {_SS_ _FF_} $lib]
+}
+set rc_rules        $platform_dir/rcx_patterns.rules
+
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
@@ -120,3 +128,54 @@ set synchronizer_first    {*stage1_q*}
 # timing classes by instance name
 set context_pattern *ctx*
 set sort_pattern    *sort*
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+set clock_wire_layer  M5
+set clock_max_skew    25
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_leaf_buffer BUFx4_ASAP7_75t_L
+set sram_clock_pin    clk
+set sram_clock_buffer BUFx12_ASAP7_75t_L
+set setup_margin      10
+set hold_margin       15
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+set clock_min_layer   M4
+set layer_adjustments {
+  M2 0.35
+  M3 0.30
+  M4 0.25
+  M5 0.20
+  M6 0.15
+  M7 0.15
+}
+
+# -----------------------------------------------------------------------------
+# Detailed route and fill
+# -----------------------------------------------------------------------------
+
+# Rows hold all three Vt implants, and each needs fill of its own kind.
+set fill_masters {}
+foreach vt {R L SL} {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${size}_ASAP7_75t_$vt
+  }
+}
+set route_time_limit  3600
+
+# -----------------------------------------------------------------------------
+# Final
+# -----------------------------------------------------------------------------
+
+set cell_gds_files [list \
+  $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set klayout_tech   $platform_dir/KLayout/asap7.lyt

@@ -1,0 +1,275 @@
+# =============================================================================
+# cts.tcl  Clock trees, timing repair at both corners, legalization
+# =============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+
+set place_odb $layout_dir/3_place.odb
+check_record $layout_dir/3_place.record [list $netlist $sdc_file $place_odb]
+
+read_corner_libraries
+read_db $place_odb
+read_flow_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+set stage_start [clock seconds]
+
+# -----------------------------------------------------------------------------
+# Scan enable and other high-fanout nets
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# -----------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the flops. Their clock pins are taken off here and hung on the
+# register tree below.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set iterm [$inst findITerm $sram_clock_pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ne "clk"} {
+      error "cts: [$inst getName]/$sram_clock_pin is not on clk"
+    }
+    $iterm disconnect
+    lappend sram_clocks $iterm
+  }
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins taken off clk"
+
+# -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+
+set start [clock seconds]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_buffer $clock_leaf_buffer -max_skew $clock_max_skew
+puts "cts: clock_tree_synthesis took [expr {[clock seconds] - $start}] s"
+
+# The port behind a clock net, through buffers and inverters only, or ""
+# where a gate or anything else stands in the way.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc ungated_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+      }
+    }
+    if {$input eq ""} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Each SRAM gets a buffer of its own on the net that feeds the ungated leaf
+# nearest its clock pin, so it is clocked with the registers around it. Its
+# clock pin loads as much as 25 flops, too much to share a leaf.
+set leaf_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$clock_iterm getNet]
+  set driver [clock_driver $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [ungated_source $net] ne "clk"} {
+    continue
+  }
+  lassign [$clock_iterm getAvgXY] found x y
+  lappend leaf_flops [list [$driver getInst] $x $y]
+}
+puts "cts: [llength $leaf_flops] flops on ungated leaves"
+set sram_sta_pins [dict create]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "name == $sram_clock_pin"] {
+  dict set sram_sta_pins [get_full_name $pin] $pin
+}
+foreach iterm $sram_clocks {
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e12
+  foreach flop $leaf_flops {
+    lassign $flop leaf_buffer x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $leaf_buffer
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf for [$inst getName]"
+  }
+  set feed [[$best findITerm A] getNet]
+  $iterm connect $feed
+  set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [dict get $sram_sta_pins "[string map {\\ {}} [$inst getName]]/$sram_clock_pin"] \
+    -location [list [microns [expr {$pin_x}]] [microns $pin_y]] -buffer_name ${name}_clock -net_name ${name}_clock
+  puts [format "cts: %-32s fed from %-24s beside %s, %.1f um off" [$inst getName] [$feed getName] [$best getName] [microns $best_distance]]
+}
+
+# A gated clock that the builder left without a buffer gets one, so every
+# gate output drives a tree.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      incr direct
+    }
+  }
+  if {$direct > 0} {
+    set name [string map {\\ {} . _ [ _ ] _ / _} [$inst getName]]
+    insert_buffer -net [$net getName] -buffer_cell $clock_leaf_buffer \
+      -buffer_name ${name}_tree -net_name ${name}_tree
+    incr gate_buffers
+  }
+}
+puts "cts: $gate_buffers gated clocks given a buffer of their own"
+
+# -----------------------------------------------------------------------------
+# Timing repair on the built tree
+# -----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_flow_sdc $sdc_file
+estimate_parasitics -placement
+report_corner_slack "cts before repair"
+
+set start [clock seconds]
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts "cts: repair and legalization took [expr {[clock seconds] - $start}] s"
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+set report_file $layout_dir/4_cts_timing.rpt
+report_corner_slack "cts"
+report_tns
+report_tns -min
+report_clock_skew
+report_clock_skew -hold
+report_clock_latency
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_file
+report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report_file
+
+# Clock arrival at the registers on clocked port paths and at the SRAMs.
+proc clock_pins_of {pins} {
+  set clock_pins {}
+  foreach pin $pins {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == true"] {
+      dict set clock_pins [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  return [dict values $clock_pins]
+}
+
+# Late arrivals, which the slow corner sets.
+proc arrival_spread {name pins} {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "cts: no clock arrival at the $name"
+  }
+  set arrivals [lsort -real $arrivals]
+  set sum 0.0
+  foreach arrival $arrivals {
+    set sum [expr {$sum + $arrival}]
+  }
+  set mean [expr {$sum / [llength $arrivals]}]
+  puts [format "cts: %-30s %5d clock pins  insertion %6.1f to %6.1f ps, mean %6.1f ps, spread %5.1f ps" \
+    $name [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $mean \
+    [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
+proc on_clock {pins clock_name} {
+  set found {}
+  foreach pin $pins {
+    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] $clock_name] >= 0} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+set clocked_inputs [get_ports {s_vox_* m_map_tready ring_in_* scan_in*}]
+set input_registers [clock_pins_of [get_fanout -from $clocked_inputs -endpoints_only]]
+set output_registers [clock_pins_of [get_fanin -to [all_outputs] -startpoints_only]]
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "name == $sram_clock_pin"]
+foreach clock_name {clk ring_clk} {
+  arrival_spread "$clock_name input registers" [on_clock $input_registers $clock_name]
+  arrival_spread "$clock_name output registers" [on_clock $output_registers $clock_name]
+  arrival_spread "$clock_name all registers" [on_clock [get_pins -hierarchical -filter "is_register_clock == true" *] $clock_name]
+}
+arrival_spread "SRAMs" $sram_clock_pins
+foreach pin $sram_clock_pins {
+  puts [format "cts: %-40s clock arrival %6.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+report_cts -out_file $layout_dir/4_cts_tree.rpt
+
+# -----------------------------------------------------------------------------
+# Outputs
+# -----------------------------------------------------------------------------
+
+puts "cts: [llength [$block getInsts]] instances"
+puts "cts: stage took [expr {[clock seconds] - $stage_start}] s"
+set odb_file $layout_dir/4_cts.odb
+set def_file $layout_dir/4_cts.def
+write_db  $odb_file
+write_def $def_file
+write_record $layout_dir/4_cts.record [concat [corner_entries] \
+  [list [list record $layout_dir/3_place.record] [list odb $odb_file] [list def $def_file]]]
+exit
