@@ -1800,6 +1800,11 @@ module kmb_tb;
       check_counters($sformatf("in-flight trial %0d", trial));
     end
     ring_expect(1'b0, ADDR_SCRATCH, 32'd0, CODE_OK, 1'b1, 32'h5CA7_C4ED);
+
+    // end of the RESET answers after long resets of each domain
+    check_release_windows();
+    queue_cluster(6, LAYOUT_PAIRS, 0, 0);
+    check_counters("after the release windows");
   endtask
 
   task automatic in_flight_access(int trial);
@@ -1833,6 +1838,59 @@ module kmb_tb;
     @(negedge clk);
     #0.2;
     rst_n = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // release windows: RESET answers end with the first snapshot after a reset
+  // ---------------------------------------------------------------------------
+
+  // Each reset synchronizer releases on the second edge of its clock. After a
+  // ring reset the crossing reset falls on ring edge 3, the snapshot request
+  // toggles on edge 4 and its return is copied on edge 7. After a core reset
+  // the ring node's copy of rst_n adds a sync_cell, so the crossing reset
+  // falls on edge 5 and the first copy lands on edge 9. A core-register read
+  // whose header the node registers on an earlier edge is answered RESET.
+  task automatic release_window_read(bit ring_side, int edge_number, output int code);
+    bit [31:0] data;
+    realtime   release_time;
+    wait_idle();
+    ring_wait_drained();
+    @(posedge ring_clk);
+    #0.5;
+    if (ring_side)
+      ring_rst_n = 1'b0;
+    else
+      rst_n = 1'b0;
+    repeat (5) @(posedge ring_clk);
+    #0.5;
+    if (ring_side)
+      ring_rst_n = 1'b1;
+    else
+      rst_n = 1'b1;
+    release_time = $realtime;
+    #(10.0 * edge_number - 7.0);
+    ring_access(1'b0, ADDR_STATUS, 32'd0, code, data);
+    if (int'((last_ring_arrival - release_time + 0.5) / 10.0) != edge_number)
+      fail($sformatf("bench: window read reached the node %0.3f ns after the release, not on edge %0d",
+                     last_ring_arrival - release_time, edge_number));
+  endtask
+
+  task automatic check_release_windows();
+    int last_reset_edge[2];
+    int code;
+    last_reset_edge[0] = 8;
+    last_reset_edge[1] = 6;
+    for (int side = 0; side < 2; side++) begin
+      for (int edge_number = last_reset_edge[side]; edge_number <= last_reset_edge[side] + 1; edge_number++) begin
+        release_window_read(side[0], edge_number, code);
+        if (code != (edge_number == last_reset_edge[side] ? CODE_RESET : CODE_OK))
+          fail($sformatf("STATUS read on ring edge %0d after a %s reset answered %s, expected RESET up to edge %0d and OK after",
+                         edge_number, side ? "ring" : "core", code_name(code), last_reset_edge[side]));
+        else
+          note($sformatf("STATUS read on ring edge %0d after a %s reset answered %s", edge_number,
+                         side ? "ring" : "core", code_name(code)));
+      end
+    end
   endtask
 
   // ===========================================================================
