@@ -196,3 +196,72 @@ proc report_corner_slack {stage} {
   puts "$stage: TNS setup [sta::format_time [sta::total_negative_slack_cmd max] 1] ps, hold [sta::format_time [sta::total_negative_slack_cmd min] 1] ps (all corners)"
   return $lines
 }
+
+# -----------------------------------------------------------------------------
+# Clock arrivals
+# -----------------------------------------------------------------------------
+
+proc clock_pins_of {pins} {
+  set clock_pins {}
+  foreach pin $pins {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == true"] {
+      dict set clock_pins [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  return [dict values $clock_pins]
+}
+
+proc on_clock {pins clock_name} {
+  set found {}
+  foreach pin $pins {
+    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] $clock_name] >= 0} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+# Late arrivals, which the slow corner sets.
+proc arrival_spread {stage name pins} {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "$stage: no clock arrival at the $name"
+  }
+  set arrivals [lsort -real $arrivals]
+  set sum 0.0
+  foreach arrival $arrivals {
+    set sum [expr {$sum + $arrival}]
+  }
+  set mean [expr {$sum / [llength $arrivals]}]
+  puts [format "%s: %-30s %5d clock pins  insertion %6.1f to %6.1f ps, mean %6.1f ps, spread %5.1f ps" \
+    $stage $name [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $mean \
+    [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
+
+# Registers on clocked port paths, all registers and the SRAMs, by clock.
+proc report_clock_arrivals {stage} {
+  set clocked_inputs [get_ports {s_vox_* m_map_tready ring_in_* scan_in*}]
+  set input_registers [clock_pins_of [get_fanout -from $clocked_inputs -endpoints_only]]
+  set output_registers [clock_pins_of [get_fanin -to [all_outputs] -startpoints_only]]
+  set all_registers [get_pins -hierarchical -filter "is_register_clock == true" *]
+  foreach clock_name {clk ring_clk} {
+    arrival_spread $stage "$clock_name input registers" [on_clock $input_registers $clock_name]
+    arrival_spread $stage "$clock_name output registers" [on_clock $output_registers $clock_name]
+    arrival_spread $stage "$clock_name all registers" [on_clock $all_registers $clock_name]
+  }
+  set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $::sram_master" *] \
+    -filter "name == $::sram_clock_pin"]
+  arrival_spread $stage "SRAMs" $sram_clock_pins
+  foreach pin $sram_clock_pins {
+    puts [format "%s: %-40s clock arrival %6.1f ps" $stage [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
+}

@@ -21,9 +21,11 @@ set block [ord::get_db_block]
 set stage_start [clock seconds]
 
 # -----------------------------------------------------------------------------
-# Scan enable and other high-fanout nets
+# Port buffers, scan enable and other high-fanout nets
 # -----------------------------------------------------------------------------
 
+# Every port that switches meets a buffer of its own, not logic.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
@@ -200,64 +202,7 @@ report_clock_latency
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_file
 report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report_file
 
-# Clock arrival at the registers on clocked port paths and at the SRAMs.
-proc clock_pins_of {pins} {
-  set clock_pins {}
-  foreach pin $pins {
-    if {[get_property $pin is_port]} {
-      continue
-    }
-    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == true"] {
-      dict set clock_pins [get_full_name $clock_pin] $clock_pin
-    }
-  }
-  return [dict values $clock_pins]
-}
-
-# Late arrivals, which the slow corner sets.
-proc arrival_spread {name pins} {
-  set arrivals {}
-  foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-      lappend arrivals $arrival
-    }
-  }
-  if {[llength $arrivals] == 0} {
-    error "cts: no clock arrival at the $name"
-  }
-  set arrivals [lsort -real $arrivals]
-  set sum 0.0
-  foreach arrival $arrivals {
-    set sum [expr {$sum + $arrival}]
-  }
-  set mean [expr {$sum / [llength $arrivals]}]
-  puts [format "cts: %-30s %5d clock pins  insertion %6.1f to %6.1f ps, mean %6.1f ps, spread %5.1f ps" \
-    $name [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $mean \
-    [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
-}
-proc on_clock {pins clock_name} {
-  set found {}
-  foreach pin $pins {
-    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] $clock_name] >= 0} {
-      lappend found $pin
-    }
-  }
-  return $found
-}
-set clocked_inputs [get_ports {s_vox_* m_map_tready ring_in_* scan_in*}]
-set input_registers [clock_pins_of [get_fanout -from $clocked_inputs -endpoints_only]]
-set output_registers [clock_pins_of [get_fanin -to [all_outputs] -startpoints_only]]
-set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "name == $sram_clock_pin"]
-foreach clock_name {clk ring_clk} {
-  arrival_spread "$clock_name input registers" [on_clock $input_registers $clock_name]
-  arrival_spread "$clock_name output registers" [on_clock $output_registers $clock_name]
-  arrival_spread "$clock_name all registers" [on_clock [get_pins -hierarchical -filter "is_register_clock == true" *] $clock_name]
-}
-arrival_spread "SRAMs" $sram_clock_pins
-foreach pin $sram_clock_pins {
-  puts [format "cts: %-40s clock arrival %6.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
-}
+report_clock_arrivals "cts"
 report_cts -out_file $layout_dir/4_cts_tree.rpt
 
 # -----------------------------------------------------------------------------

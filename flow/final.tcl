@@ -57,9 +57,12 @@ puts [lindex [split [string trim $stream_log] \n] end]
 set spef_file $layout_dir/6_final.spef
 extract_parasitics -ext_model_file $rc_rules
 write_spef $spef_file
-read_spef $spef_file
+foreach corner $corners {
+  read_spef -corner $corner $spef_file
+}
 
 report_corner_slack "final"
+report_clock_arrivals "final"
 report_tns
 report_tns -min
 report_clock_skew
@@ -84,6 +87,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "final: $cells cells besides $fill fill and decap cells"
+report_design_area
 puts "final: stage took [expr {[clock seconds] - $stage_start}] s"
 write_record $layout_dir/6_final.record [concat [corner_entries] \
   [list [list record $layout_dir/5_2_route.record] [list odb $odb_file] [list def $def_file] \

@@ -83,6 +83,8 @@ $(LAYOUT_DIR)/6_final.gds: flow/final.tcl flow/stream_gds.py $(LAYOUT_SCRIPTS) $
 
 $(LAYOUT_DIR)/6_final.def: $(LAYOUT_DIR)/6_final.gds ;
 
+# The picture is cut to 64 colours, which keeps it near 100 kB.
 routed_picture: $(LAYOUT_DIR)/6_final.def flow/picture.tcl
 	LAYOUT_DEF=$(LAYOUT_DIR)/6_final.def LAYOUT_PICTURE=$(ROUTED_PICTURE) \
 	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit flow/picture.tcl
+	convert $(ROUTED_PICTURE) -resize 75% -colors 64 PNG8:$(ROUTED_PICTURE)
