@@ -1,0 +1,25 @@
+.. ============================================================================
+.. index.rst  Table of layout and sign-off runs
+.. ============================================================================
+
+====
+Runs
+====
+
+Each run that decided something has a record in this folder. The runs are
+given in the following table. WNS and TNS are setup figures at SS and hold is
+the worst hold slack at FF, all in ps. They come from sign-off where a
+sign-off run is named, else from the flow's own timing. Overflow is the
+global router's, DRC count the detailed router's violations unless the
+drc check is named, and area the design area with the SRAMs.
+
+.. table:: Runs
+
+   ===========================  =====================  =======  =======  =====  ========  ==========  =============
+   Run                          Stage reached          WNS      TNS      Hold   Overflow  DRC count   Area (um2)
+   ===========================  =====================  =======  =======  =====  ========  ==========  =============
+   layout_place_a0              3_place (16 contexts)  -16.6    -151.4   n/a    n/a       n/a         54.2% used
+   layout_route_a0, run 1       5_2_route, failed      -31.8    -45.1    15.0   1         22          n/a
+   layout_route_a0, run 1 (b)   6_final, slack         -29.4    -31.3    12.9   1         0           n/a
+   layout_route_a0, run 2       6_final, slack         48.6     0        11.3   0         0           14,627
+   ===========================  =====================  =======  =======  =====  ========  ==========  =============
