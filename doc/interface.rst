@@ -313,9 +313,19 @@ start of a new tile.
 not yet sent to the core, and leaves the core mapping. The ring master must
 send nothing in the first three ``ring_clk`` cycles after ``ring_rst_n``
 rises. A request in the fourth cycle is answered. Core registers are answered
-``RESET`` until the first snapshot after the ring reset, about seven
-``ring_clk`` cycles after ``ring_rst_n`` rises, while ``ID`` and ``SCRATCH``
-are answered ``OK``.
+``RESET`` until the first snapshot after the ring reset, while ``ID`` and
+``SCRATCH`` are answered ``OK``. The windows of ``RESET`` answers are given in
+the following table, counted in ``ring_clk`` edges after the reset pin rises
+just after a ``ring_clk`` edge.
+
+.. table:: End of RESET answers
+
+   ================  ===================  ==============
+   Reset             Last edge of RESET   First edge OK
+   ================  ===================  ==============
+   ``ring_rst_n``    6                    7
+   ``rst_n``         8                    9
+   ================  ===================  ==============
 
 6.3 Overflow Events
 -------------------
