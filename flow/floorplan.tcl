@@ -294,6 +294,25 @@ puts "floorplan: $swapped flops swapped to scan flops"
 global_connect
 
 # -----------------------------------------------------------------------------
+# Release B1 hooks
+# -----------------------------------------------------------------------------
+
+# The revision ties and their nets are dont_touch, because repair would merge
+# the nets of equal ties and leave fewer ties for the metal-only respin to
+# rewire.
+set hook_ties 0
+foreach inst [$block getInsts] {
+  if {[string match $revision_tie_pattern [$inst getName]]} {
+    $inst setDoNotTouch 1
+    [[$inst findITerm [expr {[string match TIEHI* [[$inst getMaster] getName]] ? "H" : "L"}]] getNet] setDoNotTouch 1
+    incr hook_ties
+  }
+}
+if {$hook_ties != 8} {
+  error "floorplan: $hook_ties revision ties found, 8 expected"
+}
+
+# -----------------------------------------------------------------------------
 # Outputs
 # -----------------------------------------------------------------------------
 

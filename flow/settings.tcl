@@ -78,6 +78,9 @@ set scan_swap {
   DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
   DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
+# revision ties of the release-B1 hooks
+set revision_tie_pattern {u_ring_node.u_revision_tie_*}
+
 # reset synchronizers stay plain
 set scan_exempt_masters {DFFASRHQNx1_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_SL}
 
