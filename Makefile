@@ -212,7 +212,7 @@ mutants:
 # counted as failed without a run.
 CI_STEPS    := function mutants synth check-sdc place floorplan_check \
                check-chains check-shift check-vt check-spares check-reset-x \
-               check-flow-fails eq early
+               check-hooks check-hooks-fails check-flow-fails eq early
 CI_NEEDED   := synth place
 
 ci: | build-folder

@@ -20,11 +20,11 @@ SHIFT_CYCLES    := 2000
 
 .PHONY: checks checks-fails check-chains check-chains-fails check-shift check-shift-fails \
         check-reset-x check-reset-x-fails check-vt check-vt-fails check-spares check-spares-fails \
-        check-clocks check-clocks-fails check-flow-fails
+        check-clocks check-clocks-fails check-flow-fails check-hooks check-hooks-fails
 
-checks:       check-chains check-shift check-reset-x check-vt check-spares check-clocks
+checks:       check-chains check-shift check-reset-x check-vt check-spares check-clocks check-hooks
 checks-fails: check-chains-fails check-shift-fails check-reset-x-fails check-vt-fails \
-              check-spares-fails check-clocks-fails check-flow-fails
+              check-spares-fails check-clocks-fails check-flow-fails check-hooks-fails
 
 # -----------------------------------------------------------------------------
 # Runs
@@ -219,3 +219,16 @@ check-flow-fails: $(UNCONSTRAINED)/func.sdc $(MISSING_PORT)/func.sdc $(OVERLAP)/
 	@{ $(call record,netlist,$(SYNTH_DIR)/kmb.v); $(call record,sdc,$(CHECK_SDC)); \
 	   $(call record,odb,$(SUPPLY)/1_floorplan.odb); } > $(SUPPLY)/1_floorplan.record
 	$(call expect_failure,$(SUPPLY)/pdn.log,env $(FLOW_INPUTS) LAYOUT_DIR=$(SUPPLY) SDC_FUNC=$(CHECK_SDC) PLATFORM_DIR=$(PLATFORM_HOME) $(PNR_CMD) flow/pdn.tcl,supply pins are unconnected)
+
+# -----------------------------------------------------------------------------
+# Release B1 hooks
+# -----------------------------------------------------------------------------
+
+check-hooks:
+	$(call run_check,$(CHECKS_DIR)/hooks.log,tclsh checks/hooks.tcl $(CHECK_NETLIST))
+
+# The netlist loses revision tie 0, as placement repair once removed it.
+check-hooks-fails:
+	@mkdir -p $(CHECKS_DIR)/hooks
+	@sed '/u_revision_tie_0 /d' $(CHECK_NETLIST) > $(CHECKS_DIR)/hooks/bad.v
+	$(call expect_failure,$(CHECKS_DIR)/hooks/check.log,tclsh checks/hooks.tcl $(CHECKS_DIR)/hooks/bad.v,^FAIL revision-ties)
