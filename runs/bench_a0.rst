@@ -54,7 +54,39 @@ survived:
    survivor 102 (control): rtl/reset_sync.sv:35: u_ring_pin_reset.rst_n_in stuck at 1
    survivor 108 (control): rtl/vox_in.sv:179: out_valid_q inverted in out_free
 
-These survivors are open until the bench has better tests for them.
+Each survivor was then worked through against the specification, and the
+bench gained one check. The run was repeated as
+``signoff run signoff/kmb.toml --only lock,design,bench,coverage,mutants``
+on the RTL with per-lane bank selects, with the result in the following
+table.
+
+.. table:: Survivors after the second run
+
+   ========  =========  =====================================================
+   Mutant    Result     Reason
+   ========  =========  =====================================================
+   12        caught     ``core_pulse`` now checks the ring edge at which
+                        ``RESET`` answers end after a core and a ring reset
+                        (edges 9 and 7); the mutant ends them one edge early
+   6         survives   bit 0 of the round-robin mask is set only by reset
+                        and cleared by any grant, so the mutant acts on one
+                        grant after reset; the word is taken by address and
+                        no cycle count is promised
+   8         survives   the inverted request still completes a snapshot every
+                        three ring cycles, each consistent and fresher than
+                        the 60 ns bound
+   102       survives   acts only with ``test_mode`` at 1, where the ring
+                        half's registered reset covers the core half
+   108       survives   ``out_free`` differs only while ``load_ready`` is 0,
+                        and ``out_valid_q`` is then always 0; the proof did
+                        not finish within its minute
+   ========  =========  =====================================================
+
+The second run caught 93.3% of the mutants over all modules and 90.0% in
+control logic. Coverage stayed at 100% of lines and 99.4% of branches; the
+two branches not reached are the test-mode arm of a reset synchronizer and
+one arm of the voxel input's flush. Bench time was 7.9 s. The four remaining
+survivors are listed as weaknesses of the bench, not answered by a test.
 
 The throughput figures of the ``workload`` run, with the goals of the
 specification rescaled to 24 contexts, are given in the following table.
