@@ -73,10 +73,8 @@ report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {
 
 puts "grt: [llength [$block getInsts]] instances"
 puts "grt: stage took [expr {[clock seconds] - $stage_start}] s"
-set odb_file   $layout_dir/5_1_grt.odb
-set guide_file $layout_dir/5_1_grt.guide
-write_guides $guide_file
+set odb_file $layout_dir/5_1_grt.odb
 write_db $odb_file
 write_record $layout_dir/5_1_grt.record [concat [corner_entries] \
-  [list [list record $layout_dir/4_cts.record] [list odb $odb_file] [list guide $guide_file]]]
+  [list [list record $layout_dir/4_cts.record] [list odb $odb_file]]]
 exit

@@ -8,9 +8,8 @@ source [file join [file dirname [info script]] common.tcl]
 # Inputs
 # -----------------------------------------------------------------------------
 
-set grt_odb    $layout_dir/5_1_grt.odb
-set guide_file $layout_dir/5_1_grt.guide
-check_record $layout_dir/5_1_grt.record [list $netlist $sdc_file $grt_odb $guide_file]
+set grt_odb $layout_dir/5_1_grt.odb
+check_record $layout_dir/5_1_grt.record [list $netlist $sdc_file $grt_odb]
 
 read_corner_libraries
 read_db $grt_odb
@@ -45,7 +44,7 @@ puts "route: $fill_count fill and decap cells"
 set drc_file $layout_dir/5_2_route_drc.rpt
 set start [clock seconds]
 detailed_route -output_drc $drc_file -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -droute_time_limit $route_time_limit -verbose 1
+  -top_routing_layer $max_routing_layer -verbose 1
 puts "route: detailed route took [expr {[clock seconds] - $start}] s"
 
 set violations 0

@@ -171,7 +171,6 @@ foreach vt {R L SL} {
     lappend fill_masters ${size}_ASAP7_75t_$vt
   }
 }
-set route_time_limit  3600
 
 # -----------------------------------------------------------------------------
 # Final
