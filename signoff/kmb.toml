@@ -40,6 +40,39 @@ stage  = "layout"
 reason = "scan flops and chains are added by the layout flow; the RTL ties scan_out low"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_map_tdata[27]", "m_map_tdata[28]", "m_map_tdata[29]", "m_map_tdata[30]",
+          "m_map_tdata[31]", "m_map_tdata[32]", "m_map_tdata[33]", "m_map_tdata[34]",
+          "m_map_tdata[35]", "m_map_tdata[36]", "m_map_tdata[37]", "m_map_tdata[38]",
+          "m_map_tdata[39]", "m_map_tdata[40]", "m_map_tdata[41]", "m_map_tdata[42]",
+          "m_map_tdata[43]", "m_map_tdata[44]", "m_map_tdata[45]", "m_map_tdata[46]",
+          "m_map_tdata[47]", "m_map_tdata[48]", "m_map_tdata[49]", "m_map_tdata[50]",
+          "m_map_tdata[51]", "m_map_tdata[52]", "m_map_tdata[53]", "m_map_tdata[54]",
+          "m_map_tdata[55]", "m_map_tdata[56]", "m_map_tdata[57]", "m_map_tdata[58]",
+          "m_map_tdata[59]", "m_map_tdata[60]", "m_map_tdata[61]", "m_map_tdata[62]",
+          "m_map_tdata[63]", "m_map_tkeep[4]", "m_map_tkeep[5]", "m_map_tkeep[6]",
+          "m_map_tkeep[7]"]
+reason = "a map beat carries one record in its low slot; the record's reserved bits and the high slot are 0 by the interface's record format"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_vox_tdata[31]", "s_vox_tdata[63]"]
+reason = "bit 31 of each voxel slot is reserved and ignored by the interface's voxel format"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The static drop is judged at the slow corner of the specification's targets
+# (0.63 V), where the 2.5% budget is smallest in millivolts.
+[power]
+corner = "SS"
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 
