@@ -22,4 +22,6 @@ drc check is named, and area the design area with the SRAMs.
    layout_route_a0, run 1       5_2_route, failed      -31.8    -45.1    15.0   1         22          n/a
    layout_route_a0, run 1 (b)   6_final, slack         -29.4    -31.3    12.9   1         0           n/a
    layout_route_a0, run 2       6_final, slack         48.6     0        11.3   0         0           14,627
+   layout_route_a0, run 2       full sign-off, FAIL    48.6     0        11.3   0         0 (drc)     14,627
+   layout_route_a0, run 3       full sign-off, FAIL    42.4     0        12.5   0         0 (drc)     14,627
    ===========================  =====================  =======  =======  =====  ========  ==========  =============

@@ -131,9 +131,89 @@ Cells include taps, spares and the 12 SRAMs, and leave out fill.
    6_final      23        46,861    design area 14,627 um2, 56% utilization
    ===========  ========  ========  ============================================
 
-6 Open Points
+6 Run 3, the A0 Database
+========================
+
+Run 3 took the same netlist as run 2 and the committed flow, which no longer
+writes a guide file. The flow was rebuilt from the floorplan, because its
+settings changed. Timing repair runs on eight threads and does not repeat
+exactly, so run 3 differs from run 2 in detail (CTS setup WNS 20.0 ps
+against 25.3 ps). Run 3 is the A0 database: build/layout/6_final.def
+(SHA-256 starting e8eb1162a951) and 6_final.gds (6b7cb2f46c63).
+
+The stage times and figures of run 3 are given in the following table.
+
+.. table:: Stages, run 3
+
+   ===========  ========  ========  ============================================
+   Stage        Time (s)  Cells     Notes
+   ===========  ========  ========  ============================================
+   1_floorplan  6         38,775
+   2_pdn        3         38,775
+   3_place      18        42,190    setup WNS 26.6 ps (SS, placement)
+   4_cts        32        46,178    2,678 hold buffers, setup WNS 20.0 ps
+   5_1_grt      23        46,906    740 hold buffers more, setup WNS 24.3 ps
+   5_2_route    17        46,906    65,888 fill and decap cells, 0 violations
+   6_final      22        46,906    setup WNS 35.2 ps (SS), hold 12.8 ps (FF)
+   ===========  ========  ========  ============================================
+
+Global route reported one gcell edge at full capacity (15 of 15 tracks) near
+(148, 55) um and ended without an overflow error. The clock arrivals after
+routing were within 0.5 ps of run 2's (clk registers 243.3 to 266.1 ps, SRAMs
+259.5 to 266.1 ps).
+
+7 Full Sign-off
+===============
+
+``signoff run signoff/kmb.toml`` ran on run 2's DEF (``-j 4``, 51 minutes)
+and on run 3's (``-j 8``, 29 minutes). The results are given in the
+following table.
+
+.. table:: Full sign-off
+
+   ===========  ==========================================  ======================
+   Check        Run 2                                       Run 3
+   ===========  ==========================================  ======================
+   structure    fail: 41 constant outputs and 2 unread      pass
+                inputs not listed under [[allow]]
+   record       error: runs/signoff.csv has no row for kmb  error, the same
+   drc          pass, 0 violations (59 of 294 windows)      pass, 0 violations
+   lvs          pass                                        pass
+   routing      pass, 0 router violations                   pass
+   slack        pass, setup 48.6 ps, hold 11.3 ps           pass, setup 42.4 ps, hold 12.5 ps
+   ir           pass, 0.70% drop                            pass, 0.85% drop (SS)
+   Verdict      FAIL (27 passed)                            FAIL (28 passed)
+   ===========  ==========================================  ======================
+
+Every other check passed in both runs, or does not apply (antenna, frozen,
+rebuilt, levels, faults). Between the runs the sign-off configuration gained
+the [[allow]] entries for the reserved port bits and judges the static drop
+at SS. The record check needs one run with ``--record`` and the committed
+runs/signoff.csv that it writes. Run 3's DRC left 25,772 markers in 16 rules
+that stock blocks break too, which are not judged, and read 59 of the die's
+294 windows.
+
+The sign-off slack of run 3 for each mode and corner is given in the
+following table (ps). No endpoint missed, so every TNS is 0.
+
+.. table:: Sign-off slack, run 3
+
+   ==============  =======  =======
+   Mode, corner    Setup    Hold
+   ==============  =======  =======
+   func, SS        42.4     38.7
+   func, FF        235.6    12.5
+   shift, SS       653.1    38.7
+   shift, FF       802.7    12.5
+   ==============  =======  =======
+
+Sign-off measured a clock skew of 15.5 ps, a port skew of 8.7 ps, a clock
+latency of 236 ps and a clock slew of 24.2 ps at the registers.
+
+8 Open Points
 =============
 
-The full sign-off of run 2 is recorded in the run table. Hold at FF has 11 ps
-of margin, mostly on scan shift paths between neighbouring flops, which take
-about 3,400 hold buffers.
+Hold at FF has about 12 ps of margin, mostly on scan shift paths between
+neighbouring flops, which take about 3,400 hold buffers. A rebuild of the
+same netlist does not repeat the layout exactly, so each rebuilt database
+needs its own sign-off run.
