@@ -239,6 +239,19 @@ ci: | build-folder
 # Sign-off
 # -----------------------------------------------------------------------------
 
-.PHONY: signoff
-signoff: synth route
-	signoff run -j $(THREADS) signoff/kmb.toml
+.PHONY: signoff final-checks
+
+# The project's own checks on the routed design.
+FINAL_CHECKS := CHECK_DEF_FILE=$(LAYOUT_DIR)/6_final.def CHECK_NETLIST=$(LAYOUT_DIR)/6_final.v \
+                CHECK_CTS_ODB=$(LAYOUT_DIR)/6_final.odb CHECK_SPEF=$(LAYOUT_DIR)/6_final.spef
+
+final-checks: final
+	$(MAKE) --no-print-directory checks $(FINAL_CHECKS)
+
+# The whole flow to GDS, the sign-off command, then the project's own checks.
+# Both run even when the first fails, and the target fails if either does.
+signoff: final
+	@status=0; \
+	signoff run -j $(THREADS) signoff/kmb.toml --out $(SIGNOFF_OUT)/kmb || status=1; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
+	exit $$status
