@@ -17,5 +17,6 @@ SIM_ZERO_DELAY ?= -nospecify
 # scripts that hold the tools' own options
 SYNTH_SCRIPT := tools/synth.tcl
 EQ_SCRIPT    := tools/equiv.sh
+CTS_HOOK     := $(abspath tools/hooks/cts.tcl)
 
-export SYNTH_CMD PNR_CMD SIM_CMD EQ_CMD THREADS
+export SYNTH_CMD PNR_CMD SIM_CMD EQ_CMD THREADS CTS_HOOK
