@@ -54,9 +54,15 @@ puts "cts: [llength $sram_clocks] SRAM clock pins taken off clk"
 # Clock trees
 # -----------------------------------------------------------------------------
 
+# The tool hook may add options of its own tree builder, such as a skew bound.
+set clock_tree_options {}
+if {[info exists ::env(CTS_HOOK)]} {
+  source $::env(CTS_HOOK)
+}
+
 set start [clock seconds]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_buffer $clock_leaf_buffer -max_skew $clock_max_skew
+  -sink_clustering_buffer $clock_leaf_buffer {*}$clock_tree_options
 puts "cts: clock_tree_synthesis took [expr {[clock seconds] - $start}] s"
 
 # The port behind a clock net, through buffers and inverters only, or ""

@@ -69,7 +69,7 @@ grt:   $(LAYOUT_DIR)/5_1_grt.odb
 route: $(LAYOUT_DIR)/5_2_route.odb
 final: $(LAYOUT_DIR)/6_final.gds
 
-$(LAYOUT_DIR)/4_cts.odb: flow/cts.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/3_place.odb
+$(LAYOUT_DIR)/4_cts.odb: flow/cts.tcl $(CTS_HOOK) $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/3_place.odb
 	$(PNR_CMD) flow/cts.tcl 2>&1 | tee $(LAYOUT_DIR)/4_cts.log; test $${PIPESTATUS[0]} -eq 0
 
 $(LAYOUT_DIR)/5_1_grt.odb: flow/grt.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/4_cts.odb
