@@ -60,13 +60,9 @@ arrival, SS).
 
 In run 1 the detailed router ended with 22 violations (shorts, spacing and
 end-of-line keep-out on M5 and M4) at the top and bottom die edges. Each
-involved a ring or scan pin and VDD or VSS:
-
-::
-
-   srcs: net:ring_in_data[12] net:VDD
-   srcs: net:scan_in[1] net:VSS
-   [WARNING DRT-9910] 22 violations are left after 16 rounds
+involved a ring or scan pin and VDD or VSS (for example ``ring_in_data[12]``
+against VDD and ``scan_in[1]`` against VSS). The router's own lines are
+quoted in the tools' log excerpts (``tools/log_excerpts.rst``, section 1).
 
 The M5 straps of the power grid ran to the die edge, across the M5 pins
 placed there before the grid. The straps now stop at the core edge. The
