@@ -491,6 +491,30 @@ netlist, and the die area then joins the sign-off limits. The utilization
 that the sign-off run reports also counts the tap cells, so it reads slightly
 above the floorplan's figure.
 
+9.1.1 RTL Freeze
+~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 1a2ffdb, with ``NUM_CONTEXTS`` at 24. Later RTL
+changes need a reason from a report, a review or a failing test. The outline
+that the floorplan derived from that netlist (``runs/layout_route_a0.rst``,
+run 3) is given in the following table.
+
+.. table:: Outline at RTL freeze
+
+   ===============================  ==========================================
+   Item                             Value
+   ===============================  ==========================================
+   Synthesized cells                34,834, 4,960.8 um2 of plain flops
+   Cells with scan flops counted    about 5,490 um2
+   SRAMs                            8,426.9 um2 (LEF outlines)
+   Starting utilization             53.15%
+   Core                             198.72 x 131.76 um (26,183.3 um2)
+   Die                              200.88 x 133.92 um (26,901.8 um2)
+   ===============================  ==========================================
+
+The configuration of the sign-off command holds the die to these figures as
+goals (``die_width_um``, ``die_height_um``), beside the locked limits.
+
 9.2 SRAM Rows
 -------------
 

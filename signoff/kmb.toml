@@ -145,3 +145,20 @@ max    = 10667
 [[goal]]
 figure = "bench_cycles_per_probe"
 max    = 1.333
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------------------
+
+# The die that the floorplan derived at RTL freeze from 53% starting
+# utilization; B1 keeps it.
+
+[[goal]]
+figure = "die_width_um"
+min    = 200.87
+max    = 200.89
+
+[[goal]]
+figure = "die_height_um"
+min    = 133.91
+max    = 133.93
