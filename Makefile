@@ -203,7 +203,7 @@ early-synth: $(SYNTH_DIR)/kmb.v
 
 .PHONY: function mutants ci
 function:
-	signoff run -j $(THREADS) signoff/kmb.toml --only lock,design,bench --out $(SIGNOFF_OUT)/kmb.function
+	signoff run -j $(THREADS) signoff/kmb.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/kmb.function
 
 mutants:
 	signoff run -j $(THREADS) signoff/kmb.toml --only mutants --out $(SIGNOFF_OUT)/kmb.mutants
