@@ -246,7 +246,7 @@ FINAL_CHECKS := CHECK_DEF_FILE=$(LAYOUT_DIR)/6_final.def CHECK_NETLIST=$(LAYOUT_
                 CHECK_CTS_ODB=$(LAYOUT_DIR)/6_final.odb CHECK_SPEF=$(LAYOUT_DIR)/6_final.spef
 
 final-checks: final
-	$(MAKE) --no-print-directory checks $(FINAL_CHECKS)
+	$(MAKE) --no-print-directory checks check-floorplan check-floorplan-fails $(FINAL_CHECKS)
 
 # The whole flow to GDS, the sign-off command, then the project's own checks.
 # Both run even when the first fails, and the target fails if either does.

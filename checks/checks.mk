@@ -20,7 +20,8 @@ SHIFT_CYCLES    := 2000
 
 .PHONY: checks checks-fails check-chains check-chains-fails check-shift check-shift-fails \
         check-reset-x check-reset-x-fails check-vt check-vt-fails check-spares check-spares-fails \
-        check-clocks check-clocks-fails check-flow-fails check-hooks check-hooks-fails
+        check-clocks check-clocks-fails check-flow-fails check-hooks check-hooks-fails \
+        check-floorplan check-floorplan-fails
 
 checks:       check-chains check-shift check-reset-x check-vt check-spares check-clocks check-hooks
 checks-fails: check-chains-fails check-shift-fails check-reset-x-fails check-vt-fails \
@@ -232,3 +233,18 @@ check-hooks-fails:
 	@mkdir -p $(CHECKS_DIR)/hooks
 	@sed '/u_revision_tie_0 /d' $(CHECK_NETLIST) > $(CHECKS_DIR)/hooks/bad.v
 	$(call expect_failure,$(CHECKS_DIR)/hooks/check.log,tclsh checks/hooks.tcl $(CHECKS_DIR)/hooks/bad.v,^FAIL revision-ties)
+
+# -----------------------------------------------------------------------------
+# Floorplan targets on the routed design
+# -----------------------------------------------------------------------------
+
+check-floorplan:
+	$(call run_check,$(CHECKS_DIR)/floorplan.log,env CHECK_DEF=$(CHECK_DEF_FILE) $(CHECK_TOOL) -exit checks/floorplan_check.tcl)
+
+# One signal segment of the routed DEF moves from M7 to M8.
+check-floorplan-fails:
+	@mkdir -p $(CHECKS_DIR)/floorplan
+	@awk '/^NETS / { nets = 1 } nets && !done && / NEW M7 / { sub(/ NEW M7 /, " NEW M8 "); done = 1 } { print }' \
+	  $(CHECK_DEF_FILE) > $(CHECKS_DIR)/floorplan/bad.def
+	@grep -q ' NEW M8 ' $(CHECKS_DIR)/floorplan/bad.def
+	$(call expect_failure,$(CHECKS_DIR)/floorplan/check.log,env CHECK_DEF=$(CHECKS_DIR)/floorplan/bad.def CHECK_FLOORPLAN_DEF=$(LAYOUT_DIR)/1_floorplan.def $(CHECK_TOOL) -exit checks/floorplan_check.tcl,^FAIL routing-layers)

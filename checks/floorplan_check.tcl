@@ -280,20 +280,29 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# Signal wires are read from the DEF's NETS section, where each segment
+# names its layer after ROUTED or NEW.
 set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [$limit getRoutingLevel]} {
+set handle [open $placed_def r]
+set in_nets 0
+while {[gets $handle line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    break
+  } elseif {$in_nets} {
+    foreach {match layer_name} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)} $line] {
+      set layer [$tech findLayer $layer_name]
+      if {$layer eq "NULL"} {
+        error "floorplan check: unknown layer $layer_name in the NETS section"
+      }
+      if {[$layer getRoutingLevel] > [$limit getRoutingLevel]} {
         incr high_wires
       }
     }
   }
 }
+close $handle
 verdict routing-layers [expr {$top_layer ne "NULL" && [$top_layer getRoutingLevel] <= [$limit getRoutingLevel] && [llength $high_pins] == 0 && $high_wires == 0}] \
   "signal layers $min_routing_layer to $max_routing_layer (limit M7), [llength $high_pins] pins and $high_wires wires above M7"
 
