@@ -45,7 +45,8 @@ Global placement (timing driven, density 0.62) ended at an overflow of 0.0995
 in 17 s. The flow added 32 spare groups (6 in pin channels) with 898 cells,
 and stitched nine clk chains of 703 to 710 flops and one ring_clk chain of 188.
 Repair inserted 24 buffers, and legalization left 54.2% utilization. The
-figure runs/layout_placed.png shows this run.
+figure runs/layout_placed.png now shows the placement of run 3 of the
+routed record at 24 contexts (``runs/layout_route_a0.rst``), not this run.
 
 The worst setup paths at SS in ``func``, with estimated placement
 parasitics, are given in the following table.
