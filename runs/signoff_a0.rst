@@ -1,0 +1,67 @@
+.. ============================================================================
+.. signoff_a0.rst  Full sign-off of the routed A0
+.. ============================================================================
+
+=====================================
+Run: Full Sign-off of the Routed A0
+=====================================
+
+1 Run
+=====
+
+``signoff run -j 8 signoff/kmb.toml --record`` ran on the routed A0 of run 3
+in ``runs/layout_route_a0.rst`` (``build/layout/6_final.def``, SHA-256
+starting e8eb1162a951, and its GDS), the netlist of the RTL frozen at commit
+1a2ffdb, both modes and the SS, TT and FF corners. It wrote
+``runs/signoff.csv``, the record of its main figures that later runs are held
+to. It took 25 minutes of wall time on eight jobs. The die goals of the
+outline at RTL freeze were added to the configuration after this run began,
+so it judged four goals, not six.
+
+The verdict line was:
+
+::
+
+   SIGNOFF PASS kmb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+2 Figures
+=========
+
+The main figures of the run are given in the following table. Figures on
+paths through the SRAM rest on its typical-only view and are estimates, and
+so are power and drop, which take the SRAM's power from its Liberty and the
+3 mW of the specification.
+
+.. table:: Sign-off figures
+
+   ================================  ==============================================
+   Figure                            Value
+   ================================  ==============================================
+   Setup slack, func, SS, TT, FF     +42.4, +180.3, +235.6 ps
+   Hold slack, func, SS, TT, FF      +38.7, +24.2, +12.5 ps
+   Setup slack, shift, SS, FF        +653.1, +802.7 ps
+   Hold slack, shift, SS, FF         +38.7, +12.5 ps
+   Clock skew, latency, slew         15.5 ps, 236.3 ps, 24.2 ps
+   Port skew                         8.7 ps
+   Router violations, DRC markers    0, 0 (25,772 in rules that stock blocks break)
+   Power at SS, workload             82.6 mW (72.3 mW in the SRAMs)
+   Static drop at SS                 0.85% (5.37 mV), limit 2.5%
+   Synthesized, placed cells         34,834, 42,965
+   Utilization (sign-off)            55.9%, taps counted
+   Die                               200.88 x 133.92 um
+   Coverage, lines and branches      100.0%, 99.4%
+   Mutants, all and control          93.3%, 90.0%
+   Tile time, cycles a probe         6,974 cycles, 1.007
+   ================================  ==============================================
+
+3 What Was Not Judged
+=====================
+
+The run left these out, as its notes say. DRC ran on 59 of the die's 294
+windows. LVS traced metal and vias to the cell pins and extracted no device,
+and took the SRAMs as black boxes. The crossing check verified structure only
+and took the ``ring_id`` and ``rst_n`` entries on their reasons. Equivalence
+and the RTL comparison held ``scan_en`` at 0 and did not compare the scan
+outputs. Shift mode was not searched for crossings. The shift simulation
+through every chain, the reset X check and the other project checks are run
+by ``make final-checks``, outside this command.
