@@ -19,7 +19,7 @@ drc check is named, and area the design area with the SRAMs.
    Run                          Stage reached          WNS      TNS      Hold   Overflow  DRC count   Area (um2)
    ===========================  =====================  =======  =======  =====  ========  ==========  =============
    layout_place_a0              3_place (16 contexts)  -16.6    -151.4   n/a    n/a       n/a         54.2% used
-   bank_slice lanes (24 ctx)    3_place                26.6     0        n/a    n/a       n/a         n/a
+   place_select_fanout_a0       3_place (24 contexts)  26.6     0        n/a    n/a       n/a         n/a
    layout_route_a0, run 1       5_2_route, failed      -31.8    -45.1    15.0   1         22          n/a
    layout_route_a0, run 1 (b)   6_final, slack         -29.4    -31.3    12.9   1         0           n/a
    layout_route_a0, run 2       6_final, slack         48.6     0        11.3   0         0           14,627
