@@ -51,7 +51,7 @@ The placed timing of the two runs is given in the following table.
    Class                              Before      After
    =================================  ==========  ==========
    Worst of all (WNS)                 -127.8      +26.6
-   TNS                                -9,324      0
+   TNS                                not kept    0
    Bank step 1 (SRAM to context)      +6.3        +52.3
    Bank step 2 (context to SRAM)      +1.4        +26.6
    Sort                               -17.6       +106.6
