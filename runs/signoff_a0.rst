@@ -65,3 +65,31 @@ and the RTL comparison held ``scan_en`` at 0 and did not compare the scan
 outputs. Shift mode was not searched for crossings. The shift simulation
 through every chain, the reset X check and the other project checks are run
 by ``make final-checks``, outside this command.
+
+4 The Project's Own Checks
+==========================
+
+The project's checks (``make final-checks``, with the routed DEF, netlist,
+database and SPEF of the same run) gave the results in the following table.
+Each of them was also seen to fail on its bad input in the same session.
+
+.. table:: Own checks on the routed A0
+
+   ==================  ======  ================================================
+   Check               Result  Figures
+   ==================  ======  ================================================
+   floorplan           pass    utilization 53.15%, die 200.880 x 133.920 um
+                               (3:2), keep-out empty, 246 pins on their edges,
+                               12 SRAMs in R0/MY pairs, no signal above M7
+   chains              pass    7,317 scan flops on 10 chains (785 to 793 on
+                               clk, 188 on ring_clk), 76 spare flops included
+   shift               pass    every chain shifted, 7,317 flops in all
+   reset X             pass    no unknown control output in 660 samples, RTL
+                               and synthesized netlist, ``m_map_tready`` low
+   Vt                  pass    SLVT 5.19%, LVT 16.82%, RVT 77.99% of 42,965
+   spares              pass    37 groups, 1,038 cells (2.42%), farthest cell
+                               20.58 um from a group
+   clocks              pass    clk skew 16.6 ps (SS), port registers within
+                               4.6 ps of the mean, SRAMs 3.6 to 12.4 ps after it
+   hooks               pass    the five release-B1 hooks and 8 revision ties
+   ==================  ======  ================================================
