@@ -234,7 +234,10 @@ asserted, or leaves its own reset, until the first status snapshot taken
 after both domains have left reset. An access that meets a core reset is
 therefore never lost silently. The ring node sees ``rst_n`` about two
 ``ring_clk`` cycles after it falls. In that window a read of a core register
-is answered ``OK`` with the last snapshot.
+is answered ``OK`` with the last snapshot. If the core reset falls within the
+setup window of the ring side's copy of a snapshot, that copy can mix bits of
+the snapshot before the reset and of the cleared one, and a read in the same
+window returns it with ``OK``.
 
 5.3 Register Map
 ----------------
