@@ -18,10 +18,14 @@ a second review of the reset scheme, after the fix of DR-4.
 
 Section numbers in the table refer to the specification unless the interface
 is named. A test is a run of the top-level testbench, chosen with
-``+test=NAME``. A run is a step of the flow or one of the project's own
-scripts, and names its record under ``runs/``. "Planned" means that the test
-or run does not exist yet. Every named test passes on the RTL in the run
-recorded in ``runs/bench_a0.rst``.
+``+test=NAME``. A run is a step of the flow, the sign-off command or one of
+the project's own checks, and names its record under ``runs/``. "Planned"
+means that the test or run does not exist yet. Every named test passes on the
+RTL in the run recorded in ``runs/bench_a0.rst``. Figures of the routed
+release A0 come from its sign-off run (``runs/signoff_a0.rst``), which passed,
+and from the project's checks on the same database, recorded in section 4 of
+that record. Paths through the SRAM rest on its typical-only timing view and
+are estimates.
 
 The findings are listed in the following table.
 
@@ -80,8 +84,13 @@ The findings are listed in the following table.
      - serious
      - The ``clock_gate`` wrapper ORs its domain's synchronized reset into the
        enable (section 6.1).
-     - Planned: the four-state reset simulation with ``m_map_tready`` low, and
-       the sign-off gate-level runs from all ones and from random starts.
+     - The reset X check (``make check-reset-x``) with ``m_map_tready`` low
+       from power-up, on the RTL and the synthesized netlist: no unknown on
+       any control output in 660 samples (``runs/signoff_a0.rst``). It
+       failed on a map writer without the reset of ``out_last_q``
+       (``runs/checks_first_runs.rst``). The sign-off gate-level runs passed
+       every test from three random starts and from all ones, on the
+       synthesized and the final netlists (``runs/signoff_a0.rst``).
    * - DR-6
      - Beats {A, B}, {C, -}, {D, E} with ``tlast`` gave entries A, B, C,
        stale, D, E and a count of 5, so a stale entry was sorted and E was
@@ -107,8 +116,9 @@ The findings are listed in the following table.
        the instances.
      - serious
      - 36 groups of 28 cells (section 11).
-     - Planned: the spare-cell script counts spares against all instances on
-       the placed database.
+     - The spare check (``make check-spares``) on the routed A0: 37 groups
+       and 1,038 spare cells, 2.42% of the 42,965 instances
+       (``runs/signoff_a0.rst``).
    * - DR-9
      - Pin channels about 43 um apart get no grid point, so a cell at a
        channel's end lies about 50 um from a group. The centre of a 35 um
@@ -116,8 +126,10 @@ The findings are listed in the following table.
      - serious
      - One group in the middle of each pin channel, and the rest on a grid of
        at most 28 um (section 11).
-     - Planned: the spare-cell script measures each cell's distance to its
-       nearest group, and is seen to fail once with one group removed.
+     - The spare check on the routed A0: every cell within 20.58 um of a
+       group (``runs/signoff_a0.rst``). With group g12 removed it failed, the
+       farthest cell then 39.65 um away and 13 cells beyond 25 um
+       (``runs/checks_first_runs.rst``).
    * - DR-10
      - In a 256-voxel tile every probe's first bank step reads entry 63 or
        191, which lie in two banks. Without sharing those banks carry two
@@ -146,7 +158,12 @@ The findings are listed in the following table.
      - minor
      - The role multiplexer line of the bank-step budget includes the hop
        (section 12.1).
-     - Planned: placed timing reports the worst path of each step cycle.
+     - Placed timing at SS reports each step cycle as a class: bank step 1
+       +52.3 ps and bank step 2 +26.6 ps with ideal clocks
+       (``runs/place_select_fanout_a0.rst``). After routing, the worst setup
+       path of the block is a step-1 path, SRAM to context, at +42.4 ps
+       (``runs/signoff_a0.rst``). The sign-off run gives no separate figure
+       for step 2.
    * - DR-13
      - The ring has no ready signal, and the node is held for two ring edges
        after its reset releases, so a packet in those cycles was lost
@@ -161,8 +178,11 @@ The findings are listed in the following table.
        which made an unbounded crossing.
      - minor
      - Those ports are timed against ``ring_clk``.
-     - Planned: the early sign-off run's constraint and crossing checks in
-       both modes.
+     - The sign-off sdc and constrained checks passed in ``func`` and
+       ``shift``, with every port delayed and every path between the clocks
+       timed or bounded in both modes, and the crossings check passed in
+       ``func`` (``runs/signoff_a0.rst``). The crossings check does not
+       search ``shift``.
    * - DR-15
      - B1's sticky overflow flag had no reset term, and the route from
        ``vox_in`` to the status register was left out of the gate count.
@@ -171,21 +191,28 @@ The findings are listed in the following table.
        uses a spare flop on an ungated leaf, and takes spare buffers on the
        route, about ten cells in all (section 13).
      - Planned: the B1 gate count, and gate-level simulation of B1 from all
-       ones.
+       ones. Release B1 has not been started. The hooks that it needs are
+       present in the routed A0 (hook check, ``runs/signoff_a0.rst``).
    * - DR-16
      - The bank-step budget under-counted flop clock to output, setup, the
        SRAM hold buffers and the 180 um return bus.
      - minor
      - The budget uses library figures: 690 ps and 755 ps of 937 ps (section
        12.1).
-     - Planned: placed timing at SS with scan flops, clock gates, OCV and
-       uncertainty.
+     - Placed timing at SS with scan flops, clock gates, 5% OCV and 30 ps
+       of uncertainty, ideal clocks: bank step 1 +52.3 ps, bank step 2
+       +26.6 ps (``runs/place_select_fanout_a0.rst``). Sign-off of the routed
+       A0: +42.4 ps setup at SS (``runs/signoff_a0.rst``). Both are estimates
+       on the SRAM's typical-only view.
    * - DR-17
      - The spare groups listed a MUX2, which ASAP7 does not have.
      - minor
      - The groups carry AO22 in its place (section 11).
-     - Planned: the floorplan script places the groups by cell name, so a
-       cell missing from the kit stops it.
+     - The placement step creates every spare cell from the kit by its cell
+       name, AO22 among them, so a name that the kit lacks fails the cell's
+       creation and stops the step. The routed A0 holds all 37 groups
+       (``runs/signoff_a0.rst``). No run record shows the step stopped on a
+       missing cell.
    * - DR-18
      - The plan abutted the backs of macro pairs for a reason that holds in
        another kit, not in ASAP7.
@@ -193,14 +220,20 @@ The findings are listed in the following table.
      - No row between macros is narrower than 14 um, and every pin channel is
        at least 14 um wide, because the tap step can leave a narrower row
        without taps (section 9.2).
-     - Planned: the early sign-off run's tap check on the floorplan.
+     - The sign-off placement check passed on the routed A0, with every
+       cell within 9.94 um of a tap against a limit of 30 um
+       (``runs/signoff_a0.rst``). The early sign-off run that ``make ci``
+       makes on the placed design checks the taps too, but no run record
+       keeps its result.
    * - DR-19
      - The outline was sized from the placed area, while the 53% starting
        utilization counts the synthesized cells and the SRAMs.
      - minor
      - A core of about 25,900 um2, about 197 x 131 um, fixed at RTL freeze
        from the synthesized area (section 9.1).
-     - Planned: the floorplan's utilization check.
+     - The floorplan check on the routed A0: starting utilization 53.15%,
+       die 200.88 x 133.92 um (``runs/signoff_a0.rst``). The check failed on
+       a moved pin and a cell in the keep-out (``runs/layout_place_a0.rst``).
    * - DR-20
      - The throughput goals scale with ``NUM_CONTEXTS``. A count near 22 asks
        for 1.45 cycles a probe, beyond the unshared bank bound, and the
@@ -229,7 +262,8 @@ The findings are listed in the following table.
        ``sync_cell`` of the receiving domain, and only that drives the
        crossing half's synchronous reset (section 6.4).
      - Test ``ring_reset`` (three clears, then a ring reset while the core
-       maps: no clear runs again), and the sign-off crossing check.
+       maps: no clear runs again), and the sign-off crossing check, which
+       passed in ``func`` (``runs/signoff_a0.rst``).
    * - R2-2
      - A ring access that met a core reset was lost, and a status read was
        never answered.

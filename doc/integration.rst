@@ -16,11 +16,13 @@ the register ring by the strap ``ring_id[3:0]``, which the chip ties to a
 different node number at each copy. The strap must not change while
 ``ring_rst_n`` is high.
 
-The block holds twelve ``fakeram_256x64`` SRAMs and about 50,000 placed
-cells. Its outline is a 3:2 rectangle of about 197 x 131 um at the planned
-size, and the final outline is fixed at RTL freeze from the synthesized area
-(specification, section 9.1). Ports, formats and registers are given in the
-interface document, and the structure behind them in the specification.
+The block holds twelve ``fakeram_256x64`` SRAMs and, in release A0, 42,965
+placed cells besides them, taps and fill. Its die is a 3:2 rectangle of
+200.88 x 133.92 um, fixed at RTL freeze from the synthesized area
+(specification, section 9.1.1). These and the other figures of A0 in these
+notes come from its sign-off run (``runs/signoff_a0.rst``) unless another run
+is named. Ports, formats and registers are given in the interface document,
+and the structure behind them in the specification.
 
 2 Clocks
 ========
@@ -40,8 +42,36 @@ The block has two clocks, listed in the following table with their sources.
 
 The setup uncertainty is 30 ps on ``clk`` and 300 ps on ``ring_clk``, and the
 hold uncertainty 8 ps on both. All crossings between the two clocks are inside
-the block, behind two-flop synchronizers. The clock tree's insertion delay and
-skew are not yet measured and will be filled from the sign-off run.
+the block, behind two-flop synchronizers.
+
+The clock tree of A0 after routing is described by the figures in the
+following table, at SS. The sign-off run and the flow's own timing report
+arrivals in their own ways (the flow's are late arrivals), so their figures
+are given apart and are not to be compared with each other.
+
+.. table:: Clock tree of release A0, SS
+
+   ========================================  ====================  ==============================
+   Figure                                    Value                 Run
+   ========================================  ====================  ==============================
+   ``clk`` latency, mean                     236.3 ps              ``runs/signoff_a0.rst``
+   ``clk`` skew                              15.5 ps               ``runs/signoff_a0.rst``
+   Skew at the port registers                8.7 ps                ``runs/signoff_a0.rst``
+   Clock slew at the registers               24.2 ps               ``runs/signoff_a0.rst``
+   ``clk`` register arrivals, flow           243.3 to 266.1 ps     ``runs/layout_route_a0.rst``,
+                                                                   run 3
+   SRAM clock pin arrivals, flow             259.5 to 266.1 ps     ``runs/layout_route_a0.rst``,
+                                                                   run 3
+   ``ring_clk`` register arrivals, flow      150.7 to 159.0 ps     ``runs/layout_route_a0.rst``,
+                                                                   run 2
+   ========================================  ====================  ==============================
+
+The project's clock check on the same database found a ``clk`` skew of
+16.6 ps, every port register within 4.6 ps of the mean arrival, and the SRAM
+clock pins 3.6 to 12.4 ps after it (``runs/signoff_a0.rst``, section 4). The
+record of run 3 keeps no ``ring_clk`` arrivals, and the figure in the table is
+that of run 2, whose layout differs from A0 in detail. Figures at the SRAM
+clock pins rest on its typical-only view.
 
 3 Resets
 ========
@@ -83,7 +113,8 @@ inputs and the outputs of its interface alike.
 
 The block is timed with every input driven by ``BUFx2_ASAP7_75t_R`` and every
 output loading 5 fF. A different driver or load must be checked against the
-block's timing views. The map output has the larger external delay, because the
+block's routed netlist and parasitics, because no Liberty view of the block is
+built yet (section 7). The map output has the larger external delay, because the
 gather engine sits farther from the block than the voxelizer. The scan ports
 of chain 9 are timed against ``ring_clk``, the other scan ports against
 ``clk``.
@@ -94,14 +125,14 @@ of chain 9 are timed against ``ring_clk``, the other scan ports against
 The pin edges are those of the table in section 4. The voxel pins stand on
 the west edge between the two SRAM rows, the map pins on the east edge above
 the keep-out, the ring pins on the north edge at its east end, and the clock,
-reset and test pins on the south edge west of the keep-out. The exact pin
-positions are those of the block's LEF.
+reset and test pins on the south edge west of the keep-out. Until the
+block's LEF is built, the exact pin positions are those of the routed DEF.
 
 A 30 x 30 um square at the south-east corner of the block is kept free for
 the chip's process monitor. It holds no cells, no rails and no routing on
 M1 to M4. It touches the south and east edges, so the chip's wires reach it
-from outside the block on those layers. Whether the block's supply straps on
-M5 and above cross it is shown by the LEF.
+from outside the block on those layers. The straps on M5 and above may cross
+it, and the routed DEF shows where they do.
 
 The block routes signals on M1 to M7. The chip may route over it on M8 and
 above.
@@ -119,27 +150,40 @@ corner (0.63 V) that is 15.75 mV, and the twelve SRAMs draw 57.1 mA
 (specification, section 10). Drops of the levels add. The block is flat and
 takes the whole 2.5% from its pins down, so the accelerator's grid must keep
 its own share of the chip's budget, from its supply to the M7 pins, apart
-from the block's. The block's power at the sustained workload, and the drop
-that it gives, are not yet measured and will be filled from the sign-off run.
+from the block's.
+
+In the sign-off run of A0 the block drew 82.6 mW at SS on the workload test,
+72.3 mW of it in the SRAMs, and the worst static drop was 0.85% of the supply
+(5.37 mV) against the 2.5% limit (``runs/signoff_a0.rst``). Both figures are
+estimates, because the SRAM has only a typical view and its power is taken
+from that view and the 3 mW of the specification.
 
 7 Hand-off Views
 ================
 
-The hand-off views of each release are built by make from its routed
-database, and are listed in the following table. None has been built yet.
+The hand-off views of each release come from its routed database. Today
+``make final`` builds the GDS, DEF, netlist and SPEF, and the constraints are
+kept as sources. The LEF and Liberty views are not built yet. The views are
+listed in the following table, with their state in release A0.
 
 .. table:: Hand-off views
 
-   =========  =================================  =========================================
-   View       Kept for                           Contents
-   =========  =================================  =========================================
-   GDS        Each release                       Layout with the SRAMs merged
-   LEF        Each release                       Abstract: outline, pins, obstructions
-   Liberty    Each corner: SS, TT, FF            Timing model of the ports in ``func``
-   Netlist    Each release                       Routed Verilog netlist
-   SPEF       Each corner                        Extracted parasitics of the netlist
-   SDC        Each mode: ``func``, ``shift``     The block's constraints
-   =========  =================================  =========================================
+   =========  ===============================  ===================================  ========================================
+   View       Kept for                         Contents                             State in A0
+   =========  ===============================  ===================================  ========================================
+   GDS        Each release                     Layout of the block                  Built by ``make final``; each SRAM is an
+                                                                                    empty cell, because the kit has no SRAM
+                                                                                    layout
+   DEF        Each release                     Placed and routed design             Built by ``make final``
+   Netlist    Each release                     Routed Verilog netlist, fill aside   Built by ``make final``
+   SPEF       Each release                     Extracted parasitics of the netlist  Built by ``make final``, one extraction
+                                                                                    that serves all three corners
+   SDC        Each mode: ``func``, ``shift``   The block's constraints              Kept in ``constraints/``, not built
+   LEF        Each release                     Abstract: outline, pins,             Not built yet
+                                               obstructions
+   Liberty    Each corner: SS, TT, FF          Timing model of the ports in         Not built yet
+                                               ``func``
+   =========  ===============================  ===================================  ========================================
 
 The corners are those of the kit's libraries: SS at 0.63 V and 100 C, TT at
 0.7 V and 25 C, and FF at 0.77 V and 0 C. The SRAM has only a typical view,
@@ -184,34 +228,50 @@ the following table.
 Chains 0 to 8 hold the ``clk`` flops, about 700 each at the planned size, and
 chain 9 holds the ``ring_clk`` flops. The scan flops have only an inverted
 output, so every flop inverts the data that passes it, and a chain's output
-is the inverse of its input when the chain is odd in length. The chain
-lengths come from the stitched netlist and are not yet measured.
+is the inverse of its input when the chain is odd in length. In release A0
+the ``clk`` chains hold 785 to 793 flops and chain 9 holds 188, 7,317 scan
+flops in all with the 76 spare flops (``runs/signoff_a0.rst``, section 4).
+Every chain shifted through in the shift check of the same run.
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n``
 and ``ring_rst_n`` reset their domains directly from the pins. The clock
 gates take ``scan_en`` as their test enable, so every register is clocked in
 ``shift``.
 
-10 Figures Not Yet Measured
-===========================
+10 Measured Figures
+===================
 
-The figures in the following table will be filled from the sign-off run of
-each release. Until then the planned values in these notes are estimates.
+The planned figures of these notes are set beside those measured on release
+A0 in the following table. Figures on paths through the SRAM, power and drop
+rest on the SRAM's typical-only view and are estimates. The figures of
+release B1 are not measured, because B1 has not been started.
 
-.. table:: Open figures
+.. table:: Planned and measured figures
 
-   ==============================================  ======================================
-   Figure                                          Planned value
-   ==============================================  ======================================
-   Outline and die area                            About 197 x 131 um
-   Placed cells                                    About 50,000
-   Setup and hold slack, by mode and corner        Positive
-   Clock insertion delay and skew, both clocks     --
-   Power at the sustained workload                 --
-   Static drop on each rail                        At most 2.5%
-   SLVT share of the cells                         At most 32%
-   Spare cells and their reach                     1,008, every cell within 25 um
-   Scan chain lengths                              About 700 on each ``clk`` chain
-   Tile cycles and cycles a probe, at 16 contexts  At most 16,000 and 2.0
-   B1 cells and the base-layer XOR                 About 10 cells, XOR empty
-   ==============================================  ======================================
+   ==========================  ===================  ==================================  ================================
+   Figure                      Planned              Release A0                          Run
+   ==========================  ===================  ==================================  ================================
+   Die                         About 197 x 131 um   200.88 x 133.92 um                  ``runs/signoff_a0.rst``
+   Placed cells                About 50,000         42,965                              ``runs/signoff_a0.rst``
+   Setup slack, ``func``       Positive             +42.4 ps at SS, +180.3 ps at TT,    ``runs/signoff_a0.rst``
+                                                    +235.6 ps at FF
+   Hold slack, ``func``        Positive             +38.7 ps at SS, +24.2 ps at TT,     ``runs/signoff_a0.rst``
+                                                    +12.5 ps at FF
+   Setup slack, ``shift``      Positive             +653.1 ps at SS, +802.7 ps at FF    ``runs/signoff_a0.rst``
+   Hold slack, ``shift``       Positive             +38.7 ps at SS, +12.5 ps at FF      ``runs/signoff_a0.rst``
+   ``clk`` latency and skew    Not planned          236.3 ps and 15.5 ps at SS          ``runs/signoff_a0.rst``
+   ``ring_clk`` arrivals       Not planned          150.7 to 159.0 ps at SS (run 2)     ``runs/layout_route_a0.rst``
+   Power on the workload test  Not planned          82.6 mW at SS, 72.3 mW of it in     ``runs/signoff_a0.rst``
+                                                    the SRAMs
+   Static drop                 At most 2.5%         0.85% (5.37 mV) at SS, worse rail   ``runs/signoff_a0.rst``
+   SLVT share of the cells     At most 32%          5.19%                               ``runs/signoff_a0.rst``
+   Spare cells and reach       1,008, every cell    1,038 in 37 groups, every cell      ``runs/signoff_a0.rst``
+                               within 25 um         within 20.58 um
+   Scan chain lengths          About 700 on each    785 to 793 on ``clk``, 188 on       ``runs/signoff_a0.rst``
+                               ``clk`` chain        ``ring_clk``
+   Tile cycles and cycles a    At most 16,000 and   6,974 and 1.007 at 24 contexts,     ``runs/bench_a0.rst``
+   probe                       2.0 at 16 contexts   against goals of 10,667 and 1.333
+   B1 cells                    About 10 cells       Not measured                        B1 not started
+   Base-layer XOR, A0 to B1    Empty                Not measured                        B1 not started
+   LEF and Liberty views       Built by make        Not built                           None
+   ==========================  ===================  ==================================  ================================

@@ -626,13 +626,32 @@ table.
    Drop limit, each of VDD and VSS  15.75 mV        2.5% of 0.63 V
    Current of one SRAM              4.76 mA         3 mW / 0.63 V
    Current of twelve SRAMs          57.1 mA         12 x 4.76 mA, all active
-   Current of the standard cells    not measured    Workload power of the sign-off run / 0.63 V
+   Current of the standard cells    16.3 mA         (82.6 - 72.3) mW / 0.63 V, workload power
+                                                    of the sign-off run
    ===============================  ==============  ============================================
 
 The drop is measured from the M7 pins to the rails. The sign-off run takes
 its power at the typical corner unless told otherwise. There the same 3 mW
 draws 4.29 mA and the limit is 17.5 mV, so for the SRAMs' share the slow
-corner is the stricter budget.
+corner is the stricter budget, and the sign-off configuration sets the power
+corner to SS.
+
+The sign-off run of release A0 measured the figures in the following table
+at SS on the workload test (``runs/signoff_a0.rst``). They are estimates,
+because the SRAM has only a typical view. Its power is taken from that view
+and the 3 mW above, which puts 72.3 mW in the twelve SRAMs (114.7 mA at
+0.63 V), about twice the budget's 36 mW. The drop still stays at about a
+third of the limit.
+
+.. table:: Measured power and drop, release A0
+
+   ===============================  ==============================================
+   Item                             Value
+   ===============================  ==============================================
+   Power of the block               82.6 mW
+   Power of the twelve SRAMs        72.3 mW
+   Static drop, worse rail          0.85% (5.37 mV), limit 2.5% (15.75 mV)
+   ===============================  ==============================================
 
 In a hierarchy the drops of the levels add, so the limit is shared out
 between them. This block is flat and its grid starts at the M7 pins, so the
@@ -684,7 +703,24 @@ and 3 rows of about 16 um), four in the free north-east end and two in the
 south-east end.
 
 The spare count and every standard cell's distance to its nearest group are
-measured on the placed database.
+measured on the placed database. On the outline at RTL freeze the placement
+step sets out 37 groups, one more than the derivation above, and the project's
+spare check on the routed A0 measured the figures in the following table
+(``runs/signoff_a0.rst``, section 4). The check failed on a layout with group
+g12 removed, whose farthest cell lay 39.65 um from a group
+(``runs/checks_first_runs.rst``).
+
+.. table:: Spare cells measured on release A0
+
+   ===============================  ==============  ==============================
+   Item                             Derived         Measured
+   ===============================  ==============  ==============================
+   Groups                           36              37
+   Spare cells                      1,008           1,038
+   Share of the instances           about 2%        2.42% of 42,965
+   Spare flops                      74              76, all on a scan chain
+   Farthest cell from a group       19.8 um         20.58 um (limit 25 um)
+   ===============================  ==============  ==============================
 
 12 Timing Budgets
 =================
@@ -696,7 +732,8 @@ A bank step takes two cycles, because every read depends on the one before
 it. The two cycles are budgeted in the following table at SS with library
 figures, 5% OCV and 30 ps of uncertainty. The SRAM has only a typical view,
 so its figures (218 ps clock to ``rd_out`` and 50 ps setup) carry a 10%
-derate, and the budget is an estimate until placed timing replaces it.
+derate, and the budget is an estimate. The measured slacks follow the
+table.
 
 .. table:: Bank-step budget (ps)
 
@@ -722,6 +759,27 @@ derate, and the budget is an estimate until placed timing replaces it.
    2      Skew and OCV                                                 40
    2      Total, of 937                                                755
    =====  ===========================================================  ======
+
+The budget leaves 247 ps in cycle 1 and 182 ps in cycle 2. The measured
+slacks of the two cycles are given in the following table, at SS in
+``func``. They are much smaller than the budget's margins, so the library
+figures of the table are optimistic. No run breaks a path into the stages of
+the table. Every figure rests on the SRAM's typical-only view and is an
+estimate.
+
+.. table:: Bank-step slack, measured (ps)
+
+   =====  ===============================  =========  ===================================
+   Cycle  Run                              Slack      Record
+   =====  ===============================  =========  ===================================
+   1      Placement, ideal clocks          +52.3      ``runs/place_select_fanout_a0.rst``
+   2      Placement, ideal clocks          +26.6      ``runs/place_select_fanout_a0.rst``
+   1      Sign-off of the routed A0        +42.4      ``runs/signoff_a0.rst``
+   =====  ===============================  =========  ===================================
+
+The sign-off figure is the worst setup path of the whole block, which runs
+from the read data of an SRAM of bank 2 to a context's candidate register.
+The sign-off run gives no separate figure for cycle 2.
 
 12.2 Ports
 ----------
@@ -752,8 +810,15 @@ The external delay of the clock, reset and test ports in ``func`` is 40% of
 the period. In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by case
 analysis, so the scan paths are timed only in ``shift``. The delays are given
 against the clock at the block's clock pin, so the clock tree's insertion
-delay comes off every output path and is added to every input path. The
-insertion delay and the skew at the port registers are not yet measured.
+delay comes off every output path and is added to every input path.
+
+In the routed A0 the mean ``clk`` latency at SS is 236.3 ps and the skew at
+the port registers 8.7 ps (``runs/signoff_a0.rst``). The flow's late
+arrivals after routing at SS are 242.3 to 257.1 ps at the ``clk`` input port
+registers, 248.5 to 253.9 ps at its output port registers, and 154.2 to
+157.2 ps at the ``ring_clk`` port registers (``runs/layout_route_a0.rst``,
+run 2). The worst output setup slack at SS is +207.5 ps, on the map output
+(``runs/signoff_a0.rst``).
 
 12.3 Scan Chains
 ----------------
@@ -763,6 +828,11 @@ each at the planned flop count, and chain 9 holds the ``ring_clk`` flops.
 A chain of 700 flops loads in 7 us at the shift clock of 100 MHz. The chains
 are stitched by location after global placement and include the spare flops
 of their domain.
+
+At 24 contexts the routed A0 holds 7,317 scan flops, the 76 spare flops
+included. Chains 0 to 8 hold 785 to 793 flops and chain 9 holds 188
+(``runs/signoff_a0.rst``, section 4), so the longest chain loads in 7.93 us.
+Every chain shifted through in the project's shift check of the same run.
 
 13 Release B1 and the ECO
 =========================
@@ -785,6 +855,13 @@ hooks that A0 keeps. The cells it needs are given in the following table.
 The total is about ten cells, under the 30 gates allowed. Placement, the
 clock tree and every layer below M1 stay as they are in A0, and a KLayout XOR
 of those layers between the A0 and B1 GDS must be empty.
+
+Release B1 has not been started. Its gate count, its gate-level simulation
+from all ones and the XOR are still planned, and the ECO script, the patch in
+``eco/`` and the B1 sign-off configuration described below do not exist yet.
+The routed A0 keeps what B1 needs: the project's hook check found the five
+hooks and the eight revision ties, and the spare check the 37 groups
+(``runs/signoff_a0.rst``, section 4).
 
 The frozen design's RTL and scripts stay as they are, so that make rebuilds
 A0's routed database. The ECO is a script that edits a copy of that routed
