@@ -75,6 +75,10 @@ empty folder or a link to one.
 | `make final-checks` | The project's own checks on the routed design |
 | `make signoff` | The whole flow to GDS, the sign-off command and the project's own checks; a release starts from an empty `build/` |
 
+`THREADS` sets the thread count of every tool (4 unless given). The signed-off
+A0 database was built with `make final THREADS=8`, and a layout repeats only
+at the same count.
+
 The test command, which `.ci/run` calls, is
 
     make ci
