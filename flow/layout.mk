@@ -88,3 +88,29 @@ routed_picture: $(LAYOUT_DIR)/6_final.def flow/picture.tcl
 	LAYOUT_DEF=$(LAYOUT_DIR)/6_final.def LAYOUT_PICTURE=$(ROUTED_PICTURE) \
 	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit flow/picture.tcl
 	convert $(ROUTED_PICTURE) -resize 75% -colors 64 PNG8:$(ROUTED_PICTURE)
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+VIEWS_DIR   ?= $(LAYOUT_DIR)/views
+VIEWS_SDC   ?= constraints/views.sdc
+VIEW_INPUTS := flow/views.tcl $(VIEWS_SDC) $(LAYOUT_SCRIPTS) \
+               $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef
+
+.PHONY: views
+
+views: $(VIEWS_DIR)/kmb.lef $(VIEWS_DIR)/kmb_SS.lib $(VIEWS_DIR)/kmb_TT.lib $(VIEWS_DIR)/kmb_FF.lib
+
+# One session for each corner, because with several corners loaded every
+# timing model gets the slow clock-to-output.
+view_session = mkdir -p $(VIEWS_DIR); \
+  VIEW_CORNER=$(1) VIEWS_SDC=$(VIEWS_SDC) $(PNR_CMD) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/kmb_$(1).log; \
+  test $${PIPESTATUS[0]} -eq 0
+
+# The SS session writes the abstract too.
+$(VIEWS_DIR)/kmb.lef $(VIEWS_DIR)/kmb_SS.lib &: $(VIEW_INPUTS)
+	$(call view_session,SS)
+
+$(VIEWS_DIR)/kmb_TT.lib $(VIEWS_DIR)/kmb_FF.lib: $(VIEWS_DIR)/kmb_%.lib: $(VIEW_INPUTS)
+	$(call view_session,$*)
