@@ -161,9 +161,10 @@ from that view and the 3 mW of the specification.
 7 Hand-off Views
 ================
 
-The hand-off views of each release come from its routed database. Today
-``make final`` builds the GDS, DEF, netlist and SPEF, and the constraints are
-kept as sources. The LEF and Liberty views are not built yet. The views are
+The hand-off views of each release come from its routed database.
+``make final`` builds the GDS, DEF, netlist and SPEF, and ``make views``
+builds the LEF and the Liberty views from the routed database and SPEF into
+``build/layout/views/``. The constraints are kept as sources. The views are
 listed in the following table, with their state in release A0.
 
 .. table:: Hand-off views
@@ -179,16 +180,28 @@ listed in the following table, with their state in release A0.
    SPEF       Each release                     Extracted parasitics of the netlist  Built by ``make final``, one extraction
                                                                                     that serves all three corners
    SDC        Each mode: ``func``, ``shift``   The block's constraints              Kept in ``constraints/``, not built
-   LEF        Each release                     Abstract: outline, pins,             Not built yet
+   LEF        Each release                     Abstract: outline, pins,             Built by ``make views`` (``kmb.lef``)
                                                obstructions
-   Liberty    Each corner: SS, TT, FF          Timing model of the ports in         Not built yet
-                                               ``func``
+   Liberty    Each corner: SS, TT, FF          Timing model of the ports in         Built by ``make views``, one session
+                                               ``func``                             for each corner (``kmb_SS.lib``,
+                                                                                    ``kmb_TT.lib``, ``kmb_FF.lib``)
    =========  ===============================  ===================================  ========================================
 
 The corners are those of the kit's libraries: SS at 0.63 V and 100 C, TT at
 0.7 V and 25 C, and FF at 0.77 V and 0 C. The SRAM has only a typical view,
 which the block's timing derates by 10%, so the SRAM paths in the SS and FF
 views are estimates.
+
+The LEF gives the die outline, every port with the pin shapes of the routed
+DEF, the ``VDD`` and ``VSS`` supply pins on the M7 straps (with the M6 strap
+ends at the east and west edges), and one obstruction over the whole die on
+each of M1 to M7. That obstruction also covers the pin shapes. The Liberty
+views are timed from ``constraints/views.sdc``, which is the ``func`` mode
+without driving cells on the inputs, because the timing model would count the
+clock port's driver into every arc. They keep the ``func`` derates, so a chip
+that derates the block's arcs again counts them twice. In A0 the clock to
+``m_map_tvalid`` is 434.0 ps at SS, 304.4 ps at TT and 231.9 ps at FF with
+5 fF on the output (``runs/views_a0.rst``).
 
 8 Release A0 at the Far Corner
 ==============================
