@@ -113,8 +113,8 @@ inputs and the outputs of its interface alike.
 
 The block is timed with every input driven by ``BUFx2_ASAP7_75t_R`` and every
 output loading 5 fF. A different driver or load must be checked against the
-block's routed netlist and parasitics, because no Liberty view of the block is
-built yet (section 7). The map output has the larger external delay, because the
+Liberty views of the block (section 7), which are timed with that driver and
+load. The map output has the larger external delay, because the
 gather engine sits farther from the block than the voxelizer. The scan ports
 of chain 9 are timed against ``ring_clk``, the other scan ports against
 ``clk``.
@@ -125,8 +125,9 @@ of chain 9 are timed against ``ring_clk``, the other scan ports against
 The pin edges are those of the table in section 4. The voxel pins stand on
 the west edge between the two SRAM rows, the map pins on the east edge above
 the keep-out, the ring pins on the north edge at its east end, and the clock,
-reset and test pins on the south edge west of the keep-out. Until the
-block's LEF is built, the exact pin positions are those of the routed DEF.
+reset and test pins on the south edge west of the keep-out. The exact pin
+positions are those of the block's LEF and routed DEF, which agree shape for
+shape (``runs/views_a0.rst``).
 
 A 30 x 30 um square at the south-east corner of the block is kept free for
 the chip's process monitor. It holds no cells, no rails and no routing on
@@ -286,5 +287,5 @@ release B1 are not measured, because B1 has not been started.
    probe                       2.0 at 16 contexts   against goals of 10,667 and 1.333
    B1 cells                    About 10 cells       Not measured                        B1 not started
    Base-layer XOR, A0 to B1    Empty                Not measured                        B1 not started
-   LEF and Liberty views       Built by make        Not built                           None
+   LEF and Liberty views       Built by make        Built by ``make views``             ``runs/views_a0.rst``
    ==========================  ===================  ==================================  ================================

@@ -71,6 +71,7 @@ empty folder or a link to one.
 | `make synth` | Netlist `build/synth/kmb.v`, cells by unit |
 | `make place` | Floorplan, power grid and placed database in `build/layout/` |
 | `make final` | Clock tree, routing, final DEF, netlist, SPEF and GDS |
+| `make views` | Hand-off LEF and Liberty (SS, TT, FF) of the routed block |
 | `make ci` | The continuous-integration checks (below) |
 | `make final-checks` | The project's own checks on the routed design |
 | `make signoff` | The whole flow to GDS, the sign-off command and the project's own checks; a release starts from an empty `build/` |
