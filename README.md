@@ -20,7 +20,9 @@ recorded under [runs/](runs/index.rst).
 
 Release A0 is routed and signed off: `signoff run signoff/kmb.toml` gave
 SIGNOFF PASS on the routed database (`runs/signoff_a0.rst`), and the
-project's own checks pass on it (`make final-checks`). The RTL is frozen at
+project's own checks pass on it (`make final-checks`). `make signoff
+THREADS=8` from a clean checkout rebuilt the identical database and gave
+SIGNOFF PASS again, with every goal and the recorded figures met. The RTL is frozen at
 commit 1a2ffdb with 24 search contexts. Release B1, the metal-only respin,
 has not been started. The block is one flat level, so there is no hierarchy
 to time flat.
