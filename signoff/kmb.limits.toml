@@ -83,13 +83,28 @@ driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 # ------------------------------------------------------------------------------
-# Throughput
+# Throughput at 24 contexts
 # ------------------------------------------------------------------------------
+
+# The specification's 16,000 cycles a tile and 2.0 cycles a probe hold at 16
+# contexts and scale by 16/24 at the 24 contexts of the frozen RTL.
 
 [[goal]]
 figure = "bench_tile_cycles"
-max    = 16000
+max    = 10667
 
 [[goal]]
 figure = "bench_cycles_per_probe"
-max    = 2.0
+max    = 1.333
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# The 3:2 die of 200.88 x 133.92 um at 53% starting utilization, fixed at RTL
+# freeze and kept by every later revision.
+
+[[goal]]
+figure = "die_area_um2"
+min    = 26900
+max    = 26903

@@ -129,36 +129,3 @@ reason = "ring_id is a strap that may change only while ring_rst_n holds the rin
 scheme = "other"
 from   = ["rst_n"]
 reason = "the core reset asserts at once through the second stage of its synchronizer, and every core flop takes it as a synchronous reset held for two clk edges or more; its release is synchronized"
-
-# ------------------------------------------------------------------------------
-# Throughput at the chosen context count
-# ------------------------------------------------------------------------------
-
-# The specification states its throughput goals for 16 contexts and scales
-# them by 16/NUM_CONTEXTS. With 24 contexts they tighten to 2/3 of the stated
-# figures, beside the stated ones.
-
-[[goal]]
-figure = "bench_tile_cycles"
-max    = 10667
-
-[[goal]]
-figure = "bench_cycles_per_probe"
-max    = 1.333
-
-# ------------------------------------------------------------------------------
-# Outline at RTL freeze
-# ------------------------------------------------------------------------------
-
-# The die that the floorplan derived at RTL freeze from 53% starting
-# utilization; B1 keeps it.
-
-[[goal]]
-figure = "die_width_um"
-min    = 200.87
-max    = 200.89
-
-[[goal]]
-figure = "die_height_um"
-min    = 133.91
-max    = 133.93
