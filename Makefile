@@ -12,6 +12,7 @@ FLOW_HOME     ?= /opt/orfs/flow
 include tools/tools.mk
 -include flow/layout.mk
 -include checks/checks.mk
+-include flow/eco.mk
 
 # -----------------------------------------------------------------------------
 # Sources, libraries and folders
