@@ -420,14 +420,12 @@ module ring_node (
     end
   end
 
-  // The snapshot holds still from capture until the ring has copied it. It
-  // follows only the core reset, so a ring reset never changes it under a copy.
+  // The snapshot takes no reset and changes only at a capture, which a reset
+  // of either half stops. A copy that meets a reset therefore still takes
+  // values of one capture. Until the first capture the registers are unknown,
+  // and reads of them are answered RESET with data 0.
   always_ff @(posedge clk) begin
-    if (core_rst) begin
-      snapshot_busy_q    <= 1'b0;
-      snapshot_tiles_q   <= '0;
-      snapshot_records_q <= '0;
-    end else if (snapshot_capture) begin
+    if (snapshot_capture) begin
       snapshot_busy_q    <= status_busy;
       snapshot_tiles_q   <= tiles_count;
       snapshot_records_q <= records_count;
@@ -437,9 +435,7 @@ module ring_node (
   // Overflow flag of the snapshot. Its input is tied low in this release and
   // the register must be kept through synthesis for the next one.
   always_ff @(posedge clk) begin
-    if (core_rst) begin
-      snapshot_overflow_q <= 1'b0;
-    end else if (snapshot_capture) begin
+    if (snapshot_capture) begin
       snapshot_overflow_q <= 1'b0;
     end
   end
