@@ -432,11 +432,16 @@ module ring_node (
     end
   end
 
-  // Overflow flag of the snapshot. Its input is tied low in this release and
-  // the register must be kept through synthesis for the next one.
+  // The overflow bit reads a kept tie cell in this release, so that the next
+  // one only moves this input to its flag register.
+  (* dont_touch *)
+  logic overflow_flag;
+
+  (* keep *) TIELOx1_ASAP7_75t_R u_overflow_flag_tie (.L (overflow_flag));
+
   always_ff @(posedge clk) begin
     if (snapshot_capture) begin
-      snapshot_overflow_q <= 1'b0;
+      snapshot_overflow_q <= overflow_flag;
     end
   end
 
