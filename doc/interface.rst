@@ -171,10 +171,15 @@ and valid flag 0. The key ``20'hFFFFF`` is that of the far corner (127, 127,
    ===================================  ======================  ======================
    Voxel present at (127, 127, 63)      Record, its own row     Record, its own row
    No voxel there, N < 2,048            Record with in_row 0    No record
+   No voxel there, N = 2,048            No record               No record
    ===================================  ======================  ======================
 
-The A0 row is kept as released. Gather engines for A0 must drop a record whose
-input voxel is the far corner when the tile has no voxel there.
+The second row is an erratum of A0. A0 tests only the key, so a probe of an
+empty far corner matches the first padding entry and returns a record with
+``in_row`` 0 for every centre that has the far corner as a neighbour. B1 also
+requires the entry's valid flag, and such a probe is a miss. A full tile has no
+padding, so both releases agree there. Gather engines for A0 must drop a
+record whose input voxel is the far corner when the tile has no voxel there.
 
 5 Register Ring
 ===============
@@ -234,10 +239,11 @@ asserted, or leaves its own reset, until the first status snapshot taken
 after both domains have left reset. An access that meets a core reset is
 therefore never lost silently. The ring node sees ``rst_n`` about two
 ``ring_clk`` cycles after it falls. In that window a read of a core register
-is answered ``OK`` with the last snapshot. If the core reset falls within the
-setup window of the ring side's copy of a snapshot, that copy can mix bits of
-the snapshot before the reset and of the cleared one, and a read in the same
-window returns it with ``OK``.
+is answered ``OK`` with the last snapshot. A reset of either domain never
+changes a snapshot, and no snapshot is taken while the core side of the
+crossing is in reset, so a copy that meets a reset still holds the values of
+one snapshot. Every read of a core register is therefore answered either
+``OK`` with the values of one snapshot or ``RESET`` with data 0.
 
 5.3 Register Map
 ----------------
@@ -267,15 +273,16 @@ The revision is ``8'hA0`` in release A0 and ``8'hB1`` in release B1. The
    Bit    Name          Meaning
    =====  ============  ==================================================
    0      ``busy``      A tile is being loaded, sorted or searched
-   1      ``overflow``  A0: always 0. B1: sticky, set by an overflow event
+   1      ``overflow``  B1: the sticky overflow flag (section 6.3). A0: 0
    31:2   --            0
    =====  ============  ==================================================
 
 ``TILES`` and ``RECORDS`` count up from 0, wrap at 2^32, and are cleared by a
-clear command and by a core reset. The clear command also clears the B1
+clear command and by a core reset. In B1 the clear command also clears the
 overflow flag. A read of ``STATUS``, ``TILES`` or ``RECORDS`` returns a
-snapshot that the core took at most 60 ns before the request arrived. The
-three values of one snapshot are consistent with one another.
+snapshot that the core took at most 60 ns before the request arrived. Both
+``STATUS`` bits are taken into the snapshot, and the values of one snapshot
+are consistent with one another.
 
 5.4 Commands and Snapshots on One Resource
 ------------------------------------------
@@ -285,9 +292,10 @@ will reach the core, about 10 ns later. A second write to ``COMMAND`` before
 the first has reached the core is answered ``BUSY`` and dropped. A read of a
 core register that arrives while a clear is in flight returns the last
 snapshot, which may precede the clear. The first snapshot that follows the
-core's execution of the clear shows the cleared counters. A command answered
-``OK`` is dropped if a core or ring reset follows it before it reaches the
-core.
+core's execution of the clear shows the cleared counters, and in B1 the
+cleared overflow flag unless an overflow event came in the same or a later
+cycle. A command answered ``OK`` is dropped if a core or ring reset follows it
+before it reaches the core.
 
 6 Resets
 ========
@@ -303,7 +311,8 @@ the gather engine, so both streams must restart at a tile boundary after it.
 rises. Both are register outputs, so a handshake at that first edge is
 dropped together with the voxelizer's and the gather engine's state, which
 the same reset clears. It drops the tile being loaded,
-sorted or searched, the records not yet sent, ``TILES`` and ``RECORDS``. It
+sorted or searched, the records not yet sent, ``TILES`` and ``RECORDS``, and
+in B1 it clears the overflow flag. It
 leaves the ring registers (``SCRATCH``) and the ring's traffic untouched. In
 the first cycle in which ``s_vox_tready`` is 1 again, a beat is accepted as the
 start of a new tile.
@@ -313,7 +322,8 @@ start of a new tile.
 
 ``ring_rst_n`` is asserted asynchronously and released synchronously to
 ``ring_clk``. It clears ``SCRATCH``, drops packets in the node and a command
-not yet sent to the core, and leaves the core mapping. The ring master must
+not yet sent to the core, and leaves the core mapping. The counters and the
+B1 overflow flag keep their values. The ring master must
 send nothing in the first three ``ring_clk`` cycles after ``ring_rst_n``
 rises. A request in the fourth cycle is answered. Core registers are answered
 ``RESET`` until the first snapshot after the ring reset, while ``ID`` and
@@ -330,12 +340,53 @@ just after a ``ring_clk`` edge.
    ``rst_n``         8                    9
    ================  ===================  ==============
 
-6.3 Overflow Events
--------------------
+6.3 Overflow Flag
+-----------------
 
-An overflow event is a voxel past the 2,048th of its tile. In A0 it has no
-visible effect beyond the dropped voxel. In B1 it sets ``STATUS.overflow``,
-which stays set until a clear command or a core reset.
+An overflow event is a voxel past the 2,048th of its tile. Such a voxel is
+accepted with the same ``s_vox_tready`` as any other and then dropped. The
+tile still ends at its ``tlast`` beat and is mapped with its first 2,048
+voxels. This holds in both releases.
+
+Release B1 adds a sticky overflow flag in the core domain, read as ``STATUS``
+bit 1. In A0 that bit always reads 0, which is an erratum, and an overflow
+event has no effect beyond the dropped voxels. The flag's next state at each
+``clk`` edge is given in the following table. The first row that applies
+decides.
+
+.. table:: Overflow flag, release B1
+
+   ========  ==========================================  ==========
+   Order     Condition                                   Next state
+   ========  ==========================================  ==========
+   1         Core reset asserted                         0
+   2         Overflow event                              1
+   3         Clear command reaching the core             0
+   4         None of the above                           Unchanged
+   ========  ==========================================  ==========
+
+The flag is set from the 2,049th voxel of a tile on and stays set over later
+tiles. An overflow event and a clear in the same ``clk`` cycle leave the flag
+set, because the clear acts on the state before the event. The cases in which
+the flag meets a reset are given in the following table. The ring edges are
+those of the table "End of RESET answers" in section 6.2.
+
+.. table:: Overflow flag and resets, release B1
+
+   ==============================================  ==================================================
+   Case                                            Outcome
+   ==============================================  ==================================================
+   Clear answered ``OK``, then a core reset        The clear is not performed. The reset clears the
+   before the clear reaches the core               flag.
+   Clear answered ``OK``, then a ring reset        The clear is not performed. The flag keeps its
+   before the clear reaches the core               value.
+   Core reset alone                                The flag is 0. The first read answered ``OK``
+                                                   (ring edge 9) shows 0, or 1 if an overflow event
+                                                   came after the release.
+   Ring reset alone                                The flag and the core are untouched. The first
+                                                   read answered ``OK`` (ring edge 7) shows the flag
+                                                   as it stands.
+   ==============================================  ==================================================
 
 7 Throughput
 ============

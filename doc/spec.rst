@@ -405,6 +405,14 @@ The ring side answers a core access with ``RESET`` from the time it sees the
 core reset, or its own crossing reset, until the first snapshot after the
 release.
 
+The snapshot registers in the core take no reset and change only at a
+capture, and no capture happens while the core half is in reset. A reset
+therefore never changes a snapshot that the ring side may be copying, and
+every copy holds the values of one capture. After power-up the snapshot is
+unknown until its first capture, and until then every core access is
+answered ``RESET`` with data 0. In B1 the overflow flag follows the core reset
+alone, so a ring reset leaves it as it was.
+
 No port accepts a transfer while the logic behind it is in reset.
 ``s_vox_tready`` and ``m_map_tvalid`` are registers that the core reset
 clears, so they are 0 from the first ``clk`` edge at which the reset is seen
@@ -451,12 +459,20 @@ Release A0 keeps the hooks that B1 needs, through synthesis and repair:
    flag, though A0's hit test reads only the equal flag.
 2. ``overflow_event`` is a named net in ``vox_in``.
 3. The clear command reaches the core as the pulse ``status_clear``.
-4. ``STATUS`` bit 1 comes from a kept core-domain snapshot register whose
-   input A0 ties low.
+4. ``STATUS`` bit 1 comes from a kept core-domain snapshot register,
+   ``snapshot_overflow_q``, whose capture input is the kept tie-low cell
+   ``u_overflow_flag_tie``.
 5. The revision field comes from kept tie cells.
 
-B1 adds the valid flag to the hit test and a sticky overflow flag, set by
-``overflow_event`` and cleared by ``status_clear`` or the core reset.
+B1 adds two changes and a new revision. A probe is a hit only when the
+candidate's key equals the probe key and its valid flag is 1, so a probe of an
+empty far corner no longer matches padding. A sticky overflow flag,
+``overflow_flag_q`` in ``ring_node``, takes the place of the tie at the
+snapshot's capture input. Its next state is 0 on the core reset, else 1 on
+``overflow_event``, else 0 on ``status_clear``, else unchanged, so an overflow
+and a clear in one cycle leave it set. The revision field reads ``8'hB1``,
+with ties 0 and 4 high. What the ports show is given in the interface,
+sections 4.4 and 6.3.
 
 9 Floorplan and Outline
 =======================
@@ -848,17 +864,20 @@ hooks that A0 keeps. The cells it needs are given in the following table.
    Valid flag in the hit test                   One AND2
    Sticky overflow flag                         One spare flop, one NOR2, one OAI21
    Route from ``vox_in`` to the status bit      Spare buffers, as the route needs
-   ``STATUS`` bit 1 and the revision field      Tie connections moved (revision bits 0
-                                                and 4 to high), no new cell
+   ``STATUS`` bit 1 and the revision field      Capture input moved from the tie to the
+                                                flag, revision bits 0 and 4 moved to
+                                                high, no new cell
    ===========================================  ===========================================
 
 The total is about ten cells, under the 30 gates allowed. Placement, the
 clock tree and every layer below M1 stay as they are in A0, and a KLayout XOR
 of those layers between the A0 and B1 GDS must be empty.
 
-Release B1 has not been started. Its gate count, its gate-level simulation
-from all ones and the XOR are still planned, and the ECO script, the patch in
-``eco/`` and the B1 sign-off configuration described below do not exist yet.
+The RTL changes of B1 are the patch ``eco/b1_rtl.patch`` to ``search_retire``,
+``ring_node`` and ``kmb``. The tie ``u_overflow_flag_tie`` stays in the patched
+RTL, unloaded, as it stays in the layout. The gate count of B1, its gate-level
+simulation from all ones and the XOR are still planned, and the ECO script and
+the B1 sign-off configuration described below do not exist yet.
 The routed A0 keeps what B1 needs: the project's hook check found the five
 hooks and the eight revision ties, and the spare check the 37 groups
 (``runs/signoff_a0.rst``, section 4).
