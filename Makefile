@@ -59,7 +59,8 @@ SYNTH_KEEP_CELLS := u_icg
 # The overflow_event net of vox_in is the output of the kept overflow_q, whose
 # name it takes in the netlist.
 SYNTH_HOOK_CELLS := u_retire/lb_valid_q* u_ring_node/snapshot_overflow_q* \
-                    u_ring_node/u_revision_tie_* u_vox_in/overflow_q*
+                    u_ring_node/u_revision_tie_* u_ring_node/u_overflow_flag_tie \
+                    u_vox_in/overflow_q*
 SYNTH_HOOK_NETS  := status_clear
 
 # The layout flow's last netlist and DEF before routing.

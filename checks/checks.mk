@@ -233,6 +233,8 @@ check-hooks-fails:
 	@mkdir -p $(CHECKS_DIR)/hooks
 	@sed '/u_revision_tie_0 /d' $(CHECK_NETLIST) > $(CHECKS_DIR)/hooks/bad.v
 	$(call expect_failure,$(CHECKS_DIR)/hooks/check.log,tclsh checks/hooks.tcl $(CHECKS_DIR)/hooks/bad.v,^FAIL revision-ties)
+	@sed 's/\.L(\\u_ring_node\.overflow_flag )/.L(\\u_ring_node.overflow_flag_open )/' $(CHECK_NETLIST) > $(CHECKS_DIR)/hooks/bad_tie.v
+	$(call expect_failure,$(CHECKS_DIR)/hooks/tie.log,tclsh checks/hooks.tcl $(CHECKS_DIR)/hooks/bad_tie.v,^FAIL overflow-tie)
 
 # -----------------------------------------------------------------------------
 # Floorplan targets on the routed design

@@ -297,19 +297,20 @@ global_connect
 # Release B1 hooks
 # -----------------------------------------------------------------------------
 
-# The revision ties and their nets are dont_touch, because repair would merge
-# the nets of equal ties and leave fewer ties for the metal-only respin to
-# rewire.
+# The revision ties, the overflow flag's tie and their nets are dont_touch,
+# because repair would merge the nets of equal ties and leave fewer ties for
+# the metal-only respin to rewire.
 set hook_ties 0
 foreach inst [$block getInsts] {
-  if {[string match $revision_tie_pattern [$inst getName]]} {
+  set name [$inst getName]
+  if {[string match $revision_tie_pattern $name] || $name eq "u_ring_node.u_overflow_flag_tie"} {
     $inst setDoNotTouch 1
     [[$inst findITerm [expr {[string match TIEHI* [[$inst getMaster] getName]] ? "H" : "L"}]] getNet] setDoNotTouch 1
     incr hook_ties
   }
 }
-if {$hook_ties != 8} {
-  error "floorplan: $hook_ties revision ties found, 8 expected"
+if {$hook_ties != 9} {
+  error "floorplan: $hook_ties hook ties found, 9 expected"
 }
 
 # -----------------------------------------------------------------------------
