@@ -177,6 +177,233 @@ foreach inst [$block getInsts] {
 puts "cts: $gate_buffers gated clocks given a buffer of their own"
 
 # -----------------------------------------------------------------------------
+# Scan chains in clock tree order
+# -----------------------------------------------------------------------------
+
+# The chains are stitched again along the built tree, so that a flop shifts
+# into one on its own leaf or a sibling leaf. Where two clock paths part near
+# the root, the 5% derates on their unshared part take about 10 ps from a bare
+# QN to SI path at FF, and hold repair then buffers that link.
+
+# Port and clock cells above a flop, root first
+proc clock_path {inst} {
+  set path {}
+  set net [[$inst findITerm CLK] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      error "cts: clock net [$net getName] of [$inst getName] has no driver"
+    }
+    set cell [$driver getInst]
+    set path [linsert $path 0 [$cell getName]]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      set net [[$cell findITerm CLK] getNet]
+    } else {
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+  }
+  return [linsert $path 0 [[lindex [$net getBTerms] 0] getName]]
+}
+
+# Tree of the scan flops, with the mean location below each node
+set tree_children [dict create]
+set tree_flops [dict create]
+set tree_sum [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set path [clock_path $inst]
+  lassign [$inst getLocation] x y
+  foreach node $path {
+    lassign [expr {[dict exists $tree_sum $node] ? [dict get $tree_sum $node] : {0 0 0}}] sum_x sum_y count
+    dict set tree_sum $node [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [incr count]]
+  }
+  for {set i 1} {$i < [llength $path]} {incr i} {
+    dict set tree_children [lindex $path [expr {$i - 1}]] [lindex $path $i] 1
+  }
+  dict lappend tree_flops [lindex $path end] [list $inst $x $y]
+}
+
+# Items {name x y} from the nearest to the current point onwards
+proc nearest_first {items} {
+  set ordered {}
+  while {[llength $items] > 0} {
+    set best 0
+    set best_distance 1e18
+    for {set i 0} {$i < [llength $items]} {incr i} {
+      lassign [lindex $items $i] name x y
+      set distance [expr {abs($x - $::here_x) + abs($y - $::here_y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $i
+      }
+    }
+    set item [lindex $items $best]
+    set items [lreplace $items $best $best]
+    lassign $item name ::here_x ::here_y
+    lappend ordered $name
+  }
+  return $ordered
+}
+
+# Depth first, the flops of a leaf before the branches below it
+proc walk_tree {node} {
+  set order {}
+  if {[dict exists $::tree_flops $node]} {
+    set order [nearest_first [dict get $::tree_flops $node]]
+  }
+  if {[dict exists $::tree_children $node]} {
+    set branches {}
+    foreach child [dict keys [dict get $::tree_children $node]] {
+      lassign [dict get $::tree_sum $child] sum_x sum_y count
+      lappend branches [list $child [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+    foreach child [nearest_first $branches] {
+      set order [concat $order [walk_tree $child]]
+    }
+  }
+  return $order
+}
+
+# The walk starts at the scan ports on the south edge.
+set scan_port_box [[lindex [[$block findBTerm "scan_in\[0\]"] getBPins] 0] getBBox]
+set here_x [$scan_port_box xMin]
+set here_y [$scan_port_box yMin]
+set clk_order [walk_tree clk]
+set ring_order [walk_tree ring_clk]
+
+# Chains of equal length in that order
+set chains {}
+set per_chain [expr {int(ceil(double([llength $clk_order]) / $scan_chains_clk))}]
+for {set chain 0} {$chain < $scan_chains_clk} {incr chain} {
+  lappend chains $chain [lrange $clk_order [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+}
+lappend chains $scan_chain_ring $ring_order
+
+# Head net after the scan input's buffer, and the pin that takes the last QN
+proc chain_ends {chain} {
+  set block [ord::get_db_block]
+  set head ""
+  set nets [list [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  while {$head eq "" && [llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        set head $net
+      } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set tail ""
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  while {$tail eq ""} {
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
+      error "cts: scan_out\[$chain\] is not reached through buffers"
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+      }
+    }
+    set source [clock_driver [$input getNet]]
+    if {$source ne "" && [string match SDFH* [[[$source getInst] getMaster] getName]]} {
+      set tail $input
+    }
+    set net [$input getNet]
+  }
+  if {$head eq ""} {
+    error "cts: scan_in\[$chain\] reaches no scan input"
+  }
+  return [list $head $tail]
+}
+
+# The ends are found before any link changes, because a chain's first flop
+# may move to another chain.
+set ends [dict create]
+foreach {chain flops} $chains {
+  dict set ends $chain [chain_ends $chain]
+}
+
+set freed {}
+foreach {chain flops} $chains {
+  # A chain never ends on a synchronizer's first stage.
+  if {[string match $synchronizer_first [[lindex $flops end] getName]]} {
+    for {set i [expr {[llength $flops] - 2}]} {$i >= 0} {incr i -1} {
+      if {![string match $synchronizer_first [[lindex $flops $i] getName]]} {
+        set moved [lindex $flops $i]
+        set flops [lreplace $flops $i $i]
+        lappend flops $moved
+        break
+      }
+    }
+  }
+
+  lassign [dict get $ends $chain] previous tail
+  foreach inst $flops {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      lappend freed [[$si getNet] getName]
+      $si disconnect
+    }
+    $si connect $previous
+    set qn [$inst findITerm QN]
+    if {[$qn getNet] eq "NULL"} {
+      $qn connect [odb::dbNet_create $block [$inst getName]_qn]
+    }
+    set previous [$qn getNet]
+  }
+  lappend freed [[$tail getNet] getName]
+  $tail disconnect
+  $tail connect $previous
+  puts [format "cts: chain %d  %d flops in clock tree order, last %s" $chain [llength $flops] [[lindex $flops end] getName]]
+}
+
+# Buffers that fed only the old links go.
+set removed 0
+while {[llength $freed] > 0} {
+  set freed [lassign $freed name]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  set driver [clock_driver $net]
+  if {$loads > 0 || $driver eq "" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set cell [$driver getInst]
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend freed [[$iterm getNet] getName]
+    }
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $net
+  incr removed
+}
+puts "cts: $removed buffers of the old links removed"
+
+# -----------------------------------------------------------------------------
 # Timing repair on the built tree
 # -----------------------------------------------------------------------------
 

@@ -144,6 +144,8 @@ set clock_leaf_buffer BUFx4_ASAP7_75t_L
 set sram_clock_pin    clk
 set sram_clock_buffer BUFx12_ASAP7_75t_L
 set setup_margin      10
+# Hold repair keeps 15 ps in hand, because the global-route estimate reads up
+# to 14 ps more hold slack than extraction does at the SRAM inputs.
 set hold_margin       15
 
 # -----------------------------------------------------------------------------
