@@ -93,24 +93,143 @@ routed_picture: $(LAYOUT_DIR)/6_final.def flow/picture.tcl
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-VIEWS_DIR   ?= $(LAYOUT_DIR)/views
-VIEWS_SDC   ?= constraints/views.sdc
-VIEW_INPUTS := flow/views.tcl $(VIEWS_SDC) $(LAYOUT_SCRIPTS) \
-               $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef
+VIEWS_DIR     ?= $(LAYOUT_DIR)/views
+VIEW_MODES    := func shift
+VIEW_CORNERS  := SS TT FF
+VIEW_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-.PHONY: views
+# The views are made from the final stage's files as its record lists them.
+# Only the record is a prerequisite, so that no layout stage is rebuilt here.
+VIEW_INPUTS   := flow/views.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/6_final.record
+VIEW_SDCS     := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/kmb_$(mode).sdc)
+VIEW_LIBS     := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/kmb_$(mode)_$(corner).lib))
+VIEW_COPIES   := $(VIEWS_DIR)/kmb.gds $(VIEWS_DIR)/kmb.v $(VIEWS_DIR)/kmb.spef
+VIEW_FILES    := $(VIEWS_DIR)/kmb.lef $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_COPIES)
 
-views: $(VIEWS_DIR)/kmb.lef $(VIEWS_DIR)/kmb_SS.lib $(VIEWS_DIR)/kmb_TT.lib $(VIEWS_DIR)/kmb_FF.lib
+export VIEWS_DIR
 
-# One session for each corner, because with several corners loaded every
-# timing model gets the slow clock-to-output.
-view_session = mkdir -p $(VIEWS_DIR); \
-  VIEW_CORNER=$(1) VIEWS_SDC=$(VIEWS_SDC) $(PNR_CMD) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/kmb_$(1).log; \
-  test $${PIPESTATUS[0]} -eq 0
+.PHONY: views views-check views-check-fails
 
-# The SS session writes the abstract too.
-$(VIEWS_DIR)/kmb.lef $(VIEWS_DIR)/kmb_SS.lib &: $(VIEW_INPUTS)
-	$(call view_session,SS)
+views: $(VIEWS_DIR)/kmb_views.sha256 views-check
 
-$(VIEWS_DIR)/kmb_TT.lib $(VIEWS_DIR)/kmb_FF.lib: $(VIEWS_DIR)/kmb_%.lib: $(VIEW_INPUTS)
-	$(call view_session,$*)
+# $(1) step, $(2) mode, $(3) corner
+view_session = @mkdir -p $(VIEWS_DIR)/work; \
+  echo "views: $(1) $(2) $(3), log in $(VIEWS_DIR)/work/kmb_$(2)$(if $(3),_$(3)).log"; \
+  VIEW_STEP=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) $(PNR_CMD) flow/views.tcl \
+    > $(VIEWS_DIR)/work/kmb_$(2)$(if $(3),_$(3)).log 2>&1 \
+    || { tail -n 20 $(VIEWS_DIR)/work/kmb_$(2)$(if $(3),_$(3)).log; exit 1; }
+
+# The func session writes the abstracts too.
+$(VIEWS_DIR)/kmb_func.sdc $(VIEWS_DIR)/work/kmb_blocked.lef $(VIEWS_DIR)/work/kmb_shapes.lef &: \
+    $(VIEW_INPUTS) constraints/func.sdc constraints/common.sdc
+	$(call view_session,constraints,func)
+
+$(VIEWS_DIR)/kmb_shift.sdc: $(VIEW_INPUTS) constraints/shift.sdc constraints/common.sdc
+	$(call view_session,constraints,shift)
+
+# One session for each mode and corner, because with several corners loaded
+# every timing model gets the slow clock-to-output.
+$(VIEWS_DIR)/kmb_func_%.lib: $(VIEWS_DIR)/kmb_func.sdc $(VIEW_INPUTS)
+	$(call view_session,model,func,$*)
+
+$(VIEWS_DIR)/kmb_shift_%.lib: $(VIEWS_DIR)/kmb_shift.sdc $(VIEW_INPUTS)
+	$(call view_session,model,shift,$*)
+
+$(VIEWS_DIR)/kmb.lef: $(VIEWS_DIR)/work/kmb_blocked.lef $(VIEWS_DIR)/work/kmb_shapes.lef flow/lef_pin_access.py
+	python3 flow/lef_pin_access.py --tech $(VIEW_TECH_LEF) --shapes $(VIEWS_DIR)/work/kmb_shapes.lef $< $@
+
+# GDS, netlist and parasitics are the final stage's own files, and each copy
+# must match the checksum in that stage's record.
+$(VIEWS_DIR)/kmb.%: $(LAYOUT_DIR)/6_final.record
+	@mkdir -p $(VIEWS_DIR)
+	@final=$(LAYOUT_DIR)/6_final.$*; \
+	  sum=$$(awk -v file=$$final '$$3 == file { print $$2 }' $<); \
+	  test -n "$$sum" || { echo "views: $$final is not in $<"; exit 1; }; \
+	  cp $$final $@; \
+	  echo "$$sum  $@" | sha256sum --check --quiet || { rm -f $@; echo "views: $$final differs from $<"; exit 1; }; \
+	  echo "views: copied $$final to $@"
+
+$(VIEWS_DIR)/kmb_views.sha256: $(VIEW_FILES)
+	cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEW_FILES)) > $(notdir $@)
+
+# -----------------------------------------------------------------------------
+# Read-back of the views
+# -----------------------------------------------------------------------------
+
+VIEW_CHECK_DIR := $(VIEWS_DIR)/work/check
+VIEW_CHECKED   := SS FF
+
+# $(1) log, $(2) mode, $(3) corner, $(4) constraints, $(5) more settings
+view_sdc_check = CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(4) $(5) \
+  CHECK_NETLIST=$(VIEWS_DIR)/kmb.v CHECK_SPEF=$(VIEWS_DIR)/kmb.spef \
+  sta -no_init -exit checks/views_sdc.tcl > $(1) 2>&1
+
+# The verdict lines are shown; a run passes only on exit 0 with its PASS line.
+define view_expect_pass
+	@status=0; $(2) || status=$$?; \
+	  grep -E '^(PASS|FAIL|FIGURE) |check.*: (PASS|FAIL)' $(1) || tail -n 5 $(1); \
+	  test $$status -eq 0 && grep -qE 'check.*: PASS$$' $(1) \
+	    || { echo "FAIL run exit $$status, log in $(1)"; exit 1; }
+endef
+
+# The run must end in exit 1 with the pattern in its log.
+define view_expect_failure
+	@status=0; $(2) || status=$$?; \
+	  grep -E '^FAIL ' $(1) | head -n 4 || true; \
+	  if [ $$status -eq 1 ] && grep -qE '$(3)' $(1); then \
+	    echo "failed on the bad input, as it must ($(1))"; \
+	  else \
+	    echo "gave exit $$status on the bad input without '$(3)' ($(1))"; exit 1; \
+	  fi
+endef
+
+views-check: $(VIEW_FILES)
+	@mkdir -p $(VIEW_CHECK_DIR)
+	$(call view_expect_pass,$(VIEW_CHECK_DIR)/lef_pins.log,python3 checks/lef_pins.py --tech $(VIEW_TECH_LEF) \
+	  --netlist $(VIEWS_DIR)/kmb.v --shapes $(VIEWS_DIR)/work/kmb_shapes.lef $(VIEWS_DIR)/kmb.lef \
+	  > $(VIEW_CHECK_DIR)/lef_pins.log 2>&1)
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CHECKED); do \
+	  $(MAKE) --no-print-directory view-sdc-check VIEW_CHECK_MODE=$$mode VIEW_CHECK_CORNER=$$corner || exit 1; \
+	done; done
+
+# The mode's own constraints on the same netlist, for comparison. Their port
+# delays count from the register nearest the mean clock arrival at that corner
+# alone.
+.PHONY: views-reference view-sdc-check
+views-reference: $(VIEW_FILES)
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CHECKED); do \
+	  $(MAKE) --no-print-directory view-sdc-check VIEW_CHECK_MODE=$$mode VIEW_CHECK_CORNER=$$corner \
+	    VIEW_CHECK_SDC=constraints/$$mode.sdc VIEW_CHECK_NAME=reference VIEW_CHECK_MORE=CHECK_REFERENCE=1 || exit 1; \
+	done; done
+
+VIEW_CHECK_NAME ?= sdc
+VIEW_CHECK_SDC  ?= $(VIEWS_DIR)/kmb_$(VIEW_CHECK_MODE).sdc
+VIEW_CHECK_LOG   = $(VIEW_CHECK_DIR)/$(VIEW_CHECK_NAME)_$(VIEW_CHECK_MODE)_$(VIEW_CHECK_CORNER).log
+
+view-sdc-check:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	$(call view_expect_pass,$(VIEW_CHECK_LOG),$(call view_sdc_check,$(VIEW_CHECK_LOG),$(VIEW_CHECK_MODE),$(VIEW_CHECK_CORNER),$(VIEW_CHECK_SDC),$(VIEW_CHECK_MORE)))
+
+# Bad inputs: the abstract before its pins were opened, the abstract with an
+# obstruction put back over the clk pin, the abstract with its M4 metal bare,
+# the func constraints without the output delays of m_map_tvalid, and the func
+# constraints sourcing a helper.
+VIEW_BAD_DIR := $(VIEW_CHECK_DIR)/bad
+
+views-check-fails: $(VIEW_FILES)
+	@mkdir -p $(VIEW_BAD_DIR)
+	$(call view_expect_failure,$(VIEW_BAD_DIR)/lef_blocked.log,python3 checks/lef_pins.py --tech $(VIEW_TECH_LEF) \
+	  --netlist $(VIEWS_DIR)/kmb.v $(VIEWS_DIR)/work/kmb_blocked.lef > $(VIEW_BAD_DIR)/lef_blocked.log 2>&1,^FAIL pin access)
+	@awk '/^  PIN clk$$/ { pin = 1 } pin && /^ *RECT / && shape == "" { shape = $$0; pin = 0 } { print } \
+	  /^  OBS/ { obs = 1 } obs && /^    LAYER M5 ;/ { print shape; obs = 0 }' \
+	  $(VIEWS_DIR)/kmb.lef > $(VIEW_BAD_DIR)/clk_covered.lef
+	$(call view_expect_failure,$(VIEW_BAD_DIR)/lef_clk_covered.log,python3 checks/lef_pins.py --tech $(VIEW_TECH_LEF) \
+	  --netlist $(VIEWS_DIR)/kmb.v $(VIEW_BAD_DIR)/clk_covered.lef > $(VIEW_BAD_DIR)/lef_clk_covered.log 2>&1,clk: an obstruction on M5 overlaps)
+	@awk '/^  OBS/ { obs = 1 } obs && /^ *LAYER / { bare = ($$2 == "M4") } !(bare && /^ *RECT /) { print }' \
+	  $(VIEWS_DIR)/kmb.lef > $(VIEW_BAD_DIR)/metal_bare.lef
+	$(call view_expect_failure,$(VIEW_BAD_DIR)/lef_metal_bare.log,python3 checks/lef_pins.py --tech $(VIEW_TECH_LEF) \
+	  --shapes $(VIEWS_DIR)/work/kmb_shapes.lef $(VIEW_BAD_DIR)/metal_bare.lef > $(VIEW_BAD_DIR)/lef_metal_bare.log 2>&1,^FAIL metal covered)
+	@grep -v '^set_output_delay .*{m_map_tvalid}' $(VIEWS_DIR)/kmb_func.sdc > $(VIEW_BAD_DIR)/unconstrained.sdc
+	$(call view_expect_failure,$(VIEW_BAD_DIR)/sdc_unconstrained.log,$(call view_sdc_check,$(VIEW_BAD_DIR)/sdc_unconstrained.log,func,SS,$(VIEW_BAD_DIR)/unconstrained.sdc),^ +m_map_tvalid$$)
+	@{ echo 'source /opt/signoff/sdc.tcl'; cat $(VIEWS_DIR)/kmb_func.sdc; } > $(VIEW_BAD_DIR)/sourcing.sdc
+	$(call view_expect_failure,$(VIEW_BAD_DIR)/sdc_sourcing.log,$(call view_sdc_check,$(VIEW_BAD_DIR)/sdc_sourcing.log,func,SS,$(VIEW_BAD_DIR)/sourcing.sdc),^FAIL stands alone)
