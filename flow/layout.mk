@@ -164,11 +164,15 @@ view_sdc_check = CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(4) $(5) \
   CHECK_NETLIST=$(VIEWS_DIR)/kmb.v CHECK_SPEF=$(VIEWS_DIR)/kmb.spef \
   sta -no_init -exit checks/views_sdc.tcl > $(1) 2>&1
 
+# $(1) abstract, $(2) folder under the check folder
+view_route_trial = TRIAL_LEF=$(1) TRIAL_LIB=$(VIEWS_DIR)/kmb_func_SS.lib TRIAL_DIR=$(VIEW_CHECK_DIR)/$(2) \
+  $(PNR_CMD) checks/lef_route_trial.tcl > $(VIEW_CHECK_DIR)/$(2)_trial.log 2>&1
+
 # The verdict lines are shown; a run passes only on exit 0 with its PASS line.
 define view_expect_pass
 	@status=0; $(2) || status=$$?; \
-	  grep -E '^(PASS|FAIL|FIGURE) |check.*: (PASS|FAIL)' $(1) || tail -n 5 $(1); \
-	  test $$status -eq 0 && grep -qE 'check.*: PASS$$' $(1) \
+	  grep -E '^(PASS|FAIL|FIGURE) |^[a-z].*: (PASS|FAIL)' $(1) || tail -n 5 $(1); \
+	  test $$status -eq 0 && grep -qE '^[a-z].*: PASS$$' $(1) \
 	    || { echo "FAIL run exit $$status, log in $(1)"; exit 1; }
 endef
 
@@ -188,6 +192,7 @@ views-check: $(VIEW_FILES)
 	$(call view_expect_pass,$(VIEW_CHECK_DIR)/lef_pins.log,python3 checks/lef_pins.py --tech $(VIEW_TECH_LEF) \
 	  --netlist $(VIEWS_DIR)/kmb.v --shapes $(VIEWS_DIR)/work/kmb_shapes.lef $(VIEWS_DIR)/kmb.lef \
 	  > $(VIEW_CHECK_DIR)/lef_pins.log 2>&1)
+	$(call view_expect_pass,$(VIEW_CHECK_DIR)/route_trial.log,$(call view_route_trial,$(VIEWS_DIR)/kmb.lef,route))
 	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CHECKED); do \
 	  $(MAKE) --no-print-directory view-sdc-check VIEW_CHECK_MODE=$$mode VIEW_CHECK_CORNER=$$corner || exit 1; \
 	done; done
@@ -212,8 +217,9 @@ view-sdc-check:
 
 # Bad inputs: the abstract before its pins were opened, the abstract with an
 # obstruction put back over the clk pin, the abstract with its M4 metal bare,
-# the func constraints without the output delays of m_map_tvalid, and the func
-# constraints sourcing a helper.
+# the abstract opened by the minimum spacing alone, which leaves the router
+# short of room at the pins, the func constraints without the output delays of
+# m_map_tvalid, and the func constraints sourcing a helper.
 VIEW_BAD_DIR := $(VIEW_CHECK_DIR)/bad
 
 views-check-fails: $(VIEW_FILES)
@@ -229,6 +235,9 @@ views-check-fails: $(VIEW_FILES)
 	  $(VIEWS_DIR)/kmb.lef > $(VIEW_BAD_DIR)/metal_bare.lef
 	$(call view_expect_failure,$(VIEW_BAD_DIR)/lef_metal_bare.log,python3 checks/lef_pins.py --tech $(VIEW_TECH_LEF) \
 	  --shapes $(VIEWS_DIR)/work/kmb_shapes.lef $(VIEW_BAD_DIR)/metal_bare.lef > $(VIEW_BAD_DIR)/lef_metal_bare.log 2>&1,^FAIL metal covered)
+	@python3 flow/lef_pin_access.py --tech $(VIEW_TECH_LEF) --shapes $(VIEWS_DIR)/work/kmb_shapes.lef --margin 0.024 \
+	  $(VIEWS_DIR)/work/kmb_blocked.lef $(VIEW_BAD_DIR)/narrow.lef > /dev/null
+	$(call view_expect_failure,$(VIEW_CHECK_DIR)/bad/narrow_trial.log,$(call view_route_trial,$(VIEW_BAD_DIR)/narrow.lef,bad/narrow),^FAIL router violations)
 	@grep -v '^set_output_delay .*{m_map_tvalid}' $(VIEWS_DIR)/kmb_func.sdc > $(VIEW_BAD_DIR)/unconstrained.sdc
 	$(call view_expect_failure,$(VIEW_BAD_DIR)/sdc_unconstrained.log,$(call view_sdc_check,$(VIEW_BAD_DIR)/sdc_unconstrained.log,func,SS,$(VIEW_BAD_DIR)/unconstrained.sdc),^ +m_map_tvalid$$)
 	@{ echo 'source /opt/signoff/sdc.tcl'; cat $(VIEWS_DIR)/kmb_func.sdc; } > $(VIEW_BAD_DIR)/sourcing.sdc

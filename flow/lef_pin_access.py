@@ -143,6 +143,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--tech", required=True, help="technology LEF")
     parser.add_argument("--shapes", help="abstract of the same block whose obstructions are its metal, ungrown")
+    parser.add_argument("--margin", type=float, help="margin in microns, in place of each layer's largest spacing")
     parser.add_argument("source", help="abstract LEF with the obstructions over the pins")
     parser.add_argument("target", help="abstract LEF to write")
     arguments = parser.parse_args()
@@ -164,6 +165,8 @@ def main():
             continue
         if layer not in margins:
             sys.exit(f"lef_pin_access: pins on {layer}, which has no spacing in {arguments.tech}")
+        if arguments.margin is not None:
+            margins[layer] = arguments.margin
         margin = round(margins[layer] * units)
         cuts = []
         kept = 0
