@@ -182,8 +182,8 @@ puts "cts: $gate_buffers gated clocks given a buffer of their own"
 
 # The chains are stitched again along the built tree, so that a flop shifts
 # into one on its own leaf or a sibling leaf. Where two clock paths part near
-# the root, the 5% derates on their unshared part take about 10 ps from a bare
-# QN to SI path at FF, and hold repair then buffers that link.
+# the root, the 5% derates on the part below take about 10 ps from a bare QN
+# to SI path at FF, and hold repair then buffers that link.
 
 # Port and clock cells above a flop, root first
 proc clock_path {inst} {

@@ -254,7 +254,7 @@ foreach inst [$block getInsts] {
     dict incr by_link "from a port buffers" $hold_count
     continue
   }
-  # clock cells of the capture path below the last one that both paths share
+  # clock cells of the capture path below the last one common to both
   set launch_path [clock_path $launch]
   set capture_path [clock_path $inst]
   set common 0
