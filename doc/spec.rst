@@ -824,9 +824,11 @@ to output of the last register, about 90 ps, comes off an output's.
 
 The external delay of the clock, reset and test ports in ``func`` is 40% of
 the period. In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by case
-analysis, so the scan paths are timed only in ``shift``. The delays are given
-against the clock at the block's clock pin, so the clock tree's insertion
-delay comes off every output path and is added to every input path.
+analysis. The scan flop's checks at SI do not depend on its enable, so the
+chain links and the scan ports are timed in ``func`` as well as in ``shift``.
+The delays are given against the clock at the block's clock pin, so the clock
+tree's insertion delay comes off every output path and is added to every
+input path.
 
 In the routed A0 the mean ``clk`` latency at SS is 236.3 ps and the skew at
 the port registers 8.7 ps (``runs/signoff_a0.rst``). The flow's late
@@ -842,13 +844,81 @@ run 2). The worst output setup slack at SS is +207.5 ps, on the map output
 Ten chains serve the block. Chains 0 to 8 hold the ``clk`` flops, about 700
 each at the planned flop count, and chain 9 holds the ``ring_clk`` flops.
 A chain of 700 flops loads in 7 us at the shift clock of 100 MHz. The chains
-are stitched by location after global placement and include the spare flops
-of their domain.
+are stitched by location after global placement, so that the placed design
+can be checked, and stitched again in the order of the clock tree once the
+tree is built. That order is taken depth first from the clock port, with the
+flops of a leaf before the branches below it, each group starting at the
+one nearest the last flop placed in the order. The ``clk`` order is cut into
+nine chains of equal length. Every chain keeps its scan ports and the spare
+flops of its domain, and never ends on a synchronizer's first stage.
+
+A link from QN to SI has no logic, so its hold slack at FF is the clock to QN
+less the hold time, the 8 ps uncertainty and the derate on the part of the
+two clock paths that they do not have in common. The 5% derates act on that
+part in opposite directions, about 10% of its delay, and the pessimism
+removal takes back only the common part. In tree order, where most links stay within one
+leaf, the median link keeps 24.9 ps at global route and nine in ten keep
+more than 20.7 ps, above the margin of section 12.4, so they need no buffer.
+Where the two paths part near the root, about 100 ps of latency is not
+common, and the link falls below the margin. The scan links of A0 are given in the
+following table by the number of clock cells on the capture path below the
+last cell that the two paths have in common (``runs/hold_buffers_a0.rst``,
+at global route).
+
+.. table:: Scan links by clock tree distance
+
+   ===================  ==============  ========  ================  ========
+   Clock cells apart    Location order  Buffered  Clock tree order  Buffered
+   ===================  ==============  ========  ================  ========
+   0 (same leaf)        2,375           9         6,361             21
+   1 (sibling leaves)   1,179           13        825               7
+   2                    420             30        77                1
+   3                    470             120       23                0
+   4 or more            2,863           2,547     21                1
+   ===================  ==============  ========  ================  ========
 
 At 24 contexts the routed A0 holds 7,317 scan flops, the 76 spare flops
 included. Chains 0 to 8 hold 785 to 793 flops and chain 9 holds 188
 (``runs/signoff_a0.rst``, section 4), so the longest chain loads in 7.93 us.
-Every chain shifted through in the project's shift check of the same run.
+Every chain shifted through in the project's shift check of the same run,
+and again in tree order (``runs/hold_buffers_a0.rst``).
+
+12.4 Hold Margin
+----------------
+
+Hold is repaired after the clock tree and after global route, at both
+corners, against the constraints of the sign-off modes (8 ps of uncertainty
+and 5% derates). A margin of 15 ps is kept on top. It covers what the flow's
+estimate does not see, which is the difference between the global route's
+parasitic estimate and the extraction of the routed design, detailed routing
+and fill included. The flow times both modes at once with ``scan_en``
+left free, and the shift paths need no other value, because the
+limits give both clocks 8 ps of hold uncertainty in both modes and the check
+at SI is the same in both.
+
+The margin is set by the drop from the flow's hold slack at global route to
+the sign-off hold slack at FF, endpoint by endpoint. Only the endpoints that
+the repair leaves near the margin count (15 to 25 ps at global route). The
+largest drops in three routed layouts are given in the following table
+(``runs/hold_buffers_a0.rst``). The first has the chains in location order,
+the other two in clock tree order, and the third was built from later RTL.
+
+.. table:: Hold slack lost from global route to sign-off (ps)
+
+   ==========================  ========  ========  ========
+   Endpoint class              Layout 1  Layout 2  Layout 3
+   ==========================  ========  ========  ========
+   Scan link, flop to flop     6.8       4.6       3.6
+   Flop data input             1.2       2.0       0.6
+   SRAM input                  2.7       13.4      6.8
+   From an input port          3.9       0         9.5
+   ==========================  ========  ========  ========
+
+The largest drop, 13.4 ps at an SRAM data input, sets the margin at 15 ps.
+The drop grows with the wire on a path and reaches 36 ps on paths that have
+60 ps or more of slack at global route, so such paths stay clear of it. Sign-off found 12.5,
+11.5 and 14.1 ps of hold slack at FF in the three layouts, equal in both
+modes.
 
 13 Release B1 and the ECO
 =========================
