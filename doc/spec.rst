@@ -856,14 +856,14 @@ A link from QN to SI has no logic, so its hold slack at FF is the clock to QN
 less the hold time, the 8 ps uncertainty and the derate on the part of the
 two clock paths that they do not have in common. The 5% derates act on that
 part in opposite directions, about 10% of its delay, and the pessimism
-removal takes back only the common part. In tree order, where most links stay within one
-leaf, the median link keeps 24.9 ps at global route and nine in ten keep
-more than 20.7 ps, above the margin of section 12.4, so they need no buffer.
-Where the two paths part near the root, about 100 ps of latency is not
-common, and the link falls below the margin. The scan links of A0 are given in the
-following table by the number of clock cells on the capture path below the
-last cell that the two paths have in common (``runs/hold_buffers_a0.rst``,
-at global route).
+removal takes back only the common part. In tree order, where most links
+stay within one leaf, the median link keeps 24.9 ps at global route and nine
+in ten keep more than 20.7 ps, above the margin of section 12.4, so they
+need no buffer. Where the two paths part near the root, about 100 ps of
+latency is not common, and the link falls below the margin. The scan links
+of A0 are given in the following table by the number of clock cells on the
+capture path below the last cell that the two paths have in common
+(``runs/hold_buffers_a0.rst``, at global route).
 
 .. table:: Scan links by clock tree distance
 
