@@ -26,4 +26,6 @@ drc check is named, and area the design area with the SRAMs.
    layout_route_a0, run 2       full sign-off, FAIL    48.6     0        11.3   0         0 (drc)     14,627
    layout_route_a0, run 3       full sign-off, FAIL    42.4     0        12.5   0         0 (drc)     14,627
    signoff_a0 (run 3)           full sign-off, PASS    42.4     0        12.5   0         0 (drc)     14,627
+   hold_buffers_a0, run A       timing sign-off, PASS  40.4     0        11.5   0         0           14,451
+   hold_buffers_a0, run B       timing sign-off, PASS  34.8     0        14.1   0         0           14,419
    ===========================  =====================  =======  =======  =====  ========  ==========  =============
