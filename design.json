@@ -31,10 +31,11 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 9,
+    "seconds": 13,
     "plusargs": ["+test=workload", "+test=full", "+test=small_full", "+test=slots",
                  "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=core_reset",
-                 "+test=ring", "+test=ring_reset", "+test=core_pulse"]
+                 "+test=ring", "+test=ring_reset", "+test=core_pulse",
+                 "+test=snapshot_reset", "+test=directed"]
   },
   "spec": "doc/spec.rst",
   "model": "model/kmb_model.sv",

@@ -13,6 +13,23 @@ package kmb_model;
   localparam int          SEARCH_BITS = 11;
   localparam bit [31:0]   PAD_ENTRY  = 32'h000F_FFFF;
 
+  // ===========================================================================
+  // Releases
+  // ===========================================================================
+
+  typedef enum int {
+    REV_A0 = 0,
+    REV_B1 = 1
+  } revision_t;
+
+  function automatic bit [7:0] revision_code(revision_t revision);
+    return (revision == REV_B1) ? 8'hB1 : 8'hA0;
+  endfunction
+
+  function automatic bit [31:0] id_value(revision_t revision);
+    return {16'h4B4D, 8'h00, revision_code(revision)};
+  endfunction
+
   // voxel slot: row 30:20, z 19:14, y 13:7, x 6:0
   typedef bit [30:0] voxel_t;
 
@@ -109,6 +126,7 @@ package kmb_model;
 
   class tile_model;
 
+    revision_t       revision;
     voxel_t          voxels[$];
     int unsigned     dropped;
     bit [31:0]       entries[MAX_VOXELS];
@@ -118,7 +136,8 @@ package kmb_model;
     int unsigned     dropped_probes;
     bit              built;
 
-    function new();
+    function new(revision_t revision = REV_A0);
+      this.revision  = revision;
       dropped        = 0;
       record_total   = 0;
       probes         = 0;
@@ -187,12 +206,16 @@ package kmb_model;
       return candidate;
     endfunction
 
-    // release A0 hit test: equal flag only
+    // A0 tests the equal flag alone, B1 the equal and valid flags
     function bit hit(bit [19:0] key, output int in_row);
       int candidate;
+      bit equal;
       candidate = lower_bound(key);
       in_row    = int'(entries[candidate][30:20]);
-      return entries[candidate][19:0] == key;
+      equal     = entries[candidate][19:0] == key;
+      if (revision == REV_B1)
+        return equal && entries[candidate][31];
+      return equal;
     endfunction
 
     // 27 probes of each centre, drop of probes that leave the tile
@@ -256,6 +279,39 @@ package kmb_model;
         if (int'(record[26:16]) == out_row)
           total += records[record];
       return total;
+    endfunction
+
+  endclass
+
+  // ===========================================================================
+  // Sticky overflow flag
+  // ===========================================================================
+
+  class overflow_flag_model;
+
+    revision_t revision;
+    bit        flag;
+
+    function new(revision_t revision = REV_A0);
+      this.revision = revision;
+      flag          = 1'b0;
+    endfunction
+
+    // One core cycle. A set and a clear in the same cycle leave the flag set,
+    // because the event came after the state that the clear acts on.
+    function void step(bit core_reset, bit overflow_event, bit status_clear);
+      if (revision != REV_B1)
+        flag = 1'b0;
+      else if (core_reset)
+        flag = 1'b0;
+      else if (overflow_event)
+        flag = 1'b1;
+      else if (status_clear)
+        flag = 1'b0;
+    endfunction
+
+    function bit [31:0] status(bit busy);
+      return {30'd0, flag, busy};
     endfunction
 
   endclass

@@ -9,6 +9,9 @@ module kmb_tb;
 
   import kmb_model::*;
 
+  // release under test
+  localparam revision_t REVISION = REV_A0;
+
   // ===========================================================================
   // Ports
   // ===========================================================================
@@ -227,6 +230,17 @@ module kmb_tb;
     end
   endfunction
 
+  // sticky overflow flag as the release defines it
+  overflow_flag_model flag_model;
+
+  // a clear has reached the core
+  function automatic void counts_cleared();
+    bench_tiles   = 0;
+    bench_records = 0;
+    flag_model.step(1'b0, 1'b0, 1'b1);
+    log_counts();
+  endfunction
+
   // smallest and largest counts seen in a window of time
   function automatic void counts_between(realtime from, realtime till,
                                          output longint tiles_low, output longint tiles_high,
@@ -381,6 +395,7 @@ module kmb_tb;
     end
     if (core_reset_event && core_armed) begin
       core_reset_event = 1'b0;
+      flag_model.step(1'b1, 1'b0, 1'b0);
       flush_expectations();
       if (tile_open) begin
         if (!(beat_loaded && current_beat.last))
@@ -423,8 +438,11 @@ module kmb_tb;
       if (s_vox_tready === 1'b1) begin
         beat_loaded = 1'b0;
         beats_in_tile++;
-        if (current_beat.last)
+        if (current_beat.last) begin
           tile_open = 1'b0;
+          if (expect_models[expect_models.size() - 1].dropped > 0)
+            flag_model.step(1'b0, 1'b1, 1'b0);
+        end
       end
     end else begin
       if (beat_loaded)
@@ -527,7 +545,7 @@ module kmb_tb;
     int        index;
     int        id;
     int        choice;
-    model = new();
+    model = new(REVISION);
     foreach (voxels[i])
       model.add(voxels[i]);
     model.build();
@@ -594,7 +612,7 @@ module kmb_tb;
   function automatic int queue_beats(beat_t beats[$], int kind);
     tile_model model;
     int        id;
-    model = new();
+    model = new(REVISION);
     foreach (beats[i])
       for (int slot = 0; slot < 2; slot++)
         if (beats[i].keep[4*slot +: 4] == 4'hF)
@@ -871,7 +889,7 @@ module kmb_tb;
   localparam bit [7:0] ADDR_TILES   = 8'h04;
   localparam bit [7:0] ADDR_RECORDS = 8'h05;
 
-  localparam bit [31:0] ID_VALUE = 32'h4B4D_00A0;
+  localparam bit [31:0] ID_VALUE = {16'h4B4D, 8'h00, (REVISION == REV_B1) ? 8'hB1 : 8'hA0};
 
   typedef struct {
     bit        valid;
@@ -1115,13 +1133,16 @@ module kmb_tb;
     if (records != 32'(bench_records))
       fail($sformatf("%s: RECORDS %0d, bench counted %0d", where, records, bench_records));
     ring_read_core(ADDR_STATUS, status);
-    if (status != 32'd0)
-      fail($sformatf("%s: STATUS %h when idle, expected 0", where, status));
-    if (tiles == 32'(bench_tiles) && records == 32'(bench_records) && status == 32'd0)
-      note($sformatf("%s: TILES %0d RECORDS %0d STATUS 0 as counted", where, tiles, records));
+    if (status != flag_model.status(1'b0))
+      fail($sformatf("%s: STATUS %h when idle, expected %h", where, status, flag_model.status(1'b0)));
+    if (tiles == 32'(bench_tiles) && records == 32'(bench_records) && status == flag_model.status(1'b0))
+      note($sformatf("%s: TILES %0d RECORDS %0d STATUS %0h as counted", where, tiles, records, status));
   endtask
 
-  // counters during traffic: a snapshot at most 60 ns older than the request
+  // Counters during traffic come from a snapshot at most 60 ns older than the
+  // request. It is also more than 10 ns old, because the ring copies a capture
+  // two edges after the returned toggle and the read data leave one edge after
+  // the header.
   task automatic check_counters_live(string where);
     bit [31:0] tiles;
     bit [31:0] records;
@@ -1132,12 +1153,12 @@ module kmb_tb;
     realtime   arrival;
     ring_read_core(ADDR_TILES, tiles);
     arrival = last_ring_arrival;
-    counts_between(arrival - 65.0, arrival + 2.0, tiles_low, tiles_high, records_low, records_high);
+    counts_between(arrival - 65.0, arrival - 10.0, tiles_low, tiles_high, records_low, records_high);
     if (tiles < tiles_low || tiles > tiles_high)
       fail($sformatf("%s: TILES %0d outside %0d..%0d counted around the request", where, tiles, tiles_low, tiles_high));
     ring_read_core(ADDR_RECORDS, records);
     arrival = last_ring_arrival;
-    counts_between(arrival - 65.0, arrival + 2.0, tiles_low, tiles_high, records_low, records_high);
+    counts_between(arrival - 65.0, arrival - 10.0, tiles_low, tiles_high, records_low, records_high);
     if (records < records_low || records > records_high)
       fail($sformatf("%s: RECORDS %0d outside %0d..%0d counted around the request", where, records, records_low, records_high));
   endtask
@@ -1147,9 +1168,7 @@ module kmb_tb;
     bit [31:0] data;
     wait_idle();
     ring_expect(1'b1, ADDR_COMMAND, 32'd1, CODE_OK, 1'b0, 32'd0);
-    bench_tiles   = 0;
-    bench_records = 0;
-    log_counts();
+    counts_cleared();
     #150;
     ring_read_core(ADDR_TILES, data);
     if (data != 0)
@@ -1234,7 +1253,7 @@ module kmb_tb;
     $readmemh("tests/cases/far_corner.hex", words);
     load_case(words, beats);
     tile_id = queue_beats(beats, KIND_PLAIN);
-    expect_far_corner(tile_id, 1'b1);
+    expect_far_corner(tile_id, REVISION == REV_A0);
 
     // the same tile with a voxel at the far corner
     for (int i = 0; i < 64; i++)
@@ -1253,8 +1272,9 @@ module kmb_tb;
     note($sformatf("full tile: largest-key voxel row %0d has %0d records", largest,
                    model.records_of_centre(largest)));
 
-    // full tile with the far corner taken
+    // full tile with the far corner taken, and no overflow from either
     queue_slab(64, 96, 63, -1, 0, 1'b1, LAYOUT_PAIRS);
+    check_counters("2,048 voxels");
 
     // 2,100 voxels: the last 52 are neighbours and must be dropped
     queue_slab(0, 0, 0, 1, 52, 1'b0, LAYOUT_PAIRS);
@@ -1285,7 +1305,8 @@ module kmb_tb;
     end
   endfunction
 
-  // the directed far-corner tiles must give the padding record or the voxel's own
+  // The far-corner tiles give the padding record in A0 only. No voxel of
+  // these tiles has row 0, so a record with in_row 0 can only come from padding.
   function automatic void expect_far_corner(int id, bit padding);
     tile_model model;
     int        padding_records;
@@ -1296,6 +1317,8 @@ module kmb_tb;
         padding_records++;
     if (padding && padding_records == 0)
       fail("bench: far-corner case has no padding record in the model");
+    if (!padding && padding_records != 0)
+      fail("bench: far-corner case has a padding record in the model");
     note($sformatf("far-corner tile %0d: %0d records, %0d with in_row 0", id, model.record_total, padding_records));
   endfunction
 
@@ -1488,8 +1511,8 @@ module kmb_tb;
       @(negedge clk);
     #100;
     ring_read_core(ADDR_STATUS, data);
-    if (data != 32'd1)
-      fail($sformatf("STATUS %h during a sort, expected busy 1", data));
+    if (data != flag_model.status(1'b1))
+      fail($sformatf("STATUS %h during a sort, expected %h", data, flag_model.status(1'b1)));
     check_counters_live("during a full tile");
     queue_lidar(256, LAYOUT_PAIRS, 0, 0, KIND_PLAIN);
     queue_cluster(30, LAYOUT_PAIRS, 0, 0);
@@ -1506,9 +1529,7 @@ module kmb_tb;
     if (first_code != CODE_OK || second_code != CODE_BUSY)
       fail($sformatf("back-to-back COMMAND writes answered %s and %s, expected OK and BUSY",
                      code_name(first_code), code_name(second_code)));
-    bench_tiles   = 0;
-    bench_records = 0;
-    log_counts();
+    counts_cleared();
     #200;
     ring_expect(1'b1, ADDR_COMMAND, 32'd1, CODE_OK, 1'b0, 32'd0);
     #200;
@@ -1660,9 +1681,7 @@ module kmb_tb;
         note($sformatf("trial %0d: the clear in flight was dropped by the ring reset", trial));
       end else if (data == 0) begin
         note($sformatf("trial %0d: the clear in flight reached the core", trial));
-        bench_tiles   = 0;
-        bench_records = 0;
-        log_counts();
+        counts_cleared();
       end else begin
         fail($sformatf("trial %0d: TILES %0d after a ring pulse on a clear, expected %0d or 0", trial, data, tiles_before));
       end
@@ -1671,9 +1690,7 @@ module kmb_tb;
       check_counters($sformatf("pulse trial %0d", trial));
     end
     ring_expect(1'b1, ADDR_COMMAND, 32'd1, CODE_OK, 1'b0, 32'd0);
-    bench_tiles   = 0;
-    bench_records = 0;
-    log_counts();
+    counts_cleared();
     #200;
     check_counters("ring_reset");
   endtask
@@ -1893,6 +1910,332 @@ module kmb_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // snapshot_reset: core resets swept across the snapshot copy during reads
+  // ---------------------------------------------------------------------------
+
+  // ring edges since rst_n last rose, read between edges
+  int core_ring_edges = 0;
+
+  always @(posedge ring_clk) begin
+    if (!rst_n)
+      core_ring_edges = 0;
+    else
+      core_ring_edges = core_ring_edges + 1;
+  end
+
+  bit       stream_on = 1'b0;
+  int       stream_serials[$];
+  bit [7:0] stream_addresses[$];
+
+  // back-to-back reads of STATUS, TILES and RECORDS
+  task automatic read_stream();
+    packet_t  packet;
+    bit [7:0] address;
+    int       index;
+    index = 0;
+    while (stream_on) begin
+      if (ring_packets.size() < 2) begin
+        address        = ADDR_STATUS + 8'(index % 3);
+        packet.serial  = ring_serial++;
+        packet.header  = {1'b0, ring_id, 1'b0, 2'b00, 8'(packet.serial), 8'h00, address};
+        packet.payload = 32'd0;
+        packet.ours    = 1'b1;
+        ring_packets.push_back(packet);
+        stream_serials.push_back(packet.serial);
+        stream_addresses.push_back(address);
+        index++;
+      end
+      @(posedge ring_clk);
+    end
+  endtask
+
+  // Every answer is RESET with data 0, or OK with the values of one snapshot:
+  // those from before the reset until the first RESET answer, the cleared ones
+  // after it. The node sees rst_n about two ring cycles after it falls, so an
+  // OK answer to a request that arrives three cycles after the fall is late.
+  task automatic snapshot_trial(int trial, realtime offset, int width);
+    bit [31:0] old_value[3];
+    bit [31:0] expected;
+    realtime   tlast_time;
+    realtime   start_time;
+    realtime   fall_time;
+    realtime   release_time;
+    realtime   arrival;
+    bit        seen_reset;
+    int        ok_after;
+    int        serial;
+    int        code;
+    int        which;
+    bit [7:0]  address;
+    bit [31:0] data;
+    int        x;
+    int        y;
+    int        z;
+
+    // one finished tile of a 2 x 2 x 2 block: TILES 1, RECORDS 64
+    x = rand_range(1, 120);
+    y = rand_range(1, 120);
+    z = rand_range(1, 60);
+    start_set();
+    for (int i = 0; i < 8; i++)
+      void'(add_point(x + i % 2, y + (i / 2) % 2, z + i / 4));
+    finish_set(voxels);
+    void'(queue_tile(voxels, LAYOUT_PAIRS, 0, 0, KIND_PLAIN));
+    wait_idle();
+
+    // a second tile loaded and sorting, so STATUS reads busy
+    cluster_set(64, voxels);
+    void'(queue_tile(voxels, LAYOUT_PAIRS, 0, 0, KIND_PLAIN));
+    while (source_beats.size() > 0 || beat_loaded || tile_open)
+      @(negedge clk);
+    tlast_time   = $realtime;
+    old_value[0] = flag_model.status(1'b1);
+    old_value[1] = 32'(bench_tiles);
+    old_value[2] = 32'(bench_records);
+
+    // reference edge on the snapshot rhythm, reads one edge later on odd trials
+    do begin
+      @(negedge ring_clk);
+    end while ($realtime < tlast_time + 40.0 || core_ring_edges % 3 != 0);
+    start_time = $realtime + ring_period / 2.0;
+    if (trial % 2 == 1)
+      @(negedge ring_clk);
+    stream_on = 1'b1;
+    fork
+      read_stream();
+    join_none
+
+    // the reset
+    #(start_time + 60.0 + offset - $realtime);
+    rst_n     = 1'b0;
+    fall_time = $realtime;
+    repeat (width) @(negedge clk);
+    #0.2;
+    rst_n        = 1'b1;
+    release_time = $realtime;
+
+    // answers in order until three OK answers after the first RESET
+    seen_reset = 1'b0;
+    ok_after   = 0;
+    while (stream_serials.size() > 0 || stream_on) begin
+      @(negedge ring_clk);
+      if (stream_on && $realtime > release_time + 40.0 * ring_period) begin
+        fail($sformatf("trial %0d: no OK answer %0.1f ns after the core reset", trial, $realtime - release_time));
+        stream_on = 1'b0;
+      end
+      while (stream_serials.size() > 0 && ring_done.exists(stream_serials[0])) begin
+        serial  = stream_serials.pop_front();
+        address = stream_addresses.pop_front();
+        which   = int'(address - ADDR_STATUS);
+        code    = ring_code.exists(serial) ? ring_code[serial] : CODE_LOST;
+        data    = ring_data.exists(serial) ? ring_data[serial] : 32'd0;
+        arrival = ring_arrival[serial];
+        ring_done.delete(serial);
+        ring_code.delete(serial);
+        ring_data.delete(serial);
+        ring_arrival.delete(serial);
+        if (code == CODE_RESET) begin
+          if (arrival < fall_time)
+            fail($sformatf("trial %0d: read of %h at %0.3f ns answered RESET before rst_n fell at %0.3f ns",
+                           trial, address, arrival, fall_time));
+          seen_reset = 1'b1;
+        end else if (code == CODE_OK) begin
+          if (!seen_reset && arrival > fall_time + 3.0 * ring_period)
+            fail($sformatf("trial %0d: read of %h answered OK %0.3f ns after rst_n fell, before any RESET answer",
+                           trial, address, arrival - fall_time));
+          expected = seen_reset ? 32'd0 : old_value[which];
+          if (data !== expected)
+            fail($sformatf("trial %0d: read of %h %0.3f ns after rst_n fell answered OK with %h, expected %h (%s the first RESET answer)",
+                           trial, address, arrival - fall_time, data, expected, seen_reset ? "after" : "before"));
+          if (seen_reset)
+            ok_after++;
+        end else begin
+          fail($sformatf("trial %0d: read of %h around a core reset answered %s", trial, address, code_name(code)));
+        end
+        if (seen_reset && ok_after >= 3)
+          stream_on = 1'b0;
+      end
+    end
+    if (!seen_reset)
+      fail($sformatf("trial %0d: no read around the core reset was answered RESET", trial));
+  endtask
+
+  task automatic run_snapshot_reset();
+    int widths[3];
+    widths[0] = 1;
+    widths[1] = 3;
+    widths[2] = 8;
+
+    // snapshot age during a sustained record stream
+    for (int i = 0; i < 3; i++)
+      queue_lidar(256, LAYOUT_PAIRS, 0, 0, KIND_PLAIN);
+    while (!(tiles_done >= 1 && packet_open))
+      @(negedge clk);
+    for (int i = 0; i < 30; i++)
+      check_counters_live("record stream");
+    check_counters("record stream");
+
+    // resets 100 ps apart over three ring cycles, one snapshot period
+    for (int trial = 0; trial < 300; trial++) begin
+      snapshot_trial(trial, 0.1 * trial, widths[trial % 3]);
+      if (trial % 50 == 49)
+        note($sformatf("%0d core resets swept", trial + 1));
+    end
+    note("300 core resets swept over three ring cycles of reads");
+    queue_cluster(6, LAYOUT_PAIRS, 0, 0);
+    check_counters("snapshot_reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // directed: overflow flag, arbiters after reset, clear met by a ring reset
+  // ---------------------------------------------------------------------------
+
+  // full slab at z 0 in random order, then extra voxels two levels up
+  function automatic void overflow_set(int extra, output voxel_t voxels[$]);
+    int x0;
+    int y0;
+    start_set();
+    x0 = rand_range(0, 64);
+    y0 = rand_range(0, 96);
+    for (int i = 0; i < 64; i++)
+      for (int j = 0; j < 32; j++)
+        void'(add_point(x0 + i, y0 + j, 0));
+    shuffle_keys(0, key_list.size());
+    for (int k = 0; k < extra; k++)
+      void'(add_point(x0 + k % 64, y0 + (k / 64) % 32, 2 + 2 * (k / 2048)));
+    finish_set(voxels);
+  endfunction
+
+  // STATUS bit 1 read through the ring as the release defines it
+  task automatic check_overflow_bit(string where);
+    bit [31:0] status;
+    ring_read_core(ADDR_STATUS, status);
+    if (status[1] !== flag_model.flag)
+      fail($sformatf("%s: STATUS %h, overflow bit expected %0b", where, status, flag_model.flag));
+    else
+      note($sformatf("%s: STATUS %h", where, status));
+  endtask
+
+  task automatic overflow_flag();
+    // one voxel past 2,048 sets the flag, which stays over later tiles
+    overflow_set(1, voxels);
+    void'(queue_tile(voxels, LAYOUT_PAIRS, 0, 0, KIND_PLAIN));
+    check_counters("2,049 voxels");
+    queue_cluster(20, LAYOUT_PAIRS, 0, 0);
+    queue_cluster(0, LAYOUT_PAIRS, 0, 0);
+    check_counters("two tiles after the overflow");
+
+    // cleared through the ring
+    ring_clear("clear after the overflow");
+    check_counters("after the clear");
+
+    // 4,096 voxels with a clear while the dropped voxels stream in
+    overflow_set(2048, voxels);
+    void'(queue_tile(voxels, LAYOUT_PAIRS, 0, 0, KIND_PLAIN));
+    while (!(tile_open && beats_in_tile >= 1100))
+      @(negedge clk);
+    ring_expect(1'b1, ADDR_COMMAND, 32'd1, CODE_OK, 1'b0, 32'd0);
+    counts_cleared();
+    while (tile_open)
+      @(negedge clk);
+    if (REVISION == REV_B1 && !flag_model.flag)
+      fail("bench: the flag model is clear after a 4,096-voxel tile");
+
+    // ring reset alone while that tile is searched: the flag stays
+    wait_cycles(12000);
+    ring_wait_drained();
+    @(negedge ring_clk);
+    #2.0;
+    pulse_ring_reset(35.0);
+    check_overflow_bit("first OK read after a ring reset in mid-search");
+    check_counters("4,096 voxels");
+
+    // core reset alone while a tile loads: the flag clears
+    queue_lidar(256, LAYOUT_PAIRS, 0, 0, KIND_PLAIN);
+    while (!(tile_open && beats_in_tile >= 30))
+      @(negedge clk);
+    pulse_core_reset(6);
+    check_overflow_bit("first OK read after a core reset in mid-load");
+    queue_cluster(10, LAYOUT_PAIRS, 0, 0);
+    check_counters("after the core reset");
+  endtask
+
+  realtime clk_rise_time = 0.0;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  // The node raises the request toggle of a command at the ring edge after its
+  // payload, and the core samples it through as many stages as its copy of the
+  // ring pin. A ring reset 20 ps after that edge, before the next clk edge,
+  // therefore meets the command before it reaches the core, and drops it. With
+  // test_mode at 1 the reset synchronizers are bypassed and the outcome is the
+  // same.
+  task automatic clear_met_by_ring_reset(bit bypass);
+    packet_t   packet;
+    int        serial;
+    realtime   toggle_edge;
+    realtime   next_rise;
+    longint    tiles_before;
+    bit [31:0] data;
+    queue_cluster(5, LAYOUT_PAIRS, 0, 0);
+    queue_cluster(5, LAYOUT_PAIRS, 0, 0);
+    wait_idle();
+    ring_wait_drained();
+    test_mode = bypass;
+    #100;
+    tiles_before = bench_tiles;
+
+    // toggle edge at least 60 ps before the next clk edge
+    do begin
+      @(posedge ring_clk);
+      #0.1;
+      toggle_edge = $realtime - 0.1 + 3.0 * ring_period;
+      next_rise   = clk_rise_time;
+      while (next_rise <= toggle_edge)
+        next_rise += period_ns;
+    end while (next_rise - toggle_edge < 0.06);
+    serial         = ring_serial++;
+    packet.header  = {1'b0, ring_id, 1'b1, 2'b00, 8'(serial), 8'h00, ADDR_COMMAND};
+    packet.payload = 32'd1;
+    packet.serial  = serial;
+    packet.ours    = 1'b1;
+    ring_packets.push_back(packet);
+    #(toggle_edge + 0.02 - $realtime);
+    ring_rst_n = 1'b0;
+    #35.0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    while (!ring_done.exists(serial))
+      @(negedge ring_clk);
+    if (ring_code.exists(serial) && ring_code[serial] != CODE_OK && ring_code[serial] != CODE_LOST)
+      fail($sformatf("clear before a ring reset answered %s", code_name(ring_code[serial])));
+    ring_done.delete(serial);
+    ring_code.delete(serial);
+    ring_data.delete(serial);
+    ring_arrival.delete(serial);
+
+    #200;
+    ring_read_core(ADDR_TILES, data);
+    if (data != 32'(tiles_before))
+      fail($sformatf("test_mode %0b: TILES %0d after a clear met by a ring reset, expected %0d (dropped)",
+                     bypass, data, tiles_before));
+    else
+      note($sformatf("test_mode %0b: a clear met by a ring reset 20 ps after its toggle edge was dropped", bypass));
+    test_mode = 1'b0;
+    #100;
+    check_counters($sformatf("clear met by a ring reset, test_mode %0b", bypass));
+  endtask
+
+  task automatic run_directed();
+    ring_expect(1'b1, ADDR_SCRATCH, 32'h0DD_BA11, CODE_OK, 1'b0, 32'd0);
+    for (int trial = 0; trial < 4; trial++)
+      clear_met_by_ring_reset(trial[0]);
+    overflow_flag();
+    check_counters("directed");
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -1903,6 +2246,7 @@ module kmb_tb;
     void'($value$plusargs("seed=%d", seed));
     rng_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     void'(rand32());
+    flag_model = new(REVISION);
 
     // both resets from time 0
     rst_n      = 1'b0;
@@ -1934,6 +2278,8 @@ module kmb_tb;
       "ring":        begin cycle_limit =   600_000; run_ring();        end
       "ring_reset":  begin cycle_limit =   800_000; run_ring_reset();  end
       "core_pulse":  begin cycle_limit =   400_000; run_core_pulse();  end
+      "snapshot_reset": begin cycle_limit = 1_000_000; run_snapshot_reset(); end
+      "directed":    begin cycle_limit =   600_000; run_directed();    end
       default:       fail($sformatf("unknown run %s", test_name));
     endcase
 
