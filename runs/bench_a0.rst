@@ -99,3 +99,154 @@ specification rescaled to 24 contexts, are given in the following table.
    bench_tile_cycles         6,974     10,667
    bench_cycles_per_probe    1.007     1.333
    ========================  ========  ============================
+
+4 Snapshot Under a Core Reset and the Four Survivors
+====================================================
+
+4.1 Cause and Fix
+-----------------
+
+The A0 closure review (finding 3) found that a core reset falling in the
+setup window of the ring side's copy of a status snapshot could return a
+snapshot that was partly cleared, answered ``OK``. The bench gained the run
+``snapshot_reset`` for it. Each of its 300 trials leaves one finished tile
+(``TILES`` 1, ``RECORDS`` 64) and a second tile sorting (``STATUS`` busy),
+then drops ``rst_n`` for 1, 3 or 8 cycles while reads of ``STATUS``,
+``TILES`` and ``RECORDS`` run back to back. The fall moves 100 ps from one
+trial to the next over three ring cycles, which is one snapshot period, and
+the reads start one ring cycle later on odd trials. Every answer must be
+``RESET`` with data 0, or ``OK`` with the values from before the reset up to
+the first ``RESET`` answer and the cleared values after it. An ``OK`` answer
+to a request that arrives three ring cycles after the fall, before any
+``RESET`` answer, also fails.
+
+On the RTL before the fix the run stopped after 20 errors. The first lines
+were:
+
+::
+
+   BENCH FAIL at 22293.300 ns (cycle 23792, run snapshot_reset): trial 0: read of 03 10.000 ns
+     after rst_n fell answered OK with 00000000, expected 00000001 (before the first RESET answer)
+   BENCH FAIL at 53843.300 ns (cycle 57463, run snapshot_reset): trial 30: read of 03 7.000 ns
+     after rst_n fell answered OK with 00000000, expected 00000001 (before the first RESET answer)
+
+The snapshot registers there took the core reset, so a copy that followed the
+reset took zeros. With the snapshot registers holding through a reset and no
+capture during the core half's reset, all 300 trials passed (366,524 cycles
+in the simulator).
+
+4.2 Runs Added
+--------------
+
+The bench now has twelve runs. The runs and checks added in this round are
+given in the following table.
+
+.. table:: Runs and checks added
+
+   ====================  ==========================================================
+   Run                   Content
+   ====================  ==========================================================
+   ``snapshot_reset``    The 300 swept core resets of section 4.1, and 30 pairs of
+                         ``TILES`` and ``RECORDS`` reads during a sustained record
+                         stream
+   ``directed``          A clear met by a ring reset 20 ps after its request
+                         toggle, twice with ``test_mode`` at 0 and twice at 1;
+                         tiles of 2,049 and 4,096 voxels with ``STATUS`` read after
+                         each, after later tiles, a clear, a ring reset in
+                         mid-search and a core reset in mid-load
+   ``full``              ``STATUS`` and the counters checked after the two
+                         2,048-voxel tiles
+   All reads in traffic  A snapshot must be more than 10 ns and at most 60 ns
+                         older than the request
+   ====================  ==========================================================
+
+The 10 ns bound follows from the crossing of the specification (section 6.3).
+The returned toggle passes a two-flop ``sync_cell`` before the ring copies the
+snapshot, and the read data leave one ring edge after the header, so the
+capture lies more than 10 ns before the request. The reference model and the
+bench take the release as a switch, so that the same runs check A0 and B1
+(``runs/bench_b1.rst``). In A0 ``STATUS`` bit 1 must read 0 in every case.
+
+4.3 Survivors
+-------------
+
+``signoff run signoff/kmb.toml --only mutants`` ran on the RTL with the
+snapshot fix before and after the new runs. The numbering moved by one
+against section 3, because the fix removed the snapshot registers' reset, so
+survivors 102 and 108 of section 3 are 101 and 107 here. The results are
+given in the following table.
+
+.. table:: Mutants before and after the new runs
+
+   ========  ===========  ============  =================================================
+   Mutant    Before       After         Test or reason
+   ========  ===========  ============  =================================================
+   6         survives     survives      See below
+   8         survives     caught        ``ring_reset`` and ``snapshot_reset``: the
+                                        inverted request toggles while a return is
+                                        due, the core captures again before the copy,
+                                        and reads return counts younger than 10 ns
+   101       survives     caught        ``directed``: with ``test_mode`` at 1 the core
+                                        half missed the ring pin, and a clear met by a
+                                        ring reset ran
+   107       survives     survives      Proved unable to change any state (section 4.4)
+   Overall   93.3%        96.7%         29 of 30 caught
+   Control   90.0%        95.0%         19 of 20 caught
+   ========  ===========  ============  =================================================
+
+Mutant 6 clears bit 0 of the round-robin mask in the subtraction that picks
+the first context after the last grant, in bank 2. That bit is 1 only from a
+reset to the first grant, so the mutant acts once after each reset. A lone
+request of context 0 then gets no grant for one cycle, and a pair with context
+0 is served in the other order. The word is taken from the bus by address and
+the record order within a packet is free, so no port sees either effect. A
+directed test was tried on a copy of the RTL with the mutant: a one-voxel tile
+right after a core reset and again on an idle block, compared from the input
+``tlast`` to the output ``tlast``. Both took 479 cycles on the RTL and on the
+mutant, so the delay of context 0 did not reach the tile's end. The test was
+not kept. Mutant 6 stays a survivor. An assertion on the arbiter's grant
+cannot stand in the sign-off bench, which must not reach inside the design.
+
+4.4 Proof of the Voxel Input's Hold
+-----------------------------------
+
+Mutant 107 changes ``out_free`` only while ``load_ready`` is 0. The proof
+``tb/vox_in_proof.sby`` shows by k-induction that ``vox_in`` then holds no
+word, no flush and no beat, so ``out_free`` has no effect in that state. Its
+harness drives ``load_ready`` as the specification gives it for the sort
+(section 5.2): 1 from reset and through a load, 0 from the last word until a
+rotation. The proof was run from ``tb/`` with
+``sby -f vox_in_proof.sby -d ../build/tb_work/proof/run``. The results are
+given in the following table.
+
+.. table:: Proof of the hold
+
+   ================================================  ============================
+   Input                                             Result
+   ================================================  ============================
+   ``rtl/vox_in.sv``                                 PASS, k-induction, depth 20
+   The same with mutant 107                          PASS
+   Input not closed after ``tlast`` (bad input)      FAIL, basecase at step 4
+   ================================================  ============================
+
+The proof covers ``vox_in`` alone. That ``radix_sort`` keeps the protocol of
+the harness is read from its specification and was not proved.
+
+4.5 Time and Gaps
+-----------------
+
+``signoff run signoff/kmb.toml --only lock,design,bench`` passed all twelve
+runs on the RTL with the snapshot fix. The bench now takes 12.3 s of
+simulation, against 7.0 s for the ten runs in the sign-off run of the routed
+A0. Of the new runs ``snapshot_reset`` takes 3.4 s and ``directed`` 1.2 s. The throughput figures
+did not change (6,974 cycles a tile, 1.007 cycles a probe).
+``signoff run signoff/kmb.toml --only coverage`` then reached 100% of lines
+(855 of 855) and 99.7% of branches (342 of 343). The test-mode arm of the
+reset synchronizer is now reached by ``directed``, and the branch left is the
+arm of the voxel input's flush of section 3.
+
+The following were not checked. Gate-level runs of the new runs, which the
+sign-off gate check makes on the next netlist, were not made here. The
+same-cycle meeting of an overflow event and a clear cannot be seen at the
+ports in either release, and is covered for B1 only by the proof in
+``runs/bench_b1.rst``. Mutant 6 has no test.
