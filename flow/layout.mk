@@ -164,6 +164,10 @@ view_sdc_check = CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(4) $(5) \
   CHECK_NETLIST=$(VIEWS_DIR)/kmb.v CHECK_SPEF=$(VIEWS_DIR)/kmb.spef \
   sta -no_init -exit checks/views_sdc.tcl > $(1) 2>&1
 
+# $(1) timing model
+view_model_check = CHECK_LIB=$(1) CHECK_NETLIST=$(VIEWS_DIR)/kmb.v CHECK_WORK=$(VIEW_CHECK_DIR)/models \
+  sta -no_init -exit checks/views_models.tcl > $(VIEW_CHECK_DIR)/model_$(notdir $(1)).log 2>&1
+
 # $(1) abstract, $(2) folder under the check folder
 view_route_trial = TRIAL_LEF=$(1) TRIAL_LIB=$(VIEWS_DIR)/kmb_func_SS.lib TRIAL_DIR=$(VIEW_CHECK_DIR)/$(2) \
   $(PNR_CMD) checks/lef_route_trial.tcl > $(VIEW_CHECK_DIR)/$(2)_trial.log 2>&1
@@ -193,6 +197,9 @@ views-check: $(VIEW_FILES)
 	  --netlist $(VIEWS_DIR)/kmb.v --shapes $(VIEWS_DIR)/work/kmb_shapes.lef $(VIEWS_DIR)/kmb.lef \
 	  > $(VIEW_CHECK_DIR)/lef_pins.log 2>&1)
 	$(call view_expect_pass,$(VIEW_CHECK_DIR)/route_trial.log,$(call view_route_trial,$(VIEWS_DIR)/kmb.lef,route))
+	@for lib in $(VIEW_LIBS); do \
+	  $(MAKE) --no-print-directory view-model-check VIEW_CHECK_LIB=$$lib || exit 1; \
+	done
 	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CHECKED); do \
 	  $(MAKE) --no-print-directory view-sdc-check VIEW_CHECK_MODE=$$mode VIEW_CHECK_CORNER=$$corner || exit 1; \
 	done; done
@@ -200,7 +207,7 @@ views-check: $(VIEW_FILES)
 # The mode's own constraints on the same netlist, for comparison. Their port
 # delays count from the register nearest the mean clock arrival at that corner
 # alone.
-.PHONY: views-reference view-sdc-check
+.PHONY: views-reference view-sdc-check view-model-check
 views-reference: $(VIEW_FILES)
 	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CHECKED); do \
 	  $(MAKE) --no-print-directory view-sdc-check VIEW_CHECK_MODE=$$mode VIEW_CHECK_CORNER=$$corner \
@@ -215,11 +222,16 @@ view-sdc-check:
 	@mkdir -p $(VIEW_CHECK_DIR)
 	$(call view_expect_pass,$(VIEW_CHECK_LOG),$(call view_sdc_check,$(VIEW_CHECK_LOG),$(VIEW_CHECK_MODE),$(VIEW_CHECK_CORNER),$(VIEW_CHECK_SDC),$(VIEW_CHECK_MORE)))
 
+view-model-check:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	$(call view_expect_pass,$(VIEW_CHECK_DIR)/model_$(notdir $(VIEW_CHECK_LIB)).log,$(call view_model_check,$(VIEW_CHECK_LIB)))
+
 # Bad inputs: the abstract before its pins were opened, the abstract with an
 # obstruction put back over the clk pin, the abstract with its M4 metal bare,
 # the abstract opened by the minimum spacing alone, which leaves the router
-# short of room at the pins, the func constraints without the output delays of
-# m_map_tvalid, and the func constraints sourcing a helper.
+# short of room at the pins, a timing model with a renamed pin, the func
+# constraints without the output delays of m_map_tvalid, and the func
+# constraints sourcing a helper.
 VIEW_BAD_DIR := $(VIEW_CHECK_DIR)/bad
 
 views-check-fails: $(VIEW_FILES)
@@ -238,6 +250,8 @@ views-check-fails: $(VIEW_FILES)
 	@python3 flow/lef_pin_access.py --tech $(VIEW_TECH_LEF) --shapes $(VIEWS_DIR)/work/kmb_shapes.lef --margin 0.024 \
 	  $(VIEWS_DIR)/work/kmb_blocked.lef $(VIEW_BAD_DIR)/narrow.lef > /dev/null
 	$(call view_expect_failure,$(VIEW_CHECK_DIR)/bad/narrow_trial.log,$(call view_route_trial,$(VIEW_BAD_DIR)/narrow.lef,bad/narrow),^FAIL router violations)
+	@sed 's/pin("ring_out_valid")/pin("ring_out_spare")/' $(VIEWS_DIR)/kmb_func_SS.lib > $(VIEW_BAD_DIR)/renamed_pin.lib
+	$(call view_expect_failure,$(VIEW_CHECK_DIR)/model_renamed_pin.lib.log,$(call view_model_check,$(VIEW_BAD_DIR)/renamed_pin.lib),^FAIL ports .*ring_out_valid not found)
 	@grep -v '^set_output_delay .*{m_map_tvalid}' $(VIEWS_DIR)/kmb_func.sdc > $(VIEW_BAD_DIR)/unconstrained.sdc
 	$(call view_expect_failure,$(VIEW_BAD_DIR)/sdc_unconstrained.log,$(call view_sdc_check,$(VIEW_BAD_DIR)/sdc_unconstrained.log,func,SS,$(VIEW_BAD_DIR)/unconstrained.sdc),^ +m_map_tvalid$$)
 	@{ echo 'source /opt/signoff/sdc.tcl'; cat $(VIEWS_DIR)/kmb_func.sdc; } > $(VIEW_BAD_DIR)/sourcing.sdc
