@@ -46,6 +46,44 @@ The main figures are given in the following table.
    Probe latency               18 cycles           Without bank contention
    ==========================  ==================  =========================================
 
+2.1 Size
+--------
+
+The architecture plan estimated about 50,000 placed cells. This architecture
+places fewer at the largest context count that the requirements allow, and
+its size is the measured one: 39,532 placed cells, 79% of the estimate,
+besides 3,929 taps, the fill and the twelve SRAMs. Nothing is added to reach
+the estimate. The cells by unit, as synthesized and as placed in the routed
+release A0, are given in the following table (``runs/signoff_a0.rst``,
+section 6). Placed unit counts differ from the synthesized ones where repair
+resized, merged or split cells.
+
+.. table:: Cells by unit at 24 contexts
+
+   ================================  ===========  ========
+   Unit                              Synthesized  Placed
+   ================================  ===========  ========
+   Search contexts (24)              13,608       13,203
+   Radix sort                        8,748        8,615
+   Top levels                        3,021        3,003
+   Bank slices (4)                   2,901        2,795
+   Map writer                        2,153        2,133
+   Voxel input                       974          962
+   Ring node                         865          866
+   Probe generator                   805          800
+   Retire                            457          457
+   Top level, clock gates, resets    1,286        1,153
+   Repair buffers                    --           3,139
+   Spare cells                       --           1,075
+   Clock tree                        --           819
+   Hold buffers                      --           316
+   Port buffers                      --           196
+   Total                             34,818       39,532
+   ================================  ===========  ========
+
+The search contexts hold a third of the cells, about 550 each. At the 16
+contexts of the plan the block would place about 35,000 cells.
+
 3 Data Formats
 ==============
 
@@ -510,10 +548,14 @@ above the floorplan's figure.
 9.1.1 RTL Freeze
 ~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit 1a2ffdb, with ``NUM_CONTEXTS`` at 24. Later RTL
-changes need a reason from a report, a review or a failing test. The outline
-that the floorplan derived from that netlist (``runs/layout_route_a0.rst``,
-run 3) is given in the following table.
+The RTL was frozen at commit 1a2ffdb, with ``NUM_CONTEXTS`` at 24. Later RTL
+changes need a reason from a report, a review or a failing test. The A0
+closure review changed the ring node at commits 1825475 and 5a77037 (the
+snapshot under a core reset, and the overflow flag's tie), so the A0 RTL is
+that of commit 5a77037. The outline that the floorplan derived at the first
+freeze (``runs/layout_route_a0.rst``, run 3) is given in the following table,
+and the die is kept since. The netlist of commit 5a77037 has 34,818 cells and
+starts at 53.13% utilization in the same die.
 
 .. table:: Outline at RTL freeze
 
@@ -528,8 +570,7 @@ run 3) is given in the following table.
    Die                              200.88 x 133.92 um (26,901.8 um2)
    ===============================  ==========================================
 
-The configuration of the sign-off command holds the die to these figures as
-goals (``die_width_um``, ``die_height_um``), beside the locked limits.
+The sign-off limits hold the die area to 26,900 to 26,903 um2 as a goal.
 
 9.2 SRAM Rows
 -------------
