@@ -250,10 +250,24 @@ FINAL_CHECKS := CHECK_DEF_FILE=$(LAYOUT_DIR)/6_final.def CHECK_NETLIST=$(LAYOUT_
 final-checks: final
 	$(MAKE) --no-print-directory checks check-floorplan check-floorplan-fails $(FINAL_CHECKS)
 
-# The whole flow to GDS, the sign-off command, then the project's own checks.
-# Both run even when the first fails, and the target fails if either does.
+# A0 to GDS, B1 from it by the ECO, the sign-off command and the project's own
+# checks on both, the base-layer XOR and the hand-off views of both. Every step
+# runs even when an earlier one fails, and the target fails if any does.
+# SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_FLAGS ?=
+export SIGNOFF_FLAGS
+
 signoff: final
 	@status=0; \
-	signoff run -j $(THREADS) signoff/kmb.toml --out $(SIGNOFF_OUT)/kmb || status=1; \
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/kmb.toml --out $(SIGNOFF_OUT)/kmb || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
+	$(MAKE) --no-print-directory b1-signoff || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
+
+# LEF, Liberty of both modes at SS, TT and FF, SDC, netlist, SPEF and GDS of
+# each release, with their read-back checks.
+.PHONY: handoff
+handoff: final b1-eco
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(LAYOUT_DIR)/views
+	$(MAKE) --no-print-directory views LAYOUT_DIR=$(B1_LAYOUT_DIR) VIEWS_DIR=$(B1_LAYOUT_DIR)/views

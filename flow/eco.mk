@@ -151,7 +151,7 @@ b1-checks-fails: b1-eco-fails b1-gates-fails b1-xor-fails
 # fails if any of them does.
 b1-signoff: b1-eco b1-synth
 	@status=0; \
-	signoff run -j $(THREADS) signoff/kmb_b1.toml --out $(SIGNOFF_OUT)/kmb_b1 || status=1; \
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/kmb_b1.toml --out $(SIGNOFF_OUT)/kmb_b1 || status=1; \
 	$(MAKE) --no-print-directory b1-checks || status=1; \
 	$(MAKE) --no-print-directory b1-xor || status=1; \
 	exit $$status
