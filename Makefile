@@ -203,16 +203,20 @@ early-synth: $(SYNTH_DIR)/kmb.v
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-.PHONY: function mutants ci
+.PHONY: function function-b1 mutants ci
 function:
 	signoff run -j $(THREADS) signoff/kmb.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/kmb.function
+
+# The B1 bench on the patched copy of the sources.
+function-b1: b1-sources
+	signoff run -j $(THREADS) signoff/kmb_b1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/kmb_b1.function
 
 mutants:
 	signoff run -j $(THREADS) signoff/kmb.toml --only mutants --out $(SIGNOFF_OUT)/kmb.mutants
 
 # Steps after a failed synthesis or placement have nothing to judge and are
 # counted as failed without a run.
-CI_STEPS    := function mutants synth check-sdc place floorplan_check \
+CI_STEPS    := function function-b1 mutants synth check-sdc place floorplan_check \
                check-chains check-shift check-vt check-spares check-reset-x \
                check-hooks check-hooks-fails check-flow-fails eq early
 CI_NEEDED   := synth place
