@@ -136,5 +136,39 @@ foreach delay {max min} check {setup hold} {
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
+# -----------------------------------------------------------------------------
+# Reference registers of the port delays
+# -----------------------------------------------------------------------------
+
+# Each clock's port delays count from one register's clock pin. Its offset
+# from the mean arrival at the clock's other registers (midway between early
+# and late, SRAMs and clock gates left out) is what a fixed register costs
+# against a mean taken afresh at this corner.
+if {$alone} {
+  foreach clock_name {clk ring_clk} {
+    set references [regexp -all -inline -line \
+      "^set_(?:input|output)_delay .*-clock \\\[get_clocks \\{$clock_name\\}\\\] .*-reference_pin \\\[get_pins \\{(\[^\}\]+)\\}\\\]" $text]
+    set references [lsort -unique [lmap {match pin} $references {set pin}]]
+    if {[llength $references] != 1} {
+      verdict "reference $clock_name" 0 "[llength $references] reference registers, where one was due"
+      continue
+    }
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock_name -rise_clock $clock_name -edge_triggered -clock_pins] {
+      set master [get_property [$pin instance] ref_name]
+      if {[string match fakeram* $master] || [string match ICG* $master]} {
+        continue
+      }
+      set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+      incr count
+    }
+    set reference [get_pins [lindex $references 0]]
+    set offset [expr {([get_property $reference arrival_max_rise] + [get_property $reference arrival_min_rise]) / 2.0 - $sum / $count}]
+    verdict "reference $clock_name" 1 [format "%s, %+.1f ps from the mean of %d registers" [lindex $references 0] $offset $count]
+    puts [format "FIGURE reference_%s_offset %+.1f ps" $clock_name $offset]
+  }
+}
+
 puts [expr {$failures == 0 ? "$check_name: PASS" : "$check_name: FAIL ($failures items)"}]
 exit [expr {$failures == 0 ? 0 : 1}]
