@@ -2228,10 +2228,30 @@ module kmb_tb;
     check_counters($sformatf("clear met by a ring reset, test_mode %0b", bypass));
   endtask
 
+  // An empty far corner with its seven neighbours after a dense cluster of
+  // varying size, so that probes of the corner meet a full set of contexts at
+  // varying places.
+  task automatic far_corner_contexts();
+    int size;
+    for (int tile = 0; tile < 24; tile++) begin
+      start_set();
+      for (int i = 0; i < 7; i++)
+        void'(add_point(126 + i % 2, 126 + (i / 2) % 2, 62 + i / 4));
+      size = rand_range(20, 120);
+      while (key_list.size() < 7 + size)
+        void'(add_point(rand_range(10, 16), rand_range(10, 16), rand_range(10, 16)));
+      shuffle_keys(0, key_list.size());
+      finish_set(voxels);
+      void'(queue_tile(voxels, LAYOUT_PAIRS, 0, 0, KIND_PLAIN));
+    end
+    check_counters("far corner through the contexts");
+  endtask
+
   task automatic run_directed();
     ring_expect(1'b1, ADDR_SCRATCH, 32'h0DD_BA11, CODE_OK, 1'b0, 32'd0);
     for (int trial = 0; trial < 4; trial++)
       clear_met_by_ring_reset(trial[0]);
+    far_corner_contexts();
     overflow_flag();
     check_counters("directed");
   endtask
