@@ -150,10 +150,12 @@ given in the following table.
                          ``TILES`` and ``RECORDS`` reads during a sustained record
                          stream
    ``directed``          A clear met by a ring reset 20 ps after its request
-                         toggle, twice with ``test_mode`` at 0 and twice at 1;
-                         tiles of 2,049 and 4,096 voxels with ``STATUS`` read after
+                         toggle, twice with ``test_mode`` at 0 and twice at 1.
+                         Tiles of 2,049 and 4,096 voxels with ``STATUS`` read after
                          each, after later tiles, a clear, a ring reset in
-                         mid-search and a core reset in mid-load
+                         mid-search and a core reset in mid-load. 24 tiles with
+                         an empty far corner behind dense clusters, so that its
+                         probes pass through the contexts
    ``full``              ``STATUS`` and the counters checked after the two
                          2,048-voxel tiles
    All reads in traffic  A snapshot must be more than 10 ns and at most 60 ns
@@ -236,9 +238,11 @@ the harness is read from its specification and was not proved.
 -----------------
 
 ``signoff run signoff/kmb.toml --only lock,design,bench`` passed all twelve
-runs on the RTL with the snapshot fix. The bench now takes 12.3 s of
-simulation, against 7.0 s for the ten runs in the sign-off run of the routed
-A0. Of the new runs ``snapshot_reset`` takes 3.4 s and ``directed`` 1.2 s. The throughput figures
+runs on the RTL with the snapshot fix. The bench took 12.3 s of simulation,
+against 7.0 s for the ten runs in the sign-off run of the routed A0. After the
+far-corner tiles were added to ``directed`` the same command passed again in
+11.2 s, of which ``snapshot_reset`` took 2.4 s and ``directed`` 1.3 s. The two
+figures differ with the load of the machine. The throughput figures
 did not change (6,974 cycles a tile, 1.007 cycles a probe).
 ``signoff run signoff/kmb.toml --only coverage`` then reached 100% of lines
 (855 of 855) and 99.7% of branches (342 of 343). The test-mode arm of the
