@@ -21,10 +21,67 @@ placed cells besides them, taps and fill. Its die is a 3:2 rectangle of
 200.88 x 133.92 um, fixed at RTL freeze from the synthesized area
 (specification, section 9.1.1). These and the other figures of A0 in these
 notes come from its sign-off run (``runs/signoff_a0.rst``) unless another run
-is named. Ports, formats and registers are given in the interface document,
-and the structure behind them in the specification.
+is named. Ports, formats and registers are specified in the interface
+document, and the structure behind them in the specification.
 
-2 Clocks
+2 Releases
+==========
+
+Two releases are delivered. A0 is the released design. B1 is its metal-only
+respin, made with spare cells on A0's routed database, so both have the same
+outline, pins, placement, clock tree and layers below M1. A parent that is
+built for one release takes the other without a change of floorplan. The
+differences are given in the following table.
+
+.. table:: Differences between the releases
+
+   ===============================  ===============================  ===============================
+   Item                             Release A0                       Release B1
+   ===============================  ===============================  ===============================
+   Hit test                         Key equal                        Key equal and entry valid
+   Probe of an empty far corner,    Record with ``in_row`` 0         No record
+   tile of fewer than 2,048 voxels  (erratum)
+   ``STATUS`` bit 1                 Always 0 (erratum)               Sticky overflow flag
+   Revision field of ``ID``         ``8'hA0``                        ``8'hB1``
+   ===============================  ===============================  ===============================
+
+The hit test and the far corner are specified in the interface, section 4.4,
+and the overflow flag in section 6.3. The cells that B1 rewires are listed in
+the specification, section 13. Software reads the release from the revision
+field, so one gather engine and one driver can serve both.
+
+A gather engine for A0 must drop a record whose input voxel, the centre's
+coordinates plus the record's offset, is the far corner (127, 127, 63) when
+the tile has no voxel there. In both releases a tile of more than 2,048
+voxels is mapped with its first 2,048, and only B1 reports it, in
+``STATUS.overflow``.
+
+3 Registers
+===========
+
+The ring registers are summarized in the following table. Their exact
+behaviour, the response codes and the snapshot rules are those of the
+interface, section 5.
+
+.. table:: Register map
+
+   =======  ============  ======  ======  ======================================================
+   Addr     Name          Access  Domain  Contents
+   =======  ============  ======  ======  ======================================================
+   ``00``   ``ID``        RO      ring    31:16 ``16'h4B4D``, 7:0 revision (``8'hA0``, ``8'hB1``)
+   ``01``   ``SCRATCH``   RW      ring    Ring test word, reset 0
+   ``02``   ``COMMAND``   WO      core    Bit 0 clears ``TILES``, ``RECORDS`` and, in B1, the
+                                          overflow flag
+   ``03``   ``STATUS``    RO      core    Bit 0 busy, bit 1 overflow (B1; 0 in A0)
+   ``04``   ``TILES``     RO      core    Tiles whose last record has left
+   ``05``   ``RECORDS``   RO      core    Records that have left
+   =======  ============  ======  ======  ======================================================
+
+Both ``STATUS`` bits are read through the same snapshot as ``TILES`` and
+``RECORDS``, so one read shows values of one capture. In B1 an overflow event
+and a clear in the same ``clk`` cycle leave the flag set.
+
+4 Clocks
 ========
 
 The block has two clocks, listed in the following table with their sources.
@@ -47,7 +104,8 @@ the block, behind two-flop synchronizers.
 The clock tree of A0 after routing is described by the figures in the
 following table, at SS. The sign-off run and the flow's own timing report
 arrivals in their own ways (the flow's are late arrivals), so their figures
-are given apart and are not to be compared with each other.
+are given apart and are not to be compared with each other. B1 keeps A0's
+clock tree.
 
 .. table:: Clock tree of release A0, SS
 
@@ -66,14 +124,11 @@ are given apart and are not to be compared with each other.
                                                                    run 2
    ========================================  ====================  ==============================
 
-The project's clock check on the same database found a ``clk`` skew of
-16.6 ps, every port register within 4.6 ps of the mean arrival, and the SRAM
-clock pins 3.6 to 12.4 ps after it (``runs/signoff_a0.rst``, section 4). The
-record of run 3 keeps no ``ring_clk`` arrivals, and the figure in the table is
-that of run 2, whose layout differs from A0 in detail. Figures at the SRAM
-clock pins rest on its typical-only view.
+Figures at the SRAM clock pins rest on its typical-only view. The record of
+run 3 keeps no ``ring_clk`` arrivals, and the figure in the table is that of
+run 2, whose layout differs from A0 in detail.
 
-3 Resets
+5 Resets
 ========
 
 Each clock has its own reset pin, active low, asserted asynchronously and
@@ -83,21 +138,26 @@ alone leaves the other running (interface, section 6).
 ``rst_n`` is the cluster's core reset. The voxelizer and the gather engine
 must share it, so that the voxel stream and the map stream both restart at a
 tile boundary after it. A core reset that reached the block alone would leave
-half a tile on either stream.
+half a tile on either stream. In B1 it also clears the overflow flag.
 
 After ``ring_rst_n`` rises, the ring master must send nothing for three
 ``ring_clk`` cycles, because the ring has no ready signal and the node is
 still held in reset during the first two. A request in the fourth cycle is
-answered.
+answered. A ring reset leaves the core and the B1 overflow flag as they are.
+A clear that was answered ``OK`` and then met a reset of either domain before
+it reached the core is not performed. Reads of core registers are answered
+``RESET`` until ring edge 6 after a ring reset and edge 8 after a core reset,
+as the interface's table "End of RESET answers" gives.
 
 In functional operation ``test_mode`` and ``scan_en`` are held at 0.
 
-4 Ports and Budgets
+6 Ports and Budgets
 ===================
 
 The external delays of the ports are part of the block's timing contract,
 and are given by interface in the following table. Each delay applies to the
-inputs and the outputs of its interface alike.
+inputs and the outputs of its interface alike, and counts from the mean clock
+arrival at the block's registers.
 
 .. table:: Port budgets
 
@@ -113,21 +173,20 @@ inputs and the outputs of its interface alike.
 
 The block is timed with every input driven by ``BUFx2_ASAP7_75t_R`` and every
 output loading 5 fF. A different driver or load must be checked against the
-Liberty views of the block (section 7), which are timed with that driver and
-load. The map output has the larger external delay, because the
-gather engine sits farther from the block than the voxelizer. The scan ports
-of chain 9 are timed against ``ring_clk``, the other scan ports against
-``clk``.
+timing models of the block (section 10). The map output has the larger
+external delay, because the gather engine sits farther from the block than the
+voxelizer. The scan ports of chain 9 are timed against ``ring_clk``, the other
+scan ports against ``clk``.
 
-5 Pins, Keep-out and Layers
+7 Pins, Keep-out and Layers
 ===========================
 
-The pin edges are those of the table in section 4. The voxel pins stand on
+The pin edges are those of the table in section 6. The voxel pins stand on
 the west edge between the two SRAM rows, the map pins on the east edge above
 the keep-out, the ring pins on the north edge at its east end, and the clock,
-reset and test pins on the south edge west of the keep-out. The exact pin
-positions are those of the block's LEF and routed DEF, which agree shape for
-shape (``runs/views_a0.rst``).
+reset and test pins on the south edge west of the keep-out. Every signal pin
+touches the die edge. The exact pin positions are those of the block's LEF
+and routed DEF, and they are the same in both releases.
 
 A 30 x 30 um square at the south-east corner of the block is kept free for
 the chip's process monitor. It holds no cells, no rails and no routing on
@@ -138,90 +197,46 @@ it, and the routed DEF shows where they do.
 The block routes signals on M1 to M7. The chip may route over it on M8 and
 above.
 
-6 Power
+8 Power
 =======
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
 M7 straps, where the accelerator's grid lands. Below them the block's own
 straps run on M6 and M5 and its rails on M2 and M1.
 
-The block's static drop limit is 2.5% of the supply on each rail, measured
-from the M7 pins, with 3 mW drawn by each of the twelve SRAMs. At the slow
-corner (0.63 V) that is 15.75 mV, and the twelve SRAMs draw 57.1 mA
-(specification, section 10). Drops of the levels add. The block is flat and
-takes the whole 2.5% from its pins down, so the accelerator's grid must keep
-its own share of the chip's budget, from its supply to the M7 pins, apart
-from the block's.
+The static drop limit is 2.5% of the supply on each rail, with 3 mW drawn by
+each of the twelve SRAMs, and it is judged at the slow corner (0.63 V). In a
+hierarchy the drops of the levels add, so the 2.5% is shared between the
+block, from its M7 pins to its rails, and the accelerator's grid, from the
+chip's supply to those pins. The block's share is derived in the following
+table.
+
+.. table:: Share of the static drop limit, SS
+
+   ====================================  ================  =================================================
+   Item                                  Value             Derivation
+   ====================================  ================  =================================================
+   Limit of the whole path, each rail    15.75 mV (2.5%)   2.5% of 0.63 V
+   Block's drop, release A0              5.37 mV (0.85%)   Sign-off run, M7 pins held at the supply
+                                                           (``runs/signoff_a0.rst``)
+   Block's current                       131.1 mA          82.6 mW at 0.63 V, 114.7 mA of it in the SRAMs
+   Block's share                         6.30 mV (1.0%)    Measured drop with 17% above it
+   Accelerator grid's share              9.45 mV (1.5%)    Limit less the block's share
+   ====================================  ================  =================================================
+
+The standard cells draw 16.3 mA of the block's 131.1 mA. Twice the
+workload's cell power would raise the current by an eighth, and the drop by
+about as much if it follows the current, which the 17% above the measured
+drop still covers. The SRAMs are already counted at 72.3 mW, twice the 36 mW
+of the budget, because their power is taken from the typical view. B1 changes
+the wiring of a few spare cells and not the grid, so its drop is taken as
+A0's. The block's figure was measured with every M7 strap at the supply, so
+the accelerator's 1.5% must hold at every strap, the vias from its grid into
+M7 included. All figures of power and drop are estimates, because the SRAM
+has only a typical view.
 
 In the sign-off run of A0 the block drew 82.6 mW at SS on the workload test,
-72.3 mW of it in the SRAMs, and the worst static drop was 0.85% of the supply
-(5.37 mV) against the 2.5% limit (``runs/signoff_a0.rst``). Both figures are
-estimates, because the SRAM has only a typical view and its power is taken
-from that view and the 3 mW of the specification.
-
-7 Hand-off Views
-================
-
-The hand-off views of each release come from its routed database.
-``make final`` builds the GDS, DEF, netlist and SPEF, and ``make views``
-builds the LEF and the Liberty views from the routed database and SPEF into
-``build/layout/views/``. The constraints are kept as sources. The views are
-listed in the following table, with their state in release A0.
-
-.. table:: Hand-off views
-
-   =========  ===============================  ===================================  ========================================
-   View       Kept for                         Contents                             State in A0
-   =========  ===============================  ===================================  ========================================
-   GDS        Each release                     Layout of the block                  Built by ``make final``; each SRAM is an
-                                                                                    empty cell, because the kit has no SRAM
-                                                                                    layout
-   DEF        Each release                     Placed and routed design             Built by ``make final``
-   Netlist    Each release                     Routed Verilog netlist, fill aside   Built by ``make final``
-   SPEF       Each release                     Extracted parasitics of the netlist  Built by ``make final``, one extraction
-                                                                                    that serves all three corners
-   SDC        Each mode: ``func``, ``shift``   The block's constraints              Kept in ``constraints/``, not built
-   LEF        Each release                     Abstract: outline, pins,             Built by ``make views`` (``kmb.lef``)
-                                               obstructions
-   Liberty    Each corner: SS, TT, FF          Timing model of the ports in         Built by ``make views``, one session
-                                               ``func``                             for each corner (``kmb_SS.lib``,
-                                                                                    ``kmb_TT.lib``, ``kmb_FF.lib``)
-   =========  ===============================  ===================================  ========================================
-
-The corners are those of the kit's libraries: SS at 0.63 V and 100 C, TT at
-0.7 V and 25 C, and FF at 0.77 V and 0 C. The SRAM has only a typical view,
-which the block's timing derates by 10%, so the SRAM paths in the SS and FF
-views are estimates.
-
-The LEF gives the die outline, every port with the pin shapes of the routed
-DEF, the ``VDD`` and ``VSS`` supply pins on the M7 straps (with the M6 strap
-ends at the east and west edges), and one obstruction over the whole die on
-each of M1 to M7. That obstruction also covers the pin shapes. The Liberty
-views are timed from ``constraints/views.sdc``, which is the ``func`` mode
-without driving cells on the inputs, because the timing model would count the
-clock port's driver into every arc. They keep the ``func`` derates, so a chip
-that derates the block's arcs again counts them twice. In A0 the clock to
-``m_map_tvalid`` is 434.0 ps at SS, 304.4 ps at TT and 231.9 ps at FF with
-5 fF on the output (``runs/views_a0.rst``).
-
-8 Release A0 at the Far Corner
-==============================
-
-A tile of fewer than 2,048 voxels is padded with entries whose key is all
-ones, which is also the key of the far corner (127, 127, 63). In release A0 a
-probe of the far corner matches such an entry when the tile has no voxel
-there, and the block emits a record with ``in_row`` 0 that names no real
-voxel. Release B1 emits no such record (interface, section 4.4).
-
-A gather engine for A0 must drop a record whose input voxel, the centre's
-coordinates plus the record's offset, is (127, 127, 63) when the tile has no
-voxel at that place. The release is read from the revision field of the
-``ID`` register (``8'hA0`` or ``8'hB1``), so one gather engine can serve
-both.
-
-In A0 a tile of more than 2,048 voxels is mapped with its first 2,048, and
-the dropped voxels leave no trace at the ports. B1 adds the sticky
-``STATUS.overflow`` flag.
+72.3 mW of it in the SRAMs.
 
 9 Scan
 ======
@@ -239,53 +254,110 @@ the following table.
    ``shift``  1            1              Both 10 ns
    =========  ===========  =============  ==========================================
 
-Chains 0 to 8 hold the ``clk`` flops, about 700 each at the planned size, and
-chain 9 holds the ``ring_clk`` flops. The scan flops have only an inverted
-output, so every flop inverts the data that passes it, and a chain's output
-is the inverse of its input when the chain is odd in length. In release A0
-the ``clk`` chains hold 785 to 793 flops and chain 9 holds 188, 7,317 scan
-flops in all with the 76 spare flops (``runs/signoff_a0.rst``, section 4).
-Every chain shifted through in the shift check of the same run.
+Chains 0 to 8 hold the ``clk`` flops and chain 9 holds the ``ring_clk``
+flops. The scan flops have only an inverted output, so every flop inverts the
+data that passes it, and a chain's output is the inverse of its input when
+the chain is odd in length. In release A0 the ``clk`` chains hold 785 to 793
+flops and chain 9 holds 188, 7,317 scan flops in all with the 76 spare flops
+(``runs/signoff_a0.rst``, section 4). Every chain shifted through in the
+shift check of the same run. The ECO of B1 rewires the data input of one
+spare flop for the overflow flag, and the project's chain check found the
+same chains in B1, that flop included (``runs/views_b1.rst``).
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n``
 and ``ring_rst_n`` reset their domains directly from the pins. The clock
 gates take ``scan_en`` as their test enable, so every register is clocked in
-``shift``.
+``shift``. OpenSTA passes no clock edge through a clock gate whose test
+enable is held at 1, which leaves the gated registers untimed in the
+``shift`` mode. The project's checks therefore set the test enable pins
+(``*u_icg/SE``) to 0 by case analysis in that mode, which gives the same
+clock paths, and a parent that times the block's netlist in OpenSTA must do
+the same.
 
-10 Measured Figures
+10 Hand-off Views
+=================
+
+The views of each release are made from its routed database by
+``make views LAYOUT_DIR=FOLDER`` and gathered in ``FOLDER/views``, where
+``FOLDER`` is ``build/layout`` for A0 and ``build/b1/layout`` for B1. The
+make target refuses a database whose stage record disagrees with its files,
+and it builds no layout stage. The files are given in the following table.
+
+.. table:: Hand-off views
+
+   ========================  ==========================================================
+   File                      Contents
+   ========================  ==========================================================
+   ``kmb.gds``               Layout, a copy of the final stage's GDS; each SRAM is an
+                             empty cell, because the kit has no SRAM layout
+   ``kmb.lef``               Abstract: outline, 246 signal pins, ``VDD`` and ``VSS``
+                             on the M7 straps and the M6 strap ends, obstructions on
+                             M1 to M7 with the pins opened
+   ``kmb.v``                 Routed netlist without fill, a copy of the final stage's
+   ``kmb.spef``              Extracted parasitics of the netlist, one extraction for
+                             every corner, a copy of the final stage's
+   ``kmb_func.sdc``,         Constraints of each mode, standing alone
+   ``kmb_shift.sdc``
+   ``kmb_MODE_CORNER.lib``   Six timing models, ``func`` and ``shift`` at SS, TT and FF
+   ``kmb_views.sha256``      Checksums of the files above
+   ========================  ==========================================================
+
+The corners are those of the kit's libraries: SS at 0.63 V and 100 C, TT at
+0.7 V and 25 C, and FF at 0.77 V and 0 C. The SRAM has only a typical view,
+which the block's timing derates by 10%, so the SRAM paths of the SS and FF
+views are estimates.
+
+In the LEF every pin shape, with its way to the die edge, is cut out of the
+obstruction on its own layer with a margin of 0.072 um, the largest spacing
+of M4 to M7 in the kit's technology LEF, which a router keeps from a wide
+obstruction. Metal of the block inside a cut that is not joined to the pin
+stays obstructed, so the opening shows no room where the block has a wire.
+The ``VDD`` and ``VSS`` straps on M7 are open for the accelerator's vias. The
+read-back of the LEF, its metal against the routed database, and a parent
+routed to every pin are recorded in ``runs/views_a0.rst`` and
+``runs/views_b1.rst``.
+
+Each SDC holds its mode's constraints as the timer read them on the routed
+database, written out with numbers and with no file sourced. The port delays
+count from the clock pin of one named register (``-reference_pin``), the one
+nearest the mean clock arrival at SS, TT and FF together, which stands in for
+the mean arrival of section 6. The driving cells name no library, so each
+corner's ``BUFx2_ASAP7_75t_R`` drives the inputs. An SDC reads back alone on
+the routed netlist with no unconstrained endpoint.
+
+Each timing model is written in a session of its own, with one corner's
+libraries and its mode's SDC less the driving cells. With several corners
+loaded the fast model gets the slow clock-to-output, and a driving cell on
+the clock port would be counted into every arc of the model. The models carry
+the block's derates (5%, and 10% on the SRAM), so a chip that derates the
+block's arcs again counts them twice. Both modes' models hold the checks of
+the functional and the scan inputs.
+
+11 Measured Figures
 ===================
 
-The planned figures of these notes are set beside those measured on release
-A0 in the following table. Figures on paths through the SRAM, power and drop
-rest on the SRAM's typical-only view and are estimates. The figures of
-release B1 are not measured, because B1 has not been started.
+The planned figures of these notes are set beside those measured on the two
+releases in the following table. The last column names the run records under
+``runs/`` that gave them, for A0 and then for B1. Figures on paths through the
+SRAM, power and drop rest on the SRAM's typical-only view and are estimates.
 
 .. table:: Planned and measured figures
 
-   ==========================  ===================  ==================================  ================================
-   Figure                      Planned              Release A0                          Run
-   ==========================  ===================  ==================================  ================================
-   Die                         About 197 x 131 um   200.88 x 133.92 um                  ``runs/signoff_a0.rst``
-   Placed cells                About 50,000         42,965                              ``runs/signoff_a0.rst``
-   Setup slack, ``func``       Positive             +42.4 ps at SS, +180.3 ps at TT,    ``runs/signoff_a0.rst``
-                                                    +235.6 ps at FF
-   Hold slack, ``func``        Positive             +38.7 ps at SS, +24.2 ps at TT,     ``runs/signoff_a0.rst``
-                                                    +12.5 ps at FF
-   Setup slack, ``shift``      Positive             +653.1 ps at SS, +802.7 ps at FF    ``runs/signoff_a0.rst``
-   Hold slack, ``shift``       Positive             +38.7 ps at SS, +12.5 ps at FF      ``runs/signoff_a0.rst``
-   ``clk`` latency and skew    Not planned          236.3 ps and 15.5 ps at SS          ``runs/signoff_a0.rst``
-   ``ring_clk`` arrivals       Not planned          150.7 to 159.0 ps at SS (run 2)     ``runs/layout_route_a0.rst``
-   Power on the workload test  Not planned          82.6 mW at SS, 72.3 mW of it in     ``runs/signoff_a0.rst``
-                                                    the SRAMs
-   Static drop                 At most 2.5%         0.85% (5.37 mV) at SS, worse rail   ``runs/signoff_a0.rst``
-   SLVT share of the cells     At most 32%          5.19%                               ``runs/signoff_a0.rst``
-   Spare cells and reach       1,008, every cell    1,038 in 37 groups, every cell      ``runs/signoff_a0.rst``
-                               within 25 um         within 20.58 um
-   Scan chain lengths          About 700 on each    785 to 793 on ``clk``, 188 on       ``runs/signoff_a0.rst``
-                               ``clk`` chain        ``ring_clk``
-   Tile cycles and cycles a    At most 16,000 and   6,974 and 1.007 at 24 contexts,     ``runs/bench_a0.rst``
-   probe                       2.0 at 16 contexts   against goals of 10,667 and 1.333
-   B1 cells                    About 10 cells       Not measured                        B1 not started
-   Base-layer XOR, A0 to B1    Empty                Not measured                        B1 not started
-   LEF and Liberty views       Built by make        Built by ``make views``             ``runs/views_a0.rst``
-   ==========================  ===================  ==================================  ================================
+   ============================  =================  ==========================  ==========================  ======================
+   Figure                        Planned            Release A0                  Release B1                  Runs
+   ============================  =================  ==========================  ==========================  ======================
+   Die                           About 197 x 131    200.88 x 133.92 um          Same as A0                  ``signoff_a0``,
+                                 um                                                                         ``views_b1``
+   Placed cells                  About 50,000       42,965                      Not measured here           ``signoff_a0``
+   Setup slack, ``func``, SS     Positive           +42.4 ps                    Not measured here           ``signoff_a0``
+   Hold slack, ``func``, FF      Positive           +12.5 ps                    Not measured here           ``signoff_a0``
+   Static drop, SS               Share of 1.0%      0.85% (5.37 mV)             Taken as A0's               ``signoff_a0``
+   Scan chain lengths            About 700 on each  785 to 793 on ``clk``,      785 to 793 on ``clk``,      ``signoff_a0``,
+                                 ``clk`` chain      188 on ``ring_clk``         188 on ``ring_clk``         ``views_b1``
+   Pins reachable, read-back     248 of 248         248 of 248                  248 of 248                  ``views_a0``,
+                                                                                                            ``views_b1``
+   Parent trial, violations      0                  0                           0                           ``views_a0``,
+                                                                                                            ``views_b1``
+   ``clk`` to ``m_map_tvalid``   Not planned        453.0 ps in the SS model    453.0 ps in the SS model    ``views_a0``,
+                                                                                                            ``views_b1``
+   ============================  =================  ==========================  ==========================  ======================

@@ -1,119 +1,197 @@
 .. ============================================================================
-.. views_a0.rst  LEF and Liberty views of the routed A0
+.. views_a0.rst  Hand-off views of the routed A0
 .. ============================================================================
 
-===========================================
-Run: LEF and Liberty Views of the Routed A0
-===========================================
+=====================================
+Run: Hand-off Views of the Routed A0
+=====================================
 
 1 Run
 =====
 
-``make views THREADS=2`` wrote the abstract LEF and the SS, TT and FF timing
-models of the routed A0 of run 3 in ``runs/layout_route_a0.rst``, the layout
-that ``runs/signoff_a0.rst`` signed off. Each corner ran ``flow/views.tcl``
-in a session of its own, with that corner's libraries, the routed database
-(``build/layout/6_final.odb``, SHA-256 starting 82e488ca78a2), its extracted
-parasitics (``build/layout/6_final.spef``, starting 35e424272577) and
-``constraints/views.sdc``. That file holds the clocks, budgets, loads,
-derates and exceptions of the ``func`` mode without the driving cells, which
-the timing model would otherwise count into every arc. Each session first
-found ``build/layout/6_final.record`` in agreement with its 44 files, and
-the SS session also wrote the LEF. The three sessions took 79 s of wall time
-together, and no layout stage was rebuilt.
+``make views THREADS=4`` made the hand-off views of the routed A0
+(``build/layout/6_final.odb``, SHA-256 starting 7ba36d8547d8, with its
+parasitics starting 37e6fbdf6efb), built from the RTL of commit 5a77037.
+Every session first found ``build/layout/6_final.record`` in agreement with
+its 44 files, and no layout stage was rebuilt. Two sessions wrote the
+constraints of ``func`` and ``shift`` with SS, TT and FF loaded, the ``func``
+one also the abstracts, and six sessions wrote the timing models, one for
+each mode and corner. ``make views-reference`` and ``make views-check-fails``
+followed. The views are given in the following table, with the start of
+their SHA-256. Each session's inputs and outputs are recorded in
+``build/layout/views/work``.
 
-The views are given in the following table, with the start of their SHA-256.
-Each session's inputs and outputs are recorded in
-``build/layout/views/kmb_CORNER.record``.
+.. table:: Views of A0
 
-.. table:: Views
+   ======================  ==========  ============  ============================================
+   File                    Size        SHA-256       Contents
+   ======================  ==========  ============  ============================================
+   ``kmb.gds``             63.8 MB     8d7825007c4c  Copy of ``6_final.gds``
+   ``kmb.lef``             64.7 kB     551ac7b0db6a  Abstract with the pins opened
+   ``kmb.v``               7.8 MB      6c78987c6bc1  Copy of ``6_final.v``
+   ``kmb.spef``            52.3 MB     37e6fbdf6efb  Copy of ``6_final.spef``
+   ``kmb_func.sdc``        107.0 kB    7aef28f77ab5  ``func`` constraints
+   ``kmb_shift.sdc``       107.1 kB    4d3cec8392b5  ``shift`` constraints
+   ``kmb_func_SS.lib``     537.7 kB    a4d61e69ebe5  Timing model, ``func``, SS
+   ``kmb_func_TT.lib``     546.6 kB    cd4a3d064c0d  Timing model, ``func``, TT
+   ``kmb_func_FF.lib``     551.0 kB    242484b20e6d  Timing model, ``func``, FF
+   ``kmb_shift_SS.lib``    538.4 kB    6c278df6a528  Timing model, ``shift``, SS
+   ``kmb_shift_TT.lib``    547.2 kB    53474f9c6131  Timing model, ``shift``, TT
+   ``kmb_shift_FF.lib``    551.5 kB    ebf297f3f37f  Timing model, ``shift``, FF
+   ======================  ==========  ============  ============================================
 
-   =====================================  ============  =====================================
-   File                                   SHA-256       Contents
-   =====================================  ============  =====================================
-   ``build/layout/views/kmb.lef``         ee265ca46ef5  Outline, 248 pins, obstructions
-   ``build/layout/views/kmb_SS.lib``      f7029bf34cb8  Timing model at SS, 0.63 V, 100 C
-   ``build/layout/views/kmb_TT.lib``      d9f3d82529de  Timing model at TT
-   ``build/layout/views/kmb_FF.lib``      d2cf0d3d28d0  Timing model at FF
-   =====================================  ============  =====================================
+Each copy matched the checksum of its file in the final stage's record.
 
-2 Checks
-========
+2 Abstract
+==========
 
-The views were read back in OpenROAD, in a session that loaded the kit's
-technology LEF, ``kmb.lef`` and the three Liberty files, each as a corner of
-its own, and compared them with the pins of ``build/layout/6_final.def``.
-That session's script (``build/layout/views/check/views_check.tcl``) stays
-in the build folder and is not part of the repository.
-The results are given in the following table.
+The earlier abstract (``make views`` as of commit 15842cc) blocked each of
+M1 to M7 with one rectangle over the whole die, pin shapes included. Read
+back by ``checks/lef_pins.py``, it gave:
 
-.. table:: Checks of the views
+::
 
-   ==================================================  ==========================================
-   Check                                               Result
-   ==================================================  ==========================================
-   ``read_lef`` and ``read_liberty`` without an error  Passed for the LEF and all three Liberty
-                                                       files, with no warning either
-   Size of the LEF macro against the DEF's die         200.88 x 133.92 um in both, class BLOCK
-   Every DEF pin in the LEF with the same shapes       248 of 248, shape for shape, on the same
-                                                       layers and edges
-   Signal pin shapes by edge                           75 on M4 west, 75 on M4 east, 72 on M5
-                                                       north, 24 on M5 south
-   Supply pins                                         ``VDD`` and ``VSS`` with 107 shapes each:
-                                                       the M7 straps, and the M6 strap ends at
-                                                       the east and west edges that the DEF also
-                                                       lists as pin shapes
-   Obstructions                                        The whole die on M1 to M7 (and the Vt
-                                                       layers), none on M8 or M9
-   Every port in each Liberty file                     246 signal pins of 246 at SS, TT and FF
-   ``clk`` to ``m_map_tvalid`` falls from SS to FF     434.0, 304.4 and 231.9 ps
-   ==================================================  ==========================================
+   FAIL pin access             0 of 248 pins reachable from the die edge
+        VDD: an obstruction on M7 overlaps the shape at (197.944, 133.888) or its way to the north edge (0 um), spacing 0.032 um
 
-The check was seen to fail on bad input twice. With the ``clk`` pin taken out
-of a copy of the LEF, it reported the missing pin and then stopped with a
-crash at linking (exit 139). With a copy of the SS model renamed as the FF
-one, it reported that ``clk`` to ``m_map_tvalid`` did not fall from SS to FF
-(exit 1).
+The layout tool now writes that abstract and a second one that holds the
+block's metal as it is. ``flow/lef_pin_access.py`` then cuts each pin shape,
+with its way to the nearest edge, out of the obstruction on its layer, grown
+by the layer's largest spacing (0.072 um on M4 to M7), and leaves every metal
+shape inside a cut that does not touch the pin under cover. A first cut grown
+by the minimum spacing alone (0.024 um on M4 and M5) passed the read-back,
+but a parent routed to every pin by ``checks/lef_route_trial.tcl`` then kept
+router violations at the pins, because the router keeps 0.072 um from an
+obstruction as from wide metal. The trial places the block 19.2 um inside a
+parent die, on the parent's tracks, gives each signal pin a port of the
+parent on the nearest edge and routes on M2 to M7. The abstracts compare as
+the following table gives.
 
-3 Figures
-=========
+.. table:: Abstracts before and after the cut
 
-The arcs were measured on one instance of the model with an ideal clock
-edge at the ``clk`` port, the clock propagated through the model's
-insertion delay, and 5 fF on the output. Setup and hold are those of the
-model's checks at ``s_vox_tvalid``.
+   ================================  ==================  ==================  ==================
+   Figure                            Whole die blocked   Cut by 0.024 um     Cut by 0.072 um
+   ================================  ==================  ==================  ==================
+   Pins reachable, read-back         0 of 248            248 of 248          248 of 248
+   Obstructions on M4, M5, M6, M7    1, 1, 1, 1          277, 99, 101, 117   166, 46, 76, 117
+   Parent trial, nets routed         246 of 246          246 of 246          246 of 246
+   Parent trial, router violations   0                   139                 0
+   ================================  ==================  ==================  ==================
+
+The abstract cut by 0.072 um is the one delivered. The router of the trial
+reached every pin of the blocked abstract too, because it lets a macro's pins
+cut through the macro's own obstruction. The cut is for routers that do not.
+In this layout no metal of another net lies within 0.072 um of a pin's cut,
+so no shape had to be kept under cover. On the earlier A0 of commit 1a2ffdb
+the same cut kept one M5 wire between ``scan_in[3]`` and ``scan_in[4]`` under
+cover, 0.024 um from each, and the trial routed that abstract with no
+violation. The read-back of the delivered abstract gave:
+
+::
+
+   PASS pin names              246 netlist ports, 246 signal pins; missing none, not in the netlist none
+   PASS pin access             248 of 248 pins reachable from the die edge
+   PASS metal covered          75275 of 75275 shapes of the block's own metal on M4, M5, M6, M7 away from the pins lie under obstructions
+   lef pin check: PASS
+
+The signal pins are 75 shapes on M4 at the west edge, 75 on M4 at the east
+edge, 72 on M5 at the north edge and 24 on M5 at the south edge. ``VDD`` and
+``VSS`` each have 19 M7 straps and 25 M6 strap ends at each of the east and
+west edges.
+
+3 Constraints
+=============
+
+The constraints session read ``constraints/MODE.sdc`` on the routed database
+with the three corners loaded and wrote the hand-off file. The writer named
+the slow library in every driving cell, and the 128 driving cells of each
+file were written without it. ``checks/views_sdc.tcl`` read each file alone
+in the timer on ``kmb.v`` with ``kmb.spef``, at SS and at FF. Every run
+passed, with 472 port delays written as numbers, no file sourced, no corner's
+library named, no warning on reading, no line from ``check_setup`` and no
+input without a delay beside the resets, the strap and the test controls.
+
+The port delays of ``clk`` count from
+``g_ctx[20].u_ctx.cand_row_q[0]$_DFFE_PP_/CLK`` and those of ``ring_clk``
+from ``u_ring_node.in_data_q[10]$_DFF_P_/CLK``. ``make views-reference``
+timed the mode's own constraints, whose reference register is chosen afresh
+at each corner, on the same netlist. The figures are given in the following
+table, in ps.
+
+.. table:: Hand-off constraints against the mode's own
+
+   =====================================  ========  ========  ========  ========
+   Figure                                 func SS   func FF   shift SS  shift FF
+   =====================================  ========  ========  ========  ========
+   ``clk`` reference from the mean        +3.1      +0.9      +3.1      +0.9
+   ``ring_clk`` reference from the mean   -0.9      -2.2      -0.9      -2.2
+   Worst setup slack, hand-off            29.6      251.7     676.1     785.6
+   Worst setup slack, own constraints     29.6      251.7     676.1     785.6
+   Worst hold slack, hand-off             36.3      15.0      36.3      15.0
+   Worst hold slack, own constraints      36.3      15.0      36.3      15.0
+   =====================================  ========  ========  ========  ========
+
+The offsets are those of the reference register's clock arrival from the mean
+of 7,133 ``clk`` and 192 ``ring_clk`` registers, and shift every port path of
+that clock by as much. No worst path is a port path here, so the worst
+slacks agree. These are the timer's figures on the copied parasitics and are
+not the sign-off run's.
+
+4 Timing Models
+===============
+
+``checks/views_models.tcl`` read each model into one instance, with an ideal
+edge at ``clk`` propagated through the model's insertion delay, no port delay
+and 5 fF on every output. Every model read without a warning and had 246
+pins for the 246 port bits of the netlist. Its arcs are given in the
+following table.
 
 .. table:: Arcs of the timing models
 
    =======================================  ========  ========  ========
    Arc                                      SS        TT        FF
    =======================================  ========  ========  ========
-   ``clk`` to ``m_map_tvalid``, late        434.0 ps  304.4 ps  231.9 ps
-   ``clk`` to ``m_map_tvalid``, early       395.6 ps  283.1 ps  219.1 ps
-   ``s_vox_tvalid`` setup to ``clk``        143.9 ps  78.5 ps   43.7 ps
-   ``s_vox_tvalid`` hold to ``clk``         110.0 ps  93.3 ps   83.8 ps
+   ``clk`` to ``m_map_tvalid``, late        453.0 ps  316.6 ps  239.9 ps
+   ``clk`` to ``m_map_tvalid``, early       415.8 ps  296.4 ps  227.9 ps
+   ``s_vox_tvalid`` setup to ``clk``        180.5 ps  107.1 ps  65.4 ps
+   ``s_vox_tvalid`` hold to ``clk``         95.5 ps   82.4 ps   77.1 ps
    =======================================  ========  ========  ========
 
-Each view session also timed the block at its corner from the same
-parasitics. Its worst setup slack was +35.2 ps at SS, +188.8 ps at TT and
-+241.5 ps at FF, and its worst hold slack +22.2, +12.1 and +5.4 ps. These
-figures are the layout tool's on ``constraints/views.sdc``, and they are not
-to be compared with those of the sign-off run, which has driving cells and
-its own timer.
+The ``func`` and ``shift`` models gave the same figures for these arcs. Both
+hold setup and hold checks at the functional inputs and at the scan inputs.
+The SS model of the earlier A0 of commit 1a2ffdb gave 434.0 ps for the first
+arc under the same measurement.
 
-4 Not Checked
+5 Bad Inputs
+============
+
+``make views-check-fails`` gave each check a bad input, and each failed as it
+must, with the lines in the following table.
+
+.. table:: Bad inputs
+
+   ======================================  ==========================================================
+   Bad input                               First failing line
+   ======================================  ==========================================================
+   The abstract before the cut             ``FAIL pin access  0 of 248 pins reachable``
+   The obstruction put back over ``clk``   ``FAIL pin access  247 of 248 pins reachable``
+   The abstract without its M4 cover       ``FAIL metal covered  27699 of 75275 shapes``
+   The cut by 0.024 um, parent trial       ``FAIL router violations  139 (Metal Spacing 137, Short 2)``
+   A model with a renamed pin              ``FAIL ports`` on ``port ring_out_valid not found``
+   No output delay on ``m_map_tvalid``     ``FAIL constrained`` on one unconstrained endpoint,
+                                           ``m_map_tvalid``
+   Constraints sourcing a helper           ``FAIL stands alone  1 source commands``
+   ======================================  ==========================================================
+
+6 Not Checked
 =============
 
-- No parent design read the views, so routing to the pins was not tried. The
-  obstruction on M4 to M7 is one rectangle over the whole die and covers the
-  pin shapes as well. A router that does not let a macro's pins cut through
-  its own obstructions may not reach them.
-- The models were not compared with flat timing of the routed netlist and
-  parasitics at a parent.
-- The models carry the ``func`` derates (5%, and 10% on the SRAM). A parent
-  that derates the block's arcs again counts them twice.
+- The trial parent routes signals only. The accelerator's grid landing on the
+  M7 straps was not tried.
+- The models were not compared with flat timing of the routed netlist at a
+  parent.
 - The layout tool left out of each model the exceptions that end at a clock
-  (the ``clk`` and ``ring_clk`` crossing bounds). They lie inside the block
-  and have no port arc.
-- There is no view of the ``shift`` mode.
+  (the crossing bounds between ``clk`` and ``ring_clk``), as it warns. They
+  lie inside the block and have no port arc.
 - Arcs through the SRAM rest on its typical view at all three corners.
+- The constraints were read back at SS and FF, not at TT.
