@@ -189,6 +189,47 @@ eq-fails: $(SYNTH_DIR)/kmb.v
 	  else echo "equivalence gave exit $$status on the changed netlist, where 1 was due"; exit 1; fi
 
 # -----------------------------------------------------------------------------
+# Proofs
+# -----------------------------------------------------------------------------
+
+PROOF_DIR := build/proof
+
+.PHONY: proofs proof-vox-in proof-vox-in-fails proof-b1-flag proof-b1-flag-fails
+proofs: proof-vox-in proof-vox-in-fails proof-b1-flag proof-b1-flag-fails
+
+proof-vox-in: | build-folder
+	@mkdir -p $(PROOF_DIR)
+	cd tb && sby -f vox_in_proof.sby -d $(abspath $(PROOF_DIR))/vox_in
+
+# The proof must fail on a voxel input that stays open after tlast.
+proof-vox-in-fails: | build-folder
+	@rm -rf $(PROOF_DIR)/vox_in_bad && mkdir -p $(PROOF_DIR)/vox_in_bad/rtl $(PROOF_DIR)/vox_in_bad/tb
+	@cp rtl/kmb_pkg.sv $(PROOF_DIR)/vox_in_bad/rtl/
+	@cp tb/vox_in_proof.sv tb/vox_in_proof.sby $(PROOF_DIR)/vox_in_bad/tb/
+	@sed 's/ & ~closed_next & load_ready;/ \& load_ready;/' rtl/vox_in.sv > $(PROOF_DIR)/vox_in_bad/rtl/vox_in.sv
+	@! cmp -s rtl/vox_in.sv $(PROOF_DIR)/vox_in_bad/rtl/vox_in.sv
+	@cd $(PROOF_DIR)/vox_in_bad/tb && if sby -f vox_in_proof.sby -d ../run > ../sby.log 2>&1; then \
+	  echo "the proof passed on the open voxel input, where it must fail"; exit 1; \
+	else grep -m1 -E 'BMC failed|Assert failed|DONE \(FAIL' ../sby.log || { echo "no assertion failed"; exit 1; }; echo "the proof failed on the open voxel input, as it must"; fi
+
+proof-b1-flag: b1-sources
+	@mkdir -p $(PROOF_DIR)
+	rm -rf $(PROOF_DIR)/b1_flag_*
+	cd $(B1_SRC)/tb && sby -f overflow_flag_proof.sby --prefix $(abspath $(PROOF_DIR))/b1_flag prove cover
+
+# The proof must fail on a flag whose clear comes before its set.
+proof-b1-flag-fails: b1-sources
+	@rm -rf $(PROOF_DIR)/flag_bad_b1 && mkdir -p $(PROOF_DIR)/flag_bad_b1
+	@cp -r $(B1_SRC)/rtl $(B1_SRC)/tb $(PROOF_DIR)/flag_bad_b1/
+	@python3 -c 'import re, sys; p = sys.argv[1]; t = open(p).read(); \
+	  new, n = re.subn(r"end else if \(overflow_event\) begin(\s+overflow_flag_q <= 1.b1;\s+)end else if \(status_clear_q\) begin(\s+overflow_flag_q <= 1.b0;)", \
+	    r"end else if (status_clear_q) begin\2\n    end else if (overflow_event) begin\1", t); \
+	  assert n == 1, "flag priority not found"; open(p, "w").write(new)' $(PROOF_DIR)/flag_bad_b1/rtl/ring_node.sv
+	@cd $(PROOF_DIR)/flag_bad_b1/tb && if sby -f overflow_flag_proof.sby -d ../run prove > ../sby.log 2>&1; then \
+	  echo "the proof passed with the clear first, where it must fail"; exit 1; \
+	else grep -m1 -E 'BMC failed|Assert failed|DONE \(FAIL' ../sby.log || { echo "no assertion failed"; exit 1; }; echo "the proof failed with the clear first, as it must"; fi
+
+# -----------------------------------------------------------------------------
 # Constraints before routing
 # -----------------------------------------------------------------------------
 
@@ -216,7 +257,7 @@ mutants:
 
 # Steps after a failed synthesis or placement have nothing to judge and are
 # counted as failed without a run.
-CI_STEPS    := function function-b1 mutants synth check-sdc place floorplan_check \
+CI_STEPS    := function function-b1 mutants proofs synth check-sdc place floorplan_check \
                check-chains check-shift check-vt check-spares check-reset-x \
                check-hooks check-hooks-fails check-flow-fails eq early
 CI_NEEDED   := synth place

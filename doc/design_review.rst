@@ -14,7 +14,10 @@ the plan was then fixed. Each finding below was shown with a concrete case
 worked through the plan step by step. Cycle and rate figures in the cases come
 from small reading models, not from the design, and are estimates. Findings
 DR-1 to DR-21 are against the plan as a whole. Findings R2-1 to R2-3 came from
-a second review of the reset scheme, after the fix of DR-4.
+a second review of the reset scheme, after the fix of DR-4. Findings A0C-1 to
+A0C-6 came from the A0 closure review, a read of the signed-off A0 (RTL,
+constraints, flow, run records and layout pictures) before B1 was built on
+it.
 
 Section numbers in the table refer to the specification unless the interface
 is named. A test is a run of the top-level testbench, chosen with
@@ -282,3 +285,108 @@ The findings are listed in the following table.
        has seen that register rise and fall (section 6.4).
      - Test ``ring_reset``: ring pulses of 1, 2 and 3 ns just after a
        ``ring_clk`` edge, with no command and with a clear pending.
+   * - A0C-1
+     - The sign-off limits now carry the throughput goals at 24 contexts and
+       the die area. The configuration's own copies of those goals could
+       drift from the limits without a failing check.
+     - minor
+     - The limits are copied in unchanged, and the configuration's copies of
+       the goals are removed.
+     - The sign-off lock and goals checks (``runs/signoff_a0.rst``,
+       section 6).
+   * - A0C-2
+     - The chains were stitched by location before the clock tree existed,
+       so 2,863 scan links joined flops whose clock paths part four or more
+       cells up. The 5% derate on their unshared latency made those links
+       miss hold at FF, and the flow added 3,111 hold buffers on scan inputs,
+       about 7% of the instances.
+     - moderate
+     - The chains are stitched again after the clock tree, in tree order, so
+       that a link stays on one leaf. The flow's hold margin of 15 ps is
+       derived from global route against sign-off (section 12.4).
+     - ``runs/hold_buffers_a0.rst``: 38 hold buffers on scan inputs. The
+       chain and shift checks and sign-off hold at FF (+14.1 ps) in
+       ``runs/signoff_a0.rst``, section 6.
+   * - A0C-3
+     - A core reset that falls in the setup window of the ring side's copy of
+       a status snapshot clears part of the snapshot under the copy. The copy
+       mixes values from before the reset with zeros, and a read before the
+       ring side sees the reset, about two ``ring_clk`` cycles, is answered
+       ``OK`` with it.
+     - serious
+     - The snapshot registers take no reset and change only at a capture, and
+       no capture happens while the core half is in reset, so every copy holds
+       the values of one capture. ``RESET`` answers still come from the
+       synchronized reset state (section 6.4, interface section 5.2).
+     - Test ``snapshot_reset``: core resets placed across the ring side's copy
+       edge during status reads, each answer ``OK`` with one consistent
+       snapshot or ``RESET`` with data 0.
+   * - A0C-4a
+     - An inverted snapshot request (mutant 8) survived the bench. The core
+       captured again before the ring's copy, which the 60 ns bound alone
+       allowed.
+     - minor
+     - Reads in traffic must see a snapshot more than 10 ns old, from the
+       two-flop return of the crossing (section 6.3).
+     - Tests ``ring_reset`` and ``snapshot_reset`` (``runs/bench_a0.rst``,
+       section 4.3).
+   * - A0C-4b
+     - The core domain's copy of the ring reset pin, stuck inactive with
+       ``test_mode`` at 1 (mutant 102, now 101), survived because no run used
+       test mode.
+     - minor
+     - A clear met by a ring reset 20 ps after its request toggle must be
+       dropped with ``test_mode`` at 0 and at 1.
+     - Test ``directed`` (``runs/bench_a0.rst``, section 4.3).
+   * - A0C-4c
+     - ``out_free`` of the voxel input with ``out_valid_q`` inverted (mutant
+       108, now 107) survived, and its proof had not finished.
+     - minor
+     - None needed. The mutant differs only while ``load_ready`` is 0, when
+       the voxel input holds no word, flush or beat.
+     - Proof ``tb/vox_in_proof.sby`` by k-induction, which passes with the
+       mutant and fails on an input left open after ``tlast``
+       (``make proof-vox-in proof-vox-in-fails``; ``runs/bench_a0.rst``,
+       section 4.4).
+   * - A0C-4d
+     - Bit 0 of bank 2's round-robin mask held at 0 in its subtraction
+       (mutant 6) survived. After a reset a lone request of context 0 waits
+       a cycle, and a pair with context 0 is served in the other order.
+     - minor
+     - None. No port shows it, because the word is taken by address and the
+       record order is free, and the sign-off bench does not reach inside
+       the design.
+     - Listed survivor. A one-voxel tile after a core reset and later was
+       tried, 479 cycles both times (``runs/bench_a0.rst``, section 4.3).
+   * - A0C-4e
+     - In B1, a candidate's valid flag held at 1 in context 3 (B1 mutant 17)
+       survived, because no far-corner probe passed that context.
+     - minor
+     - 24 far-corner tiles behind dense clusters of 20 to 120 voxels.
+     - Test ``directed``. Copies with the flag held in 9 contexts each failed
+       (``runs/bench_b1.rst``, section 3).
+   * - A0C-4f
+     - In B1, the order of a set and a clear of the overflow flag in one cycle
+       cannot be seen at the ports, because both reach the core through
+       two-flop synchronizers.
+     - minor
+     - A proof of the flag's next state on the patched ring node.
+     - ``tb/overflow_flag_proof.sby``: prove and cover pass, and it fails with
+       the clear first (``make proof-b1-flag``; ``runs/bench_b1.rst``,
+       section 4).
+   * - A0C-5
+     - The specification stated about 50,000 placed cells, and the block
+       places 39,532 at the largest context count allowed.
+     - minor
+     - Section 2.1 gives the measured size by unit as the planned size.
+       Nothing is added to reach the estimate.
+     - ``flow/cells_by_class.py`` on the routed A0 (``runs/signoff_a0.rst``,
+       section 6).
+   * - A0C-6
+     - The README named the RTL commit of its figures but not the commit of
+       the signed-off build, and its targets table mixed planned and measured
+       figures.
+     - minor
+     - The README names the commit of each sign-off run, and its table holds
+       measured figures with their run.
+     - The release run (``runs/release_1_0.rst``).
