@@ -43,7 +43,7 @@ proc corner_libraries {corner} {
 # OpenSTA passes no clock edge through a clock gate whose test enable is held
 # at 1, which would leave every gated register of the shift mode out of the
 # port budgets and the timing model. The test enable pins are freed, so the
-# gated clocks reach their registers as they do in silicon.
+# gated clocks reach their registers as they do in silicon, in any timer.
 proc free_clock_gates {} {
   set test_enables [get_pins *u_icg/SE]
   if {[llength $test_enables] == 0} {
