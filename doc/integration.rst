@@ -235,9 +235,6 @@ the accelerator's 1.5% must hold at every strap, the vias from its grid into
 M7 included. All figures of power and drop are estimates, because the SRAM
 has only a typical view.
 
-In the sign-off run of A0 the block drew 82.6 mW at SS on the workload test,
-72.3 mW of it in the SRAMs.
-
 9 Scan
 ======
 
