@@ -110,3 +110,78 @@ This run judged all eight goals, the die goals of the outline at RTL freeze
 included, and its figures agreed with ``runs/signoff.csv`` (record, 18 of 18
 items). Every project check passed, and each failing-input target failed as
 it must.
+
+6 A0 After the Closure Review
+=============================
+
+The A0 closure review changed the ring node (commits 1825475 and 5a77037) and
+the clock tree stage, which now stitches the chains again in clock tree order
+(commit 3e4f708, ``runs/hold_buffers_a0.rst``). ``make final THREADS=8`` at
+commit 71713b2 rebuilt A0 from synthesis (``build/layout/6_final.def``,
+SHA-256 starting 747c7507b950), and a second ``make final`` after the later
+flow commits rebuilt the identical DEF. ``signoff run -j 8 --record
+signoff/kmb.toml`` then ran on it with the bench of commit 00c5553 and wrote
+``runs/signoff.csv`` again. The verdict line was:
+
+::
+
+   SIGNOFF PASS kmb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The main figures before and after the review are given in the following
+table. Figures on paths through the SRAM, power and drop rest on its
+typical-only view and are estimates.
+
+.. table:: A0 before and after the closure review
+
+   ================================  ==============  ==============
+   Figure                            Before          After
+   ================================  ==============  ==============
+   Setup slack, func SS              +42.4 ps        +34.8 ps
+   Setup slack, func FF              +235.6 ps       +252.9 ps
+   Setup slack, shift SS             +653.1 ps       +676.6 ps
+   Hold slack, SS (both modes)       +38.7 ps        +35.9 ps
+   Hold slack, FF (both modes)       +12.5 ps        +14.1 ps
+   Synthesized cells                 34,834          34,818
+   Placed cells                      42,965          39,532
+   Hold buffers                      3,418           316
+   Cell area                         6,085.9 um2     5,877.7 um2
+   Wire length                       322,750 um      311,740 um
+   Utilization, taps counted         55.9%           55.1%
+   Power, workload at SS             82.6 mW         82.2 mW
+   Static drop at SS                 0.85%           0.85% (5.37 mV)
+   Clock skew, port skew             15.5, 8.7 ps    19.6, 6.7 ps
+   Coverage, lines and branches      100%, 99.4%     100%, 99.7%
+   Mutants, all and control          93.3%, 90.0%    96.7%, 95.0%
+   Router and DRC violations         0, 0            0, 0
+   ================================  ==============  ==============
+
+Global route ended with no overflow. The DRC deck ran on 59 of the die's 294
+windows, and 25,991 markers lie in the 15 rules that stock blocks break too.
+Mutants 6 and 107 survive (``runs/bench_a0.rst``, section 4). The placed cells
+of this database by unit and layout class, from ``python3
+flow/cells_by_class.py build/layout/6_final.def``, are given in the following
+table. The specification derives the block's size from it (section 2.1).
+
+.. table:: Placed instances by class
+
+   ===================================  =========
+   Class                                Instances
+   ===================================  =========
+   Units of the RTL                     33,987
+   Repair buffers                       3,139
+   Spare cells and their ties           1,075
+   Clock tree and SRAM clock buffers    819
+   Hold buffers                         316
+   Port buffers                         196
+   Placed cells                         39,532
+   Taps                                 3,929
+   SRAMs                                12
+   ===================================  =========
+
+``make final-checks`` on the same database passed every project check: the
+floorplan check, ten chains (785 to 793 flops on ``clk``, 188 on
+``ring_clk``, 76 spare flops on them) and the shift through each, the reset X
+check on RTL and netlist, SLVT 7.92% of cells, 37 spare groups of 1,038 cells
+(2.62%, farthest cell 20.54 um from a group), ``clk`` skew 21.0 ps at SS with
+port registers within 6.0 ps of the mean, and the B1 hooks with the overflow
+flag's tie. Each failing-input target failed as it must.
