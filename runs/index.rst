@@ -28,4 +28,5 @@ drc check is named, and area the design area with the SRAMs.
    signoff_a0 (run 3)           full sign-off, PASS    42.4     0        12.5   0         0 (drc)     14,627
    hold_buffers_a0, run A       timing sign-off, PASS  40.4     0        11.5   0         0           14,451
    hold_buffers_a0, run B       timing sign-off, PASS  34.8     0        14.1   0         0           14,419
+   signoff_a0, section 6        full sign-off, PASS    34.8     0        14.1   0         0 (drc)     14,419
    ===========================  =====================  =======  =======  =====  ========  ==========  =============
