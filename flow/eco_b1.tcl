@@ -23,7 +23,6 @@ set ::clock_tree_built 1
 read_sdc_strict $sdc_file
 source $platform_dir/setRC.tcl
 
-set db    [ord::get_db]
 set block [ord::get_db_block]
 set stage_start [clock seconds]
 
@@ -34,7 +33,7 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
-# Helpers
+# Procedures
 # -----------------------------------------------------------------------------
 
 proc find_instance {pattern} {
