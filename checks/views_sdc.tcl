@@ -164,8 +164,10 @@ if {$alone} {
       incr count
     }
     set reference [get_pins [lindex $references 0]]
-    set offset [expr {([get_property $reference arrival_max_rise] + [get_property $reference arrival_min_rise]) / 2.0 - $sum / $count}]
+    set mean [expr {$sum / $count}]
+    set offset [expr {([get_property $reference arrival_max_rise] + [get_property $reference arrival_min_rise]) / 2.0 - $mean}]
     verdict "reference $clock_name" 1 [format "%s, %+.1f ps from the mean of %d registers" [lindex $references 0] $offset $count]
+    puts [format "FIGURE mean_%s_arrival %.1f ps" $clock_name $mean]
     puts [format "FIGURE reference_%s_offset %+.1f ps" $clock_name $offset]
   }
 }
