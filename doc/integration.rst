@@ -16,13 +16,14 @@ the register ring by the strap ``ring_id[3:0]``, which the chip ties to a
 different node number at each copy. The strap must not change while
 ``ring_rst_n`` is high.
 
-The block holds twelve ``fakeram_256x64`` SRAMs and, in release A0, 42,965
+The block holds twelve ``fakeram_256x64`` SRAMs and, in release A0, 39,532
 placed cells besides them, taps and fill. Its die is a 3:2 rectangle of
 200.88 x 133.92 um, fixed at RTL freeze from the synthesized area
 (specification, section 9.1.1). These and the other figures of A0 in these
-notes come from its sign-off run (``runs/signoff_a0.rst``) unless another run
-is named. Ports, formats and registers are specified in the interface
-document, and the structure behind them in the specification.
+notes come from its sign-off run after the closure review
+(``runs/signoff_a0.rst``, section 6) unless another run is named. Ports,
+formats and registers are specified in the interface document, and the
+structure behind them in the specification.
 
 2 Releases
 ==========
@@ -46,9 +47,11 @@ differences are given in the following table.
    ===============================  ===============================  ===============================
 
 The hit test and the far corner are specified in the interface, section 4.4,
-and the overflow flag in section 6.3. The cells that B1 rewires are listed in
-the specification, section 13. Software reads the release from the revision
-field, so one gather engine and one driver can serve both.
+and the overflow flag in section 6.3. B1 uses eight spare cells and routes 23
+nets again, with no cell added, removed, moved or resized, and the XOR of the
+layers below M1 against A0 is empty (``runs/eco_b1.rst``). Software reads the
+release from the revision field, so one gather engine and one driver can serve
+both.
 
 A gather engine for A0 must drop a record whose input voxel, the centre's
 coordinates plus the record's offset, is the far corner (127, 127, 63) when
@@ -102,31 +105,24 @@ hold uncertainty 8 ps on both. All crossings between the two clocks are inside
 the block, behind two-flop synchronizers.
 
 The clock tree of A0 after routing is described by the figures in the
-following table, at SS. The sign-off run and the flow's own timing report
-arrivals in their own ways (the flow's are late arrivals), so their figures
-are given apart and are not to be compared with each other. B1 keeps A0's
-clock tree.
+following table. B1 keeps A0's clock tree.
 
-.. table:: Clock tree of release A0, SS
+.. table:: Clock tree of release A0
 
    ========================================  ====================  ==============================
    Figure                                    Value                 Run
    ========================================  ====================  ==============================
-   ``clk`` latency, mean                     236.3 ps              ``runs/signoff_a0.rst``
-   ``clk`` skew                              15.5 ps               ``runs/signoff_a0.rst``
-   Skew at the port registers                8.7 ps                ``runs/signoff_a0.rst``
-   Clock slew at the registers               24.2 ps               ``runs/signoff_a0.rst``
-   ``clk`` register arrivals, flow           243.3 to 266.1 ps     ``runs/layout_route_a0.rst``,
-                                                                   run 3
-   SRAM clock pin arrivals, flow             259.5 to 266.1 ps     ``runs/layout_route_a0.rst``,
-                                                                   run 3
-   ``ring_clk`` register arrivals, flow      150.7 to 159.0 ps     ``runs/layout_route_a0.rst``,
-                                                                   run 2
+   ``clk`` skew, sign-off, SS                19.6 ps               ``runs/signoff_a0.rst``
+   Port register skew, sign-off              6.7 ps                ``runs/signoff_a0.rst``
+   ``clk`` skew, project check, SS           21.0 ps, port         ``runs/signoff_a0.rst``
+                                             registers within
+                                             6.0 ps of the mean
+   ``clk`` mean arrival, SS and FF           235.6, 140.4 ps       ``runs/views_a0.rst``
+   ``ring_clk`` mean arrival, SS and FF      141.6, 80.3 ps        ``runs/views_a0.rst``
    ========================================  ====================  ==============================
 
-Figures at the SRAM clock pins rest on its typical-only view. The record of
-run 3 keeps no ``ring_clk`` arrivals, and the figure in the table is that of
-run 2, whose layout differs from A0 in detail.
+The mean arrivals are those of the hand-off constraints check, midway between
+early and late at each register, SRAMs and clock gates left out.
 
 5 Resets
 ========
@@ -218,22 +214,22 @@ table.
    ====================================  ================  =================================================
    Limit of the whole path, each rail    15.75 mV (2.5%)   2.5% of 0.63 V
    Block's drop, release A0              5.37 mV (0.85%)   Sign-off run, M7 pins held at the supply
-                                                           (``runs/signoff_a0.rst``)
-   Block's current                       131.1 mA          82.6 mW at 0.63 V, 114.7 mA of it in the SRAMs
+   Block's current                       130.5 mA          82.2 mW at 0.63 V, workload test
    Block's share                         6.30 mV (1.0%)    Measured drop with 17% above it
    Accelerator grid's share              9.45 mV (1.5%)    Limit less the block's share
    ====================================  ================  =================================================
 
-The standard cells draw 16.3 mA of the block's 131.1 mA. Twice the
+The SRAMs' power comes from their typical view and the 3 mW of the
+specification, 72.3 mW in the first sign-off run of A0
+(``runs/signoff_a0.rst``, section 2), twice the 36 mW of the budget. The
+standard cells therefore draw about 16 mA of the 130.5 mA. Twice the
 workload's cell power would raise the current by an eighth, and the drop by
 about as much if it follows the current, which the 17% above the measured
-drop still covers. The SRAMs are already counted at 72.3 mW, twice the 36 mW
-of the budget, because their power is taken from the typical view. B1 changes
-the wiring of a few spare cells and not the grid, so its drop is taken as
-A0's. The block's figure was measured with every M7 strap at the supply, so
-the accelerator's 1.5% must hold at every strap, the vias from its grid into
-M7 included. All figures of power and drop are estimates, because the SRAM
-has only a typical view.
+drop still covers. B1 changes the wiring of eight spare cells and not the
+grid, so its drop is taken as A0's. The block's figure was measured with
+every M7 strap at the supply, so the accelerator's 1.5% must hold at every
+strap, the vias from its grid into M7 included. All figures of power and drop
+are estimates, because the SRAM has only a typical view.
 
 9 Scan
 ======
@@ -256,7 +252,7 @@ flops. The scan flops have only an inverted output, so every flop inverts the
 data that passes it, and a chain's output is the inverse of its input when
 the chain is odd in length. In release A0 the ``clk`` chains hold 785 to 793
 flops and chain 9 holds 188, 7,317 scan flops in all with the 76 spare flops
-(``runs/signoff_a0.rst``, section 4). Every chain shifted through in the
+(``runs/signoff_a0.rst``, section 6). Every chain shifted through in the
 shift check of the same run. The ECO of B1 rewires the data input of one
 spare flop for the overflow flag, and the project's chain check found the
 same chains in B1, that flop included (``runs/views_b1.rst``).
@@ -344,10 +340,14 @@ SRAM, power and drop rest on the SRAM's typical-only view and are estimates.
    Figure                        Planned            Release A0                  Release B1                  Runs
    ============================  =================  ==========================  ==========================  ======================
    Die                           About 197 x 131    200.88 x 133.92 um          Same as A0                  ``signoff_a0``,
-                                 um                                                                         ``views_b1``
-   Placed cells                  About 50,000       42,965                      Not measured here           ``signoff_a0``
-   Setup slack, ``func``, SS     Positive           +42.4 ps                    Not measured here           ``signoff_a0``
-   Hold slack, ``func``, FF      Positive           +12.5 ps                    Not measured here           ``signoff_a0``
+                                 um                                                                         ``eco_b1``
+   Placed cells                  About 50,000       39,532                      A0's, 8 spares rewired      ``signoff_a0``,
+                                                                                                            ``eco_b1``
+   Setup slack, ``func``, SS     Positive           +34.8 ps                    +34.8 ps                    ``signoff_a0``,
+                                                                                                            ``eco_b1``
+   Hold slack, ``func``, FF      Positive           +14.1 ps                    +14.1 ps                    ``signoff_a0``,
+                                                                                                            ``eco_b1``
+   Base-layer XOR to A0          Empty              n/a                         0 layers differ             ``eco_b1``
    Static drop, SS               Share of 1.0%      0.85% (5.37 mV)             Taken as A0's               ``signoff_a0``
    Scan chain lengths            About 700 on each  785 to 793 on ``clk``,      785 to 793 on ``clk``,      ``signoff_a0``,
                                  ``clk`` chain      188 on ``ring_clk``         188 on ``ring_clk``         ``views_b1``

@@ -123,7 +123,9 @@ table, in ps.
    =====================================  ========  ========  ========  ========
    Figure                                 func SS   func FF   shift SS  shift FF
    =====================================  ========  ========  ========  ========
+   Mean ``clk`` arrival at the registers  235.6     140.4     235.6     140.4
    ``clk`` reference from the mean        +3.1      +0.9      +3.1      +0.9
+   Mean ``ring_clk`` arrival              141.6     80.3      141.6     80.3
    ``ring_clk`` reference from the mean   -0.9      -2.2      -0.9      -2.2
    Worst setup slack, hand-off            29.6      251.7     676.1     785.6
    Worst setup slack, own constraints     29.6      251.7     676.1     785.6
@@ -131,9 +133,10 @@ table, in ps.
    Worst hold slack, own constraints      36.3      15.0      36.3      15.0
    =====================================  ========  ========  ========  ========
 
-The offsets are those of the reference register's clock arrival from the mean
-of 7,133 ``clk`` and 192 ``ring_clk`` registers, and shift every port path of
-that clock by as much. No worst path is a port path here, so the worst
+The arrivals are taken midway between early and late at each register, over
+7,133 ``clk`` and 192 ``ring_clk`` registers, SRAMs and clock gates left out.
+A reference register's offset from the mean shifts every port path of its
+clock by as much. No worst path is a port path here, so the worst
 slacks agree. These are the timer's figures on the copied parasitics and are
 not the sign-off run's.
 
