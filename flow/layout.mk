@@ -249,7 +249,7 @@ views-check-fails: $(VIEW_FILES)
 	  --shapes $(VIEWS_DIR)/work/kmb_shapes.lef $(VIEW_BAD_DIR)/metal_bare.lef > $(VIEW_BAD_DIR)/lef_metal_bare.log 2>&1,^FAIL metal covered)
 	@python3 flow/lef_pin_access.py --tech $(VIEW_TECH_LEF) --shapes $(VIEWS_DIR)/work/kmb_shapes.lef --margin 0.024 \
 	  $(VIEWS_DIR)/work/kmb_blocked.lef $(VIEW_BAD_DIR)/narrow.lef > /dev/null
-	$(call view_expect_failure,$(VIEW_CHECK_DIR)/bad/narrow_trial.log,$(call view_route_trial,$(VIEW_BAD_DIR)/narrow.lef,bad/narrow),^FAIL router violations)
+	$(call view_expect_failure,$(VIEW_BAD_DIR)/narrow_trial.log,$(call view_route_trial,$(VIEW_BAD_DIR)/narrow.lef,bad/narrow),^FAIL router violations)
 	@sed 's/pin("ring_out_valid")/pin("ring_out_spare")/' $(VIEWS_DIR)/kmb_func_SS.lib > $(VIEW_BAD_DIR)/renamed_pin.lib
 	$(call view_expect_failure,$(VIEW_CHECK_DIR)/model_renamed_pin.lib.log,$(call view_model_check,$(VIEW_BAD_DIR)/renamed_pin.lib),^FAIL ports .*ring_out_valid not found)
 	@grep -v '^set_output_delay .*{m_map_tvalid}' $(VIEWS_DIR)/kmb_func.sdc > $(VIEW_BAD_DIR)/unconstrained.sdc
