@@ -41,9 +41,9 @@ close $channel
 # The hand-off file must not lean on any other file or computed value.
 if {$alone} {
   set sourced [regexp -all -inline -line {^\s*source\s.*$} $text]
-  set helpers [regexp -all -inline -line {^(?:\s*set\s.*|.*(?:/opt/|arrival|\{\*\}).*)$} $text]
-  verdict "stands alone" [expr {[llength $sourced] == 0 && [llength $helpers] == 0}] \
-    "[llength $sourced] source commands, [llength $helpers] lines with a variable or helper"
+  set computed [regexp -all -inline -line {^(?:\s*set\s.*|.*(?:/opt/|arrival|\{\*\}).*)$} $text]
+  verdict "stands alone" [expr {[llength $sourced] == 0 && [llength $computed] == 0}] \
+    "[llength $sourced] source commands, [llength $computed] lines with a variable or a computed value"
   set named [regexp -all -inline -line {^[^#]*(?:-library|_(?:SS|TT|FF)_).*$} $text]
   verdict "no corner library" [expr {[llength $named] == 0}] \
     "[llength $named] lines name a corner's library[expr {[llength $named] ? ": [lindex $named 0]" : ""}]"

@@ -202,7 +202,7 @@ straps run on M6 and M5 and its rails on M2 and M1.
 
 The static drop limit is 2.5% of the supply on each rail, with 3 mW drawn by
 each of the twelve SRAMs, and it is judged at the slow corner (0.63 V). In a
-hierarchy the drops of the levels add, so the 2.5% is shared between the
+hierarchy the drops of the levels add, so the 2.5% is divided between the
 block, from its M7 pins to its rails, and the accelerator's grid, from the
 chip's supply to those pins. The block's share is derived in the following
 table.
@@ -318,7 +318,7 @@ the mean arrival of section 6. The driving cells name no library, so each
 corner's ``BUFx2_ASAP7_75t_R`` drives the inputs. An SDC reads back alone on
 the routed netlist with no unconstrained endpoint.
 
-Each timing model is written in a session of its own, with one corner's
+Each timing model is written in a run of its own, with one corner's
 libraries and its mode's SDC less the driving cells. With several corners
 loaded the fast model gets the slow clock-to-output, and a driving cell on
 the clock port would be counted into every arc of the model. The models carry

@@ -119,7 +119,7 @@ view_session = @mkdir -p $(VIEWS_DIR)/work; \
     > $(VIEWS_DIR)/work/kmb_$(2)$(if $(3),_$(3)).log 2>&1 \
     || { tail -n 20 $(VIEWS_DIR)/work/kmb_$(2)$(if $(3),_$(3)).log; exit 1; }
 
-# The func session writes the abstracts too.
+# The func run writes the abstracts too.
 $(VIEWS_DIR)/kmb_func.sdc $(VIEWS_DIR)/work/kmb_blocked.lef $(VIEWS_DIR)/work/kmb_shapes.lef &: \
     $(VIEW_INPUTS) constraints/func.sdc constraints/common.sdc
 	$(call view_session,constraints,func)
@@ -127,8 +127,8 @@ $(VIEWS_DIR)/kmb_func.sdc $(VIEWS_DIR)/work/kmb_blocked.lef $(VIEWS_DIR)/work/km
 $(VIEWS_DIR)/kmb_shift.sdc: $(VIEW_INPUTS) constraints/shift.sdc constraints/common.sdc
 	$(call view_session,constraints,shift)
 
-# One session for each mode and corner, because with several corners loaded
-# every timing model gets the slow clock-to-output.
+# One run for each mode and corner, because with several corners loaded every
+# timing model gets the slow clock-to-output.
 $(VIEWS_DIR)/kmb_func_%.lib: $(VIEWS_DIR)/kmb_func.sdc $(VIEW_INPUTS)
 	$(call view_session,model,func,$*)
 
@@ -231,7 +231,7 @@ view-model-check:
 # the abstract opened by the minimum spacing alone, which leaves the router
 # short of room at the pins, a timing model with a renamed pin, the func
 # constraints without the output delays of m_map_tvalid, and the func
-# constraints sourcing a helper.
+# constraints that source the sign-off command's procedures.
 VIEW_BAD_DIR := $(VIEW_CHECK_DIR)/bad
 
 views-check-fails: $(VIEW_FILES)

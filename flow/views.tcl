@@ -59,7 +59,7 @@ proc free_clock_gates {} {
 
 # All three corners are loaded, so each port delay's reference register is the
 # one nearest the mean clock arrival at all of them. The written file holds the
-# mode's constraints with plain numbers and no sourced helper.
+# mode's constraints with plain numbers and no sourced procedure.
 if {$step eq "constraints"} {
   set entries {}
   define_corners SS TT FF
@@ -152,8 +152,8 @@ close $source_channel
 close $model_channel
 puts "views: $model_sdc without $dropped driving cells"
 
-# Only this corner's libraries are loaded: with several corners in the
-# session, every model gets the slow clock-to-output.
+# Only this corner's libraries are loaded: with several corners in one run,
+# every model gets the slow clock-to-output.
 set corner_libs [corner_libraries $corner]
 foreach lib $corner_libs {
   read_liberty $lib

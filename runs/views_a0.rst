@@ -12,13 +12,13 @@ Run: Hand-off Views of the Routed A0
 ``make views THREADS=4`` made the hand-off views of the routed A0
 (``build/layout/6_final.odb``, SHA-256 starting 7ba36d8547d8, with its
 parasitics starting 37e6fbdf6efb), built from the RTL of commit 5a77037.
-Every session first found ``build/layout/6_final.record`` in agreement with
-its 44 files, and no layout stage was rebuilt. Two sessions wrote the
-constraints of ``func`` and ``shift`` with SS, TT and FF loaded, the ``func``
-one also the abstracts, and six sessions wrote the timing models, one for
+Every run of the layout tool first found ``build/layout/6_final.record`` in
+agreement with its 44 files, and no layout stage was rebuilt. Two runs wrote
+the constraints of ``func`` and ``shift`` with SS, TT and FF loaded, the
+``func`` one also the abstracts, and six runs wrote the timing models, one for
 each mode and corner. ``make views-reference`` and ``make views-check-fails``
 followed. The views are given in the following table, with the start of
-their SHA-256. Each session's inputs and outputs are recorded in
+their SHA-256. Each run's inputs and outputs are recorded in
 ``build/layout/views/work``.
 
 .. table:: Views of A0
@@ -102,7 +102,7 @@ west edges.
 3 Constraints
 =============
 
-The constraints session read ``constraints/MODE.sdc`` on the routed database
+The constraints run read ``constraints/MODE.sdc`` on the routed database
 with the three corners loaded and wrote the hand-off file. The writer named
 the slow library in every driving cell, and the 128 driving cells of each
 file were written without it. ``checks/views_sdc.tcl`` read each file alone
@@ -183,7 +183,7 @@ must, with the lines in the following table.
    A model with a renamed pin              ``FAIL ports`` on ``port ring_out_valid not found``
    No output delay on ``m_map_tvalid``     ``FAIL constrained`` on one unconstrained endpoint,
                                            ``m_map_tvalid``
-   Constraints sourcing a helper           ``FAIL stands alone  1 source commands``
+   Constraints that source a file          ``FAIL stands alone  1 source commands``
    ======================================  ==========================================================
 
 6 Not Checked

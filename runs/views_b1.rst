@@ -12,13 +12,13 @@ Run: Hand-off Views of the Routed B1
 ``make views LAYOUT_DIR=build/b1/layout VIEWS_DIR=build/b1/layout/views
 THREADS=4`` made the hand-off views of B1 from the database that the ECO of
 ``runs/eco_b1.rst`` wrote (``build/b1/layout/6_final.odb``, SHA-256 starting
-3cd3d60e4e0a, with its parasitics starting 3a4da38f7903). Every session first
-found ``build/b1/layout/6_final.record`` in agreement with its 46 files, A0's
-record and B1's synthesis record among them, and no layout stage was rebuilt.
-The same make target and scripts as for A0 ran (``runs/views_a0.rst``), then
-``make views-reference`` and ``make views-check-fails`` with the same
-folders. The views are given in the following table, with the start of their
-SHA-256.
+3cd3d60e4e0a, with its parasitics starting 3a4da38f7903). Every run of the
+layout tool first found ``build/b1/layout/6_final.record`` in agreement with
+its 46 files, A0's record and B1's synthesis record among them, and no layout
+stage was rebuilt. The same make target and scripts as for A0 ran
+(``runs/views_a0.rst``), then ``make views-reference`` and
+``make views-check-fails`` with the same folders. The views are given in the
+following table, with the start of their SHA-256.
 
 .. table:: Views of B1
 
