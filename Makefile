@@ -302,11 +302,21 @@ final-checks: final
 SIGNOFF_FLAGS ?=
 export SIGNOFF_FLAGS
 
-signoff: final
-	@status=0; \
-	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/kmb.toml --out $(SIGNOFF_OUT)/kmb || status=1; \
+# The two sign-off runs go side by side, each on SIGNOFF_JOBS jobs, with
+# their logs beside their folders.
+SIGNOFF_JOBS  ?= 7
+
+signoff: final b1-eco b1-synth
+	@mkdir -p $(SIGNOFF_OUT); status=0; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/kmb.toml --out $(SIGNOFF_OUT)/kmb \
+	  > $(SIGNOFF_OUT)/kmb.log 2>&1 & a0=$$!; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/kmb_b1.toml --out $(SIGNOFF_OUT)/kmb_b1 \
+	  > $(SIGNOFF_OUT)/kmb_b1.log 2>&1 & b1=$$!; \
+	wait $$a0 || status=1; wait $$b1 || status=1; \
+	cat $(SIGNOFF_OUT)/kmb.log $(SIGNOFF_OUT)/kmb_b1.log; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
-	$(MAKE) --no-print-directory b1-signoff || status=1; \
+	$(MAKE) --no-print-directory b1-checks b1-checks-fails || status=1; \
+	$(MAKE) --no-print-directory b1-xor || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 

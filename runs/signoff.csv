@@ -15,3 +15,19 @@ kmb,setup_slack_ns,0.034831
 kmb,synth_cells,34818
 kmb,timed_endpoints,31172
 kmb,wire_length_um,311740
+kmb_b1,bench_cycles,43707
+kmb_b1,bench_cycles_per_probe,1.007
+kmb_b1,bench_tile_cycles,6974
+kmb_b1,cell_area_um2,5877.74
+kmb_b1,core_area_um2,26183.3
+kmb_b1,die_area_um2,26901.8
+kmb_b1,excepted_endpoints,8182
+kmb_b1,exceptions,12
+kmb_b1,hold_slack_ns,0.014117
+kmb_b1,max_delays_ns,6.9992
+kmb_b1,period_ns,0.937
+kmb_b1,power_mw,82.2447
+kmb_b1,setup_slack_ns,0.034831
+kmb_b1,synth_cells,34455
+kmb_b1,timed_endpoints,31170
+kmb_b1,wire_length_um,311988
