@@ -965,33 +965,44 @@ modes.
 =========================
 
 B1 makes the two changes of section 8 in metal only, with spare cells and the
-hooks that A0 keeps. The cells it needs are given in the following table.
+hooks that A0 keeps. A0's flops give only QN, so the gates work on the
+complements that the hooks offer. The flag's next state is
+
+::
+
+   flag_next = !core_reset & (overflow_event | (!status_clear & flag))
+             = AND2(reset_n, OAI21(status_clear, flag_n, overflow_event_n))
+
+and the record logic reads ``!(equal & valid)`` as the OR of the two flags'
+QN. The ECO on the routed A0 used the cells in the following table
+(``runs/eco_b1.rst``).
 
 .. table:: B1 cells
 
-   ===========================================  ===========================================
-   Change                                       Cells
-   ===========================================  ===========================================
-   Valid flag in the hit test                   One AND2
-   Sticky overflow flag                         One spare flop, one NOR2, one OAI21
-   Route from ``vox_in`` to the status bit      Spare buffers, as the route needs
-   ``STATUS`` bit 1 and the revision field      Capture input moved from the tie to the
-                                                flag, revision bits 0 and 4 moved to
-                                                high, no new cell
-   ===========================================  ===========================================
+   ===========================================  ===========================================  =====
+   Change                                       Cells                                        Count
+   ===========================================  ===========================================  =====
+   Valid flag in the hit test                   OR2 of the equal and valid flags' QN         1
+   Sticky overflow flag                         Spare flop on a ``clk`` leaf, OAI21, AND2    3
+   Route from ``vox_in`` to the flag            Buffers, one for each span of up to 80 um    3
+   ``STATUS`` bit 1                             Inverter from the flag's QN, whose output    1
+                                                takes the tie's two loads
+   Revision field                               Loads of bits 0 and 4 moved to a high tie    0
+   Total, of the 30 allowed                                                                  8
+   ===========================================  ===========================================  =====
 
-The total is about ten cells, under the 30 gates allowed. Placement, the
-clock tree and every layer below M1 stay as they are in A0, and a KLayout XOR
-of those layers between the A0 and B1 GDS must be empty.
+The plan counted about ten cells. The route of the event is about 190 um, and
+from the QN of its register alone it reached a slew of 421 ps against the
+library's 320 ps, so it takes three buffers. Placement, the clock tree and
+every layer below M1 stay as they are in A0. Sign-off found no cell added,
+removed, moved or resized, and the XOR of the 17 layers below M1 between the
+A0 and B1 GDS was empty (``runs/eco_b1.rst``).
 
 The RTL changes of B1 are the patch ``eco/b1_rtl.patch`` to ``search_retire``,
 ``ring_node`` and ``kmb``. The tie ``u_overflow_flag_tie`` stays in the patched
-RTL, unloaded, as it stays in the layout. The gate count of B1, its gate-level
-simulation from all ones and the XOR are still planned, and the ECO script and
-the B1 sign-off configuration described below do not exist yet.
-The routed A0 keeps what B1 needs: the project's hook check found the five
-hooks and the eight revision ties, and the spare check the 37 groups
-(``runs/signoff_a0.rst``, section 4).
+RTL, unloaded, as it stays in the layout. The routed A0 keeps what B1 needs:
+the project's hook check found the five hooks and the eight revision ties,
+and the spare check the 37 groups (``runs/signoff_a0.rst``, section 4).
 
 The frozen design's RTL and scripts stay as they are, so that make rebuilds
 A0's routed database. The ECO is a script that edits a copy of that routed
@@ -1003,3 +1014,5 @@ table that holds placement, clock tree, base layers, outline and pins against
 A0, and its own targets. Each flow stage records the netlist, constraints and
 libraries that it read, with checksums, and a later stage refuses an input
 whose record disagrees, so B1 is never timed against A0's database.
+``make b1-signoff`` runs the sign-off command on that configuration, the
+project's checks on the routed B1, the spare-gate count and the XOR.
