@@ -458,6 +458,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
   }
 }
 
+# dont_touch again
 foreach object [concat $used $held] {
   $object setDoNotTouch 1
 }
@@ -482,6 +483,7 @@ detailed_route -output_drc $drc_file -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -bridge_antennas -verbose 1
 puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
 
+# violations left
 set violations 0
 if {[file exists $drc_file]} {
   set channel [open $drc_file r]
@@ -494,6 +496,7 @@ if {$violations > 0} {
   error "eco: $violations violations left, see $drc_file and 6_final_failed.odb"
 }
 
+# every touched net wired
 set unrouted {}
 foreach net $touched {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
