@@ -168,8 +168,9 @@ following table. Three spans of about 60 um each take about 70 ps.
    Slack                                              +472.9
    ==========================  =========  ==========  ===========
 
-The block's worst slacks at sign-off are A0's own paths: setup +34.8 ps at
-SS and hold +14.1 ps at FF, in ``func``.
+The block's worst slacks at sign-off lie on paths that the ECO did not
+touch, with the same figures as A0: setup +34.8 ps at SS and hold +14.1 ps
+at FF, in ``func``.
 
 6 Sign-off
 ==========
