@@ -74,7 +74,7 @@ resized, merged or split cells.
    Retire                            457          457
    Top level, clock gates, resets    1,286        1,153
    Repair buffers                    --           3,139
-   Spare cells                       --           1,075
+   Spare cells and their ties        --           1,075
    Clock tree                        --           819
    Hold buffers                      --           316
    Port buffers                      --           196
@@ -710,10 +710,11 @@ third of the limit.
    Static drop, worse rail          0.85% (5.37 mV), limit 2.5% (15.75 mV)
    ===============================  ==============================================
 
-In a hierarchy the drops of the levels add, so the limit is shared out
-between them. This block is flat and its grid starts at the M7 pins, so the
-accelerator's grid above must keep its own share of the chip's budget, from
-its supply to these pins, apart from the block's 2.5%.
+In a hierarchy the drops of the levels add, so the 2.5% is shared out
+between them. The block claims 1.0% (6.30 mV), its measured 0.85% with 17%
+above it, and the accelerator's grid keeps the other 1.5% (9.45 mV) from its
+supply to the block's M7 pins. The derivation is in the integration notes,
+section 8.
 
 11 Spare Cells
 ==============
