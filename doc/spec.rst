@@ -764,7 +764,7 @@ The spare count and every standard cell's distance to its nearest group are
 measured on the placed database. On the outline at RTL freeze the placement
 step sets out 37 groups, one more than the derivation above, and the project's
 spare check on the routed A0 measured the figures in the following table
-(``runs/signoff_a0.rst``, section 4). The check failed on a layout with group
+(``runs/signoff_a0.rst``, section 6). The check failed on a layout with group
 g12 removed, whose farthest cell lay 39.65 um from a group
 (``runs/checks_first_runs.rst``).
 
@@ -775,9 +775,9 @@ g12 removed, whose farthest cell lay 39.65 um from a group
    ===============================  ==============  ==============================
    Groups                           36              37
    Spare cells                      1,008           1,038
-   Share of the instances           about 2%        2.42% of 42,965
+   Share of the instances           about 2%        2.62% of 39,544
    Spare flops                      74              76, all on a scan chain
-   Farthest cell from a group       19.8 um         20.58 um (limit 25 um)
+   Farthest cell from a group       19.8 um         20.54 um (limit 25 um)
    ===============================  ==============  ==============================
 
 12 Timing Budgets
@@ -835,9 +835,12 @@ estimate.
    1      Sign-off of the routed A0        +42.4      ``runs/signoff_a0.rst``
    =====  ===============================  =========  ===================================
 
-The sign-off figure is the worst setup path of the whole block, which runs
-from the read data of an SRAM of bank 2 to a context's candidate register.
-The sign-off run gives no separate figure for cycle 2.
+The sign-off figure is the worst setup path of the whole block in the first
+A0, which runs from the read data of an SRAM of bank 2 to a context's
+candidate register. The sign-off run gives no separate figure for cycle 2.
+After the closure review the worst path of the block is in the radix sort, at
++34.8 ps (``runs/signoff_a0.rst``, section 6), and the bank step lies above
+it.
 
 12.2 Ports
 ----------

@@ -29,4 +29,7 @@ drc check is named, and area the design area with the SRAMs.
    hold_buffers_a0, run A       timing sign-off, PASS  40.4     0        11.5   0         0           14,451
    hold_buffers_a0, run B       timing sign-off, PASS  34.8     0        14.1   0         0           14,419
    signoff_a0, section 6        full sign-off, PASS    34.8     0        14.1   0         0 (drc)     14,419
+   eco_b1                       full sign-off, PASS    34.8     0        14.1   0         0 (drc)     14,419
+   release_1_0, A0              release run, PASS      34.8     0        14.1   0         0 (drc)     14,419
+   release_1_0, B1              release run, PASS      34.8     0        14.1   0         0 (drc)     14,419
    ===========================  =====================  =======  =======  =====  ========  ==========  =============

@@ -7,59 +7,76 @@ sorted tile for the 27 neighbours of every voxel, and sends one record
 (offset, input row, output row) for each neighbour found on a second 64-bit
 AXI4-Stream. A 32-bit register ring on its own clock reads status and counters.
 The block is hardened flat in ASAP7 at 1.067 GHz with twelve 256x64 SRAMs.
+Release A0 is the database that masks go out from, and release B1 is its
+metal-only respin with two fixes made from spare cells.
 
 ![Routed A0 layout](runs/layout_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, formats and
 registers are in [doc/interface.rst](doc/interface.rst), the review of the
-plan in [doc/design_review.rst](doc/design_review.rst), and the notes for
-chip integration in [doc/integration.rst](doc/integration.rst). Runs are
-recorded under [runs/](runs/index.rst).
+plan and of the signed-off A0 in [doc/design_review.rst](doc/design_review.rst),
+and the notes for chip integration in
+[doc/integration.rst](doc/integration.rst). Runs are recorded under
+[runs/](runs/index.rst).
 
 ## Status
 
-Release A0 is routed and signed off: `signoff run signoff/kmb.toml` gave
-SIGNOFF PASS on the routed database (`runs/signoff_a0.rst`), and the
-project's own checks pass on it (`make final-checks`). `make signoff
-THREADS=8` from a clean checkout rebuilt the identical database and gave
-SIGNOFF PASS again, with every goal and the recorded figures met. The RTL is frozen at
-commit 1a2ffdb with 24 search contexts. Release B1, the metal-only respin,
-has not been started. The block is one flat level, so there is no hierarchy
-to time flat.
+Release 1.0 is signed off. `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
+ran from a clean checkout of commit d57aa37 with an empty build folder. It
+rebuilt A0, built B1 from A0's routed database by the ECO stage, and gave
+`SIGNOFF PASS` on both (`signoff run --release` on `signoff/kmb.toml` and
+`signoff/kmb_b1.toml`), with every project check passing on both and an empty
+XOR of the layers below M1 (`runs/release_1_0.rst`). Every figure below comes
+from that commit. Later commits changed documents, comments and run records
+only.
 
-The targets of the specification against the measured results are given
-below. Each figure names the run record under `runs/` that gave it.
+A0 is the RTL of commit 5a77037. The RTL was frozen at 1a2ffdb and changed
+once after the A0 closure review (the status snapshot under a core reset and
+the overflow flag's tie, review rows A0C-1 to A0C-6). B1 is A0 with the two
+patches of `eco/`: a hit needs the entry's valid flag, and a sticky overflow
+flag reads in `STATUS` bit 1. It uses eight spare cells and changes no cell,
+place or layer below M1.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Setup, func, SS (937 ps) | slack >= 0 | +42.4 ps | `signoff_a0` |
-| Hold, func, FF | slack >= 0 | +12.5 ps | `signoff_a0` |
-| Setup and hold, shift (10 ns) | slack >= 0 | +653.1 ps, +12.5 ps | `signoff_a0` |
-| Tile time, 256-voxel tiles | <= 16,000 x 16/24 = 10,667 cycles | 6,974 cycles | `signoff_a0` |
-| Cycles per searched probe | <= 2.0 x 16/24 = 1.333 | 1.007 | `signoff_a0` |
-| Search contexts | 8 to 24, nearest 50,000 placed cells | 24 | `layout_route_a0` |
-| Placed cells | about 50,000 | 42,965 | `signoff_a0` |
-| SLVT share | <= 32% of cells | 5.19% | `checks_final` (below) |
-| Starting utilization, outline | 53%, 3:2 | 53.15%, 200.88 x 133.92 um | `layout_route_a0` |
-| Keep-out, pin edges, layers | 30 x 30 um SE, edges, M1 to M7 | met | `checks_final` |
-| Spare cells | about 2%, every cell within 25 um | 2.42%, farthest 20.58 um | `checks_final` |
-| Clock skew, port registers | 5% of period or 30 ps | 15.5 ps skew, 8.7 ps port skew | `signoff_a0` |
-| Routing overflow, router and DRC violations | 0 | 0, 0, 0 | `signoff_a0` |
-| Static IR drop, 3 mW a SRAM | <= 2.5% a rail | 0.85% at SS | `signoff_a0` |
-| Coverage, lines and branches | >= 90% | 100.0%, 99.4% | `signoff_a0` |
-| Mutants, all and control | >= 85%, 70% | 93.3%, 90.0% | `signoff_a0` |
+The targets of the specification against the measured results of both
+releases are given below. Each figure names the run record under `runs/`
+that gave it. B1 shares A0's placement, clock tree and base layers, so the
+figures that only those set are A0's in both columns.
 
-`checks_final` is the run of `make final-checks` on the same routed
-database, recorded in section 4 of `runs/signoff_a0.rst`. Every figure on a path through an
-SRAM, and power and drop, rest on the SRAM's typical-only view and are
-estimates.
+| Target | Specification | A0 | B1 | Run |
+|---|---|---|---|---|
+| Setup, func, SS (937 ps) | slack >= 0 | +34.8 ps | +34.8 ps | `release_1_0` |
+| Hold, func and shift, FF | slack >= 0 | +14.1 ps | +14.1 ps | `release_1_0` |
+| Setup, shift, SS (10 ns) | slack >= 0 | +676.6 ps | +676.6 ps | `release_1_0` |
+| Tile time, 256-voxel tiles | <= 16,000 x 16/24 = 10,667 cycles | 6,974 cycles | 6,974 cycles | `release_1_0` |
+| Cycles per searched probe | <= 2.0 x 16/24 = 1.333 | 1.007 | 1.007 | `release_1_0` |
+| Placed cells | estimated at about 50,000; the measured size is stated (specification, section 2.1) | 39,532 | 39,532 | `release_1_0` |
+| SLVT share | <= 32% of cells | 7.92% | 7.92% | `release_1_0` |
+| Outline, starting utilization | 3:2, 53%, die 26,900 to 26,903 um2 | 200.88 x 133.92 um, 53.13% | same die | `release_1_0` |
+| Keep-out, pin edges, layers | 30 x 30 um SE, edges, M1 to M7 | met | met | `release_1_0` |
+| Spare cells | about 2%, every cell within 25 um | 2.62%, farthest 20.54 um | the same, 8 of them used | `release_1_0` |
+| Spare gates of the respin | under 30 | | 8 | `eco_b1`, `release_1_0` |
+| Frozen against A0 | placement, clock tree, base layers, outline, pins, pin order | | 0 added, moved, removed, resized; 23 nets rerouted | `release_1_0` |
+| XOR of the layers below M1 | empty | | empty, 17 layers | `eco_b1`, `release_1_0` |
+| Clock skew, port registers | 5% of period or 30 ps | 19.6 ps, 6.7 ps | 19.6 ps, 6.8 ps | `release_1_0` |
+| Routing overflow, router and DRC violations | 0 | 0, 0, 0 | 0, 0, 0 | `release_1_0` |
+| Static IR drop, 3 mW a SRAM | <= 2.5% a rail | 0.85% at SS | 0.85% at SS | `release_1_0` |
+| Coverage, lines and branches | >= 90% | 100.0%, 99.7% | 100.0%, 99.7% | `release_1_0` |
+| Mutants, all and control | >= 85%, 70% | 96.7%, 95.0% | 96.7%, 95.0% | `release_1_0` |
 
-The placed design has 42,965 cells, 14% short of the planned 50,000, with the
-largest context count that the specification allows. Nothing was added to
-reach the size. Four mutants survive the bench, each worked through in
-`runs/bench_a0.rst`. The scan chains on `clk` hold 785 to 793 flops, 13%
-above the planned 700, because the ten scan ports were fixed before the
-flop count.
+Every figure on a path through an SRAM, and power and drop, rest on the
+SRAM's typical-only view and are estimates. The DRC deck ran on 59 of the
+die's 294 windows in each sign-off run, and LVS traces metal to the pins
+with the SRAMs as black boxes.
+
+Still open: mutant 6 (a bit of a bank arbiter's round-robin mask after reset)
+survives the bench in both releases and is listed with the test that was
+tried (`runs/bench_a0.rst`). B1's set and clear of the overflow flag in one
+cycle cannot be seen at the ports and rests on a proof (`make proofs`). The
+project's equivalence tool gives no answer on B1's routed netlist, which the
+sign-off command's equivalence and RTL checks prove (`runs/eco_b1.rst`). Hold
+at FF has 14.1 ps of margin. The placed size is 39,532 cells against the
+plan's estimate of about 50,000, which the specification now replaces with
+the measured size (section 2.1).
 
 ## Building
 
@@ -72,37 +89,44 @@ empty folder or a link to one.
 |---|---|
 | `make synth` | Netlist `build/synth/kmb.v`, cells by unit |
 | `make place` | Floorplan, power grid and placed database in `build/layout/` |
-| `make final` | Clock tree, routing, final DEF, netlist, SPEF and GDS |
-| `make views` | Hand-off LEF and Liberty (SS, TT, FF) of the routed block |
+| `make final` | Clock tree, routing, final database, DEF, netlist, SPEF and GDS of A0 |
+| `make b1-sources` | The sources with the patches of `eco/` applied, in `build/b1/src/` |
+| `make b1-eco` | Release B1 by the ECO stage on A0's routed database, in `build/b1/layout/` |
+| `make b1-xor` | The XOR of every layer below M1 between the A0 and B1 GDS |
+| `make handoff` | GDS, LEF, Liberty of both modes at SS, TT and FF, SDC, netlist and SPEF of both releases, in `views/` under each layout folder |
 | `make ci` | The continuous-integration checks (below) |
-| `make final-checks` | The project's own checks on the routed design |
-| `make signoff` | The whole flow to GDS, the sign-off command and the project's own checks; a release starts from an empty `build/` |
+| `make final-checks` | The project's own checks on the routed A0 |
+| `make b1-checks` | The project's own checks on the routed B1, and the spare gates it used |
+| `make proofs` | Proofs of the voxel input's hold and of B1's overflow flag, and their failing inputs |
+| `make signoff` | A0 to GDS, B1 from it, the sign-off command and the project's checks on both, the XOR and the hand-off views; `SIGNOFF_FLAGS=--release` for a release, which starts from an empty `build/` |
 
 `THREADS` sets the thread count of every tool (4 unless given). The signed-off
-A0 database was built with `make final THREADS=8`, and a layout repeats only
-at the same count.
+databases were built with `THREADS=8`, and a layout repeats only at the same
+count.
 
 The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs `signoff run signoff/kmb.toml --only lock,design,bench,coverage`
-and the mutant check, synthesis with its constraint check, the layout flow through
-placement with the floorplan check, the project's scan, Vt, spare and reset
-checks and their failing inputs, equivalence of the placed netlist with the
-RTL, and `signoff run --early` on the placed DEF.
+It runs `signoff run signoff/kmb.toml --only lock,design,bench,coverage`,
+the same for B1 with `signoff/kmb_b1.toml --only lock,design,bench`, the
+mutant check, the proofs, synthesis with its constraint check, the layout
+flow through placement with the floorplan check, the project's scan, Vt,
+spare, reset and hook checks and their failing inputs, equivalence of the
+placed netlist with the RTL, and `signoff run --early` on the placed DEF.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module a file |
-| `model/` | Reference model and the bank-occupancy estimate |
-| `tb/`, `tests/cases/` | Self-checking testbench and its directed inputs |
+| `model/` | Reference model, with the release switch, and the bank-occupancy estimate |
+| `tb/`, `tests/cases/` | Self-checking testbench, its directed inputs and two proofs |
+| `eco/` | The RTL and testbench changes of release B1 as patches, and B1's design description |
 | `constraints/` | Constraints by mode (`func.sdc`, `shift.sdc`) |
-| `flow/` | Floorplan, power grid, placement, clock tree and routing scripts |
-| `checks/` | The project's own checks of the layout, scan and reset |
-| `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `flow/` | Floorplan, power grid, placement, clock tree, routing, ECO and hand-off scripts |
+| `checks/` | The project's own checks of the layout, scan, reset, base layers and views |
+| `signoff/` | Sign-off configurations of A0 and B1 and the locked limits |
 | `tools/` | Everything that names the design tools |
 | `doc/` | Specification, interface, review and integration notes |
 | `runs/` | Run records, the run table and layout pictures |
