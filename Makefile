@@ -13,6 +13,8 @@ include tools/tools.mk
 -include flow/layout.mk
 -include checks/checks.mk
 -include flow/eco.mk
+-include flow/c0.mk
+-include flow/records.mk
 
 # -----------------------------------------------------------------------------
 # Sources, libraries and folders
