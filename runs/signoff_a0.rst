@@ -185,3 +185,147 @@ check on RTL and netlist, SLVT 7.92% of cells, 37 spare groups of 1,038 cells
 (2.62%, farthest cell 20.54 um from a group), ``clk`` skew 21.0 ps at SS with
 port registers within 6.0 ps of the mean, and the B1 hooks with the overflow
 flag's tie. Each failing-input target failed as it must.
+
+7 Worst Paths
+=============
+
+``python3 flow/signoff_paths.py build/signoff/kmb`` wrote the excerpt below
+from the timing reports of the sign-off run of section 6, whose output folder
+is ``build/signoff/kmb``. That run judged the DEF of release 1.0, as the
+checksum that its report.json records shows. Each path is the one of smallest
+slack in its report, setup at SS and hold at FF, and the script checked that
+slack against the run's figure in report.json. The clock network and the
+middle of each long path are left out where marked. The hold path ends at an
+SRAM data pin, so its slack rests on the SRAM's typical-only view and is an
+estimate.
+
+Sign-off run ``build/signoff/kmb`` of ``kmb`` judged
+``build/layout/6_final.def`` (SHA-256
+747c7507b950846ed031507dc201d6f7ea54eef24814bff6f01b20a5d1f78b91), with the
+verdict PASS (28 passed, 6 not applicable).
+
+The worst path of each mode is given in the following table, with the slack
+of its report.
+
+.. table:: Worst paths
+
+   =====  =========  =========  =============================================  ==================================================
+   Mode   Check      Slack      Startpoint                                     Endpoint
+   =====  =========  =========  =============================================  ==================================================
+   func   setup, SS  +34.8 ps   ``u_radix_sort.pending_valid_q[0]$_DFFE_PP_``  ``u_radix_sort.mend_onehot_q[30]$_DFFE_PP_``
+   func   hold, FF   +14.1 ps   ``u_radix_sort.write_data_q[2]$_DFFE_PP_``     ``g_bank[0].u_bank.u_set2.u_ram``
+   shift  setup, SS  +676.6 ps  ``u_core_reset.u_stage2``                      ``u_ring_node.u_core_reset_sync.stage1_q$_DFF_P_``
+   shift  hold, FF   +14.1 ps   ``u_radix_sort.write_data_q[2]$_DFFE_PP_``     ``g_bank[0].u_bank.u_set2.u_ram``
+   =====  =========  =========  =============================================  ==================================================
+
+The worst setup path of ``func`` at SS runs from ``clk`` to ``clk``. Its slack
+is the smallest of the 15 paths in the report and agrees with
+``setup_slack_func_SS_ns`` of report.json (0.034831 ns)::
+
+   Startpoint: u_radix_sort.pending_valid_q[0]$_DFFE_PP_
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_radix_sort.mend_onehot_q[30]$_DFFE_PP_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                 0.0000    0.0000   clock clk (rise edge)
+                                                    ... 8 lines of the clock network ...
+                       0.0306    0.0005    0.2544 ^ u_radix_sort.pending_valid_q[0]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+        8    4.1636    0.0783    0.1150    0.3694 ^ u_radix_sort.pending_valid_q[0]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+        3    1.5619    0.0369    0.0797    0.4491 ^ u_radix_sort._10743_/Y (AND5x1_ASAP7_75t_R)
+                                                    ... 13 more stages ...
+        1    0.5647    0.0224    0.0468    1.0612 ^ u_radix_sort._10858_/Y (AND4x1_ASAP7_75t_R)
+        1    0.5428    0.0167    0.0257    1.0869 ^ u_radix_sort._10859_/Y (AO21x1_ASAP7_75t_R)
+                       0.0167    0.0000    1.0870 ^ u_radix_sort.mend_onehot_q[30]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+                                           1.0870   data arrival time
+                                 0.9370    0.9370   clock clk (rise edge)
+                                                    ... 8 lines of the clock network ...
+                       0.0256    0.0006    1.1548 ^ u_radix_sort.mend_onehot_q[30]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                                -0.0300    1.1248   clock uncertainty
+                                 0.0296    1.1544   clock reconvergence pessimism
+                                -0.0326    1.1218   library setup time
+                                           1.1218   data required time
+                                           0.0348   slack (MET)
+
+The worst hold path of ``func`` at FF runs from ``clk`` to ``clk``. Its slack
+is the smallest of the 10 paths in the report and agrees with
+``hold_slack_func_FF_ns`` of report.json (0.014117 ns)::
+
+   Startpoint: u_radix_sort.write_data_q[2]$_DFFE_PP_
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: g_bank[0].u_bank.u_set2.u_ram
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                 0.0000    0.0000   clock clk (rise edge)
+                                                    ... 8 lines of the clock network ...
+                       0.0146    0.0006    0.1282 ^ u_radix_sort.write_data_q[2]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+        3    6.3634    0.0468    0.0539    0.1821 ^ u_radix_sort.write_data_q[2]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+        8   51.1437    0.0419    0.0157    0.1978 v rebuffer641/Y (INVx11_ASAP7_75t_R)
+                       0.0575    0.0200    0.2178 v g_bank[0].u_bank.u_set2.u_ram/wd_in[2] (fakeram_256x64)
+                                           0.2178   data arrival time
+                                 0.0000    0.0000   clock clk (rise edge)
+                                                    ... 8 lines of the clock network ...
+                       0.0163    0.0025    0.1594 ^ g_bank[0].u_bank.u_set2.u_ram/clk (fakeram_256x64)
+                                 0.0080    0.1674   clock uncertainty
+                                -0.0137    0.1537   clock reconvergence pessimism
+                                 0.0500    0.2037   library hold time
+                                           0.2037   data required time
+                                           0.0141   slack (MET)
+
+The worst setup path of ``shift`` at SS runs from ``clk`` to ``ring_clk``. Its
+slack is the smallest of the 15 paths in the report and agrees with
+``setup_slack_shift_SS_ns`` of report.json (0.676564 ns)::
+
+   Startpoint: u_core_reset.u_stage2
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_ring_node.u_core_reset_sync.stage1_q$_DFF_P_
+             (rising edge-triggered flip-flop clocked by ring_clk)
+   Path Group: path delay
+
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                       0.0301    0.0000    0.0000 ^ u_core_reset.u_stage2/CLK (DFFASRHQNx1_ASAP7_75t_R)
+        2    1.3218    0.0393    0.0958    0.0958 ^ u_core_reset.u_stage2/QN (DFFASRHQNx1_ASAP7_75t_R)
+        1    3.5165    0.0301    0.0406    0.1364 ^ _3693_/Y (OA222x2_ASAP7_75t_SL)
+                                                    ... 2 more stages ...
+        4   20.7903    0.0236    0.0212    0.1985 v rebuffer2662/Y (BUFx12f_ASAP7_75t_SL)
+       24   27.7517    0.0391    0.0283    0.2268 ^ g_ctx[22].u_ctx._0991_/Y (INVx11_ASAP7_75t_SL)
+                       0.0428    0.0067    0.2334 ^ u_ring_node.u_core_reset_sync.stage1_q$_DFF_P_/D (SDFHx2_ASAP7_75t_L)
+                                           0.2334   data arrival time
+                                 0.9370    0.9370   max_delay
+                                -0.0270    0.9100   library setup time
+                                           0.9100   data required time
+                                           0.6766   slack (MET)
+
+The worst hold path of ``shift`` at FF runs from ``clk`` to ``clk``. Its slack
+is the smallest of the 10 paths in the report and agrees with
+``hold_slack_shift_FF_ns`` of report.json (0.014117 ns)::
+
+   Startpoint: u_radix_sort.write_data_q[2]$_DFFE_PP_
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: g_bank[0].u_bank.u_set2.u_ram
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                 0.0000    0.0000   clock clk (rise edge)
+                                                    ... 8 lines of the clock network ...
+                       0.0146    0.0006    0.1282 ^ u_radix_sort.write_data_q[2]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+        3    6.3634    0.0468    0.0539    0.1821 ^ u_radix_sort.write_data_q[2]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+        8   51.1437    0.0419    0.0157    0.1978 v rebuffer641/Y (INVx11_ASAP7_75t_R)
+                       0.0575    0.0200    0.2178 v g_bank[0].u_bank.u_set2.u_ram/wd_in[2] (fakeram_256x64)
+                                           0.2178   data arrival time
+                                 0.0000    0.0000   clock clk (rise edge)
+                                                    ... 8 lines of the clock network ...
+                       0.0163    0.0025    0.1594 ^ g_bank[0].u_bank.u_set2.u_ram/clk (fakeram_256x64)
+                                 0.0080    0.1674   clock uncertainty
+                                -0.0137    0.1537   clock reconvergence pessimism
+                                 0.0500    0.2037   library hold time
+                                           0.2037   data required time
+                                           0.0141   slack (MET)
