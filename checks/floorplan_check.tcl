@@ -306,5 +306,63 @@ close $handle
 verdict routing-layers [expr {$top_layer ne "NULL" && [$top_layer getRoutingLevel] <= [$limit getRoutingLevel] && [llength $high_pins] == 0 && $high_wires == 0}] \
   "signal layers $min_routing_layer to $max_routing_layer (limit M7), [llength $high_pins] pins and $high_wires wires above M7"
 
+# -----------------------------------------------------------------------------
+# Outline and pins of an earlier revision
+# -----------------------------------------------------------------------------
+
+# Die area and signal pins of a DEF, read as text: name to layer, shape and
+# place.
+proc outline_of {path} {
+  set handle [open $path r]
+  set text [read $handle]
+  close $handle
+  if {![regexp {DIEAREA\s+([^;]*);} $text -> die]} {
+    error "floorplan check: no DIEAREA in $path"
+  }
+  if {![regexp {\nPINS\s+\d+\s*;(.*?)\nEND PINS} $text -> section]} {
+    error "floorplan check: no PINS section in $path"
+  }
+  set pins [dict create]
+  foreach record [split $section ";"] {
+    set record [string trim [regsub -all {\s+} $record " "]]
+    if {$record eq "" || [regexp {\+ USE (POWER|GROUND)} $record]} {
+      continue
+    }
+    if {![regexp {^- (\S+) .*\+ LAYER (\S+ \( [-0-9]+ [-0-9]+ \) \( [-0-9]+ [-0-9]+ \)).*\+ (PLACED|FIXED) (\( [-0-9]+ [-0-9]+ \) \S+)} $record -> name shape status place]} {
+      error "floorplan check: unparsed pin in $path: [string range $record 0 80]"
+    }
+    dict set pins $name "$shape at $place"
+  }
+  return [list [string trim [regsub -all {\s+} $die " "]] $pins]
+}
+
+# A revision that takes an earlier one's place keeps its die and every
+# signal pin's layer, shape and place, so the pin order along each edge too.
+if {[info exists ::env(CHECK_REFERENCE_DEF)] && $::env(CHECK_REFERENCE_DEF) ne ""} {
+  set outline_reference_def $::env(CHECK_REFERENCE_DEF)
+  if {![file isfile $outline_reference_def]} {
+    puts "FAIL reference-outline     $outline_reference_def is missing"
+    incr failures
+  } else {
+    lassign [outline_of $outline_reference_def] reference_die reference_pins
+    lassign [outline_of $placed_def] placed_die placed_pins
+    set moved {}
+    dict for {name place} $reference_pins {
+      if {![dict exists $placed_pins $name] || [dict get $placed_pins $name] ne $place} {
+        lappend moved $name
+      }
+    }
+    dict for {name place} $placed_pins {
+      if {![dict exists $reference_pins $name]} {
+        lappend moved $name
+      }
+    }
+    verdict reference-outline [expr {$placed_die eq $reference_die && [llength $moved] == 0 && [dict size $placed_pins] > 0}] \
+      [format "die %s against %s, %d of %d signal pins moved, added or missing %s (reference %s)" \
+        [expr {$placed_die eq $reference_die ? "equal" : "($placed_die)"}] "($reference_die)" \
+        [llength $moved] [dict size $reference_pins] [lrange $moved 0 3] $outline_reference_def]
+  }
+}
+
 puts [expr {$failures == 0 ? "floorplan check: PASS" : "floorplan check: FAIL ($failures items)"}]
 exit [expr {$failures == 0 ? 0 : 1}]

@@ -70,6 +70,10 @@ for {set step [expr {$first_step - 3}]} {$step <= $first_step + 6} {incr step} {
     set best_step $step
   }
 }
+# A revision that keeps an earlier die gives its step count.
+if {[info exists die_steps]} {
+  set best_step $die_steps
+}
 set die_width   [expr {$best_step * $step_width}]
 set die_height  [expr {$best_step * $step_height}]
 set core_x0     $core_margin
@@ -303,14 +307,17 @@ global_connect
 set hook_ties 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match $revision_tie_pattern $name] || $name eq "u_ring_node.u_overflow_flag_tie"} {
-    $inst setDoNotTouch 1
-    [[$inst findITerm [expr {[string match TIEHI* [[$inst getMaster] getName]] ? "H" : "L"}]] getNet] setDoNotTouch 1
-    incr hook_ties
+  foreach pattern $held_tie_patterns {
+    if {[string match $pattern $name]} {
+      $inst setDoNotTouch 1
+      [[$inst findITerm [expr {[string match TIEHI* [[$inst getMaster] getName]] ? "H" : "L"}]] getNet] setDoNotTouch 1
+      incr hook_ties
+      break
+    }
   }
 }
-if {$hook_ties != 9} {
-  error "floorplan: $hook_ties hook ties found, 9 expected"
+if {$hook_ties != $held_tie_count} {
+  error "floorplan: $hook_ties hook ties found, $held_tie_count expected"
 }
 
 # -----------------------------------------------------------------------------

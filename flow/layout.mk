@@ -10,10 +10,11 @@ PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_PICTURE ?= runs/layout_placed.png
 PICTURE_TOOL   ?= openroad
 CHECK_TOOL     ?= openroad
+LAYOUT_SETTINGS ?=
 
-export LAYOUT_DIR NETLIST NETLIST_RECORD SDC_FUNC PLATFORM_DIR THREADS
+export LAYOUT_DIR NETLIST NETLIST_RECORD SDC_FUNC PLATFORM_DIR THREADS LAYOUT_SETTINGS
 
-LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl
+LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl $(LAYOUT_SETTINGS)
 
 .PHONY: floorplan pdn place layout_picture floorplan_check floorplan_check_fails
 

@@ -80,6 +80,9 @@ set scan_swap {
 }
 # revision ties of the release-B1 hooks
 set revision_tie_pattern {u_ring_node.u_revision_tie_*}
+# ties held for a metal-only respin, and their count
+set held_tie_patterns    {u_ring_node.u_revision_tie_* u_ring_node.u_overflow_flag_tie}
+set held_tie_count       9
 
 # reset synchronizers stay plain
 set scan_exempt_masters {DFFASRHQNx1_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_SL}
@@ -183,3 +186,12 @@ set cell_gds_files [list \
   $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
   $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
 set klayout_tech   $platform_dir/KLayout/asap7.lyt
+
+# -----------------------------------------------------------------------------
+# Revision
+# -----------------------------------------------------------------------------
+
+# A later revision's own settings override the ones above.
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}
