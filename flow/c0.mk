@@ -18,7 +18,7 @@ C0_REFERENCE  := $(A0_LAYOUT_DIR)/1_floorplan.def
 # The Makefile sets RTL after this file is read.
 C0_RTL         = $(addprefix $(C0_SRC)/,$(RTL))
 
-.PHONY: c0-sources c0-synth c0-floorplan c0-pdn c0-place c0-cts c0-grt c0-route c0-final \
+.PHONY: c0-views c0-views-check-fails c0-sources c0-synth c0-floorplan c0-pdn c0-place c0-cts c0-grt c0-route c0-final \
         c0-floorplan-check c0-floorplan-check-fails c0-eq c0-early function-c0 c0-checks c0-checks-fails c0-signoff \
         c0-picture
 
@@ -136,3 +136,17 @@ c0-signoff: c0-final
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/kmb_c0.toml --out $(SIGNOFF_OUT)/kmb_c0 || status=1; \
 	$(MAKE) --no-print-directory c0-checks || status=1; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+C0_VIEWS = LAYOUT_DIR=$(C0_LAYOUT_DIR) VIEWS_DIR=$(C0_LAYOUT_DIR)/views VIEW_SDC_SUFFIX=_c0 \
+           LAYOUT_SETTINGS=$(C0_SETTINGS)
+
+c0-views: c0-final
+	@$(MAKE) --no-print-directory views $(C0_VIEWS)
+
+c0-views-check-fails: c0-views
+	@$(MAKE) --no-print-directory views-check-fails $(C0_VIEWS)
+

@@ -98,6 +98,7 @@ VIEWS_DIR     ?= $(LAYOUT_DIR)/views
 VIEW_MODES    := func shift
 VIEW_CORNERS  := SS TT FF
 VIEW_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VIEW_SDC_SUFFIX ?=
 
 # The views are made from the final stage's files as its record lists them.
 # Only the record is a prerequisite, so that no layout stage is rebuilt here.
@@ -107,7 +108,7 @@ VIEW_LIBS     := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$
 VIEW_COPIES   := $(VIEWS_DIR)/kmb.gds $(VIEWS_DIR)/kmb.v $(VIEWS_DIR)/kmb.spef
 VIEW_FILES    := $(VIEWS_DIR)/kmb.lef $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_COPIES)
 
-export VIEWS_DIR
+export VIEWS_DIR VIEW_SDC_SUFFIX
 
 .PHONY: views views-check views-check-fails
 
@@ -122,10 +123,10 @@ view_session = @mkdir -p $(VIEWS_DIR)/work; \
 
 # The func run writes the abstracts too.
 $(VIEWS_DIR)/kmb_func.sdc $(VIEWS_DIR)/work/kmb_blocked.lef $(VIEWS_DIR)/work/kmb_shapes.lef &: \
-    $(VIEW_INPUTS) constraints/func.sdc constraints/common.sdc
+    $(VIEW_INPUTS) constraints/func$(VIEW_SDC_SUFFIX).sdc constraints/common.sdc
 	$(call view_session,constraints,func)
 
-$(VIEWS_DIR)/kmb_shift.sdc: $(VIEW_INPUTS) constraints/shift.sdc constraints/common.sdc
+$(VIEWS_DIR)/kmb_shift.sdc: $(VIEW_INPUTS) constraints/shift$(VIEW_SDC_SUFFIX).sdc constraints/common.sdc
 	$(call view_session,constraints,shift)
 
 # One run for each mode and corner, because with several corners loaded every
@@ -212,7 +213,7 @@ views-check: $(VIEW_FILES)
 views-reference: $(VIEW_FILES)
 	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CHECKED); do \
 	  $(MAKE) --no-print-directory view-sdc-check VIEW_CHECK_MODE=$$mode VIEW_CHECK_CORNER=$$corner \
-	    VIEW_CHECK_SDC=constraints/$$mode.sdc VIEW_CHECK_NAME=reference VIEW_CHECK_MORE=CHECK_REFERENCE=1 || exit 1; \
+	    VIEW_CHECK_SDC=constraints/$$mode$(VIEW_SDC_SUFFIX).sdc VIEW_CHECK_NAME=reference VIEW_CHECK_MORE=CHECK_REFERENCE=1 || exit 1; \
 	done; done
 
 VIEW_CHECK_NAME ?= sdc

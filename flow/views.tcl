@@ -24,7 +24,9 @@ set final_odb  $layout_dir/6_final.odb
 set final_spef $layout_dir/6_final.spef
 check_record $layout_dir/6_final.record [list $final_odb $final_spef]
 
-set mode_sdc    constraints/$mode.sdc
+# A revision's own constraints carry a suffix, such as _c0.
+set sdc_suffix  [expr {[info exists ::env(VIEW_SDC_SUFFIX)] ? $::env(VIEW_SDC_SUFFIX) : ""}]
+set mode_sdc    constraints/$mode$sdc_suffix.sdc
 set handoff_sdc $views_dir/${design_top}_$mode.sdc
 
 # The SRAM's typical view serves every corner.
