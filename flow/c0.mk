@@ -57,7 +57,7 @@ C0_SYNTH  = SYNTH_DIR=$(C0_SYNTH_DIR) RTL="$(C0_RTL)" SYNTH_SDC=$(C0_SDC) \
             SYNTH_HOOK_CELLS="u_ring_node/u_revision_tie_*" SYNTH_HOOK_NETS=
 C0_LAYOUT = LAYOUT_DIR=$(C0_LAYOUT_DIR) NETLIST=$(C0_SYNTH_DIR)/kmb.v \
             NETLIST_RECORD=$(C0_SYNTH_DIR)/synth.record SDC_FUNC=$(C0_SDC) \
-            LAYOUT_SETTINGS=$(C0_SETTINGS) \
+            LAYOUT_SETTINGS=$(C0_SETTINGS) PIN_REFERENCE_DEF=$(C0_REFERENCE) \
             LAYOUT_PICTURE=runs/layout_c0_placed.png ROUTED_PICTURE=runs/layout_c0_routed.png
 
 # The rule stays out of the synthesis run that it starts.
@@ -70,7 +70,9 @@ endif
 # for A0's and synthesize it again.
 C0_STAGES := floorplan pdn place cts grt route final
 
+# C0 takes its pins from A0's floorplan.
 $(addprefix c0-,$(C0_STAGES)): c0-%: c0-synth
+	@$(MAKE) --no-print-directory floorplan LAYOUT_DIR=$(A0_LAYOUT_DIR)
 	@$(MAKE) --no-print-directory $* $(C0_LAYOUT)
 
 c0-picture: c0-final

@@ -263,7 +263,50 @@ foreach bterm [$block getBTerms] {
     error "floorplan: port [$bterm getName] has no edge"
   }
 }
-place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_top -corner_avoidance 2
+
+# Each signal pin of an earlier revision's DEF, with its layer, shape and
+# place. Every pin there must be a port here and the other way round.
+proc copy_pins {path} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set handle [open $path r]
+  set text [read $handle]
+  close $handle
+  if {![regexp {\nPINS\s+\d+\s*;(.*?)\nEND PINS} $text -> section]} {
+    error "floorplan: no PINS section in $path"
+  }
+  set copied {}
+  foreach record [split $section ";"] {
+    set record [string trim [regsub -all {\s+} $record " "]]
+    if {$record eq "" || [regexp {\+ USE (POWER|GROUND)} $record]} {
+      continue
+    }
+    if {![regexp {^- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ PLACED \( (-?\d+) (-?\d+) \) N$} \
+          $record -> name layer_name x0 y0 x1 y1 x y]} {
+      error "floorplan: unparsed pin in $path: [string range $record 0 80]"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: pin $name of $path is no port of this design"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    $bpin setPlacementStatus PLACED
+    lappend copied $name
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [lsearch -exact $copied [$bterm getName]] < 0} {
+      error "floorplan: port [$bterm getName] has no pin in $path"
+    }
+  }
+  puts "floorplan: [llength $copied] pins copied from $path"
+}
+
+if {[info exists ::env(PIN_REFERENCE_DEF)] && $::env(PIN_REFERENCE_DEF) ne ""} {
+  copy_pins $::env(PIN_REFERENCE_DEF)
+} else {
+  place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_top -corner_avoidance 2
+}
 
 # -----------------------------------------------------------------------------
 # Scan flops
@@ -328,5 +371,9 @@ set odb_file $layout_dir/1_floorplan.odb
 set def_file $layout_dir/1_floorplan.def
 write_db  $odb_file
 write_def $def_file
-write_record $layout_dir/1_floorplan.record [concat [input_entries] [list [list odb $odb_file] [list def $def_file]]]
+set entries [input_entries]
+if {[info exists ::env(PIN_REFERENCE_DEF)] && $::env(PIN_REFERENCE_DEF) ne ""} {
+  lappend entries [list def $::env(PIN_REFERENCE_DEF)]
+}
+write_record $layout_dir/1_floorplan.record [concat $entries [list [list odb $odb_file] [list def $def_file]]]
 exit

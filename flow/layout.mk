@@ -11,8 +11,9 @@ LAYOUT_PICTURE ?= runs/layout_placed.png
 PICTURE_TOOL   ?= openroad
 CHECK_TOOL     ?= openroad
 LAYOUT_SETTINGS ?=
+PIN_REFERENCE_DEF ?=
 
-export LAYOUT_DIR NETLIST NETLIST_RECORD SDC_FUNC PLATFORM_DIR THREADS LAYOUT_SETTINGS
+export LAYOUT_DIR NETLIST NETLIST_RECORD SDC_FUNC PLATFORM_DIR THREADS LAYOUT_SETTINGS PIN_REFERENCE_DEF
 
 LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl $(LAYOUT_SETTINGS)
 
@@ -29,7 +30,7 @@ place:     $(LAYOUT_DIR)/3_place.odb
 # Synthesis writes its record with the netlist.
 $(NETLIST_RECORD): $(NETLIST) ;
 
-$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl $(LAYOUT_SCRIPTS) $(NETLIST) $(NETLIST_RECORD) $(SDC_FUNC)
+$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl $(LAYOUT_SCRIPTS) $(NETLIST) $(NETLIST_RECORD) $(SDC_FUNC) $(PIN_REFERENCE_DEF)
 	@mkdir -p $(LAYOUT_DIR)
 	$(PNR_CMD) flow/floorplan.tcl 2>&1 | tee $(LAYOUT_DIR)/1_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
