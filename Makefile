@@ -257,32 +257,72 @@ function-b1: b1-sources
 mutants:
 	signoff run -j $(THREADS) signoff/kmb.toml --only mutants --out $(SIGNOFF_OUT)/kmb.mutants
 
-# Steps after a failed synthesis or placement have nothing to judge and are
-# counted as failed without a run.
-CI_STEPS    := function function-b1 mutants proofs synth check-sdc place floorplan_check \
-               check-chains check-shift check-vt check-spares check-reset-x \
-               check-hooks check-hooks-fails check-flow-fails eq early
-CI_NEEDED   := synth place
+# Lanes run side by side, each one step at a time on its own cores, which
+# every step of the lane gets as THREADS. The first word of a lane is its
+# core count, and the lanes add up to the 15 cores of the machine.
+CI_LANE_1 := 4 function proofs c0-eq c0-floorplan-check
+CI_LANE_2 := 4 mutants
+CI_LANE_3 := 4 b1-sources c0-sources function-b1 function-c0
+CI_LANE_4 := 2 synth place c0-place early check-sdc eq floorplan_check check-chains check-shift \
+               check-vt check-spares check-reset-x check-hooks check-hooks-fails check-flow-fails
+CI_LANE_5 := 1 c0-synth c0-early
+CI_LANES  := 1 2 3 4 5
+
+ci_steps_of = $(wordlist 2,$(words $(CI_LANE_$(1))),$(CI_LANE_$(1)))
+ci_cores_of = $(strip $(foreach lane,$(CI_LANES),$(if $(filter $(1),$(call ci_steps_of,$(lane))),$(firstword $(CI_LANE_$(lane))))))
+CI_STEPS    := $(foreach lane,$(CI_LANES),$(call ci_steps_of,$(lane)))
+
+# Each step of a lane waits for the one before it.
+ci_chain = $(if $(word 2,$(1)),$(eval ci-$(word 2,$(1)): | ci-$(word 1,$(1)))$(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))
+$(foreach lane,$(CI_LANES),$(call ci_chain,$(call ci_steps_of,$(lane))))
+
+# A step that reads what another made waits for it. C0's placement takes its
+# pins from A0's floorplan, and C0's floorplan check compares with it.
+ci-function-b1 ci-proofs ci-c0-sources: ci-b1-sources
+ci-place ci-check-sdc ci-check-reset-x: ci-synth
+$(addprefix ci-,early eq floorplan_check check-chains check-shift check-vt check-spares check-hooks \
+  check-hooks-fails check-flow-fails c0-place c0-floorplan-check): ci-place
+ci-function-c0 ci-c0-synth: ci-c0-sources
+ci-c0-place: ci-c0-synth
+ci-c0-early ci-c0-eq ci-c0-floorplan-check: ci-c0-place
+
+# A step's make takes the steps that it waits for as done (make -o), because
+# their rules rewrite stamps on every call, which another lane may be doing
+# at the time. A0's synthesis and placement are reached through their files,
+# which -o on a step's name does not cover, so A0's steps share one lane with
+# C0's placement, which makes A0's floorplan first.
+#
+# A step after a failed one is counted as failed without a run. The make of
+# a step runs one target at a time (-j1), or it would take the lanes' job
+# slots. PNR_CMD is taken out of its environment, because the exported
+# command holds the thread count of the make above. The checks get a folder
+# each, so that no two steps write one folder.
+.PHONY: $(addprefix ci-,$(CI_STEPS))
+$(addprefix ci-,$(CI_STEPS)): ci-%: | build-folder
+	@begin=$$(date +%s); status=$(CI_DIR)/$*.status; \
+	failed=$$(for step in $(patsubst ci-%,%,$^); do grep -qs '^PASS ' $(CI_DIR)/$$step.status || echo $$step; done); \
+	if [ -n "$$failed" ]; then \
+	  echo "FAIL  $* (not run: $$(echo $$failed) failed)" > $$status; \
+	elif env -u PNR_CMD $(MAKE) --no-print-directory -j1 $* THREADS=$(call ci_cores_of,$*) CHECKS_DIR=$(CI_DIR)/$* \
+	    $(addprefix -o ,$(patsubst ci-%,%,$^)) > $(CI_DIR)/$*.log 2>&1; then \
+	  echo "PASS  $* ($$(( $$(date +%s) - begin )) s)" > $$status; \
+	else \
+	  { echo "FAIL  $* ($$(( $$(date +%s) - begin )) s, $(CI_DIR)/$*.log)"; \
+	    tail -n 15 $(CI_DIR)/$*.log | sed 's/^/      /'; } > $$status; \
+	fi
+	@cat $(CI_DIR)/$*.status
+
+.PHONY: ci-steps
+ci-steps: $(addprefix ci-,$(CI_STEPS))
 
 ci: | build-folder
-	@mkdir -p $(CI_DIR)
-	@passed=0; failed=0; blocked=""; start=$$(date +%s); \
-	for step in $(CI_STEPS); do \
-	  if [ -n "$$blocked" ]; then \
-	    echo "FAIL  $$step (not run: $$blocked failed)"; failed=$$((failed + 1)); continue; \
-	  fi; \
-	  begin=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
-	    echo "PASS  $$step ($$(( $$(date +%s) - begin )) s)"; passed=$$((passed + 1)); \
-	  else \
-	    echo "FAIL  $$step ($$(( $$(date +%s) - begin )) s, $(CI_DIR)/$$step.log)"; failed=$$((failed + 1)); \
-	    tail -n 15 $(CI_DIR)/$$step.log | sed 's/^/      /'; \
-	    case " $(CI_NEEDED) " in *" $$step "*) blocked=$$step;; esac; \
-	  fi; \
-	done; \
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory --output-sync=target -j $(words $(CI_LANES)) ci-steps || true; \
+	passed=$$(cat $(addprefix $(CI_DIR)/,$(addsuffix .status,$(CI_STEPS))) 2>/dev/null | grep -c '^PASS ' || true); \
 	echo "ci took $$(( $$(date +%s) - start )) s"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	echo "$$passed passed, $$(( $(words $(CI_STEPS)) - passed )) failed"; \
+	[ $$passed -eq $(words $(CI_STEPS)) ]
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -298,8 +338,9 @@ final-checks: final
 	$(MAKE) --no-print-directory checks check-floorplan check-floorplan-fails $(FINAL_CHECKS)
 
 # A0 to GDS, B1 from it by the ECO, the sign-off command and the project's own
-# checks on both, the base-layer XOR and the hand-off views of both. Every step
-# runs even when an earlier one fails, and the target fails if any does.
+# checks on both, the base-layer XOR, and the hand-off views of both with the
+# failing inputs of their checks. Every step runs even when an earlier one
+# fails, and the target fails if any does.
 # SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 export SIGNOFF_FLAGS
@@ -320,11 +361,17 @@ signoff: final b1-eco b1-synth
 	$(MAKE) --no-print-directory b1-checks b1-checks-fails || status=1; \
 	$(MAKE) --no-print-directory b1-xor || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory views-check-fails $(A0_VIEWS) || status=1; \
+	$(MAKE) --no-print-directory views-check-fails $(B1_VIEWS) || status=1; \
 	exit $$status
+
+# Layout and views folders of each release
+A0_VIEWS = VIEWS_DIR=$(LAYOUT_DIR)/views
+B1_VIEWS = LAYOUT_DIR=$(B1_LAYOUT_DIR) VIEWS_DIR=$(B1_LAYOUT_DIR)/views
 
 # LEF, Liberty of both modes at SS, TT and FF, SDC, netlist, SPEF and GDS of
 # each release, with their read-back checks.
 .PHONY: handoff
 handoff: final b1-eco
-	$(MAKE) --no-print-directory views VIEWS_DIR=$(LAYOUT_DIR)/views
-	$(MAKE) --no-print-directory views LAYOUT_DIR=$(B1_LAYOUT_DIR) VIEWS_DIR=$(B1_LAYOUT_DIR)/views
+	$(MAKE) --no-print-directory views $(A0_VIEWS)
+	$(MAKE) --no-print-directory views $(B1_VIEWS)
