@@ -26,6 +26,28 @@ set stage_start [clock seconds]
 
 # Every port that switches meets a buffer of its own, not logic.
 buffer_ports -inputs -outputs
+
+# Timing repair takes out buffers that do not pay. The buffers of the ports
+# that a revision's settings name are held, so that those ports still meet a
+# buffer after repair.
+if {[info exists held_port_buffers]} {
+  foreach pattern $held_port_buffers {
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]]} {
+        continue
+      }
+      foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match HB* $master]} {
+          error "cts: port [$bterm getName] meets [$inst getName], which is no buffer"
+        }
+        $inst setDoNotTouch 1
+        puts "cts: [$inst getName] on port [$bterm getName] held"
+      }
+    }
+  }
+}
 estimate_parasitics -placement
 repair_design
 

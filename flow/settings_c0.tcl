@@ -13,3 +13,11 @@ set die_steps 248
 # held for a later metal-only respin.
 set held_tie_patterns {u_ring_node.u_revision_tie_*}
 set held_tie_count    8
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The ring's reset and strap ports are bounded by 5.5 ns, so repair found
+# their buffers useless and took the reset's out. Held, they stay.
+set held_port_buffers {ring_rst_n ring_id*}
