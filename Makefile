@@ -337,32 +337,68 @@ FINAL_CHECKS := CHECK_DEF_FILE=$(LAYOUT_DIR)/6_final.def CHECK_NETLIST=$(LAYOUT_
 final-checks: final
 	$(MAKE) --no-print-directory checks check-floorplan check-floorplan-fails $(FINAL_CHECKS)
 
-# A0 to GDS, B1 from it by the ECO, the sign-off command and the project's own
-# checks on both, the base-layer XOR, and the hand-off views of both with the
-# failing inputs of their checks. Every step runs even when an earlier one
-# fails, and the target fails if any does.
-# SIGNOFF_FLAGS takes --record or --release.
+# A0 to GDS, B1 from it by the ECO, C0 to GDS, the sign-off command on all
+# three, and then for each release the project's own checks with their
+# failing inputs, the worst-path excerpt of its sign-off and its hand-off
+# views with their read-back and failing inputs; for B1 also the base-layer
+# XOR. Every step runs even when an earlier one fails, and the target fails
+# if any does. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 export SIGNOFF_FLAGS
 
-# The two sign-off runs go side by side, each on SIGNOFF_JOBS jobs, with
+# The three sign-off runs go side by side, each on SIGNOFF_JOBS jobs, with
 # their logs beside their folders.
-SIGNOFF_JOBS  ?= 7
+SIGNOFF_JOBS  ?= 5
+SIGNOFF_NAMES := kmb kmb_b1 kmb_c0
 
-signoff: final b1-eco b1-synth
-	@mkdir -p $(SIGNOFF_OUT); status=0; \
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/kmb.toml --out $(SIGNOFF_OUT)/kmb \
-	  > $(SIGNOFF_OUT)/kmb.log 2>&1 & a0=$$!; \
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/kmb_b1.toml --out $(SIGNOFF_OUT)/kmb_b1 \
-	  > $(SIGNOFF_OUT)/kmb_b1.log 2>&1 & b1=$$!; \
-	wait $$a0 || status=1; wait $$b1 || status=1; \
-	cat $(SIGNOFF_OUT)/kmb.log $(SIGNOFF_OUT)/kmb_b1.log; \
-	$(MAKE) --no-print-directory final-checks || status=1; \
-	$(MAKE) --no-print-directory b1-checks b1-checks-fails || status=1; \
-	$(MAKE) --no-print-directory b1-xor || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+signoff: final b1-eco b1-synth c0-final
+	@mkdir -p $(SIGNOFF_OUT); status=0; pids=""; \
+	for name in $(SIGNOFF_NAMES); do \
+	  signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$$name.toml --out $(SIGNOFF_OUT)/$$name \
+	    > $(SIGNOFF_OUT)/$$name.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for name in $(SIGNOFF_NAMES); do \
+	  cat $(SIGNOFF_OUT)/$$name.log; \
+	  $(MAKE) --no-print-directory signoff-paths SIGNOFF_NAME=$$name || status=1; \
+	done; \
+	pids=""; \
+	for name in $(SIGNOFF_NAMES); do \
+	  env -u PNR_CMD $(MAKE) --no-print-directory release-checks-$$name THREADS=$(RELEASE_CHECK_THREADS) \
+	    > $(SIGNOFF_OUT)/$$name.checks.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for name in $(SIGNOFF_NAMES); do cat $(SIGNOFF_OUT)/$$name.checks.log; done; \
+	exit $$status
+
+# After sign-off the releases are checked side by side, each on
+# RELEASE_CHECK_THREADS, with their logs beside the sign-off folders. Their
+# makes take the layouts as built (make -o), so that no two of them rewrite
+# a stamp of the sources or of synthesis at once.
+RELEASE_CHECK_THREADS ?= 4
+
+.PHONY: $(addprefix release-checks-,$(SIGNOFF_NAMES))
+
+release-checks-kmb:
+	@status=0; \
+	$(MAKE) --no-print-directory -o final final-checks || status=1; \
+	$(MAKE) --no-print-directory views $(A0_VIEWS) || status=1; \
 	$(MAKE) --no-print-directory views-check-fails $(A0_VIEWS) || status=1; \
+	exit $$status
+
+release-checks-kmb_b1:
+	@status=0; \
+	$(MAKE) --no-print-directory -o b1-eco -o b1-sources -o $(B1_SYNTH_DIR)/kmb.v \
+	  b1-checks b1-checks-fails b1-xor || status=1; \
+	$(MAKE) --no-print-directory views $(B1_VIEWS) || status=1; \
 	$(MAKE) --no-print-directory views-check-fails $(B1_VIEWS) || status=1; \
+	exit $$status
+
+release-checks-kmb_c0:
+	@status=0; \
+	$(MAKE) --no-print-directory -o c0-final c0-checks || status=1; \
+	$(MAKE) --no-print-directory views $(C0_VIEWS) || status=1; \
+	$(MAKE) --no-print-directory views-check-fails $(C0_VIEWS) || status=1; \
 	exit $$status
 
 # Layout and views folders of each release
@@ -372,6 +408,7 @@ B1_VIEWS = LAYOUT_DIR=$(B1_LAYOUT_DIR) VIEWS_DIR=$(B1_LAYOUT_DIR)/views
 # LEF, Liberty of both modes at SS, TT and FF, SDC, netlist, SPEF and GDS of
 # each release, with their read-back checks.
 .PHONY: handoff
-handoff: final b1-eco
+handoff: final b1-eco c0-final
 	$(MAKE) --no-print-directory views $(A0_VIEWS)
 	$(MAKE) --no-print-directory views $(B1_VIEWS)
+	$(MAKE) --no-print-directory views $(C0_VIEWS)
