@@ -787,60 +787,217 @@ g12 removed, whose farthest cell lay 39.65 um from a group
 --------------
 
 A bank step takes two cycles, because every read depends on the one before
-it. The two cycles are budgeted in the following table at SS with library
-figures, 5% OCV and 30 ps of uncertainty. The SRAM has only a typical view,
-so its figures (218 ps clock to ``rd_out`` and 50 ps setup) carry a 10%
-derate, and the budget is an estimate. The measured slacks follow the
-table.
+it. In cycle 1 the SRAM's read data pass the bank slice's read multiplexer and
+the return bus to the contexts, and each waiting context selects its half of
+the word, compares the key and loads its next index and select. In cycle 2 a
+context's request reaches its bank slice, where the test against the word on
+the bus, the round-robin arbiter and the address multiplexer choose the word
+that the SRAM of the searched set reads.
 
-.. table:: Bank-step budget (ps)
+The worst path of each cycle in the routed A0 is broken into its stages in
+the following table, beside the plan's budget that the measured stages
+replace (``runs/budget_a0.rst``). The figures are SS delays with sign-off's
+parasitics and derates, 5% on cells and wires and 10% on the SRAM's
+typical-only view, so each stage carries its own share of OCV. The skew line
+is the launch latency less the capture latency and the pessimism removal.
+Rows are rounded to 0.1 ps. Every figure on a path through an SRAM rests on
+the typical-only view and is an estimate.
 
-   =====  ===========================================================  ======
-   Cycle  Stage                                                        Budget
-   =====  ===========================================================  ======
-   1      SRAM clock to ``rd_out``                                     240
-   1      Role multiplexer, with the hop from the middle channel       70
-   1      Return bus of about 180 um to the contexts                   120
-   1      Half select and key compare                                  150
-   1      Setup of the context register                                40
-   1      Uncertainty                                                  30
-   1      Skew and OCV                                                 40
-   1      Total, of 937                                                690
-   2      Clock to QN of an RVT scan flop                              90
-   2      Next index and request                                       80
-   2      Request wire                                                 120
-   2      Round-robin arbiter                                          150
-   2      Address multiplexer                                          90
-   2      SRAM hold buffers                                            100
-   2      SRAM setup                                                   55
-   2      Uncertainty                                                  30
-   2      Skew and OCV                                                 40
-   2      Total, of 937                                                755
-   =====  ===========================================================  ======
+.. table:: Bank-step stages of A0 at 937 ps (ps)
 
-The budget leaves 247 ps in cycle 1 and 182 ps in cycle 2. The measured
-slacks of the two cycles are given in the following table, at SS in
-``func``. They are much smaller than the budget's margins, so the library
-figures of the table are optimistic. No run breaks a path into the stages of
-the table. Every figure rests on the SRAM's typical-only view and is an
-estimate.
+   =====  ======================================================  ====  =====
+   Cycle  Stage                                                   Plan  A0
+   =====  ======================================================  ====  =====
+   1      SRAM clock to ``rd_out``                                240   239.8
+   1      Read multiplexer of the slice, 74 um from the SRAM pin  70    82.6
+   1      Return bus to the contexts, 78 um with one buffer       120   67.7
+   1      Half select and key compare, 12 cells                   150   380.5
+   1      Setup of the context register                           40    36.5
+   1      Uncertainty                                             30    30.0
+   1      Skew, net of pessimism removal (plan: skew and OCV)     40    38.2
+   1      Total                                                   690   875.3
+   1      Slack                                                   247   61.7
+   2      Clock to QN of the context's index register             90    72.2
+   2      Next index and request                                  80    55.3
+   2      Request wire, 29 um with one inverter                   120   34.5
+   2      Test against the word on the bus, arbiter and grant     150   382.7
+   2      Address multiplexer                                     90    87.2
+   2      Role multiplexer of the set, 50 um from the slice       --    48.1
+   2      SRAM hold buffer                                        100   88.2
+   2      SRAM setup                                              55    50.0
+   2      Uncertainty                                             30    30.0
+   2      Skew, net of pessimism removal (plan: skew and OCV)     40    23.4
+   2      Total                                                   755   871.6
+   2      Slack                                                   182   65.5
+   =====  ======================================================  ====  =====
 
-.. table:: Bank-step slack, measured (ps)
+The cycle 1 path runs from ``rd_out[0]`` of the SRAM of bank 0, set 0, to
+``select_q[7]`` of context 4. The cycle 2 path runs from ``index_q[3]`` of
+context 18 to ``addr_in[1]`` of the SRAM of bank 2, set 1. The plan was short
+in logic and long in wire. The contexts take 116.8 ps to select the bank and
+half of the entry and 263.7 ps to compare the key and choose the next select.
+The slice takes 149.0 ps to test 24 requests against the word on the bus and
+233.7 ps for the round robin and the grant, where the plan gave the arbiter
+150 ps in all. The return bus and the request wire cross 78 and 29 um with
+at most one buffer each and take about half of what the plan allowed. The
+derates make up 63.2 ps of cycle 1 and 52.2 ps of cycle 2, since the same
+paths with library delays have 124.9 and 117.6 ps of slack.
 
-   =====  ===============================  =========  ===================================
-   Cycle  Run                              Slack      Record
-   =====  ===============================  =========  ===================================
-   1      Placement, ideal clocks          +52.3      ``runs/place_select_fanout_a0.rst``
-   2      Placement, ideal clocks          +26.6      ``runs/place_select_fanout_a0.rst``
-   1      Sign-off of the routed A0        +42.4      ``runs/signoff_a0.rst``
-   =====  ===============================  =========  ===================================
+The step has three more path classes, which the plan did not budget. Their
+worst paths are given in the following table.
 
-The sign-off figure is the worst setup path of the whole block in the first
-A0, which runs from the read data of an SRAM of bank 2 to a context's
-candidate register. The sign-off run gives no separate figure for cycle 2.
-After the closure review the worst path of the block is in the radix sort, at
-+34.8 ps (``runs/signoff_a0.rst``, section 6), and the bank step lies above
-it.
+.. table:: Other bank-step paths of A0 at 937 ps
+
+   ========================  ===================================  ==========  ========================
+   Class                     Worst path                           Slack (ps)  Largest stage
+   ========================  ===================================  ==========  ========================
+   Cycle 1, return address   ``select_q[7]`` to ``done_q``,       +63.9       684.0 ps in 14 RVT cells
+                             context 7                                        of the context
+   Cycle 2, word on the bus  ``ret_addr_q[4]`` to ``addr_in[5]``  +50.4       631.2 ps in 16 cells of
+                             of set 2, bank 3                                 the slice
+   Cycle 2, arbiter state    ``ret_addr_q[1]`` to                 +42.5       749.0 ps in 18 cells of
+                             ``after_last_q[23]``, bank 3                     the slice
+   ========================  ===================================  ==========  ========================
+
+The worst path of the bank step is thus the grant pointer of bank 3, at
++42.5 ps. It lies above the block's worst path, +34.8 ps in the radix sort
+(``runs/signoff_a0.rst``, section 6).
+
+12.1.1 Revision C0 at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision C0 runs this block at 833 ps (1.2 GHz) with A0's port delays as
+absolute figures and with A0's uncertainty, derates, SLVT limit and die. Every
+path between registers of ``clk`` therefore loses 104 ps, and so does every
+port path whose external delay is a fixed figure, while the ring keeps its
+10 ns. The budget below is derived from A0's measured stages
+for sign-off at SS, with 20 ps in reserve in every class. The reserve covers
+the change from one layout to the next, which moved the worst cycle 1 path of
+A0 from +42.4 ps in the first routed layout to +61.7 ps in the released one
+(``runs/signoff_a0.rst``, ``runs/budget_a0.rst``).
+
+The A0 classes at 833 ps are given in the following table
+(``runs/budget_a0.rst``). Short is the number of the class's endpoints that
+miss 833 ps with A0's delays. The last two columns give the slack at 833 ps
+of each worst path with its cells moved to LVT, or to SLVT where they are
+slower, as timed on A0. Hold buffers keep their Vt.
+
+.. table:: A0 path classes at 833 ps (ps)
+
+   ========================  ======  ======  =====  ======  =======
+   Class                     At 937  At 833  Short  In LVT  In SLVT
+   ========================  ======  ======  =====  ======  =======
+   Cycle 1, read data        +61.7   -42.3   399    -6.7    +63.5
+   Cycle 1, return address   +63.9   -40.1   5      +151.0  +252.2
+   Cycle 2, context request  +65.5   -38.5   52     -24.3   +29.9
+   Cycle 2, word on the bus  +50.4   -53.6   47     +1.8    +31.8
+   Cycle 2, arbiter state    +42.5   -61.5   22     +61.1   +109.3
+   Top levels                +85.5   -18.5   16     +46.2   +113.7
+   Radix sort                +34.8   -69.2   45     +167.4  +290.5
+   Radix sort to the SRAMs   +133.3  +29.3   0      +194.2  +281.2
+   Whole block               +34.8   -69.2   544    --      --
+   ========================  ======  ======  =====  ======  =======
+
+The levers were weighed as follows.
+
+* Vt mix. A0 places 7.92% SLVT, so the limit of 32% leaves room for about
+  9,500 more SLVT cells of A0's 39,532. The fan-in of the 544 short endpoints
+  holds 17,066 cells, 10,229 of them RVT and 4,198 LVT
+  (``runs/budget_a0.rst``), too many for SLVT alone. C0 therefore takes LVT, which has no limit, across those cones and
+  SLVT on the paths that still miss. In the run, a cell moved from LVT to
+  SLVT kept 0.80 to 0.82 of its delay, and one moved from RVT to SLVT 0.58 to
+  0.61. This is the lever that the budget counts.
+* Placement of contexts and slices. The wires between units cost 22.3 ps on
+  the worst path of cycle 1 and 13.0 ps on that of cycle 2, so placement can
+  gain little within A0's floorplan and die. The budget keeps A0's wires.
+* Return-bus buffering and layers. The return bus is one buffer and 78 um of
+  wire. The buffer in SLVT is counted. Higher layers could save part of the
+  12.3 ps of wire and are kept in hand.
+* Useful skew. Time can move from cycle 1 to cycle 2 by clocking the SRAMs
+  later or the contexts earlier, but either move takes the same time from the
+  hold margin at the SRAM inputs, where A0 has its worst hold slack, 14.1 ps
+  at FF (``runs/signoff_a0.rst``, section 7). The added hold delay would sit
+  on the address pins that end cycle 2, so the budget keeps A0's skew.
+* Moving work between the step's two cycles. Both cycles miss 833 ps by about
+  40 ps with A0's delays, so neither has time to give. The step stays at two
+  cycles (Vinaros-KMB Statement of Work, Known risks). A change of the
+  arbiter's rule for the word on the bus would shorten cycle 2, but it
+  changes the architecture and needs its own review, so the budget does not
+  count it.
+
+The budget of cycle 1 is given in the following table. The A0 path kept its
+pins when its cells went to SLVT, and its stages then are given beside A0's.
+
+.. table:: Cycle 1 budget of C0 (ps)
+
+   ====================================  =====  ==========  ===
+   Stage                                 A0     A0 in SLVT  C0
+   ====================================  =====  ==========  ===
+   SRAM clock to ``rd_out``              239.8  239.8       240
+   Read multiplexer of the slice, 74 um  82.6   67.9        68
+   Return bus, 78 um with one buffer     67.7   57.5        58
+   Half select and key compare           380.5  314.2       315
+   Setup of the context register         36.5   22.0        22
+   Uncertainty                           30.0   30.0        30
+   Skew, net of pessimism removal        38.2   38.2        38
+   Reserve                               --     --          20
+   Total, of 833                         875.3  769.6       791
+   ====================================  =====  ==========  ===
+
+Cycle 1 keeps 42 ps beyond its reserve. The budget of cycle 2 is given in the
+following table. Its worst path moved to other pins when its cells went to
+SLVT and kept +29.9 ps at 833 ps, so the C0 figures split the gain by the Vt
+of each cell with the factors above. That estimate, 68 ps in all, agrees with
+the 68.4 ps that the run measured between the same ends. The hold buffer
+keeps its delay.
+
+.. table:: Cycle 2 budget of C0 (ps)
+
+   ============================================  =====  ===
+   Stage                                         A0     C0
+   ============================================  =====  ===
+   Clock to QN, next index, request wire         162.0  139
+   Test against the bus word, arbiter and grant  382.7  346
+   Address and role multiplexers                 135.3  130
+   SRAM hold buffer                              88.2   88
+   SRAM setup                                    50.0   50
+   Uncertainty                                   30.0   30
+   Skew, net of pessimism removal                23.4   23
+   Reserve                                       --     20
+   Total, of 833                                 871.6  826
+   ============================================  =====  ===
+
+Cycle 2 keeps 7 ps beyond its reserve and is C0's tightest class. Its other
+two classes fit as well. With their cells in SLVT the word on the bus keeps
++31.8 ps and the arbiter state +109.3 ps at 833 ps. The arbiter state, the
+radix sort, the cycle 1 return address and the top levels fit with LVT
+alone.
+
+The port delays stay absolute, so the time left inside the block falls by
+104 ps on every ``clk`` port. The port budgets of C0 are given in the
+following table, with the time that A0's worst path of each class used inside
+the block. The C0 budget is the time left less the reserve.
+
+.. table:: Port budgets of C0 (ps)
+
+   =============================  =============  =========  =========  =======  =========
+   Port class                     External       Left, 937  Left, 833  A0 used  C0 budget
+   =============================  =============  =========  =========  =======  =========
+   Voxel inputs to registers      380            527        423        407.1    403
+   ``s_vox_tready``               380            527        423        220.9    403
+   ``m_map_tready`` to registers  470            437        333        341.2    313
+   Map outputs                    470            437        333        247.7    313
+   Ring inputs and outputs        4,500          5,200      5,200      221.9    5,180
+   Clock, reset and test          40% of period  532        470        --       450
+   =============================  =============  =========  =========  =======  =========
+
+The voxel inputs keep +15.9 ps at 833 ps with A0's delays, less than the
+reserve, and ``m_map_tready`` misses by 8.2 ps. Both reach their budgets with
+the path's cells in SLVT, at +70.5 and +31.9 ps. The outputs and the ring
+need no change. The clock, reset and test ports were not broken into stages.
+Their external delay is 40% of the period, and the core reset's bound is the
+other 60%, 499.8 ps at 833 ps, where A0's worst reset path would keep
++31.3 ps (``runs/budget_a0.rst``).
 
 12.2 Ports
 ----------

@@ -259,3 +259,47 @@ views-check-fails: $(VIEW_FILES)
 	$(call view_expect_failure,$(VIEW_BAD_DIR)/sdc_unconstrained.log,$(call view_sdc_check,$(VIEW_BAD_DIR)/sdc_unconstrained.log,func,SS,$(VIEW_BAD_DIR)/unconstrained.sdc),^ +m_map_tvalid$$)
 	@{ echo 'source /opt/signoff/sdc.tcl'; cat $(VIEWS_DIR)/kmb_func.sdc; } > $(VIEW_BAD_DIR)/sourcing.sdc
 	$(call view_expect_failure,$(VIEW_BAD_DIR)/sdc_sourcing.log,$(call view_sdc_check,$(VIEW_BAD_DIR)/sdc_sourcing.log,func,SS,$(VIEW_BAD_DIR)/sourcing.sdc),^FAIL stands alone)
+
+# -----------------------------------------------------------------------------
+# Path stages
+# -----------------------------------------------------------------------------
+
+STAGES_DIR    ?= build/budget
+STAGES_SPEF   ?= $(LAYOUT_DIR)/6_final.spef
+STAGES_LABEL  ?= $(LAYOUT_DIR)
+STAGES_PERIOD ?= 833
+
+# $(1) report, $(2) more settings
+path_stages = STAGES_NETLIST=$(LAYOUT_DIR)/6_final.v STAGES_SPEF=$(STAGES_SPEF) STAGES_SDC=$(SDC_FUNC) \
+  STAGES_DEF=$(LAYOUT_DIR)/6_final.def STAGES_LABEL="$(STAGES_LABEL)" STAGES_TARGET_PERIOD=$(STAGES_PERIOD) \
+  STAGES_REPORT=$(1) $(2) sta -no_init -exit flow/path_stages.tcl
+
+.PHONY: path-stages path-stages-fails
+
+# The routed files are read as they stand, so that no layout stage is rebuilt.
+path-stages: | build-folder
+	@mkdir -p $(STAGES_DIR)
+	$(call path_stages,$(STAGES_DIR)/path_stages.rpt) > $(STAGES_DIR)/path_stages.log 2>&1 \
+	  || { grep -v '^Warning' $(STAGES_DIR)/path_stages.log | tail -n 20; exit 1; }
+	@grep '^path stages: ' $(STAGES_DIR)/path_stages.log
+
+# $(1) name, $(2) pattern of the expected message, $(3) more settings
+define path_stages_bad
+	@status=0; $(call path_stages,$(STAGES_DIR)/bad_input/$(1).rpt,$(3)) \
+	  > $(STAGES_DIR)/bad_input/$(1).log 2>&1 || status=$$?; \
+	  grep '^path stages: FAIL' $(STAGES_DIR)/bad_input/$(1).log || true; \
+	  if [ $$status -eq 1 ] && grep -qE '$(2)' $(STAGES_DIR)/bad_input/$(1).log \
+	      && [ ! -e $(STAGES_DIR)/bad_input/$(1).rpt ]; then \
+	    echo "path stages failed on the bad input $(1), as it must"; \
+	  else echo "path stages gave exit $$status on the bad input $(1), where 1 was due"; exit 1; fi
+endef
+
+# Bad inputs: a sort pattern that names no instance of the netlist, and the
+# parasitics without their first net, which is the clock's.
+path-stages-fails: | build-folder
+	@mkdir -p $(STAGES_DIR)/bad_input
+	$(call path_stages_bad,sort_pattern,^path stages: FAIL sort: pattern sort \(u_sort\.\*\) matches no register,STAGES_PATTERNS="sort u_sort.*")
+	@awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
+	  $(STAGES_SPEF) > $(STAGES_DIR)/bad_input/one_net_less.spef
+	$(call path_stages_bad,one_net_less,^path stages: FAIL 1 loaded drivers have no parasitics,STAGES_SPEF=$(STAGES_DIR)/bad_input/one_net_less.spef)
+	@rm -f $(STAGES_DIR)/bad_input/one_net_less.spef
