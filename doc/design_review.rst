@@ -17,7 +17,9 @@ DR-1 to DR-21 are against the plan as a whole. Findings R2-1 to R2-3 came from
 a second review of the reset scheme, after the fix of DR-4. Findings A0C-1 to
 A0C-6 came from the A0 closure review, a read of the signed-off A0 (RTL,
 constraints, flow, run records and layout pictures) before B1 was built on
-it.
+it. Findings R10-1 to R10-4 came from a read of release 1.0 (README, run
+records, constraints, flow, ECO stage, views, layout picture and one clean
+release run) before revision C0 was built.
 
 Section numbers in the table refer to the specification unless the interface
 is named. A test is a run of the top-level testbench, chosen with
@@ -390,3 +392,53 @@ The findings are listed in the following table.
      - The README names the commit of each sign-off run, and its table holds
        measured figures with their run.
      - The release run (``runs/release_1_0.rst``).
+   * - R10-1
+     - Continuous integration ran its 18 steps one after another and took
+       1,941 s on a clean clone, against the 20 minutes that it aims at, and
+       C0's steps were still to come.
+     - minor
+     - The steps run side by side in five lanes of 4, 4, 4, 2 and 1 cores,
+       each in its own output folder and with a pinned thread count, and a
+       step waits only for the steps whose output it reads. C0's bench,
+       placement, floorplan check, equivalence and early sign-off joined, and
+       no step was dropped.
+     - ``make ci`` on a clean clone: 26 steps passed in 767 s
+       (``runs/ci_parallel.rst``).
+   * - R10-2
+     - The failing inputs of the view checks (``make views-check-fails``)
+       ran in neither CI nor ``make signoff``, so a view check that had
+       stopped failing would not have been seen.
+     - minor
+     - ``make signoff`` runs them on the views of every release, after the
+       read-back of those views.
+     - ``make views-check-fails`` on copies of A0's and B1's views, seven
+       bad inputs failing each (``runs/ci_parallel.rst``), and on C0's
+       views (``runs/layout_c0.rst``); the release run
+       (``runs/release_1_1.rst``).
+   * - R10-3
+     - The sign-off records quoted verdicts and figures but no path, so a
+       reader could not see which path set the slack of a release.
+     - minor
+     - ``flow/signoff_paths.py`` writes, from a sign-off run's own reports,
+       the worst setup path of each mode at SS and the worst hold path at FF
+       with their start and end points, checks each slack against the run's
+       figures, and fails on a missing report, an unparsed path or a slack
+       that disagrees. ``make signoff`` writes it for every release.
+     - ``make signoff-paths-fails``: five bad inputs fail. Excerpts in
+       ``runs/signoff_a0.rst`` (section 7), ``runs/eco_b1.rst`` (section 9)
+       and ``runs/layout_c0.rst``.
+   * - R10-4
+     - Section 12.1 budgeted the bank step with 247 and 182 ps of margin in
+       its two cycles, while the measured slacks were +42 and +27 ps, and no
+       run broke a path into the stages of the table.
+     - serious for C0
+     - ``flow/path_stages.tcl`` breaks the worst path of each bank-step
+       cycle, the radix sort and each port class into stages on the routed
+       A0 with sign-off's parasitics. Section 12.1 now gives the measured
+       stages (key compare 380.5 ps and arbiter 382.7 ps against 150 ps
+       each planned) and derives C0's budget at 833 ps from them, with the
+       Vt mix as the lever it counts.
+     - ``make path-stages`` on A0 (``runs/budget_a0.rst``) and on the routed
+       C0, whose worst class is cycle 1 of the bank step at +33.3 ps
+       (``runs/layout_c0.rst``); ``make path-stages-fails``.
+
