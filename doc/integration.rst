@@ -17,7 +17,7 @@ different node number at each copy. The strap must not change while
 ``ring_rst_n`` is high.
 
 The block holds twelve ``fakeram_256x64`` SRAMs and, in release A0, 39,532
-placed cells besides them, taps and fill. Its die is a 3:2 rectangle of
+placed cells besides them, taps and fill (40,960 in revision C0). Its die is a 3:2 rectangle of
 200.88 x 133.92 um, fixed at RTL freeze from the synthesized area
 (specification, section 9.1.1). These and the other figures of A0 in these
 notes come from its sign-off run after the closure review
@@ -28,30 +28,37 @@ structure behind them in the specification.
 2 Releases
 ==========
 
-Two releases are delivered. A0 is the released design. B1 is its metal-only
-respin, made with spare cells on A0's routed database, so both have the same
-outline, pins, placement, clock tree and layers below M1. A parent that is
-built for one release takes the other without a change of floorplan. The
-differences are given in the following table.
+Three revisions are delivered. A0 is the released design. B1 is its
+metal-only respin, made with spare cells on A0's routed database, so both
+have the same outline, pins, placement, clock tree and layers below M1.
+C0 is a new tapeout of B1's function for the 1.2 GHz speed grade, with
+``clk`` at 833 ps, in A0's die and with every signal pin at A0's place. A
+parent that is built for one revision takes another without a change of
+floorplan, and a parent for C0 must meet its faster clock. The differences
+are given in the following table.
 
 .. table:: Differences between the releases
 
-   ===============================  ===============================  ===============================
-   Item                             Release A0                       Release B1
-   ===============================  ===============================  ===============================
-   Hit test                         Key equal                        Key equal and entry valid
-   Probe of an empty far corner,    Record with ``in_row`` 0         No record
+   ===============================  ==========================  ==========================  ==========================
+   Item                             Release A0                  Release B1                  Revision C0
+   ===============================  ==========================  ==========================  ==========================
+   ``clk``                          937 ps                      937 ps                      833 ps
+   Hit test                         Key equal                   Key equal and entry valid   As B1
+   Probe of an empty far corner,    Record with ``in_row`` 0    No record                   As B1
    tile of fewer than 2,048 voxels  (erratum)
-   ``STATUS`` bit 1                 Always 0 (erratum)               Sticky overflow flag
-   Revision field of ``ID``         ``8'hA0``                        ``8'hB1``
-   ===============================  ===============================  ===============================
+   ``STATUS`` bit 1                 Always 0 (erratum)          Sticky overflow flag        As B1
+   Revision field of ``ID``         ``8'hA0``                   ``8'hB1``                   ``8'hB1``
+   Layout                           Released database           A0's, spare cells rewired   Own, all layers
+   ===============================  ==========================  ==========================  ==========================
 
 The hit test and the far corner are specified in the interface, section 4.4,
 and the overflow flag in section 6.3. B1 uses eight spare cells and routes 23
 nets again, with no cell added, removed, moved or resized, and the XOR of the
 layers below M1 against A0 is empty (``runs/eco_b1.rst``). Software reads the
 release from the revision field, so one gather engine and one driver can serve
-both.
+all three. C0 reads as B1, since its ports and registers behave as B1's; the
+accelerator's speed grade tells the two apart. C0 was laid out and signed off
+at 833 ps on its own (``runs/layout_c0.rst``).
 
 A gather engine for A0 must drop a record whose input voxel, the centre's
 coordinates plus the record's offset, is the far corner (127, 127, 63) when
@@ -95,7 +102,8 @@ The block has two clocks, listed in the following table with their sources.
    Clock         Period      Source
    ============  ==========  ======================================================
    ``clk``       937 ps      The LPDDR5X-8533 command clock (1.067 GHz) that the
-                             fabric shares
+                             fabric shares; 833 ps in C0, the LPDDR5X-9600
+                             command clock (1.2 GHz)
    ``ring_clk``  10 ns       The register ring, 100 MHz, asynchronous to ``clk``
    Shift         10 ns       Both clocks at 100 MHz in the ``shift`` mode
    ============  ==========  ======================================================
@@ -105,7 +113,10 @@ hold uncertainty 8 ps on both. All crossings between the two clocks are inside
 the block, behind two-flop synchronizers.
 
 The clock tree of A0 after routing is described by the figures in the
-following table. B1 keeps A0's clock tree.
+following table. B1 keeps A0's clock tree. C0 has its own, built the same
+way, with a skew of 20.4 ps and a port skew of 5.9 ps at sign-off, a mean
+latency of 250.3 ps, and ``clk`` skew 19.3 ps at SS in the project check
+with the port registers within 5.2 ps of the mean (``runs/layout_c0.rst``).
 
 .. table:: Clock tree of release A0
 
@@ -167,6 +178,10 @@ arrival at the block's registers.
                                            in ``shift``
    =======================  ======  =====  ======================================
 
+The delays of the voxel, map and ring interfaces are absolute figures, the
+same in C0, because the partner blocks' wires do not shorten with the clock.
+The clock, reset and test ports take 40% of the period, 333 ps in C0.
+
 The block is timed with every input driven by ``BUFx2_ASAP7_75t_R`` and every
 output loading 5 fF. A different driver or load must be checked against the
 timing models of the block (section 10). The map output has the larger
@@ -182,7 +197,9 @@ the west edge between the two SRAM rows, the map pins on the east edge above
 the keep-out, the ring pins on the north edge at its east end, and the clock,
 reset and test pins on the south edge west of the keep-out. Every signal pin
 touches the die edge. The exact pin positions are those of the block's LEF
-and routed DEF, and they are the same in both releases.
+and routed DEF, and they are the same in all three revisions. C0's floorplan copies them
+from A0's, and its sign-off holds them and their order against A0's routed
+DEF.
 
 A 30 x 30 um square at the south-east corner of the block is kept free for
 the chip's process monitor. It holds no cells, no rails and no routing on
@@ -226,7 +243,10 @@ standard cells therefore draw about 16 mA of the 130.5 mA. Twice the
 workload's cell power would raise the current by an eighth, and the drop by
 about as much if it follows the current, which the 17% above the measured
 drop still covers. B1 changes the wiring of eight spare cells and not the
-grid, so its drop is taken as A0's. The block's figure was measured with
+grid, so its drop is taken as A0's. C0 draws 92.7 mW and drops 0.96% (6.02
+mV), with its SRAMs at 3.375 mW each, the 3 mW scaled to 1.2 GHz, and its
+share is 7.04 mV (1.12%), which leaves 8.71 mV (1.38%) to the accelerator's
+grid (specification, section 14.3). The block's figure was measured with
 every M7 strap at the supply, so the accelerator's 1.5% must hold at every
 strap, the vias from its grid into M7 included. All figures of power and drop
 are estimates, because the SRAM has only a typical view.
@@ -243,7 +263,7 @@ the following table.
    =========  ===========  =============  ==========================================
    Mode       ``scan_en``  ``test_mode``  Clocks
    =========  ===========  =============  ==========================================
-   ``func``   0            0              ``clk`` 937 ps, ``ring_clk`` 10 ns
+   ``func``   0            0              ``clk`` 937 ps (C0 833 ps), ``ring_clk`` 10 ns
    ``shift``  1            1              Both 10 ns
    =========  ===========  =============  ==========================================
 
@@ -255,7 +275,9 @@ flops and chain 9 holds 188, 7,317 scan flops in all with the 76 spare flops
 (``runs/signoff_a0.rst``, section 6). Every chain shifted through in the
 shift check of the same run. The ECO of B1 rewires the data input of one
 spare flop for the overflow flag, and the project's chain check found the
-same chains in B1, that flop included (``runs/views_b1.rst``).
+same chains in B1, that flop included (``runs/views_b1.rst``). C0 has
+chains of its own, 786 to 793 flops on ``clk`` and 188 on ``ring_clk``,
+7,318 scan flops with its 76 spare flops (``runs/layout_c0.rst``).
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n``
 and ``ring_rst_n`` reset their domains directly from the pins. The clock
@@ -272,7 +294,8 @@ the same.
 
 The views of each release are made from its routed database by
 ``make views LAYOUT_DIR=FOLDER`` and gathered in ``FOLDER/views``, where
-``FOLDER`` is ``build/layout`` for A0 and ``build/b1/layout`` for B1. The
+``FOLDER`` is ``build/layout`` for A0, ``build/b1/layout`` for B1 and
+``build/c0/layout`` for C0 (``make c0-views``, with C0's constraints). The
 make target refuses a database whose stage record disagrees with its files,
 and it builds no layout stage. The files are given in the following table.
 
@@ -307,8 +330,8 @@ obstruction. Metal of the block inside a cut that is not joined to the pin
 stays obstructed, so the opening shows no room where the block has a wire.
 The ``VDD`` and ``VSS`` straps on M7 are open for the accelerator's vias. The
 read-back of the LEF, its metal against the routed database, and a parent
-routed to every pin are recorded in ``runs/views_a0.rst`` and
-``runs/views_b1.rst``.
+routed to every pin are recorded in ``runs/views_a0.rst``,
+``runs/views_b1.rst`` and, for C0, ``runs/layout_c0.rst``.
 
 Each SDC holds its mode's constraints as the timer read them on the routed
 database, written out with numbers and with no file sourced. The port delays
@@ -358,3 +381,6 @@ SRAM, power and drop rest on the SRAM's typical-only view and are estimates.
    ``clk`` to ``m_map_tvalid``   Not planned        453.0 ps in the SS model    453.0 ps in the SS model    ``views_a0``,
                                                                                                             ``views_b1``
    ============================  =================  ==========================  ==========================  ======================
+
+The planned and measured figures of revision C0 are those of the
+specification, section 14.4, from ``runs/layout_c0.rst``.

@@ -36,7 +36,7 @@ The main figures are given in the following table.
    ==========================  ==================  =========================================
    Item                        Value               Note
    ==========================  ==================  =========================================
-   ``clk``                     937 ps              1.067 GHz
+   ``clk``                     937 ps              1.067 GHz; 833 ps in revision C0
    ``ring_clk``                10 ns               Asynchronous to ``clk``
    Shift mode                  10 ns, both clocks  ``scan_en`` and ``test_mode`` at 1
    Voxels a tile               2,048 at most       Padded to 2,048 entries
@@ -1177,3 +1177,101 @@ libraries that it read, with checksums, and a later stage refuses an input
 whose record disagrees, so B1 is never timed against A0's database.
 ``make b1-signoff`` runs the sign-off command on that configuration, the
 project's checks on the routed B1, the spare-gate count and the XOR.
+
+14 Revision C0
+==============
+
+Revision C0 is this block for the 1.2 GHz speed grade, whose memory clock
+(LPDDR5X-9600) gives ``clk`` a period of 833 ps. It is a new tapeout on all
+layers that takes A0's place in the accelerator unchanged, so it keeps the
+ports, A0's die of 200.88 x 133.92 um, the keep-out, and every signal pin of
+A0 at its place. Its function is B1's, made in RTL, not with spare cells. Every
+other target stands as for A0: the uncertainties, the port delays as
+absolute figures, the SLVT limit, the layers, the drop limit, the spare
+cells, scan, clock gating, the ring at 100 MHz, 24 contexts and the bank step
+of two cycles. The throughput goals stay in cycles, so a tile takes 12.5%
+less time. Each SRAM is taken at 3.375 mW for the drop, the specification's
+3 mW scaled to 1.2 GHz.
+
+14.1 Sources and Constraints
+----------------------------
+
+C0's sources are B1's, as ``make b1-sources`` makes them, with
+``c0/rtl.patch`` applied on top. The patch removes the tie
+``u_overflow_flag_tie``, which B1 keeps unloaded only because it changes
+metal alone, so every cell of C0 serves the function. C0 holds its eight
+revision ties for a later metal-only respin and no other hook. Its revision
+field reads ``8'hB1``, because its registers behave as B1's. A0's ``rtl/``
+and scripts are unchanged, and A0's flow rebuilds the DEF of release 1.0
+bit for bit.
+
+The constraints ``constraints/func_c0.sdc`` and ``shift_c0.sdc`` set the
+period to 833 ps, the bound of the core reset to 60% of it and the bound of
+the crossings to one period, and source the common constraints of A0.
+``flow/settings_c0.tcl`` holds the settings in which C0 differs from A0: the
+die by its step count, the ties held, and the buffers of ``ring_rst_n`` and
+``ring_id`` held through repair. C0's floorplan copies every signal pin of
+A0's floorplan DEF, layer, shape and place, instead of placing its own. C0
+has its own spare cells, scan chains, reordered after the clock tree, power
+grid and hold repair, and its own sign-off configuration,
+``signoff/kmb_c0.toml``, with a ``[frozen]`` table that holds its outline,
+pins and pin order against A0's routed DEF.
+
+14.2 Timing
+-----------
+
+C0's budget at 833 ps is derived from A0's measured stages in section
+12.1.1. It counts on the Vt mix, with the bank step at two cycles and no
+change of the microarchitecture. The timing repair of the layout flow met
+every path class of C0 without a change of the RTL. The worst path of each
+class in the routed C0 is given in ``runs/layout_c0.rst``, section 7. Cycle 1
+of the bank step sets C0's worst slack, as the budget foresaw, and cycle 2
+kept more than its budget's 7 ps beyond the reserve.
+
+14.3 Static Drop
+----------------
+
+C0 draws more than A0, from its faster clock, its larger share of LVT and
+SLVT cells and its SRAMs at 3.375 mW. Its drop and its share of the 2.5%
+limit are derived in the following table, in the way of A0's in the
+integration notes, section 8.
+
+.. table:: Static drop of C0, SS
+
+   ====================================  ================  ==========================================
+   Item                                  Value             Derivation
+   ====================================  ================  ==========================================
+   Limit of the whole path, each rail    15.75 mV (2.5%)   2.5% of 0.63 V
+   Block's drop                          6.02 mV (0.96%)   Sign-off of C0, M7 pins held at the supply
+   Block's current                       147.2 mA          92.7 mW at 0.63 V, workload test
+   Block's share                         7.04 mV (1.12%)   Measured drop with 17% above it
+   Accelerator grid's share              8.71 mV (1.38%)   Limit less the block's share
+   ====================================  ================  ==========================================
+
+The figures rest on the SRAM's typical-only view and are estimates
+(``runs/layout_c0.rst``, section 6).
+
+14.4 Figures
+------------
+
+The main figures of C0 are given in the following table, from its sign-off
+run and project checks (``runs/layout_c0.rst``, section 6), beside A0's from
+the release run (``runs/release_1_1.rst``). Figures on paths through the
+SRAM, power and drop are estimates.
+
+.. table:: Figures of C0
+
+   ================================  ====================  =====================
+   Figure                            C0                    A0, for comparison
+   ================================  ====================  =====================
+   Setup slack, ``func``, SS         +33.3 ps at 833 ps    +34.8 ps at 937 ps
+   Hold slack, FF                    +15.0 ps              +14.1 ps
+   Placed cells                      40,960                39,532
+   Hold buffers                      508                   316
+   SLVT, LVT share of cells          8.53%, 18.79%         7.92%, 16.22%
+   Power, workload at SS             92.7 mW               82.2 mW
+   Static drop at SS                 0.96% (6.02 mV)       0.85% (5.37 mV)
+   Clock skew, port skew             20.4 ps, 5.9 ps       19.6 ps, 6.7 ps
+   Tile time, cycles a probe         6,972, 1.008          6,974, 1.007
+   ================================  ====================  =====================
+
