@@ -11,7 +11,8 @@ given in the following table. WNS and TNS are setup figures at SS and hold is
 the worst hold slack at FF, all in ps. They come from sign-off where a
 sign-off run is named, else from the flow's own timing. Overflow is the
 global router's, DRC count the detailed router's violations unless the
-drc check is named, and area the design area with the SRAMs.
+drc check is named, and area the design area with the SRAMs. The runs of
+revision C0 are timed at 833 ps, the others at 937 ps.
 
 .. table:: Runs
 
@@ -32,4 +33,10 @@ drc check is named, and area the design area with the SRAMs.
    eco_b1                       full sign-off, PASS    34.8     0        14.1   0         0 (drc)     14,419
    release_1_0, A0              release run, PASS      34.8     0        14.1   0         0 (drc)     14,419
    release_1_0, B1              release run, PASS      34.8     0        14.1   0         0 (drc)     14,419
+   budget_a0                    path stages, PASS      34.8     n/a      n/a    n/a       n/a         n/a
+   layout_c0, run 0             5_1_grt, A0's netlist  22.7     0        n/a    n/a       n/a         n/a
+   layout_c0, run 1             3_place, failed        n/a      n/a      n/a    n/a       n/a         n/a
+   layout_c0, run 2             full sign-off, FAIL    36.6     0        13.8   0         0 (drc)     n/a
+   layout_c0, run 3             full sign-off, FAIL    33.6     0        14.8   0         0 (drc)     n/a
+   layout_c0, run 4             full sign-off, PASS    33.3     0        15.0   0         0 (drc)     14,524
    ===========================  =====================  =======  =======  =====  ========  ==========  =============
