@@ -39,4 +39,7 @@ revision C0 are timed at 833 ps, the others at 937 ps.
    layout_c0, run 2             full sign-off, FAIL    36.6     0        13.8   0         0 (drc)     n/a
    layout_c0, run 3             full sign-off, FAIL    33.6     0        14.8   0         0 (drc)     n/a
    layout_c0, run 4             full sign-off, PASS    33.3     0        15.0   0         0 (drc)     14,524
+   release_1_1, A0              release run, PASS      34.8     0        14.1   0         0 (drc)     14,419
+   release_1_1, B1              release run, PASS      34.8     0        14.1   0         0 (drc)     14,419
+   release_1_1, C0              release run, PASS      33.3     0        15.0   0         0 (drc)     14,524
    ===========================  =====================  =======  =======  =====  ========  ==========  =============
