@@ -29,6 +29,10 @@ of commit 40a05a2 with this Makefile, started the same way. It reported::
    ci took 767 s
    26 passed, 0 failed
 
+A later clean clone of commit 7d5672d, with the release 1.1 records, ran
+``.ci/run`` with nothing in its environment but ``PATH`` and took 648 s,
+26 steps passing, while no other run loaded the machine.
+
 2 Step Times
 ============
 
