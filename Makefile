@@ -13,7 +13,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include checks/checks.mk
 -include flow/eco.mk
--include flow/c0.mk
+-include flow/revisions.mk
 -include flow/records.mk
 
 # -----------------------------------------------------------------------------
@@ -84,9 +84,13 @@ export SYNTH_RTL := $(RTL)
 record = sha256sum $(2) | awk '{ print "$(1)", $$1, $$2 }'
 
 # A stamp is rewritten only when its content changes, so a stage is redone
-# when the content of its inputs changes and not when their dates do.
+# when the content of its inputs changes and not when their dates do. The
+# new stamp's name holds the number of the make that writes it, so that makes
+# side by side can check one stamp at once.
+MAKE_ID := $(shell echo $$PPID)
+
 define update_stamp
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@if cmp -s $@.$(MAKE_ID) $@; then rm $@.$(MAKE_ID); else mv $@.$(MAKE_ID) $@; fi
 endef
 
 .PHONY: FORCE build-folder commands
@@ -94,6 +98,7 @@ commands:
 	@echo $(firstword $(SYNTH_CMD)) $(firstword $(PNR_CMD)) $(firstword $(SIM_CMD)) $(firstword $(EQ_CMD)) sta signoff sby yices-smt2 patch
 
 .SECONDARY:
+.DELETE_ON_ERROR:
 FORCE:
 
 build-folder:
@@ -114,11 +119,12 @@ $(SYNTH_DIR)/inputs.stamp: FORCE | build-folder
 	   $(call record,lef,$(SYNTH_LEFS)); \
 	   $(call record,script,$(SYNTH_SCRIPT)); \
 	   echo "setting NUM_CONTEXTS=$(NUM_CONTEXTS) keep=$(SYNTH_KEEP_CELLS) hooks=$(SYNTH_HOOK_CELLS) $(SYNTH_HOOK_NETS)"; \
-	 } > $@.new
+	 } > $@.$(MAKE_ID)
 	$(update_stamp)
 
 $(SYNTH_DIR)/kmb.v: $(SYNTH_DIR)/inputs.stamp
 	@echo "synthesis of kmb, NUM_CONTEXTS=$(NUM_CONTEXTS), log in $(SYNTH_DIR)/synth.log"
+	@echo "$$(date -u +%T) $(SYNTH_DIR) synthesis" >> $(STAGE_LOG)
 	@rm -f $@ $(SYNTH_DIR)/synth.record
 	@$(SYNTH_CMD) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -167,7 +173,7 @@ $(EQ_DIR)/%/inputs.stamp: FORCE | build-folder
 	@{ $(call record,netlist,$(EQ_NETLIST)); \
 	   $(call record,rtl,$(RTL)); \
 	   $(call record,script,$(EQ_SCRIPT) $(SYNTH_DIR)/synth.record); \
-	 } > $@.new
+	 } > $@.$(MAKE_ID)
 	$(update_stamp)
 
 $(EQ_DIR)/placed/inputs.stamp: EQ_NETLIST = $(PLACED_NETLIST)
@@ -259,14 +265,16 @@ mutants:
 
 # Lanes run side by side, each one step at a time on its own cores, which
 # every step of the lane gets as THREADS. The first word of a lane is its
-# core count, and the lanes add up to the 15 cores of the machine.
-CI_LANE_1 := 4 function proofs c0-eq c0-floorplan-check
-CI_LANE_2 := 4 mutants
-CI_LANE_3 := 4 b1-sources c0-sources function-b1 function-c0
-CI_LANE_4 := 2 synth place c0-place early check-sdc eq floorplan_check check-chains check-shift \
+# core count. The lanes add up to 16 cores, one more than the machine has,
+# because the benches leave cores idle while they compile.
+CI_LANE_1 := 4 function proofs c0-eq c0-floorplan-check d0-eq d0-floorplan-check
+CI_LANE_2 := 4 mutants function-d0
+CI_LANE_3 := 4 b1-sources c0-sources d0-sources function-b1 function-c0
+CI_LANE_4 := 2 synth place c0-place d0-place early check-sdc eq floorplan_check check-chains check-shift \
                check-vt check-spares check-reset-x check-hooks check-hooks-fails check-flow-fails
 CI_LANE_5 := 1 c0-synth c0-early
-CI_LANES  := 1 2 3 4 5
+CI_LANE_6 := 1 d0-synth d0-early
+CI_LANES  := 1 2 3 4 5 6
 
 ci_steps_of = $(wordlist 2,$(words $(CI_LANE_$(1))),$(CI_LANE_$(1)))
 ci_cores_of = $(strip $(foreach lane,$(CI_LANES),$(if $(filter $(1),$(call ci_steps_of,$(lane))),$(firstword $(CI_LANE_$(lane))))))
@@ -276,21 +284,26 @@ CI_STEPS    := $(foreach lane,$(CI_LANES),$(call ci_steps_of,$(lane)))
 ci_chain = $(if $(word 2,$(1)),$(eval ci-$(word 2,$(1)): | ci-$(word 1,$(1)))$(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))
 $(foreach lane,$(CI_LANES),$(call ci_chain,$(call ci_steps_of,$(lane))))
 
-# A step that reads what another made waits for it. C0's placement takes its
-# pins from A0's floorplan, and C0's floorplan check compares with it.
+# A step that reads what another made waits for it. The revisions' placements
+# take their pins or pin order from A0's floorplan, and their floorplan checks
+# compare with it.
 ci-function-b1 ci-proofs ci-c0-sources: ci-b1-sources
 ci-place ci-check-sdc ci-check-reset-x: ci-synth
 $(addprefix ci-,early eq floorplan_check check-chains check-shift check-vt check-spares check-hooks \
-  check-hooks-fails check-flow-fails c0-place c0-floorplan-check): ci-place
+  check-hooks-fails check-flow-fails c0-place c0-floorplan-check d0-place d0-floorplan-check): ci-place
+ci-d0-sources: ci-c0-sources
 ci-function-c0 ci-c0-synth: ci-c0-sources
+ci-function-d0 ci-d0-synth: ci-d0-sources
 ci-c0-place: ci-c0-synth
+ci-d0-place: ci-d0-synth
 ci-c0-early ci-c0-eq ci-c0-floorplan-check: ci-c0-place
+ci-d0-early ci-d0-eq ci-d0-floorplan-check: ci-d0-place
 
-# A step's make takes the steps that it waits for as done (make -o), because
-# their rules rewrite stamps on every call, which another lane may be doing
-# at the time. A0's synthesis and placement are reached through their files,
-# which -o on a step's name does not cover, so A0's steps share one lane with
-# C0's placement, which makes A0's floorplan first.
+# A step's make takes the steps that it waits for as done (make -o), so that
+# it does not check their stamps again while another lane may be writing
+# them. A0's synthesis and placement are reached through their files, which
+# -o on a step's name does not cover, so A0's steps share one lane with the
+# revisions' placements, which make A0's floorplan first.
 #
 # A step after a failed one is counted as failed without a run. The make of
 # a step runs one target at a time (-j1), or it would take the lanes' job
@@ -337,8 +350,8 @@ FINAL_CHECKS := CHECK_DEF_FILE=$(LAYOUT_DIR)/6_final.def CHECK_NETLIST=$(LAYOUT_
 final-checks: final
 	$(MAKE) --no-print-directory checks check-floorplan check-floorplan-fails $(FINAL_CHECKS)
 
-# A0 to GDS, B1 from it by the ECO, C0 to GDS, the sign-off command on all
-# three, and then for each release the project's own checks with their
+# A0 to GDS, B1 from it by the ECO, C0 and D0 to GDS, the sign-off command on
+# all four, and then for each release the project's own checks with their
 # failing inputs, the worst-path excerpt of its sign-off and its hand-off
 # views with their read-back and failing inputs; for B1 also the base-layer
 # XOR. Every step runs even when an earlier one fails, and the target fails
@@ -346,13 +359,34 @@ final-checks: final
 SIGNOFF_FLAGS ?=
 export SIGNOFF_FLAGS
 
-# The three sign-off runs go side by side, each on SIGNOFF_JOBS jobs, with
+# The four sign-off runs go side by side, each on SIGNOFF_JOBS jobs, with
 # their logs beside their folders.
-SIGNOFF_JOBS  ?= 5
-SIGNOFF_NAMES := kmb kmb_b1 kmb_c0
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_NAMES := kmb kmb_b1 kmb_c0 kmb_d0
 
-signoff: final b1-eco b1-synth c0-final
+# Files that each sign-off run judges, which the checks after it must find
+# unchanged
+JUDGED_FILES := $(foreach dir,$(A0_LAYOUT_DIR) $(B1_LAYOUT_DIR) $(c0_LAYOUT_DIR) $(d0_LAYOUT_DIR),                   $(addprefix $(dir)/6_final.,def gds odb v spef))                 $(SYNTH_DIR)/kmb.v $(B1_SYNTH_DIR)/kmb.v $(c0_SYNTH_DIR)/kmb.v $(d0_SYNTH_DIR)/kmb.v
+
+.PHONY: signoff-builds
+
+# A0 with B1, and C0 with D0, are built side by side, each on THREADS. A0's
+# synthesis and floorplan and B1's sources come first, because both read
+# them. The stage log gets a line before the builds, so that the stages of
+# this run can be told from earlier ones.
+signoff-builds: | build-folder
+	@echo "$$(date -u +%T) make signoff" >> $(STAGE_LOG)
+	@$(MAKE) --no-print-directory floorplan b1-sources
+	@mkdir -p $(SIGNOFF_OUT); status=0; \
+	$(MAKE) --no-print-directory final b1-eco b1-synth > $(SIGNOFF_OUT)/build_a0_b1.log 2>&1 & a0=$$!; \
+	$(MAKE) --no-print-directory c0-final d0-final > $(SIGNOFF_OUT)/build_c0_d0.log 2>&1 & c0=$$!; \
+	wait $$a0 || { status=1; tail -n 20 $(SIGNOFF_OUT)/build_a0_b1.log; }; \
+	wait $$c0 || { status=1; tail -n 20 $(SIGNOFF_OUT)/build_c0_d0.log; }; \
+	exit $$status
+
+signoff: signoff-builds
 	@mkdir -p $(SIGNOFF_OUT); status=0; pids=""; \
+	sha256sum $(JUDGED_FILES) > $(SIGNOFF_OUT)/judged.sha256; \
 	for name in $(SIGNOFF_NAMES); do \
 	  signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$$name.toml --out $(SIGNOFF_OUT)/$$name \
 	    > $(SIGNOFF_OUT)/$$name.log 2>&1 & pids="$$pids $$!"; \
@@ -369,7 +403,20 @@ signoff: final b1-eco b1-synth c0-final
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for name in $(SIGNOFF_NAMES); do cat $(SIGNOFF_OUT)/$$name.checks.log; done; \
+	if sha256sum --check --quiet $(SIGNOFF_OUT)/judged.sha256; then \
+	  echo "signoff: the checks read the $(words $(JUDGED_FILES)) files that sign-off judged"; \
+	else echo "signoff: FAIL files changed after sign-off"; status=1; fi; \
+	$(MAKE) --no-print-directory stages-of-run || status=1; \
 	exit $$status
+
+# The stages since the last make signoff, each of which must have run once.
+.PHONY: stages-of-run
+stages-of-run:
+	@awk '$$2 == "make" && $$3 == "signoff" { n = 0; delete seen; dup = "" } \
+	  $$2 != "make" { n++; line[n] = $$0; if (seen[$$2 " " $$3]++) dup = dup " " $$2 "/" $$3 } \
+	  END { for (i = 1; i <= n; i++) print "stage ran: " line[i]; \
+	        if (dup != "") { print "stages: FAIL ran more than once:" dup; exit 1 } \
+	        print "stages: " n " ran, each once" }' $(STAGE_LOG)
 
 # After sign-off the releases are checked side by side, each on
 # RELEASE_CHECK_THREADS, with their logs beside the sign-off folders. Their
@@ -394,11 +441,11 @@ release-checks-kmb_b1:
 	$(MAKE) --no-print-directory views-check-fails $(B1_VIEWS) || status=1; \
 	exit $$status
 
-release-checks-kmb_c0:
+release-checks-kmb_c0 release-checks-kmb_d0: release-checks-kmb_%:
 	@status=0; \
-	$(MAKE) --no-print-directory -o c0-final c0-checks || status=1; \
-	$(MAKE) --no-print-directory views $(C0_VIEWS) || status=1; \
-	$(MAKE) --no-print-directory views-check-fails $(C0_VIEWS) || status=1; \
+	$(MAKE) --no-print-directory -o $*-final $*-checks || status=1; \
+	$(MAKE) --no-print-directory views $(call rev_views,$*) || status=1; \
+	$(MAKE) --no-print-directory views-check-fails $(call rev_views,$*) || status=1; \
 	exit $$status
 
 # Layout and views folders of each release
@@ -408,7 +455,8 @@ B1_VIEWS = LAYOUT_DIR=$(B1_LAYOUT_DIR) VIEWS_DIR=$(B1_LAYOUT_DIR)/views
 # LEF, Liberty of both modes at SS, TT and FF, SDC, netlist, SPEF and GDS of
 # each release, with their read-back checks.
 .PHONY: handoff
-handoff: final b1-eco c0-final
+handoff: final b1-eco c0-final d0-final
 	$(MAKE) --no-print-directory views $(A0_VIEWS)
 	$(MAKE) --no-print-directory views $(B1_VIEWS)
 	$(MAKE) --no-print-directory views $(C0_VIEWS)
+	$(MAKE) --no-print-directory views $(D0_VIEWS)

@@ -364,5 +364,59 @@ if {[info exists ::env(CHECK_REFERENCE_DEF)] && $::env(CHECK_REFERENCE_DEF) ne "
   }
 }
 
+# Edge of each signal pin and the pins of each edge in order, west to east
+# or south to north.
+proc pin_order_of {path} {
+  lassign [outline_of $path] die pins
+  if {![regexp {^\( 0 0 \) \( (\d+) (\d+) \)$} $die -> die_x die_y]} {
+    error "floorplan check: unparsed DIEAREA in $path: $die"
+  }
+  set edges [dict create]
+  dict for {name place} $pins {
+    regexp {at \( (-?\d+) (-?\d+) \)} $place -> x y
+    set distances [list left $x right [expr {$die_x - $x}] bottom $y top [expr {$die_y - $y}]]
+    set edge [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+    dict lappend edges $edge [list $name [expr {$edge in {left right} ? $y : $x}]]
+  }
+  set order [dict create]
+  foreach edge {left right bottom top} {
+    set members {}
+    if {[dict exists $edges $edge]} {
+      set members [lmap member [lsort -integer -index 1 [dict get $edges $edge]] {lindex $member 0}]
+    }
+    dict set order $edge $members
+  }
+  return $order
+}
+
+# A revision in a new outline keeps every signal pin on its edge and in its
+# order along the edge.
+if {[info exists ::env(CHECK_PIN_ORDER_DEF)] && $::env(CHECK_PIN_ORDER_DEF) ne ""} {
+  set order_reference_def $::env(CHECK_PIN_ORDER_DEF)
+  if {![file isfile $order_reference_def]} {
+    puts "FAIL reference-pin-order   $order_reference_def is missing"
+    incr failures
+  } else {
+    set reference_order [pin_order_of $order_reference_def]
+    set placed_order [pin_order_of $placed_def]
+    set differ {}
+    set counted 0
+    foreach edge {left right bottom top} {
+      set expected [dict get $reference_order $edge]
+      set found [dict get $placed_order $edge]
+      incr counted [llength $expected]
+      if {$expected ne $found} {
+        set first 0
+        while {[lindex $expected $first] eq [lindex $found $first]} {
+          incr first
+        }
+        lappend differ [format "%s from %s (found %s)" $edge [lindex $expected $first] [lindex $found $first]]
+      }
+    }
+    verdict reference-pin-order [expr {[llength $differ] == 0 && $counted > 0}] \
+      [format "%d signal pins, %d edges differ %s (reference %s)" $counted [llength $differ] $differ $order_reference_def]
+  }
+}
+
 puts [expr {$failures == 0 ? "floorplan check: PASS" : "floorplan check: FAIL ($failures items)"}]
 exit [expr {$failures == 0 ? 0 : 1}]

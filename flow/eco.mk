@@ -28,12 +28,13 @@ $(B1_SRC)/inputs.stamp: FORCE | build-folder
 	@mkdir -p $(@D)
 	@{ $(call record,source,$(B1_SOURCES)); \
 	   $(if $(B1_PATCHES),$(call record,patch,$(B1_PATCHES)),echo "patch none"); \
-	 } > $@.new
+	 } > $@.$(MAKE_ID)
 	$(update_stamp)
 
 # The copy is made afresh, so a patch never lands twice.
 $(B1_SRC)/sources.record: $(B1_SRC)/inputs.stamp
 	@rm -rf $(B1_SRC)/rtl $(B1_SRC)/tb $(B1_SRC)/model $@
+	@echo "$$(date -u +%T) $(B1_SRC) sources" >> $(STAGE_LOG)
 	@cp -r rtl tb model $(B1_SRC)/
 	@for patch in $(B1_PATCHES); do \
 	  echo "b1-sources: applying $$patch"; \
@@ -67,10 +68,16 @@ B1_ECO_ENV = LAYOUT_DIR=$(B1_LAYOUT_DIR) A0_LAYOUT_DIR=$(A0_LAYOUT_DIR) \
 
 b1-eco: $(B1_LAYOUT_DIR)/6_final.gds
 
-$(B1_LAYOUT_DIR)/6_final.gds: flow/eco_b1.tcl flow/stream_gds.py $(LAYOUT_SCRIPTS) \
-                              $(A0_LAYOUT_DIR)/6_final.odb $(A0_LAYOUT_DIR)/6_final.record \
-                              $(B1_SYNTH_DIR)/kmb.v
-	@mkdir -p $(B1_LAYOUT_DIR)
+# The stage reads A0's routed files and B1's netlist through their records.
+$(B1_LAYOUT_DIR)/6_final.inputs: $(A0_LAYOUT_DIR)/6_final.gds $(B1_SYNTH_DIR)/kmb.v FORCE
+	@mkdir -p $(@D)
+	@{ $(call record,input,flow/eco_b1.tcl flow/stream_gds.py $(LAYOUT_SCRIPTS) $(A0_LAYOUT_DIR)/6_final.record \
+	     $(B1_SYNTH_DIR)/synth.record); \
+	   echo "setting sdc=$(SDC_FUNC)"; } > $@.$(MAKE_ID)
+	$(update_stamp)
+
+$(B1_LAYOUT_DIR)/6_final.gds: $(B1_LAYOUT_DIR)/6_final.inputs
+	@echo "$$(date -u +%T) $(@D) eco" >> $(STAGE_LOG)
 	env $(B1_ECO_ENV) $(PNR_CMD) flow/eco_b1.tcl 2>&1 | tee $(B1_LAYOUT_DIR)/6_final.log; test $${PIPESTATUS[0]} -eq 0
 
 $(B1_LAYOUT_DIR)/6_final.def $(B1_LAYOUT_DIR)/6_final.v $(B1_LAYOUT_DIR)/6_final.odb \

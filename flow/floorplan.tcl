@@ -132,7 +132,7 @@ set band_y1 [expr {$north_y - $sram_halo}]
 
 set keepout_x0 [expr {$die_width - $keepout_size}]
 set keepout_y1 $keepout_size
-if {$row_end + $sram_halo + $channel_min > $keepout_x0} {
+if {$row_end + $sram_halo + $keepout_gap > $keepout_x0} {
   error [format "floorplan: the south row ends at %.2f um, too close to the keep-out at %.2f um" $row_end $keepout_x0]
 }
 puts [format "floorplan: SRAM rows %.2f um long, channels %.2f um, centre band %.2f um" \
@@ -243,11 +243,14 @@ proc port_names {pattern} {
   return $names
 }
 
-set edge_range [dict create \
-  left   [format "left:%.2f-%.2f"   [expr {$band_y0 + 2}] [expr {$band_y1 - 2}]] \
-  right  [format "right:%.2f-%.2f"  [expr {$band_y0 + 2}] [expr {$band_y1 - 2}]] \
-  top    [format "top:%.2f-%.2f"    [expr {$row_end + $sram_halo + 2}] [expr {$die_width - 4}]] \
-  bottom [format "bottom:%.2f-%.2f" [expr {$row_end + $sram_halo + 2}] [expr {$keepout_x0 - 2}]]]
+set edge_span [dict create \
+  left   [list [expr {$band_y0 + 2}] [expr {$band_y1 - 2}]] \
+  right  [list [expr {$band_y0 + 2}] [expr {$band_y1 - 2}]] \
+  top    [list [expr {$row_end + $sram_halo + $pin_end_margin}] [expr {$die_width - 4}]] \
+  bottom [list [expr {$row_end + $sram_halo + $pin_end_margin}] [expr {$keepout_x0 - $pin_end_margin}]]]
+dict for {edge span} $edge_span {
+  puts [format "floorplan: %-6s pins from %.2f to %.2f um" $edge {*}$span]
+}
 set assigned {}
 foreach entry $pin_edges {
   lassign $entry pattern edge layer
@@ -255,7 +258,7 @@ foreach entry $pin_edges {
   if {[llength $names] == 0} {
     error "floorplan: no port matches $pattern"
   }
-  set_io_pin_constraint -pin_names $names -region [dict get $edge_range $edge]
+  set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $edge {*}[dict get $edge_span $edge]]
   set assigned [concat $assigned $names]
 }
 foreach bterm [$block getBTerms] {
@@ -264,18 +267,20 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Each signal pin of an earlier revision's DEF, with its layer, shape and
-# place. Every pin there must be a port here and the other way round.
-proc copy_pins {path} {
+# Signal pins of an earlier revision's DEF: name, layer, shape and place in
+# database units. Every pin there must be a port here and the other way round.
+proc reference_pins {path} {
   set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
   set handle [open $path r]
   set text [read $handle]
   close $handle
+  if {![regexp {\nDIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $text -> die_x die_y]} {
+    error "floorplan: no DIEAREA in $path"
+  }
   if {![regexp {\nPINS\s+\d+\s*;(.*?)\nEND PINS} $text -> section]} {
     error "floorplan: no PINS section in $path"
   }
-  set copied {}
+  set pins {}
   foreach record [split $section ";"] {
     set record [string trim [regsub -all {\s+} $record " "]]
     if {$record eq "" || [regexp {\+ USE (POWER|GROUND)} $record]} {
@@ -285,25 +290,95 @@ proc copy_pins {path} {
           $record -> name layer_name x0 y0 x1 y1 x y]} {
       error "floorplan: unparsed pin in $path: [string range $record 0 80]"
     }
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} {
+    if {[$block findBTerm $name] eq "NULL"} {
       error "floorplan: pin $name of $path is no port of this design"
     }
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin [$tech findLayer $layer_name] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
-    $bpin setPlacementStatus PLACED
-    lappend copied $name
+    dict set pins $name [list $layer_name $x0 $y0 $x1 $y1 $x $y]
   }
   foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND} && [lsearch -exact $copied [$bterm getName]] < 0} {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $pins [$bterm getName]]} {
       error "floorplan: port [$bterm getName] has no pin in $path"
     }
   }
-  puts "floorplan: [llength $copied] pins copied from $path"
+  return [list $die_x $die_y $pins]
+}
+
+proc create_pin {name layer_name x0 y0 x1 y1 x y} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer $layer_name] \
+    [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+  $bpin setPlacementStatus PLACED
+}
+
+# The pins of an earlier revision, each with its layer, shape and place.
+proc copy_pins {path} {
+  lassign [reference_pins $path] die_x die_y pins
+  dict for {name pin} $pins {
+    create_pin $name {*}$pin
+  }
+  puts "floorplan: [dict size $pins] pins copied from $path"
+}
+
+# The pins of an earlier revision in their order along each edge, spread over
+# this outline's span of the edge. Two tracks a pin are set aside, and the
+# rest of the span is shared in proportion to the pins' places on the earlier
+# edge. Each pin keeps its layer, shape and depth from the edge, and lands on
+# a track of its layer.
+proc place_pins_in_order {path spans track_offset track_pitch} {
+  lassign [reference_pins $path] die_x die_y pins
+  set die [[ord::get_db_block] getDieArea]
+  set edges {}
+  dict for {name pin} $pins {
+    lassign $pin layer_name x0 y0 x1 y1 x y
+    set distances [list left $x right [expr {$die_x - $x}] bottom $y top [expr {$die_y - $y}]]
+    set edge [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+    dict lappend edges $edge [list $name [expr {$edge in {left right} ? $y : $x}]]
+  }
+  set offset [dbu $track_offset]
+  set pitch [dbu $track_pitch]
+  dict for {edge members} $edges {
+    set members [lsort -integer -index 1 $members]
+    set first [lindex $members 0 1]
+    set last [lindex $members end 1]
+    lassign [dict get $spans $edge] low high
+    set low [dbu $low]
+    set high [dbu $high]
+    set step [expr {2 * $pitch}]
+    set free [expr {$high - $low - $pitch - ([llength $members] - 1) * $step}]
+    if {$free < 0} {
+      error [format "floorplan: %d pins of the %s edge do not fit between %.2f and %.2f um" \
+        [llength $members] $edge [microns $low] [microns $high]]
+    }
+    set scale [expr {$last > $first ? double($free) / ($last - $first) : 0.0}]
+    set previous -1
+    set index 0
+    foreach member $members {
+      lassign $member name along
+      lassign [dict get $pins $name] layer_name x0 y0 x1 y1 x y
+      set place [expr {$low + ($along - $first) * $scale + $index * $step}]
+      set track [expr {$offset + round(ceil(($place - $offset) / double($pitch))) * $pitch}]
+      incr index
+      if {$track < $previous + $step || $track > $high} {
+        error [format "floorplan: pin %s at %.3f um is off its span or too close to the one before" $name [microns $track]]
+      }
+      set previous $track
+      switch $edge {
+        left   { create_pin $name $layer_name $x0 $y0 $x1 $y1 $x $track }
+        right  { create_pin $name $layer_name $x0 $y0 $x1 $y1 [expr {[$die xMax] - ($die_x - $x)}] $track }
+        bottom { create_pin $name $layer_name $x0 $y0 $x1 $y1 $track $y }
+        top    { create_pin $name $layer_name $x0 $y0 $x1 $y1 $track [expr {[$die yMax] - ($die_y - $y)}] }
+      }
+    }
+    puts [format "floorplan: %3d %-6s pins in the order of %s, %.2f to %.2f um" \
+      [llength $members] $edge $path [microns $low] [microns $previous]]
+  }
 }
 
 if {[info exists ::env(PIN_REFERENCE_DEF)] && $::env(PIN_REFERENCE_DEF) ne ""} {
   copy_pins $::env(PIN_REFERENCE_DEF)
+} elseif {[info exists ::env(PIN_ORDER_DEF)] && $::env(PIN_ORDER_DEF) ne ""} {
+  place_pins_in_order $::env(PIN_ORDER_DEF) $edge_span $pin_track_offset $pin_track_pitch
 } else {
   place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_top -corner_avoidance 2
 }
@@ -372,8 +447,10 @@ set def_file $layout_dir/1_floorplan.def
 write_db  $odb_file
 write_def $def_file
 set entries [input_entries]
-if {[info exists ::env(PIN_REFERENCE_DEF)] && $::env(PIN_REFERENCE_DEF) ne ""} {
-  lappend entries [list def $::env(PIN_REFERENCE_DEF)]
+foreach name {PIN_REFERENCE_DEF PIN_ORDER_DEF} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    lappend entries [list def $::env($name)]
+  }
 }
 write_record $layout_dir/1_floorplan.record [concat $entries [list [list odb $odb_file] [list def $def_file]]]
 exit

@@ -12,8 +12,9 @@ PICTURE_TOOL   ?= openroad
 CHECK_TOOL     ?= openroad
 LAYOUT_SETTINGS ?=
 PIN_REFERENCE_DEF ?=
+PIN_ORDER_DEF ?=
 
-export LAYOUT_DIR NETLIST NETLIST_RECORD SDC_FUNC PLATFORM_DIR THREADS LAYOUT_SETTINGS PIN_REFERENCE_DEF
+export LAYOUT_DIR NETLIST NETLIST_RECORD SDC_FUNC PLATFORM_DIR THREADS LAYOUT_SETTINGS PIN_REFERENCE_DEF PIN_ORDER_DEF
 
 LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl $(LAYOUT_SETTINGS)
 
@@ -30,15 +31,44 @@ place:     $(LAYOUT_DIR)/3_place.odb
 # Synthesis writes its record with the netlist.
 $(NETLIST_RECORD): $(NETLIST) ;
 
-$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl $(LAYOUT_SCRIPTS) $(NETLIST) $(NETLIST_RECORD) $(SDC_FUNC) $(PIN_REFERENCE_DEF)
-	@mkdir -p $(LAYOUT_DIR)
-	$(PNR_CMD) flow/floorplan.tcl 2>&1 | tee $(LAYOUT_DIR)/1_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+# Each stage is redone when the content of what it reads changes: its
+# scripts, the settings named here and the record of the stage before it,
+# which holds the checksums of that stage's files. Every stage that runs adds
+# a line to the stage log.
+STAGE_LOG      ?= build/stages.log
+STAGE_SETTINGS  = netlist=$(NETLIST) sdc=$(SDC_FUNC) settings=$(LAYOUT_SETTINGS) pins=$(PIN_REFERENCE_DEF) order=$(PIN_ORDER_DEF)
 
-$(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/1_floorplan.odb
-	$(PNR_CMD) flow/pdn.tcl 2>&1 | tee $(LAYOUT_DIR)/2_pdn.log; test $${PIPESTATUS[0]} -eq 0
+# $(1) files whose content the stage reads
+define stage_inputs
+	@mkdir -p $(@D)
+	@{ $(call record,input,$(1)); echo "setting $(STAGE_SETTINGS)"; } > $@.$(MAKE_ID)
+	$(update_stamp)
+endef
 
-$(LAYOUT_DIR)/3_place.odb: flow/place.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/2_pdn.odb
-	$(PNR_CMD) flow/place.tcl 2>&1 | tee $(LAYOUT_DIR)/3_place.log; test $${PIPESTATUS[0]} -eq 0
+# $(1) script, $(2) log
+define run_stage
+	@echo "$$(date -u +%T) $(@D) $(notdir $(basename $(2)))" >> $(STAGE_LOG)
+	$(PNR_CMD) $(1) 2>&1 | tee $(2); test $${PIPESTATUS[0]} -eq 0
+endef
+
+$(LAYOUT_DIR)/1_floorplan.inputs: $(NETLIST_RECORD) $(PIN_REFERENCE_DEF) $(PIN_ORDER_DEF) FORCE | build-folder
+	$(call stage_inputs,flow/floorplan.tcl $(LAYOUT_SCRIPTS) $(NETLIST) $(NETLIST_RECORD) $(SDC_FUNC) \
+	  constraints/common.sdc $(PIN_REFERENCE_DEF) $(PIN_ORDER_DEF))
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.inputs
+	$(call run_stage,flow/floorplan.tcl,$(LAYOUT_DIR)/1_floorplan.log)
+
+$(LAYOUT_DIR)/2_pdn.inputs: $(LAYOUT_DIR)/1_floorplan.odb FORCE
+	$(call stage_inputs,flow/pdn.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/1_floorplan.record)
+
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/2_pdn.inputs
+	$(call run_stage,flow/pdn.tcl,$(LAYOUT_DIR)/2_pdn.log)
+
+$(LAYOUT_DIR)/3_place.inputs: $(LAYOUT_DIR)/2_pdn.odb FORCE
+	$(call stage_inputs,flow/place.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/2_pdn.record)
+
+$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_place.inputs
+	$(call run_stage,flow/place.tcl,$(LAYOUT_DIR)/3_place.log)
 
 # -----------------------------------------------------------------------------
 # Picture and floorplan check
@@ -50,6 +80,17 @@ layout_picture: $(LAYOUT_DIR)/3_place.odb flow/picture.tcl
 
 floorplan_check: $(LAYOUT_DIR)/3_place.odb
 	CHECK_DEF=$(LAYOUT_DIR)/3_place.def $(CHECK_TOOL) -exit checks/floorplan_check.tcl
+
+# Placed density by region, repair buffers and the return bus, of the placed
+# layout or, with REGION_STAGE=6_final, the routed one.
+REGION_STAGE ?= 3_place
+REGION_LEFS   = $(VIEW_TECH_LEF) $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+                asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+
+.PHONY: region-report
+region-report:
+	python3 flow/region_report.py --def $(LAYOUT_DIR)/$(REGION_STAGE).def --lef $(REGION_LEFS) \
+	  --keepout 30 --out $(LAYOUT_DIR)/$(REGION_STAGE)_regions.txt
 
 # The check must fail on a layout with a moved pin and a cell in the keep-out.
 floorplan_check_fails: $(LAYOUT_DIR)/3_place.odb
@@ -71,17 +112,29 @@ grt:   $(LAYOUT_DIR)/5_1_grt.odb
 route: $(LAYOUT_DIR)/5_2_route.odb
 final: $(LAYOUT_DIR)/6_final.gds
 
-$(LAYOUT_DIR)/4_cts.odb: flow/cts.tcl $(CTS_HOOK) $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/3_place.odb
-	$(PNR_CMD) flow/cts.tcl 2>&1 | tee $(LAYOUT_DIR)/4_cts.log; test $${PIPESTATUS[0]} -eq 0
+$(LAYOUT_DIR)/4_cts.inputs: $(LAYOUT_DIR)/3_place.odb FORCE
+	$(call stage_inputs,flow/cts.tcl $(CTS_HOOK) $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/3_place.record)
 
-$(LAYOUT_DIR)/5_1_grt.odb: flow/grt.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/4_cts.odb
-	$(PNR_CMD) flow/grt.tcl 2>&1 | tee $(LAYOUT_DIR)/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/4_cts.inputs
+	$(call run_stage,flow/cts.tcl,$(LAYOUT_DIR)/4_cts.log)
 
-$(LAYOUT_DIR)/5_2_route.odb: flow/route.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/5_1_grt.odb
-	$(PNR_CMD) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/5_2_route.log; test $${PIPESTATUS[0]} -eq 0
+$(LAYOUT_DIR)/5_1_grt.inputs: $(LAYOUT_DIR)/4_cts.odb FORCE
+	$(call stage_inputs,flow/grt.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/4_cts.record)
 
-$(LAYOUT_DIR)/6_final.gds: flow/final.tcl flow/stream_gds.py $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/5_2_route.odb
-	$(PNR_CMD) flow/final.tcl 2>&1 | tee $(LAYOUT_DIR)/6_final.log; test $${PIPESTATUS[0]} -eq 0
+$(LAYOUT_DIR)/5_1_grt.odb: $(LAYOUT_DIR)/5_1_grt.inputs
+	$(call run_stage,flow/grt.tcl,$(LAYOUT_DIR)/5_1_grt.log)
+
+$(LAYOUT_DIR)/5_2_route.inputs: $(LAYOUT_DIR)/5_1_grt.odb FORCE
+	$(call stage_inputs,flow/route.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/5_1_grt.record)
+
+$(LAYOUT_DIR)/5_2_route.odb: $(LAYOUT_DIR)/5_2_route.inputs
+	$(call run_stage,flow/route.tcl,$(LAYOUT_DIR)/5_2_route.log)
+
+$(LAYOUT_DIR)/6_final.inputs: $(LAYOUT_DIR)/5_2_route.odb FORCE
+	$(call stage_inputs,flow/final.tcl flow/stream_gds.py $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/5_2_route.record)
+
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.inputs
+	$(call run_stage,flow/final.tcl,$(LAYOUT_DIR)/6_final.log)
 
 $(LAYOUT_DIR)/6_final.def: $(LAYOUT_DIR)/6_final.gds ;
 

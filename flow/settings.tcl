@@ -44,12 +44,17 @@ set aspect_ratio      1.5
 set core_margin       1.08
 set sram_halo         1.0
 set channel_min       14.0
+set keepout_gap       14.0
 set keepout_size      30.0
 set keepout_layers    {M1 M2 M3 M4}
 set tap_master        TAPCELL_ASAP7_75t_R
 set tap_distance      20
 set pin_layer_side    M4
 set pin_layer_top     M5
+set pin_end_margin    2.0
+# M4 and M5 tracks share this grid
+set pin_track_offset  0.012
+set pin_track_pitch   0.048
 set min_routing_layer M2
 set max_routing_layer M7
 
