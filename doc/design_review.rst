@@ -19,7 +19,11 @@ A0C-6 came from the A0 closure review, a read of the signed-off A0 (RTL,
 constraints, flow, run records and layout pictures) before B1 was built on
 it. Findings R10-1 to R10-4 came from a read of release 1.0 (README, run
 records, constraints, flow, ECO stage, views, layout picture and one clean
-release run) before revision C0 was built.
+release run) before revision C0 was built. Findings R11-1 to R11-4 came from
+a read of release 1.1 in the same way. Findings D0P-1 to D0P-9 came from a
+review of D0's floorplan plan (sections 9.6 and 12.1.2) by a reviewer who
+read only the requirements and the plan and worked its figures through
+before the first D0 layout.
 
 Section numbers in the table refer to the specification unless the interface
 is named. A test is a run of the top-level testbench, chosen with
@@ -441,4 +445,79 @@ The findings are listed in the following table.
      - ``make path-stages`` on A0 (``runs/budget_a0.rst``) and on the routed
        C0, whose worst class is cycle 1 of the bank step at +33.3 ps
        (``runs/layout_c0.rst``); ``make path-stages-fails``.
-
+   * - D0P-1
+     - The plan put 12 contexts and the bank slices in the SRAM channels. A
+       context in the south-west channel is 133.9 um from the north-east
+       slice, and cycle 2 then takes 904.5 ps of 833. Every context uses all
+       four banks, so no channel is near all of its slices.
+     - serious
+     - Every context and the slices stay in the band, as the placed C0 had
+       them (section 9.6). The sort, the top levels and the map writer move
+       out instead.
+     - D0 placement runs, distances and paths of the bank step by class
+       (``runs/layout_d0.rst``).
+   * - D0P-2
+     - With the contexts in the middle of the band the placer would put
+       4,955 of 6,372 um2 in it (78% before repair, 84% after), above the
+       70% target and the 75% limit of the plan.
+     - major
+     - Top levels and map writer planned in the east column, 70% of the sort
+       in the channels; the band is planned at 66%. Regions are measured at
+       each placement, and soft guides follow if the placer does not move
+       the units.
+     - ``flow/region_report.py`` on each D0 placement
+       (``runs/layout_d0.rst``).
+   * - D0P-3
+     - Section 9.6 relied on a tap at each end of every row for 13 um
+       channel rows, while section 9.2 says rows under 14 um can lose their
+       tap, and the plan named no setting.
+     - major
+     - The floorplan gives the tap cell as end cap (``tapcell
+       -endcap_master``), stated in section 9.6. Every channel row of the
+       placed A0 has a tap at each end.
+     - The early sign-off's tap check on D0's placed DEF in CI; the full
+       sign-off of D0.
+   * - D0P-4
+     - The channel area counted 504 um2 of halo, so a planned 43% was 49%
+       on the rows.
+     - minor
+     - Channel areas count only the rows inside the halos (3,289 um2).
+     - Section 9.6.
+   * - D0P-5
+     - Section 9.4 put the keep-out at the core's corner and section 9.6 at
+       the die's. At the core's corner the strip for the south pins would
+       be 6.06 um and the pin span would reach into the keep-out.
+     - minor
+     - The floorplan and its check place the keep-out at the die's corner.
+       Section 9.4 says so.
+     - Floorplan check of D0 (keep-out item).
+   * - D0P-6
+     - The channel width was argued from the SRAM pin pitch, which does not
+       depend on it. What it sets is the M5 tracks across a channel's
+       mouth, 965, which the planned contexts in the channels would have
+       used for about 697 nets.
+     - minor
+     - Section 9.6 states the mouth's tracks as what the width sets. With
+       the contexts in the band the crossing is about A0's.
+     - Global-route overflow of each D0 run.
+   * - D0P-7
+     - The plan said D0 runs C0's netlist (5,522.9 um2) but used 5,524.1 um2.
+     - minor
+     - D0's netlist differs from C0's in its revision ties. Section 9.6 says
+       so.
+     - Section 9.6.
+   * - D0P-8
+     - The 70 um return bus comes from the lower band, not from the
+       narrower die, and scaling by distance also shrinks the cells' fixed
+       delays, so the 6 and 1 ps gains are upper bounds.
+     - minor
+     - Section 12.1.2 says so and keeps the 20 ps reserve.
+     - Paths by class of D0 (``runs/layout_d0.rst``).
+   * - D0P-9
+     - The south pins' mean step is 0.223 um, not 0.21. Section 9.2 gave the
+       channel pitch as 47.4 um, leaving out the halos (49.4 um). The south
+       row ends 8.1 um from the keep-out, against the 14 um of section 9.2,
+       which section 9.6 did not replace.
+     - minor
+     - Corrected in sections 9.2 and 9.6.
+     - Section 9.6.

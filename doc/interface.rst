@@ -18,10 +18,11 @@ clocked separately, reads status and counters and issues commands.
 Everything below is seen at the ports of ``kmb``. Unit names and internal
 structure are in the specification.
 
-Revision C0 is the same block for the 1.2 GHz speed grade, with ``clk`` at
-833 ps. Its ports, formats, registers, reset behaviour and cycle counts are
-those of release B1 in every respect described here, the revision field
-included (``8'hB1``), so wherever this document names B1 it holds for C0 too.
+Revisions C0 and D0 are the same block for the 1.2 GHz speed grade, with
+``clk`` at 833 ps, D0 in a smaller die. Their ports, formats, registers,
+reset behaviour and cycle counts are those of release B1 in every respect
+described here but the revision field, so wherever this document names B1 it
+holds for C0 and D0 too.
 The ports' external delays are absolute figures, the same for every release
 (integration notes, section 6).
 
@@ -37,7 +38,7 @@ the last column.
    ==================  =====  =====  ==========  ================================================
    Port                Dir    Width  Clock       Function
    ==================  =====  =====  ==========  ================================================
-   ``clk``             in     1      --          Core clock, 937 ps (833 ps in C0)
+   ``clk``             in     1      --          Core clock, 937 ps (833 ps in C0 and D0)
    ``rst_n``           in     1      async       Core reset, active low
    ``s_vox_tvalid``    in     1      clk         Voxel beat valid
    ``s_vox_tready``    out    1      clk         Voxel beat accepted
@@ -271,9 +272,20 @@ of the ``addr`` field.
    ``05``   ``RECORDS``   RO      core          Records that have left
    =======  ============  ======  ============  ==========================================
 
-The revision is ``8'hA0`` in release A0 and ``8'hB1`` in release B1 and
-revision C0, whose registers behave as B1's. The
-``STATUS`` bits are given in the following table.
+The revision field of each revision is given in the following table.
+
+.. table:: Revision field
+
+   ========  ============
+   Release   ``ID`` 7:0
+   ========  ============
+   A0        ``8'hA0``
+   B1        ``8'hB1``
+   C0        ``8'hC0``
+   D0        ``8'hD0``
+   ========  ============
+
+The ``STATUS`` bits are given in the following table.
 
 .. table:: STATUS
 

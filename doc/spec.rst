@@ -596,7 +596,7 @@ channels as the following table gives.
 Which set stands in the middle channel is free, because every set is searched
 in turn. The pins of a middle-channel SRAM reach their slice in the next
 channel over two macro widths. Neighbouring channel centres are about
-2 x 16.72 + 14 = 47.4 um apart, and this hop is part of the role multiplexer
+2 x 16.72 + 16 = 49.4 um apart, and this hop is part of the role multiplexer
 line of the bank-step budget (section 12.1).
 
 Tap cells are placed at a fixed step along each row, with alternate rows
@@ -634,7 +634,7 @@ to east.
 ------------
 
 The chip's process monitor takes a 30 x 30 um square at the south-east corner
-of the core. It carries a placement blockage and a routing blockage on M1 to
+of the die. It carries a placement blockage and a routing blockage on M1 to
 M4, and no rails are drawn in it. Straps on M5 and above may cross it.
 
 9.5 Pins
@@ -658,6 +658,115 @@ The SRAMs block M1 to M4 over their whole area, so the M4 pins on the west
 edge must stand between the two rows. The pins on M5 may stand over an SRAM,
 but the clock, reset and test pins are kept clear of the row so that their
 wires drop to the cells without a detour.
+
+9.6 Revision D0
+---------------
+
+Revision D0 has C0's function and clock in a 3:2 die of at most 22,866 um2,
+85% of A0's 26,901.8 um2. The die steps as A0's does, 0.81 um in width and
+0.54 um in height, so a die of n steps has 0.4374 n^2 um2 and the largest
+allowed is 228 steps. The outline is given in the following table, with the
+netlist of D0, which differs from C0's only in its revision ties, as its
+floorplan stage reads it.
+
+.. table:: Outline of D0
+
+   ===============================  ================  ==========================================
+   Item                             Value             Derivation
+   ===============================  ================  ==========================================
+   Die                              184.68 x 123.12   228 steps, 22,737.8 um2 (84.5% of A0's)
+   Core                             182.52 x 120.96   Die less 1.08 um a side, 22,077.6 um2
+   Cells with scan flops counted    5,524.1 um2       Synthesized D0 netlist
+   SRAMs                            8,426.9 um2       12 x 16.72 x 42.0 um
+   Starting utilization             63.19%            (5,524.1 + 8,426.9) / 22,077.6
+   Keep-out inside the core         836.4 um2         28.92 x 28.92 um
+   Free area                        12,814.3 um2      Core less the SRAMs and the keep-out
+   Cell density at the start        43.1%             5,524.1 / 12,814.3 (A0: 32.6%)
+   Cell density after repair        46.7%             With C0's growth of 8.3%, synthesis to
+                                                      routed cells (5,522.9 to 5,982.8 um2)
+   ===============================  ================  ==========================================
+
+The SRAMs stand in two rows of six, as in A0 (section 9.2), with the same
+banks, sets, orientations and pairs. The keep-out is the 30 x 30 um square at
+the die's south-east corner, as the floorplan draws it and the floorplan
+check reads it, so it starts at 184.68 - 30 = 154.68 um. A row of A0 is
+148.4 um long. With A0's 16 um channels the south row would end at 150.45 um
+with its halo and leave 4.2 um for the clock, reset and test pins and their
+wires. The channels of D0 are therefore 15.0 um between the macros, 13.05 um
+of rows inside the halos, and the south row ends 8.1 um west of the keep-out
+instead of A0's 14 um. A row is 6 x 16.72 + 3 x 15.0 = 145.3 um long
+(145.46 um with the macros on the site grid) and ends at 146.54 um.
+
+The 14 um rule of section 9.2 is not needed for taps. The floorplan gives
+the tap cell as the end cap too (``tapcell -endcap_master``), so every row
+has a tap at each end whatever its width, as every channel row of the placed
+A0 shows, and the early sign-off run checks the taps of every row. What the
+channel's width sets is the room for wires across its mouth, 965 M5 tracks
+at 0.048 um less the power straps, and for the SRAM-facing cells.
+
+The band between the rows is 120.96 - 2 x 42.0 - 2 x 1.0 = 34.96 um high
+(34.91 um with the rows on the M4 track grid), against A0's 45.71 um. The
+placed C0 kept the contexts and the slices' arbiters together in the middle
+of its band, and its channels held 5% to 48% of cells, mostly hold and
+repair buffers (``runs/layout_d0.rst``, section 2). The bank step depends on
+that. Every context reads and requests all four banks, whose channels stand
+at the corners of the SRAM rows, so a context or arbiter in a channel is up
+to 134 um from another bank and would need more than cycle 2 allows. D0
+therefore keeps every context and the bank slices in the band, and moves the
+other units out of it. The top levels and the map writer go to the east
+column, next to the band's east end and the map output pins. Most of the
+radix sort goes to the channels, since it writes every SRAM and has 194 ps
+to spare in LVT (section 12.1.1). The regions and the cells that each is
+planned to hold are given in the following table. Unit areas are C0's
+synthesized areas with scan flops counted (a factor of 1.108 on each unit).
+Channel areas count only the rows inside the halos.
+
+.. table:: Regions of D0
+
+   ==============================  ==========  ===========================================  =========  =======
+   Region                          Area (um2)  Planned cells                                Cells      Density
+                                                                                            (um2)
+   ==============================  ==========  ===========================================  =========  =======
+   Centre band, west of the        5,113       24 contexts 1,994, bank slices 417, 30%      3,361      66%
+   row end                                     of ``radix_sort`` 470, voxel input and
+                                               encoders 271, probe generator 129,
+                                               retire 80
+   Pin channels, six, rows         3,289       70% of ``radix_sort`` 1,098, SRAM hold       1,298      39%
+                                               buffers and return-bus drivers about 200
+   East column, band and north     3,319       Top levels 569, ``map_writer`` 344,          1,059      32%
+                                               ``ring_node`` 146
+   Strip beside the keep-out       206         Clock, reset and test pins' cells            --         --
+   Halos and edges                 887         None                                         --         --
+   ==============================  ==========  ===========================================  =========  =======
+
+The band is the region to watch, since with every unit of A0's plan it
+would hold 4,955 um2 (78%) before repair. The placer gets a target density
+of 70% and no fences at first, and each floorplan is judged
+at placement by the measured density of each region
+(``flow/region_report.py``) and by the distances of the bank step's paths
+against those of the budget (section 12.1.2). Soft guides for the sort and
+the map writer follow if the placer does not move them.
+
+The pins keep A0's edges and their order along each edge, and are spread
+over D0's span of the edge as the following table gives. Two tracks a pin
+are set aside and the rest of the span is shared in proportion to the pins'
+places in A0.
+
+.. table:: Pin spans of D0
+
+   ========================  =====  =====  ================  ==========
+   Interface                 Edge   Pins   Span (um)         Mean step
+   ========================  =====  =====  ================  ==========
+   Voxel input               west   75     46.10 to 77.02    0.42 um
+   Map output                east   75     46.10 to 77.02    0.42 um
+   Register ring             north  72     148.54 to 180.68  0.45 um
+   Clock, reset and test     south  24     148.54 to 153.68  0.22 um
+   ========================  =====  =====  ================  ==========
+
+The south pins stand in the 7.14 um strip between the south row's halo and
+the keep-out, 1 um from each, and their M5 wires run north through it to the
+band. The power grid, taps, spare cells, scan chains and clock tree are
+built as for A0 and C0.
 
 10 Power Grid
 =============
@@ -999,6 +1108,45 @@ Their external delay is 40% of the period, and the core reset's bound is the
 other 60%, 499.8 ps at 833 ps, where A0's worst reset path would keep
 +31.3 ps (``runs/budget_a0.rst``).
 
+12.1.2 Revision D0 at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+D0 runs C0's netlist at C0's period, so its budget is C0's (section 12.1.1)
+with the wire stages taken to D0's distances. The distances of the routed C0
+and those planned for D0 are given in the following table. The return bus
+runs from an SRAM row to the contexts in the band, which is 10.8 um lower in
+D0, and the request wire from a context to its bank slice, both in the band.
+The role multiplexer's hop is one channel pitch, 2 x 16.72 + 15.0 = 48.4 um
+in D0 against 49.4 um in C0. The wire stages are scaled by distance from
+C0's budget, which counts the SLVT buffer of the return bus, so the gains
+are upper bounds: only part of each stage is wire.
+
+.. table:: Wire stages of the bank step, C0 and D0
+
+   ====================================  =========  =====  =========  =====
+   Stage                                 C0 (um)    C0     D0 (um)    D0
+                                                    (ps)              (ps)
+   ====================================  =========  =====  =========  =====
+   Read multiplexer, from the SRAM pin   74         68     74         68
+   Return bus, one buffer                78         58     70         52
+   Request wire, one inverter            29         --     27         --
+   Role multiplexer, one channel pitch   49.4       48     48.4       47
+   ====================================  =========  =====  =========  =====
+
+Cycle 1 of D0 thus has 791 - 6 = 785 ps of 833 in its budget, and cycle 2
+keeps C0's 826 ps less 1 ps. The gain is small against the risk that D0's
+density brings: a placement at 63% starting utilization moves more cells in
+legalization and detours more wires than one at 53%. The reserve of 20 ps
+therefore stays in every class. Two levers are kept in hand for D0. The
+return bus's buffers are placed in the channel mouths, so that the bus
+crosses the band's edge once on M5 or M6 and not through the crowded rows.
+The SRAMs' clock pins launch 52.6 ps after the capture flop of C0's worst
+cycle 1 path (38.7 ps net of pessimism removal), while cycle 2 kept 10.6 ps
+more slack than cycle 1 (``runs/layout_c0.rst``, section 7). An earlier SRAM
+clock moves time from cycle 2 to cycle 1 and adds hold margin at the SRAM
+inputs, and is used only where a path report shows cycle 1 as the limit and
+cycle 2 with time to give.
+
 12.2 Ports
 ----------
 
@@ -1199,11 +1347,12 @@ less time. Each SRAM is taken at 3.375 mW for the drop, the specification's
 C0's sources are B1's, as ``make b1-sources`` makes them, with
 ``c0/rtl.patch`` applied on top. The patch removes the tie
 ``u_overflow_flag_tie``, which B1 keeps unloaded only because it changes
-metal alone, so every cell of C0 serves the function. C0 holds its eight
-revision ties for a later metal-only respin and no other hook. Its revision
-field reads ``8'hB1``, because its registers behave as B1's. A0's ``rtl/``
-and scripts are unchanged, and A0's flow rebuilds the DEF of release 1.0
-bit for bit.
+metal alone, so every cell of C0 serves the function, and sets the revision
+ties to ``8'hC0``. C0 holds its eight revision ties for a later metal-only
+respin and no other hook. Its bench is B1's with ``c0/tb.patch``, which sets
+only the revision that the ``ID`` register must read. A0's ``rtl/`` and
+scripts are unchanged, and A0's flow rebuilds the DEF of release 1.0 bit for
+bit.
 
 The constraints ``constraints/func_c0.sdc`` and ``shift_c0.sdc`` set the
 period to 833 ps, the bound of the core reset to 60% of it and the bound of

@@ -38,10 +38,18 @@ $(NETLIST_RECORD): $(NETLIST) ;
 STAGE_LOG      ?= build/stages.log
 STAGE_SETTINGS  = netlist=$(NETLIST) sdc=$(SDC_FUNC) settings=$(LAYOUT_SETTINGS) pins=$(PIN_REFERENCE_DEF) order=$(PIN_ORDER_DEF)
 
+# A layout folder holds one design. A make that names it with another
+# netlist, constraints or settings stops, instead of building that design
+# over it.
 # $(1) files whose content the stage reads
 define stage_inputs
 	@mkdir -p $(@D)
 	@{ $(call record,input,$(1)); echo "setting $(STAGE_SETTINGS)"; } > $@.$(MAKE_ID)
+	@if [ -f $@ ] && ! diff <(grep '^setting ' $@) <(grep '^setting ' $@.$(MAKE_ID)) > /dev/null; then \
+	  rm -f $@.$(MAKE_ID); \
+	  echo "$(@D) holds a layout of other settings: $$(grep '^setting ' $@)"; \
+	  echo "remove the folder to lay out $(STAGE_SETTINGS) in it"; exit 1; \
+	fi
 	$(update_stamp)
 endef
 

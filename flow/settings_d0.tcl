@@ -22,6 +22,14 @@ set held_tie_patterns {u_ring_node.u_revision_tie_*}
 set held_tie_count    8
 
 # -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+# The band holds the contexts and slices at up to 70% with the rest spread
+# into the channels and the east column.
+set place_density  0.70
+
+# -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
 
