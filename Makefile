@@ -202,8 +202,8 @@ eq-fails: $(SYNTH_DIR)/kmb.v
 
 PROOF_DIR := build/proof
 
-.PHONY: proofs proof-vox-in proof-vox-in-fails proof-b1-flag proof-b1-flag-fails
-proofs: proof-vox-in proof-vox-in-fails proof-b1-flag proof-b1-flag-fails
+.PHONY: proofs proof-vox-in proof-vox-in-fails proof-b1-flag proof-b1-flag-fails proof-bank-arb proof-bank-arb-fails
+proofs: proof-vox-in proof-vox-in-fails proof-b1-flag proof-b1-flag-fails proof-bank-arb proof-bank-arb-fails
 
 proof-vox-in: | build-folder
 	@mkdir -p $(PROOF_DIR)
@@ -236,6 +236,26 @@ proof-b1-flag-fails: b1-sources
 	@cd $(PROOF_DIR)/flag_bad_b1/tb && if sby -f overflow_flag_proof.sby -d ../run prove > ../sby.log 2>&1; then \
 	  echo "the proof passed with the clear first, where it must fail"; exit 1; \
 	else grep -m1 -E 'BMC failed|Assert failed|DONE \(FAIL' ../sby.log || { echo "no assertion failed"; exit 1; }; echo "the proof failed with the clear first, as it must"; fi
+
+proof-bank-arb: | build-folder
+	@rm -rf $(PROOF_DIR)/bank_arb && mkdir -p $(PROOF_DIR)/bank_arb
+	cd tb && sby -f bank_arb_proof.sby -d $(abspath $(PROOF_DIR))/bank_arb/prove prove
+	cd tb && sby -f bank_arb_proof.sby -d $(abspath $(PROOF_DIR))/bank_arb/cover cover
+
+# The proof must fail on sign-off's mutant 6, bit 0 of bank 2's round-robin
+# mask held at 0 in the subtraction that picks the first context after the
+# last grant.
+proof-bank-arb-fails: | build-folder
+	@rm -rf $(PROOF_DIR)/bank_arb_bad && mkdir -p $(PROOF_DIR)/bank_arb_bad/rtl $(PROOF_DIR)/bank_arb_bad/tb
+	@cp rtl/kmb_pkg.sv rtl/sram_256x64.sv $(PROOF_DIR)/bank_arb_bad/rtl/
+	@cp tb/bank_arb_proof.sv tb/bank_arb_proof.sby $(PROOF_DIR)/bank_arb_bad/tb/
+	@sed "s/~(eligible_after - 1.b1)/~(((BANK == 2) ? {eligible_after[NUM_CONTEXTS-1:1], 1'b0} : eligible_after) - 1'b1)/" \
+	  rtl/bank_slice.sv > $(PROOF_DIR)/bank_arb_bad/rtl/bank_slice.sv
+	@test "$$(diff rtl/bank_slice.sv $(PROOF_DIR)/bank_arb_bad/rtl/bank_slice.sv | grep -c '^> .*BANK == 2')" = 1 || \
+	  { echo "the mask subtraction was not found"; exit 1; }
+	@cd $(PROOF_DIR)/bank_arb_bad/tb && if sby -f bank_arb_proof.sby -d ../run prove > ../sby.log 2>&1; then \
+	  echo "the proof passed on mutant 6, where it must fail"; exit 1; \
+	else grep -m1 'Assert failed' ../sby.log || { echo "no assertion failed"; exit 1; }; echo "the proof failed on mutant 6, as it must"; fi
 
 # -----------------------------------------------------------------------------
 # Constraints before routing

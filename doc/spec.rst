@@ -277,7 +277,11 @@ requests one bank at a time with ``req_valid``, ``req_bank`` and ``req_addr``.
 The arbiter grants one request a cycle. ``probe_gen`` has the first claim. The
 contexts are served round robin, starting after the last context granted. A
 request for the word that was granted in the previous cycle is not eligible,
-because that word is already on its way to the return bus.
+because that word is already on its way to the return bus. A request that
+stays eligible is granted within 2 x ``NUM_CONTEXTS`` cycles (48 at 24
+contexts), counting the cycle in which it is raised, because each other
+context is granted at most once before it and ``probe_gen`` never claims a
+bank in two consecutive cycles.
 
 The return bus of each bank carries ``ret_valid``, ``ret_addr`` (the 8-bit
 word address) and ``ret_data`` (64 bits) in the cycle after a grant. Every

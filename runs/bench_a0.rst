@@ -206,8 +206,9 @@ directed test was tried on a copy of the RTL with the mutant: a one-voxel tile
 right after a core reset and again on an idle block, compared from the input
 ``tlast`` to the output ``tlast``. Both took 479 cycles on the RTL and on the
 mutant, so the delay of context 0 did not reach the tile's end. The test was
-not kept. Mutant 6 stays a survivor. An assertion on the arbiter's grant
-cannot stand in the sign-off bench, which must not reach inside the design.
+not kept. Mutant 6 stays a survivor of the sign-off bench. An assertion on
+the arbiter's grant cannot stand there, because the bench must not reach
+inside the design, so the grant is checked by the proof of section 4.5.
 
 4.4 Proof of the Voxel Input's Hold
 -----------------------------------
@@ -234,7 +235,92 @@ given in the following table.
 The proof covers ``vox_in`` alone. That ``radix_sort`` keeps the protocol of
 the harness is read from its specification and was not proved.
 
-4.5 Time and Gaps
+4.5 Proof of the Bank Arbiter
+-----------------------------
+
+The proof ``tb/bank_arb_proof.sby`` checks the search arbiter of one
+``bank_slice`` at 24 contexts, placed as bank 2, the copy that mutant 6
+changes. Reset, claims, requests and the sort port are free inputs, except
+for two rules of the requesters, which are taken as assumptions:
+
+1. A context holds its request, with the same address, until its word is on
+   the return bus (specification, section 5.3).
+2. ``probe_gen`` never claims the bank in two consecutive cycles, because it
+   takes each word from the bus in the cycle after its claim (specification,
+   sections 5.3 and 5.5).
+
+A request is waiting while its word is not on the return bus. The bound of
+assertion (b) is the one that section 5.3 of the specification now gives.
+Before a waiting context is granted, each other context is granted at most
+once, and with a claim in every other cycle that takes at most
+2 x ``NUM_CONTEXTS`` cycles. The assertions are given in the following table.
+
+.. table:: Assertions of the arbiter proof
+
+   ==============  ==========================================================
+   Assertion       Content
+   ==============  ==========================================================
+   (a) Lone        With exactly one context requesting and no claim, that
+   request         request is granted when it is waiting, in the cycle in
+                   which it is raised and in every later one, and is not
+                   granted when its word is on the bus
+   (b) Bound       A waiting request is granted by its 48th cycle, counting
+                   the cycle in which it is raised
+   Grants          At most one grant, only to a waiting request, and none in
+                   a cycle with a claim
+   Return bus      In the cycle after a grant or a claim, ``ret_valid`` is 1
+                   and ``ret_addr`` is the granted or claimed word
+   Induction aids  The round-robin mask holds the contexts above the last
+                   grant. For a waiting context, the cycles waited plus twice
+                   the contexts between the last grant and it, plus two, less
+                   one after a claim, stay within 48
+   ==============  ==========================================================
+
+The SRAM model is left empty, because the arbiter never reads the data, so
+``ret_data`` and the role multiplexers are not checked. A cover task reaches a
+request of context 0 that is granted in its 48th cycle, at step 50, so the
+bound is exact and the two rules allow that case.
+
+``make proof-bank-arb`` runs the proof and the cover into
+``build/proof/bank_arb``, and ``make proof-bank-arb-fails`` applies mutant 6 to
+a copy of the RTL in ``build/proof/bank_arb_bad`` and must see an assertion
+fail. Both are part of ``make proofs``. The results of one run of the two
+targets are given in the following table.
+
+.. table:: Proof of the arbiter
+
+   ==========================  ===============================================
+   Input                       Result
+   ==========================  ===============================================
+   ``rtl/bank_slice.sv``       PASS, k-induction, depth 4, 121 s
+   The same, cover task        Reached at step 50, 10 s
+   The same with mutant 6      FAIL, assertion (a) at step 1, 11 s
+   ==========================  ===============================================
+
+The verdict lines on the RTL and on mutant 6 were:
+
+::
+
+   SBY 23:34:15 [/work/main/build/proof/bank_arb/prove] summary: successful proof by k-induction.
+   SBY 23:34:15 [/work/main/build/proof/bank_arb/prove] DONE (PASS, rc=0)
+   SBY 23:34:37 [../run] engine_0.basecase: ##   0:00:01  Assert failed in bank_arb_proof:
+     bank_arb_proof.sv:165.7-165.33 (_witness_.check_671)
+   the proof failed on mutant 6, as it must
+
+The trace of mutant 6 is the case of section 4.3: in the first cycle after
+reset, context 0 requests alone with the mask all ones, and no grant is made.
+Assertion (b) was seen to fail once on another copy, whose arbiter grants the
+lowest eligible context without the round robin. A bounded check of depth 52,
+with the induction aid on the count left out, failed (b) at step 48. That
+copy was not kept. The two targets took 145 s, and the whole ``make proofs``
+153 s in the next run, with at most two solver processes at a time.
+
+Sign-off's mutant figure stays at 96.7% (29 of 30), because sign-off's mutant
+run judges each mutant by its own bench alone, which mutant 6 still survives.
+The two rules of the requesters are read from the specification and from
+``search_ctx`` and ``probe_gen``, and were not proved on those units.
+
+4.6 Time and Gaps
 -----------------
 
 ``signoff run signoff/kmb.toml --only lock,design,bench`` passed all twelve
@@ -253,4 +339,5 @@ The following were not checked. Gate-level runs of the new runs, which the
 sign-off gate check makes on the next netlist, were not made here. The
 same-cycle meeting of an overflow event and a clear cannot be seen at the
 ports in either release, and is covered for B1 only by the proof in
-``runs/bench_b1.rst``. Mutant 6 has no test.
+``runs/bench_b1.rst``. Mutant 6 has no test in the sign-off bench, and only
+the proof of section 4.5 catches it.
