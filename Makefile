@@ -95,7 +95,7 @@ endef
 
 .PHONY: FORCE build-folder commands
 commands:
-	@echo $(firstword $(SYNTH_CMD)) $(firstword $(PNR_CMD)) $(firstword $(SIM_CMD)) $(firstword $(EQ_CMD)) sta signoff sby yices-smt2 patch
+	@echo $(firstword $(SYNTH_CMD)) $(firstword $(PNR_CMD)) $(firstword $(SIM_CMD)) $(firstword $(EQ_CMD)) sta signoff sby yices-smt2 patch flock
 
 .SECONDARY:
 .DELETE_ON_ERROR:

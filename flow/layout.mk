@@ -85,6 +85,7 @@ $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_place.inputs
 layout_picture: $(LAYOUT_DIR)/3_place.odb flow/picture.tcl
 	LAYOUT_DEF=$(LAYOUT_DIR)/3_place.def LAYOUT_PICTURE=$(LAYOUT_PICTURE) \
 	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit flow/picture.tcl
+	convert $(LAYOUT_PICTURE) -resize 75% -colors 64 PNG8:$(LAYOUT_PICTURE)
 
 floorplan_check: $(LAYOUT_DIR)/3_place.odb
 	CHECK_DEF=$(LAYOUT_DIR)/3_place.def $(CHECK_TOOL) -exit checks/floorplan_check.tcl
