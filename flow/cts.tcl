@@ -307,6 +307,17 @@ for {set chain 0} {$chain < $scan_chains_clk} {incr chain} {
 }
 lappend chains $scan_chain_ring $ring_order
 
+# Loads of a net, ports left out
+proc load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 # Head net after the scan input's buffer, and the pin that takes the last QN
 proc chain_ends {chain} {
   set block [ord::get_db_block]
@@ -342,8 +353,12 @@ proc chain_ends {chain} {
         set input $iterm
       }
     }
+    # Repair can hang functional loads on a buffer of the last QN. The walk
+    # stops below such a buffer, so that only the chain's own cells move to
+    # the new last flop.
     set source [clock_driver [$input getNet]]
-    if {$source ne "" && [string match SDFH* [[[$source getInst] getMaster] getName]]} {
+    if {$source ne "" && ([string match SDFH* [[[$source getInst] getMaster] getName]] ||
+                          [load_count [$input getNet]] > 1)} {
       set tail $input
     }
     set net [$input getNet]
@@ -403,14 +418,8 @@ while {[llength $freed] > 0} {
   if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
     continue
   }
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
   set driver [clock_driver $net]
-  if {$loads > 0 || $driver eq "" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
+  if {[load_count $net] > 0 || $driver eq "" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
     continue
   }
   set cell [$driver getInst]
