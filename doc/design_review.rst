@@ -445,6 +445,49 @@ The findings are listed in the following table.
      - ``make path-stages`` on A0 (``runs/budget_a0.rst``) and on the routed
        C0, whose worst class is cycle 1 of the bank step at +33.3 ps
        (``runs/layout_c0.rst``); ``make path-stages-fails``.
+   * - R11-1
+     - The release 1.1 run made B1's ECO stage run twice. The check phase
+       reached B1's spare-gate check through a make inside a make, and B1's
+       reference netlist was made by a rule that always ran, so the stage ran
+       again after sign-off and overwrote the GDS that sign-off had judged.
+     - major
+     - Every layout stage, the ECO stage and the source copies are redone
+       only when the content of what they read changes, by a stamp of
+       checksums that is rewritten only on a change. ``make signoff`` records
+       the checksums of the files each sign-off judges and checks them after
+       the project's checks, logs every stage that runs and fails if one ran
+       twice. A layout folder refuses a make with other settings.
+     - The release 1.2 run lists the stages that ran, each once
+       (``runs/release_1_2.rst``). A0 rebuilt with the new rules gave release
+       1.0's DEF.
+   * - R11-2
+     - C0's revision field read ``8'hB1``, so software and production test
+       could not tell C0 from B1 through the ring.
+     - major
+     - C0's revision ties read ``8'hC0`` (``c0/rtl.patch``) and D0's
+       ``8'hD0`` (``d0/rtl.patch``). Each bench patch sets only the revision
+       that the ``ID`` register must read. C0 was laid out and signed off
+       again in A0's die with A0's pins.
+     - ``make function-c0`` and ``function-d0`` in CI; C0's sign-off
+       (``runs/layout_c0.rst``, run 5) and the release 1.2 run.
+   * - R11-3
+     - Mutant 6, bit 0 of bank 2's round-robin mask after reset, survived
+       every release with no test, because record order is free at the ports.
+     - minor
+     - A proof of the bank arbiter (``tb/bank_arb_proof.sby``): a lone
+       request is granted in the cycle in which it is raised, and a waiting
+       request within 2 x ``NUM_CONTEXTS`` cycles (section 5.3). It runs in
+       ``make proofs`` and CI. Sign-off's mutant figure is unchanged, since
+       its bench cannot see the mutant.
+     - ``make proof-bank-arb`` passes by induction, and
+       ``make proof-bank-arb-fails`` fails on mutant 6
+       (``runs/bench_a0.rst``, section 4.5).
+   * - R11-4
+     - The README gave 767 s for CI while the last clean CI run took 648 s.
+     - minor
+     - Every figure of the README names the run that made it, and the CI
+       figure is the latest clean run's.
+     - README and ``runs/ci_d0.rst``.
    * - D0P-1
      - The plan put 12 contexts and the bank slices in the SRAM channels. A
        context in the south-west channel is 133.9 um from the north-east

@@ -17,9 +17,10 @@ different node number at each copy. The strap must not change while
 ``ring_rst_n`` is high.
 
 The block holds twelve ``fakeram_256x64`` SRAMs and, in release A0, 39,532
-placed cells besides them, taps and fill (40,960 in revision C0). Its die is a 3:2 rectangle of
-200.88 x 133.92 um, fixed at RTL freeze from the synthesized area
-(specification, section 9.1.1). These and the other figures of A0 in these
+placed cells besides them, taps and fill (41,043 in revision C0 and 40,243
+in revision D0). Its die is a 3:2 rectangle of 200.88 x 133.92 um, fixed at
+RTL freeze from the synthesized area (specification, section 9.1.1), and
+184.68 x 123.12 um in D0 (section 9.6). These and the other figures of A0 in these
 notes come from its sign-off run after the closure review
 (``runs/signoff_a0.rst``, section 6) unless another run is named. Ports,
 formats and registers are specified in the interface document, and the
@@ -28,37 +29,41 @@ structure behind them in the specification.
 2 Releases
 ==========
 
-Three revisions are delivered. A0 is the released design. B1 is its
+Four revisions are delivered. A0 is the released design. B1 is its
 metal-only respin, made with spare cells on A0's routed database, so both
 have the same outline, pins, placement, clock tree and layers below M1.
 C0 is a new tapeout of B1's function for the 1.2 GHz speed grade, with
 ``clk`` at 833 ps, in A0's die and with every signal pin at A0's place. A
-parent that is built for one revision takes another without a change of
-floorplan, and a parent for C0 must meet its faster clock. The differences
-are given in the following table.
+parent that is built for A0, B1 or C0 takes another of them without a change
+of floorplan, and a parent for C0 must meet its faster clock. D0 is C0's
+function and clock in a die 15% smaller, with every signal pin on A0's edge
+and in A0's order along it, so a parent's wiring to the block keeps its
+order but its pin places change (section 7). The differences are given in
+the following table.
 
 .. table:: Differences between the releases
 
-   ===============================  ==========================  ==========================  ==========================
-   Item                             Release A0                  Release B1                  Revision C0
-   ===============================  ==========================  ==========================  ==========================
-   ``clk``                          937 ps                      937 ps                      833 ps
-   Hit test                         Key equal                   Key equal and entry valid   As B1
-   Probe of an empty far corner,    Record with ``in_row`` 0    No record                   As B1
+   ===============================  ==========================  ==========================  ====================  ======================
+   Item                             Release A0                  Release B1                  Revision C0           Revision D0
+   ===============================  ==========================  ==========================  ====================  ======================
+   ``clk``                          937 ps                      937 ps                      833 ps                833 ps
+   Hit test                         Key equal                   Key equal and entry valid   As B1                 As B1
+   Probe of an empty far corner,    Record with ``in_row`` 0    No record                   As B1                 As B1
    tile of fewer than 2,048 voxels  (erratum)
-   ``STATUS`` bit 1                 Always 0 (erratum)          Sticky overflow flag        As B1
-   Revision field of ``ID``         ``8'hA0``                   ``8'hB1``                   ``8'hB1``
-   Layout                           Released database           A0's, spare cells rewired   Own, all layers
-   ===============================  ==========================  ==========================  ==========================
+   ``STATUS`` bit 1                 Always 0 (erratum)          Sticky overflow flag        As B1                 As B1
+   Revision field of ``ID``         ``8'hA0``                   ``8'hB1``                   ``8'hC0``             ``8'hD0``
+   Die                              200.88 x 133.92 um          As A0                       As A0                 184.68 x 123.12 um
+   Layout                           Released database           A0's, spare cells rewired   Own, all layers       Own, all layers
+   ===============================  ==========================  ==========================  ====================  ======================
 
 The hit test and the far corner are specified in the interface, section 4.4,
 and the overflow flag in section 6.3. B1 uses eight spare cells and routes 23
 nets again, with no cell added, removed, moved or resized, and the XOR of the
 layers below M1 against A0 is empty (``runs/eco_b1.rst``). Software reads the
 release from the revision field, so one gather engine and one driver can serve
-all three. C0 reads as B1, since its ports and registers behave as B1's; the
-accelerator's speed grade tells the two apart. C0 was laid out and signed off
-at 833 ps on its own (``runs/layout_c0.rst``).
+all four. C0 and D0 behave as B1 in every other respect. Each was laid out
+and signed off at 833 ps on its own (``runs/layout_c0.rst``,
+``runs/layout_d0.rst``).
 
 A gather engine for A0 must drop a record whose input voxel, the centre's
 coordinates plus the record's offset, is the far corner (127, 127, 63) when
@@ -197,9 +202,15 @@ the west edge between the two SRAM rows, the map pins on the east edge above
 the keep-out, the ring pins on the north edge at its east end, and the clock,
 reset and test pins on the south edge west of the keep-out. Every signal pin
 touches the die edge. The exact pin positions are those of the block's LEF
-and routed DEF, and they are the same in all three revisions. C0's floorplan copies them
-from A0's, and its sign-off holds them and their order against A0's routed
-DEF.
+and routed DEF, and they are the same in A0, B1 and C0. C0's floorplan copies
+them from A0's, and its sign-off holds them and their order against A0's
+routed DEF. D0 keeps every pin's edge, layer and shape and the pins' order
+along each edge, and spreads them over its own edges: the voxel and map pins
+from 46.10 to 77.02 um up the west and east edges, the ring pins from 148.54
+to 180.68 um along the north edge, and the clock, reset and test pins from
+148.54 to 153.68 um along the south edge, between the south SRAM row and the
+keep-out (specification, section 9.6). D0's sign-off holds the order against
+A0's routed DEF.
 
 A 30 x 30 um square at the south-east corner of the block is kept free for
 the chip's process monitor. It holds no cells, no rails and no routing on
@@ -243,10 +254,13 @@ standard cells therefore draw about 16 mA of the 130.5 mA. Twice the
 workload's cell power would raise the current by an eighth, and the drop by
 about as much if it follows the current, which the 17% above the measured
 drop still covers. B1 changes the wiring of eight spare cells and not the
-grid, so its drop is taken as A0's. C0 draws 92.7 mW and drops 0.96% (6.02
+grid, so its drop is taken as A0's. C0 draws 93.2 mW and drops 0.96% (6.02
 mV), with its SRAMs at 3.375 mW each, the 3 mW scaled to 1.2 GHz, and its
 share is 7.04 mV (1.12%), which leaves 8.71 mV (1.38%) to the accelerator's
-grid (specification, section 14.3). The block's figure was measured with
+grid (specification, section 14.3). D0 draws 92.7 mW and drops 1.04%
+(6.53 mV) in its smaller grid, so its share is 7.64 mV (1.21%), which leaves
+8.11 mV (1.29%) to the accelerator's grid (specification, section 15.3).
+The block's figure was measured with
 every M7 strap at the supply, so the accelerator's 1.5% must hold at every
 strap, the vias from its grid into M7 included. All figures of power and drop
 are estimates, because the SRAM has only a typical view.
@@ -263,7 +277,7 @@ the following table.
    =========  ===========  =============  ==========================================
    Mode       ``scan_en``  ``test_mode``  Clocks
    =========  ===========  =============  ==========================================
-   ``func``   0            0              ``clk`` 937 ps (C0 833 ps), ``ring_clk`` 10 ns
+   ``func``   0            0              ``clk`` 937 ps (C0, D0 833), ``ring_clk`` 10 ns
    ``shift``  1            1              Both 10 ns
    =========  ===========  =============  ==========================================
 
@@ -277,7 +291,9 @@ shift check of the same run. The ECO of B1 rewires the data input of one
 spare flop for the overflow flag, and the project's chain check found the
 same chains in B1, that flop included (``runs/views_b1.rst``). C0 has
 chains of its own, 786 to 793 flops on ``clk`` and 188 on ``ring_clk``,
-7,318 scan flops with its 76 spare flops (``runs/layout_c0.rst``).
+7,318 scan flops with its 76 spare flops (``runs/layout_c0.rst``), and D0
+784 to 791 flops on ``clk`` and 188 on ``ring_clk``
+(``runs/layout_d0.rst``).
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n``
 and ``ring_rst_n`` reset their domains directly from the pins. The clock
@@ -294,8 +310,9 @@ the same.
 
 The views of each release are made from its routed database by
 ``make views LAYOUT_DIR=FOLDER`` and gathered in ``FOLDER/views``, where
-``FOLDER`` is ``build/layout`` for A0, ``build/b1/layout`` for B1 and
-``build/c0/layout`` for C0 (``make c0-views``, with C0's constraints). The
+``FOLDER`` is ``build/layout`` for A0, ``build/b1/layout`` for B1,
+``build/c0/layout`` for C0 (``make c0-views``, with C0's constraints) and
+``build/d0/layout`` for D0 (``make d0-views``). The
 make target refuses a database whose stage record disagrees with its files,
 and it builds no layout stage. The files are given in the following table.
 
@@ -331,7 +348,8 @@ stays obstructed, so the opening shows no room where the block has a wire.
 The ``VDD`` and ``VSS`` straps on M7 are open for the accelerator's vias. The
 read-back of the LEF, its metal against the routed database, and a parent
 routed to every pin are recorded in ``runs/views_a0.rst``,
-``runs/views_b1.rst`` and, for C0, ``runs/layout_c0.rst``.
+``runs/views_b1.rst`` and, for C0 and D0, ``runs/layout_c0.rst`` and
+``runs/layout_d0.rst``.
 
 Each SDC holds its mode's constraints as the timer read them on the routed
 database, written out with numbers and with no file sourced. The port delays
@@ -382,5 +400,6 @@ SRAM, power and drop rest on the SRAM's typical-only view and are estimates.
                                                                                                             ``views_b1``
    ============================  =================  ==========================  ==========================  ======================
 
-The planned and measured figures of revision C0 are those of the
-specification, section 14.4, from ``runs/layout_c0.rst``.
+The planned and measured figures of revisions C0 and D0 are those of the
+specification, sections 14.4 and 15.4, from ``runs/layout_c0.rst`` and
+``runs/layout_d0.rst``.

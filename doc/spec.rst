@@ -1377,9 +1377,11 @@ C0's budget at 833 ps is derived from A0's measured stages in section
 12.1.1. It counts on the Vt mix, with the bank step at two cycles and no
 change of the microarchitecture. The timing repair of the layout flow met
 every path class of C0 without a change of the RTL. The worst path of each
-class in the routed C0 is given in ``runs/layout_c0.rst``, section 7. Cycle 1
-of the bank step sets C0's worst slack, as the budget foresaw, and cycle 2
-kept more than its budget's 7 ps beyond the reserve.
+class in the routed C0 of run 4 is given in ``runs/layout_c0.rst``, section
+7. Cycle 1 of the bank step set that run's worst slack, as the budget
+foresaw, and cycle 2 kept more than its budget's 7 ps beyond the reserve.
+With the revision ties at ``8'hC0`` (run 5) the worst path is the
+``m_map_tready`` port path, at +35.2 ps.
 
 14.3 Static Drop
 ----------------
@@ -1396,35 +1398,127 @@ integration notes, section 8.
    ====================================  ================  ==========================================
    Limit of the whole path, each rail    15.75 mV (2.5%)   2.5% of 0.63 V
    Block's drop                          6.02 mV (0.96%)   Sign-off of C0, M7 pins held at the supply
-   Block's current                       147.2 mA          92.7 mW at 0.63 V, workload test
+   Block's current                       147.9 mA          93.2 mW at 0.63 V, workload test
    Block's share                         7.04 mV (1.12%)   Measured drop with 17% above it
    Accelerator grid's share              8.71 mV (1.38%)   Limit less the block's share
    ====================================  ================  ==========================================
 
 The figures rest on the SRAM's typical-only view and are estimates
-(``runs/layout_c0.rst``, section 6).
+(``runs/layout_c0.rst``, section 9).
 
 14.4 Figures
 ------------
 
 The main figures of C0 are given in the following table, from its sign-off
-run and project checks (``runs/layout_c0.rst``, section 6), beside A0's from
-the release run (``runs/release_1_1.rst``). Figures on paths through the
-SRAM, power and drop are estimates.
+run and project checks with the revision ties at ``8'hC0``
+(``runs/layout_c0.rst``, section 9), beside A0's from the release run
+(``runs/release_1_1.rst``). Figures on paths through the SRAM, power and
+drop are estimates.
 
 .. table:: Figures of C0
 
    ================================  ====================  =====================
    Figure                            C0                    A0, for comparison
    ================================  ====================  =====================
-   Setup slack, ``func``, SS         +33.3 ps at 833 ps    +34.8 ps at 937 ps
-   Hold slack, FF                    +15.0 ps              +14.1 ps
-   Placed cells                      40,960                39,532
-   Hold buffers                      508                   316
-   SLVT, LVT share of cells          8.53%, 18.79%         7.92%, 16.22%
-   Power, workload at SS             92.7 mW               82.2 mW
+   Setup slack, ``func``, SS         +35.2 ps at 833 ps    +34.8 ps at 937 ps
+   Hold slack, FF                    +14.8 ps              +14.1 ps
+   Placed cells                      41,043                39,532
+   Hold buffers                      388                   316
+   SLVT, LVT share of cells          11.96%, 19.16%        7.92%, 16.22%
+   Power, workload at SS             93.2 mW               82.2 mW
    Static drop at SS                 0.96% (6.02 mV)       0.85% (5.37 mV)
-   Clock skew, port skew             20.4 ps, 5.9 ps       19.6 ps, 6.7 ps
+   Clock skew, port skew             18.5 ps, 6.5 ps       19.6 ps, 6.7 ps
    Tile time, cycles a probe         6,972, 1.008          6,974, 1.007
    ================================  ====================  =====================
 
+
+15 Revision D0
+==============
+
+Revision D0 is C0's function and clock in a die 15% smaller than A0's, for
+an accelerator that places the block anew. It is a new tapeout on all
+layers. Its outline, rows and regions are derived in section 9.6 and its
+bank-step budget in section 12.1.2. Every other target stands as for C0,
+and the twelve SRAMs, 24 contexts and the bank step of two cycles stay.
+
+15.1 Sources and Constraints
+----------------------------
+
+D0's sources are C0's with ``d0/rtl.patch``, which sets the revision ties
+to ``8'hD0``, and its bench is C0's with ``d0/tb.patch``, which sets only
+the revision that the ``ID`` register must read. Its constraints,
+``constraints/func_d0.sdc`` and ``shift_d0.sdc``, are C0's. Its layout
+settings, ``flow/settings_d0.tcl``, give the die by its step count, the
+channel width, the gap to the keep-out, the pin spans' margin and a
+placement density of 70%, and hold the revision ties and the ring's reset
+and strap buffers as C0's do. The floorplan places A0's pins in A0's order
+along each edge of D0's outline, and the floorplan check and the sign-off
+configuration, ``signoff/kmb_d0.toml``, hold that order against A0. D0 has
+its own spare cells, scan chains, reordered after the clock tree, power grid
+and hold repair.
+
+15.2 Floorplan and Timing
+-------------------------
+
+The first floorplan of section 9.6 closed at 833 ps, so the die of 184.68 x
+123.12 um (22,737.8 um2) stands as D0's (``runs/layout_d0.rst``). The placer
+kept the band under the plan's 75% (57% to 64% in its four columns after
+placement) and no channel above 50%, with no fence or guide. It moved the map
+writer and the ring node to the east column, as planned, but kept the top
+levels and the sort in the band, where the plan had them in the east column
+and the channels. Cycle 1 of the bank step sets D0's worst setup slack,
++37.9 ps at SS, from the SRAM of bank 0, set 0, to a select register of
+context 23. The return bus's layers and the SRAMs' clock skew, which section
+12.1.2 kept in hand, were not used.
+
+15.3 Static Drop
+----------------
+
+D0's grid is A0's, drawn over a smaller core, and its drop and share of the
+2.5% limit are derived in the following table, as C0's are in section 14.3.
+
+.. table:: Static drop of D0, SS
+
+   ====================================  ================  ==========================================
+   Item                                  Value             Derivation
+   ====================================  ================  ==========================================
+   Limit of the whole path, each rail    15.75 mV (2.5%)   2.5% of 0.63 V
+   Block's drop                          6.53 mV (1.04%)   Sign-off of D0, M7 pins held at the supply
+   Block's current                       147.1 mA          92.7 mW at 0.63 V, workload test
+   Block's share                         7.64 mV (1.21%)   Measured drop with 17% above it
+   Accelerator grid's share              8.11 mV (1.29%)   Limit less the block's share
+   ====================================  ================  ==========================================
+
+The figures rest on the SRAM's typical-only view and are estimates
+(``runs/layout_d0.rst``, section 5).
+
+15.4 Figures
+------------
+
+The main figures of D0 are given in the following table, from its sign-off
+run and project checks (``runs/layout_d0.rst``, run 2), beside C0's
+(``runs/layout_c0.rst``, run 5). Figures on paths through the SRAM, power and
+drop are estimates.
+
+.. table:: Figures of D0
+
+   ================================  ======================  ======================
+   Figure                            D0                      C0, for comparison
+   ================================  ======================  ======================
+   Die area                          22,737.8 um2            26,901.8 um2
+   Starting utilization              63.19%                  53.28%
+   Setup slack, ``func``, SS         +37.9 ps at 833 ps      +35.2 ps at 833 ps
+   Hold slack, FF                    +7.9 ps                 +14.8 ps
+   Placed cells                      40,243                  41,043
+   Hold buffers                      463                     388
+   SLVT, LVT share of cells          13.91%, 18.11%          11.96%, 19.16%
+   Spare cells, farthest cell        1.95%, 22.28 um         2.53%, 21.70 um
+   Power, workload at SS             92.7 mW                 93.2 mW
+   Static drop at SS                 1.04% (6.53 mV)         0.96% (6.02 mV)
+   Clock skew, port skew             16.9 ps, 6.7 ps         18.5 ps, 6.5 ps
+   Tile time, cycles a probe         6,972, 1.008            6,972, 1.008
+   ================================  ======================  ======================
+
+D0's hold slack at FF is on the scan input of chain 6, whose first flop
+stands in the band, 88 um of Manhattan distance from its pin. It is the smallest of the four
+revisions and is listed as a weakness.

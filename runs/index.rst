@@ -11,8 +11,9 @@ given in the following table. WNS and TNS are setup figures at SS and hold is
 the worst hold slack at FF, all in ps. They come from sign-off where a
 sign-off run is named, else from the flow's own timing. Overflow is the
 global router's, DRC count the detailed router's violations unless the
-drc check is named, and area the design area with the SRAMs. The runs of
-revision C0 are timed at 833 ps, the others at 937 ps.
+drc check is named, and area the design area with the SRAMs, or the die
+area where so named. The runs of revisions C0 and D0 are timed at 833 ps,
+the others at 937 ps.
 
 .. table:: Runs
 
@@ -42,4 +43,9 @@ revision C0 are timed at 833 ps, the others at 937 ps.
    release_1_1, A0              release run, PASS      34.8     0        14.1   0         0 (drc)     14,419
    release_1_1, B1              release run, PASS      34.8     0        14.1   0         0 (drc)     14,419
    release_1_1, C0              release run, PASS      33.3     0        15.0   0         0 (drc)     14,524
+   layout_c0, run 5             full sign-off, PASS    35.2     0        14.8   0         0 (drc)     n/a
+   layout_d0, run 0             1_floorplan, stopped   n/a      n/a      n/a    n/a       n/a         n/a
+   layout_d0, run 1             5_1_grt, flow          22.4     0        15.0   0         n/a         n/a
+   layout_d0, run 1             full sign-off, FAIL    36.2     0        14.8   0         0 (drc)     22,738 die
+   layout_d0, run 2             full sign-off, PASS    37.9     0        7.9    0         0 (drc)     22,738 die
    ===========================  =====================  =======  =======  =====  ========  ==========  =============

@@ -34,16 +34,32 @@ kmb_b1,wire_length_um,311988
 kmb_c0,bench_cycles,43593
 kmb_c0,bench_cycles_per_probe,1.008
 kmb_c0,bench_tile_cycles,6972
-kmb_c0,cell_area_um2,5982.8
+kmb_c0,cell_area_um2,5984.96
 kmb_c0,core_area_um2,26183.3
 kmb_c0,die_area_um2,26901.8
-kmb_c0,excepted_endpoints,8182
+kmb_c0,excepted_endpoints,8188
 kmb_c0,exceptions,12
-kmb_c0,hold_slack_ns,0.015028
+kmb_c0,hold_slack_ns,0.014804
 kmb_c0,max_delays_ns,6.8328
 kmb_c0,period_ns,0.833
-kmb_c0,power_mw,92.7121
-kmb_c0,setup_slack_ns,0.03327
-kmb_c0,synth_cells,34728
-kmb_c0,timed_endpoints,31172
-kmb_c0,wire_length_um,332424
+kmb_c0,power_mw,93.1643
+kmb_c0,setup_slack_ns,0.035167
+kmb_c0,synth_cells,34946
+kmb_c0,timed_endpoints,31174
+kmb_c0,wire_length_um,327869
+kmb_d0,bench_cycles,43593
+kmb_d0,bench_cycles_per_probe,1.008
+kmb_d0,bench_tile_cycles,6972
+kmb_d0,cell_area_um2,5908.5
+kmb_d0,core_area_um2,22077.6
+kmb_d0,die_area_um2,22737.8
+kmb_d0,excepted_endpoints,8182
+kmb_d0,exceptions,12
+kmb_d0,hold_slack_ns,0.007912
+kmb_d0,max_delays_ns,6.8328
+kmb_d0,period_ns,0.833
+kmb_d0,power_mw,92.7017
+kmb_d0,setup_slack_ns,0.037934
+kmb_d0,synth_cells,34854
+kmb_d0,timed_endpoints,31136
+kmb_d0,wire_length_um,316300

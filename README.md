@@ -10,10 +10,14 @@ The block is hardened flat in ASAP7 at 1.067 GHz with twelve 256x64 SRAMs.
 Release A0 is the database that masks go out from, and release B1 is its
 metal-only respin with two fixes made from spare cells. Revision C0 is a new
 tapeout of B1's function at 1.2 GHz (833 ps) in A0's die, with A0's pins.
+Revision D0 is C0's function at 833 ps in a die 15% smaller, 184.68 x
+123.12 um, with A0's pins in A0's order along each edge.
 
 ![Routed A0 layout](runs/layout_routed.png)
 
-The routed C0 is pictured in [runs/layout_c0_routed.png](runs/layout_c0_routed.png).
+The routed C0 and D0 are pictured in
+[runs/layout_c0_routed.png](runs/layout_c0_routed.png) and
+[runs/layout_d0_routed.png](runs/layout_d0_routed.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, formats and
 registers are in [doc/interface.rst](doc/interface.rst), the review of the
@@ -24,15 +28,12 @@ and the notes for chip integration in
 
 ## Status
 
-Release 1.1 is signed off. `make signoff THREADS=8 SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--release`
-ran from a clean checkout of commit ddfeddb with an empty build folder. It
-rebuilt A0, built B1 from A0's routed database by the ECO stage, built C0,
-and gave `SIGNOFF PASS` on all three (`signoff run --release` on
-`signoff/kmb.toml`, `signoff/kmb_b1.toml` and `signoff/kmb_c0.toml`), with
-every project check passing on all three and an empty XOR of the layers
-below M1 between A0 and B1 (`runs/release_1_1.rst`). A0's and B1's final
-DEFs equal those of release 1.0. Every figure below comes from that run.
-Later commits changed documents and run records only.
+Release 1.1 is signed off: `make signoff` from a clean checkout of commit
+ddfeddb gave `SIGNOFF PASS` on A0, B1 and C0 (`runs/release_1_1.rst`). Since
+then C0's revision field reads `8'hC0`, and revision D0 was laid out and
+signed off in the smaller die. Release 1.2, with all four, is run by
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout and
+recorded in `runs/release_1_2.rst`.
 
 A0 is the RTL of commit 5a77037. The RTL was frozen at 1a2ffdb and changed
 once after the A0 closure review (the status snapshot under a core reset and
@@ -40,59 +41,67 @@ the overflow flag's tie, review rows A0C-1 to A0C-6). B1 is A0 with the two
 patches of `eco/`: a hit needs the entry's valid flag, and a sticky overflow
 flag reads in `STATUS` bit 1. It uses eight spare cells and changes no cell,
 place or layer below M1. C0 is B1's RTL with `c0/rtl.patch`, which removes
-the tie that B1 keeps unloaded, laid out at 833 ps with its own settings
-(`flow/settings_c0.tcl`). The timing repair of the flow met every path class
-at 833 ps, so C0 has no change of the microarchitecture
-(`runs/layout_c0.rst`).
+the tie that B1 keeps unloaded and sets the revision ties to `8'hC0`, laid
+out at 833 ps with its own settings (`flow/settings_c0.tcl`). D0 is C0's RTL
+with `d0/rtl.patch`, which sets the revision ties to `8'hD0`, in the
+floorplan of the specification, section 9.6 (`flow/settings_d0.tcl`). The
+timing repair of the flow met every path class of C0 and D0 at 833 ps, so
+neither has a change of the microarchitecture (`runs/layout_c0.rst`,
+`runs/layout_d0.rst`).
 
-The targets of the specification against the measured results of the three
+The targets of the specification against the measured results of the four
 revisions are given below. Each figure names the run record under `runs/`
-that gave it. B1 shares A0's placement, clock tree and base layers, so the
-figures that only those set are A0's in both columns. C0 is timed at 833 ps,
-A0 and B1 at 937 ps.
+that gave it: `release_1_1` for A0 and B1 (their final DEFs are release
+1.0's, and the layout flow rebuilds them bit for bit), `layout_c0` run 5
+for C0 and `layout_d0` run 2 for D0. B1 shares A0's placement, clock tree
+and base layers, so the figures that only those set are A0's in both
+columns. C0 and D0 are timed at 833 ps, A0 and B1 at 937 ps.
 
-| Target | Specification | A0 | B1 | C0 | Run |
+| Target | Specification | A0 | B1 | C0 | D0 |
 |---|---|---|---|---|---|
-| Setup, func, SS | slack >= 0 | +34.8 ps at 937 ps | +34.8 ps at 937 ps | +33.3 ps at 833 ps | `release_1_1` |
-| Hold, func and shift, FF | slack >= 0 | +14.1 ps | +14.1 ps | +15.0 ps | `release_1_1` |
-| Setup, shift, SS (10 ns) | slack >= 0 | +676.6 ps | +676.6 ps | +573.4 ps | `release_1_1` |
-| Tile time, 256-voxel tiles | <= 16,000 x 16/24 = 10,667 cycles | 6,974 cycles | 6,974 cycles | 6,972 cycles | `release_1_1` |
-| Cycles per searched probe | <= 2.0 x 16/24 = 1.333 | 1.007 | 1.007 | 1.008 | `release_1_1` |
-| Placed cells | estimated at about 50,000; the measured size is stated (specification, section 2.1) | 39,532 | 39,532 | 40,960 | `release_1_1`, `layout_c0` |
-| SLVT share | <= 32% of cells | 7.92% | 7.92% | 8.53% | `release_1_1` |
-| Outline, starting utilization | 3:2, 53%, die 26,900 to 26,903 um2 | 200.88 x 133.92 um, 53.13% | same die | same die, 53.24% | `release_1_1` |
-| Keep-out, pin edges, layers | 30 x 30 um SE, edges, M1 to M7 | met | met | met, A0's pins and order | `release_1_1` |
-| Spare cells | about 2%, every cell within 25 um | 2.62%, farthest 20.54 um | the same, 8 of them used | 2.53%, farthest 20.56 um | `release_1_1` |
-| Spare gates of the respin | under 30 | | 8 | | `eco_b1`, `release_1_1` |
-| Frozen against A0 | B1: placement, clock tree, base layers, outline, pins, pin order; C0: outline, pins, pin order | | 0 added, moved, removed, resized; 23 nets rerouted | kept | `release_1_1` |
-| XOR of the layers below M1 | empty | | empty, 17 layers | | `eco_b1`, `release_1_1` |
-| Clock skew, port registers | 5% of period or 30 ps | 19.6 ps, 6.7 ps | 19.6 ps, 6.8 ps | 20.4 ps, 5.9 ps | `release_1_1` |
-| Routing overflow, router and DRC violations | 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | `release_1_1` |
-| Static IR drop, 3 mW a SRAM (3.375 mW in C0) | <= 2.5% a rail | 0.85% at SS | 0.85% at SS | 0.96% at SS | `release_1_1` |
-| Coverage, lines and branches | >= 90% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | `release_1_1` |
-| Mutants, all and control | >= 85%, 70% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | `release_1_1` |
-| CI, clean clone | about 20 minutes | | | | `ci_parallel`: 767 s |
+| Setup, func, SS | slack >= 0 | +34.8 ps at 937 ps | +34.8 ps at 937 ps | +35.2 ps at 833 ps | +37.9 ps at 833 ps |
+| Hold, func and shift, FF | slack >= 0 | +14.1 ps | +14.1 ps | +14.8 ps | +7.9 ps |
+| Setup, shift, SS (10 ns) | slack >= 0 | +676.6 ps | +676.6 ps | +594.5 ps | +593.8 ps |
+| Tile time, 256-voxel tiles | <= 16,000 x 16/24 = 10,667 cycles | 6,974 cycles | 6,974 cycles | 6,972 cycles | 6,972 cycles |
+| Cycles per searched probe | <= 2.0 x 16/24 = 1.333 | 1.007 | 1.007 | 1.008 | 1.008 |
+| Die area | A0, B1, C0: 26,900 to 26,903 um2; D0: at most 22,866 um2, 3:2 | 26,901.8 um2 (200.88 x 133.92 um) | same die | same die | 22,737.8 um2 (184.68 x 123.12 um) |
+| Starting utilization | 53% (A0); D0 near 62% | 53.13% | same | 53.28% | 63.19% |
+| Placed cells | estimated at about 50,000; the measured size is stated (specification, section 2.1) | 39,532 | 39,532 | 41,043 | 40,243 |
+| SLVT share | <= 32% of cells | 7.92% | 7.92% | 11.96% | 13.91% |
+| Keep-out, pin edges, layers | 30 x 30 um SE, edges, M1 to M7 | met | met | met, A0's pins | met, A0's pin order |
+| Spare cells | about 2%, every cell within 25 um | 2.62%, farthest 20.54 um | the same, 8 of them used | 2.53%, farthest 21.70 um | 1.95%, farthest 22.28 um |
+| Spare gates of the respin | under 30 | | 8 | | |
+| Frozen against A0 | B1: placement, clock tree, base layers, outline, pins, pin order; C0: outline, pins, pin order; D0: pin order | | 0 added, moved, removed, resized; 23 nets rerouted | kept | kept |
+| XOR of the layers below M1 | empty | | empty, 17 layers | | |
+| Clock skew, port registers | 5% of period or 30 ps | 19.6 ps, 6.7 ps | 19.6 ps, 6.8 ps | 18.5 ps, 6.5 ps | 16.9 ps, 6.7 ps |
+| Routing overflow, router and DRC violations | 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| Static IR drop, 3 mW a SRAM (3.375 mW in C0 and D0) | <= 2.5% a rail | 0.85% at SS | 0.85% at SS | 0.96% at SS | 1.04% at SS |
+| Coverage, lines and branches | >= 90% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% |
+| Mutants, all and control | >= 85%, 70% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% |
+| Revision field (`ID` 7:0) | one a revision | `8'hA0` | `8'hB1` | `8'hC0` | `8'hD0` |
+| CI, clean clone | about 20 minutes | 937 s for 33 steps (`ci_d0`) | | | |
 
 Every figure on a path through an SRAM, and power and drop, rest on the
-SRAM's typical-only view and are estimates. The DRC deck ran on 59 of the
-die's 294 windows in each sign-off run, and LVS traces metal to the pins
-with the SRAMs as black boxes. The sign-off records quote the worst setup
-path of each mode at SS and the worst hold path at FF
+SRAM's typical-only view and are estimates. The DRC deck ran on a sample of
+each die's windows (59 of 294 for A0's die, 50 of 247 for D0's), and LVS
+traces metal to the pins with the SRAMs as black boxes. The sign-off records
+quote the worst setup path of each mode at SS and the worst hold path at FF
 (`runs/signoff_a0.rst`, `runs/eco_b1.rst`, `runs/layout_c0.rst`,
-`runs/release_1_1.rst`).
+`runs/layout_d0.rst`).
 
 Still open: mutant 6 (a bit of a bank arbiter's round-robin mask after reset)
-survives the bench in all three revisions and is listed with the test that
-was tried (`runs/bench_a0.rst`). Mutant 107 survives and is proved unable to
-act (`tb/vox_in_proof.sby`). B1's set and clear of the overflow flag in one
-cycle cannot be seen at the ports and rests on a proof (`make proofs`). The
-project's equivalence tool gives no answer on B1's routed netlist, which the
-sign-off command's equivalence and RTL checks prove (`runs/eco_b1.rst`).
-Hold at FF has 14.1 ps of margin in A0 and B1 and 15.0 ps in C0. C0's
-revision field reads `8'hB1`, as its registers behave as B1's, so software
-cannot tell C0 from B1 through the ring. The placed size is 39,532 cells
-against the plan's estimate of about 50,000, which the specification now
-replaces with the measured size (section 2.1).
+survives sign-off's bench in all revisions, since record order is free at
+the ports; a proof of the bank arbiter catches it (`make proofs`,
+`runs/bench_a0.rst` section 4.5), and sign-off's mutant figure does not
+count the proof. Mutant 107 survives and is proved unable to act
+(`tb/vox_in_proof.sby`). B1's set and clear of the overflow flag in one
+cycle cannot be seen at the ports and rests on a proof. The project's
+equivalence tool gives no answer on B1's routed netlist, which the sign-off
+command's equivalence and RTL checks prove (`runs/eco_b1.rst`), and it runs
+on the placed netlists only. Hold at FF has 14.1 ps of margin in A0 and B1,
+14.8 ps in C0 and 7.9 ps in D0, on a scan input's path. The placed size is
+about 40,000 cells against the plan's estimate of about 50,000, which the
+specification replaces with the measured size (section 2.1).
 
 ## Building
 
@@ -109,17 +118,18 @@ empty folder or a link to one.
 | `make b1-sources` | The sources with the patches of `eco/` applied, in `build/b1/src/` |
 | `make b1-eco` | Release B1 by the ECO stage on A0's routed database, in `build/b1/layout/` |
 | `make b1-xor` | The XOR of every layer below M1 between the A0 and B1 GDS |
-| `make c0-sources` | B1's sources with `c0/rtl.patch` applied, in `build/c0/src/` |
-| `make c0-final` | Synthesis and layout of C0 at 833 ps to GDS, in `build/c0/` |
-| `make c0-checks` | The project's own checks on the routed C0 |
-| `make c0-signoff` | The sign-off command on `signoff/kmb_c0.toml` and the project's checks on C0 |
-| `make handoff` | GDS, LEF, Liberty of both modes at SS, TT and FF, SDC, netlist and SPEF of the three revisions, in `views/` under each layout folder |
+| `make c0-sources`, `make d0-sources` | B1's sources with the patches of `c0/` applied, in `build/c0/src/`, and those with the patches of `d0/` on top, in `build/d0/src/` |
+| `make c0-final`, `make d0-final` | Synthesis and layout of C0 or D0 at 833 ps to GDS, in `build/c0/` or `build/d0/` |
+| `make c0-checks`, `make d0-checks` | The project's own checks on the routed C0 or D0 |
+| `make c0-signoff`, `make d0-signoff` | The sign-off command on `signoff/kmb_c0.toml` or `kmb_d0.toml` and the project's checks |
+| `make region-report` | Placed density by floorplan region, repair buffers and the return bus of a layout (`LAYOUT_DIR`, `REGION_STAGE`) |
+| `make handoff` | GDS, LEF, Liberty of both modes at SS, TT and FF, SDC, netlist and SPEF of the four revisions, in `views/` under each layout folder |
 | `make path-stages` | The worst path of each timing class broken into stages (`flow/path_stages.tcl`) |
 | `make ci` | The continuous-integration checks (below) |
 | `make final-checks` | The project's own checks on the routed A0 |
 | `make b1-checks` | The project's own checks on the routed B1, and the spare gates it used |
-| `make proofs` | Proofs of the voxel input's hold and of B1's overflow flag, and their failing inputs |
-| `make signoff` | A0 to GDS, B1 from it, C0 to GDS, the three sign-offs side by side, their worst-path excerpts, and then for each revision the project's checks, the hand-off views with their read-back and the failing inputs of both, and B1's XOR; `SIGNOFF_FLAGS=--release` for a release, which starts from an empty `build/` |
+| `make proofs` | Proofs of the voxel input's hold, of B1's overflow flag and of the bank arbiter's grants, and their failing inputs |
+| `make signoff` | A0 to GDS with B1 from it, side by side with C0 and D0 to GDS, the four sign-offs side by side, their worst-path excerpts, and then for each revision the project's checks, the hand-off views with their read-back and the failing inputs of both, and B1's XOR; it checks that the files that sign-off judged are unchanged after the checks and lists the stages that ran, each of which must run once; `SIGNOFF_FLAGS=--release` for a release, which starts from an empty `build/` |
 
 `THREADS` sets the thread count of every tool (4 unless given). The signed-off
 databases were built with `THREADS=8`, and a layout repeats only at the same
@@ -130,15 +140,16 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs `signoff run signoff/kmb.toml --only lock,design,bench,coverage`,
-the same for B1 and C0 with `--only lock,design,bench`, the mutant check, the
-proofs, synthesis with its constraint check, the layout flow through
+the same for B1, C0 and D0 with `--only lock,design,bench`, the mutant check,
+the proofs, synthesis with its constraint check, the layout flow through
 placement with the floorplan check, the project's scan, Vt, spare, reset and
 hook checks and their failing inputs, equivalence of the placed netlist with
-the RTL, and `signoff run --early` on the placed DEF, and for C0 its
-synthesis, placement, floorplan check against A0's die and pins, equivalence
-and early sign-off. The steps run side by side in five lanes of 4, 4, 4, 2
-and 1 cores, each in its own folder, and a clean clone took 767 s
-(`runs/ci_parallel.rst`). `make ci` sets each step's thread count itself.
+the RTL, and `signoff run --early` on the placed DEF, and for C0 and D0 their
+synthesis, placement, floorplan check against A0's pins (C0 also A0's die),
+equivalence and early sign-off. The steps run side by side in six lanes of
+4, 4, 4, 2, 1 and 1 cores, each in its own folder. The latest clean clone,
+of commit 2a20266, took 937 s for 33 steps (`runs/ci_d0.rst`). `make ci`
+sets each step's thread count itself.
 
 ## Layout of the repository
 
@@ -146,13 +157,13 @@ and 1 cores, each in its own folder, and a clean clone took 767 s
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module a file |
 | `model/` | Reference model, with the release switch, and the bank-occupancy estimate |
-| `tb/`, `tests/cases/` | Self-checking testbench, its directed inputs and two proofs |
+| `tb/`, `tests/cases/` | Self-checking testbench, its directed inputs and three proofs |
 | `eco/` | The RTL and testbench changes of release B1 as patches, and B1's design description |
-| `c0/` | The RTL change of revision C0 over B1, and C0's design description |
-| `constraints/` | Constraints by mode (`func.sdc`, `shift.sdc`, and C0's `func_c0.sdc`, `shift_c0.sdc`) |
+| `c0/`, `d0/` | The RTL and testbench changes of revisions C0 (over B1) and D0 (over C0) as patches, and their design descriptions |
+| `constraints/` | Constraints by mode (`func.sdc`, `shift.sdc`, and those of C0 and D0) |
 | `flow/` | Floorplan, power grid, placement, clock tree, routing, ECO and hand-off scripts |
 | `checks/` | The project's own checks of the layout, scan, reset, base layers and views |
-| `signoff/` | Sign-off configurations of A0, B1 and C0 and the locked limits |
+| `signoff/` | Sign-off configurations of A0, B1, C0 and D0 and the locked limits |
 | `tools/` | Everything that names the design tools |
 | `doc/` | Specification, interface, review and integration notes |
 | `runs/` | Run records, the run table and layout pictures |
