@@ -74,9 +74,9 @@ set classes {
   cycle1_address "Bank step cycle 1, return address and arrival to the contexts"
   cycle2_sram    "Bank step cycle 2, context request to the SRAM inputs"
   cycle2_bus     "Bank step cycle 2, word on the bus to the SRAM inputs"
-  cycle2_arbiter "Bank step cycle 2, to the arbiter and return-address registers"
-  top_levels     "Top levels, to their registers"
-  sort           "Radix sort, to its registers"
+  cycle2_arbiter "Bank step cycle 2, registers to the arbiter and return-address registers"
+  top_levels     "Top levels, registers to their registers"
+  sort           "Radix sort, registers to its registers"
   sort_sram      "Radix sort, its registers to the SRAM inputs"
   vox_in         "Voxel input ports to registers"
   vox_ready      "Registers to s_vox_tready"
@@ -251,13 +251,13 @@ proc class_arguments {class} {
       return [list -from [register_pins bank clock_pins] -to [sram_pins data]]
     }
     cycle2_arbiter {
-      return [list -to [register_pins bank data_pins]]
+      return [list -from [all_registers -clock_pins] -to [register_pins bank data_pins]]
     }
     top_levels {
-      return [list -to [register_pins top_levels data_pins]]
+      return [list -from [all_registers -clock_pins] -to [register_pins top_levels data_pins]]
     }
     sort {
-      return [list -to [register_pins sort data_pins]]
+      return [list -from [all_registers -clock_pins] -to [register_pins sort data_pins]]
     }
     sort_sram {
       return [list -from [register_pins sort clock_pins] -to [sram_pins data]]
