@@ -1151,6 +1151,44 @@ clock moves time from cycle 2 to cycle 1 and adds hold margin at the SRAM
 inputs, and is used only where a path report shows cycle 1 as the limit and
 cycle 2 with time to give.
 
+The routed D0's worst paths of the two cycles were broken into stages with
+sign-off's SS parasitics (``make path-stages``, ``runs/layout_d0.rst``,
+section 5). They are given in the following table beside the budget. The
+return bus of cycle 1 crossed 113 um from the SRAM pin to the context, with
+one repair buffer, and cost 114.3 ps with the read multiplexer, against 120
+ps budgeted for both. The context's select and compare took 347.1 ps in ten
+cells, more than the 315 ps of the budget, and its setup 32.8 ps, since the
+capture flop stayed RVT. Cycle 2's request took 143.5 ps, the slice with its
+repair cells and the role multiplexer 474.4 ps, and the hold buffer with its
+wire 78.6 ps.
+
+.. table:: Bank step of the routed D0 at 833 ps (ps)
+
+   =====  ============================================  ======  =====
+   Cycle  Stage                                         Budget  D0
+   =====  ============================================  ======  =====
+   1      SRAM clock to ``rd_out``                      240     239.8
+   1      Read multiplexer and return bus, 113 um       120     114.3
+   1      Half select and key compare, 10 cells         315     347.1
+   1      Setup of the context register                 22      32.8
+   1      Skew, net of pessimism removal                38      31.1
+   1      Uncertainty                                   30      30.0
+   1      Slack                                         68      37.9
+   2      Clock to QN, next index, request wire         138     143.5
+   2      Test against the bus word, arbiter, grant,    476     474.4
+          address and role multiplexers
+   2      SRAM hold buffer                              88      78.6
+   2      SRAM setup                                    50      50.0
+   2      Skew, net of pessimism removal                23      11.5
+   2      Uncertainty                                   30      30.0
+   2      Slack                                         28      45.0
+   =====  ============================================  ======  =====
+
+Cycle 1 kept 17.9 ps of the 20 ps reserve, and cycle 2 more than its budget.
+Every other class kept more than cycle 1: the arbiter state +56.2 ps, the top
+levels +38.6 ps, the sort +63.7 ps and the ``m_map_tready`` port path +50.1
+ps.
+
 12.2 Ports
 ----------
 

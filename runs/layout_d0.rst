@@ -241,6 +241,39 @@ failed as it must. The routed design has 463 hold buffers, 2,840 repair
 buffers and 3,127 restructured gates, and its return bus 433 buffers, 329 of
 them in the band's two east columns (``build/d0/layout/6_final_regions.txt``).
 
+``make path-stages`` broke the worst path of each class into stages on run
+2 with sign-off's SS parasitics (``LAYOUT_DIR=build/d0/layout
+SDC_FUNC=constraints/func_d0.sdc
+STAGES_SPEF=build/signoff/kmb_d0/parasitics/SS.spef``) and ended with PASS.
+Its first try stopped with::
+
+   path stages: FAIL cycle2_arbiter: no capture edge in the timing report of the path from rst_n
+
+In D0 the worst path to the arbiter's registers, and to the sort's, starts
+at ``rst_n``, whose bound is a ``set_max_delay`` with no capture edge. The
+classes of registers now start at registers, as their names say. The worst
+path of each class is given in the following table, and the stages of the
+two cycles in the specification, section 12.1.2.
+
+.. table:: Worst path of each class of D0 at SS, 833 ps (ps)
+
+   ========================  ======  ======================================================
+   Class                     Slack   Path
+   ========================  ======  ======================================================
+   Cycle 1, read data        +37.9   SRAM of bank 0, set 0, to ``g_ctx[23]`` ``select_q[3]``
+   Cycle 1, return address   +72.0   ``g_ctx[19]`` ``select_q[7]`` to ``step_q[2]``
+   Cycle 2, context request  +45.0   ``g_ctx[2]`` ``index_q[5]`` to bank 0, set 2,
+                                     ``addr_in[6]``
+   Cycle 2, word on the bus  +52.0   bank 3 ``ret_valid_q`` to bank 3, set 1, ``addr_in[0]``
+   Cycle 2, arbiter state    +56.2   bank 2 ``ret_addr_q[7]`` to ``after_last_q[19]``
+   Top levels                +38.6   ``u_probe_gen.dx_q[0]`` to ``s1_cand_row_q[1]``
+   Radix sort                +63.7   ``pass_q[0]`` to ``scan_sum_q[11]``
+   Radix sort to the SRAMs   +123.7  ``search_set_q[1]`` to bank 2, set 0, ``addr_in[1]``
+   Voxel input               +64.9   ``s_vox_tvalid`` to ``u_vox_in.ready_q``
+   ``m_map_tready``          +50.1   ``m_map_tready`` to ``u_map_writer.fill[4]``
+   Map outputs               +119.6  ``out_record_q[18]`` to ``m_map_tdata[18]``
+   ========================  ======  ======================================================
+
 D0 met 22,866 um2 at 833 ps with the first floorplan, so the second and third
 floorplans that the plan allowed for were not needed. No RTL change was
 made.
