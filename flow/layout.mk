@@ -153,6 +153,16 @@ routed_picture: $(LAYOUT_DIR)/6_final.def flow/picture.tcl
 	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit flow/picture.tcl
 	convert $(ROUTED_PICTURE) -resize 75% -colors 64 PNG8:$(ROUTED_PICTURE)
 
+# Routing congestion of OpenROAD's global route of the clock-tree stage's DEF,
+# read as it stands, so that no layout stage is rebuilt.
+CONGESTION_PICTURE ?= runs/layout_congestion.png
+
+.PHONY: congestion_picture
+congestion_picture: flow/congestion_picture.tcl
+	CONGESTION_DEF=$(LAYOUT_DIR)/4_cts.def CONGESTION_PICTURE=$(CONGESTION_PICTURE) \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit flow/congestion_picture.tcl
+	convert $(CONGESTION_PICTURE) -resize 75% -colors 64 PNG8:$(CONGESTION_PICTURE)
+
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------

@@ -50,7 +50,7 @@ rev_layout = LAYOUT_DIR=$($(1)_LAYOUT_DIR) NETLIST=$($(1)_SYNTH_DIR)/kmb.v \
 # Targets of each revision
 rev_targets = $(foreach rev,$(REVISIONS),$(rev)-$(1))
 
-.PHONY: $(foreach step,sources synth floorplan pdn place cts grt route final picture placed-picture \
+.PHONY: $(foreach step,sources synth floorplan pdn place cts grt route final picture placed-picture congestion-picture \
           floorplan-check floorplan-check-fails eq early checks signoff views views-check-fails, \
           $(call rev_targets,$(step))) function-c0 function-d0
 
@@ -105,6 +105,10 @@ $(call rev_targets,picture): %-picture: %-final
 
 $(call rev_targets,placed-picture): %-placed-picture: %-place
 	@$(MAKE) --no-print-directory layout_picture $(call rev_layout,$*)
+
+$(call rev_targets,congestion-picture): %-congestion-picture: %-cts
+	@$(MAKE) --no-print-directory congestion_picture $(call rev_layout,$*) \
+	  CONGESTION_PICTURE=runs/layout_$*_congestion.png
 
 # -----------------------------------------------------------------------------
 # Checks before routing

@@ -120,7 +120,15 @@ The first routes of global routing overflowed by 6,617 tracks on 4,351
 gcell edges, and its congestion passes brought that down to one track on one
 M5 edge, at the band's east end, before repair. Its tightest area, at
 (111.7, 67.3) um, was 105% of what detailed routing can fill, on 0.1% of the
-die. After repair the incremental route stored no congestion marker. The layer use was 33.7% on M4 and 13.3% on M5. Detailed
+die. After repair the incremental route stored no congestion marker.
+``runs/layout_d0_congestion.png`` (``make d0-congestion-picture``) is the
+routing congestion heat map of OpenROAD's own global route of the
+clock-tree stage's DEF with the flow's layers and adjustments, a stand-in
+for the layout tool's map, which OpenROAD cannot read from its database. It
+warned that the heat map was not yet populated when the image was asked for,
+and the picture was drawn after the route. The SRAMs show as full, since
+they block M1 to M4, and the hottest part of the band is its centre-east
+column, where the contexts' compare logic stands. The layer use was 33.7% on M4 and 13.3% on M5. Detailed
 routing ended with 0 violations.
 
 The return bus, found by connectivity from the slices to the contexts' data
