@@ -1392,9 +1392,9 @@ C0's sources are B1's, as ``make b1-sources`` makes them, with
 metal alone, so every cell of C0 serves the function, and sets the revision
 ties to ``8'hC0``. C0 holds its eight revision ties for a later metal-only
 respin and no other hook. Its bench is B1's with ``c0/tb.patch``, which sets
-only the revision that the ``ID`` register must read. A0's ``rtl/`` and
-scripts are unchanged, and A0's flow rebuilds the DEF of release 1.0 bit for
-bit.
+only the revision that the ``ID`` register must read. A0's ``rtl/`` is
+unchanged, and A0's flow with the later scripts rebuilds the DEF of release
+1.0 bit for bit.
 
 The constraints ``constraints/func_c0.sdc`` and ``shift_c0.sdc`` set the
 period to 833 ps, the bound of the core reset to 60% of it and the bound of
