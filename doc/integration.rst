@@ -107,8 +107,8 @@ The block has two clocks, listed in the following table with their sources.
    Clock         Period      Source
    ============  ==========  ======================================================
    ``clk``       937 ps      The LPDDR5X-8533 command clock (1.067 GHz) that the
-                             fabric shares; 833 ps in C0, the LPDDR5X-9600
-                             command clock (1.2 GHz)
+                             fabric shares; 833 ps in C0 and D0, the
+                             LPDDR5X-9600 command clock (1.2 GHz)
    ``ring_clk``  10 ns       The register ring, 100 MHz, asynchronous to ``clk``
    Shift         10 ns       Both clocks at 100 MHz in the ``shift`` mode
    ============  ==========  ======================================================
@@ -118,10 +118,10 @@ hold uncertainty 8 ps on both. All crossings between the two clocks are inside
 the block, behind two-flop synchronizers.
 
 The clock tree of A0 after routing is described by the figures in the
-following table. B1 keeps A0's clock tree. C0 has its own, built the same
-way, with a skew of 20.4 ps and a port skew of 5.9 ps at sign-off, a mean
-latency of 250.3 ps, and ``clk`` skew 19.3 ps at SS in the project check
-with the port registers within 5.2 ps of the mean (``runs/layout_c0.rst``).
+following table. B1 keeps A0's clock tree. C0 and D0 have their own, built
+the same way, with a skew of 18.5 and 16.9 ps, a port skew of 6.5 and 6.7
+ps and a latency of 229.7 and 239.6 ps at sign-off (``runs/layout_c0.rst``,
+run 5, and ``runs/layout_d0.rst``, run 2).
 
 .. table:: Clock tree of release A0
 
@@ -184,8 +184,9 @@ arrival at the block's registers.
    =======================  ======  =====  ======================================
 
 The delays of the voxel, map and ring interfaces are absolute figures, the
-same in C0, because the partner blocks' wires do not shorten with the clock.
-The clock, reset and test ports take 40% of the period, 333 ps in C0.
+same in C0 and D0, because the partner blocks' wires do not shorten with the
+clock. The clock, reset and test ports take 40% of the period, 333 ps in C0
+and D0.
 
 The block is timed with every input driven by ``BUFx2_ASAP7_75t_R`` and every
 output loading 5 fF. A different driver or load must be checked against the
