@@ -48,4 +48,8 @@ the others at 937 ps.
    layout_d0, run 1             5_1_grt, flow          22.4     0        15.0   0         n/a         n/a
    layout_d0, run 1             full sign-off, FAIL    36.2     0        14.8   0         0 (drc)     22,738 die
    layout_d0, run 2             full sign-off, PASS    37.9     0        7.9    0         0 (drc)     22,738 die
+   release_1_2, A0              release run, PASS      34.8     0        14.1   0         0 (drc)     14,419
+   release_1_2, B1              release run, PASS      34.8     0        14.1   0         0 (drc)     14,419
+   release_1_2, C0              release run, PASS      35.2     0        14.8   0         0 (drc)     n/a
+   release_1_2, D0              release run, PASS      37.9     0        7.9    0         0 (drc)     22,738 die
    ===========================  =====================  =======  =======  =====  ========  ==========  =============

@@ -28,12 +28,19 @@ and the notes for chip integration in
 
 ## Status
 
-Release 1.1 is signed off: `make signoff` from a clean checkout of commit
-ddfeddb gave `SIGNOFF PASS` on A0, B1 and C0 (`runs/release_1_1.rst`). Since
-then C0's revision field reads `8'hC0`, and revision D0 was laid out and
-signed off in the smaller die. Release 1.2, with all four, is run by
-`make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout and
-recorded in `runs/release_1_2.rst`.
+Release 1.2 is signed off. `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
+ran from a clean checkout of commit a129ca6 with an empty build folder. It
+rebuilt A0, built B1 from A0's routed database by the ECO stage, built C0
+and D0, and gave `SIGNOFF PASS` on all four (`signoff run --release` on
+`signoff/kmb.toml`, `kmb_b1.toml`, `kmb_c0.toml` and `kmb_d0.toml`), with
+every project check passing on all four, every failing input failing, an
+empty XOR of the layers below M1 between A0 and B1, and each of its 29
+stages run once (`runs/release_1_2.rst`). A0's and B1's final DEFs equal
+those of release 1.0, and C0's and D0's those of their recorded sign-off
+runs. D0 meets its die area target, 22,737.8 um2 against at most 22,866
+um2, at 833 ps. Later commits changed documents, run records, the
+path-stage script and the congestion picture and its target, none of which
+`make signoff` runs.
 
 A0 is the RTL of commit 5a77037. The RTL was frozen at 1a2ffdb and changed
 once after the A0 closure review (the status snapshot under a core reset and
@@ -53,7 +60,8 @@ The targets of the specification against the measured results of the four
 revisions are given below. Each figure names the run record under `runs/`
 that gave it: `release_1_1` for A0 and B1 (their final DEFs are release
 1.0's, and the layout flow rebuilds them bit for bit), `layout_c0` run 5
-for C0 and `layout_d0` run 2 for D0. B1 shares A0's placement, clock tree
+for C0 and `layout_d0` run 2 for D0. The release 1.2 run rebuilt the same
+four DEFs and gave the same sign-off figures (`release_1_2`). B1 shares A0's placement, clock tree
 and base layers, so the figures that only those set are A0's in both
 columns. C0 and D0 are timed at 833 ps, A0 and B1 at 937 ps.
 
