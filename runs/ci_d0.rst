@@ -26,12 +26,20 @@ of C0 and D0 (five jobs each) shared the machine. It reported::
    ci took 937 s
    33 passed, 0 failed
 
+After release 1.2, ``.ci/run`` ran again in the same way in a fresh clone of
+commit c926d4f, with no other run on the machine, and reported::
+
+   ci took 965 s
+   33 passed, 0 failed
+
 2 Step Times
 ============
 
-The steps of each lane are given in the following table, in seconds, as their
-PASS lines give them. A step waits for the steps whose output it reads, so a
-lane can stand idle.
+The steps of each lane in the first run are given in the following table,
+in seconds, as their PASS lines give them. A step waits for the steps whose
+output it reads, so a lane can stand idle. In the second run the steps took
+within 15% of these times, the proofs 211 s and D0's bench 335 s, and lane 2
+again ended last.
 
 .. table:: Step times
 

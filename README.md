@@ -87,7 +87,7 @@ columns. C0 and D0 are timed at 833 ps, A0 and B1 at 937 ps.
 | Coverage, lines and branches | >= 90% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% |
 | Mutants, all and control | >= 85%, 70% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% |
 | Revision field (`ID` 7:0) | one a revision | `8'hA0` | `8'hB1` | `8'hC0` | `8'hD0` |
-| CI, clean clone | about 20 minutes | 937 s for 33 steps (`ci_d0`) | | | |
+| CI, clean clone | about 20 minutes | 965 s for 33 steps, clean clone of c926d4f (`ci_d0`) | | | |
 
 Every figure on a path through an SRAM, and power and drop, rest on the
 SRAM's typical-only view and are estimates. The DRC deck ran on a sample of
@@ -156,7 +156,7 @@ the RTL, and `signoff run --early` on the placed DEF, and for C0 and D0 their
 synthesis, placement, floorplan check against A0's pins (C0 also A0's die),
 equivalence and early sign-off. The steps run side by side in six lanes of
 4, 4, 4, 2, 1 and 1 cores, each in its own folder. The latest clean clone,
-of commit 2a20266, took 937 s for 33 steps (`runs/ci_d0.rst`). `make ci`
+of commit c926d4f, took 965 s for 33 steps (`runs/ci_d0.rst`). `make ci`
 sets each step's thread count itself.
 
 ## Layout of the repository
