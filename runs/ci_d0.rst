@@ -46,12 +46,12 @@ again ended last.
    ====  =====  ====================================================================  =====
    Lane  Cores  Steps (seconds)                                                       Sum
    ====  =====  ====================================================================  =====
-   1     4      function 594, proofs 180, c0-eq 16, c0-floorplan-check 21,           848
+   1     4      function 594, proofs 180, c0-eq 16, c0-floorplan-check 21,            846
                 d0-eq 17, d0-floorplan-check 18
    2     4      mutants 666, function-d0 271                                          937
-   3     4      b1-sources 1, c0-sources 0, d0-sources 1, function-b1 309,           638
+   3     4      b1-sources 1, c0-sources 0, d0-sources 1, function-b1 309,            638
                 function-c0 327
-   4     2      synth 20, place 34, c0-place 39, d0-place 45, early 427,              695
+   4     2      synth 20, place 34, c0-place 39, d0-place 45, early 427,              702
                 check-sdc 53, eq 27, floorplan_check 8, check-chains 8,
                 check-shift 2, check-vt 2, check-spares 5, check-reset-x 1,
                 check-hooks 7, check-hooks-fails 15, check-flow-fails 9
