@@ -1,5 +1,5 @@
 # =============================================================================
-# records.mk  Worst-path excerpts of sign-off runs for the records
+# records.mk  Worst paths and power tables of sign-off runs
 # =============================================================================
 
 SIGNOFF_NAME  ?= kmb
@@ -9,7 +9,7 @@ PATHS_BAD_DIR ?= build/paths/bad
 # The files of a sign-off folder that the excerpt reads.
 PATHS_INPUTS  := report.json layout/export.log timing/*/*/setup.rpt timing/*/*/hold.rpt
 
-.PHONY: signoff-paths signoff-paths-fails
+.PHONY: signoff-paths signoff-paths-fails power-d0-record power-by-unit-fails
 
 # -----------------------------------------------------------------------------
 # Worst paths
@@ -70,3 +70,60 @@ signoff-paths-fails: | build-folder
 	$(call paths_bad_input,block_cut,$(PATHS_CUT_BLOCK),cannot parse)
 	$(call paths_bad_input,figure_edited,$(PATHS_RAISE_FIGURE),disagrees with report.json)
 	$(call paths_bad_input,figure_removed,$(PATHS_DROP_FIGURE),has no figure)
+
+# -----------------------------------------------------------------------------
+# Power by unit
+# -----------------------------------------------------------------------------
+
+POWER_SCRIPT   := flow/power_by_unit.py
+POWER_TSV      ?= build/signoff/kmb_d0/power/instances.tsv
+POWER_D0_UNITS ?= runs/power_d0_units.rst
+POWER_BAD_DIR  ?= build/power/bad
+
+# The report of the same run sits one folder above the table. An empty
+# POWER_REPORT leaves the comparison out.
+POWER_REPORT   ?= $(dir $(patsubst %/,%,$(dir $(POWER_TSV))))report.json
+
+power-d0-record:
+	python3 $(POWER_SCRIPT) $(POWER_TSV) $(if $(POWER_REPORT),--report $(POWER_REPORT)) \
+	  --title "Power of D0 by Unit" -o $(POWER_D0_UNITS)
+
+# Each bad input is a copy of the table with one edit: the leakage_w column
+# cut, the total_w title renamed, the last field of one line cut, or one
+# power figure replaced by text.
+POWER_CUT_COLUMN   := cut -f1-4,6 instances.tsv > cut.tsv && mv cut.tsv instances.tsv
+POWER_RENAME_TITLE := sed -i '1s/\ttotal_w$$/\ttotal_mw/' instances.tsv
+POWER_CUT_LINE     := sed -i '2000s/\t[^\t]*$$//' instances.tsv
+POWER_TEXT_FIGURE  := sed -i '3000s/\t[^\t]*$$/\tn.a./' instances.tsv
+
+# $(1) case
+define power_copy
+	@rm -rf $(POWER_BAD_DIR)/$(1) && mkdir -p $(POWER_BAD_DIR)/$(1)
+	@cp $(POWER_TSV) $(POWER_BAD_DIR)/$(1)/instances.tsv
+endef
+
+# $(1) case, $(2) edit in the copy, $(3) words that the failure must give
+define power_bad_input
+	$(call power_copy,$(1))
+	@cd $(POWER_BAD_DIR)/$(1) && $(2)
+	@status=0; python3 $(POWER_SCRIPT) $(POWER_BAD_DIR)/$(1)/instances.tsv -o $(POWER_BAD_DIR)/$(1)/units.rst \
+	    > $(POWER_BAD_DIR)/$(1).log 2>&1 || status=$$?; \
+	  sed 's/^/  /' $(POWER_BAD_DIR)/$(1).log; \
+	  if [ $$status -eq 1 ] && grep -qF '$(3)' $(POWER_BAD_DIR)/$(1).log && [ ! -e $(POWER_BAD_DIR)/$(1)/units.rst ]; then \
+	    echo "$(1): failed, as it must"; \
+	  else \
+	    echo "$(1): exit $$status without '$(3)', where a failure was due"; exit 1; \
+	  fi
+endef
+
+# The unchanged copy must pass, so that each failure below comes from its edit.
+power-by-unit-fails: | build-folder
+	$(call power_copy,unchanged)
+	@python3 $(POWER_SCRIPT) $(POWER_BAD_DIR)/unchanged/instances.tsv -o $(POWER_BAD_DIR)/unchanged/units.rst \
+	    > $(POWER_BAD_DIR)/unchanged.log 2>&1 \
+	  || { sed 's/^/  /' $(POWER_BAD_DIR)/unchanged.log; echo "unchanged: the copy failed"; exit 1; }
+	@echo "unchanged: passed"
+	$(call power_bad_input,column_missing,$(POWER_CUT_COLUMN),has no column leakage_w)
+	$(call power_bad_input,column_renamed,$(POWER_RENAME_TITLE),has no column total_w)
+	$(call power_bad_input,line_cut,$(POWER_CUT_LINE),cannot parse the line)
+	$(call power_bad_input,figure_text,$(POWER_TEXT_FIGURE),cannot parse total_w)
