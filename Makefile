@@ -370,8 +370,8 @@ FINAL_CHECKS := CHECK_DEF_FILE=$(LAYOUT_DIR)/6_final.def CHECK_NETLIST=$(LAYOUT_
 final-checks: final
 	$(MAKE) --no-print-directory checks check-floorplan check-floorplan-fails $(FINAL_CHECKS)
 
-# A0 to GDS, B1 from it by the ECO, C0 and D0 to GDS, the sign-off command on
-# all four, and then for each release the project's own checks with their
+# A0 to GDS, B1 from it by the ECO, C0, D0 and E0 to GDS, the sign-off command
+# on all five, and then for each release the project's own checks with their
 # failing inputs, the worst-path excerpt of its sign-off and its hand-off
 # views with their read-back and failing inputs; for B1 also the base-layer
 # XOR. Every step runs even when an earlier one fails, and the target fails
@@ -379,18 +379,21 @@ final-checks: final
 SIGNOFF_FLAGS ?=
 export SIGNOFF_FLAGS
 
-# The four sign-off runs go side by side, each on SIGNOFF_JOBS jobs, with
+# The five sign-off runs go side by side, each on SIGNOFF_JOBS jobs, with
 # their logs beside their folders.
-SIGNOFF_JOBS  ?= 4
-SIGNOFF_NAMES := kmb kmb_b1 kmb_c0 kmb_d0
+SIGNOFF_JOBS  ?= 3
+SIGNOFF_NAMES := kmb kmb_b1 kmb_c0 kmb_d0 kmb_e0
 
 # Files that each sign-off run judges, which the checks after it must find
 # unchanged
-JUDGED_FILES := $(foreach dir,$(A0_LAYOUT_DIR) $(B1_LAYOUT_DIR) $(c0_LAYOUT_DIR) $(d0_LAYOUT_DIR),                   $(addprefix $(dir)/6_final.,def gds odb v spef))                 $(SYNTH_DIR)/kmb.v $(B1_SYNTH_DIR)/kmb.v $(c0_SYNTH_DIR)/kmb.v $(d0_SYNTH_DIR)/kmb.v
+JUDGED_FILES := $(foreach dir,$(A0_LAYOUT_DIR) $(B1_LAYOUT_DIR) $(c0_LAYOUT_DIR) $(d0_LAYOUT_DIR) $(e0_LAYOUT_DIR), \
+                  $(addprefix $(dir)/6_final.,def gds odb v spef)) \
+                $(SYNTH_DIR)/kmb.v $(B1_SYNTH_DIR)/kmb.v $(c0_SYNTH_DIR)/kmb.v $(d0_SYNTH_DIR)/kmb.v \
+                $(e0_SYNTH_DIR)/kmb.v
 
 .PHONY: signoff-builds
 
-# A0 with B1, and C0 with D0, are built side by side, each on THREADS. A0's
+# A0 with B1, and C0, D0 and E0, are built side by side, each on THREADS. A0's
 # synthesis and floorplan and B1's sources come first, because both read
 # them. The stage log gets a line before the builds, so that the stages of
 # this run can be told from earlier ones.
@@ -399,9 +402,9 @@ signoff-builds: | build-folder
 	@$(MAKE) --no-print-directory floorplan b1-sources
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
 	$(MAKE) --no-print-directory final b1-eco b1-synth > $(SIGNOFF_OUT)/build_a0_b1.log 2>&1 & a0=$$!; \
-	$(MAKE) --no-print-directory c0-final d0-final > $(SIGNOFF_OUT)/build_c0_d0.log 2>&1 & c0=$$!; \
+	$(MAKE) --no-print-directory c0-final d0-final e0-final > $(SIGNOFF_OUT)/build_c0_d0_e0.log 2>&1 & c0=$$!; \
 	wait $$a0 || { status=1; tail -n 20 $(SIGNOFF_OUT)/build_a0_b1.log; }; \
-	wait $$c0 || { status=1; tail -n 20 $(SIGNOFF_OUT)/build_c0_d0.log; }; \
+	wait $$c0 || { status=1; tail -n 20 $(SIGNOFF_OUT)/build_c0_d0_e0.log; }; \
 	exit $$status
 
 signoff: signoff-builds
@@ -442,7 +445,7 @@ stages-of-run:
 # RELEASE_CHECK_THREADS, with their logs beside the sign-off folders. Their
 # makes take the layouts as built (make -o), so that no two of them rewrite
 # a stamp of the sources or of synthesis at once.
-RELEASE_CHECK_THREADS ?= 4
+RELEASE_CHECK_THREADS ?= 3
 
 .PHONY: $(addprefix release-checks-,$(SIGNOFF_NAMES))
 
@@ -461,7 +464,7 @@ release-checks-kmb_b1:
 	$(MAKE) --no-print-directory views-check-fails $(B1_VIEWS) || status=1; \
 	exit $$status
 
-release-checks-kmb_c0 release-checks-kmb_d0: release-checks-kmb_%:
+release-checks-kmb_c0 release-checks-kmb_d0 release-checks-kmb_e0: release-checks-kmb_%:
 	@status=0; \
 	$(MAKE) --no-print-directory -o $*-final $*-checks || status=1; \
 	$(MAKE) --no-print-directory views $(call rev_views,$*) || status=1; \
@@ -475,8 +478,9 @@ B1_VIEWS = LAYOUT_DIR=$(B1_LAYOUT_DIR) VIEWS_DIR=$(B1_LAYOUT_DIR)/views
 # LEF, Liberty of both modes at SS, TT and FF, SDC, netlist, SPEF and GDS of
 # each release, with their read-back checks.
 .PHONY: handoff
-handoff: final b1-eco c0-final d0-final
+handoff: final b1-eco c0-final d0-final e0-final
 	$(MAKE) --no-print-directory views $(A0_VIEWS)
 	$(MAKE) --no-print-directory views $(B1_VIEWS)
 	$(MAKE) --no-print-directory views $(C0_VIEWS)
 	$(MAKE) --no-print-directory views $(D0_VIEWS)
+	$(MAKE) --no-print-directory views $(E0_VIEWS)

@@ -55,22 +55,47 @@ repair_design
 # SRAM clock pins off the tree
 # -----------------------------------------------------------------------------
 
+# The port behind a clock net, through buffers and inverters only, or ""
+# where a gate or anything else stands in the way.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well before the flops. Their clock pins are taken off here and hung on the
-# register tree below.
+# register tree below. An SRAM behind a clock gate of its own keeps its gate,
+# and the gate's clock pin is taken off instead.
 set sram_clocks {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
     set iterm [$inst findITerm $sram_clock_pin]
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getName] ne "clk"} {
-      error "cts: [$inst getName]/$sram_clock_pin is not on clk"
+    if {$net ne "NULL" && [$net getName] eq "clk"} {
+      $iterm disconnect
+      lappend sram_clocks $iterm
+      continue
     }
-    $iterm disconnect
-    lappend sram_clocks $iterm
+    set gate ""
+    if {$net ne "NULL"} {
+      set driver [clock_driver $net]
+      if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [[$driver getInst] findITerm CLK]
+      }
+    }
+    if {$gate eq "" || [$gate getNet] eq "NULL" || [[$gate getNet] getName] ne "clk" || [llength [$net getITerms]] != 2} {
+      error "cts: [$inst getName]/$sram_clock_pin is neither on clk nor alone behind a gate on clk"
+    }
+    $gate disconnect
+    lappend sram_gates [list $iterm $gate]
   }
 }
-puts "cts: [llength $sram_clocks] SRAM clock pins taken off clk"
+puts "cts: [llength $sram_clocks] SRAM clock pins and [llength $sram_gates] SRAM clock gates taken off clk"
 
 # -----------------------------------------------------------------------------
 # Clock trees
@@ -87,16 +112,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_buffer $clock_leaf_buffer {*}$clock_tree_options
 puts "cts: clock_tree_synthesis took [expr {[clock seconds] - $start}] s"
 
-# The port behind a clock net, through buffers and inverters only, or ""
-# where a gate or anything else stands in the way.
-proc clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
 
 proc ungated_source {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -173,6 +188,45 @@ foreach iterm $sram_clocks {
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins [dict get $sram_sta_pins "[string map {\\ {}} [$inst getName]]/$sram_clock_pin"] \
     -location [list [microns [expr {$pin_x}]] [microns $pin_y]] -buffer_name ${name}_clock -net_name ${name}_clock
   puts [format "cts: %-32s fed from %-24s beside %s, %.1f um off" [$inst getName] [$feed getName] [$best getName] [microns $best_distance]]
+}
+
+# A gated SRAM's gate is clocked sram_gate_levels above the nearest ungated
+# leaf, with the buffer to the SRAM behind it, so that the gate's delay takes
+# the place of a tree level and the SRAM stays in step with the registers
+# around it. The gate moves next to the SRAM's clock pin.
+foreach pair $sram_gates {
+  lassign $pair iterm gate
+  set inst [$iterm getInst]
+  set gate_inst [$gate getInst]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e12
+  foreach flop $leaf_flops {
+    lassign $flop leaf_buffer x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $leaf_buffer
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf for [$inst getName]"
+  }
+  set feed [[$best findITerm A] getNet]
+  for {set level 0} {$level < $sram_gate_levels} {incr level} {
+    set driver [clock_driver $feed]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "cts: no tree level $level above [$best getName] for [$inst getName]"
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
+  $gate_inst setLocation [expr {int($pin_x) - [[$gate_inst getMaster] getWidth]}] [expr {int($pin_y)}]
+  $gate connect $feed
+  set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [dict get $sram_sta_pins "[string map {\\ {}} [$inst getName]]/$sram_clock_pin"] \
+    -location [list [microns [expr {$pin_x}]] [microns $pin_y]] -buffer_name ${name}_clock -net_name ${name}_clock
+  puts [format "cts: %-32s gate %s fed from %-24s %d levels above %s, %.1f um off" [$inst getName] [$gate_inst getName] \
+    [$feed getName] $sram_gate_levels [$best getName] [microns $best_distance]]
 }
 
 # A gated clock that the builder left without a buffer gets one, so every
@@ -299,13 +353,144 @@ set here_y [$scan_port_box yMin]
 set clk_order [walk_tree clk]
 set ring_order [walk_tree ring_clk]
 
-# Chains of equal length in that order
-set chains {}
-set per_chain [expr {int(ceil(double([llength $clk_order]) / $scan_chains_clk))}]
-for {set chain 0} {$chain < $scan_chains_clk} {incr chain} {
-  lappend chains $chain [lrange $clk_order [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+# Leaves of the tree below a node
+proc leaves_below {node} {
+  set leaves {}
+  if {[dict exists $::tree_flops $node]} {
+    lappend leaves $node
+  }
+  if {[dict exists $::tree_children $node]} {
+    foreach child [dict keys [dict get $::tree_children $node]] {
+      set leaves [concat $leaves [leaves_below $child]]
+    }
+  }
+  return $leaves
 }
-lappend chains $scan_chain_ring $ring_order
+
+# Chains that leave their scan inputs and return to their scan outputs. The
+# flops nearest the ports, two a chain, are set aside as the chains' first
+# and last flops. The other leaves of the clock are taken in order of their
+# angle seen from the ports and cut into chains of equal length. Each chain
+# runs out through the leaves of one half of its wedge, nearest first, and
+# back through the other half, farthest first. The flops of a leaf stay
+# together. A synchronizer's first stage never ends a chain.
+proc port_chains {root first count} {
+  set block [ord::get_db_block]
+  set port_x 0.0
+  set port_y 0.0
+  for {set chain $first} {$chain < $first + $count} {incr chain} {
+    set box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+    set port_x [expr {$port_x + [$box xMin] / double($count)}]
+    set port_y [expr {$port_y + [$box yMin] / double($count)}]
+  }
+
+  # End flops
+  set candidates {}
+  foreach leaf [leaves_below $root] {
+    foreach flop [dict get $::tree_flops $leaf] {
+      lassign $flop inst x y
+      if {![string match $::synchronizer_first [$inst getName]]} {
+        lappend candidates [list $flop [expr {abs($x - $port_x) + abs($y - $port_y)}] [expr {atan2($y - $port_y, $x - $port_x)}]]
+      }
+    }
+  }
+  set end_flops {}
+  foreach item [lsort -real -index 2 [lrange [lsort -real -index 1 $candidates] 0 [expr {2 * $count - 1}]]] {
+    lappend end_flops [lindex $item 0]
+  }
+  set taken [dict create]
+  foreach flop $end_flops {
+    dict set taken [[lindex $flop 0] getName] 1
+  }
+
+  set ordered {}
+  foreach leaf [leaves_below $root] {
+    set sum_x 0.0
+    set sum_y 0.0
+    set rest {}
+    foreach flop [dict get $::tree_flops $leaf] {
+      lassign $flop inst x y
+      if {![dict exists $taken [$inst getName]]} {
+        lappend rest $flop
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    if {[llength $rest] == 0} {
+      continue
+    }
+    set x [expr {$sum_x / [llength $rest] - $port_x}]
+    set y [expr {$sum_y / [llength $rest] - $port_y}]
+    lappend ordered [list $leaf [expr {atan2($y, $x)}] [expr {hypot($x, $y)}] $rest]
+  }
+  set members_all {}
+  foreach item [lsort -real -index 1 $ordered] {
+    lassign $item leaf angle distance rest
+    foreach flop $rest {
+      lappend members_all [list $leaf $angle $distance $flop]
+    }
+  }
+
+  set chains {}
+  set per_chain [expr {int(ceil(double([llength $members_all]) / $count))}]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set members [lrange $members_all [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+
+    # Leaf groups of the chain, in angle order
+    set groups {}
+    set current ""
+    foreach member $members {
+      lassign $member leaf angle distance flop
+      if {$leaf ne $current} {
+        if {$current ne ""} {
+          lappend groups [list $current $group_distance $group_flops]
+        }
+        set current $leaf
+        set group_distance $distance
+        set group_flops {}
+      }
+      lappend group_flops $flop
+    }
+    if {$current ne ""} {
+      lappend groups [list $current $group_distance $group_flops]
+    }
+
+    set outward {}
+    set inward {}
+    set count_out 0
+    foreach group $groups {
+      if {$count_out < [llength $members] / 2} {
+        lappend outward $group
+      } else {
+        lappend inward $group
+      }
+      incr count_out [llength [lindex $group 2]]
+    }
+
+    lassign [lindex $end_flops [expr {2 * $chain}]] head ::here_x ::here_y
+    lassign [lindex $end_flops [expr {2 * $chain + 1}]] tail
+    set order [list $head]
+    foreach group [concat [lsort -real -index 1 $outward] [lsort -real -decreasing -index 1 $inward]] {
+      set order [concat $order [nearest_first [lindex $group 2]]]
+    }
+    lappend order $tail
+    lappend chains [expr {$first + $chain}] $order
+  }
+  return $chains
+}
+
+# Chains of equal length in clock tree order, or leaving and returning to the
+# scan ports
+if {$scan_order eq "ports"} {
+  set chains [concat [port_chains clk 0 $scan_chains_clk] [port_chains ring_clk $scan_chain_ring 1]]
+} else {
+  set chains {}
+  set per_chain [expr {int(ceil(double([llength $clk_order]) / $scan_chains_clk))}]
+  for {set chain 0} {$chain < $scan_chains_clk} {incr chain} {
+    lappend chains $chain [lrange $clk_order [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  }
+  lappend chains $scan_chain_ring $ring_order
+}
 
 # Loads of a net, ports left out
 proc load_count {net} {
@@ -407,7 +592,14 @@ foreach {chain flops} $chains {
   lappend freed [[$tail getNet] getName]
   $tail disconnect
   $tail connect $previous
-  puts [format "cts: chain %d  %d flops in clock tree order, last %s" $chain [llength $flops] [[lindex $flops end] getName]]
+  set ends_um {}
+  foreach {port flop} [list "scan_in\[$chain\]" [lindex $flops 0] "scan_out\[$chain\]" [lindex $flops end]] {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    lassign [$flop getLocation] x y
+    lappend ends_um [microns [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]]
+  }
+  puts [format "cts: chain %d  %d flops in %s order, first %.1f um from its scan input, last %.1f um from its scan output" \
+    $chain [llength $flops] $scan_order {*}$ends_um]
 }
 
 # Buffers that fed only the old links go.

@@ -1,10 +1,10 @@
 # =============================================================================
-# revisions.mk  Revisions C0 and D0, new tapeouts from B1's sources
+# revisions.mk  Revisions C0, D0 and E0, new tapeouts from B1's sources
 # =============================================================================
 
 # A revision's rules are written once for both, with the revision's name as
 # the stem (c0-final, d0-final), and its settings are read by name.
-REVISIONS := c0 d0
+REVISIONS := c0 d0 e0
 
 # A0's floorplan, whose pins C0 keeps and whose pin order D0 keeps
 A0_PIN_DEF := $(A0_LAYOUT_DIR)/1_floorplan.def
@@ -22,18 +22,32 @@ $(foreach rev,$(REVISIONS), \
   $(eval $(rev)_SETTINGS   := flow/settings_$(rev).tcl) \
   $(eval $(rev)_CONFIG     := signoff/kmb_$(rev).toml))
 
-# C0 is patched from B1's copy of the sources, D0 from C0's.
+# C0 is patched from B1's copy of the sources, D0 from C0's, E0 from D0's.
 c0_BASE := $(B1_SRC)
 d0_BASE := $(c0_SRC)
+e0_BASE := $(d0_SRC)
+
+# D0's floorplan, whose die and pins E0 keeps
+D0_PIN_DEF = $(d0_LAYOUT_DIR)/1_floorplan.def
 
 # C0 copies A0's pins. D0 places them for its own outline in A0's order
-# along each edge.
+# along each edge. E0 copies D0's pins.
 c0_PINS := PIN_REFERENCE_DEF=$(A0_PIN_DEF)
 d0_PINS := PIN_ORDER_DEF=$(A0_PIN_DEF)
+e0_PINS  = PIN_REFERENCE_DEF=$(D0_PIN_DEF)
 c0_REFERENCE_CHECK := CHECK_REFERENCE_DEF=$(A0_PIN_DEF)
 d0_REFERENCE_CHECK := CHECK_PIN_ORDER_DEF=$(A0_PIN_DEF)
+e0_REFERENCE_CHECK  = CHECK_REFERENCE_DEF=$(D0_PIN_DEF)
 c0_REFERENCE_ITEM  := reference-outline
 d0_REFERENCE_ITEM  := reference-pin-order
+e0_REFERENCE_ITEM  := reference-outline
+
+# The floorplan that gives a revision its pins is made first, under a lock,
+# so that two revisions never make it at once.
+A0_PIN_STEP = flock $(A0_PIN_DEF).lock $(MAKE) --no-print-directory floorplan LAYOUT_DIR=$(A0_LAYOUT_DIR)
+c0_PIN_STEP = $(A0_PIN_STEP)
+d0_PIN_STEP = $(A0_PIN_STEP)
+e0_PIN_STEP = $(A0_PIN_STEP) && flock $(D0_PIN_DEF).lock $(MAKE) --no-print-directory d0-floorplan
 
 # The Makefile sets RTL after this file is read.
 rev_rtl = $(addprefix $($(1)_SRC)/,$(RTL))
@@ -52,7 +66,7 @@ rev_targets = $(foreach rev,$(REVISIONS),$(rev)-$(1))
 
 .PHONY: $(foreach step,sources synth floorplan pdn place cts grt route final picture placed-picture congestion-picture \
           floorplan-check floorplan-check-fails eq early checks signoff views views-check-fails, \
-          $(call rev_targets,$(step))) function-c0 function-d0
+          $(call rev_targets,$(step))) function-c0 function-d0 function-e0
 
 .SECONDEXPANSION:
 
@@ -97,7 +111,7 @@ $(foreach rev,$(filter-out $(patsubst build/%/synth,%,$(SYNTH_DIR)),$(REVISIONS)
 REV_STAGES := floorplan pdn place cts grt route final
 
 $(foreach stage,$(REV_STAGES),$(call rev_targets,$(stage))): %: $$(firstword $$(subst -, ,$$*))-synth
-	@flock $(A0_PIN_DEF).lock $(MAKE) --no-print-directory floorplan LAYOUT_DIR=$(A0_LAYOUT_DIR)
+	@$($(firstword $(subst -, ,$*))_PIN_STEP)
 	@$(MAKE) --no-print-directory $(lastword $(subst -, ,$*)) $(call rev_layout,$(firstword $(subst -, ,$*)))
 
 $(call rev_targets,picture): %-picture: %-final
@@ -141,7 +155,7 @@ $(call rev_targets,early): %-early: %-place
 	signoff run -j $(THREADS) $($*_CONFIG) --early $($*_LAYOUT_DIR)/3_place.def \
 	  --out $(SIGNOFF_OUT)/kmb_$*.early
 
-function-c0 function-d0: function-%: %-sources
+function-c0 function-d0 function-e0: function-%: %-sources
 	signoff run -j $(THREADS) $($*_CONFIG) --only lock,design,bench \
 	  --out $(SIGNOFF_OUT)/kmb_$*.function
 
@@ -179,6 +193,7 @@ rev_views = LAYOUT_DIR=$($(1)_LAYOUT_DIR) VIEWS_DIR=$($(1)_LAYOUT_DIR)/views VIE
             LAYOUT_SETTINGS=$($(1)_SETTINGS)
 C0_VIEWS = $(call rev_views,c0)
 D0_VIEWS = $(call rev_views,d0)
+E0_VIEWS = $(call rev_views,e0)
 
 $(call rev_targets,views): %-views: %-final
 	@$(MAKE) --no-print-directory views $(call rev_views,$*)

@@ -151,6 +151,9 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_leaf_buffer BUFx4_ASAP7_75t_L
 set sram_clock_pin    clk
 set sram_clock_buffer BUFx12_ASAP7_75t_L
+set sram_gate_levels  1
+# Chains in clock tree order (tree) or leaving and returning to the ports
+set scan_order        tree
 set setup_margin      10
 # Hold repair keeps 15 ps in hand, because the global-route estimate reads up
 # to 14 ps more hold slack than extraction does at the SRAM inputs.
