@@ -202,8 +202,10 @@ eq-fails: $(SYNTH_DIR)/kmb.v
 
 PROOF_DIR := build/proof
 
-.PHONY: proofs proof-vox-in proof-vox-in-fails proof-b1-flag proof-b1-flag-fails proof-bank-arb proof-bank-arb-fails
-proofs: proof-vox-in proof-vox-in-fails proof-b1-flag proof-b1-flag-fails proof-bank-arb proof-bank-arb-fails
+.PHONY: proofs proof-vox-in proof-vox-in-fails proof-b1-flag proof-b1-flag-fails proof-bank-arb proof-bank-arb-fails \
+        proof-bank-arb-lowest-fails proof-bank-arb-e0 proof-sram-gate proof-sram-gate-fails
+proofs: proof-vox-in proof-vox-in-fails proof-b1-flag proof-b1-flag-fails proof-bank-arb proof-bank-arb-fails \
+        proof-bank-arb-lowest-fails proof-bank-arb-e0 proof-sram-gate proof-sram-gate-fails
 
 proof-vox-in: | build-folder
 	@mkdir -p $(PROOF_DIR)
@@ -256,6 +258,58 @@ proof-bank-arb-fails: | build-folder
 	@cd $(PROOF_DIR)/bank_arb_bad/tb && if sby -f bank_arb_proof.sby -d ../run prove > ../sby.log 2>&1; then \
 	  echo "the proof passed on mutant 6, where it must fail"; exit 1; \
 	else grep -m1 'Assert failed' ../sby.log || { echo "no assertion failed"; exit 1; }; echo "the proof failed on mutant 6, as it must"; fi
+
+# The waiting bound (b) must fail on an arbiter that always grants the lowest
+# context. Such an arbiter breaks the induction aids first, so they are left
+# out, and a bounded check runs past the bound.
+BANK_ARB_LOWEST := $(PROOF_DIR)/bank_arb_lowest
+
+proof-bank-arb-lowest-fails: | build-folder
+	@rm -rf $(BANK_ARB_LOWEST) && mkdir -p $(BANK_ARB_LOWEST)/rtl $(BANK_ARB_LOWEST)/tb
+	@cp rtl/kmb_pkg.sv rtl/sram_256x64.sv $(BANK_ARB_LOWEST)/rtl/
+	@sed "s/grant = (eligible_after != '0) ? first_after : first_any;/grant = first_any;/" \
+	  rtl/bank_slice.sv > $(BANK_ARB_LOWEST)/rtl/bank_slice.sv
+	@! cmp -s rtl/bank_slice.sv $(BANK_ARB_LOWEST)/rtl/bank_slice.sv
+	@python3 -c 'import sys; text = open(sys.argv[1]).read(); \
+	  start = text.index("  // Induction aids."); end = text.index("endmodule", start); \
+	  open(sys.argv[2], "w").write(text[:start] + text[end:])' tb/bank_arb_proof.sv $(BANK_ARB_LOWEST)/tb/bank_arb_proof.sv
+	@sed -e 's/^prove: mode prove/prove: mode bmc/' -e 's/^prove: depth 4/prove: depth 52/' \
+	  tb/bank_arb_proof.sby > $(BANK_ARB_LOWEST)/tb/bank_arb_proof.sby
+	@grep -q '^prove: depth 52' $(BANK_ARB_LOWEST)/tb/bank_arb_proof.sby
+	@line=$$(grep -n 'assert (grant\[c\]);' $(BANK_ARB_LOWEST)/tb/bank_arb_proof.sv | cut -d: -f1); \
+	test -n "$$line" || { echo "assertion (b) not found"; exit 1; }; \
+	cd $(BANK_ARB_LOWEST)/tb && if sby -f bank_arb_proof.sby -d ../run prove > ../sby.log 2>&1; then \
+	  echo "the proof passed on the lowest-first arbiter, where it must fail"; exit 1; \
+	else grep -m1 "Assert failed.*bank_arb_proof.sv:$$line\." ../sby.log || { echo "assertion (b) did not fail"; exit 1; }; \
+	  echo "assertion (b) failed on the lowest-first arbiter, as it must"; fi
+
+# E0's bank slice under the arbiter proof as it stands
+proof-bank-arb-e0: e0-sources
+	@rm -rf $(PROOF_DIR)/bank_arb_e0 && mkdir -p $(PROOF_DIR)/bank_arb_e0
+	cd $(e0_SRC)/tb && sby -f bank_arb_proof.sby -d $(abspath $(PROOF_DIR))/bank_arb_e0/prove prove
+	cd $(e0_SRC)/tb && sby -f bank_arb_proof.sby -d $(abspath $(PROOF_DIR))/bank_arb_e0/cover cover
+
+# E0's SRAM clock enables, on a copy of its sources
+SRAM_GATE := $(PROOF_DIR)/sram_gate
+
+proof-sram-gate: e0-sources
+	@rm -rf $(SRAM_GATE) && mkdir -p $(SRAM_GATE)/tb
+	@cp -r $(e0_SRC)/rtl $(SRAM_GATE)/
+	@cp e0/sram_gate_proof.sv e0/sram_gate_proof.sby $(SRAM_GATE)/tb/
+	cd $(SRAM_GATE)/tb && sby -f sram_gate_proof.sby --prefix ../run prove cover
+
+# The proof must fail on a searched set's enable without the claim.
+proof-sram-gate-fails: e0-sources
+	@rm -rf $(SRAM_GATE)_bad && mkdir -p $(SRAM_GATE)_bad/tb
+	@cp -r $(e0_SRC)/rtl $(SRAM_GATE)_bad/
+	@cp e0/sram_gate_proof.sv e0/sram_gate_proof.sby $(SRAM_GATE)_bad/tb/
+	@sed -i "s/assign search_request = claim_here || (req_valid != '0);/assign search_request = (req_valid != '0);/" \
+	  $(SRAM_GATE)_bad/rtl/bank_slice.sv
+	@! cmp -s $(e0_SRC)/rtl/bank_slice.sv $(SRAM_GATE)_bad/rtl/bank_slice.sv
+	@cd $(SRAM_GATE)_bad/tb && if sby -f sram_gate_proof.sby -d ../run prove > ../sby.log 2>&1; then \
+	  echo "the proof passed on the enable without the claim, where it must fail"; exit 1; \
+	else grep -m1 'Assert failed' ../sby.log || { echo "no assertion failed"; exit 1; }; \
+	  echo "the proof failed on the enable without the claim, as it must"; fi
 
 # -----------------------------------------------------------------------------
 # Constraints before routing
