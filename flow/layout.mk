@@ -375,3 +375,32 @@ path-stages-fails: | build-folder
 	  $(STAGES_SPEF) > $(STAGES_DIR)/bad_input/one_net_less.spef
 	$(call path_stages_bad,one_net_less,^path stages: FAIL 1 loaded drivers have no parasitics,STAGES_SPEF=$(STAGES_DIR)/bad_input/one_net_less.spef)
 	@rm -f $(STAGES_DIR)/bad_input/one_net_less.spef
+
+# -----------------------------------------------------------------------------
+# Hold from the scan inputs
+# -----------------------------------------------------------------------------
+
+HOLD_DIR   ?= build/hold
+HOLD_SPEF  ?= $(LAYOUT_DIR)/6_final.spef
+HOLD_PORTS ?= scan_in*
+
+# $(1) report, $(2) more settings
+port_hold = HOLD_NETLIST=$(LAYOUT_DIR)/6_final.v HOLD_SPEF=$(HOLD_SPEF) HOLD_SDC=$(SDC_FUNC) \
+  HOLD_PORTS="$(HOLD_PORTS)" HOLD_REPORT=$(1) $(2) sta -no_init -exit flow/port_hold.tcl
+
+.PHONY: port-hold port-hold-fails
+
+port-hold: | build-folder
+	@mkdir -p $(HOLD_DIR)
+	@$(call port_hold,$(HOLD_DIR)/port_hold.rpt) > $(HOLD_DIR)/port_hold.log 2>&1 \
+	  || { grep -v '^Warning' $(HOLD_DIR)/port_hold.log | tail -n 20; exit 1; }
+	@grep '^port hold: ' $(HOLD_DIR)/port_hold.log
+
+# A port pattern that names no port must fail.
+port-hold-fails: | build-folder
+	@mkdir -p $(HOLD_DIR)/bad_input
+	@status=0; $(call port_hold,$(HOLD_DIR)/bad_input/no_port.rpt,HOLD_PORTS=scan_input*) \
+	  > $(HOLD_DIR)/bad_input/no_port.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q '^port hold: FAIL ports scan_input\* match nothing' $(HOLD_DIR)/bad_input/no_port.log; then \
+	    echo "port hold failed on a pattern that names no port, as it must"; \
+	  else echo "port hold gave exit $$status on a pattern that names no port, where 1 was due"; exit 1; fi

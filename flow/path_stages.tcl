@@ -59,7 +59,8 @@ set patterns [dict create \
   map_ready   m_map_tready \
   map_outputs {m_map_tvalid m_map_tdata* m_map_tkeep* m_map_tlast} \
   ring_inputs {ring_in_valid ring_in_data*} \
-  ring_outputs {ring_out_valid ring_out_data*}]
+  ring_outputs {ring_out_valid ring_out_data*} \
+  sram_gates  g_bank*.g_set*.u_gate.u_icg]
 if {[info exists ::env(STAGES_PATTERNS)]} {
   foreach {key value} $::env(STAGES_PATTERNS) {
     if {![dict exists $patterns $key]} {
@@ -145,6 +146,11 @@ if {$listed != $unannotated} {
 }
 if {[llength $loaded] > 0} {
   fail "[llength $loaded] loaded drivers have no parasitics in $spef_file, such as [lrange $loaded 0 2]"
+}
+
+# Only a netlist with SRAM clock gates (E0) has their class.
+if {[llength [get_cells -quiet [dict get $patterns sram_gates]]] > 0} {
+  lappend classes sram_gate "SRAM clock gates, registers to their enables"
 }
 
 set ::clock_tree_built 1
@@ -279,6 +285,9 @@ proc class_arguments {class} {
     }
     ring_out {
       return [list -to [ports ring_outputs]]
+    }
+    sram_gate {
+      return [list -to [get_pins -of_objects [get_cells [pattern sram_gates]] -filter "direction == input && name == ENA"]]
     }
     block {
       return [list -path_group $::target_clock]

@@ -9,7 +9,7 @@ PATHS_BAD_DIR ?= build/paths/bad
 # The files of a sign-off folder that the excerpt reads.
 PATHS_INPUTS  := report.json layout/export.log timing/*/*/setup.rpt timing/*/*/hold.rpt
 
-.PHONY: signoff-paths signoff-paths-fails power-d0-record power-by-unit-fails
+.PHONY: signoff-paths signoff-paths-fails power-d0-record power-e0-record power-by-unit-fails
 
 # -----------------------------------------------------------------------------
 # Worst paths
@@ -87,6 +87,14 @@ POWER_REPORT   ?= $(dir $(patsubst %/,%,$(dir $(POWER_TSV))))report.json
 power-d0-record:
 	python3 $(POWER_SCRIPT) $(POWER_TSV) $(if $(POWER_REPORT),--report $(POWER_REPORT)) \
 	  --title "Power of D0 by Unit" -o $(POWER_D0_UNITS)
+
+# E0's tables from its own sign-off folder
+POWER_E0_DIR   ?= $(SIGNOFF_OUT)/kmb_e0
+POWER_E0_UNITS ?= runs/power_e0_units.rst
+
+power-e0-record:
+	python3 $(POWER_SCRIPT) $(POWER_E0_DIR)/power/instances.tsv --report $(POWER_E0_DIR)/report.json \
+	  --title "Power of E0 by Unit" -o $(POWER_E0_UNITS)
 
 # Each bad input is a copy of the table with one edit: the leakage_w column
 # cut, the total_w title renamed, the last field of one line cut, or one
