@@ -337,41 +337,46 @@ function-b1: b1-sources
 mutants:
 	signoff run -j $(THREADS) signoff/kmb.toml --only mutants --out $(SIGNOFF_OUT)/kmb.mutants
 
-# Lanes run side by side, each one step at a time on its own cores, which
-# every step of the lane gets as THREADS. The first word of a lane is its
-# core count. The lanes add up to 16 cores, one more than the machine has,
-# because the benches leave cores idle while they compile.
-CI_LANE_1 := 4 function proofs c0-eq c0-floorplan-check d0-eq d0-floorplan-check
-CI_LANE_2 := 4 mutants function-d0
-CI_LANE_3 := 4 b1-sources c0-sources d0-sources function-b1 function-c0
-CI_LANE_4 := 2 synth place c0-place d0-place early check-sdc eq floorplan_check check-chains check-shift \
+# Lanes run side by side, each one step at a time. The first word of a lane
+# is its share of the machine in fifteenths, and each lane gets that share of
+# the cores that nproc counts when CI starts, at least one, as THREADS for
+# every step. No more lanes run at once than there are cores, so the threads
+# never outnumber them. C0's and D0's layout steps are left to make signoff,
+# but for D0's floorplan, whose pins E0 takes.
+CI_LANE_1 := 4 function proofs e0-eq e0-floorplan-check
+CI_LANE_2 := 4 mutants function-e0
+CI_LANE_3 := 4 b1-sources c0-sources d0-sources e0-sources function-b1 function-c0 function-d0
+CI_LANE_4 := 2 synth place early check-sdc eq floorplan_check check-chains check-shift \
                check-vt check-spares check-reset-x check-hooks check-hooks-fails check-flow-fails
-CI_LANE_5 := 1 c0-synth c0-early
-CI_LANE_6 := 1 d0-synth d0-early
-CI_LANES  := 1 2 3 4 5 6
+CI_LANE_5 := 1 d0-synth d0-floorplan e0-synth e0-place e0-early
+CI_LANES  := 1 2 3 4 5
+
+CI_CORES  ?= $(shell nproc)
+CI_JOBS   := $(shell lanes=$(words $(CI_LANES)); echo $$(( lanes < $(CI_CORES) ? lanes : $(CI_CORES) )))
+ci_lane_cores = $(shell cores=$$(( $(firstword $(CI_LANE_$(1))) * $(CI_CORES) / 15 )); echo $$(( cores < 1 ? 1 : cores )))
 
 ci_steps_of = $(wordlist 2,$(words $(CI_LANE_$(1))),$(CI_LANE_$(1)))
-ci_cores_of = $(strip $(foreach lane,$(CI_LANES),$(if $(filter $(1),$(call ci_steps_of,$(lane))),$(firstword $(CI_LANE_$(lane))))))
+ci_cores_of = $(strip $(foreach lane,$(CI_LANES),$(if $(filter $(1),$(call ci_steps_of,$(lane))),$(call ci_lane_cores,$(lane)))))
 CI_STEPS    := $(foreach lane,$(CI_LANES),$(call ci_steps_of,$(lane)))
 
 # Each step of a lane waits for the one before it.
 ci_chain = $(if $(word 2,$(1)),$(eval ci-$(word 2,$(1)): | ci-$(word 1,$(1)))$(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))
 $(foreach lane,$(CI_LANES),$(call ci_chain,$(call ci_steps_of,$(lane))))
 
-# A step that reads what another made waits for it. The revisions' placements
-# take their pins or pin order from A0's floorplan, and their floorplan checks
-# compare with it.
-ci-function-b1 ci-proofs ci-c0-sources: ci-b1-sources
+# A step that reads what another made waits for it. D0's floorplan takes A0's
+# pin order and E0's takes D0's pins, and E0's floorplan check compares with
+# them.
+ci-function-b1 ci-c0-sources: ci-b1-sources
+ci-proofs: ci-b1-sources ci-e0-sources
 ci-place ci-check-sdc ci-check-reset-x: ci-synth
 $(addprefix ci-,early eq floorplan_check check-chains check-shift check-vt check-spares check-hooks \
-  check-hooks-fails check-flow-fails c0-place c0-floorplan-check d0-place d0-floorplan-check): ci-place
+  check-hooks-fails check-flow-fails d0-floorplan): ci-place
 ci-d0-sources: ci-c0-sources
-ci-function-c0 ci-c0-synth: ci-c0-sources
+ci-e0-sources: ci-d0-sources
+ci-function-c0: ci-c0-sources
 ci-function-d0 ci-d0-synth: ci-d0-sources
-ci-c0-place: ci-c0-synth
-ci-d0-place: ci-d0-synth
-ci-c0-early ci-c0-eq ci-c0-floorplan-check: ci-c0-place
-ci-d0-early ci-d0-eq ci-d0-floorplan-check: ci-d0-place
+ci-function-e0 ci-e0-synth: ci-e0-sources
+ci-e0-early ci-e0-eq ci-e0-floorplan-check: ci-e0-place
 
 # A step's make takes the steps that it waits for as done (make -o), so that
 # it does not check their stamps again while another lane may be writing
@@ -404,8 +409,9 @@ ci-steps: $(addprefix ci-,$(CI_STEPS))
 
 ci: | build-folder
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@echo "ci: $(CI_CORES) cores, $(CI_JOBS) lanes at once of $(foreach lane,$(CI_LANES),$(call ci_lane_cores,$(lane))) cores"
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory --output-sync=target -j $(words $(CI_LANES)) ci-steps || true; \
+	$(MAKE) --no-print-directory --output-sync=target -j $(CI_JOBS) ci-steps CI_CORES=$(CI_CORES) || true; \
 	passed=$$(cat $(addprefix $(CI_DIR)/,$(addsuffix .status,$(CI_STEPS))) 2>/dev/null | grep -c '^PASS ' || true); \
 	echo "ci took $$(( $$(date +%s) - start )) s"; \
 	echo "$$passed passed, $$(( $(words $(CI_STEPS)) - passed )) failed"; \
