@@ -203,9 +203,9 @@ eq-fails: $(SYNTH_DIR)/kmb.v
 PROOF_DIR := build/proof
 
 .PHONY: proofs proof-vox-in proof-vox-in-fails proof-b1-flag proof-b1-flag-fails proof-bank-arb proof-bank-arb-fails \
-        proof-bank-arb-lowest-fails proof-bank-arb-e0 proof-sram-gate proof-sram-gate-fails
+        proof-bank-arb-lowest-fails proof-bank-arb-e0 proof-sram-gate proof-sram-gate-fails proof-sram-gate-mutant-fails
 proofs: proof-vox-in proof-vox-in-fails proof-b1-flag proof-b1-flag-fails proof-bank-arb proof-bank-arb-fails \
-        proof-bank-arb-lowest-fails proof-bank-arb-e0 proof-sram-gate proof-sram-gate-fails
+        proof-bank-arb-lowest-fails proof-bank-arb-e0 proof-sram-gate proof-sram-gate-fails proof-sram-gate-mutant-fails
 
 proof-vox-in: | build-folder
 	@mkdir -p $(PROOF_DIR)
@@ -310,6 +310,23 @@ proof-sram-gate-fails: e0-sources
 	  echo "the proof passed on the enable without the claim, where it must fail"; exit 1; \
 	else grep -m1 'Assert failed' ../sby.log || { echo "no assertion failed"; exit 1; }; \
 	  echo "the proof failed on the enable without the claim, as it must"; fi
+
+# Rule (b) must fail on E0's mutant 5, which the bench cannot see: bit 1 of
+# the sort's read set stuck at 0 where set 0's enable compares it, so that set
+# 0 also runs while set 2 is read.
+proof-sram-gate-mutant-fails: e0-sources
+	@rm -rf $(SRAM_GATE)_mutant && mkdir -p $(SRAM_GATE)_mutant/tb
+	@cp -r $(e0_SRC)/rtl $(SRAM_GATE)_mutant/
+	@cp e0/sram_gate_proof.sv e0/sram_gate_proof.sby $(SRAM_GATE)_mutant/tb/
+	@sed -i "s/|| (sort_rd_en \&\& (sort_rd_set == 2'(s)));/|| (sort_rd_en \&\& (((s == 0) ? {1'b0, sort_rd_set[0]} : sort_rd_set) == 2'(s)));/" \
+	  $(SRAM_GATE)_mutant/rtl/bank_slice.sv
+	@! cmp -s $(e0_SRC)/rtl/bank_slice.sv $(SRAM_GATE)_mutant/rtl/bank_slice.sv
+	@line=$$(grep -n 'assert (!set_active\[s\]);' $(SRAM_GATE)_mutant/tb/sram_gate_proof.sv | cut -d: -f1); \
+	test -n "$$line" || { echo "rule (b) not found"; exit 1; }; \
+	cd $(SRAM_GATE)_mutant/tb && if sby -f sram_gate_proof.sby -d ../run prove > ../sby.log 2>&1; then \
+	  echo "the proof passed on mutant 5, where it must fail"; exit 1; \
+	else grep -m1 "Assert failed.*sram_gate_proof.sv:$$line\." ../sby.log || { echo "rule (b) did not fail"; exit 1; }; \
+	  echo "rule (b) failed on mutant 5, as it must"; fi
 
 # -----------------------------------------------------------------------------
 # Constraints before routing
