@@ -312,7 +312,16 @@ reset, context 0 requests alone with the mask all ones, and no grant is made.
 Assertion (b) was seen to fail once on another copy, whose arbiter grants the
 lowest eligible context without the round robin. A bounded check of depth 52,
 with the induction aid on the count left out, failed (b) at step 48. That
-copy was not kept. The two targets took 145 s, and the whole ``make proofs``
+copy was not kept at first. ``make proof-bank-arb-lowest-fails`` now makes it
+again in ``build/proof/bank_arb_lowest``: it replaces the grant by the lowest
+eligible context, leaves out the induction aids, runs the bounded check of
+depth 52 and must see assertion (b) fail at its own line. It is part of
+``make proofs``. A later run gave::
+
+   SBY  4:43:42 [../run] summary:   failed assertion bank_arb_proof._witness_.check_768 at bank_arb_proof.sv:174.11-174.29 step 48
+   assertion (b) failed on the lowest-first arbiter, as it must
+
+in 25 s. The two targets took 145 s, and the whole ``make proofs``
 153 s in the next run, with at most two solver processes at a time.
 
 Sign-off's mutant figure stays at 96.7% (29 of 30), because sign-off's mutant

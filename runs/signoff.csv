@@ -63,3 +63,19 @@ kmb_d0,setup_slack_ns,0.037934
 kmb_d0,synth_cells,34854
 kmb_d0,timed_endpoints,31136
 kmb_d0,wire_length_um,316300
+kmb_e0,bench_cycles,43593
+kmb_e0,bench_cycles_per_probe,1.008
+kmb_e0,bench_tile_cycles,6972
+kmb_e0,cell_area_um2,5971.76
+kmb_e0,core_area_um2,22077.6
+kmb_e0,die_area_um2,22737.8
+kmb_e0,excepted_endpoints,8230
+kmb_e0,exceptions,12
+kmb_e0,hold_slack_ns,0.01349
+kmb_e0,max_delays_ns,6.8328
+kmb_e0,period_ns,0.833
+kmb_e0,power_mw,65.9562
+kmb_e0,setup_slack_ns,0.025887
+kmb_e0,synth_cells,34467
+kmb_e0,timed_endpoints,31160
+kmb_e0,wire_length_um,318890

@@ -1,0 +1,271 @@
+.. ============================================================================
+.. layout_e0.rst  Layout and sign-off of revision E0
+.. ============================================================================
+
+=====================================
+Run: Layout and Sign-off of E0
+=====================================
+
+1 Run 1
+=======
+
+Revision E0 is D0's RTL with ``e0/rtl.patch``, which puts a ``clock_gate``
+ahead of each SRAM and sets the revision ties to ``8'hE0`` (specification,
+section 16). It was laid out by ``make e0-final THREADS=8`` in D0's die, with
+D0's pins copied from D0's floorplan, and signed off by
+``signoff run -j 6 signoff/kmb_e0.toml --record``. It is the only layout of
+E0 so far, and the first attempt of the power plan met the power goal.
+
+Synthesis gave 34,467 cells with 56 clock-gate cells, against D0's 34,854
+and 44. The clock-tree stage took the twelve gates off ``clk`` before the
+tree was built and hung each one tree level above the leaf buffer nearest
+its SRAM, with a BUFx12 behind it to the SRAM's clock pin. Its log gave, for
+the first two SRAMs::
+
+   cts: 0 SRAM clock pins and 12 SRAM clock gates taken off clk
+   cts: g_bank\[0\].u_bank.u_set0.u_ram  gate g_bank\[0\].g_set\[0\].u_gate.u_icg fed from clknet_leaf_3_clk        1 levels above clkbuf_leaf_62_clk, 11.1 um off
+   cts: g_bank\[0\].u_bank.u_set1.u_ram  gate g_bank\[0\].g_set\[1\].u_gate.u_icg fed from clknet_leaf_3_clk        1 levels above clkbuf_leaf_62_clk, 4.5 um off
+
+The nearest leaf stood 3.1 to 28.4 um from the SRAM's pin. Global routing
+ended with 7 gcell edges over their adjusted capacity, all with free tracks
+(D0: 5), and detailed routing with 0 violations. The final DEF has SHA-256
+starting 823ae5a756b0. The sign-off run ended with::
+
+   SIGNOFF PASS kmb_e0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check found D0's outline, pins and pin order unchanged. The
+project's checks (``make e0-checks``) passed: floorplan (63.12% starting
+utilization, outline and pins equal to D0's floorplan), chains and shift
+through all ten chains, reset to known outputs, SLVT 8.15%, spare cells
+1.92% with every cell within 22.27 um of a group, and the clock check. Each
+of their failing inputs failed.
+
+2 Power
+=======
+
+Sign-off gave 65.956 mW on the workload test at SS and 833 ps, against the
+goal of at most 74.1 mW. The power by class beside D0's (release 1.2
+sign-off, ``runs/power_d0.rst``) is given in the following table, from the
+two runs' ``report.json`` (mW).
+
+.. table:: Power by class, E0 against D0
+
+   ==============================  =======  =======  ==========
+   Class                           D0       E0       Difference
+   ==============================  =======  =======  ==========
+   SRAMs, fixed by the limits      40.500   40.500     0.000
+   SRAMs, view                     40.598   14.112   -26.487
+   Sequential                       4.335    4.368    +0.033
+   Combinational                    4.499    4.166    -0.333
+   Clock tree and gates             2.769    2.810    +0.041
+   Total                           92.702   65.956   -26.746
+   Internal                        45.848   19.342   -26.506
+   Switching                        4.354    4.232    -0.122
+   Leakage                          2.000    1.882    -0.118
+   ==============================  =======  =======  ==========
+
+E0 draws 71.1% of D0's power. Almost all of the saving is the SRAMs' clock
+pins, whose internal power fell from 38.78 to 12.30 mW. The standard cells
+fell by 0.26 mW, mostly in combinational cells and in SLVT leakage
+(0.328 to 0.194 mW), with fewer SLVT cells (3,334 against 5,598). The tables by
+unit, SRAM and Vt class were written by ``make power-e0-record`` into
+``runs/power_e0_units.rst``.
+
+Each SRAM's gated clock runs in the share of cycles given in the following
+table, beside its ``ce_in`` duty. Both were read from the sign-off run's
+``activity/activity.tcl``: the toggle rate of the buffer that drives the
+SRAM's clock pin, over the 2.40094e9 edges a second of ``clk``, and the
+static probability of ``ce_in``.
+
+.. table:: Gated clock and enable duty of each SRAM on the workload
+
+   ========  =====  =====  =====  =====  =====  =====
+   Bank      Set 0         Set 1         Set 2
+   --------  ------------  ------------  ------------
+   \         Clock  ce_in  Clock  ce_in  Clock  ce_in
+   ========  =====  =====  =====  =====  =====  =====
+   0         0.331  0.288  0.330  0.285  0.331  0.290
+   1         0.329  0.283  0.333  0.292  0.327  0.286
+   2         0.300  0.231  0.309  0.240  0.301  0.238
+   3         0.301  0.234  0.302  0.233  0.305  0.241
+   ========  =====  =====  =====  =====  =====  =====
+
+On the mean, the clock runs in 31.7% of cycles and ``ce_in`` is high in
+26.2%, so 5.5% of cycles clock an SRAM without a read or write. These
+include the reset cycles, in which the wrapper passes every edge, and the
+searched set's cycles with a request whose word is on the bus. The plan's
+estimate of 66.5 to 67.9 mW (section 16.2) took the searched set's gates as
+open in 89% to 100% of cycles, and the measured 65.96 mW lies below it. The
+activity was not split by the sets' roles, so how often the searched set's
+gates closed is not known from this run.
+
+The figure rests on the SRAM's typical-only view, which charges 1.345 pJ on
+every edge of the clock pin whatever ``ce_in`` is. A memory whose clock
+energy followed ``ce_in`` would show almost no saving from these gates.
+
+3 Timing
+========
+
+The worst paths of sign-off, from ``make signoff-paths SIGNOFF_NAME=kmb_e0``,
+are given in the following table beside D0's.
+
+.. table:: Worst paths of E0
+
+   =====  =========  =========  =========  =======================  ==========================================
+   Mode   Check      D0         E0         Startpoint               Endpoint
+   =====  =========  =========  =========  =======================  ==========================================
+   func   setup, SS  +37.9 ps   +25.9 ps   ``m_map_tready``         ``u_map_writer.fill[3]``
+   func   hold, FF   +7.9 ps    +13.5 ps   ``spare_g20_flop_1``     ``g_ctx[1].u_ctx.offset_q[0]``
+   shift  setup, SS  +593.8 ps  +586.3 ps  ``ring_half_reset_q``    ``u_ring_half_reset_sync.stage1_q``
+   shift  hold, FF   +7.9 ps    +13.5 ps   ``spare_g20_flop_1``     ``g_ctx[1].u_ctx.offset_q[0]``
+   =====  =========  =========  =========  =======================  ==========================================
+
+The worst setup path is now the ``m_map_tready`` port path into the map
+writer's fill count, which held +50.1 ps in D0. It passes through none of
+the new gates or their enables. ``make path-stages`` on the routed E0 with sign-off's SS parasitics
+(``LAYOUT_DIR=build/e0/layout SDC_FUNC=constraints/func_e0.sdc
+STAGES_SPEF=build/signoff/kmb_e0/parasitics/SS.spef``) gave the classes of
+the bank step and of the gates' enables, as given in the following table.
+
+.. table:: Bank step and gate enables at SS, 833 ps (ps)
+
+   ================================  ======  ======  =================================================
+   Class                             D0      E0      E0's worst path
+   ================================  ======  ======  =================================================
+   Cycle 1, read data                +37.9   +39.7   bank 0, set 0 ``rd_out[33]`` to ``g_ctx[17]``
+   Cycle 1, return address           +72.0   +77.5   ``g_ctx[6]`` ``busy_q`` to ``g_ctx[22]``
+   Cycle 2, context request          +45.0   +35.1   ``g_ctx[19]`` ``index_q[7]`` to bank 2, set 2
+   Cycle 2, word on the bus          +52.0   +35.9   bank 2 ``ret_addr_q[7]`` to bank 2, set 2
+   Cycle 2, arbiter state            +56.2   +40.7   ``g_ctx[19]`` to bank 2 ``after_last_q[18]``
+   SRAM gate enables                 n/a     +74.5   ``g_ctx[12]`` ``select_q[1]`` to bank 0, set 0
+   ================================  ======  ======  =================================================
+
+Cycle 1, launched by the SRAMs' clock, kept its slack. The SRAMs are clocked
+213.1 to 237.1 ps after the clock port at SS, -14.3 to +9.6 ps from the
+registers' mean (D0: 241.1 to 252.2 ps, +2.5 to +13.5 ps), from the clock
+check of ``make e0-checks``. The gate's place one level up was therefore
+kept and no level was added. The gates' enables, the searched set's
+through the 24-input OR, keep 74.5 ps. Cycle 2 lost 9 to 16 ps against D0
+with the new tree (clock skew 31.6 ps over all registers at SS, D0 17.8 ps),
+and still holds 35 ps.
+
+4 Scan Chains and Their Hold
+============================
+
+E0's chains start and end at the flops nearest the scan pins (section
+16.4). The clock-tree log gives each chain's ends, for example::
+
+   cts: chain 0  791 flops in ports order, first 3.1 um from its scan input, last 37.9 um from its scan output
+   cts: chain 6  791 flops in ports order, first 41.1 um from its scan input, last 44.7 um from its scan output
+   cts: chain 9  188 flops in ports order, first 97.8 um from its scan input, last 98.6 um from its scan output
+
+The first flops stand 3.1 to 41.1 um from their pins and the last 27.2 to
+44.7 um (chains 0 to 8), against 88 um for D0's chain 6. The ring chain's
+flops stand in the ring node, about 98 um away. The first version of the
+order cut the chains by angle alone and left chains 5 to 7 with first flops
+104.7 to 113.9 um away, because their wedges held no flop near the pins.
+
+The worst hold path of the scan-input class at FF was given by
+``make port-hold`` (``flow/port_hold.tcl``, FF libraries only, the flow's
+SDC with the sign-off derates) on each revision's routed netlist with its
+sign-off FF parasitics, as given in the following table.
+
+.. table:: Worst hold path from the scan inputs at FF
+
+   ========  ========  ================  ====================================================
+   Revision  Slack     Startpoint        Endpoint
+   ========  ========  ================  ====================================================
+   D0        +8.4 ps   ``scan_in[6]``    ``g_ctx[11].u_ctx.cand_row_q[3]``, 88 um from the pin
+   E0        +23.8 ps  ``scan_in[5]``    ``g_ctx[18].u_ctx.step_q[1]``
+   ========  ========  ================  ====================================================
+
+D0's sign-off gave +7.9 ps on the same path, 0.5 ps below this script's
+figure. D0's FF parasitics came from ``signoff run signoff/kmb_d0.toml --only
+parasitics`` on the routed D0 of this checkout, whose DEF equals release
+1.2's. ``scan_in[5]`` now reaches its first flop through two hold buffers and
+an input buffer, inserted by the flow's repair, and the
+class is no longer the block's worst. Before repair, at the clock-tree
+stage, the worst fast hold was ``scan_in[8]`` to ``spare_g20_flop_0/SI`` at
+-33.4 ps. E0's worst hold path at FF, +13.5 ps, is a chain link from a spare
+flop to a context's flop.
+
+5 Proofs, Bench and Mutants
+===========================
+
+E0's bench (the locked bench with ``e0/tb.patch``) passed on the RTL in
+``make function-e0`` (6,972 cycles a tile, 1.008 cycles a probe), and
+sign-off's bench, gate-level, equivalence and RTL checks passed on the
+routed netlist. ``make proof-bank-arb-e0`` proved the arbiter of E0's bank
+slice by induction in 74 s, and ``make proof-sram-gate`` proved the enables,
+with ``proof-sram-gate-fails`` failing rule (a) on an enable without the
+claim::
+
+   SBY  4:43:17 [../run] engine_0.basecase: ##   0:00:00  Assert failed in sram_gate_proof: sram_gate_proof.sv:109.9-109.32 (_witness_.check_839)
+   the proof failed on the enable without the claim, as it must
+
+A copy of E0's sources with each gate in ``kmb`` on the next set's enable
+(``set_active[b][(s + 1) % SETS]``) was run through the bench with
+``signoff run --only lock,design,bench``, which failed::
+
+   fail run/test=directed: BENCH FAIL at 613.921 ns (cycle 737, run directed): tile 0: unexpected record offset 13 in_row 90 out_row 90
+
+That copy was made by hand and not kept as a target.
+
+Sign-off's mutant check passed at 93.3% of all mutants and 95.0% of the
+control mutants (D0: 96.7% and 95.0%), with three survivors:
+
+- Mutant 5 holds bit 1 of the sort's read set at 0 in one of the set
+  compares of ``set_active`` in bank 0. It can only clock an idle SRAM in
+  extra cycles, or none, so it changes power and no port. Rule (b) of the
+  enable proof fails on it, at set 0's compare and at set 1's, which
+  ``make proof-sram-gate-mutant-fails`` repeats at set 0's::
+
+     SBY  5:12:18 [../run] engine_0.basecase: ##   0:00:00  Assert failed in sram_gate_proof: sram_gate_proof.sv:112.9-112.33 (_witness_.check_1291)
+     rule (b) failed on mutant 5, as it must
+
+- Mutant 24 is D0's mutant 6, the bank arbiter's round-robin mask bit after
+  reset, drawn under a new number because the bank slice's text changed.
+  ``make proof-bank-arb-fails`` applies it and the arbiter proof fails.
+- Mutant 107 is the voxel input's survivor of every revision, proved unable
+  to act (``tb/vox_in_proof.sby``).
+
+Sign-off's mutant figure counts none of the proofs. Coverage reached 100.0%
+of lines and 99.7% of branches.
+
+6 Sign-off Figures
+==================
+
+The main figures of E0's sign-off are given in the following table beside
+D0's (``runs/layout_d0.rst``, run 2).
+
+.. table:: Sign-off of E0
+
+   ================================  ======================  ======================
+   Figure                            D0                      E0
+   ================================  ======================  ======================
+   Power, workload at SS             92.70 mW                65.96 mW
+   Setup slack, func, SS (833 ps)    +37.9 ps                +25.9 ps
+   Hold slack, FF, both modes        +7.9 ps                 +13.5 ps
+   Setup slack, shift, SS (10 ns)    +593.8 ps               +586.3 ps
+   Port register skew, clk, ring     16.9 ps, 6.7 ps         17.9 ps, 3.6 ps
+   Static drop, SS                   1.04%                   0.70% (4.41 mV)
+   Placed cells                      40,243                  40,903
+   SLVT share                        13.91%                  8.15%
+   Spare cells, farthest             1.95%, 22.28 um         1.92%, 22.27 um
+   Die area                          22,737.8 um2            22,737.8 um2
+   Router and DRC violations         0, 0                    0, 0
+   Coverage, lines and branches      100.0%, 99.7%           100.0%, 99.7%
+   Mutants, all and control          96.7%, 95.0%            93.3%, 95.0%
+   ================================  ======================  ======================
+
+7 Not Checked
+=============
+
+The SRAM's view is typical only, so the power, the drop and every path
+through an SRAM are estimates, and the saving rests on that view's clock-pin
+energy. The DRC deck ran on a sample of the die's windows, and LVS traces
+metal to the pins with the SRAMs as black boxes. The enables' wiring in
+``kmb`` is not proved and was seen to fail the bench once, on a copy made by
+hand. The gate duty of section 2 was read from the activity file, not
+computed by a committed script. The two power levers held in reserve
+(sort and load registers, SLVT swaps) were not tried, since the goal was met.
