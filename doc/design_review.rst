@@ -23,7 +23,12 @@ release run) before revision C0 was built. Findings R11-1 to R11-4 came from
 a read of release 1.1 in the same way. Findings D0P-1 to D0P-9 came from a
 review of D0's floorplan plan (sections 9.6 and 12.1.2) by a reviewer who
 read only the requirements and the plan and worked its figures through
-before the first D0 layout.
+before the first D0 layout. Findings R12-1 to R12-3 came from a read of
+release 1.2 (README, run records, the CI lanes and D0's pictures; no flow
+was run for that read). Findings E0P-1 to E0P-8 came from a review of E0's
+power plan (section 16) by one reviewer, who read the requirements, the
+plan, D0's power record (``runs/power_d0.rst``) and E0's RTL patch, and
+worked its figures through before the first E0 layout.
 
 Section numbers in the table refer to the specification unless the interface
 is named. A test is a run of the top-level testbench, chosen with
@@ -564,3 +569,101 @@ The findings are listed in the following table.
      - minor
      - Corrected in sections 9.2 and 9.6.
      - Section 9.6.
+   * - R12-1
+     - CI's lanes added up to 16 cores on a 15-core machine, so CI
+       oversubscribed its machine, and more so on a smaller one.
+     - major
+     - Each lane takes a share of the cores that ``nproc`` counts when CI
+       starts, in fifteenths (4, 4, 4, 2 and 1), at least one, and no more
+       lanes run at once than there are cores. CI prints the core count and
+       the lanes' cores. C0's and D0's layout steps left CI for
+       ``make signoff``, and E0's came in.
+     - CI record ``runs/ci_e0.rst``: core count, step times and the total.
+   * - R12-2
+     - D0's worst hold path at FF (+7.9 ps) was the scan input of chain 6
+       to its first flop, 88 um from the pin, met by wire and buffer delay.
+     - minor
+     - In E0 the two flops nearest the scan pins of each chain are its
+       first and last flops, and the rest of the chain runs out and back
+       through a wedge of leaves seen from the pins (section 16.4). D0 stays
+       as released.
+     - ``make port-hold`` on D0 and E0 with their sign-off parasitics at FF
+       (``runs/layout_e0.rst``).
+   * - R12-3
+     - The arbiter proof's waiting bound, assertion (b), was seen to fail
+       once on a lowest-first arbiter, with no target that repeats it.
+     - minor
+     - ``make proof-bank-arb-lowest-fails`` makes that arbiter in a copy,
+       leaves out the induction aids and runs a bounded check of depth 52,
+       which must fail assertion (b) at its own line. It runs in
+       ``make proofs`` and CI.
+     - ``runs/bench_a0.rst``, section 4.5: (b) failed at step 48 in 25 s.
+   * - E0P-1
+     - The searched set's enable holds each waiting request, in its grant
+       cycle, in the compare cycle after it and in every cycle that it
+       waits, so the set's gates are open in 89% to 100% of search cycles
+       rather than at most 85%. About 95% of the saving comes from the sort
+       sets.
+     - major
+     - Section 16.2 gives the searched set's gates 0 to 1.4 mW and E0
+       between 66.5 and 67.9 mW. The enable is kept, because it is proved
+       and its path meets timing, and the measured duty is recorded.
+     - E0's sign-off power (``runs/power_e0_units.rst``, ``runs/layout_e0.rst``).
+   * - E0P-2
+     - The plan claimed no change to the bank step, but the gate in place
+       of a tree buffer moves the SRAM's clock, which launches cycle 1, the
+       worst path of D0 (+37.9 ps).
+     - major
+     - Section 16.3 states the shift and names the fallback (the gate one
+       level higher). The layout record gives the SRAMs' clock arrival and
+       the slack of cycle 1.
+     - ``make e0-checks`` (clock check) and ``make path-stages`` on E0
+       (``runs/layout_e0.rst``).
+   * - E0P-3
+     - The enable path's 250 ps left out the request wire, the claim, the set
+       select and the wrapper's reset OR (about 420 ps), and the sort's
+       enables were not budgeted.
+     - minor
+     - Section 16.3 restates the path with those terms, about 420 ps against
+       730 ps, and names the sort's enables. Sign-off's clock-gating check
+       holds both.
+     - Class ``sram_gate`` of ``make path-stages`` on E0.
+   * - E0P-4
+     - The README and section 16.2 did not say plainly how far the saving
+       rests on the SRAM's view. With clock energy that followed ``ce_in``,
+       D0 would draw about 64.1 mW and the gates would save almost nothing.
+     - major
+     - Section 16.2 gives the 64.1 mW case, and the README's power row says
+       that E0's figure rests on the view.
+     - Section 16.2 and the README.
+   * - E0P-5
+     - Section 16.3 said that the gates pass the clock in capture. In
+       capture ``scan_en`` is low and each gate follows its enable.
+     - minor
+     - Section 16.3 now says so, and that the enable faults cannot be seen
+       at the ports while sign-off sets aside a mutant that changes only an
+       idle RAM's pins.
+     - Section 16.3.
+   * - E0P-6
+     - The enable proof's rule (b) restates the RTL, no run showed it failing
+       with the claim left out, and it does not cover the wiring of each
+       enable to its gate in ``kmb``.
+     - minor
+     - ``make proof-sram-gate-fails`` removes the claim and must see rule
+       (a) fail. A copy of E0 with each gate on the next set's enable was
+       run through the bench, which failed.
+     - ``runs/layout_e0.rst``, section on proofs and bench.
+   * - E0P-7
+     - "No unit takes the output in such a cycle" was inexact, since a read
+       word is taken in the cycle after its read, whose gate may be closed.
+     - minor
+     - Section 16.3 says that no unit takes the output after an edge that
+       the gate stopped.
+     - Section 16.3.
+   * - E0P-8
+     - The gates' own power is about 44 uW, not 15 uW, the enable logic about
+       70 cells, not 40, and there is one enable for each SRAM, not for each
+       set.
+     - minor
+     - Corrected in section 16.2 and 16.3.
+     - Section 16.2.

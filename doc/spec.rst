@@ -379,9 +379,11 @@ Two crossings join the domains, described in section 6.
 ``clk`` clocks everything except the ring side of ``ring_node``. Clock gates
 stop each group of four contexts, the two histograms, each of the 32 bucket
 registers of the sort, each copy in ``top_levels``, the map buffer and the
-ring registers when they are idle. The ``clock_gate``
-wrapper takes ``scan_en`` as its test enable and ORs its domain's reset into
-the enable, so that every gated register sees its synchronous reset.
+ring registers when they are idle. In revision E0 each SRAM also has a
+gate of its own, open in cycles where its set may be read or written
+(section 16.3). The ``clock_gate`` wrapper takes ``scan_en`` as its test
+enable and ORs its domain's reset into the enable, so that every gated
+register sees its synchronous reset.
 
 6.2 Reset Synchronizers
 -----------------------
@@ -1560,3 +1562,156 @@ drop are estimates.
 D0's hold slack at FF is on the scan input of chain 6, whose first flop
 stands in the band, 88 um of Manhattan distance from its pin. It is the smallest of the four
 revisions and is listed as a weakness.
+
+16 Revision E0
+==============
+
+Revision E0 is D0's function, die, pins and clock with its power brought
+down to at most 74.1 mW, 80% of D0's 92.7 mW, on the workload test at SS
+and 833 ps. It is a new tapeout on all layers. Every other target stands as
+for D0.
+
+16.1 Power of D0
+----------------
+
+D0's sign-off gives 92.7 mW on the workload test at SS (release 1.2). The
+following table divides it by class, from the power report of that run
+(``runs/power_d0.rst``).
+
+.. table:: Power of D0 by class, workload test at SS
+
+   ====================================  =========  ====================================
+   Class                                 Power      Source
+   ====================================  =========  ====================================
+   SRAMs, fixed                          40.5 mW    3.375 mW a SRAM, added by the limits
+   SRAMs, clock pins                     38.7 mW    1.345 pJ an edge, 2.4 G edges/s, x12
+   SRAMs, other pins and leakage         1.9 mW     Instance report
+   Standard cells                        11.6 mW    7.1 internal, 4.1 switching, 0.5 leakage
+   Total                                 92.7 mW
+   ====================================  =========  ====================================
+
+The SRAM's view charges 1.345 pJ on each edge of its clock pin whatever
+``ce_in`` is, so the twelve clock pins draw 38.7 mW in every cycle. In the
+workload test each SRAM has ``ce_in`` high in 23% to 29% of cycles. The
+searched set is read in about 70% of cycles, which agrees with the bank
+occupancy model (0.59 to 0.78 reads a cycle at 24 contexts), and the two
+sort sets together in under 10%.
+
+16.2 Power Plan
+---------------
+
+The fixed 40.5 mW cannot be changed, so the 18.6 mW that E0 must save comes
+from the clock pins and the standard cells. The measures are listed in the
+following table with their savings estimated on the sign-off SRAM view.
+
+.. table:: Power measures of E0
+
+   ==========================  ===============  ====================================================
+   Measure                     Saving           Cost
+   ==========================  ===============  ====================================================
+   Sort sets' clock gates      about 25 mW      Eight clock gates with their enables, taken from
+                                                the sort's write and read strobes
+   Searched set's clock gates  0 to 1.4 mW      Four clock gates, each with a 24-input OR of the
+                                                context requests to its bank
+   Sort and load registers     under 0.5 mW     Held in reserve
+   SLVT swapped to LVT         under 0.2 mW     Held in reserve, leakage at SS is 0.5 mW in all
+   ==========================  ===============  ====================================================
+
+The saving is estimated as follows. A set's clock runs in a cycle where the
+set may be read or written. For the two sort sets this is exactly the cycles
+with ``ce_in`` high, about 0.3 SRAM cycles a cycle over the eight of them
+(128 load writes, four passes of 128 reads and 128 writes, and 896 writes of
+padding, about 2,048 accesses in a 6,972-cycle tile). For the searched set it
+is every cycle with a claim of the bank or a request to it. A context holds
+its request from its load to its last word, through its grant cycle, the
+compare cycle after it and every cycle that it waits, so with about ten
+contexts waiting in an average cycle the searched set's gates are open in
+89% to 100% of cycles. The twelve clock pins then draw between
+(4 x 0.89 + 0.3) x 3.23 mW = 12.5 mW and (4 + 0.3) x 3.23 mW = 13.9 mW in
+place of 38.7 mW, which puts E0 between 66.5 and 67.9 mW. About 95% of the
+saving comes from the sort sets. The twelve gates' own clock pins add about
+44 uW, and the enable logic is about 70 cells.
+
+The saving rests entirely on the SRAM's sign-off view, which charges
+1.345 pJ on each clock edge whatever ``ce_in`` is. With a memory whose clock
+energy followed ``ce_in``, D0 itself would draw about 64.1 mW
+(92.7 - 38.7 + 10.1 mW, ``runs/power_d0.rst``), and the gates would save
+almost nothing, since the edges that they stop are the ones in which such a
+memory is already idle.
+
+16.3 SRAM Clock Gates
+---------------------
+
+Each SRAM is clocked through a ``clock_gate`` of its own in ``kmb``. The
+gate follows the wrapper's rule of section 6.1, so that it passes every
+edge while ``scan_en`` or ``rst`` is asserted, and ``ce_in`` is driven as
+in D0. The enables are computed in ``bank_slice``, one for each SRAM, as
+given in the following table.
+
+.. table:: SRAM clock enables
+
+   ======================  ====================================================================
+   Set                     Enable
+   ======================  ====================================================================
+   Searched set            A claim of ``probe_gen`` for the bank, or any context's request
+   Sort sets               The sort's write or read to the set
+   ======================  ====================================================================
+
+The searched set's enable is taken ahead of arbitration, because the grant
+is the last step of cycle 2 of the bank step (section 12.1) and has no time
+to reach a gate that sits ahead of the SRAM in the tree. A request whose word
+is on the return bus is not granted, so the gate may run in a cycle without
+a read. Every cycle with ``ce_in`` high has its gate open. The read word is
+taken in the cycle after its read, from the output that the last open edge
+set, so no unit takes the output after an edge that the gate stopped.
+
+The gate takes the place of one tree level above the nearest ungated leaf,
+with D0's SRAM clock buffer behind it, so that the SRAM is clocked close to
+the registers around it as in D0. The difference between the gate's delay
+and the tree buffer's at SS moves the SRAM's clock, and with it the launch of
+cycle 1 of the bank step, which held D0's worst slack (+37.9 ps). The layout
+record gives the SRAMs' clock arrival beside the registers' and the slack of
+cycle 1. Should the shift take the slack, the gate is fed one more level up.
+
+The enable is due at the gate one tree level earlier than at a register.
+The searched set's enable path runs from a context's request register over
+the request wire to the slice (about 120 ps, section 12.1), through the
+bank select, the 24-input OR, the claim term, the set select and the
+wrapper's reset OR, about 420 ps in all against the 730 ps left. The sort's
+enables run from the sort's strobes in the band to the four slices through
+the set select and the wrapper. Both are held by the gate's clock-gating
+check at SS in sign-off.
+
+In shift the gates pass every edge, as D0's SRAM clocks did. In capture
+``scan_en`` is low and each gate follows its enable. The SRAM is a black box
+to test, so a fault or a mutant of an enable changes only when an idle SRAM
+is clocked and no test at the ports can show it. The sign-off command sets
+aside a mutant that only changes a RAM's pins while it is idle. The enables
+are proved instead against their definition (section 16.5).
+
+16.4 Scan Chain Order
+---------------------
+
+D0's worst hold path at FF was the scan input of chain 6 to its first flop,
+88 um from the pin, met by wire and buffer delay with 7.9 ps in hand. In E0
+the chains are cut after the clock tree. The flops nearest the scan pins,
+two for each chain, become the chains' first and last flops, in order of
+their angle seen from the pins. The other leaves are taken in order of their
+angle and cut into chains of equal length, and each chain runs out through
+one half of its wedge, leaf by leaf, and back through the other. The flops
+of a leaf stay together, as in the tree order of section 12.3. The pins
+stand together on the south edge beside the keep-out, where few flops are
+placed, so the nearest 18 flops lie up to about 45 um from them. The ring
+chain's flops stand in the ring node, about 100 um from the pins.
+
+16.5 Proofs
+-----------
+
+The bank arbiter proof of section 5.3 is run on E0's sources unchanged
+(``make proof-bank-arb-e0``). A proof on ``bank_slice``
+(``make proof-sram-gate``) shows that each SRAM's enable is high in every
+cycle in which its ``ce_in`` is high, and low in every cycle in which its set
+has no claim, request or sort access. It must fail on an enable with the
+claim left out (``make proof-sram-gate-fails``). The wiring of each enable
+to its gate in ``kmb`` is not proved. It is left to the bench, which failed
+on a copy with each gate on the next set's enable.
