@@ -29,7 +29,7 @@ structure behind them in the specification.
 2 Releases
 ==========
 
-Four revisions are delivered. A0 is the released design. B1 is its
+Five revisions are delivered. A0 is the released design. B1 is its
 metal-only respin, made with spare cells on A0's routed database, so both
 have the same outline, pins, placement, clock tree and layers below M1.
 C0 is a new tapeout of B1's function for the 1.2 GHz speed grade, with
@@ -38,32 +38,35 @@ parent that is built for A0, B1 or C0 takes another of them without a change
 of floorplan, and a parent for C0 must meet its faster clock. D0 is C0's
 function and clock in a die 15% smaller, with every signal pin on A0's edge
 and in A0's order along it, so a parent's wiring to the block keeps its
-order but its pin places change (section 7). The differences are given in
-the following table.
+order but its pin places change (section 7). E0 is D0's function, clock,
+die and pins with a clock gate ahead of each SRAM, so a parent built for D0
+takes E0 without a change and draws less power from it (section 8). The
+differences are given in the following table.
 
 .. table:: Differences between the releases
 
-   ===============================  ==========================  ==========================  ====================  ======================
-   Item                             Release A0                  Release B1                  Revision C0           Revision D0
-   ===============================  ==========================  ==========================  ====================  ======================
-   ``clk``                          937 ps                      937 ps                      833 ps                833 ps
-   Hit test                         Key equal                   Key equal and entry valid   As B1                 As B1
-   Probe of an empty far corner,    Record with ``in_row`` 0    No record                   As B1                 As B1
+   ===============================  ==========================  ==========================  ====================  ======================  ======================
+   Item                             Release A0                  Release B1                  Revision C0           Revision D0             Revision E0
+   ===============================  ==========================  ==========================  ====================  ======================  ======================
+   ``clk``                          937 ps                      937 ps                      833 ps                833 ps                  833 ps
+   Hit test                         Key equal                   Key equal and entry valid   As B1                 As B1                   As B1
+   Probe of an empty far corner,    Record with ``in_row`` 0    No record                   As B1                 As B1                   As B1
    tile of fewer than 2,048 voxels  (erratum)
-   ``STATUS`` bit 1                 Always 0 (erratum)          Sticky overflow flag        As B1                 As B1
-   Revision field of ``ID``         ``8'hA0``                   ``8'hB1``                   ``8'hC0``             ``8'hD0``
-   Die                              200.88 x 133.92 um          As A0                       As A0                 184.68 x 123.12 um
-   Layout                           Released database           A0's, spare cells rewired   Own, all layers       Own, all layers
-   ===============================  ==========================  ==========================  ====================  ======================
+   ``STATUS`` bit 1                 Always 0 (erratum)          Sticky overflow flag        As B1                 As B1                   As B1
+   Revision field of ``ID``         ``8'hA0``                   ``8'hB1``                   ``8'hC0``             ``8'hD0``               ``8'hE0``
+   Die                              200.88 x 133.92 um          As A0                       As A0                 184.68 x 123.12 um      As D0, D0's pins
+   Layout                           Released database           A0's, spare cells rewired   Own, all layers       Own, all layers         Own, all layers
+   SRAM clocks                      Ungated                     Ungated                     Ungated               Ungated                 Gated where idle
+   ===============================  ==========================  ==========================  ====================  ======================  ======================
 
 The hit test and the far corner are specified in the interface, section 4.4,
 and the overflow flag in section 6.3. B1 uses eight spare cells and routes 23
 nets again, with no cell added, removed, moved or resized, and the XOR of the
 layers below M1 against A0 is empty (``runs/eco_b1.rst``). Software reads the
 release from the revision field, so one gather engine and one driver can serve
-all four. C0 and D0 behave as B1 in every other respect. Each was laid out
-and signed off at 833 ps on its own (``runs/layout_c0.rst``,
-``runs/layout_d0.rst``).
+all five. C0, D0 and E0 behave as B1 in every other respect. Each was laid
+out and signed off at 833 ps on its own (``runs/layout_c0.rst``,
+``runs/layout_d0.rst``, ``runs/layout_e0.rst``).
 
 A gather engine for A0 must drop a record whose input voxel, the centre's
 coordinates plus the record's offset, is the far corner (127, 127, 63) when
@@ -83,7 +86,7 @@ interface, section 5.
    =======  ============  ======  ======  ======================================================
    Addr     Name          Access  Domain  Contents
    =======  ============  ======  ======  ======================================================
-   ``00``   ``ID``        RO      ring    31:16 ``16'h4B4D``, 7:0 revision (``8'hA0``, ``8'hB1``)
+   ``00``   ``ID``        RO      ring    31:16 ``16'h4B4D``, 7:0 revision (section 2)
    ``01``   ``SCRATCH``   RW      ring    Ring test word, reset 0
    ``02``   ``COMMAND``   WO      core    Bit 0 clears ``TILES``, ``RECORDS`` and, in B1, the
                                           overflow flag
@@ -107,7 +110,7 @@ The block has two clocks, listed in the following table with their sources.
    Clock         Period      Source
    ============  ==========  ======================================================
    ``clk``       937 ps      The LPDDR5X-8533 command clock (1.067 GHz) that the
-                             fabric shares; 833 ps in C0 and D0, the
+                             fabric shares; 833 ps in C0, D0 and E0, the
                              LPDDR5X-9600 command clock (1.2 GHz)
    ``ring_clk``  10 ns       The register ring, 100 MHz, asynchronous to ``clk``
    Shift         10 ns       Both clocks at 100 MHz in the ``shift`` mode
@@ -121,7 +124,19 @@ The clock tree of A0 after routing is described by the figures in the
 following table. B1 keeps A0's clock tree. C0 and D0 have their own, built
 the same way, with a skew of 18.5 and 16.9 ps, a port skew of 6.5 and 6.7
 ps and a latency of 229.7 and 239.6 ps at sign-off (``runs/layout_c0.rst``,
-run 5, and ``runs/layout_d0.rst``, run 2).
+run 5, and ``runs/layout_d0.rst``, run 2). E0's tree gave a skew of 32.7 ps
+over all registers, a port skew of 17.9 ps on ``clk`` and 3.6 ps on
+``ring_clk``, and a latency of 232.2 ps at sign-off (``runs/layout_e0.rst``).
+
+In E0 each SRAM is clocked through a clock gate of its own, which stands
+next to the SRAM and is fed one tree level above the nearest register leaf,
+with a buffer behind it to the SRAM's clock pin. Its enable comes from the
+bank slice: for the set being searched, a claim of the bank or any context's
+request to it, and for the two sort sets, the sort's read or write of the
+set (specification, section 16.3). Like every gate of the block, it passes
+every edge while ``scan_en`` or the domain's reset is asserted. The SRAMs
+are clocked 213.1 to 237.1 ps after the port at SS, -14.3 to +9.6 ps from
+the registers' mean (``runs/layout_e0.rst``).
 
 .. table:: Clock tree of release A0
 
@@ -261,6 +276,10 @@ share is 7.04 mV (1.12%), which leaves 8.71 mV (1.38%) to the accelerator's
 grid (specification, section 14.3). D0 draws 92.7 mW and drops 1.04%
 (6.53 mV) in its smaller grid, so its share is 7.64 mV (1.21%), which leaves
 8.11 mV (1.29%) to the accelerator's grid (specification, section 15.3).
+E0 draws 65.96 mW and drops 0.70% (4.41 mV) in D0's grid, so its share is
+5.16 mV (0.82%), which leaves 10.59 mV (1.68%) to the accelerator's grid
+(``runs/layout_e0.rst``). E0 stays within D0's share, so a grid built for
+D0 serves it without a change.
 The block's figure was measured with
 every M7 strap at the supply, so the accelerator's 1.5% must hold at every
 strap, the vias from its grid into M7 included. All figures of power and drop
@@ -278,7 +297,7 @@ the following table.
    =========  ===========  =============  ==========================================
    Mode       ``scan_en``  ``test_mode``  Clocks
    =========  ===========  =============  ==========================================
-   ``func``   0            0              ``clk`` 937 ps (C0, D0 833), ``ring_clk`` 10 ns
+   ``func``   0            0              ``clk`` 937 ps (C0 to E0 833), ``ring_clk`` 10 ns
    ``shift``  1            1              Both 10 ns
    =========  ===========  =============  ==========================================
 
@@ -294,7 +313,8 @@ same chains in B1, that flop included (``runs/views_b1.rst``). C0 has
 chains of its own, 786 to 793 flops on ``clk`` and 188 on ``ring_clk``,
 7,318 scan flops with its 76 spare flops (``runs/layout_c0.rst``), and D0
 784 to 791 flops on ``clk`` and 188 on ``ring_clk``
-(``runs/layout_d0.rst``).
+(``runs/layout_d0.rst``). E0 has the same chain lengths as D0, and each
+chain starts and ends at flops near the scan pins (``runs/layout_e0.rst``).
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n``
 and ``ring_rst_n`` reset their domains directly from the pins. The clock
@@ -313,7 +333,8 @@ The views of each release are made from its routed database by
 ``make views LAYOUT_DIR=FOLDER`` and gathered in ``FOLDER/views``, where
 ``FOLDER`` is ``build/layout`` for A0, ``build/b1/layout`` for B1,
 ``build/c0/layout`` for C0 (``make c0-views``, with C0's constraints) and
-``build/d0/layout`` for D0 (``make d0-views``). The
+``build/d0/layout`` for D0 (``make d0-views``) and ``build/e0/layout`` for
+E0 (``make e0-views``). The
 make target refuses a database whose stage record disagrees with its files,
 and it builds no layout stage. The files are given in the following table.
 
@@ -349,8 +370,8 @@ stays obstructed, so the opening shows no room where the block has a wire.
 The ``VDD`` and ``VSS`` straps on M7 are open for the accelerator's vias. The
 read-back of the LEF, its metal against the routed database, and a parent
 routed to every pin are recorded in ``runs/views_a0.rst``,
-``runs/views_b1.rst`` and, for C0 and D0, ``runs/layout_c0.rst`` and
-``runs/layout_d0.rst``.
+``runs/views_b1.rst`` and, for C0, D0 and E0, ``runs/layout_c0.rst``,
+``runs/layout_d0.rst`` and ``runs/release_1_3.rst``.
 
 Each SDC holds its mode's constraints as the timer read them on the routed
 database, written out with numbers and with no file sourced. The port delays
@@ -401,6 +422,6 @@ SRAM, power and drop rest on the SRAM's typical-only view and are estimates.
                                                                                                             ``views_b1``
    ============================  =================  ==========================  ==========================  ======================
 
-The planned and measured figures of revisions C0 and D0 are those of the
-specification, sections 14.4 and 15.4, from ``runs/layout_c0.rst`` and
-``runs/layout_d0.rst``.
+The planned and measured figures of revisions C0, D0 and E0 are those of
+the specification, sections 14.4, 15.4 and 16.6, from
+``runs/layout_c0.rst``, ``runs/layout_d0.rst`` and ``runs/layout_e0.rst``.

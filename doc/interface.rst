@@ -22,7 +22,9 @@ Revisions C0 and D0 are the same block for the 1.2 GHz speed grade, with
 ``clk`` at 833 ps, D0 in a smaller die. Their ports, formats, registers,
 reset behaviour and cycle counts are those of release B1 in every respect
 described here but the revision field, so wherever this document names B1 it
-holds for C0 and D0 too.
+holds for C0 and D0 too. Revision E0 is D0 with its SRAM clocks stopped
+where idle, in D0's die and pins. Its ports and registers behave as D0's,
+and only its revision field and its power differ.
 The ports' external delays are absolute figures, the same for every release
 (integration notes, section 6).
 
@@ -38,7 +40,7 @@ the last column.
    ==================  =====  =====  ==========  ================================================
    Port                Dir    Width  Clock       Function
    ==================  =====  =====  ==========  ================================================
-   ``clk``             in     1      --          Core clock, 937 ps (833 ps in C0 and D0)
+   ``clk``             in     1      --          Core clock, 937 ps (833 ps in C0, D0, E0)
    ``rst_n``           in     1      async       Core reset, active low
    ``s_vox_tvalid``    in     1      clk         Voxel beat valid
    ``s_vox_tready``    out    1      clk         Voxel beat accepted
@@ -283,6 +285,7 @@ The revision field of each revision is given in the following table.
    B1        ``8'hB1``
    C0        ``8'hC0``
    D0        ``8'hD0``
+   E0        ``8'hE0``
    ========  ============
 
 The ``STATUS`` bits are given in the following table.

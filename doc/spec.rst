@@ -1715,3 +1715,41 @@ has no claim, request or sort access. It must fail on an enable with the
 claim left out (``make proof-sram-gate-fails``). The wiring of each enable
 to its gate in ``kmb`` is not proved. It is left to the bench, which failed
 on a copy with each gate on the next set's enable.
+
+16.6 Figures
+------------
+
+E0 met its power goal with the plan of section 16.2 in its first layout.
+Its main figures are given in the following table, from its sign-off run and
+project checks (``runs/layout_e0.rst``), beside D0's
+(``runs/layout_d0.rst``, run 2). Figures on paths through the SRAM, power and
+drop are estimates, and the power saving rests on the SRAM view's clock-pin
+energy (section 16.2).
+
+.. table:: Figures of E0
+
+   ================================  ======================  ======================
+   Figure                            E0                      D0, for comparison
+   ================================  ======================  ======================
+   Power, workload at SS             65.96 mW (goal 74.1)    92.70 mW
+   SRAMs' view power                 14.11 mW                40.60 mW
+   Standard cells' power             11.34 mW                11.60 mW
+   Setup slack, ``func``, SS         +25.9 ps at 833 ps      +37.9 ps at 833 ps
+   Bank step, cycle 1 and cycle 2    +39.7 ps, +35.1 ps      +37.9 ps, +45.0 ps
+   SRAM gate enables, SS             +74.5 ps                n/a
+   Hold slack, FF                    +13.5 ps                +7.9 ps
+   Hold from the scan inputs, FF     +23.8 ps                +8.4 ps
+   Placed cells                      40,903                  40,243
+   Hold buffers                      1,023                   463
+   SLVT, LVT share of cells          8.15%, 18.90%           13.91%, 18.11%
+   Spare cells, farthest cell        1.92%, 22.27 um         1.95%, 22.28 um
+   Static drop at SS                 0.70% (4.41 mV)         1.04% (6.53 mV)
+   Clock skew, port skew             32.7 ps, 17.9 ps        16.9 ps, 6.7 ps
+   Tile time, cycles a probe         6,972, 1.008            6,972, 1.008
+   ================================  ======================  ======================
+
+E0 draws 71.1% of D0's power. The SRAMs' gated clocks run in 31.7% of cycles
+on the mean, against 26.2% of cycles with ``ce_in`` high. The two levers held
+in reserve were not needed. E0's tree, with twelve more gates, has about
+twice D0's skew over all registers, and the flow's hold repair added more
+than twice D0's hold buffers, which draw 0.02 mW.

@@ -187,7 +187,11 @@ an input buffer, inserted by the flow's repair, and the
 class is no longer the block's worst. Before repair, at the clock-tree
 stage, the worst fast hold was ``scan_in[8]`` to ``spare_g20_flop_0/SI`` at
 -33.4 ps. E0's worst hold path at FF, +13.5 ps, is a chain link from a spare
-flop to a context's flop.
+flop to a context's flop. The flow's repair added 1,023 hold buffers, against
+D0's 463, for the new tree's larger skew (31.6 ps at SS over all registers,
+D0 17.8 ps) and the chains' links from their end flops into their wedges.
+They draw 0.02 mW. Which of the two causes added how many was not
+measured.
 
 5 Proofs, Bench and Mutants
 ===========================
