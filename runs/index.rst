@@ -12,8 +12,10 @@ the worst hold slack at FF, all in ps. They come from sign-off where a
 sign-off run is named, else from the flow's own timing. Overflow is the
 global router's, DRC count the detailed router's violations unless the
 drc check is named, and area the design area with the SRAMs, or the die
-area where so named. The runs of revisions C0 and D0 are timed at 833 ps,
-the others at 937 ps.
+area where so named. The runs of revisions C0, D0 and E0 are timed at
+833 ps, the others at 937 ps. The power of each signed-off run on the
+workload test at SS is in ``runs/signoff.csv``, and E0's run 1 gave
+65.96 mW against D0's 92.70 mW (``runs/power_d0.rst``).
 
 .. table:: Runs
 
@@ -52,4 +54,6 @@ the others at 937 ps.
    release_1_2, B1              release run, PASS      34.8     0        14.1   0         0 (drc)     14,419
    release_1_2, C0              release run, PASS      35.2     0        14.8   0         0 (drc)     n/a
    release_1_2, D0              release run, PASS      37.9     0        7.9    0         0 (drc)     22,738 die
+   power_d0                     D0's power read        n/a      n/a      n/a    n/a       n/a         n/a
+   layout_e0, run 1             full sign-off, PASS    25.9     0        13.5   0         0 (drc)     22,738 die
    ===========================  =====================  =======  =======  =====  ========  ==========  =============

@@ -11,13 +11,16 @@ Release A0 is the database that masks go out from, and release B1 is its
 metal-only respin with two fixes made from spare cells. Revision C0 is a new
 tapeout of B1's function at 1.2 GHz (833 ps) in A0's die, with A0's pins.
 Revision D0 is C0's function at 833 ps in a die 15% smaller, 184.68 x
-123.12 um, with A0's pins in A0's order along each edge.
+123.12 um, with A0's pins in A0's order along each edge. Revision E0 is D0
+with a clock gate ahead of each SRAM, in D0's die and pins, and draws
+65.96 mW against D0's 92.70 mW on the workload test at SS.
 
 ![Routed A0 layout](runs/layout_routed.png)
 
-The routed C0 and D0 are pictured in
-[runs/layout_c0_routed.png](runs/layout_c0_routed.png) and
-[runs/layout_d0_routed.png](runs/layout_d0_routed.png).
+The routed C0, D0 and E0 are pictured in
+[runs/layout_c0_routed.png](runs/layout_c0_routed.png),
+[runs/layout_d0_routed.png](runs/layout_d0_routed.png) and
+[runs/layout_e0_routed.png](runs/layout_e0_routed.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, formats and
 registers are in [doc/interface.rst](doc/interface.rst), the review of the
@@ -54,40 +57,50 @@ with `d0/rtl.patch`, which sets the revision ties to `8'hD0`, in the
 floorplan of the specification, section 9.6 (`flow/settings_d0.tcl`). The
 timing repair of the flow met every path class of C0 and D0 at 833 ps, so
 neither has a change of the microarchitecture (`runs/layout_c0.rst`,
-`runs/layout_d0.rst`).
+`runs/layout_d0.rst`). E0 is D0's RTL with `e0/rtl.patch`, which clocks
+each SRAM through a clock gate of its own, open in cycles where its set may
+be read or written, and sets the revision ties to `8'hE0` (specification,
+section 16). Its first layout met the power goal of at most 74.1 mW with
+65.96 mW and passed sign-off (`runs/layout_e0.rst`).
+
+E0's saving rests on the SRAM's typical-only view, which charges 1.345 pJ on
+every edge of its clock pin whatever `ce_in` is. A memory whose clock energy
+followed `ce_in` would show almost no saving from these gates. With such a
+memory D0 itself would draw about 64.1 mW (specification, section 16.2).
 
 The targets of the specification against the measured results of the four
 revisions are given below. Each figure names the run record under `runs/`
 that gave it: `release_1_1` for A0 and B1 (their final DEFs are release
 1.0's, and the layout flow rebuilds them bit for bit), `layout_c0` run 5
-for C0 and `layout_d0` run 2 for D0. The release 1.2 run rebuilt the same
+for C0, `layout_d0` run 2 for D0 and `layout_e0` run 1 for E0. The release 1.2 run rebuilt the same
 four DEFs and gave the same sign-off figures (`release_1_2`). B1 shares A0's placement, clock tree
 and base layers, so the figures that only those set are A0's in both
-columns. C0 and D0 are timed at 833 ps, A0 and B1 at 937 ps.
+columns. C0, D0 and E0 are timed at 833 ps, A0 and B1 at 937 ps.
 
-| Target | Specification | A0 | B1 | C0 | D0 |
-|---|---|---|---|---|---|
-| Setup, func, SS | slack >= 0 | +34.8 ps at 937 ps | +34.8 ps at 937 ps | +35.2 ps at 833 ps | +37.9 ps at 833 ps |
-| Hold, func and shift, FF | slack >= 0 | +14.1 ps | +14.1 ps | +14.8 ps | +7.9 ps |
-| Setup, shift, SS (10 ns) | slack >= 0 | +676.6 ps | +676.6 ps | +594.5 ps | +593.8 ps |
-| Tile time, 256-voxel tiles | <= 16,000 x 16/24 = 10,667 cycles | 6,974 cycles | 6,974 cycles | 6,972 cycles | 6,972 cycles |
-| Cycles per searched probe | <= 2.0 x 16/24 = 1.333 | 1.007 | 1.007 | 1.008 | 1.008 |
-| Die area | A0, B1, C0: 26,900 to 26,903 um2; D0: at most 22,866 um2, 3:2 | 26,901.8 um2 (200.88 x 133.92 um) | same die | same die | 22,737.8 um2 (184.68 x 123.12 um) |
-| Starting utilization | 53% (A0); D0 near 62% | 53.13% | same | 53.28% | 63.19% |
-| Placed cells | estimated at about 50,000; the measured size is stated (specification, section 2.1) | 39,532 | 39,532 | 41,043 | 40,243 |
-| SLVT share | <= 32% of cells | 7.92% | 7.92% | 11.96% | 13.91% |
-| Keep-out, pin edges, layers | 30 x 30 um SE, edges, M1 to M7 | met | met | met, A0's pins | met, A0's pin order |
-| Spare cells | about 2%, every cell within 25 um | 2.62%, farthest 20.54 um | the same, 8 of them used | 2.53%, farthest 21.70 um | 1.95%, farthest 22.28 um |
-| Spare gates of the respin | under 30 | | 8 | | |
-| Frozen against A0 | B1: placement, clock tree, base layers, outline, pins, pin order; C0: outline, pins, pin order; D0: pin order | | 0 added, moved, removed, resized; 23 nets rerouted | kept | kept |
-| XOR of the layers below M1 | empty | | empty, 17 layers | | |
-| Clock skew, port registers | 5% of period or 30 ps | 19.6 ps, 6.7 ps | 19.6 ps, 6.8 ps | 18.5 ps, 6.5 ps | 16.9 ps, 6.7 ps |
-| Routing overflow, router and DRC violations | 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
-| Static IR drop, 3 mW a SRAM (3.375 mW in C0 and D0) | <= 2.5% a rail | 0.85% at SS | 0.85% at SS | 0.96% at SS | 1.04% at SS |
-| Coverage, lines and branches | >= 90% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% |
-| Mutants, all and control | >= 85%, 70% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% |
-| Revision field (`ID` 7:0) | one a revision | `8'hA0` | `8'hB1` | `8'hC0` | `8'hD0` |
-| CI, clean clone | about 20 minutes | 965 s for 33 steps, clean clone of c926d4f (`ci_d0`) | | | |
+| Target | Specification | A0 | B1 | C0 | D0 | E0 |
+|---|---|---|---|---|---|---|
+| Setup, func, SS | slack >= 0 | +34.8 ps at 937 ps | +34.8 ps at 937 ps | +35.2 ps at 833 ps | +37.9 ps at 833 ps | +25.9 ps at 833 ps |
+| Hold, func and shift, FF | slack >= 0 | +14.1 ps | +14.1 ps | +14.8 ps | +7.9 ps | +13.5 ps |
+| Setup, shift, SS (10 ns) | slack >= 0 | +676.6 ps | +676.6 ps | +594.5 ps | +593.8 ps | +586.3 ps |
+| Tile time, 256-voxel tiles | <= 16,000 x 16/24 = 10,667 cycles | 6,974 cycles | 6,974 cycles | 6,972 cycles | 6,972 cycles | 6,972 cycles |
+| Cycles per searched probe | <= 2.0 x 16/24 = 1.333 | 1.007 | 1.007 | 1.008 | 1.008 | 1.008 |
+| Die area | A0, B1, C0: 26,900 to 26,903 um2; D0, E0: at most 22,866 um2, 3:2 | 26,901.8 um2 (200.88 x 133.92 um) | same die | same die | 22,737.8 um2 (184.68 x 123.12 um) | D0's die |
+| Starting utilization | 53% (A0); D0 near 62% | 53.13% | same | 53.28% | 63.19% | 63.12% |
+| Placed cells | estimated at about 50,000; the measured size is stated (specification, section 2.1) | 39,532 | 39,532 | 41,043 | 40,243 | 40,903 |
+| SLVT share | <= 32% of cells | 7.92% | 7.92% | 11.96% | 13.91% | 8.15% |
+| Keep-out, pin edges, layers | 30 x 30 um SE, edges, M1 to M7 | met | met | met, A0's pins | met, A0's pin order | met, D0's pins |
+| Spare cells | about 2%, every cell within 25 um | 2.62%, farthest 20.54 um | the same, 8 of them used | 2.53%, farthest 21.70 um | 1.95%, farthest 22.28 um | 1.92%, farthest 22.27 um |
+| Spare gates of the respin | under 30 | | 8 | | | |
+| Frozen against A0 (E0: against D0) | B1: placement, clock tree, base layers, outline, pins, pin order; C0: outline, pins, pin order; D0: pin order; E0: outline, pins, pin order | | 0 added, moved, removed, resized; 23 nets rerouted | kept | kept | kept |
+| XOR of the layers below M1 | empty | | empty, 17 layers | | | |
+| Clock skew of all registers, port register skew | all registers not limited; port registers within 5% of the period | 19.6 ps, 6.7 ps | 19.6 ps, 6.8 ps | 18.5 ps, 6.5 ps | 16.9 ps, 6.7 ps | 32.7 ps, 17.9 ps |
+| Routing overflow, router and DRC violations | 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| Static IR drop, 3 mW a SRAM (3.375 mW in C0, D0 and E0) | <= 2.5% a rail | 0.85% at SS | 0.85% at SS | 0.96% at SS | 1.04% at SS | 0.70% at SS |
+| Power, workload test at SS | E0: at most 74.1 mW (80% of D0's); others not limited | 82.2 mW at 937 ps (`signoff_a0`) | 82.2 mW at 937 ps (`eco_b1`) | 93.2 mW (`layout_c0` run 5) | 92.7 mW (`layout_d0` run 2) | 65.96 mW (`layout_e0` run 1) |
+| Coverage, lines and branches | >= 90% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% |
+| Mutants, all and control | >= 85%, 70% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 93.3%, 95.0% |
+| Revision field (`ID` 7:0) | one a revision | `8'hA0` | `8'hB1` | `8'hC0` | `8'hD0` | `8'hE0` |
+| CI, clean clone | about 20 minutes | 965 s for 33 steps, clean clone of c926d4f (`ci_d0`) | | | | |
 
 Every figure on a path through an SRAM, and power and drop, rest on the
 SRAM's typical-only view and are estimates. The DRC deck ran on a sample of
@@ -119,7 +132,7 @@ command is the project's sign-off and must be installed. `build/` may be an
 empty folder or a link to one.
 
 | Command | Result |
-|---|---|
+|---|---|---|
 | `make synth` | Netlist `build/synth/kmb.v`, cells by unit |
 | `make place` | Floorplan, power grid and placed database in `build/layout/` |
 | `make final` | Clock tree, routing, final database, DEF, netlist, SPEF and GDS of A0 |
@@ -162,7 +175,7 @@ sets each step's thread count itself.
 ## Layout of the repository
 
 | Folder | Contents |
-|---|---|
+|---|---|---|
 | `rtl/` | SystemVerilog of the block, one module a file |
 | `model/` | Reference model, with the release switch, and the bank-occupancy estimate |
 | `tb/`, `tests/cases/` | Self-checking testbench, its directed inputs and three proofs |
