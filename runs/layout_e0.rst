@@ -120,6 +120,14 @@ are given in the following table beside D0's.
    shift  hold, FF   +7.9 ps    +13.5 ps   ``spare_g20_flop_1``     ``g_ctx[1].u_ctx.offset_q[0]``
    =====  =========  =========  =========  =======================  ==========================================
 
+Through the flow the worst setup path at SS was on cycle 2 of the bank
+step: +16.9 ps after the clock tree (bank 2's ``ret_valid_q`` to set 2's
+``addr_in[3]``) and +17.2 ps at global route (``g_ctx[22]`` ``index_q[5]``
+to bank 2, set 2), against D0's +21.0 ps at global route on the top levels.
+No path to a gate's enable was the worst at any stage, and the flow's own
+extraction after routing gave +20.1 ps, so detailed routing was started on
+the first global route.
+
 The worst setup path is now the ``m_map_tready`` port path into the map
 writer's fill count, which held +50.1 ps in D0. It passes through none of
 the new gates or their enables. ``make path-stages`` on the routed E0 with sign-off's SS parasitics
@@ -200,7 +208,10 @@ E0's bench (the locked bench with ``e0/tb.patch``) passed on the RTL in
 ``make function-e0`` (6,972 cycles a tile, 1.008 cycles a probe), and
 sign-off's bench, gate-level, equivalence and RTL checks passed on the
 routed netlist. ``make proof-bank-arb-e0`` proved the arbiter of E0's bank
-slice by induction in 74 s, and ``make proof-sram-gate`` proved the enables,
+slice by induction in 74 s, with the locked proof and its file list as they
+stand. No other file was needed. The proof's bench leaves the slice's new
+ports (``set_clk``, ``set_active``) open, and its SRAM model is empty, so
+the SRAMs' clocks play no part in it. ``make proof-sram-gate`` proved the enables,
 with ``proof-sram-gate-fails`` failing rule (a) on an enable without the
 claim::
 

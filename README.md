@@ -120,7 +120,12 @@ cycle cannot be seen at the ports and rests on a proof. The project's
 equivalence tool gives no answer on B1's routed netlist, which the sign-off
 command's equivalence and RTL checks prove (`runs/eco_b1.rst`), and it runs
 on the placed netlists only. Hold at FF has 14.1 ps of margin in A0 and B1,
-14.8 ps in C0 and 7.9 ps in D0, on a scan input's path. The placed size is
+14.8 ps in C0, 7.9 ps in D0, on a scan input's path, and 13.5 ps in E0.
+In E0 the same arbiter mutant survives as number 24, and mutant 5, which
+only clocks an idle SRAM in extra cycles, survives the bench and fails the
+proof of the SRAM clock enables (`make proofs`, `runs/layout_e0.rst`). The
+wiring of each enable to its gate in `kmb` is not proved, and a copy with
+the enables swapped was seen to fail the bench once, made by hand. The placed size is
 about 40,000 cells against the plan's estimate of about 50,000, which the
 specification replaces with the measured size (section 2.1).
 
@@ -139,18 +144,20 @@ empty folder or a link to one.
 | `make b1-sources` | The sources with the patches of `eco/` applied, in `build/b1/src/` |
 | `make b1-eco` | Release B1 by the ECO stage on A0's routed database, in `build/b1/layout/` |
 | `make b1-xor` | The XOR of every layer below M1 between the A0 and B1 GDS |
-| `make c0-sources`, `make d0-sources` | B1's sources with the patches of `c0/` applied, in `build/c0/src/`, and those with the patches of `d0/` on top, in `build/d0/src/` |
-| `make c0-final`, `make d0-final` | Synthesis and layout of C0 or D0 at 833 ps to GDS, in `build/c0/` or `build/d0/` |
-| `make c0-checks`, `make d0-checks` | The project's own checks on the routed C0 or D0 |
-| `make c0-signoff`, `make d0-signoff` | The sign-off command on `signoff/kmb_c0.toml` or `kmb_d0.toml` and the project's checks |
+| `make c0-sources`, `make d0-sources`, `make e0-sources` | B1's sources with the patches of `c0/` applied, in `build/c0/src/`, those with the patches of `d0/` on top, in `build/d0/src/`, and those with the patches of `e0/` on top, in `build/e0/src/` |
+| `make c0-final`, `make d0-final`, `make e0-final` | Synthesis and layout of C0, D0 or E0 at 833 ps to GDS, in `build/c0/`, `build/d0/` or `build/e0/` |
+| `make c0-checks`, `make d0-checks`, `make e0-checks` | The project's own checks on the routed C0, D0 or E0 |
+| `make c0-signoff`, `make d0-signoff`, `make e0-signoff` | The sign-off command on `signoff/kmb_c0.toml`, `kmb_d0.toml` or `kmb_e0.toml` and the project's checks |
+| `make power-e0-record` | E0's power by unit, SRAM, cell class and Vt class from its sign-off folder (`flow/power_by_unit.py`) |
+| `make port-hold` | The worst hold path from the scan inputs at FF on a routed netlist and its parasitics (`flow/port_hold.tcl`) |
 | `make region-report` | Placed density by floorplan region, repair buffers and the return bus of a layout (`LAYOUT_DIR`, `REGION_STAGE`) |
-| `make handoff` | GDS, LEF, Liberty of both modes at SS, TT and FF, SDC, netlist and SPEF of the four revisions, in `views/` under each layout folder |
+| `make handoff` | GDS, LEF, Liberty of both modes at SS, TT and FF, SDC, netlist and SPEF of the five revisions, in `views/` under each layout folder |
 | `make path-stages` | The worst path of each timing class broken into stages (`flow/path_stages.tcl`) |
 | `make ci` | The continuous-integration checks (below) |
 | `make final-checks` | The project's own checks on the routed A0 |
 | `make b1-checks` | The project's own checks on the routed B1, and the spare gates it used |
-| `make proofs` | Proofs of the voxel input's hold, of B1's overflow flag and of the bank arbiter's grants, and their failing inputs |
-| `make signoff` | A0 to GDS with B1 from it, side by side with C0 and D0 to GDS, the four sign-offs side by side, their worst-path excerpts, and then for each revision the project's checks, the hand-off views with their read-back and the failing inputs of both, and B1's XOR; it checks that the files that sign-off judged are unchanged after the checks and lists the stages that ran, each of which must run once; `SIGNOFF_FLAGS=--release` for a release, which starts from an empty `build/` |
+| `make proofs` | Proofs of the voxel input's hold, of B1's overflow flag, of the bank arbiter's grants (also on E0's sources) and of E0's SRAM clock enables, and their failing inputs |
+| `make signoff` | A0 to GDS with B1 from it, side by side with C0, D0 and E0 to GDS, the five sign-offs side by side, their worst-path excerpts, and then for each revision the project's checks, the hand-off views with their read-back and the failing inputs of both, and B1's XOR; it checks that the files that sign-off judged are unchanged after the checks and lists the stages that ran, each of which must run once; `SIGNOFF_FLAGS=--release` for a release, which starts from an empty `build/` |
 
 `THREADS` sets the thread count of every tool (4 unless given). The signed-off
 databases were built with `THREADS=8`, and a layout repeats only at the same
@@ -180,11 +187,11 @@ sets each step's thread count itself.
 | `model/` | Reference model, with the release switch, and the bank-occupancy estimate |
 | `tb/`, `tests/cases/` | Self-checking testbench, its directed inputs and three proofs |
 | `eco/` | The RTL and testbench changes of release B1 as patches, and B1's design description |
-| `c0/`, `d0/` | The RTL and testbench changes of revisions C0 (over B1) and D0 (over C0) as patches, and their design descriptions |
-| `constraints/` | Constraints by mode (`func.sdc`, `shift.sdc`, and those of C0 and D0) |
+| `c0/`, `d0/`, `e0/` | The RTL and testbench changes of revisions C0 (over B1), D0 (over C0) and E0 (over D0) as patches, their design descriptions, and E0's proof of its SRAM clock enables |
+| `constraints/` | Constraints by mode (`func.sdc`, `shift.sdc`, and those of C0, D0 and E0) |
 | `flow/` | Floorplan, power grid, placement, clock tree, routing, ECO and hand-off scripts |
 | `checks/` | The project's own checks of the layout, scan, reset, base layers and views |
-| `signoff/` | Sign-off configurations of A0, B1, C0 and D0 and the locked limits |
+| `signoff/` | Sign-off configurations of A0, B1, C0, D0 and E0 and the locked limits |
 | `tools/` | Everything that names the design tools |
 | `doc/` | Specification, interface, review and integration notes |
 | `runs/` | Run records, the run table and layout pictures |
