@@ -56,4 +56,9 @@ workload test at SS is in ``runs/signoff.csv``, and E0's run 1 gave
    release_1_2, D0              release run, PASS      37.9     0        7.9    0         0 (drc)     22,738 die
    power_d0                     D0's power read        n/a      n/a      n/a    n/a       n/a         n/a
    layout_e0, run 1             full sign-off, PASS    25.9     0        13.5   0         0 (drc)     22,738 die
+   release_1_3, A0              release run, PASS      34.8     0        14.1   0         0 (drc)     14,419
+   release_1_3, B1              release run, PASS      34.8     0        14.1   0         0 (drc)     14,419
+   release_1_3, C0              release run, PASS      35.2     0        14.8   0         0 (drc)     n/a
+   release_1_3, D0              release run, PASS      37.9     0        7.9    0         0 (drc)     22,738 die
+   release_1_3, E0              release run, PASS      25.9     0        13.5   0         0 (drc)     22,738 die
    ===========================  =====================  =======  =======  =====  ========  ==========  =============

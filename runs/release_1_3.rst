@@ -21,9 +21,8 @@ hand-off views with their read-back and failing inputs. It took 3,588 s
 (60 minutes) of wall time and ended with exit 0.
 
 A first run of the same commit, in a clone outside the project's work
-folder, gave ``SIGNOFF PASS`` on all five but ``N/A lock there is no
-../shared/lock, so nothing was compared``, since the locked limits were not
-beside that clone. It was not taken as the release, and the run above was
+folder, gave ``SIGNOFF PASS`` on all five but N/A on the lock check, which found
+no locked limits to compare, since they were not beside that clone. It was not taken as the release, and the run above was
 made in a clone beside them. Its stages, DEFs and figures were the same.
 
 The final DEFs are those of the recorded runs: A0 SHA-256 starting

@@ -31,19 +31,20 @@ and the notes for chip integration in
 
 ## Status
 
-Release 1.2 is signed off. `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
-ran from a clean checkout of commit a129ca6 with an empty build folder. It
-rebuilt A0, built B1 from A0's routed database by the ECO stage, built C0
-and D0, and gave `SIGNOFF PASS` on all four (`signoff run --release` on
-`signoff/kmb.toml`, `kmb_b1.toml`, `kmb_c0.toml` and `kmb_d0.toml`), with
-every project check passing on all four, every failing input failing, an
-empty XOR of the layers below M1 between A0 and B1, and each of its 29
-stages run once (`runs/release_1_2.rst`). A0's and B1's final DEFs equal
-those of release 1.0, and C0's and D0's those of their recorded sign-off
-runs. D0 meets its die area target, 22,737.8 um2 against at most 22,866
-um2, at 833 ps. Later commits changed documents, run records, the
-path-stage script and the congestion picture and its target, none of which
-`make signoff` runs.
+Release 1.3 is signed off. `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
+ran from a clean checkout of commit 87e4413 with an empty build folder in
+3,588 s. It rebuilt A0, built B1 from A0's routed database by the ECO stage,
+built C0, D0 and E0, and gave `SIGNOFF PASS` on all five (`signoff run
+--release` on `signoff/kmb.toml`, `kmb_b1.toml`, `kmb_c0.toml`,
+`kmb_d0.toml` and `kmb_e0.toml`), with every project check passing on all
+five, every failing input failing, the hand-off views of all five read back,
+an empty XOR of the layers below M1 between A0 and B1, the 30 judged files
+unchanged after the checks, and each of its 38 stages run once
+(`runs/release_1_3.rst`). A0's and B1's final DEFs equal those of release
+1.0, C0's and D0's those of release 1.2, and E0's that of its recorded
+sign-off run. E0 meets its power target, 65.96 mW against at most 74.1 mW
+(80% of D0's 92.70 mW), at 833 ps in D0's die and pins. Later commits
+changed documents and run records only, none of which `make signoff` runs.
 
 A0 is the RTL of commit 5a77037. The RTL was frozen at 1a2ffdb and changed
 once after the A0 closure review (the status snapshot under a core reset and
@@ -68,12 +69,12 @@ every edge of its clock pin whatever `ce_in` is. A memory whose clock energy
 followed `ce_in` would show almost no saving from these gates. With such a
 memory D0 itself would draw about 64.1 mW (specification, section 16.2).
 
-The targets of the specification against the measured results of the four
+The targets of the specification against the measured results of the five
 revisions are given below. Each figure names the run record under `runs/`
 that gave it: `release_1_1` for A0 and B1 (their final DEFs are release
 1.0's, and the layout flow rebuilds them bit for bit), `layout_c0` run 5
-for C0, `layout_d0` run 2 for D0 and `layout_e0` run 1 for E0. The release 1.2 run rebuilt the same
-four DEFs and gave the same sign-off figures (`release_1_2`). B1 shares A0's placement, clock tree
+for C0, `layout_d0` run 2 for D0 and `layout_e0` run 1 for E0. The release 1.3 run rebuilt the same
+five DEFs and gave the same sign-off figures (`release_1_3`). B1 shares A0's placement, clock tree
 and base layers, so the figures that only those set are A0's in both
 columns. C0, D0 and E0 are timed at 833 ps, A0 and B1 at 937 ps.
 
@@ -100,7 +101,7 @@ columns. C0, D0 and E0 are timed at 833 ps, A0 and B1 at 937 ps.
 | Coverage, lines and branches | >= 90% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% |
 | Mutants, all and control | >= 85%, 70% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 93.3%, 95.0% |
 | Revision field (`ID` 7:0) | one a revision | `8'hA0` | `8'hB1` | `8'hC0` | `8'hD0` | `8'hE0` |
-| CI, clean clone | about 20 minutes | 965 s for 33 steps, clean clone of c926d4f (`ci_d0`) | | | | |
+| CI, clean clone | about 20 minutes | 593 s for 32 steps on 15 cores, clean clone of 87e4413 (`ci_e0`) | | | | |
 
 Every figure on a path through an SRAM, and power and drop, rest on the
 SRAM's typical-only view and are estimates. The DRC deck ran on a sample of
@@ -125,7 +126,10 @@ In E0 the same arbiter mutant survives as number 24, and mutant 5, which
 only clocks an idle SRAM in extra cycles, survives the bench and fails the
 proof of the SRAM clock enables (`make proofs`, `runs/layout_e0.rst`). The
 wiring of each enable to its gate in `kmb` is not proved, and a copy with
-the enables swapped was seen to fail the bench once, made by hand. The placed size is
+the enables swapped was seen to fail the bench once, made by hand. E0's
+hold repair added 1,023 buffers against D0's 463, and each SRAM gate's
+duty was read from the activity file over the whole workload, not split by
+the role of its set and not by a committed script (`runs/layout_e0.rst`). The placed size is
 about 40,000 cells against the plan's estimate of about 50,000, which the
 specification replaces with the measured size (section 2.1).
 
@@ -134,10 +138,12 @@ specification replaces with the measured size (section 2.1).
 The tools that the flow needs are named in [tools/README.rst](tools/README.rst),
 with their versions and the step each one runs. The machine's `signoff`
 command is the project's sign-off and must be installed. `build/` may be an
-empty folder or a link to one.
+empty folder or a link to one. B1's XOR in `make signoff` and `make b1-xor`
+runs under the Python that `PYTHON_EXE` names in the environment, which must
+have the klayout module; with `PYTHON_EXE` unset the XOR fails.
 
 | Command | Result |
-|---|---|---|
+|---|---|
 | `make synth` | Netlist `build/synth/kmb.v`, cells by unit |
 | `make place` | Floorplan, power grid and placed database in `build/layout/` |
 | `make final` | Clock tree, routing, final database, DEF, netlist, SPEF and GDS of A0 |
@@ -168,21 +174,25 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs `signoff run signoff/kmb.toml --only lock,design,bench,coverage`,
-the same for B1, C0 and D0 with `--only lock,design,bench`, the mutant check,
-the proofs, synthesis with its constraint check, the layout flow through
-placement with the floorplan check, the project's scan, Vt, spare, reset and
-hook checks and their failing inputs, equivalence of the placed netlist with
-the RTL, and `signoff run --early` on the placed DEF, and for C0 and D0 their
-synthesis, placement, floorplan check against A0's pins (C0 also A0's die),
-equivalence and early sign-off. The steps run side by side in six lanes of
-4, 4, 4, 2, 1 and 1 cores, each in its own folder. The latest clean clone,
-of commit c926d4f, took 965 s for 33 steps (`runs/ci_d0.rst`). `make ci`
-sets each step's thread count itself.
+the same for B1, C0, D0 and E0 with `--only lock,design,bench`, the mutant
+check, the proofs (E0's among them), synthesis with its constraint check,
+the layout flow through placement with the floorplan check, the project's
+scan, Vt, spare, reset and hook checks and their failing inputs,
+equivalence of the placed netlist with the RTL, and `signoff run --early`
+on the placed DEF; for E0 its synthesis, placement, floorplan check against
+D0's pins, equivalence and early sign-off; and for D0 its synthesis and
+floorplan, whose pins E0 takes. C0's and D0's layout steps run only in
+`make signoff`, which builds and signs off every revision in full. The
+steps run side by side in five lanes, each in its own folder, which take 4,
+4, 4, 2 and 1 fifteenths of the cores that `nproc` counts when CI starts, at
+least one each, with no more lanes at once than cores; `make ci` sets each
+step's thread count from its lane. The latest clean clone, of commit
+87e4413, took 593 s for 32 steps on 15 cores (`runs/ci_e0.rst`).
 
 ## Layout of the repository
 
 | Folder | Contents |
-|---|---|---|
+|---|---|
 | `rtl/` | SystemVerilog of the block, one module a file |
 | `model/` | Reference model, with the release switch, and the bank-occupancy estimate |
 | `tb/`, `tests/cases/` | Self-checking testbench, its directed inputs and three proofs |
