@@ -63,6 +63,10 @@ machine, and reported::
    ci took 593 s
    32 passed, 0 failed
 
+After the release 1.3 records were committed, ``.ci/run`` ran again in the
+same way in a fresh clone of commit bd76ce2 and reported ``ci took 534 s``
+and ``32 passed, 0 failed``.
+
 An earlier run, in a fresh clone of commit 8e8b1f0 with ``CI_CORES=8``
 (lanes of 2, 2, 2, 1 and 1 cores), took 709 s with 32 passed and 0 failed.
 
