@@ -122,7 +122,7 @@ while {[gets $netlist line] >= 0} {
       break
     }
   }
-  set kind [expr {[string match fakeram_* $ref] ? "sram" : [string match *_SL $ref] ? "slvt" : "cell"}]
+  set kind [expr {[string match fakeram* $ref] ? "sram" : [string match *_SL $ref] ? "slvt" : "cell"}]
   dict incr counts "$unit $kind"
   dict incr counts "total $kind"
   dict set counts "$unit area_$kind" [expr {[figure $counts "$unit area_$kind"] + [dict get $areas $ref]}]
