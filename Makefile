@@ -29,21 +29,22 @@ LIB_HOME      := $(PLATFORM_HOME)/lib/NLDM
 LEF_HOME      := $(PLATFORM_HOME)/lef
 
 # The first library sets the units. Flops come from RVT alone, and the SRAM's
-# view is the only one it has (typical).
+# view is the only one it has (typical). A revision may name another SRAM.
+SRAM_MASTER   := fakeram_256x64
 CELL_LIBS     := $(LIB_HOME)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
                  $(foreach vt,RVT LVT SLVT, \
                    $(LIB_HOME)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
                    $(LIB_HOME)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                    $(LIB_HOME)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
                    $(LIB_HOME)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
-SRAM_LIB      := $(LIB_HOME)/fakeram_256x64.lib
+SRAM_LIB      := $(LIB_HOME)/$(SRAM_MASTER).lib
 SYNTH_LIBS    := $(CELL_LIBS) $(SRAM_LIB)
 
 SYNTH_LEFS    := $(LEF_HOME)/asap7_tech_1x_201209.lef \
                  $(LEF_HOME)/asap7sc7p5t_28_R_1x_220121a.lef \
                  $(LEF_HOME)/asap7sc7p5t_28_L_1x_220121a.lef \
                  $(LEF_HOME)/asap7sc7p5t_28_SL_1x_220121a.lef \
-                 $(LEF_HOME)/fakeram_256x64.lef
+                 $(LEF_HOME)/$(SRAM_MASTER).lef
 
 # The layout may size flops into any Vt, and taps carry no logic.
 EQ_LIBS       := $(SYNTH_LIBS) \
@@ -203,9 +204,13 @@ eq-fails: $(SYNTH_DIR)/kmb.v
 PROOF_DIR := build/proof
 
 .PHONY: proofs proof-vox-in proof-vox-in-fails proof-b1-flag proof-b1-flag-fails proof-bank-arb proof-bank-arb-fails \
-        proof-bank-arb-lowest-fails proof-bank-arb-e0 proof-sram-gate proof-sram-gate-fails proof-sram-gate-mutant-fails
+        proof-bank-arb-lowest-fails proof-bank-arb-e0 proof-sram-gate proof-sram-gate-fails proof-sram-gate-mutant-fails \
+        proof-bank-arb-f0 proof-sram-gate-f0 proof-sram-gate-f0-fails proof-parity-flag proof-parity-flag-fails \
+        sram-gate-swap-fails sram-gate-swap-f0-fails
 proofs: proof-vox-in proof-vox-in-fails proof-b1-flag proof-b1-flag-fails proof-bank-arb proof-bank-arb-fails \
-        proof-bank-arb-lowest-fails proof-bank-arb-e0 proof-sram-gate proof-sram-gate-fails proof-sram-gate-mutant-fails
+        proof-bank-arb-lowest-fails proof-bank-arb-e0 proof-sram-gate proof-sram-gate-fails proof-sram-gate-mutant-fails \
+        proof-bank-arb-f0 proof-sram-gate-f0 proof-sram-gate-f0-fails proof-parity-flag proof-parity-flag-fails \
+        sram-gate-swap-fails sram-gate-swap-f0-fails
 
 proof-vox-in: | build-folder
 	@mkdir -p $(PROOF_DIR)
@@ -328,6 +333,186 @@ proof-sram-gate-mutant-fails: e0-sources
 	else grep -m1 "Assert failed.*sram_gate_proof.sv:$$line\." ../sby.log || { echo "rule (b) did not fail"; exit 1; }; \
 	  echo "rule (b) failed on mutant 5, as it must"; fi
 
+# F0's bank slice under the arbiter proof. The proof's properties and
+# assumptions are the locked file's, copied unchanged. Only the run-time copy
+# of its script differs, reading F0's SRAM pair and an empty model of the
+# 256x34 SRAM where the locked one reads sram_256x64.sv.
+BANK_ARB_F0 := $(PROOF_DIR)/bank_arb_f0
+
+proof-bank-arb-f0: f0-sources
+	@rm -rf $(BANK_ARB_F0) && mkdir -p $(BANK_ARB_F0)/rtl $(BANK_ARB_F0)/tb
+	@cp $(f0_SRC)/rtl/kmb_pkg.sv $(f0_SRC)/rtl/bank_slice.sv $(f0_SRC)/rtl/sram_pair.sv $(BANK_ARB_F0)/rtl/
+	@cp tb/bank_arb_proof.sv f0/fakeram7_256x34_empty.sv $(BANK_ARB_F0)/tb/
+	@sed -e 's/ sram_256x64\.sv / sram_pair.sv fakeram7_256x34_empty.sv /' \
+	  -e 's|^\.\./rtl/sram_256x64\.sv$$|../rtl/sram_pair.sv\nfakeram7_256x34_empty.sv|' \
+	  tb/bank_arb_proof.sby > $(BANK_ARB_F0)/tb/bank_arb_proof.sby
+	@test "$$(grep -c 'sram_pair\.sv\|fakeram7_256x34_empty\.sv' $(BANK_ARB_F0)/tb/bank_arb_proof.sby)" = 3 || \
+	  { echo "the SRAM files of the arbiter proof's script were not found"; exit 1; }
+	@diff <(grep -v sram_256x64 tb/bank_arb_proof.sby) \
+	  <(grep -v 'sram_pair\.sv\|fakeram7_256x34_empty\.sv' $(BANK_ARB_F0)/tb/bank_arb_proof.sby)
+	cd $(BANK_ARB_F0)/tb && sby -f bank_arb_proof.sby -d ../prove prove
+	cd $(BANK_ARB_F0)/tb && sby -f bank_arb_proof.sby -d ../cover cover
+
+# F0's parity flag, on a copy of its sources
+PARITY_FLAG := $(PROOF_DIR)/parity_flag
+
+proof-parity-flag: f0-sources
+	@rm -rf $(PARITY_FLAG) && mkdir -p $(PARITY_FLAG)/tb
+	@cp -r $(f0_SRC)/rtl $(PARITY_FLAG)/
+	@cp f0/parity_flag_proof.sv f0/parity_flag_proof.sby $(PARITY_FLAG)/tb/
+	cd $(PARITY_FLAG)/tb && sby -f parity_flag_proof.sby --prefix ../run prove cover
+
+# The proof must fail on a flag whose clear comes before its set.
+proof-parity-flag-fails: f0-sources
+	@rm -rf $(PARITY_FLAG)_bad && mkdir -p $(PARITY_FLAG)_bad/tb
+	@cp -r $(f0_SRC)/rtl $(PARITY_FLAG)_bad/
+	@cp f0/parity_flag_proof.sv f0/parity_flag_proof.sby $(PARITY_FLAG)_bad/tb/
+	@python3 -c 'import re, sys; p = sys.argv[1]; t = open(p).read(); \
+	  new, n = re.subn(r"end else if \(parity_event\) begin(\s+parity_flag_q <= 1.b1;\s+)end else if \(status_clear_q\) begin(\s+parity_flag_q <= 1.b0;)", \
+	    r"end else if (status_clear_q) begin\2\n    end else if (parity_event) begin\1", t); \
+	  assert n == 1, "flag priority not found"; open(p, "w").write(new)' $(PARITY_FLAG)_bad/rtl/ring_node.sv
+	@cd $(PARITY_FLAG)_bad/tb && if sby -f parity_flag_proof.sby -d ../run prove > ../sby.log 2>&1; then \
+	  echo "the proof passed with the clear first, where it must fail"; exit 1; \
+	else grep -m1 -E 'Assert failed' ../sby.log || { echo "no assertion failed"; exit 1; }; echo "the proof failed with the clear first, as it must"; fi
+
+# F0's SRAM clock enables, six a bank slice, on a copy of its sources
+SRAM_GATE_F0 := $(PROOF_DIR)/sram_gate_f0
+SRAM_GATE_F0_FILES := f0/sram_gate_proof.sv f0/sram_gate_proof.sby f0/fakeram7_256x34_empty.sv
+
+proof-sram-gate-f0: f0-sources
+	@rm -rf $(SRAM_GATE_F0) && mkdir -p $(SRAM_GATE_F0)/tb
+	@cp -r $(f0_SRC)/rtl $(SRAM_GATE_F0)/
+	@cp $(SRAM_GATE_F0_FILES) $(SRAM_GATE_F0)/tb/
+	cd $(SRAM_GATE_F0)/tb && sby -f sram_gate_proof.sby --prefix ../run prove cover
+
+# Rules (a) and (b) must each fail on a bank slice whose high search half is
+# enabled by the requests for the low half. Each run leaves the other rule
+# out, so that the failure it names is its own rule's.
+proof-sram-gate-f0-fails: f0-sources
+	@rm -rf $(SRAM_GATE_F0)_bad && mkdir -p $(SRAM_GATE_F0)_bad
+	@cp -r $(f0_SRC)/rtl $(SRAM_GATE_F0)_bad/
+	@sed -i 's/search_request\[1\] = search_request\[1\] | (eligible\[c\] & req_high\[c\]);/search_request[1] = search_request[1] | (eligible[c] \& !req_high[c]);/' \
+	  $(SRAM_GATE_F0)_bad/rtl/bank_slice.sv
+	@! cmp -s $(f0_SRC)/rtl/bank_slice.sv $(SRAM_GATE_F0)_bad/rtl/bank_slice.sv
+	@for rule in a b; do \
+	  if [ $$rule = a ]; then keep='assert (set_active[s][h]);'; drop='assert (!set_active[s][h]);'; \
+	  else keep='assert (!set_active[s][h]);'; drop='assert (set_active[s][h]);'; fi; \
+	  mkdir -p $(SRAM_GATE_F0)_bad/tb_$$rule && cp $(SRAM_GATE_F0_FILES) $(SRAM_GATE_F0)_bad/tb_$$rule/; \
+	  grep -v -F "$$drop" f0/sram_gate_proof.sv > $(SRAM_GATE_F0)_bad/tb_$$rule/sram_gate_proof.sv; \
+	  line=$$(grep -n -F "$$keep" $(SRAM_GATE_F0)_bad/tb_$$rule/sram_gate_proof.sv | cut -d: -f1); \
+	  test -n "$$line" || { echo "rule ($$rule) not found"; exit 1; }; \
+	  if (cd $(SRAM_GATE_F0)_bad/tb_$$rule && sby -f sram_gate_proof.sby -d ../run_$$rule prove > ../sby_$$rule.log 2>&1); then \
+	    echo "the proof passed on the high enable taken from low requests, where rule ($$rule) must fail"; exit 1; \
+	  fi; \
+	  grep -m1 "Assert failed.*sram_gate_proof.sv:$$line\." $(SRAM_GATE_F0)_bad/sby_$$rule.log || \
+	    { echo "rule ($$rule) did not fail"; exit 1; }; \
+	  echo "rule ($$rule) failed on the high enable taken from low requests, as it must"; \
+	done
+
+# The wiring of each SRAM's enable to its own clock gate in kmb is left to the
+# bench, which must fail on a copy of a revision's sources with two enables
+# swapped at the gates. A revision names its gate's enable line and the line
+# that swaps two of them. E0 swaps bank 0's sets 0 and 1. F0's gates are per
+# set and half, and it sets f0_GATE_ENABLE and f0_GATE_SWAP to match its own
+# enable line in kmb.sv.
+SWAP_REV       ?= e0
+e0_GATE_ENABLE := .enable      (set_active[b][s]),
+e0_GATE_SWAP   := .enable      (set_active[b][((b == 0) && (s < 2)) ? 1 - s : s]),
+f0_GATE_ENABLE := .enable      (set_active[b][s][h]),
+f0_GATE_SWAP   := .enable      (set_active[b][((b == 0) && (s < 2)) ? 1 - s : s][h]),
+SWAP_DIR        = build/$(SWAP_REV)/swap
+
+sram-gate-swap-fails: $(SWAP_REV)-sources
+	@test -n '$($(SWAP_REV)_GATE_ENABLE)' && test -n '$($(SWAP_REV)_GATE_SWAP)' \
+	  || { echo "no gate enable swap is named for $(SWAP_REV) ($(SWAP_REV)_GATE_ENABLE, $(SWAP_REV)_GATE_SWAP)"; exit 1; }
+	@rm -rf $(SWAP_DIR) && mkdir -p $(SWAP_DIR)/src
+	@cp -r $($(SWAP_REV)_SRC)/rtl $($(SWAP_REV)_SRC)/tb $($(SWAP_REV)_SRC)/model $(SWAP_DIR)/src/
+	@python3 -c 'import sys; path, old, new = sys.argv[1:]; text = open(path).read(); \
+	  text.count(old) == 1 or sys.exit("%s has no single line with %s" % (path, old)); \
+	  open(path, "w").write(text.replace(old, new))' \
+	  $(SWAP_DIR)/src/rtl/kmb.sv '$($(SWAP_REV)_GATE_ENABLE)' '$($(SWAP_REV)_GATE_SWAP)'
+	@! cmp -s $($(SWAP_REV)_SRC)/rtl/kmb.sv $(SWAP_DIR)/src/rtl/kmb.sv || { echo "the enables were not swapped"; exit 1; }
+	@diff $($(SWAP_REV)_SRC)/rtl/kmb.sv $(SWAP_DIR)/src/rtl/kmb.sv | grep '^[<>]' || true
+	@sed 's|"build/$(SWAP_REV)/src/|"$(SWAP_DIR)/src/|g' $(SWAP_REV)/design_$(SWAP_REV).json > $(SWAP_DIR)/design.json
+	@! grep -q '"build/$(SWAP_REV)/src/' $(SWAP_DIR)/design.json
+	@sed 's|^design *=.*|design  = "$(SWAP_DIR)/design.json"|' $($(SWAP_REV)_CONFIG) > $(SWAP_DIR)/kmb_$(SWAP_REV)_swap.toml
+	@grep -q '^design  = "$(SWAP_DIR)/design.json"' $(SWAP_DIR)/kmb_$(SWAP_REV)_swap.toml
+	@status=0; signoff run -j $(THREADS) $(SWAP_DIR)/kmb_$(SWAP_REV)_swap.toml --only design,bench \
+	  --out $(SIGNOFF_OUT)/kmb_$(SWAP_REV).swap > $(SWAP_DIR)/signoff.log 2>&1 || status=$$?; \
+	grep -E '^ *(PASS|FAIL)|BENCH FAIL|^SIGNOFF' $(SWAP_DIR)/signoff.log | head -n 8; \
+	if [ $$status -eq 1 ] && grep -qE '^ *PASS +design' $(SWAP_DIR)/signoff.log \
+	    && grep -qE '^ *FAIL +bench' $(SWAP_DIR)/signoff.log; then \
+	  echo "the bench failed on $(SWAP_REV) with two SRAM gate enables swapped, as it must"; \
+	else echo "sign-off gave exit $$status on $(SWAP_REV) with two SRAM gate enables swapped, where a bench failure was due"; exit 1; fi
+
+sram-gate-swap-f0-fails:
+	@$(MAKE) --no-print-directory sram-gate-swap-fails SWAP_REV=f0
+
+# -----------------------------------------------------------------------------
+# Fault bench of revision F0
+# -----------------------------------------------------------------------------
+
+# The bench that flips stored SRAM bits runs in the simulator on F0's sources,
+# with the SRAM model whose bits it flips and the kit's cell models. Sign-off
+# runs it too, as an extra bench.
+PARITY_BENCH       := build/f0/parity_bench
+PARITY_BENCH_FILES  = f0/sram_fault_pkg.sv f0/fakeram7_256x34.sv $(CELL_MODEL_DIR)/primitives.v \
+                      $(CELL_MODEL_DIR)/cells_R.v
+
+# $(1) folder, $(2) run. A run passes when its last verdict is BENCH PASS.
+define parity_bench_run
+	@mkdir -p $(1)
+	@$(SIM_RUN) parity_fault_tb $(SIM_ZERO_DELAY) $(PARITY_BENCH_FILES) $(addprefix $(1)/,$(f0_RTL_FILES)) \
+	  f0/parity_fault_tb.sv +test=$(2) > $(1)/$(2).log 2>&1 || true
+endef
+
+# $(1) folder, $(2) run, $(3) what is wrong, $(4) pattern of the failure
+define parity_bench_must_fail
+	$(call parity_bench_run,$(1),$(2))
+	@if ! grep -q '^BENCH FAIL' $(1)/$(2).log || grep -q '^BENCH PASS' $(1)/$(2).log; then \
+	  echo "the fault bench passed its $(2) run with $(3), where it must fail"; exit 1; fi
+	@grep -m1 -E '$(4)' $(1)/$(2).log || { echo "the $(2) run failed otherwise than expected, log in $(1)/$(2).log"; exit 1; }
+	@echo "the fault bench failed its $(2) run with $(3), as it must"
+endef
+
+.PHONY: parity-bench parity-bench-fails
+parity-bench: f0-sources $(CELL_MODELS)
+	@rm -rf $(PARITY_BENCH)/good && mkdir -p $(PARITY_BENCH)/good && cp -r $(f0_SRC)/rtl $(PARITY_BENCH)/good/
+	$(call parity_bench_run,$(PARITY_BENCH)/good,search)
+	$(call parity_bench_run,$(PARITY_BENCH)/good,sort)
+	@status=0; for run in search sort; do \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(PARITY_BENCH)/good/$$run.log | tail -n 1); \
+	  echo "$$run: $${verdict:-no verdict}"; [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
+# The bench must fail on three copies of F0's sources: the flag never set, no
+# check of the high SRAMs, and a search that reads and checks both halves of
+# a word where it needs one. Each change must be found exactly where meant.
+PARITY_NO_SET     := $(PARITY_BENCH)/no_set
+PARITY_NO_HIGH    := $(PARITY_BENCH)/no_high_check
+PARITY_BOTH_HALVES := $(PARITY_BENCH)/both_halves
+
+parity-bench-fails: f0-sources $(CELL_MODELS)
+	@rm -rf $(PARITY_NO_SET) $(PARITY_NO_HIGH) $(PARITY_BOTH_HALVES)
+	@mkdir -p $(PARITY_NO_SET) $(PARITY_NO_HIGH) $(PARITY_BOTH_HALVES)
+	@cp -r $(f0_SRC)/rtl $(PARITY_NO_SET)/ && cp -r $(f0_SRC)/rtl $(PARITY_NO_HIGH)/ && cp -r $(f0_SRC)/rtl $(PARITY_BOTH_HALVES)/
+	@sed -i '/end else if (parity_event) begin/{N;s/.*\n      parity_flag_q <= 1.b1;/    end else if (1'"'"'b0) begin/}' \
+	  $(PARITY_NO_SET)/rtl/ring_node.sv
+	@test "$$(diff $(f0_SRC)/rtl/ring_node.sv $(PARITY_NO_SET)/rtl/ring_node.sv | grep -c '^> ')" = 1 || \
+	  { echo "the flag's set was not found"; exit 1; }
+	$(call parity_bench_must_fail,$(PARITY_NO_SET),sort,the flag never set,after the read: STATUS .*expected parity 1)
+	@sed -i 's/parity_fail\[s\]\[h\] = read_strobe_q\[s\]\[h\]/parity_fail[s][h] = (h == 0) \&\& read_strobe_q[s][h]/' \
+	  $(PARITY_NO_HIGH)/rtl/bank_slice.sv
+	@test "$$(diff $(f0_SRC)/rtl/bank_slice.sv $(PARITY_NO_HIGH)/rtl/bank_slice.sv | grep -c '^> ')" = 1 || \
+	  { echo "the check was not found"; exit 1; }
+	$(call parity_bench_must_fail,$(PARITY_NO_HIGH),search,no check of the high SRAMs,after the read: STATUS .*expected parity 1)
+	@sed -i -e "s/ram_ce\[s\]   = search_half;/ram_ce[s]   = {2{search_half != 2'b00}};/" \
+	  -e "s/set_active\[s\]\[h\] = search_request\[h\];/set_active[s][h] = (search_request != 2'b00);/" \
+	  $(PARITY_BOTH_HALVES)/rtl/bank_slice.sv
+	@test "$$(diff $(f0_SRC)/rtl/bank_slice.sv $(PARITY_BOTH_HALVES)/rtl/bank_slice.sv | grep -c '^> ')" = 2 || \
+	  { echo "the search enables were not found"; exit 1; }
+	$(call parity_bench_must_fail,$(PARITY_BOTH_HALVES),search,both halves read in the search,entries 127 and 255 of tile 5 were read|entry 318 was read)
+
 # -----------------------------------------------------------------------------
 # Constraints before routing
 # -----------------------------------------------------------------------------
@@ -359,12 +544,13 @@ mutants:
 # the cores that nproc counts when CI starts, at least one, as THREADS for
 # every step. No more lanes run at once than there are cores, so the threads
 # never outnumber them. C0's and D0's layout steps are left to make signoff,
-# but for D0's floorplan, whose pins E0 takes.
-CI_LANE_1 := 4 function proofs e0-eq e0-floorplan-check
-CI_LANE_2 := 4 mutants function-e0
-CI_LANE_3 := 4 b1-sources c0-sources d0-sources e0-sources function-b1 function-c0 function-d0
+# but for D0's floorplan, whose pins E0 and F0 take.
+CI_LANE_1 := 4 function proofs e0-eq e0-floorplan-check f0-eq f0-floorplan-check
+CI_LANE_2 := 4 mutants function-e0 function-f0
+CI_LANE_3 := 4 b1-sources c0-sources d0-sources e0-sources f0-sources function-b1 function-c0 function-d0
 CI_LANE_4 := 2 synth place early check-sdc eq floorplan_check check-chains check-shift \
-               check-vt check-spares check-reset-x check-hooks check-hooks-fails check-flow-fails
+               check-vt check-spares check-reset-x check-hooks check-hooks-fails check-flow-fails \
+               f0-synth f0-place f0-early
 CI_LANE_5 := 1 d0-synth d0-floorplan e0-synth e0-place e0-early
 CI_LANES  := 1 2 3 4 5
 
@@ -381,10 +567,10 @@ ci_chain = $(if $(word 2,$(1)),$(eval ci-$(word 2,$(1)): | ci-$(word 1,$(1)))$(c
 $(foreach lane,$(CI_LANES),$(call ci_chain,$(call ci_steps_of,$(lane))))
 
 # A step that reads what another made waits for it. D0's floorplan takes A0's
-# pin order and E0's takes D0's pins, and E0's floorplan check compares with
-# them.
+# pin order and E0's and F0's take D0's pins, and their floorplan checks
+# compare with them.
 ci-function-b1 ci-c0-sources: ci-b1-sources
-ci-proofs: ci-b1-sources ci-e0-sources
+ci-proofs: ci-b1-sources ci-e0-sources ci-f0-sources
 ci-place ci-check-sdc ci-check-reset-x: ci-synth
 $(addprefix ci-,early eq floorplan_check check-chains check-shift check-vt check-spares check-hooks \
   check-hooks-fails check-flow-fails d0-floorplan): ci-place
@@ -394,6 +580,10 @@ ci-function-c0: ci-c0-sources
 ci-function-d0 ci-d0-synth: ci-d0-sources
 ci-function-e0 ci-e0-synth: ci-e0-sources
 ci-e0-early ci-e0-eq ci-e0-floorplan-check: ci-e0-place
+ci-f0-sources: ci-e0-sources
+ci-function-f0 ci-f0-synth: ci-f0-sources
+ci-f0-place: ci-d0-floorplan
+ci-f0-early ci-f0-eq ci-f0-floorplan-check: ci-f0-place
 
 # A step's make takes the steps that it waits for as done (make -o), so that
 # it does not check their stamps again while another lane may be writing
@@ -447,8 +637,8 @@ FINAL_CHECKS := CHECK_DEF_FILE=$(LAYOUT_DIR)/6_final.def CHECK_NETLIST=$(LAYOUT_
 final-checks: final
 	$(MAKE) --no-print-directory checks check-floorplan check-floorplan-fails $(FINAL_CHECKS)
 
-# A0 to GDS, B1 from it by the ECO, C0, D0 and E0 to GDS, the sign-off command
-# on all five, and then for each release the project's own checks with their
+# A0 to GDS, B1 from it by the ECO, C0 to F0 to GDS, the sign-off command on
+# all six, and then for each release the project's own checks with their
 # failing inputs, the worst-path excerpt of its sign-off and its hand-off
 # views with their read-back and failing inputs; for B1 also the base-layer
 # XOR. Every step runs even when an earlier one fails, and the target fails
@@ -456,21 +646,24 @@ final-checks: final
 SIGNOFF_FLAGS ?=
 export SIGNOFF_FLAGS
 
-# The five sign-off runs go side by side, each on SIGNOFF_JOBS jobs, with
-# their logs beside their folders.
-SIGNOFF_JOBS  ?= 3
-SIGNOFF_NAMES := kmb kmb_b1 kmb_c0 kmb_d0 kmb_e0
+# The sign-off runs go side by side, each on SIGNOFF_JOBS jobs, with their
+# logs beside their folders. At most SIGNOFF_AT_ONCE run at a time, the five
+# that the machine's memory held in release 1.3, and the sixth starts as the
+# first ends.
+SIGNOFF_JOBS    ?= 3
+SIGNOFF_AT_ONCE ?= 5
+SIGNOFF_NAMES := kmb kmb_b1 kmb_c0 kmb_d0 kmb_e0 kmb_f0
 
 # Files that each sign-off run judges, which the checks after it must find
 # unchanged
-JUDGED_FILES := $(foreach dir,$(A0_LAYOUT_DIR) $(B1_LAYOUT_DIR) $(c0_LAYOUT_DIR) $(d0_LAYOUT_DIR) $(e0_LAYOUT_DIR), \
-                  $(addprefix $(dir)/6_final.,def gds odb v spef)) \
+JUDGED_FILES := $(foreach dir,$(A0_LAYOUT_DIR) $(B1_LAYOUT_DIR) $(c0_LAYOUT_DIR) $(d0_LAYOUT_DIR) $(e0_LAYOUT_DIR) \
+                  $(f0_LAYOUT_DIR),$(addprefix $(dir)/6_final.,def gds odb v spef)) \
                 $(SYNTH_DIR)/kmb.v $(B1_SYNTH_DIR)/kmb.v $(c0_SYNTH_DIR)/kmb.v $(d0_SYNTH_DIR)/kmb.v \
-                $(e0_SYNTH_DIR)/kmb.v
+                $(e0_SYNTH_DIR)/kmb.v $(f0_SYNTH_DIR)/kmb.v
 
 .PHONY: signoff-builds
 
-# A0 with B1, and C0, D0 and E0, are built side by side, each on THREADS. A0's
+# A0 with B1, and C0 to F0, are built side by side, each on THREADS. A0's
 # synthesis and floorplan and B1's sources come first, because both read
 # them. The stage log gets a line before the builds, so that the stages of
 # this run can be told from earlier ones.
@@ -479,19 +672,18 @@ signoff-builds: | build-folder
 	@$(MAKE) --no-print-directory floorplan b1-sources
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
 	$(MAKE) --no-print-directory final b1-eco b1-synth > $(SIGNOFF_OUT)/build_a0_b1.log 2>&1 & a0=$$!; \
-	$(MAKE) --no-print-directory c0-final d0-final e0-final > $(SIGNOFF_OUT)/build_c0_d0_e0.log 2>&1 & c0=$$!; \
+	$(MAKE) --no-print-directory c0-final d0-final e0-final f0-final > $(SIGNOFF_OUT)/build_c0_to_f0.log 2>&1 & c0=$$!; \
 	wait $$a0 || { status=1; tail -n 20 $(SIGNOFF_OUT)/build_a0_b1.log; }; \
-	wait $$c0 || { status=1; tail -n 20 $(SIGNOFF_OUT)/build_c0_d0_e0.log; }; \
+	wait $$c0 || { status=1; tail -n 20 $(SIGNOFF_OUT)/build_c0_to_f0.log; }; \
+	$(MAKE) --no-print-directory $(F0_FROZEN_START) || status=1; \
 	exit $$status
 
 signoff: signoff-builds
 	@mkdir -p $(SIGNOFF_OUT); status=0; pids=""; \
 	sha256sum $(JUDGED_FILES) > $(SIGNOFF_OUT)/judged.sha256; \
-	for name in $(SIGNOFF_NAMES); do \
-	  signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$$name.toml --out $(SIGNOFF_OUT)/$$name \
-	    > $(SIGNOFF_OUT)/$$name.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	printf '%s\n' $(SIGNOFF_NAMES) | xargs -P $(SIGNOFF_AT_ONCE) -I '{}' sh -c \
+	  'signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/{}.toml --out $(SIGNOFF_OUT)/{} > $(SIGNOFF_OUT)/{}.log 2>&1' \
+	  || status=1; \
 	for name in $(SIGNOFF_NAMES); do \
 	  cat $(SIGNOFF_OUT)/$$name.log; \
 	  $(MAKE) --no-print-directory signoff-paths SIGNOFF_NAME=$$name || status=1; \
@@ -541,7 +733,7 @@ release-checks-kmb_b1:
 	$(MAKE) --no-print-directory views-check-fails $(B1_VIEWS) || status=1; \
 	exit $$status
 
-release-checks-kmb_c0 release-checks-kmb_d0 release-checks-kmb_e0: release-checks-kmb_%:
+release-checks-kmb_c0 release-checks-kmb_d0 release-checks-kmb_e0 release-checks-kmb_f0: release-checks-kmb_%:
 	@status=0; \
 	$(MAKE) --no-print-directory -o $*-final $*-checks || status=1; \
 	$(MAKE) --no-print-directory views $(call rev_views,$*) || status=1; \
@@ -555,9 +747,10 @@ B1_VIEWS = LAYOUT_DIR=$(B1_LAYOUT_DIR) VIEWS_DIR=$(B1_LAYOUT_DIR)/views
 # LEF, Liberty of both modes at SS, TT and FF, SDC, netlist, SPEF and GDS of
 # each release, with their read-back checks.
 .PHONY: handoff
-handoff: final b1-eco c0-final d0-final e0-final
+handoff: final b1-eco c0-final d0-final e0-final f0-final
 	$(MAKE) --no-print-directory views $(A0_VIEWS)
 	$(MAKE) --no-print-directory views $(B1_VIEWS)
 	$(MAKE) --no-print-directory views $(C0_VIEWS)
 	$(MAKE) --no-print-directory views $(D0_VIEWS)
 	$(MAKE) --no-print-directory views $(E0_VIEWS)
+	$(MAKE) --no-print-directory views $(F0_VIEWS)

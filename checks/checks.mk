@@ -15,7 +15,7 @@ PLATFORM_HOME   ?= $(FLOW_HOME)/platforms/asap7
 CELL_MODEL_DIR  := $(CHECKS_DIR)/models
 CELL_MODELS     := $(CELL_MODEL_DIR)/primitives.v $(CELL_MODEL_DIR)/cells_R.v \
                    $(CELL_MODEL_DIR)/cells_L.v $(CELL_MODEL_DIR)/cells_SL.v
-SRAM_MODEL      := $(PLATFORM_HOME)/verilog/fakeram_256x64.v
+SRAM_MODEL       = $(PLATFORM_HOME)/verilog/$(SRAM_MASTER).v
 SHIFT_CYCLES    := 2000
 
 .PHONY: checks checks-fails check-chains check-chains-fails check-shift check-shift-fails \

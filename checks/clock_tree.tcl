@@ -182,7 +182,7 @@ if {[llength $values] == 0} {
   verdict "sram clocks" 0 "$corner: no SRAM clock pin has an arrival"
 } else {
   lassign [summary $values] low high mean
-  verdict "sram clocks" [expr {[llength $values] == 12}] \
+  verdict "sram clocks" [expr {[llength $values] == $sram_count}] \
     [format "%s: %d SRAMs, insertion %.1f to %.1f ps, %+.1f to %+.1f ps from the clk registers' mean" \
       $corner [llength $values] $low $high [expr {$low - [dict get $mean_of clk]}] [expr {$high - [dict get $mean_of clk]}]]
 }

@@ -222,10 +222,11 @@ set faults {}
 foreach macro $macros {
   lassign $macro inst x0 y0 x1 y1
   set orient [$inst getOrient]
-  if {$orient ni {R0 MY}} {
+  if {$orient ni [concat {*}[dict values $sram_orients]]} {
     lappend faults "[$inst getName] is $orient"
     continue
   }
+  set pins_west [expr {$orient in {R0 MX}}]
   set name [$inst getName]
   if {[regexp {bank[^0-9]*([0-9]+)} $name -> bank]} {
     set north [expr {$y0 > $die_height / 2}]
@@ -235,7 +236,8 @@ foreach macro $macros {
   } else {
     lappend faults "$name has no bank position"
   }
-  # Pins are on the west edge in R0 and on the east edge in MY.
+  # Pins are on the west edge in R0 and MX, and on the east edge in MY and
+  # R180.
   set pin_gap 1e9
   set back_gap 1e9
   foreach other $macros {
@@ -245,10 +247,10 @@ foreach macro $macros {
     }
     if {$ox1 <= $x0} {
       set gap [expr {$x0 - $ox1}]
-      if {$orient eq "R0"} { set pin_gap [expr {min($pin_gap, $gap)}] } else { set back_gap [expr {min($back_gap, $gap)}] }
+      if {$pins_west} { set pin_gap [expr {min($pin_gap, $gap)}] } else { set back_gap [expr {min($back_gap, $gap)}] }
     } elseif {$ox0 >= $x1} {
       set gap [expr {$ox0 - $x1}]
-      if {$orient eq "MY"} { set pin_gap [expr {min($pin_gap, $gap)}] } else { set back_gap [expr {min($back_gap, $gap)}] }
+      if {!$pins_west} { set pin_gap [expr {min($pin_gap, $gap)}] } else { set back_gap [expr {min($back_gap, $gap)}] }
     } else {
       lappend faults "$name overlaps [$other_inst getName]"
     }
@@ -260,8 +262,8 @@ foreach macro $macros {
     lappend faults [format "%s leaves a %.2f um row at its back" $name $back_gap]
   }
 }
-verdict macro-orientation [expr {[llength $faults] == 0 && [llength $macros] == 12}] \
-  "[llength $macros] SRAMs, R0/MY pairs facing channels of at least $channel_min um; [llength $faults] faults [lrange $faults 0 2]"
+verdict macro-orientation [expr {[llength $faults] == 0 && [llength $macros] == $sram_count}] \
+  "[llength $macros] SRAMs, pairs facing channels of at least $channel_min um; [llength $faults] faults [lrange $faults 0 2]"
 
 # routing layers
 set tech [[ord::get_db] getTech]

@@ -8,10 +8,10 @@ read_db $floorplan_odb
 set block [ord::get_db_block]
 
 # The global connections are made again for every instance but one SRAM,
-# whose supply pins are then left open.
+# whose supply pins are then left open. The SRAMs are the only macros.
 set sram ""
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+  if {[[$inst getMaster] isBlock]} {
     set sram $inst
     break
   }

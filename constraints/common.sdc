@@ -45,9 +45,13 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM has a typical view only, so it carries 10% in place of 5%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+# The SRAM has a typical view only, so it carries 10% in place of 5%. A
+# revision with another SRAM names it before this file is read.
+if {![info exists sram_cell]} {
+  set sram_cell fakeram_256x64
+}
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram_cell]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$sram_cell]
 
 # -----------------------------------------------------------------------------
 # Port delays, counted from the mean clock arrival at the registers

@@ -193,7 +193,12 @@ foreach iterm $sram_clocks {
 # A gated SRAM's gate is clocked sram_gate_levels above the nearest ungated
 # leaf, with the buffer to the SRAM behind it, so that the gate's delay takes
 # the place of a tree level and the SRAM stays in step with the registers
-# around it. The gate moves next to the SRAM's clock pin.
+# around it. The gate moves next to the SRAM's clock pin, or with
+# sram_gate_place tree next to the tree buffer that it stands beside, with
+# the SRAM's buffer, so that the tree's net gains no wire and the SRAM's
+# buffer drives the way to the pin. With sram_gate_feed the gate takes its
+# clock from a buffer of its own beside that tree buffer, which adds one
+# input pin to the tree's net in place of the gate's pin and wire.
 foreach pair $sram_gates {
   lassign $pair iterm gate
   set inst [$iterm getInst]
@@ -218,13 +223,29 @@ foreach pair $sram_gates {
     if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       error "cts: no tree level $level above [$best getName] for [$inst getName]"
     }
+    set beside [$driver getInst]
     set feed [[[$driver getInst] findITerm A] getNet]
   }
-  $gate_inst setLocation [expr {int($pin_x) - [[$gate_inst getMaster] getWidth]}] [expr {int($pin_y)}]
+  if {$sram_gate_place eq "tree"} {
+    lassign [$beside getLocation] gate_x gate_y
+    set buffer_x [expr {$gate_x + [[$gate_inst getMaster] getWidth]}]
+    set buffer_y $gate_y
+  } else {
+    set gate_x [expr {int($pin_x) - [[$gate_inst getMaster] getWidth]}]
+    set gate_y [expr {int($pin_y)}]
+    set buffer_x $pin_x
+    set buffer_y $pin_y
+  }
+  $gate_inst setLocation $gate_x $gate_y
   $gate connect $feed
   set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]
+  if {$sram_gate_feed ne ""} {
+    lassign [$beside getLocation] feed_x feed_y
+    insert_buffer -buffer_cell $sram_gate_feed -load_pins [get_pins "[string map {\\ {}} [$gate_inst getName]]/CLK"] \
+      -location [list [microns $feed_x] [microns $feed_y]] -buffer_name ${name}_feed_clock -net_name ${name}_feed_clock
+  }
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins [dict get $sram_sta_pins "[string map {\\ {}} [$inst getName]]/$sram_clock_pin"] \
-    -location [list [microns [expr {$pin_x}]] [microns $pin_y]] -buffer_name ${name}_clock -net_name ${name}_clock
+    -location [list [microns $buffer_x] [microns $buffer_y]] -buffer_name ${name}_clock -net_name ${name}_clock
   puts [format "cts: %-32s gate %s fed from %-24s %d levels above %s, %.1f um off" [$inst getName] [$gate_inst getName] \
     [$feed getName] $sram_gate_levels [$best getName] [microns $best_distance]]
 }
@@ -374,7 +395,9 @@ proc leaves_below {node} {
 # runs out through the leaves of one half of its wedge, nearest first, and
 # back through the other half, farthest first. The flops of a leaf stay
 # together. A synchronizer's first stage never ends a chain.
-proc port_chains {root first count} {
+# The flops nearest the scan ports of a clock, two a chain, in order of their
+# angle seen from the ports
+proc end_flops {root first count} {
   set block [ord::get_db_block]
   set port_x 0.0
   set port_y 0.0
@@ -383,8 +406,6 @@ proc port_chains {root first count} {
     set port_x [expr {$port_x + [$box xMin] / double($count)}]
     set port_y [expr {$port_y + [$box yMin] / double($count)}]
   }
-
-  # End flops
   set candidates {}
   foreach leaf [leaves_below $root] {
     foreach flop [dict get $::tree_flops $leaf] {
@@ -394,10 +415,15 @@ proc port_chains {root first count} {
       }
     }
   }
-  set end_flops {}
+  set flops {}
   foreach item [lsort -real -index 2 [lrange [lsort -real -index 1 $candidates] 0 [expr {2 * $count - 1}]]] {
-    lappend end_flops [lindex $item 0]
+    lappend flops [lindex $item 0]
   }
+  return [list $port_x $port_y $flops]
+}
+
+proc port_chains {root first count} {
+  lassign [end_flops $root $first $count] port_x port_y end_flops
   set taken [dict create]
   foreach flop $end_flops {
     dict set taken [[lindex $flop 0] getName] 1
@@ -479,10 +505,55 @@ proc port_chains {root first count} {
   return $chains
 }
 
-# Chains of equal length in clock tree order, or leaving and returning to the
-# scan ports
+# Chains in clock tree order between the flops nearest the scan ports. Every
+# link but a chain's first and last then stays within a leaf or between
+# sibling leaves, and each chain still starts and ends beside its ports. A
+# chain takes the end flops nearest to the first and last flop of its part of
+# the order.
+proc tree_chains_ended {root order first count} {
+  lassign [end_flops $root $first $count] port_x port_y ends
+  set taken [dict create]
+  foreach flop $ends {
+    dict set taken [[lindex $flop 0] getName] 1
+  }
+  set body {}
+  foreach inst $order {
+    if {![dict exists $taken [$inst getName]]} {
+      lappend body $inst
+    }
+  }
+  set chains {}
+  set per_chain [expr {int(ceil(double([llength $body]) / $count))}]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set members [lrange $body [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    set picked {}
+    foreach inst [list [lindex $members 0] [lindex $members end]] {
+      lassign [$inst getLocation] x y
+      set best ""
+      set best_distance 1e18
+      foreach flop $ends {
+        lassign $flop end_inst end_x end_y
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $flop
+        }
+      }
+      set ends [lsearch -all -inline -not -exact $ends $best]
+      lappend picked [lindex $best 0]
+    }
+    lappend chains [expr {$first + $chain}] [concat [lindex $picked 0] $members [lindex $picked 1]]
+  }
+  return $chains
+}
+
+# Chains of equal length in clock tree order, leaving and returning to the
+# scan ports, or in tree order between end flops beside the ports
 if {$scan_order eq "ports"} {
   set chains [concat [port_chains clk 0 $scan_chains_clk] [port_chains ring_clk $scan_chain_ring 1]]
+} elseif {$scan_order eq "ports_tree"} {
+  set chains [concat [tree_chains_ended clk $clk_order 0 $scan_chains_clk] \
+                     [tree_chains_ended ring_clk $ring_order $scan_chain_ring 1]]
 } else {
   set chains {}
   set per_chain [expr {int(ceil(double([llength $clk_order]) / $scan_chains_clk))}]

@@ -47,8 +47,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-if {[llength $srams] != 12} {
-  error "floorplan: found [llength $srams] instances of $sram_master, expected 12"
+if {[llength $srams] != $sram_count} {
+  error "floorplan: found [llength $srams] instances of $sram_master, expected $sram_count"
 }
 
 # The die steps by 0.54 um in height and 0.81 um in width, so it stays exactly
@@ -95,13 +95,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # SRAM rows
 # -----------------------------------------------------------------------------
 
-# Each row holds three pairs, MY then R0, whose pin edges face a shared
-# channel. Backs of neighbouring pairs abut. Two halos come off each channel,
-# so the rows left in it are still as wide as the tap rule needs.
+# Each row holds pairs, a west macro then an east one, whose pin edges face a
+# shared channel. Backs of neighbouring pairs abut. Two halos come off each
+# channel, so the rows left in it are still as wide as the tap rule needs. A
+# row without a width of its own takes the channel of channel_min.
 set sram [$db findMaster $sram_master]
 set sram_width  [microns [$sram getWidth]]
 set sram_height [microns [$sram getHeight]]
-set channel [expr {$channel_min + 2 * $sram_halo}]
 
 proc snap_up {value origin pitch} {
   return [expr {$origin + ceil(($value - $origin) / $pitch - 1e-9) * $pitch}]
@@ -110,23 +110,54 @@ proc snap_down {value origin pitch} {
   return [expr {$origin + floor(($value - $origin) / $pitch + 1e-9) * $pitch}]
 }
 
-set slot_x {}
-set x $core_x0
-for {set slot 0} {$slot < 6} {incr slot} {
-  if {$slot % 2 == 1} {
-    set x [snap_up $x $core_x0 $site_width]
+set row_slot_x [dict create]
+set row_ends [dict create]
+dict for {row members} $sram_rows {
+  if {[dict exists $sram_channels $row]} {
+    set channel [dict get $sram_channels $row]
+  } else {
+    set channel [expr {$channel_min + 2 * $sram_halo}]
   }
-  lappend slot_x $x
-  set x [expr {$x + $sram_width}]
-  if {$slot % 2 == 0} {
-    set x [expr {$x + $channel}]
+  dict set row_channel $row $channel
+  set slot_x {}
+  set x $core_x0
+  for {set slot 0} {$slot < [llength $members]} {incr slot} {
+    if {$slot % 2 == 1} {
+      set x [snap_up $x $core_x0 $site_width]
+    }
+    lappend slot_x $x
+    set x [expr {$x + $sram_width}]
+    if {$slot % 2 == 0} {
+      set x [expr {$x + $channel}]
+    }
   }
+  dict set row_slot_x $row $slot_x
+  dict set row_ends $row [expr {[lindex $slot_x end] + $sram_width}]
 }
-set row_end [expr {[lindex $slot_x 5] + $sram_width}]
+set row_end [dict get $row_ends south]
 
 # M4 pins of the macro sit on the M4 track grid when its y is on a 0.048 step.
-set south_y [snap_up $core_y0 0 0.048]
-set north_y [snap_down [expr {$core_y1 - $sram_height}] 0 0.048]
+# A row turned upside down (MX, R180) moves its grid by the macro's height
+# less twice its lowest pin's centre.
+set lowest_pin_y 1e9
+foreach mterm [$sram getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set lowest_pin_y [expr {min($lowest_pin_y, [microns [expr {([$box yMin] + [$box yMax]) / 2}]])}]
+    }
+  }
+}
+proc row_grid {row} {
+  if {[lindex [dict get $::sram_orients $row] 0] in {MX R180}} {
+    return [expr {round(1000 * fmod($::sram_height - 2 * $::lowest_pin_y, 0.048)) / 1000.0}]
+  }
+  return 0
+}
+set south_y [snap_up $core_y0 [row_grid south] 0.048]
+set north_y [snap_down [expr {$core_y1 - $sram_height}] [row_grid north] 0.048]
 set band_y0 [expr {$south_y + $sram_height + $sram_halo}]
 set band_y1 [expr {$north_y - $sram_halo}]
 
@@ -135,38 +166,52 @@ set keepout_y1 $keepout_size
 if {$row_end + $sram_halo + $keepout_gap > $keepout_x0} {
   error [format "floorplan: the south row ends at %.2f um, too close to the keep-out at %.2f um" $row_end $keepout_x0]
 }
-puts [format "floorplan: SRAM rows %.2f um long, channels %.2f um, centre band %.2f um" \
-  [expr {$row_end - $core_x0}] $channel [expr {$band_y1 - $band_y0}]]
+dict for {row end} $row_ends {
+  if {$end > $core_x1 + 1e-6} {
+    error [format "floorplan: the %s row ends at %.2f um, beyond the core at %.2f um" $row $end $core_x1]
+  }
+  puts [format "floorplan: %s SRAM row %.2f um long, channels %.2f um, centre band %.2f um" \
+    $row [expr {$end - $core_x0}] [dict get $row_channel $row] [expr {$band_y1 - $band_y0}]]
+}
 
-# Bank slice b owns the channel of its own pair, and its third SRAM sits in
-# the middle channel next to the other bank of the row.
-set slot_sets {0 1 2 2 1 0}
-set row_banks {north {0 1} south {2 3}}
-set placed_srams {}
+# Each entry of a row names a bank, a set and, where a bank position holds
+# two SRAMs of one set, the half.
+set bank_sram [dict create]
 foreach inst $srams {
   set name [$inst getName]
   if {![regexp {bank[^0-9]*([0-9]+)} $name -> bank] || ![regexp {set[^0-9]*([0-9]+)} $name -> set_index]} {
     error "floorplan: cannot tell bank and set from SRAM $name"
   }
-  dict set bank_sram $bank $set_index $inst
+  set key [list $bank $set_index]
+  if {[regexp {\.u_(low|high)$} $name -> half]} {
+    lappend key $half
+  }
+  if {[dict exists $bank_sram $key]} {
+    error "floorplan: SRAMs [[dict get $bank_sram $key] getName] and $name are both bank $bank set $set_index"
+  }
+  dict set bank_sram $key $inst
 }
-foreach {row banks} $row_banks {
+set placed_srams {}
+dict for {row members} $sram_rows {
   set y [expr {$row eq "north" ? $north_y : $south_y}]
-  for {set slot 0} {$slot < 6} {incr slot} {
-    set bank [lindex $banks [expr {$slot / 3}]]
-    set set_index [lindex $slot_sets $slot]
-    if {![dict exists $bank_sram $bank $set_index]} {
-      error "floorplan: no SRAM for bank $bank set $set_index"
+  set slot 0
+  foreach key $members {
+    if {![dict exists $bank_sram $key]} {
+      error "floorplan: no SRAM for bank, set and half $key"
     }
-    set inst [dict get $bank_sram $bank $set_index]
-    set orient [expr {$slot % 2 == 0 ? "MY" : "R0"}]
-    place_macro -macro_name [$inst getName] -location [list [lindex $slot_x $slot] $y] -orientation $orient
+    set inst [dict get $bank_sram $key]
+    set orient [lindex [dict get $sram_orients $row] [expr {$slot % 2}]]
+    place_macro -macro_name [$inst getName] -location [list [lindex [dict get $row_slot_x $row] $slot] $y] -orientation $orient
     $inst setPlacementStatus FIRM
     lappend placed_srams $inst
     puts [format "floorplan: %-32s bank %d set %d  %s row slot %d  %s at (%.3f, %.3f)" \
-      [$inst getName] $bank $set_index $row $slot $orient \
+      [$inst getName] [lindex $key 0] [lindex $key 1] $row $slot $orient \
       [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] yMin]]]
+    incr slot
   }
+}
+if {[llength $placed_srams] != [llength $srams]} {
+  error "floorplan: the rows place [llength $placed_srams] of [llength $srams] SRAMs"
 }
 
 # legal macro placement

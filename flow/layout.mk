@@ -94,12 +94,12 @@ floorplan_check: $(LAYOUT_DIR)/3_place.odb
 # layout or, with REGION_STAGE=6_final, the routed one.
 REGION_STAGE ?= 3_place
 REGION_LEFS   = $(VIEW_TECH_LEF) $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
-                asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+                asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef $(SRAM_MASTER).lef)
 
 .PHONY: region-report
 region-report:
 	python3 flow/region_report.py --def $(LAYOUT_DIR)/$(REGION_STAGE).def --lef $(REGION_LEFS) \
-	  --keepout 30 --out $(LAYOUT_DIR)/$(REGION_STAGE)_regions.txt
+	  --sram $(SRAM_MASTER) --keepout 30 --out $(LAYOUT_DIR)/$(REGION_STAGE)_regions.txt
 
 # The check must fail on a layout with a moved pin and a cell in the keep-out.
 floorplan_check_fails: $(LAYOUT_DIR)/3_place.odb

@@ -45,8 +45,9 @@ if {$def_file ne "none" && ![file isfile $def_file]} {
 }
 file delete -force $report_file
 
-# Instance and port patterns of each class. STAGES_PATTERNS replaces any of
-# them by key, which the bad-input run uses.
+# Instance and port patterns of each class. A revision's settings replace
+# some of them by key, and STAGES_PATTERNS any of them, which the bad-input
+# run uses.
 set patterns [dict create \
   sram        g_bank*.u_bank.u_set*.u_ram \
   context     g_ctx*.u_ctx.* \
@@ -61,6 +62,9 @@ set patterns [dict create \
   ring_inputs {ring_in_valid ring_in_data*} \
   ring_outputs {ring_out_valid ring_out_data*} \
   sram_gates  g_bank*.g_set*.u_gate.u_icg]
+foreach {key value} $stage_patterns {
+  dict set patterns $key $value
+}
 if {[info exists ::env(STAGES_PATTERNS)]} {
   foreach {key value} $::env(STAGES_PATTERNS) {
     if {![dict exists $patterns $key]} {

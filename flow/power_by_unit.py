@@ -16,7 +16,7 @@ COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_
 PARTS = ("internal", "switching", "leakage", "total")
 OTHER_LISTED = 20
 
-SRAM_CELL = re.compile(r"fakeram_\w+$")
+SRAM_CELL = re.compile(r"fakeram\w*$")
 CLOCK_GATE_CELL = re.compile(r"ICG\w+")
 SEQUENTIAL_CELL = re.compile(r"(DFF|SDF|DHL|DLL)\w+")
 PHYSICAL_CELL = re.compile(r"(FILLER|DECAP|TAPCELL)\w*")
@@ -49,7 +49,7 @@ def prefix(pattern):
 
 # units by instance name, first match wins
 UNITS = [
-    ("SRAMs", "cell ``fakeram_*``",
+    ("SRAMs", "cells ``fakeram*``",
      lambda name, cell: bool(SRAM_CELL.match(cell)), re.compile(r"(.*)")),
     ("clock tree and clock gates",
      "``clkbuf*``, ``clkload*``, ``cts*``, ``*_clock*``, ``*_tree*``, ``*_gate.*``, cells ``ICG*``",

@@ -1,5 +1,5 @@
 # =============================================================================
-# records.mk  Worst paths and power tables of sign-off runs
+# records.mk  Worst paths, power, gate duty and hold causes of runs
 # =============================================================================
 
 SIGNOFF_NAME  ?= kmb
@@ -9,7 +9,7 @@ PATHS_BAD_DIR ?= build/paths/bad
 # The files of a sign-off folder that the excerpt reads.
 PATHS_INPUTS  := report.json layout/export.log timing/*/*/setup.rpt timing/*/*/hold.rpt
 
-.PHONY: signoff-paths signoff-paths-fails power-d0-record power-e0-record power-by-unit-fails
+.PHONY: signoff-paths signoff-paths-fails power-d0-record power-e0-record power-f0-record power-by-unit-fails
 
 # -----------------------------------------------------------------------------
 # Worst paths
@@ -96,6 +96,14 @@ power-e0-record:
 	python3 $(POWER_SCRIPT) $(POWER_E0_DIR)/power/instances.tsv --report $(POWER_E0_DIR)/report.json \
 	  --title "Power of E0 by Unit" -o $(POWER_E0_UNITS)
 
+# F0's tables from its own sign-off folder
+POWER_F0_DIR   ?= $(SIGNOFF_OUT)/kmb_f0
+POWER_F0_UNITS ?= runs/power_f0_units.rst
+
+power-f0-record:
+	python3 $(POWER_SCRIPT) $(POWER_F0_DIR)/power/instances.tsv --report $(POWER_F0_DIR)/report.json \
+	  --title "Power of F0 by Unit" -o $(POWER_F0_UNITS)
+
 # Each bad input is a copy of the table with one edit: the leakage_w column
 # cut, the total_w title renamed, the last field of one line cut, or one
 # power figure replaced by text.
@@ -135,3 +143,116 @@ power-by-unit-fails: | build-folder
 	$(call power_bad_input,column_renamed,$(POWER_RENAME_TITLE),has no column total_w)
 	$(call power_bad_input,line_cut,$(POWER_CUT_LINE),cannot parse the line)
 	$(call power_bad_input,figure_text,$(POWER_TEXT_FIGURE),cannot parse total_w)
+
+# -----------------------------------------------------------------------------
+# SRAM gate duty by role
+# -----------------------------------------------------------------------------
+
+DUTY_SCRIPT  := flow/sram_gate_duty.py
+DUTY_RUN     ?= $(SIGNOFF_OUT)/kmb_e0
+DUTY_DIR     ?= build/duty
+DUTY_BAD_DIR ?= $(DUTY_DIR)/bad
+DUTY_INPUTS  := activity/activity.tcl layout/final.v
+
+.PHONY: sram-gate-duty sram-gate-duty-fails
+sram-gate-duty: | build-folder
+	@mkdir -p $(DUTY_DIR)
+	python3 $(DUTY_SCRIPT) $(DUTY_RUN) -o $(DUTY_DIR)/$(notdir $(DUTY_RUN)).txt
+
+# Each bad input is a copy of the run's activity and netlist with one edit:
+# the activity removed, a line cut, an SRAM's ce_in left out, a share high
+# above 1, or the first SRAM gate made a buffer so that its SRAM's clock
+# meets no gate.
+DUTY_CUT_LINE    := sed -i '0,/u_ram\.we_in)/{/u_ram\.we_in)/s/ [0-9.e+]*}$$//}' activity/activity.tcl
+DUTY_DROP_PIN    := sed -i '0,/u_ram\.ce_in)/{/u_ram\.ce_in)/d}' activity/activity.tcl
+DUTY_RAISE_SHARE := sed -i '0,/u_ram\.clk)/{/u_ram\.clk)/s/ [0-9.e+]*}$$/ 1.5}/}' activity/activity.tcl
+DUTY_NO_GATE     := sed -i '0,/^ *ICG[A-Za-z0-9_]* .*u_gate/s/^\( *\)ICG[A-Za-z0-9_]* /\1BUFx12_ASAP7_75t_R /' layout/final.v
+
+# $(1) case
+define duty_copy
+	@rm -rf $(DUTY_BAD_DIR)/$(1) && mkdir -p $(DUTY_BAD_DIR)/$(1)
+	@cd $(DUTY_RUN) && tar -cf - $(DUTY_INPUTS) | tar -C $(abspath $(DUTY_BAD_DIR)/$(1)) -xf -
+endef
+
+# $(1) case, $(2) edit in the copy, $(3) words that the failure must give
+define duty_bad_input
+	$(call duty_copy,$(1))
+	@cd $(DUTY_BAD_DIR)/$(1) && $(2)
+	@! cmp -s $(DUTY_RUN)/activity/activity.tcl $(DUTY_BAD_DIR)/$(1)/activity/activity.tcl \
+	  || ! cmp -s $(DUTY_RUN)/layout/final.v $(DUTY_BAD_DIR)/$(1)/layout/final.v \
+	  || { echo "$(1): the edit changed nothing"; exit 1; }
+	@status=0; python3 $(DUTY_SCRIPT) $(DUTY_BAD_DIR)/$(1) -o $(DUTY_BAD_DIR)/$(1).txt \
+	    > $(DUTY_BAD_DIR)/$(1).log 2>&1 || status=$$?; \
+	  sed 's/^/  /' $(DUTY_BAD_DIR)/$(1).log | tail -n 2; \
+	  if [ $$status -eq 1 ] && grep -qF '$(3)' $(DUTY_BAD_DIR)/$(1).log && [ ! -e $(DUTY_BAD_DIR)/$(1).txt ]; then \
+	    echo "$(1): failed, as it must"; \
+	  else \
+	    echo "$(1): exit $$status without '$(3)', where a failure was due"; exit 1; \
+	  fi
+endef
+
+# The unchanged copy must pass, so that each failure below comes from its edit.
+sram-gate-duty-fails: | build-folder
+	$(call duty_copy,unchanged)
+	@python3 $(DUTY_SCRIPT) $(DUTY_BAD_DIR)/unchanged -o $(DUTY_BAD_DIR)/unchanged.txt \
+	    > $(DUTY_BAD_DIR)/unchanged.log 2>&1 \
+	  || { sed 's/^/  /' $(DUTY_BAD_DIR)/unchanged.log; echo "unchanged: the copy failed"; exit 1; }
+	@echo "unchanged: passed"
+	@rm -rf $(DUTY_BAD_DIR)/activity_missing && mkdir -p $(DUTY_BAD_DIR)/activity_missing/layout
+	@cp $(DUTY_RUN)/layout/final.v $(DUTY_BAD_DIR)/activity_missing/layout/
+	@status=0; python3 $(DUTY_SCRIPT) $(DUTY_BAD_DIR)/activity_missing > $(DUTY_BAD_DIR)/activity_missing.log 2>&1 \
+	  || status=$$?; sed 's/^/  /' $(DUTY_BAD_DIR)/activity_missing.log; \
+	  if [ $$status -eq 1 ] && grep -qF 'cannot read' $(DUTY_BAD_DIR)/activity_missing.log; then \
+	    echo "activity_missing: failed, as it must"; \
+	  else echo "activity_missing: exit $$status without 'cannot read', where a failure was due"; exit 1; fi
+	$(call duty_bad_input,line_cut,$(DUTY_CUT_LINE),cannot parse the line)
+	$(call duty_bad_input,pin_dropped,$(DUTY_DROP_PIN),the activity has no pin)
+	$(call duty_bad_input,share_raised,$(DUTY_RAISE_SHARE),out of range)
+	$(call duty_bad_input,gate_removed,$(DUTY_NO_GATE),is reached through no clock gate)
+
+# -----------------------------------------------------------------------------
+# Hold violators by cause
+# -----------------------------------------------------------------------------
+
+HOLD_REV    ?= e0
+HOLD_STAGES ?= cts grt
+HOLD_CAUSES ?= build/hold_causes
+
+# A stage's own script runs as a scratch copy that stops at its hold repair,
+# with flow/hold_causes.tcl sourced once the tree or the global route is
+# built and again after the setup repair. The copy writes nothing into the
+# layout folder, whose databases must already be there.
+# $(1) stage script, $(2) scratch copy
+define hold_scratch
+	python3 -c 'import sys; source, target, flow = sys.argv[1:]; \
+	  lines = open(source).read().replace("[file dirname [info script]]", flow).split("\n"); \
+	  built = [n for n, line in enumerate(lines) if line.startswith("report_corner_slack ") and line.endswith(" before repair\"")]; \
+	  hold = [n for n, line in enumerate(lines) if line.startswith("repair_timing -hold")]; \
+	  len(built) == 1 and len(hold) == 1 and built[0] < hold[0] or sys.exit("hold causes: FAIL %s has %d lines that report before repair and %d hold repairs, where one of each was due" % (source, len(built), len(hold))); \
+	  point = lambda name: ["set hold_causes_point %s" % name, "source %s/hold_causes.tcl" % flow]; \
+	  open(target, "w").write("\n".join(lines[:built[0] + 1] + point("built") + lines[built[0] + 1:hold[0]] + point("setup_repaired") + ["exit", ""]))' \
+	  $(1) $(2) $(abspath flow)
+endef
+
+.PHONY: hold-causes hold-causes-fails
+hold-causes: | build-folder
+	@for stage in $(HOLD_STAGES); do \
+	  dir=$(HOLD_CAUSES)/$(HOLD_REV)/$$stage; rm -rf $$dir && mkdir -p $$dir; \
+	  $(call hold_scratch,flow/$$stage.tcl,$$dir/scratch.tcl) || exit 1; \
+	  echo "hold causes of $(HOLD_REV) at the $$stage stage, log in $$dir/scratch.log"; \
+	  env $(call rev_layout,$(HOLD_REV)) HOLD_CAUSES_DIR=$$dir $(PNR_CMD) $$dir/scratch.tcl > $$dir/scratch.log 2>&1 \
+	    || { grep -E 'FAIL|Error|error' $$dir/scratch.log | head -n 5; exit 1; }; \
+	  grep -E '^(hold causes|[a-z]+ before repair): ' $$dir/scratch.log; \
+	done
+
+# A stage script without its hold repair cannot be cut, so the scratch copy
+# must not be made.
+hold-causes-fails: | build-folder
+	@dir=$(HOLD_CAUSES)/bad_input; rm -rf $$dir && mkdir -p $$dir; \
+	sed 's/^repair_timing -hold/repair_timing -setup/' flow/cts.tcl > $$dir/cts.tcl; \
+	! cmp -s flow/cts.tcl $$dir/cts.tcl; \
+	status=0; { $(call hold_scratch,$$dir/cts.tcl,$$dir/scratch.tcl); } > $$dir/scratch.log 2>&1 || status=$$?; \
+	sed 's/^/  /' $$dir/scratch.log; \
+	if [ $$status -eq 1 ] && grep -q '^hold causes: FAIL' $$dir/scratch.log && [ ! -e $$dir/scratch.tcl ]; then \
+	  echo "hold causes failed on a stage without its hold repair, as it must"; \
+	else echo "hold causes gave exit $$status on a stage without its hold repair, where 1 was due"; exit 1; fi

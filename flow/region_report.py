@@ -11,7 +11,6 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-SRAM_MASTER = "fakeram_256x64"
 CHANNEL_GAP = 2.0
 BAND_COLUMNS = ("band west", "band centre-west", "band centre-east", "band east")
 OVER_SRAM = "over an SRAM"
@@ -543,7 +542,7 @@ def report(args):
     # SRAMs and keep-out
     srams = []
     for name, master, location in design.components:
-        if master != SRAM_MASTER:
+        if master != args.sram:
             continue
         if location is None:
             raise Failure(f"SRAM {name} is not placed")
@@ -553,7 +552,7 @@ def report(args):
         x0, y0 = location[0] / scale, location[1] / scale
         srams.append((x0, y0, x0 + width, y0 + height))
     if not srams:
-        raise Failure(f"no component of master {SRAM_MASTER} in {args.def_file}")
+        raise Failure(f"no component of master {args.sram} in {args.def_file}")
     keepout = None
     if args.keepout > 0:
         keepout = (die[2] - args.keepout, die[1], die[2], die[1] + args.keepout)
@@ -576,7 +575,7 @@ def report(args):
     for name, master, location in design.components:
         if master not in masters:
             raise Failure(f"master {master} of {name} is in no LEF")
-        if master == SRAM_MASTER:
+        if master == args.sram:
             sram_total += 1
             cells[name] = (master, None, None, 0.0)
             continue
@@ -735,6 +734,7 @@ def main():
     parser = argparse.ArgumentParser(description="Placed cell density and added buffers by floorplan region")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--sram", default="fakeram_256x64", help="master of the SRAMs")
     parser.add_argument("--keepout", type=float, default=30.0)
     parser.add_argument("--out")
     args = parser.parse_args()

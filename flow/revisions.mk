@@ -1,10 +1,10 @@
 # =============================================================================
-# revisions.mk  Revisions C0, D0 and E0, new tapeouts from B1's sources
+# revisions.mk  Revisions C0 to F0, new tapeouts from B1's sources
 # =============================================================================
 
 # A revision's rules are written once for both, with the revision's name as
 # the stem (c0-final, d0-final), and its settings are read by name.
-REVISIONS := c0 d0 e0
+REVISIONS := c0 d0 e0 f0
 
 # A0's floorplan, whose pins C0 keeps and whose pin order D0 keeps
 A0_PIN_DEF := $(A0_LAYOUT_DIR)/1_floorplan.def
@@ -22,25 +22,35 @@ $(foreach rev,$(REVISIONS), \
   $(eval $(rev)_SETTINGS   := flow/settings_$(rev).tcl) \
   $(eval $(rev)_CONFIG     := signoff/kmb_$(rev).toml))
 
-# C0 is patched from B1's copy of the sources, D0 from C0's, E0 from D0's.
+# C0 is patched from B1's copy of the sources, D0 from C0's, E0 from D0's
+# and F0 from E0's.
 c0_BASE := $(B1_SRC)
 d0_BASE := $(c0_SRC)
 e0_BASE := $(d0_SRC)
+f0_BASE := $(e0_SRC)
+
+# F0 holds each bank position's word in two 256x34 SRAMs, low and high half.
+# Every make of a revision's synthesis, layout or checks names its SRAM.
+f0_SRAM_MASTER := fakeram7_256x34
+rev_sram = $(if $($(1)_SRAM_MASTER),SRAM_MASTER=$($(1)_SRAM_MASTER))
 
 # D0's floorplan, whose die and pins E0 keeps
 D0_PIN_DEF = $(d0_LAYOUT_DIR)/1_floorplan.def
 
 # C0 copies A0's pins. D0 places them for its own outline in A0's order
-# along each edge. E0 copies D0's pins.
+# along each edge. E0 and F0 copy D0's pins.
 c0_PINS := PIN_REFERENCE_DEF=$(A0_PIN_DEF)
 d0_PINS := PIN_ORDER_DEF=$(A0_PIN_DEF)
 e0_PINS  = PIN_REFERENCE_DEF=$(D0_PIN_DEF)
+f0_PINS  = PIN_REFERENCE_DEF=$(D0_PIN_DEF)
 c0_REFERENCE_CHECK := CHECK_REFERENCE_DEF=$(A0_PIN_DEF)
 d0_REFERENCE_CHECK := CHECK_PIN_ORDER_DEF=$(A0_PIN_DEF)
 e0_REFERENCE_CHECK  = CHECK_REFERENCE_DEF=$(D0_PIN_DEF)
+f0_REFERENCE_CHECK  = CHECK_REFERENCE_DEF=$(D0_PIN_DEF)
 c0_REFERENCE_ITEM  := reference-outline
 d0_REFERENCE_ITEM  := reference-pin-order
 e0_REFERENCE_ITEM  := reference-outline
+f0_REFERENCE_ITEM  := reference-outline
 
 # The floorplan that gives a revision its pins is made first, under a lock,
 # so that two revisions never make it at once.
@@ -48,25 +58,29 @@ A0_PIN_STEP = flock $(A0_PIN_DEF).lock $(MAKE) --no-print-directory floorplan LA
 c0_PIN_STEP = $(A0_PIN_STEP)
 d0_PIN_STEP = $(A0_PIN_STEP)
 e0_PIN_STEP = $(A0_PIN_STEP) && flock $(D0_PIN_DEF).lock $(MAKE) --no-print-directory d0-floorplan
+f0_PIN_STEP = $(e0_PIN_STEP)
 
-# The Makefile sets RTL after this file is read.
-rev_rtl = $(addprefix $($(1)_SRC)/,$(RTL))
+# The Makefile sets RTL after this file is read. A revision that adds a
+# source file lists its sources in its own design file.
+f0_RTL_FILES := $(patsubst build/f0/src/%,%,$(shell python3 -c 'import json; print(" ".join(json.load(open("f0/design_f0.json"))["files"]))' 2>/dev/null))
+rev_rtl = $(addprefix $($(1)_SRC)/,$(or $($(1)_RTL_FILES),$(RTL)))
 
 # Each revision keeps no B1 hooks but its revision ties.
 rev_synth = SYNTH_DIR=$($(1)_SYNTH_DIR) RTL="$(call rev_rtl,$(1))" SYNTH_SDC=$($(1)_SDC) \
             SDC_FILES="$(sort $($(1)_SDC) constraints/func_c0.sdc) constraints/common.sdc /opt/signoff/sdc.tcl" \
-            SYNTH_HOOK_CELLS="u_ring_node/u_revision_tie_*" SYNTH_HOOK_NETS=
+            SYNTH_HOOK_CELLS="u_ring_node/u_revision_tie_*" SYNTH_HOOK_NETS= $(call rev_sram,$(1))
 rev_layout = LAYOUT_DIR=$($(1)_LAYOUT_DIR) NETLIST=$($(1)_SYNTH_DIR)/kmb.v \
              NETLIST_RECORD=$($(1)_SYNTH_DIR)/synth.record SDC_FUNC=$($(1)_SDC) \
              LAYOUT_SETTINGS=$($(1)_SETTINGS) $($(1)_PINS) \
-             LAYOUT_PICTURE=runs/layout_$(1)_placed.png ROUTED_PICTURE=runs/layout_$(1)_routed.png
+             LAYOUT_PICTURE=runs/layout_$(1)_placed.png ROUTED_PICTURE=runs/layout_$(1)_routed.png \
+             $(call rev_sram,$(1))
 
 # Targets of each revision
 rev_targets = $(foreach rev,$(REVISIONS),$(rev)-$(1))
 
-.PHONY: $(foreach step,sources synth floorplan pdn place cts grt route final picture placed-picture congestion-picture \
+.PHONY: $(foreach step,sources synth floorplan pdn place cts grt route final picture placed-picture congestion-picture region-report \
           floorplan-check floorplan-check-fails eq early checks signoff views views-check-fails, \
-          $(call rev_targets,$(step))) function-c0 function-d0 function-e0
+          $(call rev_targets,$(step))) function-c0 function-d0 function-e0 function-f0
 
 .SECONDEXPANSION:
 
@@ -120,6 +134,10 @@ $(call rev_targets,picture): %-picture: %-final
 $(call rev_targets,placed-picture): %-placed-picture: %-place
 	@$(MAKE) --no-print-directory layout_picture $(call rev_layout,$*)
 
+# Placed density by region, REGION_STAGE as for make region-report
+$(call rev_targets,region-report): %-region-report: %-place
+	@$(MAKE) --no-print-directory region-report $(call rev_layout,$*)
+
 $(call rev_targets,congestion-picture): %-congestion-picture: %-cts
 	@$(MAKE) --no-print-directory congestion_picture $(call rev_layout,$*) \
 	  CONGESTION_PICTURE=runs/layout_$*_congestion.png
@@ -155,7 +173,7 @@ $(call rev_targets,early): %-early: %-place
 	signoff run -j $(THREADS) $($*_CONFIG) --early $($*_LAYOUT_DIR)/3_place.def \
 	  --out $(SIGNOFF_OUT)/kmb_$*.early
 
-function-c0 function-d0 function-e0: function-%: %-sources
+function-c0 function-d0 function-e0 function-f0: function-%: %-sources
 	signoff run -j $(THREADS) $($*_CONFIG) --only lock,design,bench \
 	  --out $(SIGNOFF_OUT)/kmb_$*.function
 
@@ -169,7 +187,7 @@ rev_checks = CHECKS_DIR=$($(1)_CHECKS_DIR) CHECK_DEF_FILE=$($(1)_LAYOUT_DIR)/6_f
              CHECK_NETLIST=$($(1)_LAYOUT_DIR)/6_final.v CHECK_CTS_ODB=$($(1)_LAYOUT_DIR)/6_final.odb \
              CHECK_SYNTH=$($(1)_LAYOUT_DIR)/6_final.v CHECK_SPEF=$($(1)_LAYOUT_DIR)/6_final.spef \
              CHECK_SDC=$($(1)_SDC) LAYOUT_DIR=$($(1)_LAYOUT_DIR) LAYOUT_SETTINGS=$($(1)_SETTINGS) \
-             $($(1)_REFERENCE_CHECK) RTL="$(call rev_rtl,$(1))"
+             $($(1)_REFERENCE_CHECK) RTL="$(call rev_rtl,$(1))" $(call rev_sram,$(1))
 
 $(call rev_targets,checks): %-checks: %-final
 	@status=0; \
@@ -178,6 +196,16 @@ $(call rev_targets,checks): %-checks: %-final
 	  $(MAKE) --no-print-directory $$check $(call rev_checks,$*) || status=1; \
 	done; \
 	exit $$status
+
+# F0's frozen check reads D0's outline and pins from D0's final DEF without
+# its SRAMs and nets, because D0's SRAM is not among F0's views.
+F0_FROZEN_START := $(f0_DIR)/reference/d0_boundary.def
+
+$(F0_FROZEN_START): $(d0_LAYOUT_DIR)/6_final.def flow/boundary_def.py
+	@mkdir -p $(@D)
+	python3 flow/boundary_def.py $< $@ --drop-master fakeram_256x64
+
+f0-signoff: $(F0_FROZEN_START)
 
 $(call rev_targets,signoff): %-signoff: %-final
 	@status=0; \
@@ -194,6 +222,7 @@ rev_views = LAYOUT_DIR=$($(1)_LAYOUT_DIR) VIEWS_DIR=$($(1)_LAYOUT_DIR)/views VIE
 C0_VIEWS = $(call rev_views,c0)
 D0_VIEWS = $(call rev_views,d0)
 E0_VIEWS = $(call rev_views,e0)
+F0_VIEWS = $(call rev_views,f0)
 
 $(call rev_targets,views): %-views: %-final
 	@$(MAKE) --no-print-directory views $(call rev_views,$*)

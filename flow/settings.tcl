@@ -14,7 +14,7 @@ set cell_lefs       [list \
                       $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                       $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set sram_master     fakeram_256x64
-set sram_lef        $platform_dir/lef/$sram_master.lef
+set sram_count      12
 set lib_dir         $platform_dir/lib/NLDM
 set lib_files       {}
 foreach vt {RVT LVT SLVT} {
@@ -24,14 +24,7 @@ foreach vt {RVT LVT SLVT} {
     lappend lib_files $lib_dir/asap7sc7p5t_[format $family $vt]
   }
 }
-lappend lib_files   $lib_dir/$sram_master.lib
-
-# The fast corner takes the FF views. The SRAM has one view, used at both.
 set corners         {slow fast}
-set fast_lib_files  {}
-foreach lib $lib_files {
-  lappend fast_lib_files [string map {_SS_ _FF_} $lib]
-}
 set rc_rules        $platform_dir/rcx_patterns.rules
 
 # -----------------------------------------------------------------------------
@@ -44,6 +37,20 @@ set aspect_ratio      1.5
 set core_margin       1.08
 set sram_halo         1.0
 set channel_min       14.0
+
+# SRAMs of each row from west to east, by bank and set, in pairs whose pin
+# edges face a shared channel, and the orientations of a pair's west and east
+# macro. A revision may add a half to each entry and give each row its own
+# channel width between the macros.
+set sram_rows {
+  north {{0 0} {0 1} {0 2} {1 2} {1 1} {1 0}}
+  south {{2 0} {2 1} {2 2} {3 2} {3 1} {3 0}}
+}
+set sram_orients {
+  north {MY R0}
+  south {MY R0}
+}
+set sram_channels {}
 set keepout_gap       14.0
 set keepout_size      30.0
 set keepout_layers    {M1 M2 M3 M4}
@@ -136,9 +143,11 @@ set spare_gates {
 set spare_flops_per_group 2
 set synchronizer_first    {*stage1_q*}
 
-# timing classes by instance name
+# timing classes by instance name, and the path stages' patterns that a
+# revision replaces
 set context_pattern *ctx*
 set sort_pattern    *sort*
+set stage_patterns  {}
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -152,7 +161,13 @@ set clock_leaf_buffer BUFx4_ASAP7_75t_L
 set sram_clock_pin    clk
 set sram_clock_buffer BUFx12_ASAP7_75t_L
 set sram_gate_levels  1
-# Chains in clock tree order (tree) or leaving and returning to the ports
+# SRAM clock gates beside the SRAM's clock pin (pin) or beside the tree
+# buffer whose net feeds them (tree)
+set sram_gate_place   pin
+# buffer that feeds each SRAM gate from the tree, or none
+set sram_gate_feed    ""
+# Chains in clock tree order (tree), leaving and returning to the ports
+# (ports), or in tree order between end flops beside the ports (ports_tree)
 set scan_order        tree
 set setup_margin      10
 # Hold repair keeps 15 ps in hand, because the global-route estimate reads up
@@ -202,4 +217,17 @@ set klayout_tech   $platform_dir/KLayout/asap7.lyt
 # A later revision's own settings override the ones above.
 if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
   source $::env(LAYOUT_SETTINGS)
+}
+
+# -----------------------------------------------------------------------------
+# SRAM views
+# -----------------------------------------------------------------------------
+
+# The revision may name another SRAM, so its views are added last. The fast
+# corner takes the FF views, and the SRAM's one view serves both corners.
+set sram_lef        $platform_dir/lef/$sram_master.lef
+lappend lib_files   $lib_dir/$sram_master.lib
+set fast_lib_files  {}
+foreach lib $lib_files {
+  lappend fast_lib_files [string map {_SS_ _FF_} $lib]
 }
