@@ -28,7 +28,11 @@ release 1.2 (README, run records, the CI lanes and D0's pictures; no flow
 was run for that read). Findings E0P-1 to E0P-8 came from a review of E0's
 power plan (section 16) by one reviewer, who read the requirements, the
 plan, D0's power record (``runs/power_d0.rst``) and E0's RTL patch, and
-worked its figures through before the first E0 layout.
+worked its figures through before the first E0 layout. Findings F0P-1 to
+F0P-8 came from a review of F0's plan (section 17 and interface section
+6.4) by one reviewer, who read the requirements, the plan, the sections that
+it relies on and E0's RTL, and ran a copy of E0's bench with the bus rules of
+section 17.2 as a model, before F0 was routed.
 
 Section numbers in the table refer to the specification unless the interface
 is named. A test is a run of the top-level testbench, chosen with
@@ -670,3 +674,87 @@ The findings are listed in the following table.
      - minor
      - Corrected in section 16.2 and 16.3.
      - Section 16.2.
+   * - F0P-1
+     - D0's floorplan cannot hold 24 SRAMs. Two rows of twelve with one pair
+       of halves a pin channel need six channels a row. With D0's 15 um
+       channels a row is 197.2 um against a core of 182.52 um, and the south
+       row, which must end at 146.54 um beside the pins at the keep-out,
+       leaves channels of about 6.3 um. The plan gave no floorplan, and the
+       M5 straps at 5.4 um may cross an 8.93 um SRAM only once a supply.
+     - serious
+     - Section 17.6 gives F0's floorplan: north channels of 12.54 um and
+       south channels of 6.38 um, the south row turned over so that both
+       rows' read data face the band, with the channel mouths' tracks
+       against about 150 nets a pair. The grid and drop are judged by the
+       early run and sign-off.
+     - Region densities at placement, global route overflow and the
+       early run (``runs/layout_f0.rst``); sign-off's grid and drop checks.
+   * - F0P-2
+     - The search halves' gate enable adds the eligible test's address
+       compare (149 ps in RVT in A0's budget, about 86 ps in SLVT) to E0's
+       enable path, which kept +74.5 ps at SS, so it may miss. Both
+       fallbacks (E0's enable per half at about 75.6 mW, valid and not
+       granted last cycle at about 74.5 mW) miss the power goal.
+     - serious
+     - Section 17.4 states that no fallback meets the goal. The enable
+       shares the arbiter's eligible nets and is closed by the layout, with
+       the gate's clock level chosen from the path.
+     - Sign-off's clock-gating check at SS and the class of the enable in
+       ``make path-stages`` (``runs/layout_f0.rst``).
+   * - F0P-3
+     - The power estimate left out the SRAMs' leakage, 128.9 uW each in both
+       views, 3.1 mW for 24 against E0's 1.5 mW, so the total is about
+       71.7 mW and up to 73.2 mW, not 68.2 to 71.8 mW.
+     - serious
+     - Section 17.4 corrected, with the model's 0.883 gate cycles a bank a
+       cycle for the searched set.
+     - Sign-off's power on the workload test and F0's power by unit
+       (``runs/power_f0_units.rst``).
+   * - F0P-4
+     - With read sharing by half, a context whose word is on the bus with
+       the other half loses its place in the round robin. In the model the
+       longest wait for one step rose from 12 to 21 cycles, and the arbiter
+       proof's bound (b) counts no wait while the word is on the bus.
+     - minor
+     - None in the RTL: an arbiter that took the half into its eligibility
+       would grant a request whose word is on the bus, which the locked
+       proof forbids. Section 17.2 states the wait and that the proof does
+       not bound it.
+     - The bench's watchdog and throughput figures (7,062 cycles a tile,
+       1.018 cycles a probe against 10,667 and 1.333).
+   * - F0P-5
+     - With N odd the probe generator's last claim reads and checks the
+       high entry of word (N-1)/2, which is padding and is not used.
+     - minor
+     - None in the RTL, since the entry is stored data and an error in it is
+       a real one. Section 17.3 and the interface state that this check can
+       set the flag without a wrong record.
+     - Section 17.3.
+   * - F0P-6
+     - If the read strobe and error registers had no reset, a reset of two
+       edges after power-up could leave a check of a word read at random
+       during it and set the flag.
+     - minor
+     - The strobes, the error registers and the flag are cleared by the
+       core reset, and section 17.3 says so.
+     - Gate-level runs of sign-off from random starts with the locked bench,
+       which reads ``STATUS`` exactly.
+   * - F0P-7
+     - Section 5.2 let the mend of entry N-1 skip its read only in the fourth
+       pass, while the claim that every read word was written needs it in
+       every pass.
+     - minor
+     - Section 5.2 now says every pass, as the RTL does.
+     - Gate-level runs from random SRAM contents with odd tiles.
+   * - F0P-8
+     - The test plan had gaps: rule (b) of the enable proof as first worded
+       failed on the plan's own enable, no proof covered the parity flag's
+       order against a clear, the crossing list lacked the parity snapshot,
+       and the fault cases left out the mend read.
+     - minor
+     - Rule (b) states the enable's definition. ``make proof-parity-flag``
+       proves the flag's order and snapshot and fails on a flag whose clear
+       comes first (``make proof-parity-flag-fails``). The parity snapshot
+       is in the qualified crossing. The mend read is a case of the fault
+       bench.
+     - ``make proofs``; the fault bench (``runs/layout_f0.rst``).

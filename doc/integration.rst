@@ -18,9 +18,11 @@ different node number at each copy. The strap must not change while
 
 The block holds twelve ``fakeram_256x64`` SRAMs and, in release A0, 39,532
 placed cells besides them, taps and fill (41,043 in revision C0 and 40,243
-in revision D0). Its die is a 3:2 rectangle of 200.88 x 133.92 um, fixed at
-RTL freeze from the synthesized area (specification, section 9.1.1), and
-184.68 x 123.12 um in D0 (section 9.6). These and the other figures of A0 in these
+in revision D0). Revision F0 holds 24 ``fakeram7_256x34`` SRAMs in their
+place and 42,206 placed cells (``runs/layout_f0.rst``, section 4). Its die is
+a 3:2 rectangle of 200.88 x 133.92 um, fixed at RTL freeze from the
+synthesized area (specification, section 9.1.1), and 184.68 x 123.12 um in
+D0, E0 and F0 (section 9.6). These and the other figures of A0 in these
 notes come from its sign-off run after the closure review
 (``runs/signoff_a0.rst``, section 6) unless another run is named. Ports,
 formats and registers are specified in the interface document, and the
@@ -29,7 +31,7 @@ structure behind them in the specification.
 2 Releases
 ==========
 
-Five revisions are delivered. A0 is the released design. B1 is its
+Six revisions are delivered. A0 is the released design. B1 is its
 metal-only respin, made with spare cells on A0's routed database, so both
 have the same outline, pins, placement, clock tree and layers below M1.
 C0 is a new tapeout of B1's function for the 1.2 GHz speed grade, with
@@ -40,39 +42,108 @@ function and clock in a die 15% smaller, with every signal pin on A0's edge
 and in A0's order along it, so a parent's wiring to the block keeps its
 order but its pin places change (section 7). E0 is D0's function, clock,
 die and pins with a clock gate ahead of each SRAM, so a parent built for D0
-takes E0 without a change and draws less power from it (section 8). The
-differences are given in the following table.
+takes E0 without a change and draws less power from it (section 8). F0 is
+E0's function, clock, die and pins with parity on every stored entry, in 24
+smaller SRAMs whose clocks are gated by half. It adds a sticky parity flag
+in ``STATUS`` bit 2 (section 3), and a parent built for D0 or E0 takes it
+without a change of floorplan or grid (sections 7 and 8). The differences
+are given in the following table.
 
 .. table:: Differences between the releases
 
-   ===============================  ==========================  ==========================  ====================  ======================  ======================
-   Item                             Release A0                  Release B1                  Revision C0           Revision D0             Revision E0
-   ===============================  ==========================  ==========================  ====================  ======================  ======================
-   ``clk``                          937 ps                      937 ps                      833 ps                833 ps                  833 ps
-   Hit test                         Key equal                   Key equal and entry valid   As B1                 As B1                   As B1
-   Probe of an empty far corner,    Record with ``in_row`` 0    No record                   As B1                 As B1                   As B1
+   ===============================  ==========================  ==========================  ====================  ======================  ======================  ========================
+   Item                             Release A0                  Release B1                  Revision C0           Revision D0             Revision E0             Revision F0
+   ===============================  ==========================  ==========================  ====================  ======================  ======================  ========================
+   ``clk``                          937 ps                      937 ps                      833 ps                833 ps                  833 ps                  833 ps
+   Hit test                         Key equal                   Key equal and entry valid   As B1                 As B1                   As B1                   As B1
+   Probe of an empty far corner,    Record with ``in_row`` 0    No record                   As B1                 As B1                   As B1                   As B1
    tile of fewer than 2,048 voxels  (erratum)
-   ``STATUS`` bit 1                 Always 0 (erratum)          Sticky overflow flag        As B1                 As B1                   As B1
-   Revision field of ``ID``         ``8'hA0``                   ``8'hB1``                   ``8'hC0``             ``8'hD0``               ``8'hE0``
-   Die                              200.88 x 133.92 um          As A0                       As A0                 184.68 x 123.12 um      As D0, D0's pins
-   Layout                           Released database           A0's, spare cells rewired   Own, all layers       Own, all layers         Own, all layers
-   SRAM clocks                      Ungated                     Ungated                     Ungated               Ungated                 Gated where idle
-   ===============================  ==========================  ==========================  ====================  ======================  ======================
+   ``STATUS`` bit 1                 Always 0 (erratum)          Sticky overflow flag        As B1                 As B1                   As B1                   As B1
+   ``STATUS`` bit 2                 Always 0                    Always 0                    Always 0              Always 0                Always 0                Sticky parity flag
+   Revision field of ``ID``         ``8'hA0``                   ``8'hB1``                   ``8'hC0``             ``8'hD0``               ``8'hE0``               ``8'hF0``
+   Die                              200.88 x 133.92 um          As A0                       As A0                 184.68 x 123.12 um      As D0, D0's pins        As D0, D0's pins
+   Layout                           Released database           A0's, spare cells rewired   Own, all layers       Own, all layers         Own, all layers         Own, all layers
+   SRAMs                            12 ``fakeram_256x64``       As A0                       As A0                 As A0                   As A0                   24 ``fakeram7_256x34``
+   SRAM clocks                      Ungated                     Ungated                     Ungated               Ungated                 Gated where idle        Gated by half
+   ===============================  ==========================  ==========================  ====================  ======================  ======================  ========================
 
 The hit test and the far corner are specified in the interface, section 4.4,
-and the overflow flag in section 6.3. B1 uses eight spare cells and routes 23
-nets again, with no cell added, removed, moved or resized, and the XOR of the
-layers below M1 against A0 is empty (``runs/eco_b1.rst``). Software reads the
-release from the revision field, so one gather engine and one driver can serve
-all five. C0, D0 and E0 behave as B1 in every other respect. Each was laid
-out and signed off at 833 ps on its own (``runs/layout_c0.rst``,
-``runs/layout_d0.rst``, ``runs/layout_e0.rst``).
+the overflow flag in section 6.3 and the parity flag in section 6.4. B1 uses
+eight spare cells and routes 23 nets again, with no cell added, removed,
+moved or resized, and the XOR of the layers below M1 against A0 is empty
+(``runs/eco_b1.rst``). Software reads the release from the revision field,
+so one gather engine and one driver can serve all six. C0, D0 and E0 behave
+as B1 in every other respect, and F0 as E0 but for the parity flag. Each was
+laid out and signed off at 833 ps on its own (``runs/layout_c0.rst``,
+``runs/layout_d0.rst``, ``runs/layout_e0.rst`` and ``runs/layout_f0.rst``,
+run 4).
 
 A gather engine for A0 must drop a record whose input voxel, the centre's
 coordinates plus the record's offset, is the far corner (127, 127, 63) when
 the tile has no voxel there. In both releases a tile of more than 2,048
 voxels is mapped with its first 2,048, and only B1 reports it, in
 ``STATUS.overflow``.
+
+2.1 Revision F0
+---------------
+
+F0 holds each bank position's 64-bit word in two ``fakeram7_256x34`` SRAMs
+of 8.93 x 42 um. The low half stores the word's even entry (bits 31:0) and
+the high half its odd entry (bits 63:32), each with a parity bit over the
+key and one over the row and valid flag (specification, section 17.1). The
+two halves of one bank and set form a pair that faces its own pin channel,
+the low half west of the channel and the high half east of it. Banks 0 and
+1 stand in the north row and banks 2 and 3 in the south row, which is
+turned upside down so that the read data pins of both rows face the centre
+band (specification, section 17.6.1). The 24 instances are given in the
+following table, with each channel numbered from the west and its centre
+measured from the die's west edge.
+
+.. table:: SRAM instances of F0
+
+   =====================================  ====  ===  ====  =====  ===========  ===============
+   Instance                               Bank  Set  Half  Row    Orientation  Channel, centre
+   =====================================  ====  ===  ====  =====  ===========  ===============
+   ``g_bank[0].u_bank.u_set0.u_low``      0     0    Low   North  MY           1, 16.3 um
+   ``g_bank[0].u_bank.u_set0.u_high``     0     0    High  North  R0           1, 16.3 um
+   ``g_bank[0].u_bank.u_set1.u_low``      0     1    Low   North  MY           2, 46.7 um
+   ``g_bank[0].u_bank.u_set1.u_high``     0     1    High  North  R0           2, 46.7 um
+   ``g_bank[0].u_bank.u_set2.u_low``      0     2    Low   North  MY           3, 77.1 um
+   ``g_bank[0].u_bank.u_set2.u_high``     0     2    High  North  R0           3, 77.1 um
+   ``g_bank[1].u_bank.u_set0.u_low``      1     0    Low   North  MY           6, 168.3 um
+   ``g_bank[1].u_bank.u_set0.u_high``     1     0    High  North  R0           6, 168.3 um
+   ``g_bank[1].u_bank.u_set1.u_low``      1     1    Low   North  MY           5, 137.9 um
+   ``g_bank[1].u_bank.u_set1.u_high``     1     1    High  North  R0           5, 137.9 um
+   ``g_bank[1].u_bank.u_set2.u_low``      1     2    Low   North  MY           4, 107.5 um
+   ``g_bank[1].u_bank.u_set2.u_high``     1     2    High  North  R0           4, 107.5 um
+   ``g_bank[2].u_bank.u_set0.u_low``      2     0    Low   South  R180         1, 13.2 um
+   ``g_bank[2].u_bank.u_set0.u_high``     2     0    High  South  MX           1, 13.2 um
+   ``g_bank[2].u_bank.u_set1.u_low``      2     1    Low   South  R180         2, 37.4 um
+   ``g_bank[2].u_bank.u_set1.u_high``     2     1    High  South  MX           2, 37.4 um
+   ``g_bank[2].u_bank.u_set2.u_low``      2     2    Low   South  R180         3, 61.7 um
+   ``g_bank[2].u_bank.u_set2.u_high``     2     2    High  South  MX           3, 61.7 um
+   ``g_bank[3].u_bank.u_set0.u_low``      3     0    Low   South  R180         6, 134.4 um
+   ``g_bank[3].u_bank.u_set0.u_high``     3     0    High  South  MX           6, 134.4 um
+   ``g_bank[3].u_bank.u_set1.u_low``      3     1    Low   South  R180         5, 110.2 um
+   ``g_bank[3].u_bank.u_set1.u_high``     3     1    High  South  MX           5, 110.2 um
+   ``g_bank[3].u_bank.u_set2.u_low``      3     2    Low   South  R180         4, 85.9 um
+   ``g_bank[3].u_bank.u_set2.u_high``     3     2    High  South  MX           4, 85.9 um
+   =====================================  ====  ===  ====  =====  ===========  ===============
+
+Every read of stored entries whose data the block uses is checked, and an
+error sets the sticky parity flag, ``STATUS`` bit 2. The flag is set at the
+second ``clk`` edge after the failing read, and a snapshot taken from the
+third edge on shows it. After an error the map output may miss records,
+carry records that the tile does not hold or carry wrong row numbers, for
+the tile being searched and the tile being sorted, while every tile still
+ends with its last record and ``tlast``. Software that sees the flag drops
+the records of the tiles in flight, clears the flag and restarts at the next
+tile boundary (interface, section 6.4). The flag misses an even number of
+flipped bits within one parity group, and errors in entries that are stored
+but never read or in registers outside the SRAMs. When a tile has an odd
+number of voxels, the last word's high entry is padding that the probe
+generator still reads, so an error there sets the flag without affecting a
+record (specification, section 17.3).
 
 3 Registers
 ===========
@@ -89,15 +160,18 @@ interface, section 5.
    ``00``   ``ID``        RO      ring    31:16 ``16'h4B4D``, 7:0 revision (section 2)
    ``01``   ``SCRATCH``   RW      ring    Ring test word, reset 0
    ``02``   ``COMMAND``   WO      core    Bit 0 clears ``TILES``, ``RECORDS`` and, in B1, the
-                                          overflow flag
-   ``03``   ``STATUS``    RO      core    Bit 0 busy, bit 1 overflow (B1; 0 in A0)
+                                          overflow flag, and in F0 also the parity flag
+   ``03``   ``STATUS``    RO      core    Bit 0 busy, bit 1 overflow (B1; 0 in A0), bit 2
+                                          parity (F0; 0 in the others)
    ``04``   ``TILES``     RO      core    Tiles whose last record has left
    ``05``   ``RECORDS``   RO      core    Records that have left
    =======  ============  ======  ======  ======================================================
 
-Both ``STATUS`` bits are read through the same snapshot as ``TILES`` and
+Every ``STATUS`` bit is read through the same snapshot as ``TILES`` and
 ``RECORDS``, so one read shows values of one capture. In B1 an overflow event
-and a clear in the same ``clk`` cycle leave the flag set.
+and a clear in the same ``clk`` cycle leave the flag set, and in F0 a parity
+error and a clear in the same cycle leave the parity flag set. The parity
+flag's rules are those of the interface, section 6.4.
 
 4 Clocks
 ========
@@ -110,7 +184,7 @@ The block has two clocks, listed in the following table with their sources.
    Clock         Period      Source
    ============  ==========  ======================================================
    ``clk``       937 ps      The LPDDR5X-8533 command clock (1.067 GHz) that the
-                             fabric shares; 833 ps in C0, D0 and E0, the
+                             fabric shares; 833 ps in C0 to F0, the
                              LPDDR5X-9600 command clock (1.2 GHz)
    ``ring_clk``  10 ns       The register ring, 100 MHz, asynchronous to ``clk``
    Shift         10 ns       Both clocks at 100 MHz in the ``shift`` mode
@@ -121,12 +195,21 @@ hold uncertainty 8 ps on both. All crossings between the two clocks are inside
 the block, behind two-flop synchronizers.
 
 The clock tree of A0 after routing is described by the figures in the
-following table. B1 keeps A0's clock tree. C0 and D0 have their own, built
-the same way, with a skew of 18.5 and 16.9 ps, a port skew of 6.5 and 6.7
-ps and a latency of 229.7 and 239.6 ps at sign-off (``runs/layout_c0.rst``,
-run 5, and ``runs/layout_d0.rst``, run 2). E0's tree gave a skew of 32.7 ps
-over all registers, a port skew of 17.9 ps on ``clk`` and 3.6 ps on
-``ring_clk``, and a latency of 232.2 ps at sign-off (``runs/layout_e0.rst``).
+last table of this section. B1 keeps A0's clock tree. C0 to F0 have their own, built
+the same way. The release 1.4 sign-off of each revision gave the figures
+of the following table at SS, one measure a column (``runs/release_1_4.rst``,
+section 3).
+
+.. table:: Clock figures of the revisions, release 1.4
+
+   ========  =====================  ===============  ==================  =======================
+   Revision  Skew, all registers    Latency, clk     Port skew, clk      Port skew, ring_clk
+   ========  =====================  ===============  ==================  =======================
+   C0        18.5 ps                229.7 ps         6.5 ps              2.0 ps
+   D0        16.9 ps                239.6 ps         5.1 ps              4.8 ps
+   E0        32.7 ps                232.2 ps         17.9 ps             3.6 ps
+   F0        18.7 ps                246.7 ps         5.7 ps              1.0 ps
+   ========  =====================  ===============  ==================  =======================
 
 In E0 each SRAM is clocked through a clock gate of its own, which stands
 next to the SRAM and is fed one tree level above the nearest register leaf,
@@ -155,6 +238,31 @@ the registers' mean (``runs/layout_e0.rst``).
 The mean arrivals are those of the hand-off constraints check, midway between
 early and late at each register, SRAMs and clock gates left out.
 
+In F0 each of the 24 SRAMs is clocked through a clock gate of its own, which
+stands beside the SRAM's clock pin and is fed by a ``BUFx8`` of its own,
+placed beside the tree buffer three levels above the nearest register leaf.
+A tree net therefore carries one added buffer input, where E0 hung up to
+six gates on one net. A gate runs only for the half that is read or written,
+and it passes every edge while ``scan_en`` or the domain's reset is
+asserted, as E0's do. The enables of the two gates of one bank and set are
+given in the following table for half h, low or high (specification,
+section 17.2).
+
+.. table:: SRAM clock enables of F0
+
+   ============  ==================================================================
+   Set           Enable of the gate of half h
+   ============  ==================================================================
+   Searched set  A claim of the bank by the probe generator, or a context's request
+                 for half h that the arbiter may grant in the cycle
+   Sort sets     A sort write to the set, or a sort read of the set that uses half h
+   ============  ==================================================================
+
+A claim opens both halves, since the probe generator reads both entries of a
+word. The SRAMs are clocked 217.5 to 249.2 ps after the port at SS, -28.9 to
++2.8 ps from the registers' mean, and the gates' enables keep +57.8 ps of
+slack at sign-off (``runs/layout_f0.rst``, section 3).
+
 5 Resets
 ========
 
@@ -165,12 +273,14 @@ alone leaves the other running (interface, section 6).
 ``rst_n`` is the cluster's core reset. The voxelizer and the gather engine
 must share it, so that the voxel stream and the map stream both restart at a
 tile boundary after it. A core reset that reached the block alone would leave
-half a tile on either stream. In B1 it also clears the overflow flag.
+half a tile on either stream. In B1 it also clears the overflow flag, and in
+F0 the parity flag.
 
 After ``ring_rst_n`` rises, the ring master must send nothing for three
 ``ring_clk`` cycles, because the ring has no ready signal and the node is
 still held in reset during the first two. A request in the fourth cycle is
-answered. A ring reset leaves the core and the B1 overflow flag as they are.
+answered. A ring reset leaves the core, the B1 overflow flag and the F0
+parity flag as they are.
 A clear that was answered ``OK`` and then met a reset of either domain before
 it reached the core is not performed. Reads of core registers are answered
 ``RESET`` until ring edge 6 after a ring reset and edge 8 after a core reset,
@@ -199,9 +309,9 @@ arrival at the block's registers.
    =======================  ======  =====  ======================================
 
 The delays of the voxel, map and ring interfaces are absolute figures, the
-same in C0 and D0, because the partner blocks' wires do not shorten with the
+same in C0 to F0, because the partner blocks' wires do not shorten with the
 clock. The clock, reset and test ports take 40% of the period, 333 ps in C0
-and D0.
+to F0.
 
 The block is timed with every input driven by ``BUFx2_ASAP7_75t_R`` and every
 output loading 5 fF. A different driver or load must be checked against the
@@ -226,7 +336,11 @@ from 46.10 to 77.02 um up the west and east edges, the ring pins from 148.54
 to 180.68 um along the north edge, and the clock, reset and test pins from
 148.54 to 153.68 um along the south edge, between the south SRAM row and the
 keep-out (specification, section 9.6). D0's sign-off holds the order against
-A0's routed DEF.
+A0's routed DEF. E0 and F0 copy D0's pins, and F0's sign-off holds its
+outline, pins and pin order against D0's final DEF (``runs/layout_f0.rst``,
+section 4). F0's south SRAM row ends at 146.52 um, so the clock, reset and
+test pins keep their place beside the keep-out (specification, section
+17.6.2).
 
 A 30 x 30 um square at the south-east corner of the block is kept free for
 the chip's process monitor. It holds no cells, no rails and no routing on
@@ -273,17 +387,21 @@ drop still covers. B1 changes the wiring of eight spare cells and not the
 grid, so its drop is taken as A0's. C0 draws 93.2 mW and drops 0.96% (6.02
 mV), with its SRAMs at 3.375 mW each, the 3 mW scaled to 1.2 GHz, and its
 share is 7.04 mV (1.12%), which leaves 8.71 mV (1.38%) to the accelerator's
-grid (specification, section 14.3). D0 draws 92.7 mW and drops 1.04%
-(6.53 mV) in its smaller grid, so its share is 7.64 mV (1.21%), which leaves
-8.11 mV (1.29%) to the accelerator's grid (specification, section 15.3).
-E0 draws 65.96 mW and drops 0.70% (4.41 mV) in D0's grid, so its share is
-5.16 mV (0.82%), which leaves 10.59 mV (1.68%) to the accelerator's grid
-(``runs/layout_e0.rst``). E0 stays within D0's share, so a grid built for
-D0 serves it without a change.
-The block's figure was measured with
-every M7 strap at the supply, so the accelerator's 1.5% must hold at every
-strap, the vias from its grid into M7 included. All figures of power and drop
-are estimates, because the SRAM has only a typical view.
+grid (specification, section 14.3). D0 draws 92.7 mW and drops 1.04% (6.53
+mV) in its smaller grid, so its share is 7.64 mV (1.21%), which leaves 8.11
+mV (1.29%) to the accelerator's grid (specification, section 15.3). E0 draws
+65.96 mW and drops 0.70% (4.41 mV) in D0's grid, so its share is 5.16 mV
+(0.82%), which leaves 10.59 mV (1.68%) to the accelerator's grid
+(``runs/layout_e0.rst``). F0 draws 71.02 mW, with its 24 SRAMs at 1.8 mW
+each, the 3 mW scaled to 1.2 GHz and to a word of 34 bits (specification,
+section 17), and drops 0.67% (4.19 mV), so its share is 4.90 mV (0.78%),
+which leaves 10.85 mV (1.72%) to the accelerator's grid
+(``runs/layout_f0.rst``, sections 4 and 5). E0 and F0 stay within D0's
+share, so a grid built for D0 serves both without a change. The block's
+figure was measured with every M7 strap at the supply, so the accelerator's
+1.5% must hold at every strap, the vias from its grid into M7 included. All
+figures of power and drop are estimates, because the SRAM has only a typical
+view.
 
 9 Scan
 ======
@@ -297,7 +415,7 @@ the following table.
    =========  ===========  =============  ==========================================
    Mode       ``scan_en``  ``test_mode``  Clocks
    =========  ===========  =============  ==========================================
-   ``func``   0            0              ``clk`` 937 ps (C0 to E0 833), ``ring_clk`` 10 ns
+   ``func``   0            0              ``clk`` 937 ps (C0 to F0 833), ``ring_clk`` 10 ns
    ``shift``  1            1              Both 10 ns
    =========  ===========  =============  ==========================================
 
@@ -315,6 +433,9 @@ chains of its own, 786 to 793 flops on ``clk`` and 188 on ``ring_clk``,
 784 to 791 flops on ``clk`` and 188 on ``ring_clk``
 (``runs/layout_d0.rst``). E0 has the same chain lengths as D0, and each
 chain starts and ends at flops near the scan pins (``runs/layout_e0.rst``).
+F0's chains also start and end at the flops nearest their scan pins and run
+in the clock tree's order between them, with 788 to 796 flops on ``clk`` and
+189 on ``ring_clk`` (``runs/layout_f0.rst``, section 4).
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n``
 and ``ring_rst_n`` reset their domains directly from the pins. The clock
@@ -332,11 +453,12 @@ the same.
 The views of each release are made from its routed database by
 ``make views LAYOUT_DIR=FOLDER`` and gathered in ``FOLDER/views``, where
 ``FOLDER`` is ``build/layout`` for A0, ``build/b1/layout`` for B1,
-``build/c0/layout`` for C0 (``make c0-views``, with C0's constraints) and
-``build/d0/layout`` for D0 (``make d0-views``) and ``build/e0/layout`` for
-E0 (``make e0-views``). The
-make target refuses a database whose stage record disagrees with its files,
-and it builds no layout stage. The files are given in the following table.
+``build/c0/layout`` for C0 (``make c0-views``, with C0's constraints),
+``build/d0/layout`` for D0 (``make d0-views``), ``build/e0/layout`` for
+E0 (``make e0-views``) and ``build/f0/layout`` for F0 (``make f0-views``).
+The make target refuses a database whose stage record disagrees with its
+files, and it builds no layout stage. The files are given in the following
+table.
 
 .. table:: Hand-off views
 
@@ -360,7 +482,11 @@ and it builds no layout stage. The files are given in the following table.
 The corners are those of the kit's libraries: SS at 0.63 V and 100 C, TT at
 0.7 V and 25 C, and FF at 0.77 V and 0 C. The SRAM has only a typical view,
 which the block's timing derates by 10%, so the SRAM paths of the SS and FF
-views are estimates.
+views are estimates. In F0 the netlist and the layout name the 24 SRAMs'
+macro ``fakeram7_256x34``, so a parent that reads them loads that macro's
+Liberty and LEF in place of those of ``fakeram_256x64``. Its view is the
+256x64 view with its area and word width changed, typical only as well
+(``runs/layout_f0.rst``, section 5).
 
 In the LEF every pin shape, with its way to the die edge, is cut out of the
 obstruction on its own layer with a margin of 0.072 um, the largest spacing
@@ -370,8 +496,11 @@ stays obstructed, so the opening shows no room where the block has a wire.
 The ``VDD`` and ``VSS`` straps on M7 are open for the accelerator's vias. The
 read-back of the LEF, its metal against the routed database, and a parent
 routed to every pin are recorded in ``runs/views_a0.rst``,
-``runs/views_b1.rst`` and, for C0, D0 and E0, ``runs/layout_c0.rst``,
-``runs/layout_d0.rst`` and ``runs/release_1_3.rst``.
+``runs/views_b1.rst`` and, for C0, D0, E0 and F0, ``runs/layout_c0.rst``,
+``runs/layout_d0.rst``, ``runs/release_1_3.rst`` and
+``runs/release_1_4.rst``. In release 1.4 the views of all six revisions read
+back with 248 of 248 pins reachable and a parent trial without
+violations.
 
 Each SDC holds its mode's constraints as the timer read them on the routed
 database, written out with numbers and with no file sourced. The port delays
@@ -425,3 +554,39 @@ SRAM, power and drop rest on the SRAM's typical-only view and are estimates.
 The planned and measured figures of revisions C0, D0 and E0 are those of
 the specification, sections 14.4, 15.4 and 16.6, from
 ``runs/layout_c0.rst``, ``runs/layout_d0.rst`` and ``runs/layout_e0.rst``.
+
+The specification gives no table of F0's figures, so they are set beside its
+goals in the following table. They come from its sign-off run 4 and the
+project's checks on it (``runs/layout_f0.rst``), and the fault bench's from
+``runs/bench_f0_faults.rst``. The goals are those of E0 (specification,
+section 17).
+
+.. table:: Goals and measured figures of revision F0
+
+   ============================  ======================  ==========================  ===========================
+   Figure                        Goal                    Revision F0                 Run
+   ============================  ======================  ==========================  ===========================
+   Die                           At most 22,866 um2,     184.68 x 123.12 um          ``layout_f0``, section 4
+                                 D0's outline and pins   (22,737.8 um2)
+   Placed cells                  Not planned             42,206                      ``layout_f0``, section 4
+   Setup slack, ``func``, SS     Positive at 833 ps      +30.4 ps                    ``layout_f0``, section 4
+   Hold slack, FF, both modes    Positive                +12.5 ps                    ``layout_f0``, section 4
+   SRAM gate enables, SS         Positive                +57.8 ps                    ``layout_f0``, section 3
+   Power, workload at SS         At most 74.1 mW         71.02 mW                    ``layout_f0``, section 5
+   Static drop, SS               2.5% limit, within      0.67% (4.19 mV)             ``layout_f0``, section 4
+                                 D0's share of 1.21%
+   Clock skew, port skew         Not planned             18.7 ps, 5.7 ps             ``layout_f0``, section 4
+   Router and DRC violations     0                       0, 0 (DRC on 50 of 247      ``layout_f0``, section 4
+                                                         windows)
+   Tile time, cycles a probe     At most 10,667, 1.333   7,062, 1.018                ``layout_f0``, section 4
+   Scan chain lengths            Not planned             788 to 796 on ``clk``,      ``layout_f0``, section 4
+                                                         189 on ``ring_clk``
+   Parity flag, fault bench      Set by every read       Passed, seeds 1 to 8 and    ``bench_f0_faults``,
+                                 fault, 0 otherwise      sign-off's four runs        section 2
+   ============================  ======================  ==========================  ===========================
+
+F0's tile takes 7,062 cycles on the design's bench against E0's 6,972
+(``runs/layout_e0.rst``), 1.3% more, well inside the goal. The fault bench
+leaves one rule of the flag untested from the ports, an error in the same
+cycle as a clear, which is left to the proof of the flag's next state
+(``make proof-parity-flag``, specification, section 17.5).

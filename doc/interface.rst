@@ -24,7 +24,10 @@ reset behaviour and cycle counts are those of release B1 in every respect
 described here but the revision field, so wherever this document names B1 it
 holds for C0 and D0 too. Revision E0 is D0 with its SRAM clocks stopped
 where idle, in D0's die and pins. Its ports and registers behave as D0's,
-and only its revision field and its power differ.
+and only its revision field and its power differ. Revision F0 is E0 with
+parity on every stored entry, in D0's die and pins. It adds the ``parity``
+bit of ``STATUS`` (section 6.4) and differs from E0 in nothing else that is
+seen at the ports but its revision field.
 The ports' external delays are absolute figures, the same for every release
 (integration notes, section 6).
 
@@ -286,6 +289,7 @@ The revision field of each revision is given in the following table.
    C0        ``8'hC0``
    D0        ``8'hD0``
    E0        ``8'hE0``
+   F0        ``8'hF0``
    ========  ============
 
 The ``STATUS`` bits are given in the following table.
@@ -297,15 +301,17 @@ The ``STATUS`` bits are given in the following table.
    =====  ============  ==================================================
    0      ``busy``      A tile is being loaded, sorted or searched
    1      ``overflow``  B1: the sticky overflow flag (section 6.3). A0: 0
-   31:2   --            0
+   2      ``parity``    F0: the sticky parity flag (section 6.4). Others: 0
+   31:3   --            0
    =====  ============  ==================================================
 
 ``TILES`` and ``RECORDS`` count up from 0, wrap at 2^32, and are cleared by a
 clear command and by a core reset. In B1 the clear command also clears the
 overflow flag. A read of ``STATUS``, ``TILES`` or ``RECORDS`` returns a
-snapshot that the core took at most 60 ns before the request arrived. Both
-``STATUS`` bits are taken into the snapshot, and the values of one snapshot
-are consistent with one another.
+snapshot that the core took at most 60 ns before the request arrived. Every
+``STATUS`` bit is taken into the snapshot, and the values of one snapshot
+are consistent with one another. In F0 the clear command also clears the
+parity flag.
 
 5.4 Commands and Snapshots on One Resource
 ------------------------------------------
@@ -317,7 +323,8 @@ core register that arrives while a clear is in flight returns the last
 snapshot, which may precede the clear. The first snapshot that follows the
 core's execution of the clear shows the cleared counters, and in B1 the
 cleared overflow flag unless an overflow event came in the same or a later
-cycle. A command answered ``OK`` is dropped if a core or ring reset follows it
+cycle, and in F0 the cleared parity flag unless a parity error was detected
+in the same or a later cycle. A command answered ``OK`` is dropped if a core or ring reset follows it
 before it reaches the core.
 
 6 Resets
@@ -335,7 +342,7 @@ rises. Both are register outputs, so a handshake at that first edge is
 dropped together with the voxelizer's and the gather engine's state, which
 the same reset clears. It drops the tile being loaded,
 sorted or searched, the records not yet sent, ``TILES`` and ``RECORDS``, and
-in B1 it clears the overflow flag. It
+in B1 it clears the overflow flag (in F0 also the parity flag). It
 leaves the ring registers (``SCRATCH``) and the ring's traffic untouched. In
 the first cycle in which ``s_vox_tready`` is 1 again, a beat is accepted as the
 start of a new tile.
@@ -410,6 +417,51 @@ those of the table "End of RESET answers" in section 6.2.
                                                    read answered ``OK`` (ring edge 7) shows the flag
                                                    as it stands.
    ==============================================  ==================================================
+
+6.4 Parity Flag
+---------------
+
+In F0 every entry is stored with two parity bits, and every read of stored
+entries whose data the block uses is checked (specification, section 17.1).
+A detected error sets a sticky parity flag in the core domain, read as
+``STATUS`` bit 2. The flag's next state at each ``clk`` edge is given in the
+following table. The first row that applies decides.
+
+.. table:: Parity flag, revision F0
+
+   ========  ==========================================  ==========
+   Order     Condition                                   Next state
+   ========  ==========================================  ==========
+   1         Core reset asserted                         0
+   2         Parity error detected                       1
+   3         Clear command reaching the core             0
+   4         None of the above                           Unchanged
+   ========  ==========================================  ==========
+
+The flag is set at the second ``clk`` edge after the edge at which the
+failing entry is read, so a snapshot taken at the third edge or later shows
+it. An error
+detected in the same cycle as a clear leaves the flag set, since the clear
+acts on the state before it. The flag meets the resets as the overflow flag
+does (section 6.3). A ring reset leaves it, and a core reset clears it.
+
+The entry is used as read. After an error the map output may miss records,
+carry records that the tile does not hold, or carry wrong row numbers, for
+the tile being searched and for the tile being sorted. Each tile still ends
+with its last record and ``tlast``, and every record keeps the format of
+section 4. The flag promises the following:
+
+* It is 1 in every snapshot taken at the third ``clk`` edge or later after
+  a read that returned an entry with an odd number of flipped bits in its key
+  and key parity bit, or in its row, valid flag and row parity bit, until a
+  clear or a core reset.
+* It stays 0 while every entry read matches its parity. An entry with an even
+  number of flipped bits in one group is not detected.
+* Entries that are stored but never read are not checked, and registers
+  outside the SRAMs are not covered.
+
+Software should drop the records of the tiles in flight when it sees the
+flag, clear it, and take the next tile boundary as the restart point.
 
 7 Throughput
 ============

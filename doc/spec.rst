@@ -228,8 +228,8 @@ pending is written by read-modify-write of that word, which mends the stale
 low half of the next bucket's first word. At the end of the fourth pass the
 entries N to 2,047 are written with padding, four words a cycle where an
 aligned group is free of sorted entries. When N is odd, entry N-1 is still
-pending at the end of the fourth pass, and its mend writes the word with
-padding in the high half, with no read.
+pending at the end of every pass, and its mend writes the word with padding
+in the high half, with no read.
 
 During the fourth pass, the mending and the padding, every write of word
 64m-1 also captures its high half as top-level entry m-1 on the capture port.
@@ -1713,8 +1713,10 @@ The bank arbiter proof of section 5.3 is run on E0's sources unchanged
 cycle in which its ``ce_in`` is high, and low in every cycle in which its set
 has no claim, request or sort access. It must fail on an enable with the
 claim left out (``make proof-sram-gate-fails``). The wiring of each enable
-to its gate in ``kmb`` is not proved. It is left to the bench, which failed
-on a copy with each gate on the next set's enable.
+to its gate in ``kmb`` is not proved. It is held by the bench instead:
+``make sram-gate-swap-fails`` builds a copy with the enables of bank 0's
+sets 0 and 1 swapped at the gates and passes only when the bench fails on
+it, which all twelve runs did (``runs/layout_e0.rst``, section 5).
 
 16.6 Figures
 ------------
@@ -1752,4 +1754,472 @@ E0 draws 71.1% of D0's power. The SRAMs' gated clocks run in 31.7% of cycles
 on the mean, against 26.2% of cycles with ``ce_in`` high. The two levers held
 in reserve were not needed. E0's tree, with twelve more gates, has about
 twice D0's skew over all registers, and the flow's hold repair added more
-than twice D0's hold buffers, which draw 0.02 mW.
+than twice D0's hold buffers, which draw 0.02 mW. Counted ahead of the
+repair, E0 had 685 endpoints below the hold margin against D0's 336, and 406
+of them were scan links between flops whose clock paths part three or more
+levels up, which the chain order of section 16.4 brings about. The SRAM
+gates added about 21 (``runs/layout_e0.rst``, section 8).
+
+17 Revision F0
+==============
+
+Revision F0 is E0's function, ports, clock and die with parity on every
+stored entry, for the automotive variant of the block. Each bank position's
+64-bit word is held in two ``fakeram7_256x34`` SRAMs, one for each entry of
+the word, so the block has 24 SRAMs of 8.93 x 42 um in place of twelve of
+16.72 x 42 um. F0 is a new tapeout on all layers in D0's die, with D0's pins
+and pin order. Every target stands as for E0, the power goal included:
+at most 74.1 mW on the workload test at SS and 833 ps.
+
+The SRAM's figure for the static drop is 1.8 mW. It is the 3 mW of a 256x64
+SRAM at 1.067 GHz scaled to 1.2 GHz (3.375 mW) and by the word width, 34 of
+64 bits (1.793 mW), and rounded up. The 24 SRAMs then count 43.2 mW in the
+drop analysis and in the power figure, against E0's 40.5 mW.
+
+17.1 Stored Entries and Parity
+------------------------------
+
+An entry keeps the format of section 3. Two parity bits are stored above it,
+so that a stored word of an SRAM is 34 bits, as given in the following
+table.
+
+.. table:: Stored word of F0
+
+   =======  ================  ====================================================
+   Bits     Field             Content
+   =======  ================  ====================================================
+   19:0     Key               As section 3
+   30:20    Row               As section 3
+   31       Valid             As section 3
+   32       Key parity        XNOR of bits 19:0
+   33       Row parity        XNOR of bits 31:20
+   =======  ================  ====================================================
+
+Each parity bit makes the count of ones in its group odd. The key bit covers
+the 20 key bits and the row bit the row and the valid flag, so every stored
+bit is covered by exactly one parity bit. One bit a field keeps each check
+to a tree of 21 or 13 inputs, which fits beside the SRAM in the read cycle,
+and a field is judged whole. Odd parity makes a word that is read as all
+zeros, as from an SRAM output that is not driven, fail both groups. An odd
+number of flipped bits within one group is detected, and an even number is
+not.
+
+The low SRAM of a bank position and set holds entry 2w of word w (the word's
+bits 31:0) and the high SRAM entry 2w+1 (bits 63:32). The two SRAMs stand
+behind one wrapper, ``sram_pair``, with a clock, chip enable and read data
+for each half and a shared address, write enable and write word.
+
+Every write to the SRAMs passes the bank slice's write port, from the load,
+the four sort passes, their mend writes and the padding, and always writes
+a whole word. The slice forms both halves' parity bits from the write word,
+so every writer stores parity and no writer changes.
+
+17.2 Halves, Clock Gates and Read Sharing
+-----------------------------------------
+
+Each of the 24 SRAMs is clocked through a ``clock_gate`` of its own, which
+follows the wrapper's rule of section 6.1 as E0's gates do. A gate is
+enabled only for the half that is read or written. The readers use the
+halves given in the following table.
+
+.. table:: Halves read by each reader
+
+   ============================  ================  ===============================================
+   Reader                        Halves            Condition
+   ============================  ================  ===============================================
+   Search steps 6 to 1           High              An odd entry (``index_q`` bit 0 set)
+   Search step 0                 Low               An even entry
+   Probe generator's claim       Both              Both entries of a word are centres
+   Sort pass read                Low, and high     High only while entry 2w+1 is below the count
+   Sort mend read                High              The mend keeps the word's high entry
+   ============================  ================  ===============================================
+
+The enables and chip enables of one bank slice are given in the following
+table. A context gives its bank the half that it waits for with its request.
+
+.. table:: SRAM clock enables and chip enables of F0
+
+   ==============  ====================================================  ====================================================
+   Set             Gate enable of half h                                 ``ce_in`` of half h
+   ==============  ====================================================  ====================================================
+   Searched set    A claim of ``probe_gen`` for the bank, or an          The claim, or the grant of a request for half h
+                   eligible request for half h
+   Sort sets       A sort write to the set, or a sort read of the set    The same
+                   that uses half h
+   ==============  ====================================================  ====================================================
+
+An eligible request is one that the arbiter may grant: it is valid and its
+word is not on the return bus (section 5.3). The gate enable of the searched
+set is taken from the eligible requests and not from the grant, because the
+grant is the last step of cycle 2 of the bank step. Since the arbiter grants
+in every cycle in which a request is eligible, a bank's gates run in the
+cycles in which it is read, and a second gate runs only where requests for
+both halves are eligible and one of them waits. E0 took every valid request,
+which also ran its gates in the cycles in which a request waits for the word
+on the bus. The enable adds the address compare of the eligible test to
+E0's enable path. Should its clock-gating check miss at SS, the gate is
+clocked at the leaf level with the SRAM on its output. E0's enable, taken
+per half, would meet timing but not the power goal (section 17.4).
+
+The return bus carries, beside the word and its address, the halves that
+the read gave. A context takes the bus only when the word is its own and the
+half that it waits for is on the bus. The context's select register already
+holds the bank and the half, so the test adds one gate on registers to the
+arrival. The arbiter stays as E0's and grants no request whose word is on
+the bus, whatever the halves, so the bank arbiter proof holds unchanged. A
+context whose word is on the bus with the other half is granted in a later
+cycle, behind the requests that the round robin puts ahead of it. This
+happens where a step-0 probe and a step-1 probe of one centre wait for the
+same word, the case of DR-3 of the design review. A model of the bus rules
+on E0's bench gave a longest wait for one step of 21 cycles against E0's 12.
+The arbiter proof's bound (b) counts no wait in a cycle in which the word is
+on the bus, so such a wait is not bounded by the proof. It is held by the
+bench's watchdog and throughput figures. An arbiter that takes the half
+into its eligibility would shorten the wait, but it would grant a request
+whose word is on the bus, which the locked proof forbids.
+
+17.3 Parity Check and Flag
+--------------------------
+
+Each SRAM's output is checked in the cycle after a read of it. A register
+for each SRAM holds its read strobe (``ce_in`` with its gate enabled and
+``we_in`` low), and the check of that SRAM's 34 bits counts only with the
+strobe set. An SRAM that was not read, or was written and so returns the
+old word, is never checked. Every read's data is used, by the granted
+context and those that share the bus, by the probe generator, or by the
+sort with the halves that it asked for, with one exception. When N is odd
+the probe generator's last claim reads the high entry of word (N-1)/2,
+which is padding and is not a centre. Its check can set the flag for an
+error in a stored pad entry that affects no record. The strobe and error
+registers and the flag are cleared by the core reset, so a reset of two
+edges after power-up leaves no check of a word read at random during it.
+
+The six checks of a bank slice are ORed into a register, the slice's parity
+error, and ``kmb`` ORs the four slices' errors into the parity event of
+``ring_node``. The sticky flag, its snapshot and its clear follow the
+overflow flag of release B1 (section 8), with the event before the clear,
+and the ring reads it as ``STATUS`` bit 2 (interface, section 6.4). With the
+read at clock edge t, the slice's error register takes the check at edge
+t+1 and the flag is set at edge t+2.
+
+Every word that the design reads has been written since reset. The searched
+set is written whole by the last pass, its mend writes and the padding. A
+pass reads only words that the load or the previous pass wrote, and a mend
+read a word whose high entry the same pass wrote. A tile without errors
+therefore never sets the flag, also from random SRAM contents after power
+up, and the locked bench, which reads ``STATUS`` exactly, fails on a false
+flag.
+
+The check is a branch from the SRAM's output pins that ends in the slice's
+error register, so it adds one gate input to each output bit and nothing to
+the cycle-1 read path (section 12.1). The SRAM's view has E0's timing
+(218 ps clock to output, 50 ps setup and hold). The check's path is given in
+the following table at SS, with C0's library figures of section 12.1.1.
+
+.. table:: Parity check path, SS
+
+   ========================================  ========
+   Stage                                     Delay
+   ========================================  ========
+   SRAM clock to output                      218 ps
+   Tree of 21 inputs, five XOR levels        130 ps
+   Compare with the stored bit, strobe       40 ps
+   OR of six checks                          40 ps
+   Wire inside the slice's channel           30 ps
+   Setup and uncertainty                     60 ps
+   Total, of 833                             518 ps
+   ========================================  ========
+
+The write parity is formed from the sort's write register, through a tree
+of 21 inputs, ahead of the SRAM's ``wd_in`` setup of 50 ps, and has
+about 450 ps to spare.
+
+17.4 Power Plan
+---------------
+
+E0 drew 65.96 mW (``runs/layout_e0.rst``). The following table estimates
+F0 by class from E0's measured figures. The searched set's reads come from
+E0's workload run, 0.71 reads a bank a cycle, about 0.25 of them step-0
+reads of the low half, and the sort sets' accesses from the tile schedule
+of section 16.2. A running SRAM clock pin draws 2 x 1.345 pJ a cycle,
+3.23 mW at 1.2 GHz, in both SRAMs' views.
+
+.. table:: Power of F0 estimated by class against E0's measured figures
+
+   ==============================  ==========  ===============  =================================================
+   Class                           E0          F0 estimate      Basis
+   ==============================  ==========  ===============  =================================================
+   SRAMs, fixed                    40.5 mW     43.2 mW          24 x 1.8 mW against 12 x 3.375 mW
+   SRAM clock pins, searched set   11.3 mW     9.3 to 12.9 mW   0.72 to 1.0 gate cycles a bank a cycle,
+                                                                against E0's 0.875
+   SRAM clock pins, sort sets      1.0 mW      1.8 mW           Both halves on writes and most reads
+   SRAMs, leakage                  1.5 mW      3.1 mW           128.9 uW a SRAM in both views
+   SRAMs, other pins               0.3 mW      0.3 mW           The same bits read and written
+   Standard cells                  11.3 mW     11.9 mW          About 1,100 parity cells and 12 more gates
+   Total                           65.96 mW    69.6 to 73.2 mW  Goal at most 74.1 mW
+   ==============================  ==========  ===============  =================================================
+
+A model of the bus rules on E0's bench ran the searched set's gates in 0.883
+cycles a bank a cycle (0.654 high and 0.230 low), 11.4 mW, which puts F0 at
+about 71.7 mW and leaves 2.4 mW of the goal. With E0's enables, taken from
+every valid request, the halves' gates would run in 0.840 and 0.348 of
+cycles, 15.3 mW for the searched set and about 75.6 mW in all, over the
+goal, and an enable without the address compare (valid and not granted in
+the cycle before) about 74.5 mW. No fallback for the enable therefore meets
+the goal, and its timing is closed in the layout. The
+levers held in reserve in E0 (section 16.2) remain, under 0.7 mW together.
+As in E0, the figures rest on the SRAM view's clock-pin energy, which is
+charged on every edge whatever ``ce_in`` is, and are estimates.
+
+17.5 Tests and Proofs
+---------------------
+
+The locked bench runs on F0 with the revision field ``8'hF0`` as its only
+change (``f0/tb.patch``), in the sign-off runs on RTL and netlists, and
+fails on a false parity flag. A second bench of the project's own,
+``parity_fault_tb``, drives traffic through the ports and flips one stored
+bit at a time through the SRAM's simulation model, which sign-off uses for
+every run of F0. Its cases flip a bit of the key, of the row and valid flag
+and a parity bit, in the low and in the high SRAM, in a searched set, where
+a search step and the probe generator read it, and in a sort set, where a
+sort pass reads it, each in mid-traffic. It checks that the flag is set and
+taken into the snapshot, that the clear command and a core reset clear it,
+and that tiles without a flipped bit leave it at 0. Sign-off counts it for
+coverage and mutants.
+
+The bank arbiter proof of section 5.3 runs on F0's bank slice with its
+properties and assumptions as they stand (``make proof-bank-arb-f0``). Its
+run-time script reads F0's sources and an empty model of the 256x34 SRAM in
+place of the 256x64 one. The SRAM enable proof covers the 24 enables
+(``make proof-sram-gate-f0``): each gate runs in every cycle in which its
+SRAM's ``ce_in`` is high, stops in every cycle without a claim, an eligible
+request of its half or a sort access of its half (the enables of section
+17.2), and ``ce_in`` is high for every such access. It must fail on an
+enable of the wrong half (``make proof-sram-gate-f0-fails``). A proof on
+``ring_node`` (``make proof-parity-flag``) shows the flag's next state in the
+order of interface section 6.4 and its snapshot, and must fail on a flag
+whose clear comes before its set (``make proof-parity-flag-fails``). The
+wiring of each enable to its gate in ``kmb`` is held by a copy with two
+enables swapped, on which the bench must fail (``make sram-gate-swap-fails``,
+for E0 and F0).
+
+17.6 Floorplan
+--------------
+
+17.6.1 SRAM Rows
+~~~~~~~~~~~~~~~~
+
+Revision F0 holds each bank position's 64-bit word in two ``fakeram7_256x34``
+SRAMs, the low half (entry 2w) and the high half (entry 2w+1), so the block
+has 24 SRAMs of 8.93 x 42.0 um (9,001.4 um2) in place of D0's twelve of
+16.72 x 42.0 um (8,426.9 um2). The die, keep-out and pins are D0's
+(184.68 x 123.12 um, core 182.52 x 120.96 um). Each SRAM has 79 signal pins
+on M4 along one edge, 0.528 um apart: ``rd_out`` over the lowest 17.5 um,
+``wd_in`` over the next 17.5 um, and ``addr_in``, ``we_in``, ``ce_in`` and
+``clk`` in the top 5.4 um.
+
+The two halves of one bank position and set are read and written together,
+so they form a pair. The west SRAM of a pair has its pins on its east edge
+and the east SRAM on its west edge, and both face one pin channel between
+them. The backs of neighbouring pairs abut. Two rows of twelve SRAMs hold
+the twelve pairs, one pair a channel, with banks 0 and 1 in the north row and
+banks 2 and 3 in the south row as in D0. Each bank's three pairs stand side
+by side, and the sets are mirrored about the middle of the row, so that set 2
+of both banks stands next to the other bank. The channels of each row are
+given in the following table, west to east, with the centre of each channel.
+
+.. table:: Pairs by channel
+
+   =======  ==========  ==========  ==========  ==========  ==========  ==========
+   Row      Channel 1   Channel 2   Channel 3   Channel 4   Channel 5   Channel 6
+   =======  ==========  ==========  ==========  ==========  ==========  ==========
+   North    Bank 0,     Bank 0,     Bank 0,     Bank 1,     Bank 1,     Bank 1,
+            set 0,      set 1,      set 2,      set 2,      set 1,      set 0,
+            16.3 um     46.7 um     77.1 um     107.5 um    137.9 um    168.3 um
+   South    Bank 2,     Bank 2,     Bank 2,     Bank 3,     Bank 3,     Bank 3,
+            set 0,      set 1,      set 2,      set 2,      set 1,      set 0,
+            13.2 um     37.4 um     61.7 um     85.9 um     110.2 um    134.4 um
+   =======  ==========  ==========  ==========  ==========  ==========  ==========
+
+The north row stands in MY and R0, so its read data pins lie along the lower
+17.5 um of the macros, next to the band. The south row is turned upside down,
+R180 and MX, so that its read data pins also lie next to the band, in the
+upper 17.5 um of the macros. The read data leave both rows within 17.5 um of
+the band edge, where the slices' read multiplexers and the return bus stand.
+The address, enables and clock pins then lie at the far end of each channel,
+36 to 42 um from the band, as they did in D0's north row, which held D0's
+worst cycle 2 path. An upside-down row keeps its pins on the M4 tracks with
+its origin at 1.080 um, 0.024 um lower than D0's south row.
+
+17.6.2 Channel Widths
+~~~~~~~~~~~~~~~~~~~~~
+
+A row of twelve SRAMs has 12 x 8.93 = 107.16 um of macros and six channels.
+The north row may run the width of the core, 182.52 um, which leaves
+75.36 um for its channels. The south row must end by 146.54 um, as D0's
+does, so that the clock, reset and test pins at 148.54 to 153.66 um keep
+their 7.1 um strip beside the keep-out, which leaves 38.30 um for its
+channels. The east macro of each pair is moved up to the site grid, which
+costs up to 0.054 um a pair. The widths are given in the following table.
+
+.. table:: Channel widths
+
+   ===================================  ===========  ===========  ==========
+   Item                                 North row    South row    D0
+   ===================================  ===========  ===========  ==========
+   Channel between the macros           12.54 um     6.38 um      15.00 um
+   Rows inside the halos                10.54 um     4.38 um      13.05 um
+   Pair pitch                           30.40 um     24.24 um     --
+   Row end                              183.46 um    146.52 um    146.54 um
+   Channel rows of the row              2,641 um2    1,088 um2    1,644 um2
+   ===================================  ===========  ===========  ==========
+
+The channels average 9.46 um against D0's 15.0 um. Every row, however
+narrow, has a tap at each end (section 9.6), so the 4.38 um
+rows of the south channels need no width for taps. The band between the rows
+runs from 44.08 to 79.02 um, 34.94 um high, as D0's 34.91 um.
+
+17.6.3 Pin Channels
+~~~~~~~~~~~~~~~~~~~
+
+A channel carries the signals of its pair across its mouth, the edge that
+faces the band, on the vertical layers M3, M5 and M7. A pair has 2 x 79 =
+158 pins. The address is shared and the gates of the two clocks stand in the
+channel, so about 150 nets cross the mouth: 68 of read data, 68 of write
+data, 8 of address, the write enable, two chip enables, two gate enables and
+the clock feed. The tracks of a mouth, after the power straps (about 7% of
+M5 and 13% of M7) and the global router's adjustments of the flow (M3 0.30,
+M5 0.20, M7 0.15), are given in the following table beside the demand.
+
+.. table:: Channel mouth tracks and demand
+
+   ==============================  ==========  ==========  ==========
+   Item                            North       South       D0
+   ==============================  ==========  ==========  ==========
+   Mouth width                     12.54 um    6.38 um     15.00 um
+   M3 tracks, 0.036 um             244         124         292
+   M5 tracks, 0.048 um             194         99          233
+   M7 tracks, 0.064 um             145         74          174
+   Tracks in all                   583         297         699
+   Nets across the mouth           about 150   about 150   about 270
+   Share of the tracks             26%         51%         39%
+   ==============================  ==========  ==========  ==========
+
+The south mouths are the tightest at about half their tracks, and the wires
+may also leave a channel over the SRAMs on M5 to M7. The SRAMs take 50 ps of
+hold at every input, and a pair has 88 inputs (data, address, write and chip
+enables). Room for five hold buffers an input, 440 ``HB1xp67`` cells of
+0.058 um2, is 25.7 um2, 14% of a south channel's rows.
+
+17.6.4 Centre Band and Regions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Contexts and bank slices stay in the band as in D0, each slice in the middle
+of its three channels' mouths, and the placer gets no fences. Its target
+density is 62%, A0's, since at D0's 70% the global route left 15 gcell edges
+over their adjusted capacity at the mouths of the middle north channels
+(``runs/layout_f0.rst``). The north row now covers D0's east column above the band,
+so the top levels and the map writer go to the band's east end beside the
+map output pins, and the ring node goes to the north channels under the
+ring pins. The regions are given in the following table, as
+``flow/region_report.py`` divides the free area (the core less the SRAMs and
+the keep-out): the band runs between the macros of the two rows and a channel
+between the macros of its pair.
+
+.. table:: Regions of F0
+
+   ==============================================  ==========  ==========
+   Region                                          F0 (um2)    D0 (um2)
+   ==============================================  ==========  ==========
+   Centre band, full width                         6,742       6,736
+   North channels, six (D0 three)                  3,163       1,896
+   South channels, six (D0 three)                  1,609       1,896
+   East end of the north row                       6           1,558
+   East end of the south row and above the         720         728
+   keep-out
+   Free area                                       12,240      12,814
+   ==============================================  ==========  ==========
+
+The floorplan is judged at placement by the density of each region
+(``flow/region_report.py``) against 75% in the band and 70% in a channel, and
+at global route by the overflow, the congestion map and the bank step's
+paths against their stages (``flow/path_stages.tcl``). Detailed routing
+starts only when global route has no overflow and both cycles of the bank
+step are near 833 ps in setup and hold.
+
+17.6.5 SRAM Clocks and Scan Chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 24 SRAMs has a clock gate of its own, enabled only for the half
+that is read or written. E0 hung each gate on the tree net one level above
+the leaf nearest its SRAM, beside the SRAM's clock pin. Up to six gates then
+shared one net, whose added pins and wire made that net and the registers
+below it late, and the SRAMs were clocked 31 ps after the registers' mean on
+F0's first placement. The flow's hold repair then buffered the SRAM inputs,
+whose hold time is 50 ps. In F0 each gate stands beside its SRAM's clock pin
+and takes its clock from a BUFx8 of its own, placed beside the tree buffer
+three levels above the nearest leaf. A tree net gains only that buffer's
+input pin, the SRAMs are clocked within the registers' spread, and the
+registers on the port paths stay within 6 ps of each other.
+
+E0's scan chains ran out from the scan pins and back through wedges of the
+die, so that many links joined leaves far apart in the tree, where the two
+clock paths part near the root and the link needs a hold buffer. F0's chains
+start and end at the flops nearest their scan pins, as E0's do, and run in
+the clock tree's order between them, as D0's do, so that every link but a
+chain's first and last stays within a leaf or between sibling leaves. The
+hold buffers of the three signed-off layouts at global route, after which
+the flow adds none, are given in the following table by the kind of endpoint
+that each string of buffers ends at (``runs/layout_f0.rst``).
+
+.. table:: Hold buffers at global route by endpoint
+
+   ===========================  ======  ======  ======
+   Endpoint                     D0      E0      F0
+   ===========================  ======  ======  ======
+   Scan input of a flop         169     562     155
+   Data input of a flop         38      65      48
+   SRAM pin                     158     166     59
+   Logic gate input             88      196     127
+   Output port                  0       0       2
+   Several kinds                9       30      9
+   All                          462     1,019   400
+   ===========================  ======  ======  ======
+
+17.7 Figures
+------------
+
+F0 met every target in its first routed layout that passed sign-off. Its
+main figures are given in the following table, from its sign-off run and
+project checks (``runs/layout_f0.rst``, run 4, and ``runs/power_f0_units.rst``),
+beside E0's (``runs/layout_e0.rst``). Figures on paths through the SRAM,
+power and drop are estimates, and the power rests on the SRAM view's
+clock-pin energy (section 17.4).
+
+.. table:: Figures of F0
+
+   ================================  ======================  ======================
+   Figure                            F0                      E0, for comparison
+   ================================  ======================  ======================
+   Power, workload at SS             71.02 mW (goal 74.1)    65.96 mW
+   SRAMs, fixed                      43.2 mW                 40.5 mW
+   SRAMs' view power                 16.55 mW                14.11 mW
+   Standard cells' power             11.27 mW                11.34 mW
+   Setup slack, ``func``, SS         +30.4 ps at 833 ps      +25.9 ps at 833 ps
+   Bank step, cycle 1 and cycle 2    +30.4 ps, +41.7 ps      +39.7 ps, +35.1 ps
+   SRAM gate enables, SS             +57.8 ps                +74.5 ps
+   Hold slack, FF                    +12.5 ps                +13.5 ps
+   Placed cells                      42,206                  40,903
+   Hold buffers                      400                     1,023
+   SLVT share of cells               10.22%                  8.15%
+   Spare cells, farthest cell        2.06%, 22.03 um         1.92%, 22.27 um
+   Static drop at SS                 0.67%                   0.70% (4.41 mV)
+   Clock skew, port skew             18.7 ps, 5.7 ps         32.7 ps, 17.9 ps
+   Tile time, cycles a probe         7,062, 1.018            6,972, 1.008
+   ================================  ======================  ======================
+
+F0 draws 71.02 mW, inside the estimate of section 17.4 (69.6 to 73.2 mW).
+Its high halves' gates ran in 24.3% of cycles and its low halves' in 10.1%
+(``runs/layout_f0.rst``). The address compare in the enable left the gates
+57.8 ps at SS. The chain order of section 17.6.5 brought the hold buffers
+below D0's 463.

@@ -95,9 +95,9 @@ On the mean, the clock runs in 31.7% of cycles and ``ce_in`` is high in
 include the reset cycles, in which the wrapper passes every edge, and the
 searched set's cycles with a request whose word is on the bus. The plan's
 estimate of 66.5 to 67.9 mW (section 16.2) took the searched set's gates as
-open in 89% to 100% of cycles, and the measured 65.96 mW lies below it. The
-activity was not split by the sets' roles, so how often the searched set's
-gates closed is not known from this run.
+open in 89% to 100% of cycles, and the measured 65.96 mW lies below it.
+Section 7 splits the duty by the sets' roles: the searched set's gates were
+open in 84% to 92% of cycles.
 
 The figure rests on the SRAM's typical-only view, which charges 1.345 pJ on
 every edge of the clock pin whatever ``ce_in`` is. A memory whose clock
@@ -198,8 +198,8 @@ stage, the worst fast hold was ``scan_in[8]`` to ``spare_g20_flop_0/SI`` at
 flop to a context's flop. The flow's repair added 1,023 hold buffers, against
 D0's 463, for the new tree's larger skew (31.6 ps at SS over all registers,
 D0 17.8 ps) and the chains' links from their end flops into their wedges.
-They draw 0.02 mW. Which of the two causes added how many was not
-measured.
+They draw 0.02 mW. Section 8 counts the endpoints of each cause ahead of
+the repair and finds the chains' order the larger one.
 
 5 Proofs, Bench and Mutants
 ===========================
@@ -224,7 +224,15 @@ A copy of E0's sources with each gate in ``kmb`` on the next set's enable
 
    fail run/test=directed: BENCH FAIL at 613.921 ns (cycle 737, run directed): tile 0: unexpected record offset 13 in_row 90 out_row 90
 
-That copy was made by hand and not kept as a target.
+``make sram-gate-swap-fails`` now builds such a copy with two enables
+swapped, bank 0's sets 0 and 1, and passes only when the bench fails on it.
+All twelve runs failed, the workload first at cycle 1932::
+
+   fail run/test=workload: BENCH FAIL at 1609.356 ns (cycle 1932, run workload): tile 0: unexpected record offset 13 in_row 123 out_row 123
+
+``make proofs`` runs it. ``SWAP_REV`` names the revision, and a revision
+with other gates names its own enable line (``f0_GATE_ENABLE`` and
+``f0_GATE_SWAP`` for F0's gates per set and half).
 
 Sign-off's mutant check passed at 93.3% of all mutants and 95.0% of the
 control mutants (D0: 96.7% and 95.0%), with three survivors:
@@ -251,7 +259,11 @@ of lines and 99.7% of branches.
 ==================
 
 The main figures of E0's sign-off are given in the following table beside
-D0's (``runs/layout_d0.rst``, run 2).
+D0's (``runs/layout_d0.rst``, run 2). D0's record gives one port register
+skew, the larger of its two clocks. E0's skew over all registers is the
+``clock_skew_ns`` of the sign-off run of section 7 on run 1's DEF
+(32.672 ps), whose ``clocks`` items give the port registers' skew by clock
+at SS.
 
 .. table:: Sign-off of E0
 
@@ -262,7 +274,8 @@ D0's (``runs/layout_d0.rst``, run 2).
    Setup slack, func, SS (833 ps)    +37.9 ps                +25.9 ps
    Hold slack, FF, both modes        +7.9 ps                 +13.5 ps
    Setup slack, shift, SS (10 ns)    +593.8 ps               +586.3 ps
-   Port register skew, clk, ring     16.9 ps, 6.7 ps         17.9 ps, 3.6 ps
+   Clock skew, all registers         16.9 ps                 32.7 ps
+   Port register skew, clk, ring     6.7 ps, not by clock    17.9 ps, 3.6 ps
    Static drop, SS                   1.04%                   0.70% (4.41 mV)
    Placed cells                      40,243                  40,903
    SLVT share                        13.91%                  8.15%
@@ -273,14 +286,187 @@ D0's (``runs/layout_d0.rst``, run 2).
    Mutants, all and control          96.7%, 95.0%            93.3%, 95.0%
    ================================  ======================  ======================
 
-7 Not Checked
+7 SRAM Gate Duty by Role
+========================
+
+``flow/sram_gate_duty.py`` (``make sram-gate-duty``) reads a sign-off run's
+activity of the workload test and its final netlist. It finds the SRAMs by
+their cell and each one's clock gate by tracing its clock pin back through
+buffers to a gate's output, and it fails on a missing or unparsed input
+(``make sram-gate-duty-fails``). Sign-off keeps no waveform of the workload,
+only each pin's toggle rate and share of time high over the whole run
+(``activity/activity.tcl``), so the split by role is derived as follows.
+
+- The share of the run in which each set holds each role comes from the
+  flops of ``search_set_q``, ``load_set_q`` and ``other_set_q`` in the sort.
+  Set 0 is searched for 0.364 of the run, which includes the first tile's
+  load and sort, when no tile is searched yet, and sets 1 and 2 for 0.319
+  and 0.317.
+- A sort set's gate follows its ``ce_in`` exactly, and every SRAM write is
+  the sort's, so in each bank the searched set's clock and reads follow from
+  the twelve clock and ``ce_in`` totals, the ``we_in`` totals and the sort's
+  read strobe (``read_enable_q``) without approximation.
+- The load set is taken to see as many accesses as the sort writes and the
+  other sort set as many as it reads, since each pass reads and writes about
+  half the tile and the passes alternate between the two sets. The passes'
+  mends and odd bucket starts, a few percent of the sort's accesses, are
+  left out.
+- Within a bank the role totals are shared out among its three SRAMs by the
+  time each set holds the role, scaled so that every SRAM's own ``ce_in``
+  total is met, and the clock in excess of ``ce_in`` is given to the
+  searched role. The core reset, in which every gate is open, covers 0.04%
+  of the run and is left in the searched figures.
+
+Each bank's searched SRAM had its clock running in the following share of
+the cycles and was read in the share after it: bank 0 0.920 and 0.791,
+bank 1 0.916 and 0.788, bank 2 0.838 and 0.637, bank 3 0.835 and 0.635. The
+plan took the searched set's gates as open in 89% to 100% of cycles, which
+holds for the north row and not for banks 2 and 3. The load and sort roles
+clock their SRAMs in 0.054 and 0.019 of their cycles in every bank. The duty
+of each gate is given in the following table, over the whole run and over
+the cycles of each role of its set. The run is ``signoff run -j 4
+signoff/kmb_e0.toml`` on a rebuild of E0 whose final DEF (SHA-256 starting
+823ae5a756b0) is run 1's. It passed, and its totals equal those of
+section 2.
+
+.. table:: SRAM gate and ce_in duty by role, workload test
+
+   ====  ===  =====  =====  ========  ========  =====  =====
+   Bank  Set  All cycles    Searched            Load   Sort
+   ----  ---  ------------  ------------------  -----  -----
+   \          Clock  ce_in  Clock     ce_in     Clock  Clock
+   ====  ===  =====  =====  ========  ========  =====  =====
+   0     0    0.331  0.288  0.851     0.735     0.050  0.017
+   0     1    0.330  0.285  0.953     0.812     0.055  0.019
+   0     2    0.331  0.290  0.966     0.836     0.057  0.019
+   1     0    0.329  0.283  0.846     0.720     0.049  0.017
+   1     1    0.333  0.292  0.960     0.831     0.057  0.020
+   1     2    0.327  0.286  0.952     0.823     0.056  0.019
+   2     0    0.300  0.231  0.767     0.579     0.049  0.017
+   2     1    0.309  0.240  0.886     0.669     0.056  0.019
+   2     2    0.301  0.238  0.870     0.671     0.056  0.019
+   3     0    0.301  0.234  0.770     0.584     0.049  0.017
+   3     1    0.302  0.233  0.863     0.647     0.055  0.019
+   3     2    0.305  0.241  0.882     0.680     0.057  0.020
+   ====  ===  =====  =====  ========  ========  =====  =====
+
+In the load and sort roles the clock equals ``ce_in``. Set 0's searched
+figures are lower because its share includes the cycles before the first
+tile is ready. The gates of the searched set stop 8% of its cycles in the
+north row and 16% in the south row, where the banks are read less.
+
+8 Hold Repair by Cause
+======================
+
+The flow's repair added 1,023 hold cells to E0, against D0's 463, of which
+1,019 and 462 are still hold buffers in the routed netlists (659 and 285
+from the clock tree stage, by ``flow/report_hold_buffers.tcl``).
+``flow/hold_causes.tcl`` counts the endpoints that the repair has to mend.
+``make hold-causes HOLD_REV=d0`` and ``HOLD_REV=e0`` run a scratch copy of
+the clock tree stage's own script on each revision's placed database, up to
+its ``repair_timing -hold``, and the same for the global route stage, and
+sort every endpoint whose hold slack lies below the 15 ps margin by cause.
+A path from a port is counted as such. Any other path counts as clock skew
+where capture is later than launch by more than the path falls short of
+the margin, so that it would pass with the two clocks aligned, and else by
+its endpoint. The skew is that of the timed clocks at the path's corner,
+with the 5% derates on the parts of the two clock paths below their common
+point. Each endpoint is taken at the worse of the two corners. The copies
+repeat the stages' own figures after the tree (E0's worst hold -33.4 ps at
+FF and hold TNS -2,002.0 ps, D0's -21.2 and -2,373.0 ps), and they count
+685 and 336 endpoints ahead of the hold repair, as the repair itself
+reported.
+
+The endpoints below the margin at the clock tree stage, after the setup
+repair and ahead of the hold repair, are given in the following table by
+cause (count, worst slack and the sum of what each falls short of 15 ps).
+
+.. table:: Endpoints below the hold margin before hold repair, clock tree stage (ps)
+
+   ============================  =====  ======  =======  =====  ======  =======
+   Cause                         D0                      E0
+   ----------------------------  ----------------------  ----------------------
+   \                             Count  Worst   Short    Count  Worst   Short
+   ============================  =====  ======  =======  =====  ======  =======
+   Clock skew, scan links           23    +8.1     30.9    406   -16.5  2,478.2
+   Clock skew, SRAM inputs           7    +4.4     44.8     28    +1.5    140.2
+   Clock skew, flop data             2   +13.4      2.2      8    +5.1     57.0
+   Scan links without skew         135    +5.5    365.4     71    -5.9    188.0
+   Paths from ports                169   -17.5  4,176.2    172   -34.6  3,589.7
+   All                             336   -17.5  4,619.5    685   -34.6  6,453.1
+   ============================  =====  ======  =======  =====  ======  =======
+
+Below 0 ps, D0 had 132 endpoints (-1,763.6 ps in all), every one on a path
+from the voxel or ring inputs, and E0 had 161 (-1,336.9 ps): 127 from ports
+(124 of them voxel inputs), 32 scan links by skew and 2 other scan links. Of
+E0's 406 scan links by skew, 356 end at a flop behind one of the block's
+other clock gates (199 in the sort, 100 in the contexts, 51 in the top
+levels, 6 in the map writer), and 50 at an ungated leaf. The SRAM gates
+themselves account for the SRAM inputs, 28 against D0's 7. There the sort's
+write data, address and enable registers are clocked 25.5 to 42.2 ps before
+the gated SRAM on these paths, against 17.4 to 32.4 ps before the SRAM in
+D0. After global route the repair met 33 endpoints in E0 (22 scan links) and
+11 in D0 (6 SRAM inputs).
+
+The scan links below the margin at the same point are given in the
+following table by where their two clock paths part.
+
+.. table:: Scan links below the hold margin by clock tree relation
+
+   ==============================  ====  ====
+   Launch and capture flops        D0    E0
+   ==============================  ====  ====
+   On one leaf                     133   68
+   On sibling leaves               19    8
+   Two levels apart                2     12
+   Three levels apart              3     198
+   Four or more levels apart       1     191
+   ==============================  ====  ====
+
+The difference comes from E0's chain order (specification, section 16.4),
+not from its SRAM gates. The chains are cut by the angle of their leaves
+seen from the scan pins, and neighbouring leaves in that order seldom share
+a branch of the tree. ``flow/report_hold_buffers.tcl`` on the clock tree
+stage's database finds 630 of E0's scan links between flops whose clock
+paths part three or more levels up, against 29 in D0, whose chains follow
+the tree depth first. The capture clock of such a link is later than its
+launch by the branches' skew and by the derates on the branches (14.5 ps on
+the median of E0's scan links by skew, up to 43.0 ps), where a bare QN to SI
+link on one leaf keeps only 9 to 15 ps at FF. So 389 of them fell below the
+margin, against 4 in D0. A scratch run of E0's clock tree stage with D0's
+tree order (E0's settings with ``scan_order tree``, not kept) left 244
+endpoints below the margin ahead of the hold repair, against 685, though
+its first flops then stood 65 to 216 um from their scan pins.
+
+A layout with gated SRAM clocks, such as F0 with 24, should therefore do
+the following, so that its hold repair comes back toward D0's count.
+
+1. Keep the two flops next to the scan pins as each chain's first and last
+   flops, and stitch all the flops between them in the tree's depth-first
+   order, cut into chains of equal length, as D0 does. Only the two end
+   links of a chain then cross the tree.
+2. Clock each gated SRAM no later than the sort registers that write it.
+   The SRAM inputs are the part that grows with the number of gates (7 in
+   D0, 28 in E0 with 12). If ``make hold-causes`` finds more than E0's 28
+   on the placed F0, the gates are fed one level higher
+   (``sram_gate_levels``), which also moves the launch of cycle 1 of the
+   bank step earlier and costs cycle 2 (+35.1 ps in E0).
+3. Run ``make hold-causes HOLD_REV=f0`` on the placed F0 before routing.
+   D0 had 336 endpoints below the margin ahead of the hold repair at the
+   clock tree stage.
+
+9 Not Checked
 =============
 
 The SRAM's view is typical only, so the power, the drop and every path
 through an SRAM are estimates, and the saving rests on that view's clock-pin
 energy. The DRC deck ran on a sample of the die's windows, and LVS traces
 metal to the pins with the SRAMs as black boxes. The enables' wiring in
-``kmb`` is not proved and was seen to fail the bench once, on a copy made by
-hand. The gate duty of section 2 was read from the activity file, not
-computed by a committed script. The two power levers held in reserve
+``kmb`` is not proved, and the bench is seen to fail on one swap of two
+enables (``make sram-gate-swap-fails``), not on every swap. The split of
+section 7 between the three SRAMs of a bank, and between the load and sort
+roles, rests on the approximations stated there, since sign-off keeps only
+totals of the workload's activity. The chain order and SRAM gate feed of
+section 8 were tried only as far as one scratch run of the clock tree stage
+with D0's tree order. The two power levers held in reserve
 (sort and load registers, SLVT swaps) were not tried, since the goal was met.

@@ -79,3 +79,19 @@ kmb_e0,setup_slack_ns,0.025887
 kmb_e0,synth_cells,34467
 kmb_e0,timed_endpoints,31160
 kmb_e0,wire_length_um,318890
+kmb_f0,bench_cycles,44002
+kmb_f0,bench_cycles_per_probe,1.018
+kmb_f0,bench_tile_cycles,7062
+kmb_f0,cell_area_um2,6154.36
+kmb_f0,core_area_um2,22077.6
+kmb_f0,die_area_um2,22737.8
+kmb_f0,excepted_endpoints,8422
+kmb_f0,exceptions,12
+kmb_f0,hold_slack_ns,0.012474
+kmb_f0,max_delays_ns,6.8328
+kmb_f0,period_ns,0.833
+kmb_f0,power_mw,71.0212
+kmb_f0,setup_slack_ns,0.030376
+kmb_f0,synth_cells,36676
+kmb_f0,timed_endpoints,31684
+kmb_f0,wire_length_um,352707
