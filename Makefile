@@ -205,11 +205,11 @@ PROOF_DIR := build/proof
 
 .PHONY: proofs proof-vox-in proof-vox-in-fails proof-b1-flag proof-b1-flag-fails proof-bank-arb proof-bank-arb-fails \
         proof-bank-arb-lowest-fails proof-bank-arb-e0 proof-sram-gate proof-sram-gate-fails proof-sram-gate-mutant-fails \
-        proof-bank-arb-f0 proof-sram-gate-f0 proof-sram-gate-f0-fails proof-parity-flag proof-parity-flag-fails \
+        proof-bank-arb-f0 proof-sram-gate-f0 proof-sram-gate-f0-fails proof-sram-gate-f0-mutant-fails proof-parity-flag proof-parity-flag-fails \
         sram-gate-swap-fails sram-gate-swap-f0-fails
 proofs: proof-vox-in proof-vox-in-fails proof-b1-flag proof-b1-flag-fails proof-bank-arb proof-bank-arb-fails \
         proof-bank-arb-lowest-fails proof-bank-arb-e0 proof-sram-gate proof-sram-gate-fails proof-sram-gate-mutant-fails \
-        proof-bank-arb-f0 proof-sram-gate-f0 proof-sram-gate-f0-fails proof-parity-flag proof-parity-flag-fails \
+        proof-bank-arb-f0 proof-sram-gate-f0 proof-sram-gate-f0-fails proof-sram-gate-f0-mutant-fails proof-parity-flag proof-parity-flag-fails \
         sram-gate-swap-fails sram-gate-swap-f0-fails
 
 proof-vox-in: | build-folder
@@ -408,6 +408,25 @@ proof-sram-gate-f0-fails: f0-sources
 	    { echo "rule ($$rule) did not fail"; exit 1; }; \
 	  echo "rule ($$rule) failed on the high enable taken from low requests, as it must"; \
 	done
+
+# Sign-off's control mutant 96 of F0 holds bank 1's word-on-the-bus term of
+# the arbiter's eligibility at 1, so that bank grants a word already on its
+# return bus again, and survives the locked bench, where it only costs reads.
+# Rule (b) must fail on a copy of F0 with that change in bank 1 alone, since
+# the searched set's gate then runs for a request that no rule needs.
+proof-sram-gate-f0-mutant-fails: f0-sources
+	@rm -rf $(SRAM_GATE_F0)_mutant && mkdir -p $(SRAM_GATE_F0)_mutant/tb
+	@cp -r $(f0_SRC)/rtl $(SRAM_GATE_F0)_mutant/
+	@cp $(SRAM_GATE_F0_FILES) $(SRAM_GATE_F0)_mutant/tb/
+	@sed -i 's/eligible\[c\] = req_valid\[c\] \&\& !(ret_valid_q \&\& (req_addr\[c\] == ret_addr_q));/eligible[c] = req_valid[c] \&\& ((BANK == 1) || !(ret_valid_q \&\& (req_addr[c] == ret_addr_q)));/' \
+	  $(SRAM_GATE_F0)_mutant/rtl/bank_slice.sv
+	@! cmp -s $(f0_SRC)/rtl/bank_slice.sv $(SRAM_GATE_F0)_mutant/rtl/bank_slice.sv
+	@line=$$(grep -n -F 'assert (!set_active[s][h]);' $(SRAM_GATE_F0)_mutant/tb/sram_gate_proof.sv | cut -d: -f1); \
+	test -n "$$line" || { echo "rule (b) not found"; exit 1; }; \
+	cd $(SRAM_GATE_F0)_mutant/tb && if sby -f sram_gate_proof.sby -d ../run prove > ../sby.log 2>&1; then \
+	  echo "the proof passed on mutant 96, where it must fail"; exit 1; \
+	else grep -m1 "Assert failed.*sram_gate_proof.sv:$$line\." ../sby.log || { echo "rule (b) did not fail"; exit 1; }; \
+	  echo "rule (b) failed on mutant 96, as it must"; fi
 
 # The wiring of each SRAM's enable to its own clock gate in kmb is left to the
 # bench, which must fail on a copy of a revision's sources with two enables
