@@ -67,7 +67,7 @@ faults read 0 in bit 2.
 2 Results
 =========
 
-The runs were made on F0's sources of commit 1f3f9bd. Both runs pass in
+The runs were made on F0's sources from the committed ``f0/rtl.patch``. Both runs pass in
 the simulator (``make parity-bench``, with the kit's cell models in four
 states) on seeds 1 to 8, and in sign-off's two-state simulator. The bench
 draws its tiles with its own generator, so both simulators give the same
@@ -107,8 +107,9 @@ and the return-bus exclusion of bank 1 held true), one in the voxel input,
 and one in bank 0's low-half clock enable of the searched set. The enable
 only opens a gate, and the read strobe that qualifies the check also needs
 ``ce_in``, so no port shows it. F0's enable proof covers it (an enable is off
-without a need of its half). Draws with seeds 2 and 3 on commit d4655d9 also
-left no survivor in the parity path.
+without a need of its half). Draws with seeds 2 and 3 on an earlier draft of the patch (whose search-half
+gates opened for every valid request, a draft that does not stand in the
+repository's history) also left no survivor in the parity path.
 
 3 Mutants of the Parity Path
 ============================

@@ -15,9 +15,11 @@ the block has 24 SRAMs of 8.93 x 42 um and 24 SRAM clock gates, one a half.
 Its sources are E0's with ``f0/rtl.patch``, its settings
 ``flow/settings_f0.tcl``, its floorplan that of the specification, section 17.6,
 in D0's die with D0's pins copied from D0's floorplan. Each run was
-``make f0-final THREADS=4``. Run 1 and the trials on its placement took the
-patch of commit d4655d9 (35,977 synthesized cells). Runs 2 to 4 took that of
-commit 1f3f9bd, whose search-half gates open only for requests eligible for
+``make f0-final THREADS=4``. Run 1 and the trials on its placement took an
+earlier draft of the patch (35,977 synthesized cells), whose search-half
+gates opened for every valid request for their half; that draft does not
+stand in the repository's history. Runs 2 to 4 took the committed
+``f0/rtl.patch``, whose search-half gates open only for requests eligible for
 their half (36,676 cells, 5,730.5 um2 with scan flops), and the floorplan
 started at 66.73% utilization (D0 63.19%). The runs that decided something
 are given in the following table, with the flow's own figures at global
@@ -152,7 +154,7 @@ Run 1 took E0's gate scheme: each gate on the tree net one level above the
 leaf nearest its SRAM, moved beside the SRAM's clock pin with a BUFx12 behind
 it. Up to six gates then shared one tree net, whose added pins and wire made
 the SRAMs, and the registers on that net, late. The clock-tree and global
-route stages of run 1's placement (the RTL of d4655d9) were run with other
+route stages of run 1's placement (the draft's RTL) were run with other
 schemes, as given in the following table. SRAM offset is the SRAMs' mean clock arrival less the
 registers' after the clock tree at SS, port spread the spread of the
 ``clk`` input registers.
@@ -358,6 +360,9 @@ each. The project's equivalence check ran on the placed netlist only; the
 sign-off command's equiv and rtl checks passed on the routed one. Two mutants
 survived sign-off's bench: 26, the bank arbiter's round-robin mask after
 reset (E0's 24), and 96, a control mutant holding the word-on-the-bus term of
-bank 1's eligibility at 1, which was not analysed here. F0's proofs of the
-arbiter and of the SRAM gate enables by half run in ``make proofs`` and CI.
+bank 1's eligibility at 1, which grants a word already on the return bus
+again. Rule (b) of F0's SRAM enable proof fails on a copy with that change in
+bank 1 alone (``make proof-sram-gate-f0-mutant-fails``, in 4 s). F0's proofs
+of the arbiter and of the SRAM gate enables by half run in ``make proofs``
+and CI.
 The ring chain's first flop stands 114 um from its scan input.
