@@ -12,10 +12,10 @@ the worst hold slack at FF, all in ps. They come from sign-off where a
 sign-off run is named, else from the flow's own timing. Overflow is the
 global router's, DRC count the detailed router's violations unless the
 drc check is named, and area the design area with the SRAMs, or the die
-area where so named. The runs of revisions C0, D0 and E0 are timed at
-833 ps, the others at 937 ps. The power of each signed-off run on the
-workload test at SS is in ``runs/signoff.csv``, and E0's run 1 gave
-65.96 mW against D0's 92.70 mW (``runs/power_d0.rst``).
+area where so named. The runs of revisions C0 to F0 are timed at 833 ps,
+the others at 937 ps. The power of each signed-off run on the workload test
+at SS is in ``runs/signoff.csv``. E0's run 1 gave 65.96 mW and F0's run 4
+71.02 mW against D0's 92.70 mW (``runs/power_d0.rst``).
 
 .. table:: Runs
 
@@ -61,4 +61,14 @@ workload test at SS is in ``runs/signoff.csv``, and E0's run 1 gave
    release_1_3, C0              release run, PASS      35.2     0        14.8   0         0 (drc)     n/a
    release_1_3, D0              release run, PASS      37.9     0        7.9    0         0 (drc)     22,738 die
    release_1_3, E0              release run, PASS      25.9     0        13.5   0         0 (drc)     22,738 die
+   layout_f0, run 1             5_1_grt, flow          18.3     0        15.0   0         n/a         n/a
+   layout_f0, run 3             6_final, slack         32.0     0        10.9   0         0           22,738 die
+   layout_f0, run 4             full sign-off, FAIL    30.4     0        12.5   0         0 (drc)     22,738 die
+   layout_f0, run 4             full sign-off, PASS    30.4     0        12.5   0         0 (drc)     22,738 die
+   release_1_4, A0              release run, PASS      34.8     0        14.1   0         0 (drc)     14,419
+   release_1_4, B1              release run, PASS      34.8     0        14.1   0         0 (drc)     14,419
+   release_1_4, C0              release run, PASS      35.2     0        14.8   0         0 (drc)     n/a
+   release_1_4, D0              release run, PASS      37.9     0        7.9    0         0 (drc)     22,738 die
+   release_1_4, E0              release run, PASS      25.9     0        13.5   0         0 (drc)     22,738 die
+   release_1_4, F0              release run, PASS      30.4     0        12.5   0         0 (drc)     22,738 die
    ===========================  =====================  =======  =======  =====  ========  ==========  =============
