@@ -50,8 +50,36 @@ lane's steps ran one after another on its cores.
    ====  ====================================================================  =====
 
 Lane 1 set the run's length: ``make proofs`` took 538 s, F0's parity flag
-proof and both swapped-enable copies among them. The run took 829 s against
-E0's 593 s (``runs/ci_e0.rst``), within the 20 minutes aimed at. Earlier runs
+proof and both swapped-enable copies among them. On those copies the
+sign-off command's bench (``--only lock,design,bench``) passed none of its
+12 items, both for E0 with bank 0's sets 0 and 1 swapped at their gates and
+for F0 with the same sets swapped in both halves; the first failures in the
+step's log were::
+
+   FAIL  bench        0 of 12 items passed, 126 s
+           fail run/test=workload: BENCH FAIL at 1609.356 ns (cycle 1932, run workload): tile 0: unexpected record offset 13 in_row 123 out_row 123
+   FAIL  bench        0 of 12 items passed, 128 s
+           fail run/test=workload: BENCH FAIL at 3705.184 ns (cycle 4448, run workload): tile 0: unexpected record offset 13 in_row 1050 out_row 1050
+   the bench failed on f0 with two SRAM gate enables swapped, as it must
+
+The run took 829 s against E0's 593 s (``runs/ci_e0.rst``), within the 20 minutes aimed at. Earlier runs
 with F0's steps on commits that do not stand in the history took 1,240 s
 with ``CI_CORES=4`` and 1,044 s with ``CI_CORES=5`` beside a release run;
 they are not repeated here.
+
+3 Run on the Release Record's Commit
+====================================
+
+``.ci/run`` ran again in a fresh clone of commit 65f0aa6, which adds
+``make proof-sram-gate-f0-mutant-fails`` to ``make proofs`` and the release
+1.4 record, in the same way, and reported::
+
+   ci: 15 cores, 5 lanes at once of 4 4 4 2 1 cores
+   ci took 992 s
+   39 passed, 0 failed
+
+Lane 1 again set the length, ``function`` 319 s and ``proofs`` 630 s, whose
+log holds ``rule (b) failed on mutant 96, as it must``. Every step took
+longer than in section 2, from 0 to 40%; the new target took 4 s when run
+alone, so the rest is the machine's variation between runs, which was not
+measured further.
