@@ -96,7 +96,7 @@ endef
 
 .PHONY: FORCE build-folder commands
 commands:
-	@echo $(firstword $(SYNTH_CMD)) $(firstword $(PNR_CMD)) $(firstword $(SIM_CMD)) $(firstword $(EQ_CMD)) sta signoff sby yices-smt2 patch flock
+	@echo $(firstword $(SYNTH_CMD)) $(firstword $(PNR_CMD)) $(firstword $(SIM_CMD)) $(firstword $(EQ_CMD)) sta signoff sby yosys yices-smt2 patch flock
 
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -206,11 +206,13 @@ PROOF_DIR := build/proof
 .PHONY: proofs proof-vox-in proof-vox-in-fails proof-b1-flag proof-b1-flag-fails proof-bank-arb proof-bank-arb-fails \
         proof-bank-arb-lowest-fails proof-bank-arb-e0 proof-sram-gate proof-sram-gate-fails proof-sram-gate-mutant-fails \
         proof-bank-arb-f0 proof-sram-gate-f0 proof-sram-gate-f0-fails proof-sram-gate-f0-mutant-fails proof-parity-flag proof-parity-flag-fails \
-        sram-gate-swap-fails sram-gate-swap-f0-fails
+        sram-gate-swap-fails sram-gate-swap-f0-fails sram-clock-wiring-e0 sram-clock-wiring-f0 \
+        sram-clock-wiring-e0-fails sram-clock-wiring-f0-fails
 proofs: proof-vox-in proof-vox-in-fails proof-b1-flag proof-b1-flag-fails proof-bank-arb proof-bank-arb-fails \
         proof-bank-arb-lowest-fails proof-bank-arb-e0 proof-sram-gate proof-sram-gate-fails proof-sram-gate-mutant-fails \
         proof-bank-arb-f0 proof-sram-gate-f0 proof-sram-gate-f0-fails proof-sram-gate-f0-mutant-fails proof-parity-flag proof-parity-flag-fails \
-        sram-gate-swap-fails sram-gate-swap-f0-fails
+        sram-gate-swap-fails sram-gate-swap-f0-fails sram-clock-wiring-e0 sram-clock-wiring-f0 \
+        sram-clock-wiring-e0-fails sram-clock-wiring-f0-fails
 
 proof-vox-in: | build-folder
 	@mkdir -p $(PROOF_DIR)
@@ -440,16 +442,16 @@ e0_GATE_SWAP   := .enable      (set_active[b][((b == 0) && (s < 2)) ? 1 - s : s]
 f0_GATE_ENABLE := .enable      (set_active[b][s][h]),
 f0_GATE_SWAP   := .enable      (set_active[b][((b == 0) && (s < 2)) ? 1 - s : s][h]),
 SWAP_DIR        = build/$(SWAP_REV)/swap
+SWAP_ENABLES    = python3 -c 'import sys; path, old, new = sys.argv[1:]; text = open(path).read(); \
+                    text.count(old) == 1 or sys.exit("%s has no single line with %s" % (path, old)); \
+                    open(path, "w").write(text.replace(old, new))'
 
 sram-gate-swap-fails: $(SWAP_REV)-sources
 	@test -n '$($(SWAP_REV)_GATE_ENABLE)' && test -n '$($(SWAP_REV)_GATE_SWAP)' \
 	  || { echo "no gate enable swap is named for $(SWAP_REV) ($(SWAP_REV)_GATE_ENABLE, $(SWAP_REV)_GATE_SWAP)"; exit 1; }
 	@rm -rf $(SWAP_DIR) && mkdir -p $(SWAP_DIR)/src
 	@cp -r $($(SWAP_REV)_SRC)/rtl $($(SWAP_REV)_SRC)/tb $($(SWAP_REV)_SRC)/model $(SWAP_DIR)/src/
-	@python3 -c 'import sys; path, old, new = sys.argv[1:]; text = open(path).read(); \
-	  text.count(old) == 1 or sys.exit("%s has no single line with %s" % (path, old)); \
-	  open(path, "w").write(text.replace(old, new))' \
-	  $(SWAP_DIR)/src/rtl/kmb.sv '$($(SWAP_REV)_GATE_ENABLE)' '$($(SWAP_REV)_GATE_SWAP)'
+	@$(SWAP_ENABLES) $(SWAP_DIR)/src/rtl/kmb.sv '$($(SWAP_REV)_GATE_ENABLE)' '$($(SWAP_REV)_GATE_SWAP)'
 	@! cmp -s $($(SWAP_REV)_SRC)/rtl/kmb.sv $(SWAP_DIR)/src/rtl/kmb.sv || { echo "the enables were not swapped"; exit 1; }
 	@diff $($(SWAP_REV)_SRC)/rtl/kmb.sv $(SWAP_DIR)/src/rtl/kmb.sv | grep '^[<>]' || true
 	@sed 's|"build/$(SWAP_REV)/src/|"$(SWAP_DIR)/src/|g' $(SWAP_REV)/design_$(SWAP_REV).json > $(SWAP_DIR)/design.json
@@ -466,6 +468,35 @@ sram-gate-swap-fails: $(SWAP_REV)-sources
 
 sram-gate-swap-f0-fails:
 	@$(MAKE) --no-print-directory sram-gate-swap-fails SWAP_REV=f0
+
+# The same wiring, every SRAM of E0 and F0, read from the RTL elaborated flat
+# (checks/sram_clock_wiring.py): each SRAM on a gate of its own, enabled by
+# its bank slice's enable for its set and half, with its bank's chip enable.
+# It must fail on the copy with two enables swapped at the gates.
+e0_WIRING_HALVES := 1
+f0_WIRING_HALVES := 2
+e0_SRAM_EMPTY    := e0/fakeram_256x64_empty.sv
+f0_SRAM_EMPTY    := f0/fakeram7_256x34_empty.sv
+WIRING_RUN        = python3 checks/sram_clock_wiring.py --primitives $(CELL_MODEL_DIR)/primitives.v \
+                    --cells $(CELL_MODEL_DIR)/cells_R.v
+
+sram-clock-wiring-e0 sram-clock-wiring-f0: sram-clock-wiring-%: %-sources $(CELL_MODELS)
+	$(WIRING_RUN) --design $*/design_$*.json --sram-model $($*_SRAM_EMPTY) \
+	  --halves $($*_WIRING_HALVES) --work build/$*/wiring
+
+sram-clock-wiring-e0-fails sram-clock-wiring-f0-fails: sram-clock-wiring-%-fails: %-sources $(CELL_MODELS)
+	@rm -rf build/$*/wiring_bad && mkdir -p build/$*/wiring_bad/src
+	@cp -r $($*_SRC)/rtl build/$*/wiring_bad/src/
+	@$(SWAP_ENABLES) build/$*/wiring_bad/src/rtl/kmb.sv '$($*_GATE_ENABLE)' '$($*_GATE_SWAP)'
+	@! cmp -s $($*_SRC)/rtl/kmb.sv build/$*/wiring_bad/src/rtl/kmb.sv || { echo "the enables were not swapped"; exit 1; }
+	@sed 's|"build/$*/src/rtl/|"build/$*/wiring_bad/src/rtl/|g' $*/design_$*.json > build/$*/wiring_bad/design.json
+	@! grep -q '"build/$*/src/rtl/' build/$*/wiring_bad/design.json
+	@if $(WIRING_RUN) --design build/$*/wiring_bad/design.json --sram-model $($*_SRAM_EMPTY) \
+	    --halves $($*_WIRING_HALVES) --work build/$*/wiring_bad/work > build/$*/wiring_bad/check.log 2>&1; then \
+	  cat build/$*/wiring_bad/check.log; echo "the wiring check passed on $* with two enables swapped, where it must fail"; exit 1; fi
+	@grep -m1 -o "FAIL sram-clock-wiring .*not enabled by set_active\[[0-9]*\] of bank 0 or rst" build/$*/wiring_bad/check.log \
+	  || { cat build/$*/wiring_bad/check.log; echo "the wiring check did not fail on the swapped enables"; exit 1; }
+	@echo "the wiring check failed on $* with two SRAM gate enables swapped, as it must"
 
 # -----------------------------------------------------------------------------
 # Fault bench of revision F0
