@@ -1713,10 +1713,15 @@ The bank arbiter proof of section 5.3 is run on E0's sources unchanged
 cycle in which its ``ce_in`` is high, and low in every cycle in which its set
 has no claim, request or sort access. It must fail on an enable with the
 claim left out (``make proof-sram-gate-fails``). The wiring of each enable
-to its gate in ``kmb`` is not proved. It is held by the bench instead:
-``make sram-gate-swap-fails`` builds a copy with the enables of bank 0's
-sets 0 and 1 swapped at the gates and passes only when the bench fails on
-it, which all twelve runs did (``runs/layout_e0.rst``, section 5).
+to its gate in ``kmb`` is checked on the RTL elaborated flat
+(``make sram-clock-wiring-e0``): each SRAM's clock pin is driven by one gate
+of its own on ``clk`` and ``scan_en``, enabled by the OR of its bank slice's
+enable for its set and the core reset, and its ``ce_in`` is its bank's chip
+enable for it. The check must fail on a copy with the enables of bank 0's
+sets 0 and 1 swapped at the gates (``make sram-clock-wiring-e0-fails``).
+The bench must fail on the same copy too: ``make sram-gate-swap-fails``
+passes only when it does, which all twelve runs did (``runs/layout_e0.rst``,
+section 5).
 
 16.6 Figures
 ------------
@@ -1999,9 +2004,10 @@ enable of the wrong half (``make proof-sram-gate-f0-fails``). A proof on
 ``ring_node`` (``make proof-parity-flag``) shows the flag's next state in the
 order of interface section 6.4 and its snapshot, and must fail on a flag
 whose clear comes before its set (``make proof-parity-flag-fails``). The
-wiring of each enable to its gate in ``kmb`` is held by a copy with two
-enables swapped, on which the bench must fail (``make sram-gate-swap-fails``,
-for E0 and F0).
+wiring of each of the 24 enables to its gate in ``kmb`` is checked on the
+RTL elaborated flat as for E0, by set and half (``make sram-clock-wiring-f0``),
+and the check and the bench must each fail on a copy with two enables
+swapped (``make sram-clock-wiring-f0-fails``, ``make sram-gate-swap-f0-fails``).
 
 17.6 Floorplan
 --------------

@@ -461,9 +461,11 @@ the following, so that its hold repair comes back toward D0's count.
 The SRAM's view is typical only, so the power, the drop and every path
 through an SRAM are estimates, and the saving rests on that view's clock-pin
 energy. The DRC deck ran on a sample of the die's windows, and LVS traces
-metal to the pins with the SRAMs as black boxes. The enables' wiring in
-``kmb`` is not proved, and the bench is seen to fail on one swap of two
-enables (``make sram-gate-swap-fails``), not on every swap. The split of
+metal to the pins with the SRAMs as black boxes. The bench is seen to fail
+on one swap of two enables (``make sram-gate-swap-fails``), not on every
+swap; the wiring of every enable in ``kmb`` is checked on the RTL by
+``make sram-clock-wiring-e0`` (``checks/sram_clock_wiring.py``), which fails
+on the same swap. The split of
 section 7 between the three SRAMs of a bank, and between the load and sort
 roles, rests on the approximations stated there, since sign-off keeps only
 totals of the workload's activity. The chain order and SRAM gate feed of

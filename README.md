@@ -48,8 +48,10 @@ after the checks, and each of its 47 stages run once
 1.3, and F0's that of its recorded sign-off run (`runs/layout_f0.rst`, run
 4). F0 meets its power target, 70.76 mW in the release run (71.02 mW in its
 record run) against at most 74.1 mW, at 833 ps in D0's die and pins. Later
-commits changed documents and run records only, none of which `make signoff`
-runs. F0's frozen check compares with D0's final DEF with D0's SRAMs and
+commits added the SRAM clock wiring check to `make proofs` (with the swap
+command that `make sram-gate-swap-fails` shares, and `yosys` among the
+commands that CI looks for) and changed documents and run records; `make
+signoff` runs none of them. F0's frozen check compares with D0's final DEF with D0's SRAMs and
 nets left out (`flow/boundary_def.py`), since F0's views do not hold D0's
 SRAM, and the outline, pins and pin order that it judges are D0's.
 
@@ -146,10 +148,17 @@ on the placed netlists only. Hold at FF has 14.1 ps of margin in A0 and B1,
 In E0 the same arbiter mutant survives as number 24, and mutant 5, which
 only clocks an idle SRAM in extra cycles, survives the bench and fails the
 proof of the SRAM clock enables (`make proofs`, `runs/layout_e0.rst`). The
-wiring of each enable to its gate in `kmb` is not proved. It is held by the
-bench instead: `make sram-gate-swap-fails` and `make sram-gate-swap-f0-fails`
-swap two enables at the gates in a copy of E0 or F0 and pass only when the
-bench fails, which every run did. One pair is swapped, not every pair.
+wiring of each enable to its gate in `kmb` is checked on the RTL
+elaborated flat, for every SRAM of E0 and F0 (`make sram-clock-wiring-e0`,
+`make sram-clock-wiring-f0`, `checks/sram_clock_wiring.py`): each SRAM's
+clock pin is driven by one gate of its own on `clk` and `scan_en`, enabled
+by the OR of its bank slice's enable for its set and half and the core
+reset, and its `ce_in` is its bank's chip enable for it. The check reads
+the RTL only; the synthesized and routed netlists are held to the RTL by
+sign-off's equivalence check. It fails on a copy with two enables swapped
+(`make sram-clock-wiring-e0-fails`, `make sram-clock-wiring-f0-fails`), as
+does the bench: `make sram-gate-swap-fails` and `make sram-gate-swap-f0-fails`
+pass only when the bench fails on such a copy, which every run did.
 `make sram-gate-duty` gives each SRAM gate's duty by the role of its set
 from a sign-off run's activity. Sign-off keeps totals only, so the split
 between the load and sort roles and among a bank's three sets is derived,
@@ -208,7 +217,8 @@ have the klayout module; with `PYTHON_EXE` unset the XOR fails.
 | `make ci` | The continuous-integration checks (below) |
 | `make final-checks` | The project's own checks on the routed A0 |
 | `make b1-checks` | The project's own checks on the routed B1, and the spare gates it used |
-| `make proofs` | Proofs of the voxel input's hold, of B1's overflow flag and F0's parity flag, of the bank arbiter's grants (also on E0's and F0's sources) and of E0's and F0's SRAM clock enables, their failing inputs, and E0's and F0's copies with two SRAM gate enables swapped, on which the bench must fail |
+| `make proofs` | Proofs of the voxel input's hold, of B1's overflow flag and F0's parity flag, of the bank arbiter's grants (also on E0's and F0's sources) and of E0's and F0's SRAM clock enables, their failing inputs, E0's and F0's copies with two SRAM gate enables swapped, on which the bench must fail, and the check of each SRAM's gate wiring on E0's and F0's RTL with its failing input on the same copies |
+| `make sram-clock-wiring-e0`, `make sram-clock-wiring-f0` | Each SRAM's clock gate, gate enable and chip enable, read from the RTL elaborated flat (`checks/sram_clock_wiring.py`); `-fails` after either name runs it on a copy with two enables swapped, where it must fail |
 | `make parity-bench`, `make parity-bench-fails` | F0's fault bench in the simulator, and three bad copies of F0 on which it must fail |
 | `make sram-gate-duty` | Each SRAM gate's clock and `ce_in` duty by the role of its set, from a sign-off run's activity (`DUTY_RUN`) |
 | `make hold-causes` | The hold repair's endpoints by cause, from scratch copies of a revision's clock tree and global route stages (`HOLD_REV`) |
@@ -248,10 +258,10 @@ commit 65f0aa6, with the proof of mutant 96, 992 s (`runs/ci_f0.rst`).
 | `model/` | Reference model, with the release switch, and the bank-occupancy estimate |
 | `tb/`, `tests/cases/` | Self-checking testbench, its directed inputs and three proofs |
 | `eco/` | The RTL and testbench changes of release B1 as patches, and B1's design description |
-| `c0/` to `f0/` | The RTL and testbench changes of revisions C0 (over B1), D0 (over C0), E0 (over D0) and F0 (over E0) as patches, their design descriptions, E0's and F0's proofs of their SRAM clock enables, F0's parity flag proof, and F0's fault bench with its SRAM model |
+| `c0/` to `f0/` | The RTL and testbench changes of revisions C0 (over B1), D0 (over C0), E0 (over D0) and F0 (over E0) as patches, their design descriptions, E0's and F0's proofs of their SRAM clock enables, F0's parity flag proof, empty SRAM models of E0 and F0 for the proofs and the wiring check, and F0's fault bench with its SRAM model |
 | `constraints/` | Constraints by mode (`func.sdc`, `shift.sdc`, and those of C0 to F0) |
 | `flow/` | Floorplan, power grid, placement, clock tree, routing, ECO and hand-off scripts |
-| `checks/` | The project's own checks of the layout, scan, reset, base layers and views |
+| `checks/` | The project's own checks of the layout, scan, reset, base layers, views and SRAM clock gate wiring |
 | `signoff/` | Sign-off configurations of A0, B1 and C0 to F0 and the locked limits |
 | `tools/` | Everything that names the design tools |
 | `doc/` | Specification, interface, review and integration notes |
