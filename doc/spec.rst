@@ -1878,8 +1878,14 @@ happens where a step-0 probe and a step-1 probe of one centre wait for the
 same word, the case of DR-3 of the design review. A model of the bus rules
 on E0's bench gave a longest wait for one step of 21 cycles against E0's 12.
 The arbiter proof's bound (b) counts no wait in a cycle in which the word is
-on the bus, so such a wait is not bounded by the proof. It is held by the
-bench's watchdog and throughput figures. An arbiter that takes the half
+on the bus, so such a wait is not bounded by the proof. No bound follows
+from the round robin alone either: in a cycle in which its word is on the
+bus with the other half, the waiting context is not eligible, a context
+above it may be granted, and the round robin then starts above that one, so
+the waiting context's turn can pass. Each pass needs another context's
+grant of the same word for the other half in the cycle before, so the wait
+is bounded by the requests of the tile, not by 2 x ``NUM_CONTEXTS``. It is
+held by the bench's watchdog and throughput figures. An arbiter that takes the half
 into its eligibility would shorten the wait, but it would grant a request
 whose word is on the bus, which the locked proof forbids.
 

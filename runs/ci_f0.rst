@@ -83,3 +83,24 @@ log holds ``rule (b) failed on mutant 96, as it must``. Every step took
 longer than in section 2, from 0 to 40%; the new target took 4 s when run
 alone, so the rest is the machine's variation between runs, which was not
 measured further.
+
+4 Run With the SRAM Clock Wiring Check
+======================================
+
+``.ci/run`` ran again in a fresh clone of commit 41a3243, whose ``make
+proofs`` adds the SRAM clock wiring check on E0 and F0 and its failing
+inputs, in the same way, and reported::
+
+   ci: 15 cores, 5 lanes at once of 4 4 4 2 1 cores
+   ci took 861 s
+   39 passed, 0 failed
+
+``proofs`` took 566 s, and its log holds the check's lines (cut at the
+first fault)::
+
+   PASS sram-clock-wiring     12 SRAMs, each on a gate of its own with its bank's enable for its set and half, on clk and scan_en, with its bank's chip enable
+   PASS sram-clock-wiring     24 SRAMs, each on a gate of its own with its bank's enable for its set and half, on clk and scan_en, with its bank's chip enable
+   FAIL sram-clock-wiring     2 of 12 SRAMs wired wrong: g_bank[0].u_bank.u_set0.u_ram: gate g_bank[0].g_set[0].u_gate.u_icg is not enabled by set_active[0] of bank 0 or rst; ...
+   the wiring check failed on e0 with two SRAM gate enables swapped, as it must
+   FAIL sram-clock-wiring     4 of 24 SRAMs wired wrong: g_bank[0].u_bank.u_set0.u_low: gate g_bank[0].g_set[0].g_half[0].u_gate.u_icg is not enabled by set_active[0] of bank 0 or rst; ...
+   the wiring check failed on f0 with two SRAM gate enables swapped, as it must

@@ -124,7 +124,7 @@ columns. C0, D0 and E0 are timed at 833 ps, A0 and B1 at 937 ps.
 | Coverage, lines and branches | >= 90% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% with the fault bench (`bench_f0_faults`); 99.8%, 99.4% on the locked bench alone (`layout_f0` run 4) |
 | Mutants, all and control | >= 85%, 70% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 93.3%, 95.0% | 96.7%, 85.0% with the fault bench (`bench_f0_faults`) and alone (`layout_f0` run 4) |
 | Revision field (`ID` 7:0) | one a revision | `8'hA0` | `8'hB1` | `8'hC0` | `8'hD0` | `8'hE0` | `8'hF0` |
-| CI, clean clone | about 20 minutes | 593 s for 32 steps on 15 cores, clean clone of 87e4413 (`ci_e0`); with F0's steps 829 s for 39 steps on 15 cores, clean clone of e93928f, and 992 s, clean clone of 65f0aa6 (`ci_f0`) | | | | | |
+| CI, clean clone | about 20 minutes | 593 s for 32 steps on 15 cores, clean clone of 87e4413 (`ci_e0`); with F0's steps 829 s for 39 steps on 15 cores, clean clone of e93928f, 992 s on 65f0aa6, and 861 s on 41a3243 with the SRAM clock wiring check (`ci_f0`) | | | | | |
 
 Every figure on a path through an SRAM, and power and drop, rest on the
 SRAM's typical-only view and are estimates. The DRC deck ran on a sample of
@@ -247,8 +247,9 @@ steps run side by side in five lanes, each in its own folder, which take 4,
 least one each, with no more lanes at once than cores; `make ci` sets each
 step's thread count from its lane. A clean clone of commit 87e4413 took
 593 s for 32 steps on 15 cores (`runs/ci_e0.rst`). With F0's steps, a clean
-clone of commit e93928f took 829 s for 39 steps on 15 cores, and one of
-commit 65f0aa6, with the proof of mutant 96, 992 s (`runs/ci_f0.rst`).
+clone of commit e93928f took 829 s for 39 steps on 15 cores, one of
+commit 65f0aa6, with the proof of mutant 96, 992 s, and one of commit
+41a3243, with the SRAM clock wiring check, 861 s (`runs/ci_f0.rst`).
 
 ## Layout of the repository
 
