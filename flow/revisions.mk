@@ -54,10 +54,10 @@ f0_REFERENCE_ITEM  := reference-outline
 
 # The floorplan that gives a revision its pins is made first, under a lock,
 # so that two revisions never make it at once.
-A0_PIN_STEP = flock $(A0_PIN_DEF).lock $(MAKE) --no-print-directory floorplan LAYOUT_DIR=$(A0_LAYOUT_DIR)
+A0_PIN_STEP = mkdir -p $(dir $(A0_PIN_DEF)) && flock $(A0_PIN_DEF).lock $(MAKE) --no-print-directory floorplan LAYOUT_DIR=$(A0_LAYOUT_DIR)
 c0_PIN_STEP = $(A0_PIN_STEP)
 d0_PIN_STEP = $(A0_PIN_STEP)
-e0_PIN_STEP = $(A0_PIN_STEP) && flock $(D0_PIN_DEF).lock $(MAKE) --no-print-directory d0-floorplan
+e0_PIN_STEP = $(A0_PIN_STEP) && mkdir -p $(dir $(D0_PIN_DEF)) && flock $(D0_PIN_DEF).lock $(MAKE) --no-print-directory d0-floorplan
 f0_PIN_STEP = $(e0_PIN_STEP)
 
 # The Makefile sets RTL after this file is read. A revision that adds a
