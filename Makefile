@@ -14,6 +14,7 @@ include tools/tools.mk
 -include checks/checks.mk
 -include flow/eco.mk
 -include flow/revisions.mk
+-include flow/eco_f1.mk
 -include flow/records.mk
 
 # -----------------------------------------------------------------------------
