@@ -2235,3 +2235,200 @@ Its high halves' gates ran in 24.3% of cycles and its low halves' in 10.1%
 (``runs/layout_f0.rst``). The address compare in the enable left the gates
 57.8 ps at SS. The chain order of section 17.6.5 brought the hold buffers
 below D0's 463.
+
+18 Release F1
+=============
+
+Release F1 is F0 with one change in metal only: the ``tlast`` beat of a
+packet carries a tile error mark, so that the gather engine can drop a
+packet whose records rest on a read that failed its parity check. F0's
+sticky flag (section 17.3) tells software of an error only over the 100 MHz
+ring, long after the tile's records have left. F1 keeps F0's function,
+ports, registers, clock, placement, clock tree and every layer below M1,
+and it reads ``8'hF1`` in ``ID`` 7:0. It is made from F0's spare cells as B1
+was made from A0's (section 13), and it is held to F0's limits, power
+included (at most 74.1 mW on the workload test at SS and 833 ps).
+
+18.1 Tile Error Mark
+--------------------
+
+Bit 31 of the low slot of a packet's ``tlast`` beat is the mark. It is 1
+when a parity error was detected in a read whose data the tile's records
+depend on: the sort's reads of the tile, the probe generator's centre reads
+and the search steps of the tile's search. Every other beat has bit 31 at 0,
+the reserved bits 30:27 and 63:32 stay 0, and the null beat of an empty tile
+stays all zero. The sticky flag of ``STATUS`` bit 2 behaves as in F0.
+
+A packet whose tile had such an error is always marked. A packet may also be
+marked for an error in a read of the other tile in flight, in the cases of
+section 18.3. No packet is marked in a run without a fault.
+
+18.2 Mark State
+---------------
+
+The block reports a detected error as ``parity_event``, the OR of the four
+bank slices' registered checks (section 17.3), which does not say which set
+was read. The searched set and the two sort sets are all read while a tile
+is searched and the next is sorted, so the mark is kept as two windows that
+the rotations of section 4 bound. The registers are given in the following
+table.
+
+.. table:: Mark registers
+
+   ========================  ==============  ===========================================
+   Register                  Unit            Holds
+   ========================  ==============  ===========================================
+   ``sort_error_q``          search_retire   An error since the last rotation
+   ``tile_error_q``          search_retire   An error since the rotation before the
+                                             searched tile's sort began
+   ``out_mark_q``            map_writer      The mark of the beat in the output register
+   ========================  ==============  ===========================================
+
+At each ``clk`` edge, with ``rst`` the core reset, ``e`` the parity event and
+``rotate`` the rotation strobe:
+
+::
+
+   sort_error_q <= !rst & (e | (sort_error_q & !rotate))
+   tile_error_q <= !rst & (e | (rotate ? sort_error_q : tile_error_q))
+
+So ``tile_error_q`` of tile N covers every error from the rotation that
+started tile N's load to the cycle in which the tile's end token leaves the
+retire stage. Tile N is loaded and sorted between rotation N-1 and rotation
+N and searched after rotation N, so this window holds every read of the
+tile.
+
+The end token carries the mark through the 16-record buffer of section 5.8,
+in bit 0 of its offset field, which no field of the token uses. The retire
+stage drives that bit from ``tile_error_q`` while ``end_q`` is 1. When the
+map writer loads a beat into its output register, ``out_mark_q`` takes the
+buffer head's end flag ANDed with that bit, and bit 31 of the beat is
+``out_mark_q`` ANDed with ``out_keep_q``. A tile's mark therefore never
+mixes with another's, even when several end tokens wait in the buffer
+behind a low ``m_map_tready``, and the null beat, whose ``tkeep`` is 0,
+keeps bit 31 at 0. Bit 31 is also driven while ``m_map_tvalid`` is 0, as the
+record bits are, and means nothing then.
+
+18.3 Marks From the Other Tile
+------------------------------
+
+The parity event of a read of the other tile in flight falls in one of the
+two windows in the cases given in the following table. Each is a case in
+which the spare cells cannot tell the two tiles apart, since telling them
+apart needs the set of each failing read, which F0 folds into one event in
+each bank slice.
+
+.. table:: Marks for the other tile's reads
+
+   ===  ===========================================  ==========================================
+   No.  Error detected in                            Packets marked
+   ===  ===========================================  ==========================================
+   1    A read of tile N-1's search after rotation   N-1 and N, since the error falls in
+        N-1 (N is loaded and sorted meanwhile)       ``sort_error_q`` of tile N's window
+   2    A read of tile N+1's sort before tile N's    N and N+1, since it falls in both
+        end token leaves the retire stage            windows
+   3    The cycle of rotation N                      N and N+1, since both registers take
+                                                     the event in that cycle
+   ===  ===========================================  ==========================================
+
+An error in the reads of tile N+1's sort after tile N's end token has left
+marks N+1 alone.
+
+18.4 Last Check Before the End Token
+------------------------------------
+
+A tile's mark is taken when its end token leaves the retire stage, which is
+before its ``tlast`` beat is loaded into the output register. Every check of
+the tile's reads is complete by then. A search read granted in cycle c is
+checked in cycle c+1, its register reports the event in cycle c+2, and
+``tile_error_q`` holds it from cycle c+3. The last read of a tile is a
+context's last step. Its word is compared in cycle c+1, the context is done
+in cycle c+2 and free in cycle c+3, the drained flag is set in cycle c+4,
+and ``end_q`` rises in cycle c+5 at the earliest, two cycles after the
+event is held. A read granted for a word that a context took from the bus in
+the same cycle comes one cycle before that context's last compare, so it
+leaves one cycle of margin. The sort's reads of the tile end before the
+tile is ready, which is before rotation N. F1's fault bench asserts, in
+every run, that no SRAM of the searched set is read from two cycles before
+an end token enters the buffer until the next rotation.
+
+18.5 Cases at the Edges
+-----------------------
+
+The cases at the edges are settled as given in the following table.
+
+.. table:: Edge cases of the mark
+
+   ============================================  ==============================================
+   Case                                          Outcome
+   ============================================  ==============================================
+   Error in the cycle of the rotation            Marks both tiles (section 18.3, case 3)
+   Error in the tile's last read                 Marks the tile, with the margin of section 18.4
+   Error while ``m_map_tready`` is low           Marks as at any other time, since the mark
+                                                 rides with the end token in the buffer
+   End token waiting for buffer space            ``tile_error_q`` is read when the token enters,
+                                                 so an error until then marks the tile
+   Error in the cycle in which a core reset      Dropped with the rest of the core state, as
+   ends                                          by the flag. The checks' registers are reset
+                                                 too, so no event comes in the first two
+                                                 cycles after the reset
+   Core reset in mid-packet                      The packet is cut as in F0 (interface,
+                                                 section 6.1), and the three registers are 0
+   Ring reset                                    No effect on the mark
+   Parity flag clear command                     No effect on the mark
+   ============================================  ==============================================
+
+18.6 ECO
+--------
+
+F1's RTL change is the patch ``eco/f1_rtl.patch`` on F0's sources, to
+``search_retire``, ``map_writer``, ``ring_node`` (revision tie 0 high) and
+``kmb`` (the parity event to the retire stage). The ECO stage
+(``flow/eco_f1.tcl``) edits a copy of F0's routed database. It finds each
+change site by its registers' names and the logic around them, takes each
+spare from the group nearest the point that it serves, routes the changed
+nets again and records the spares used with their distances. F0's flops
+give only QN, so the gates work on complements, and the planned cells are
+given in the following table.
+
+.. table:: Planned F1 cells
+
+   ==================================  ===================================================  =====
+   Change                              Cells                                                Count
+   ==================================  ===================================================  =====
+   ``sort_error_q``                    Spare flop, OAI21 (event or held and no rotation),   3
+                                       AND2 (core reset)
+   ``tile_error_q``                    Spare flop, AO22 (rotation select on the QNs),       4
+                                       NAND2 (event), AND2 (core reset)
+   End token's bit                     Inverter (``tile_error_q``), AO22 (``end_q``         2
+                                       select)
+   ``out_mark_q``                      Spare flop, inverter, AND2 (head end and bit),       4
+                                       AO22 (load select)
+   Bit 31                              NOR2 of ``out_mark_q`` and ``out_keep_q``            1
+                                       complements, into the port's buffer
+   Long routes                         Buffers or inverters, as the distances need          2 to 6
+   Revision                            Loads of tie 0 moved to a high tie                   0
+   Total, of the 29 allowed                                                                 16 to 20
+   ==================================  ===================================================  =====
+
+The placement, clock tree and every layer below M1 stay as in F0. Sign-off
+holds F1 to F0's final DEF with no cell added, removed, moved or resized,
+and the project's XOR of the layers below M1 against F0's GDS must be empty.
+
+18.7 Tests and Proofs
+---------------------
+
+The locked testbench with ``eco/f1_tb.patch``, which sets only ``8'hF1``,
+must pass on F1's RTL and in sign-off. F1's fault bench (``eco/``), listed
+as an extra bench of F1's sign-off, flips stored bits in the key part, the
+row and valid part and a parity bit, in both halves, in a searched set (a
+search step and a centre read) and in a sort set, in mid-traffic and under
+``m_map_tready`` back-pressure, and in a tile's last read. It also resets
+the core in mid-packet and checks the first packet after it. It checks
+every packet against sections 18.1 and 18.3, the flag as F0's fault bench
+does, and that no packet is marked in fault-free runs. It must fail on bad
+copies of F1's RTL: a mark that misses the last read, a mark on the wrong
+packet and a mark that a core reset does not clear. F0's proofs of the bank
+arbiter, the SRAM enables, the parity flag and the SRAM clock wiring run on
+F1's sources with their failing inputs, and sign-off's equivalence check
+holds F1's routed netlist to its RTL.
