@@ -1,0 +1,325 @@
+.. ============================================================================
+.. status.rst  Release status, sources and open items
+.. ============================================================================
+
+======================================================
+Vinaros-KMB Kernel-Map Builder: Status and Open Items
+======================================================
+
+1 Release 1.4
+=============
+
+Release 1.4 is signed off. ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
+ran from a clean checkout of commit b07e342 with an empty build folder in
+5,539 s. It rebuilt A0, built B1 from A0's routed database by the ECO stage,
+built C0, D0, E0 and F0, and ran ``signoff run --release`` on
+``signoff/kmb.toml``, ``kmb_b1.toml`` and ``kmb_c0.toml`` to ``kmb_f0.toml``
+(``runs/release_1_4.rst``). Its results are given in the following table.
+
+.. table:: Release 1.4 run
+
+   ===============================================  ==================================
+   Check                                            Result
+   ===============================================  ==================================
+   Sign-off of the six revisions                    ``SIGNOFF PASS`` on all six
+   Project checks                                   Every check passed on all six
+   Failing inputs of the checks                     Each of the 50 failed
+   Hand-off views                                   All six read back
+   XOR of the layers below M1, A0 against B1        Empty
+   Files judged by sign-off, after the checks       All 36 unchanged
+   Stages of the run                                Each of the 47 ran once
+   ===============================================  ==================================
+
+The final DEFs of A0 to E0 equal those of release 1.3, and F0's equals that
+of its recorded sign-off run (``runs/layout_f0.rst``, run 4). F0 meets its
+power target, 70.76 mW in the release run (71.02 mW in its record run)
+against at most 74.1 mW, at 833 ps in D0's die and pins. F0's frozen check
+compares with D0's final DEF with D0's SRAMs and nets left out
+(``flow/boundary_def.py``), since F0's views do not hold D0's SRAM. The
+outline, pins and pin order that it judges are D0's.
+
+Later commits added the SRAM clock wiring check to ``make proofs`` (with the
+swap command that ``make sram-gate-swap-fails`` shares, and ``yosys`` among
+the commands that CI looks for) and changed documents and run records.
+``make signoff`` runs none of them.
+
+2 Revisions and Sources
+=======================
+
+Release A0 is the database that masks go out from, and release B1 is its
+metal-only respin with two fixes made from spare cells. C0 to F0 are new
+tapeouts on all layers, timed at 833 ps (1.2 GHz). The sources, layout and
+power of each revision are given in the following table.
+
+.. list-table:: Revisions
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Revision
+     - Sources
+     - Layout and power
+   * - A0
+     - The RTL of commit 5a77037. The RTL was frozen at 1a2ffdb and changed
+       once after the A0 closure review (the status snapshot under a core
+       reset and the overflow flag's tie, review rows A0C-1 to A0C-6).
+     - The released database.
+   * - B1
+     - A0 with the two patches of ``eco/``. A hit needs the entry's valid
+       flag, and a sticky overflow flag reads in ``STATUS`` bit 1.
+     - A0's database. It uses eight spare cells and changes no cell, place
+       or layer below M1.
+   * - C0
+     - B1's RTL with ``c0/rtl.patch``, which removes the tie that B1 keeps
+       unloaded and sets the revision ties to ``8'hC0``.
+     - B1's function at 833 ps in A0's die, with A0's pins, laid out with
+       its own settings (``flow/settings_c0.tcl``).
+   * - D0
+     - C0's RTL with ``d0/rtl.patch``, which sets the revision ties to
+       ``8'hD0``.
+     - C0's function at 833 ps in a die 15% smaller, 184.68 x 123.12 um,
+       with A0's pins in A0's order along each edge, in the floorplan of the
+       specification, section 9.6 (``flow/settings_d0.tcl``). It draws
+       92.70 mW on the workload test at SS.
+   * - E0
+     - D0's RTL with ``e0/rtl.patch``, which clocks each SRAM through a clock
+       gate of its own, open in cycles where its set may be read or written,
+       and sets the revision ties to ``8'hE0`` (specification, section 16).
+     - D0's die and pins. Its first layout met the power goal of at most
+       74.1 mW with 65.96 mW, against D0's 92.70 mW, and passed sign-off
+       (``runs/layout_e0.rst``).
+   * - F0
+     - E0's RTL with ``f0/rtl.patch``, which stores each entry with a parity
+       bit over its key and one over its row and valid flag in two
+       ``fakeram7_256x34`` SRAMs a bank word (24 in all), clocks each half
+       through a gate of its own, sets a sticky parity flag in ``STATUS``
+       bit 2, and sets the revision ties to ``8'hF0`` (specification,
+       section 17).
+     - D0's die and pins, in the floorplan of the specification, section
+       17.6 (``flow/settings_f0.tcl``). It draws 71.02 mW.
+
+The timing repair of the flow met every path class of C0 and D0 at 833 ps,
+so neither has a change of the microarchitecture (``runs/layout_c0.rst``,
+``runs/layout_d0.rst``). F0's floorplan holds two rows of six low and high
+pairs, one pair a pin channel, with the south row upside down so that the
+read data of both rows face the band.
+
+The folders of the repository are given in the following table.
+
+.. table:: Folders
+
+   ============================  ========================================================================
+   Folder                        Contents
+   ============================  ========================================================================
+   ``rtl/``                      SystemVerilog of the block, one module a file
+   ``model/``                    Reference model, with the release switch, and the bank-occupancy
+                                 estimate
+   ``tb/``, ``tests/cases/``     Self-checking testbench, its directed inputs and three proofs
+   ``eco/``                      The RTL and testbench changes of release B1 as patches, and B1's design
+                                 description
+   ``c0/`` to ``f0/``            The RTL and testbench changes of revisions C0 (over B1), D0 (over C0),
+                                 E0 (over D0) and F0 (over E0) as patches, their design descriptions,
+                                 E0's and F0's proofs of their SRAM clock enables, F0's parity flag
+                                 proof, empty SRAM models of E0 and F0 for the proofs and the wiring
+                                 check, and F0's fault bench with its SRAM model
+   ``constraints/``              Constraints by mode (``func.sdc``, ``shift.sdc``, and those of C0 to F0)
+   ``flow/``                     Floorplan, power grid, placement, clock tree, routing, ECO and hand-off
+                                 scripts
+   ``checks/``                   The project's own checks of the layout, scan, reset, base layers, views
+                                 and SRAM clock gate wiring
+   ``signoff/``                  Sign-off configurations of A0, B1 and C0 to F0 and the locked limits
+   ``tools/``                    Everything that names the design tools
+   ``doc/``                      Specification, interface, review and integration notes, and this
+                                 document
+   ``runs/``                     Run records, the run table and layout pictures
+   ============================  ========================================================================
+
+3 Power of E0 and F0
+====================
+
+E0's saving rests on the SRAM's typical-only view, which charges 1.345 pJ on
+every edge of its clock pin whatever ``ce_in`` is. A memory whose clock
+energy followed ``ce_in`` would show almost no saving from these gates. With
+such a memory D0 itself would draw about 64.1 mW (specification, section
+16.2). F0's power rests on the same view in the same way. Its 24 SRAMs count
+43.2 mW fixed (1.8 mW each), and its gates, open only for the half that is
+read or written, keep the clock pins' share near E0's.
+
+4 Continuous Integration
+========================
+
+The steps of ``make ci`` run side by side in five lanes, each in its own
+folder, which take 4, 4, 4, 2 and 1 fifteenths of the cores that ``nproc``
+counts when CI starts, at least one each, with no more lanes at once than
+cores. ``make ci`` sets each step's thread count from its lane. The clean
+clones that were timed are given in the following table.
+
+.. table:: CI on clean clones, 15 cores
+
+   ========  ======  =====  ===================================  ======================
+   Commit    Steps   Time   With                                 Record
+   ========  ======  =====  ===================================  ======================
+   87e4413   32      593 s  E0's steps                           ``runs/ci_e0.rst``
+   e93928f   39      829 s  F0's steps                           ``runs/ci_f0.rst``
+   65f0aa6   39      992 s  The proof of mutant 96               ``runs/ci_f0.rst``
+   41a3243   39      861 s  The SRAM clock wiring check          ``runs/ci_f0.rst``
+   ========  ======  =====  ===================================  ======================
+
+5 Open Items
+============
+
+Every revision passed sign-off with the items below. Each is given with its
+reason and the record or proof that bears on it.
+
+5.1 Surviving Mutants
+---------------------
+
+The mutants that survive sign-off's bench are given in the following table.
+Sign-off's mutant figure does not count the proofs.
+
+.. list-table:: Mutants that survive sign-off's bench
+   :header-rows: 1
+   :widths: 12 10 28 24 26
+
+   * - Mutant
+     - Revisions
+     - Change
+     - Why the bench cannot see it
+     - Proof or record
+   * - 6 (24 in E0, 26 in F0)
+     - All
+     - A bit of a bank arbiter's round-robin mask after reset
+     - Record order is free at the ports.
+     - The proof of the bank arbiter catches it (``make proofs``,
+       ``runs/bench_a0.rst``, section 4.5).
+   * - 107
+     - A0 to E0
+     - The voxel input's ``out_free`` changed while ``load_ready`` is 0
+     - It is proved unable to act.
+     - ``tb/vox_in_proof.sby`` (``runs/bench_a0.rst``, section 4.4).
+   * - 5
+     - E0
+     - An idle SRAM is clocked in extra cycles
+     - It changes power and no port.
+     - It fails the proof of the SRAM clock enables (``make proofs``,
+       ``runs/layout_e0.rst``, section 5).
+   * - 96, control
+     - F0
+     - Bank 1's word-on-the-bus term of the arbiter's eligibility held at 1,
+       which grants a word already on the bus again
+     - It only costs reads. The arbiter proof checks that term on bank 2's
+       copy only.
+     - Rule (b) of F0's SRAM enable proof fails on a copy of F0 with mutant
+       96's change in bank 1 alone, since that bank's gate then runs for a
+       request that no rule needs (``make proof-sram-gate-f0-mutant-fails``,
+       in ``make proofs``, ``runs/layout_f0.rst``, section 7).
+
+In F0 sign-off's mutants leave mutants 26 and 96 alive on the locked bench.
+The fault bench kills every mutant drawn in the parity logic.
+
+5.2 Rules Left to Proofs
+------------------------
+
+Two rules of the flags cannot be timed from the ports, and rest on a proof,
+as given in the following table.
+
+.. list-table:: Rules that rest on a proof
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Revision
+     - Rule
+     - Proof
+   * - B1
+     - The set and clear of the overflow flag in one cycle. It cannot be
+       seen at the ports.
+     - ``make proof-b1-flag`` (``tb/overflow_flag_proof.sby``,
+       ``runs/bench_b1.rst``, section 4), in ``make proofs``.
+   * - F0
+     - A parity error in the same cycle as a clear from the ports. The
+       fault bench cannot time it.
+     - ``make proof-parity-flag`` (specification, section 17.5), in
+       ``make proofs``.
+
+5.3 Equivalence of B1's Routed Netlist
+--------------------------------------
+
+The project's equivalence tool gives no answer on B1's routed netlist,
+which the sign-off command's equivalence and RTL checks prove
+(``runs/eco_b1.rst``). The project's tool runs on the placed netlists only.
+
+5.4 Hold Margin at FF
+---------------------
+
+The hold margins at FF are given in the following table. D0's and F0's are
+on a scan input's path.
+
+.. table:: Hold margin at FF
+
+   ========  ========  ===============================
+   Revision  Margin    Record
+   ========  ========  ===============================
+   A0        14.1 ps   ``runs/release_1_1.rst``
+   B1        14.1 ps   ``runs/release_1_1.rst``
+   C0        14.8 ps   ``runs/layout_c0.rst``, run 5
+   D0        7.9 ps    ``runs/layout_d0.rst``, run 2
+   E0        13.5 ps   ``runs/layout_e0.rst``, run 1
+   F0        12.5 ps   ``runs/layout_f0.rst``, run 4
+   ========  ========  ===============================
+
+5.5 SRAM Clock Gate Wiring
+--------------------------
+
+The wiring of each enable to its gate in ``kmb`` is checked on the RTL
+elaborated flat, for every SRAM of E0 and F0 (``make sram-clock-wiring-e0``,
+``make sram-clock-wiring-f0``, ``checks/sram_clock_wiring.py``). Each SRAM's
+clock pin must be driven by one gate of its own on ``clk`` and ``scan_en``,
+enabled by the OR of its bank slice's enable for its set and half and the
+core reset, and its ``ce_in`` must be its bank's chip enable for it. The
+check reads the RTL only. The synthesized and routed netlists are held to
+the RTL by sign-off's equivalence check.
+
+The check fails on a copy with two enables swapped
+(``make sram-clock-wiring-e0-fails``, ``make sram-clock-wiring-f0-fails``),
+as does the bench. ``make sram-gate-swap-fails`` and
+``make sram-gate-swap-f0-fails`` pass only when the bench fails on such a
+copy, which every run did.
+
+5.6 SRAM Gate Duty by Role
+--------------------------
+
+``make sram-gate-duty`` gives each SRAM gate's duty by the role of its set
+from a sign-off run's activity. Sign-off keeps totals only, so the split
+between the load and sort roles and among a bank's three sets is derived,
+as E0's record states (``runs/layout_e0.rst``, section 7).
+
+5.7 Hold Buffers on Scan Links
+------------------------------
+
+Counted ahead of the repair, most of E0's extra hold buffers came from scan
+links between leaves far apart in the clock tree, 406 of E0's 685 endpoints
+against D0's 336 (``make hold-causes``, ``runs/layout_e0.rst``, section 8).
+F0, with its chains in tree order between end flops beside the ports and
+each SRAM gate fed by a buffer of its own, has 400 hold buffers
+(``runs/layout_f0.rst``, section 3).
+
+5.8 Key Bits of the Fault Bench in Sort Reads
+---------------------------------------------
+
+A flipped key bit 4 to 0 in a sort read sends the entry to the wrong bucket
+and then leads the sort to read a word that no entry filled, which a
+four-state simulation shows as unknown. The fault bench therefore flips only
+higher key bits in sort reads (``runs/bench_f0_faults.rst``).
+
+5.9 Wait Behind the Other Half
+------------------------------
+
+In F0 a context whose word is on the bus with the other half waits for its
+next grant, up to 21 cycles in a model run against E0's 12. The arbiter
+proof does not bound this wait (specification, section 17.2).
+
+5.10 Placed Size
+----------------
+
+The placed size is about 40,000 cells against the plan's estimate of about
+50,000. The specification replaces the estimate with the measured size
+(section 2.1).
