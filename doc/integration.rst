@@ -72,9 +72,9 @@ the overflow flag in section 6.3 and the parity flag in section 6.4. B1 uses
 eight spare cells and routes 23 nets again, with no cell added, removed,
 moved or resized, and the XOR of the layers below M1 against A0 is empty
 (``runs/eco_b1.rst``). Software reads the release from the revision field,
-so one gather engine and one driver can serve all six. C0, D0 and E0 behave
-as B1 in every other respect, and F0 as E0 but for the parity flag. Each was
-laid out and signed off at 833 ps on its own (``runs/layout_c0.rst``,
+so one gather engine and one driver can serve all six. C0, D0, E0 and F0
+behave as B1 in every other respect, but for F0's parity flag. Each was laid
+out and signed off at 833 ps on its own (``runs/layout_c0.rst``,
 ``runs/layout_d0.rst``, ``runs/layout_e0.rst`` and ``runs/layout_f0.rst``,
 run 4).
 
@@ -551,12 +551,13 @@ SRAM, power and drop rest on the SRAM's typical-only view and are estimates.
                                                                                                             ``views_b1``
    ============================  =================  ==========================  ==========================  ======================
 
-The planned and measured figures of revisions C0, D0 and E0 are those of
-the specification, sections 14.4, 15.4 and 16.6, from
-``runs/layout_c0.rst``, ``runs/layout_d0.rst`` and ``runs/layout_e0.rst``.
+The planned and measured figures of revisions C0, D0, E0 and F0 are those
+of the specification, sections 14.4, 15.4, 16.6 and 17.7, from
+``runs/layout_c0.rst``, ``runs/layout_d0.rst``, ``runs/layout_e0.rst`` and
+``runs/layout_f0.rst``.
 
-The specification gives no table of F0's figures, so they are set beside its
-goals in the following table. They come from its sign-off run 4 and the
+The specification sets F0's figures beside E0's, and the following table
+sets them beside its goals. They come from its sign-off run 4 and the
 project's checks on it (``runs/layout_f0.rst``), and the fault bench's from
 ``runs/bench_f0_faults.rst``. The goals are those of E0 (specification,
 section 17).

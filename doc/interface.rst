@@ -43,7 +43,7 @@ the last column.
    ==================  =====  =====  ==========  ================================================
    Port                Dir    Width  Clock       Function
    ==================  =====  =====  ==========  ================================================
-   ``clk``             in     1      --          Core clock, 937 ps (833 ps in C0, D0, E0)
+   ``clk``             in     1      --          Core clock, 937 ps (833 ps in C0 to F0)
    ``rst_n``           in     1      async       Core reset, active low
    ``s_vox_tvalid``    in     1      clk         Voxel beat valid
    ``s_vox_tready``    out    1      clk         Voxel beat accepted

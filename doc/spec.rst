@@ -379,9 +379,10 @@ Two crossings join the domains, described in section 6.
 ``clk`` clocks everything except the ring side of ``ring_node``. Clock gates
 stop each group of four contexts, the two histograms, each of the 32 bucket
 registers of the sort, each copy in ``top_levels``, the map buffer and the
-ring registers when they are idle. In revision E0 each SRAM also has a
-gate of its own, open in cycles where its set may be read or written
-(section 16.3). The ``clock_gate`` wrapper takes ``scan_en`` as its test
+ring registers when they are idle. In revisions E0 and F0 each SRAM also
+has a gate of its own, open in cycles where its set may be read or written
+(section 16.3), and in F0 only for the half that is read or written (section
+17.2). The ``clock_gate`` wrapper takes ``scan_en`` as its test
 enable and ORs its domain's reset into the enable, so that every gated
 register sees its synchronous reset.
 
@@ -1560,8 +1561,8 @@ drop are estimates.
    ================================  ======================  ======================
 
 D0's hold slack at FF is on the scan input of chain 6, whose first flop
-stands in the band, 88 um of Manhattan distance from its pin. It is the smallest of the four
-revisions and is listed as a weakness.
+stands in the band, 88 um of Manhattan distance from its pin. It is the
+smallest of revisions A0 to F0 and is listed as a weakness.
 
 16 Revision E0
 ==============
