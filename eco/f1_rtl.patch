@@ -1,12 +1,3 @@
-# =============================================================================
-# f1_rtl.patch  Tile error mark of release F1
-# =============================================================================
-#
-# Applied over revision F0, as specified in the specification's section 18
-# (Release F1). The end token of each tile carries the tile's parity error
-# mark through the record buffer, and the tlast beat shows it in bit 31 of
-# its low slot. Revision 8'hF1.
-
 --- a/rtl/kmb.sv
 +++ b/rtl/kmb.sv
 @@ -381,6 +381,7 @@
@@ -19,38 +10,40 @@
      .ctx_offset     (ctx_offset),
 --- a/rtl/map_writer.sv
 +++ b/rtl/map_writer.sv
-@@ -99,6 +99,7 @@
+@@ -99,6 +99,9 @@
    logic [RECORD_BITS-1:0] out_record_q;
    logic                   out_keep_q;
    logic                   out_last_q;
++  logic                   out_loaded_q;
 +  logic                   out_mark_q;
++  logic                   beat_mark;
    logic                   out_free;
    logic                   transfer;
  
-@@ -114,6 +115,7 @@
-       out_record_q  <= '0;
-       out_keep_q    <= 1'b0;
-       out_last_q    <= 1'b0;
-+      out_mark_q    <= 1'b0;
-     end else begin
-       if (transfer) begin
-         out_valid_q <= 1'b0;
-@@ -125,6 +127,7 @@
-           out_record_q <= held_valid_q ? held_record_q : '0;
-           out_keep_q   <= held_valid_q;
-           out_last_q   <= head_end;
-+          out_mark_q   <= head_end && head_record[0];
-         end
-         held_valid_q  <= ~head_end;
-         held_record_q <= head_record;
-@@ -133,7 +136,9 @@
+@@ -133,7 +136,25 @@
    end
  
    assign m_map_tvalid = out_valid_q;
 -  assign m_map_tdata  = {37'd0, out_record_q};
-+  // Bit 31 marks a packet whose tile had a parity error, on its tlast beat
-+  // only. A null beat stays zero.
-+  assign m_map_tdata  = {32'd0, out_mark_q && out_keep_q, 4'd0, out_record_q};
++  // ---------------------------------------------------------------------------
++  // Tile error mark
++  // ---------------------------------------------------------------------------
++
++  // A tlast beat's load pops its end token into the held record, so in the
++  // cycle after the load the held bit 0 is the tile's mark, which is then
++  // kept until the next load. Bit 31 shows it on the tlast beat of a packet
++  // with a record only, so a null beat stays zero. The kept mark needs no
++  // such test, because it was taken with the same beat in the output
++  // register. The load flag is set in reset as well, which clears the mark
++  // by the second reset edge.
++  assign beat_mark = out_loaded_q ? held_record_q[0] && out_keep_q && out_last_q : out_mark_q;
++
++  always_ff @(posedge clk) begin
++    out_loaded_q <= rst || (pop && (held_valid_q || head_end));
++    out_mark_q   <= beat_mark;
++  end
++
++  assign m_map_tdata  = {32'd0, beat_mark, 4'd0, out_record_q};
    assign m_map_tkeep  = {4'd0, {4{out_keep_q}}};
    assign m_map_tlast  = out_last_q;
  

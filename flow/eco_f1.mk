@@ -72,7 +72,7 @@ f1-eco: $(F1_LAYOUT_DIR)/6_final.gds
 
 $(F1_LAYOUT_DIR)/6_final.inputs: $(f0_LAYOUT_DIR)/6_final.gds $(F1_SYNTH_DIR)/kmb.v FORCE
 	@mkdir -p $(@D)
-	@{ $(call record,input,flow/eco_f1.tcl flow/eco_common.tcl flow/stream_gds.py $(LAYOUT_SCRIPTS) $(F1_SETTINGS) \
+	@{ $(call record,input,flow/eco_f1.tcl flow/eco_begin.tcl flow/eco_finish.tcl flow/stream_gds.py $(LAYOUT_SCRIPTS) $(F1_SETTINGS) \
 	     $(f0_LAYOUT_DIR)/6_final.record $(F1_SYNTH_DIR)/synth.record); \
 	   echo "setting sdc=$(F1_SDC)"; } > $@.$(MAKE_ID)
 	$(update_stamp)
