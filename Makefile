@@ -215,6 +215,13 @@ proofs: proof-vox-in proof-vox-in-fails proof-b1-flag proof-b1-flag-fails proof-
         sram-gate-swap-fails sram-gate-swap-f0-fails sram-clock-wiring-e0 sram-clock-wiring-f0 \
         sram-clock-wiring-e0-fails sram-clock-wiring-f0-fails
 
+# F0's proofs and the SRAM clock wiring check on release F1's sources, each
+# with its failing input
+PROOFS_F1 := proof-bank-arb-f1 proof-sram-gate-f1 proof-sram-gate-f1-fails proof-sram-gate-f1-mutant-fails \
+             proof-parity-flag-f1 proof-parity-flag-f1-fails sram-clock-wiring-f1 sram-clock-wiring-f1-fails
+.PHONY: proofs-f1 $(PROOFS_F1)
+proofs-f1: $(PROOFS_F1)
+
 proof-vox-in: | build-folder
 	@mkdir -p $(PROOF_DIR)
 	cd tb && sby -f vox_in_proof.sby -d $(abspath $(PROOF_DIR))/vox_in
@@ -336,39 +343,51 @@ proof-sram-gate-mutant-fails: e0-sources
 	else grep -m1 "Assert failed.*sram_gate_proof.sv:$$line\." ../sby.log || { echo "rule (b) did not fail"; exit 1; }; \
 	  echo "rule (b) failed on mutant 5, as it must"; fi
 
+# F0's proofs below also run on the sources of release F1, with F0's proof
+# files, because F1's patch changes neither the bank slice nor the parity
+# flag. Each rule copies the sources of the revision that its stem or target
+# names, into a folder of that revision's own.
+f1_SRC := $(F1_SRC)
+
 # F0's bank slice under the arbiter proof. The proof's properties and
 # assumptions are the locked file's, copied unchanged. Only the run-time copy
 # of its script differs, reading F0's SRAM pair and an empty model of the
 # 256x34 SRAM where the locked one reads sram_256x64.sv.
-BANK_ARB_F0 := $(PROOF_DIR)/bank_arb_f0
+BANK_ARB_REV = $(PROOF_DIR)/bank_arb_$*
 
-proof-bank-arb-f0: f0-sources
-	@rm -rf $(BANK_ARB_F0) && mkdir -p $(BANK_ARB_F0)/rtl $(BANK_ARB_F0)/tb
-	@cp $(f0_SRC)/rtl/kmb_pkg.sv $(f0_SRC)/rtl/bank_slice.sv $(f0_SRC)/rtl/sram_pair.sv $(BANK_ARB_F0)/rtl/
-	@cp tb/bank_arb_proof.sv f0/fakeram7_256x34_empty.sv $(BANK_ARB_F0)/tb/
+proof-bank-arb-f0 proof-bank-arb-f1: proof-bank-arb-%: %-sources
+	@rm -rf $(BANK_ARB_REV) && mkdir -p $(BANK_ARB_REV)/rtl $(BANK_ARB_REV)/tb
+	@cp $($*_SRC)/rtl/kmb_pkg.sv $($*_SRC)/rtl/bank_slice.sv $($*_SRC)/rtl/sram_pair.sv $(BANK_ARB_REV)/rtl/
+	@cp tb/bank_arb_proof.sv f0/fakeram7_256x34_empty.sv $(BANK_ARB_REV)/tb/
 	@sed -e 's/ sram_256x64\.sv / sram_pair.sv fakeram7_256x34_empty.sv /' \
 	  -e 's|^\.\./rtl/sram_256x64\.sv$$|../rtl/sram_pair.sv\nfakeram7_256x34_empty.sv|' \
-	  tb/bank_arb_proof.sby > $(BANK_ARB_F0)/tb/bank_arb_proof.sby
-	@test "$$(grep -c 'sram_pair\.sv\|fakeram7_256x34_empty\.sv' $(BANK_ARB_F0)/tb/bank_arb_proof.sby)" = 3 || \
+	  tb/bank_arb_proof.sby > $(BANK_ARB_REV)/tb/bank_arb_proof.sby
+	@test "$$(grep -c 'sram_pair\.sv\|fakeram7_256x34_empty\.sv' $(BANK_ARB_REV)/tb/bank_arb_proof.sby)" = 3 || \
 	  { echo "the SRAM files of the arbiter proof's script were not found"; exit 1; }
 	@diff <(grep -v sram_256x64 tb/bank_arb_proof.sby) \
-	  <(grep -v 'sram_pair\.sv\|fakeram7_256x34_empty\.sv' $(BANK_ARB_F0)/tb/bank_arb_proof.sby)
-	cd $(BANK_ARB_F0)/tb && sby -f bank_arb_proof.sby -d ../prove prove
-	cd $(BANK_ARB_F0)/tb && sby -f bank_arb_proof.sby -d ../cover cover
+	  <(grep -v 'sram_pair\.sv\|fakeram7_256x34_empty\.sv' $(BANK_ARB_REV)/tb/bank_arb_proof.sby)
+	cd $(BANK_ARB_REV)/tb && sby -f bank_arb_proof.sby -d ../prove prove
+	cd $(BANK_ARB_REV)/tb && sby -f bank_arb_proof.sby -d ../cover cover
 
-# F0's parity flag, on a copy of its sources
-PARITY_FLAG := $(PROOF_DIR)/parity_flag
+# F0's parity flag, on a copy of its sources. F0's targets carry no
+# revision in their names, so each target sets its revision and folder.
+proof-parity-flag proof-parity-flag-fails:       PARITY_REV  := f0
+proof-parity-flag proof-parity-flag-fails:       PARITY_FLAG := $(PROOF_DIR)/parity_flag
+proof-parity-flag-f1 proof-parity-flag-f1-fails: PARITY_REV  := f1
+proof-parity-flag-f1 proof-parity-flag-f1-fails: PARITY_FLAG := $(PROOF_DIR)/parity_flag_f1
+proof-parity-flag proof-parity-flag-fails:       f0-sources
+proof-parity-flag-f1 proof-parity-flag-f1-fails: f1-sources
 
-proof-parity-flag: f0-sources
+proof-parity-flag proof-parity-flag-f1:
 	@rm -rf $(PARITY_FLAG) && mkdir -p $(PARITY_FLAG)/tb
-	@cp -r $(f0_SRC)/rtl $(PARITY_FLAG)/
+	@cp -r $($(PARITY_REV)_SRC)/rtl $(PARITY_FLAG)/
 	@cp f0/parity_flag_proof.sv f0/parity_flag_proof.sby $(PARITY_FLAG)/tb/
 	cd $(PARITY_FLAG)/tb && sby -f parity_flag_proof.sby --prefix ../run prove cover
 
 # The proof must fail on a flag whose clear comes before its set.
-proof-parity-flag-fails: f0-sources
+proof-parity-flag-fails proof-parity-flag-f1-fails:
 	@rm -rf $(PARITY_FLAG)_bad && mkdir -p $(PARITY_FLAG)_bad/tb
-	@cp -r $(f0_SRC)/rtl $(PARITY_FLAG)_bad/
+	@cp -r $($(PARITY_REV)_SRC)/rtl $(PARITY_FLAG)_bad/
 	@cp f0/parity_flag_proof.sv f0/parity_flag_proof.sby $(PARITY_FLAG)_bad/tb/
 	@python3 -c 'import re, sys; p = sys.argv[1]; t = open(p).read(); \
 	  new, n = re.subn(r"end else if \(parity_event\) begin(\s+parity_flag_q <= 1.b1;\s+)end else if \(status_clear_q\) begin(\s+parity_flag_q <= 1.b0;)", \
@@ -379,35 +398,35 @@ proof-parity-flag-fails: f0-sources
 	else grep -m1 -E 'Assert failed' ../sby.log || { echo "no assertion failed"; exit 1; }; echo "the proof failed with the clear first, as it must"; fi
 
 # F0's SRAM clock enables, six a bank slice, on a copy of its sources
-SRAM_GATE_F0 := $(PROOF_DIR)/sram_gate_f0
+SRAM_GATE_REV       = $(PROOF_DIR)/sram_gate_$*
 SRAM_GATE_F0_FILES := f0/sram_gate_proof.sv f0/sram_gate_proof.sby f0/fakeram7_256x34_empty.sv
 
-proof-sram-gate-f0: f0-sources
-	@rm -rf $(SRAM_GATE_F0) && mkdir -p $(SRAM_GATE_F0)/tb
-	@cp -r $(f0_SRC)/rtl $(SRAM_GATE_F0)/
-	@cp $(SRAM_GATE_F0_FILES) $(SRAM_GATE_F0)/tb/
-	cd $(SRAM_GATE_F0)/tb && sby -f sram_gate_proof.sby --prefix ../run prove cover
+proof-sram-gate-f0 proof-sram-gate-f1: proof-sram-gate-%: %-sources
+	@rm -rf $(SRAM_GATE_REV) && mkdir -p $(SRAM_GATE_REV)/tb
+	@cp -r $($*_SRC)/rtl $(SRAM_GATE_REV)/
+	@cp $(SRAM_GATE_F0_FILES) $(SRAM_GATE_REV)/tb/
+	cd $(SRAM_GATE_REV)/tb && sby -f sram_gate_proof.sby --prefix ../run prove cover
 
 # Rules (a) and (b) must each fail on a bank slice whose high search half is
 # enabled by the requests for the low half. Each run leaves the other rule
 # out, so that the failure it names is its own rule's.
-proof-sram-gate-f0-fails: f0-sources
-	@rm -rf $(SRAM_GATE_F0)_bad && mkdir -p $(SRAM_GATE_F0)_bad
-	@cp -r $(f0_SRC)/rtl $(SRAM_GATE_F0)_bad/
+proof-sram-gate-f0-fails proof-sram-gate-f1-fails: proof-sram-gate-%-fails: %-sources
+	@rm -rf $(SRAM_GATE_REV)_bad && mkdir -p $(SRAM_GATE_REV)_bad
+	@cp -r $($*_SRC)/rtl $(SRAM_GATE_REV)_bad/
 	@sed -i 's/search_request\[1\] = search_request\[1\] | (eligible\[c\] & req_high\[c\]);/search_request[1] = search_request[1] | (eligible[c] \& !req_high[c]);/' \
-	  $(SRAM_GATE_F0)_bad/rtl/bank_slice.sv
-	@! cmp -s $(f0_SRC)/rtl/bank_slice.sv $(SRAM_GATE_F0)_bad/rtl/bank_slice.sv
+	  $(SRAM_GATE_REV)_bad/rtl/bank_slice.sv
+	@! cmp -s $($*_SRC)/rtl/bank_slice.sv $(SRAM_GATE_REV)_bad/rtl/bank_slice.sv
 	@for rule in a b; do \
 	  if [ $$rule = a ]; then keep='assert (set_active[s][h]);'; drop='assert (!set_active[s][h]);'; \
 	  else keep='assert (!set_active[s][h]);'; drop='assert (set_active[s][h]);'; fi; \
-	  mkdir -p $(SRAM_GATE_F0)_bad/tb_$$rule && cp $(SRAM_GATE_F0_FILES) $(SRAM_GATE_F0)_bad/tb_$$rule/; \
-	  grep -v -F "$$drop" f0/sram_gate_proof.sv > $(SRAM_GATE_F0)_bad/tb_$$rule/sram_gate_proof.sv; \
-	  line=$$(grep -n -F "$$keep" $(SRAM_GATE_F0)_bad/tb_$$rule/sram_gate_proof.sv | cut -d: -f1); \
+	  mkdir -p $(SRAM_GATE_REV)_bad/tb_$$rule && cp $(SRAM_GATE_F0_FILES) $(SRAM_GATE_REV)_bad/tb_$$rule/; \
+	  grep -v -F "$$drop" f0/sram_gate_proof.sv > $(SRAM_GATE_REV)_bad/tb_$$rule/sram_gate_proof.sv; \
+	  line=$$(grep -n -F "$$keep" $(SRAM_GATE_REV)_bad/tb_$$rule/sram_gate_proof.sv | cut -d: -f1); \
 	  test -n "$$line" || { echo "rule ($$rule) not found"; exit 1; }; \
-	  if (cd $(SRAM_GATE_F0)_bad/tb_$$rule && sby -f sram_gate_proof.sby -d ../run_$$rule prove > ../sby_$$rule.log 2>&1); then \
+	  if (cd $(SRAM_GATE_REV)_bad/tb_$$rule && sby -f sram_gate_proof.sby -d ../run_$$rule prove > ../sby_$$rule.log 2>&1); then \
 	    echo "the proof passed on the high enable taken from low requests, where rule ($$rule) must fail"; exit 1; \
 	  fi; \
-	  grep -m1 "Assert failed.*sram_gate_proof.sv:$$line\." $(SRAM_GATE_F0)_bad/sby_$$rule.log || \
+	  grep -m1 "Assert failed.*sram_gate_proof.sv:$$line\." $(SRAM_GATE_REV)_bad/sby_$$rule.log || \
 	    { echo "rule ($$rule) did not fail"; exit 1; }; \
 	  echo "rule ($$rule) failed on the high enable taken from low requests, as it must"; \
 	done
@@ -417,16 +436,16 @@ proof-sram-gate-f0-fails: f0-sources
 # return bus again, and survives the locked bench, where it only costs reads.
 # Rule (b) must fail on a copy of F0 with that change in bank 1 alone, since
 # the searched set's gate then runs for a request that no rule needs.
-proof-sram-gate-f0-mutant-fails: f0-sources
-	@rm -rf $(SRAM_GATE_F0)_mutant && mkdir -p $(SRAM_GATE_F0)_mutant/tb
-	@cp -r $(f0_SRC)/rtl $(SRAM_GATE_F0)_mutant/
-	@cp $(SRAM_GATE_F0_FILES) $(SRAM_GATE_F0)_mutant/tb/
+proof-sram-gate-f0-mutant-fails proof-sram-gate-f1-mutant-fails: proof-sram-gate-%-mutant-fails: %-sources
+	@rm -rf $(SRAM_GATE_REV)_mutant && mkdir -p $(SRAM_GATE_REV)_mutant/tb
+	@cp -r $($*_SRC)/rtl $(SRAM_GATE_REV)_mutant/
+	@cp $(SRAM_GATE_F0_FILES) $(SRAM_GATE_REV)_mutant/tb/
 	@sed -i 's/eligible\[c\] = req_valid\[c\] \&\& !(ret_valid_q \&\& (req_addr\[c\] == ret_addr_q));/eligible[c] = req_valid[c] \&\& ((BANK == 1) || !(ret_valid_q \&\& (req_addr[c] == ret_addr_q)));/' \
-	  $(SRAM_GATE_F0)_mutant/rtl/bank_slice.sv
-	@! cmp -s $(f0_SRC)/rtl/bank_slice.sv $(SRAM_GATE_F0)_mutant/rtl/bank_slice.sv
-	@line=$$(grep -n -F 'assert (!set_active[s][h]);' $(SRAM_GATE_F0)_mutant/tb/sram_gate_proof.sv | cut -d: -f1); \
+	  $(SRAM_GATE_REV)_mutant/rtl/bank_slice.sv
+	@! cmp -s $($*_SRC)/rtl/bank_slice.sv $(SRAM_GATE_REV)_mutant/rtl/bank_slice.sv
+	@line=$$(grep -n -F 'assert (!set_active[s][h]);' $(SRAM_GATE_REV)_mutant/tb/sram_gate_proof.sv | cut -d: -f1); \
 	test -n "$$line" || { echo "rule (b) not found"; exit 1; }; \
-	cd $(SRAM_GATE_F0)_mutant/tb && if sby -f sram_gate_proof.sby -d ../run prove > ../sby.log 2>&1; then \
+	cd $(SRAM_GATE_REV)_mutant/tb && if sby -f sram_gate_proof.sby -d ../run prove > ../sby.log 2>&1; then \
 	  echo "the proof passed on mutant 96, where it must fail"; exit 1; \
 	else grep -m1 "Assert failed.*sram_gate_proof.sv:$$line\." ../sby.log || { echo "rule (b) did not fail"; exit 1; }; \
 	  echo "rule (b) failed on mutant 96, as it must"; fi
@@ -436,12 +455,15 @@ proof-sram-gate-f0-mutant-fails: f0-sources
 # swapped at the gates. A revision names its gate's enable line and the line
 # that swaps two of them. E0 swaps bank 0's sets 0 and 1. F0's gates are per
 # set and half, and it sets f0_GATE_ENABLE and f0_GATE_SWAP to match its own
-# enable line in kmb.sv.
+# enable line in kmb.sv. F1 keeps F0's line, and only its wiring check below
+# takes the swap.
 SWAP_REV       ?= e0
 e0_GATE_ENABLE := .enable      (set_active[b][s]),
 e0_GATE_SWAP   := .enable      (set_active[b][((b == 0) && (s < 2)) ? 1 - s : s]),
 f0_GATE_ENABLE := .enable      (set_active[b][s][h]),
 f0_GATE_SWAP   := .enable      (set_active[b][((b == 0) && (s < 2)) ? 1 - s : s][h]),
+f1_GATE_ENABLE := $(f0_GATE_ENABLE)
+f1_GATE_SWAP   := $(f0_GATE_SWAP)
 SWAP_DIR        = build/$(SWAP_REV)/swap
 SWAP_ENABLES    = python3 -c 'import sys; path, old, new = sys.argv[1:]; text = open(path).read(); \
                     text.count(old) == 1 or sys.exit("%s has no single line with %s" % (path, old)); \
@@ -470,27 +492,33 @@ sram-gate-swap-fails: $(SWAP_REV)-sources
 sram-gate-swap-f0-fails:
 	@$(MAKE) --no-print-directory sram-gate-swap-fails SWAP_REV=f0
 
-# The same wiring, every SRAM of E0 and F0, read from the RTL elaborated flat
-# (checks/sram_clock_wiring.py): each SRAM on a gate of its own, enabled by
-# its bank slice's enable for its set and half, with its bank's chip enable.
-# It must fail on the copy with two enables swapped at the gates.
+# The same wiring, every SRAM of E0, F0 and F1, read from the RTL elaborated
+# flat (checks/sram_clock_wiring.py): each SRAM on a gate of its own, enabled
+# by its bank slice's enable for its set and half, with its bank's chip
+# enable. It must fail on the copy with two enables swapped at the gates.
+e0_DESIGN        := e0/design_e0.json
+f0_DESIGN        := f0/design_f0.json
+f1_DESIGN        := $(F1_DESIGN)
 e0_WIRING_HALVES := 1
 f0_WIRING_HALVES := 2
+f1_WIRING_HALVES := 2
 e0_SRAM_EMPTY    := e0/fakeram_256x64_empty.sv
 f0_SRAM_EMPTY    := f0/fakeram7_256x34_empty.sv
+f1_SRAM_EMPTY    := $(f0_SRAM_EMPTY)
 WIRING_RUN        = python3 checks/sram_clock_wiring.py --primitives $(CELL_MODEL_DIR)/primitives.v \
                     --cells $(CELL_MODEL_DIR)/cells_R.v
 
-sram-clock-wiring-e0 sram-clock-wiring-f0: sram-clock-wiring-%: %-sources $(CELL_MODELS)
-	$(WIRING_RUN) --design $*/design_$*.json --sram-model $($*_SRAM_EMPTY) \
+sram-clock-wiring-e0 sram-clock-wiring-f0 sram-clock-wiring-f1: sram-clock-wiring-%: %-sources $(CELL_MODELS)
+	$(WIRING_RUN) --design $($*_DESIGN) --sram-model $($*_SRAM_EMPTY) \
 	  --halves $($*_WIRING_HALVES) --work build/$*/wiring
 
-sram-clock-wiring-e0-fails sram-clock-wiring-f0-fails: sram-clock-wiring-%-fails: %-sources $(CELL_MODELS)
+sram-clock-wiring-e0-fails sram-clock-wiring-f0-fails sram-clock-wiring-f1-fails: sram-clock-wiring-%-fails: \
+    %-sources $(CELL_MODELS)
 	@rm -rf build/$*/wiring_bad && mkdir -p build/$*/wiring_bad/src
 	@cp -r $($*_SRC)/rtl build/$*/wiring_bad/src/
 	@$(SWAP_ENABLES) build/$*/wiring_bad/src/rtl/kmb.sv '$($*_GATE_ENABLE)' '$($*_GATE_SWAP)'
 	@! cmp -s $($*_SRC)/rtl/kmb.sv build/$*/wiring_bad/src/rtl/kmb.sv || { echo "the enables were not swapped"; exit 1; }
-	@sed 's|"build/$*/src/rtl/|"build/$*/wiring_bad/src/rtl/|g' $*/design_$*.json > build/$*/wiring_bad/design.json
+	@sed 's|"build/$*/src/rtl/|"build/$*/wiring_bad/src/rtl/|g' $($*_DESIGN) > build/$*/wiring_bad/design.json
 	@! grep -q '"build/$*/src/rtl/' build/$*/wiring_bad/design.json
 	@if $(WIRING_RUN) --design build/$*/wiring_bad/design.json --sram-model $($*_SRAM_EMPTY) \
 	    --halves $($*_WIRING_HALVES) --work build/$*/wiring_bad/work > build/$*/wiring_bad/check.log 2>&1; then \
