@@ -212,6 +212,7 @@ have the klayout module; with `PYTHON_EXE` unset the XOR fails.
 | `make power-e0-record`, `make power-f0-record` | E0's or F0's power by unit, SRAM, cell class and Vt class from its sign-off folder (`flow/power_by_unit.py`) |
 | `make port-hold` | The worst hold path from the scan inputs at FF on a routed netlist and its parasitics (`flow/port_hold.tcl`) |
 | `make region-report`, `make f0-region-report` | Placed density by floorplan region, repair buffers and the return bus of a layout (`LAYOUT_DIR`, `REGION_STAGE`) |
+| `make f0-mouth-congestion` | F0's gcell edges over capacity at global route, and the nets, tracks and cells of each SRAM channel mouth (`flow/mouth_congestion.tcl`); `-fails` after the name runs it on a missing database or report and on a report with a moved edge, where it must fail |
 | `make handoff` | GDS, LEF, Liberty of both modes at SS, TT and FF, SDC, netlist and SPEF of the six revisions, in `views/` under each layout folder |
 | `make path-stages` | The worst path of each timing class broken into stages (`flow/path_stages.tcl`) |
 | `make ci` | The continuous-integration checks (below) |
