@@ -109,11 +109,11 @@ run again at other targets, as given in the following table.
    ======  ==================  ==========  =======
 
 The count follows no trend with the target, so 62% (A0's target), which
-left one edge, was taken. Run 4's held port buffer changed the repair, and
-its global route left 4 edges, each over by one track with free tracks
-beside it. Its tightest area, at (106.0, 83.2) um, was 109% of what detailed
-routing can fill, on 0.4% of the die. Detailed routing ended with 0
-violations. ``runs/layout_f0_congestion.png`` (``make
+left one edge, was taken. Section 7 gives the cause. Run 4's held port
+buffer changed the repair, and its global route left 4 edges, each over by
+one track with free tracks beside it. Its tightest area, at (106.0, 83.2)
+um, was 109% of what detailed routing can fill, on 0.4% of the die. Detailed
+routing ended with 0 violations. ``runs/layout_f0_congestion.png`` (``make
 f0-congestion-picture``) is OpenROAD's congestion map of the clock-tree
 stage's DEF: the band's centre is the hottest part, as in D0, and the south
 channels are the coolest. The placed and routed layouts are
@@ -347,15 +347,163 @@ flow's estimated parasitics and sign-off's derates, the two cycles had kept
 +27.0 and +33.0 ps and the gates +26.5 ps (run 3), so detailed routing was
 started on that global route.
 
-7 Not Checked
+7 Congestion at the Middle North Mouths
+=======================================
+
+Run 4's global route left three gcell edges over capacity on M3 in north
+channel 4 (bank 1, set 2), 3.2 to 5.5 um above the macros' lower edge, and
+one on M2 in the band, 6.5 um below the macros and 1.4 um west of that
+channel. Their cause is the placement of the bank slices, not the SRAM pins,
+the mouth's width or the power straps. At global route 1,486 of the four
+slices' 2,635 cells stand in channel 4, whose centre (107.45 um) lies over
+the centroid of the contexts' 12,885 cells (107.55, 64.16 um). Each of the
+24 contexts sends its request address and half to the arbiters of all four
+banks (216 signals of the RTL, with a valid for each bank), so the slices
+gather where the requests come from, and their nets to the contexts in the
+band cross the channel's mouth on M3, M5 and M7.
+
+``make f0-mouth-congestion`` runs ``flow/mouth_congestion.tcl`` on run 4's
+``5_1_grt.odb`` and ``5_1_grt_congestion.rpt`` as they stand and writes
+``build/mouths/f0_mouths.txt``. It reads each gcell's tracks and use from the
+database, counts the nets whose route guides cross each edge, finds the
+channels from the SRAM pairs and each mouth's depth from the read data pins
+(17.5 um), and fails unless the edges over capacity in the database are
+exactly those of the report. It runs under the flow's layout command, since
+OpenROAD's own build here refuses the database's schema (0.139 against its
+0.129). It failed on a missing report, a missing database and a report with
+its first edge moved one gcell east (``make f0-mouth-congestion-fails``), and
+on a layout folder without F0's files::
+
+   mouth congestion: FAIL build/none/5_1_grt.odb is missing
+   mouth congestion: FAIL the report lists the horizontal edge of the gcell at (99.75, 72.96) um, which the database holds within capacity
+
+The four edges are given in the following table. Tracks and use are the
+database's, in which the tracks that a blockage or the flow's adjustment
+takes count as used, so the tracks blocked or held back are the use less the
+wires. The report's figures are summed over the layers of the edge's
+direction in adjusted tracks.
+
+.. table:: Edges over capacity at global route, F0 run 4
+
+   ================  =====  ==========  ======  ====  =====  =========  ==============
+   Gcell, lower      Layer  Region      Tracks  Used  Wires  Blocked    Report, used
+   left (um)                                                 or held    over capacity
+   ================  =====  ==========  ======  ====  =====  =========  ==============
+   (99.18, 72.96)    M2     Band        15      16    7      9          21 / 20
+   (104.31, 83.22)   M3     North 4     16      17    9      8          20 / 19
+   (104.31, 83.79)   M3     North 4     16      17    9      8          19 / 19
+   (106.59, 84.93)   M3     North 4     16      17    12     5          28 / 27
+   ================  =====  ==========  ======  ====  =====  =========  ==============
+
+The adjustment holds back 5 of a gcell's 16 M3 tracks. The gcell column at
+104.31 um holds the VSS and VDD M5 straps at 104.62 and 104.81 um, whose via
+stacks to the M2 rails put an M3 pad on every rail and take 3 more M3
+tracks, and the straps themselves take M5 tracks. The router's summed
+capacity there is 19 against 27 at 106.59 um, 3 of the 8 tracks fewer on
+M3 and the rest on M5, so two of the three M3 edges stand in that column.
+
+The busiest gcell boundary within the read data pins of each north mouth is
+given in the following table with the nets across it, the tracks that the
+supply shapes and the adjustment leave free on M3, M5 and M7, and the nets'
+share of those tracks. The nets
+are sorted into the pair's own nets, nets that reach the slices of two or
+more banks, nets of one bank's slice, and the rest. The last column counts
+the pair's signal nets whose route runs a gcell or more inside a macro,
+above the layers that the SRAMs block.
+
+.. table:: Nets across the north mouths at global route, F0 run 4
+
+   =======  =============  =====  ======  =====  ===  ==========  =====  =====  ==========
+   Channel  Pair           Nets   Free    Share  Own  Two or      One    Other  Pair nets
+                                  tracks              more banks  slice         over the
+                                                                                macros
+   =======  =============  =====  ======  =====  ===  ==========  =====  =====  ==========
+   North 1  Bank 0, set 0  110    575     19%    2    0           0      108    119 of 147
+   North 2  Bank 0, set 1  263    577     46%    28   5           41     189    92 of 148
+   North 3  Bank 0, set 2  295    578     51%    22   4           51     218    110 of 147
+   North 4  Bank 1, set 2  493    575     86%    10   212         195    76     116 of 148
+   North 5  Bank 1, set 1  246    567     43%    17   7           30     192    119 of 147
+   North 6  Bank 1, set 0  135    577     23%    11   0           1      123    133 of 147
+   =======  =============  =====  ======  =====  ===  ==========  =====  =====  ==========
+
+Channel 4's 493 nets fill 206 of 232 free tracks on M3, 167 of 196 on M5 and
+120 of 147 on M7, at 3.2 um above the macro edge. The specification's mouth
+table (section 17.6.3) plans about 150 nets across a north mouth, 26% of its
+tracks, nearly all of them the pair's own. In run 4 only 10 of the 148 signal
+nets of channel 4's pair cross that boundary inside the channel, and 116 of
+them run over the macros, while 407 of the 493 nets belong to the slices.
+The south mouths carry 98 to 221 nets on 284 to 303 free tracks (34% to
+73%), at most 7 of them to two or more banks. Every north mouth loses the
+same tracks to the supply shapes, 16 of 348 on M3 (the M5 straps' via pads),
+16 of 261 on M5 and 20 to 33 of 196 on M7, so the straps set which gcell
+column of channel 4 went over but not that it did.
+
+The specification expects each slice in the band in the middle of its three
+channels' mouths (section 17.6.4). The slice cells of run 4 stand as given
+in the following table.
+
+.. table:: Bank slice cells by region at global route, F0 run 4
+
+   ====  =====  ====  =======  =========================================
+   Bank  Cells  Band  North 4  Elsewhere
+   ====  =====  ====  =======  =========================================
+   0     672    47    376      249 in north 1 to 3 and south 3
+   1     674    61    482      131 in north 3, 5 and 6
+   2     637    65    355      217 in south 1 to 4
+   3     652    144   273      235 in south 3 to 6
+   All   2,635  317   1,486    832
+   ====  =====  ====  =======  =========================================
+
+Banks 2 and 3 keep their SRAMs in the south row, whose mouths lie 36.9 um
+below channel 4's. Channel 4 holds 256.2 um2 of cells (48.6% of its
+527 um2), of which 174.8 um2 are slice cells, 39.7 um2 repair buffers and
+logic, 26.2 um2 logic of ``kmb`` itself, 2.6 um2 clock tree and gates and
+4.1 um2 spares. Channel 3 beside it holds 168.9 um2 of contexts and carries
+295 nets. In the congestion map of section 2, channel 4 is the one north
+channel that is hot from its mouth to above the middle of its macros. The
+mouth of channel 4 runs at 86% of its tracks as a whole, so whether an edge
+goes over turns on where the placer lays the stacked slices, within a few
+gcells, against the strap column at 104.6 um. That would explain a count
+that follows no trend with the target (section 2). The databases of the
+other targets were not kept to show it, but run 2's 15 edges stood at the
+same mouths.
+
+A full-layer revision would keep the slices out of the middle channels. A
+placement region for each bank's slice in the band, or a blockage over the
+middle channels that leaves rows for the pair's gates, hold buffers and
+spares, would take most of the 407 slice nets out of channel 4's mouth. It
+would then carry the 76 other nets and at most the pair's 148, an estimated
+86 to 224, no more than channels 2, 3 and 5 carry (246 to 295). The
+174.8 um2 of slice cells and the 33.1 um2 of other logic in channel 4 would
+add about 6 points to the band's two centre columns (1,685 um2 each, with
+all four columns at 55.8% to 58.2% at placement), under the limit of 75%.
+The requests would then run along the band on M2, M4 and M6, which span its
+width, and not up through one 12.54 um mouth. The arbiters would stand
+farther from the contexts' centroid, which moves wire from the slice's
+address path to the request path of cycle 2 (+41.7 ps), so that path must be
+timed again. The other changes serve less. Widening channel 4 treats the
+symptom, as its 493 nets at 75% of the tracks need about 82 more free
+tracks, 1.7 um at about 49 free tracks a micron on M3, M5 and M7, which
+channels 1 and 6 (110 and 135 nets) could give. Moving the M5 straps or
+changing their pitch moves the hot column but not the share that they take
+in every mouth (5% of M3, 6% of M5 and 10% to 17% of M7), though the
+specification's mouth table should also count the 16 M3 tracks of their
+via pads. The pairs' pins need no change, since their nets leave over the
+macros, and padding the slice cells would spread them further into the
+channel without taking any net out of its mouth.
+
+8 Not Checked
 =============
 
 The SRAM's view is typical only, so the power, the drop and every path
 through an SRAM are estimates, and the power rests on that view's clock pin
 energy. The DRC deck ran on 50 of the die's 247 windows, and LVS traces metal
 to the pins with the SRAMs as black boxes. Global route left 4 gcell edges
-over their adjusted capacity in the signed-off run, none short of tracks. The
-gate scheme and placement target were chosen on trial runs of one placement
+over their adjusted capacity in the signed-off run, none short of tracks,
+from the bank slices in north channel 4 (section 7). That cause was measured
+on run 4 alone, and the layout with the slices held in the band, its nets
+across channel 4's mouth and its cycle 2 timing were not run. The gate
+scheme and placement target were chosen on trial runs of one placement
 each. The project's equivalence check ran on the placed netlist only; the
 sign-off command's equiv and rtl checks passed on the routed one. Two mutants
 survived sign-off's bench: 26, the bank arbiter's round-robin mask after
