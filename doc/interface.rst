@@ -27,7 +27,9 @@ where idle, in D0's die and pins. Its ports and registers behave as D0's,
 and only its revision field and its power differ. Revision F0 is E0 with
 parity on every stored entry, in D0's die and pins. It adds the ``parity``
 bit of ``STATUS`` (section 6.4) and differs from E0 in nothing else that is
-seen at the ports but its revision field.
+seen at the ports but its revision field. Release F1 is F0 respun in metal
+only. It adds the tile error mark, bit 31 of a packet's ``tlast`` beat
+(section 6.5), and differs from F0 in nothing else but its revision field.
 The ports' external delays are absolute figures, the same for every release
 (integration notes, section 6).
 
@@ -142,7 +144,9 @@ table.
    4:0    ``offset``   Offset index, 0 to 26
    15:5   ``in_row``   Row of the input (neighbour) voxel
    26:16  ``out_row``  Row of the output (centre) voxel
-   31:27  --           0
+   30:27  --           0
+   31     ``mark``     F1: the tile error mark on the ``tlast`` beat
+                       (section 6.5), else 0. Others: 0
    63:32  --           0
    =====  ===========  ===============================================
 
@@ -290,6 +294,7 @@ The revision field of each revision is given in the following table.
    D0        ``8'hD0``
    E0        ``8'hE0``
    F0        ``8'hF0``
+   F1        ``8'hF1``
    ========  ============
 
 The ``STATUS`` bits are given in the following table.
@@ -301,7 +306,8 @@ The ``STATUS`` bits are given in the following table.
    =====  ============  ==================================================
    0      ``busy``      A tile is being loaded, sorted or searched
    1      ``overflow``  B1: the sticky overflow flag (section 6.3). A0: 0
-   2      ``parity``    F0: the sticky parity flag (section 6.4). Others: 0
+   2      ``parity``    F0 and F1: the sticky parity flag (section 6.4).
+                        Others: 0
    31:3   --            0
    =====  ============  ==================================================
 
@@ -342,7 +348,8 @@ rises. Both are register outputs, so a handshake at that first edge is
 dropped together with the voxelizer's and the gather engine's state, which
 the same reset clears. It drops the tile being loaded,
 sorted or searched, the records not yet sent, ``TILES`` and ``RECORDS``, and
-in B1 it clears the overflow flag (in F0 also the parity flag). It
+in B1 it clears the overflow flag (in F0 and F1 also the parity flag, and in
+F1 the tile error mark). It
 leaves the ring registers (``SCRATCH``) and the ring's traffic untouched. In
 the first cycle in which ``s_vox_tready`` is 1 again, a beat is accepted as the
 start of a new tile.
@@ -421,7 +428,7 @@ those of the table "End of RESET answers" in section 6.2.
 6.4 Parity Flag
 ---------------
 
-In F0 every entry is stored with two parity bits, and every read of stored
+In F0 and F1 every entry is stored with two parity bits, and every read of stored
 entries whose data the block uses is checked (specification, section 17.1).
 A detected error sets a sticky parity flag in the core domain, read as
 ``STATUS`` bit 2. The flag's next state at each ``clk`` edge is given in the
@@ -462,6 +469,31 @@ section 4. The flag promises the following:
 
 Software should drop the records of the tiles in flight when it sees the
 flag, clear it, and take the next tile boundary as the restart point.
+
+6.5 Tile Error Mark
+-------------------
+
+In F1 bit 31 of the low slot of a packet's ``tlast`` beat is 1 when a parity
+error was detected in a read whose data the tile's records depend on: the
+sort's reads of the tile, the centre reads and the search steps of its
+search (specification, section 18). Every other beat has bit 31 at 0, bits
+30:27 and 63:32 stay 0, and the null beat of an empty tile stays all zero,
+so an empty tile is never marked. The mark promises the following:
+
+* A packet whose tile had a detected error is marked. An error is detected
+  as for the parity flag of section 6.4.
+* A packet may also be marked for an error in a read of the tile in flight
+  beside it: the search of the tile before it, which runs while this tile
+  is loaded and sorted, and the sort of the tile after it, up to the end of
+  this tile's search. An error detected in the cycle of the rotation
+  between two tiles marks both.
+* No packet is marked while every entry read matches its parity.
+
+The parity flag of ``STATUS`` bit 2 behaves as in F0. A core reset clears
+the mark's state with the rest of the core, and a packet cut by it carries
+no mark. A ring reset and the clear command leave the mark alone. The gather
+engine may drop a marked packet as a whole, since it takes a packet as a
+set, and software may still read the flag to count errors.
 
 7 Throughput
 ============

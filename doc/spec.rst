@@ -2282,7 +2282,9 @@ table.
    ``sort_error_q``          search_retire   An error since the last rotation
    ``tile_error_q``          search_retire   An error since the rotation before the
                                              searched tile's sort began
-   ``out_mark_q``            map_writer      The mark of the beat in the output register
+   ``out_loaded_q``          map_writer      A beat was loaded into the output register
+                                             at the last edge, or the core was in reset
+   ``out_mark_q``            map_writer      Bit 31 of the beat in the output register
    ========================  ==============  ===========================================
 
 At each ``clk`` edge, with ``rst`` the core reset, ``e`` the parity event and
@@ -2301,14 +2303,28 @@ tile.
 
 The end token carries the mark through the 16-record buffer of section 5.8,
 in bit 0 of its offset field, which no field of the token uses. The retire
-stage drives that bit from ``tile_error_q`` while ``end_q`` is 1. When the
-map writer loads a beat into its output register, ``out_mark_q`` takes the
-buffer head's end flag ANDed with that bit, and bit 31 of the beat is
-``out_mark_q`` ANDed with ``out_keep_q``. A tile's mark therefore never
-mixes with another's, even when several end tokens wait in the buffer
-behind a low ``m_map_tready``, and the null beat, whose ``tkeep`` is 0,
-keeps bit 31 at 0. Bit 31 is also driven while ``m_map_tvalid`` is 0, as the
-record bits are, and means nothing then.
+stage drives that bit from ``tile_error_q`` while ``end_q`` is 1. A tile's
+mark therefore never mixes with another's, even when several end tokens wait
+in the buffer behind a low ``m_map_tready``.
+
+The edge that loads a tlast beat into the output register also pops the
+tile's end token into the held record, so in the cycle after the load bit 0
+of the held record is the tile's mark. The map writer reads it there rather
+than at the buffer head, because the load and the head's read multiplexer
+are the latest signals of the unit (section 18.4). Bit 31 of the beat is
+
+::
+
+   beat_mark     = out_loaded_q ? held_bit0 & out_keep_q & out_last_q : out_mark_q
+   out_mark_q   <= beat_mark
+   out_loaded_q <= rst | load
+
+The mark is kept in ``out_mark_q`` until the next load, when the held record
+may already hold the next tile's first record. The kept mark needs no test
+of ``tkeep`` and ``tlast``, because it was taken with the same beat in the
+output register. The null beat, whose ``tkeep`` is 0, and every beat without
+``tlast`` keep bit 31 at 0. Bit 31 is also driven while ``m_map_tvalid`` is
+0, as the record bits are, and means nothing then.
 
 18.3 Marks From the Other Tile
 ------------------------------
@@ -2349,7 +2365,13 @@ and ``end_q`` rises in cycle c+5 at the earliest, two cycles after the
 event is held. A read granted for a word that a context took from the bus in
 the same cycle comes one cycle before that context's last compare, so it
 leaves one cycle of margin. The sort's reads of the tile end before the
-tile is ready, which is before rotation N. F1's fault bench asserts, in
+tile is ready, which is before rotation N.
+
+The mark's own paths start at flops. ``out_loaded_q`` takes the output
+register's load term, which comes after ``m_map_tready`` (a path F0 already
+has to ``out_last_q``). The path from the held record and the output
+register to ``m_map_tdata[31]`` is timed against the map output's budget of
+section 12 and passes one inverter, two gates and the port's buffer. F1's fault bench asserts, in
 every run, that no SRAM of the searched set is read from two cycles before
 an end token enters the buffer until the next rotation.
 
@@ -2374,7 +2396,10 @@ The cases at the edges are settled as given in the following table.
                                                  too, so no event comes in the first two
                                                  cycles after the reset
    Core reset in mid-packet                      The packet is cut as in F0 (interface,
-                                                 section 6.1), and the three registers are 0
+                                                 section 6.1). Bit 31 and the two windows are
+                                                 0 from the first reset edge and
+                                                 ``out_mark_q`` from the second, while
+                                                 ``out_loaded_q`` is 1 in reset
    Ring reset                                    No effect on the mark
    Parity flag clear command                     No effect on the mark
    ============================================  ==============================================
@@ -2386,13 +2411,15 @@ F1's RTL change is the patch ``eco/f1_rtl.patch`` on F0's sources, to
 ``search_retire``, ``map_writer``, ``ring_node`` (revision tie 0 high) and
 ``kmb`` (the parity event to the retire stage). The ECO stage
 (``flow/eco_f1.tcl``) edits a copy of F0's routed database. It finds each
-change site by its registers' names and the logic around them, takes each
+change site by its registers' names and the gates around them, takes each
 spare from the group nearest the point that it serves, routes the changed
 nets again and records the spares used with their distances. F0's flops
-give only QN, so the gates work on complements, and the planned cells are
-given in the following table.
+give only QN, so the gates work on complements. The load flag and the mark
+are kept in their flops as complements, so that every input of the gates
+before the port comes straight from a QN. The cells used are given in the
+following table (``runs/eco_f1.rst``).
 
-.. table:: Planned F1 cells
+.. table:: F1 cells
 
    ==================================  ===================================================  =====
    Change                              Cells                                                Count
@@ -2403,16 +2430,20 @@ given in the following table.
                                        NAND2 (event), AND2 (core reset)
    End token's bit                     Inverter (``tile_error_q``), AO22 (``end_q``         2
                                        select)
-   ``out_mark_q``                      Spare flop, inverter, AND2 (head end and bit),       4
-                                       AO22 (load select)
-   Bit 31                              NOR2 of ``out_mark_q`` and ``out_keep_q``            1
-                                       complements, into the port's buffer
-   Long routes                         Buffers or inverters, as the distances need          2 to 6
+   ``out_loaded_q``                    Spare flop on the hold term, inverter                2
+   ``out_mark_q``                      Spare flop, inverter from bit 31                     2
+   Bit 31                              Inverter of the held bit, OR2 of the ``tkeep`` and   4
+                                       ``tlast`` complements, NOR2 (held bit taken), AO22
+                                       into the port's buffer
    Revision                            Loads of tie 0 moved to a high tie                   0
-   Total, of the 29 allowed                                                                 16 to 20
+   Total, of the 29 allowed                                                                 17
    ==================================  ===================================================  =====
 
-The placement, clock tree and every layer below M1 stay as in F0. Sign-off
+The plan counted 16 to 20 cells with the mark taken at the buffer head. The
+first trials of the stage took it there and missed by up to 44 ps, on the
+core reset's bound through the head's multiplexer and after
+``m_map_tready``, which led to the held record (``runs/eco_f1.rst``). The
+placement, clock tree and every layer below M1 stay as in F0. Sign-off
 holds F1 to F0's final DEF with no cell added, removed, moved or resized,
 and the project's XOR of the layers below M1 against F0's GDS must be empty.
 

@@ -148,9 +148,13 @@ f1-views: f1-eco
 f1-views-check-fails: f1-views
 	@$(MAKE) --no-print-directory views-check-fails $(F1_VIEWS)
 
+# The layout rules of a make in F1's folder would take it for a layout of
+# their own, so the picture is drawn here.
 f1-picture: f1-eco
-	@$(MAKE) --no-print-directory routed_picture LAYOUT_DIR=$(F1_LAYOUT_DIR) LAYOUT_SETTINGS=$(F1_SETTINGS) \
-	  ROUTED_PICTURE=runs/layout_f1_routed.png $(call rev_sram,f0)
+	LAYOUT_DIR=$(F1_LAYOUT_DIR) LAYOUT_SETTINGS=$(F1_SETTINGS) $(call rev_sram,f0) \
+	  LAYOUT_DEF=$(F1_LAYOUT_DIR)/6_final.def LAYOUT_PICTURE=runs/layout_f1_routed.png \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit flow/picture.tcl
+	convert runs/layout_f1_routed.png -resize 75% -colors 64 PNG8:runs/layout_f1_routed.png
 
 function-f1: f1-sources
 	signoff run -j $(THREADS) signoff/kmb_f1.toml --only lock,design,bench \
