@@ -2160,6 +2160,17 @@ paths against their stages (``flow/path_stages.tcl``). Detailed routing
 starts only when global route has no overflow and both cycles of the bank
 step are near 833 ps in setup and hold.
 
+Run 4 did not keep the slices in the band (``runs/layout_f0.rst``, section
+7). At global route 1,486 of the slices' 2,635 cells stood in north channel
+4, whose centre lies over the contexts' centroid, because every context
+sends its requests to all four arbiters. 493 nets crossed that channel's
+mouth against the 150 planned above and 575 free tracks, and three of the
+four edges over capacity were there, two in the gcell column of an M5 strap
+pair. A full-layer revision would give each bank's slice a region in the
+band, or block the middle channels but for rows for the pairs' gates, hold
+buffers and spares, and would time cycle 2 of the bank step again with the
+arbiters farther from the contexts. F0 itself was not laid out again.
+
 17.6.5 SRAM Clocks and Scan Chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
