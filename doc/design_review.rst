@@ -32,7 +32,16 @@ worked its figures through before the first E0 layout. Findings F0P-1 to
 F0P-8 came from a review of F0's plan (section 17 and interface section
 6.4) by one reviewer, who read the requirements, the plan, the sections that
 it relies on and E0's RTL, and ran a copy of E0's bench with the bus rules of
-section 17.2 as a model, before F0 was routed.
+section 17.2 as a model, before F0 was routed. Findings F1P-1 to F1P-8 came
+from a review of release F1's plan (section 18, the sections that it relies
+on, interface sections 4 and 6, and F1's RTL patch) before F1's ECO stage was
+written. F1's RTL ran in the review bench (``eco/f1_mark_review_tb.sv``,
+``make f1-mark-review``), which flips stored bits through F0's SRAM model and
+watches the reads, the rotations and the end tokens inside the design. The
+mark's cells were tried on a copy of F0's routed database (the DEF of
+release 1.4, SHA-256 e5381610f293, rebuilt by ``make f0-final``), rerouted
+and extracted by the flow's own steps and timed as ``make path-stages``
+times, with the flow's extraction and not sign-off's. That trial is not kept.
 
 Section numbers in the table refer to the specification unless the interface
 is named. A test is a run of the top-level testbench, chosen with
@@ -758,3 +767,158 @@ The findings are listed in the following table.
        is in the qualified crossing. The mend read is a case of the fault
        bench.
      - ``make proofs``; the fault bench (``runs/layout_f0.rst``).
+   * - F1P-1
+     - A tile of one voxel whose entry loses its valid flag in the SRAM of
+       the searched set. The probe generator's claim and step 0 of each probe
+       read the entry and fail the row parity check, the flag is set, and the
+       hit test finds no record. The packet is then a null beat, and bit 31
+       is ``out_mark_q`` ANDed with ``out_keep_q``, so it leaves as 0. The
+       gather engine takes it as a tile without records. Any tile whose
+       error removes every record does the same, against section 18.1.
+     - serious
+     - Bit 31 is ``out_mark_q`` alone, through an inverter from its QN in
+       place of the NOR2, so a null beat carries the mark with ``tkeep`` 0.
+       Section 18.1 and interface section 4.2 say that a null beat may carry
+       bit 31 and nothing else, that without an error it stays all zero, and
+       that an empty tile's null beat may be marked in the cases of section
+       18.3.
+     - ``make f1-mark-review``, case ``null_beat``: fails on the plan's RTL
+       (null beat, mark 0, flag 1, entry read 8 times). A copy with the fix
+       passed it and the ``margins`` and ``tokens`` cases, and the locked
+       bench's ``small_full`` and ``directed`` tests passed on that copy.
+   * - F1P-2
+     - ``out_mark_q`` loads with the output beat, so its select is on the
+       ``m_map_tready`` input path, which F0 meets with +54.1 ps at
+       ``out_last_q`` and +35.8 ps at ``out_valid_q``. The cells of section
+       18.6 give no reset term for ``out_mark_q``, which the RTL has. With the
+       reset as an AND2 after the AO22, the trial with the spares of group
+       g24 (7.2 um away) missed by 22.4 ps. The spares of the retire stage's
+       change are also nearest g24 (11.9 um from ``end_q``), which holds two
+       flops, two AO22 and two AND2 of the three flops, three AO22 and four
+       AND2 that the two units need, so a nearest-first choice in the wrong
+       order sends the mark elsewhere: with g23 (18.5 um) the trial kept
+       +0.2 ps, with g5 (21.5 um) it missed by 8.4 ps and bit 31 by 0.7 ps.
+     - serious
+     - ``out_mark_q`` takes five cells: the flop, an inverter, an AND2 of the
+       head end and bit 0, an AND2 of the core reset on that side, and the
+       AO22 last into the D pin, so the input path passes one spare gate. Its
+       cells come from g24 before any other change takes a spare, and the
+       retire stage's from g23 and g21. The AO22 takes the load select from
+       a spare inverter of the hold select's buffer rather than loading the
+       inverter of ``out_last_q``, whose slack fell to +37.9 ps in the trial.
+       The path is a class of ``make path-stages`` on F1, and sign-off at SS
+       decides it. Section 18.6 counts the reset's AND2 and the select's
+       inverter, less ``tile_error_q``'s AND2 (F1P-6), 17 to 21 cells.
+     - Trial, g24, reset on the head side: +10.9 ps at the spare flop, bit 31
+       +36.7 ps, hold at FF +44.0 ps in the router's own report. The
+       inverter for the select was not tried.
+   * - F1P-3
+     - The interface document, from which the gather engine is built, has no
+       word of F1: its record format gives bits 31:27 as 0, the revision
+       table ends at ``8'hF0``, and section 6.4 tells software to drop the
+       tiles in flight on the flag, with no mark and no list of the packets
+       that may be marked for the other tile.
+     - major
+     - Interface section 4.1 gives bit 31 of the ``tlast`` beat as the mark,
+       4.2 the null beat's mark (F1P-1), a new section 4.5 the rule and the
+       packets that may also be marked (sections 18.1 and 18.3 seen from the
+       port, F1P-4 included), 5.3 the row ``8'hF1``, and 6.1 and 6.4 the
+       mark under a core reset, a ring reset and the clear.
+     - Planned: F1's fault bench checks every packet against the
+       interface's rule as written there.
+   * - F1P-4
+     - A tile of 255 voxels with a parity bit of entry 255 flipped. That entry
+       is padding and a top-level entry, so no search step reads it, and the
+       probe generator's last claim of word 127 reads it whole and fails. The
+       tile's records are exact, and its packet is marked, a case that
+       neither section 18.1 nor section 18.3 names (the flag's case of
+       F0P-5).
+     - minor
+     - None in the RTL, since masking the claim's high half needs logic in
+       F0's slices. Section 18.3 adds the case: with N odd, the packet of
+       tile N may be marked for an error in entry N, which its probe
+       generator reads.
+     - ``make f1-mark-review``, case ``pad_read``: fails on the plan's RTL
+       (951 exact records, mark 1, one read of the entry).
+   * - F1P-5
+     - Case 3 of section 18.3 and the first row of section 18.5 cannot
+       occur. An event in the rotation cycle needs a read two cycles before
+       it. The sort's last read is a mend read, followed by its write, the
+       next pick, the padding state and the ready state before the rotation,
+       and the search's last read comes before its end token, which the
+       rotation waits for.
+     - minor
+     - Section 18.3 replaces case 3 by the statement that no event falls in
+       a rotation cycle, and the fault bench asserts it, as the review
+       bench does.
+     - ``make f1-mark-review``, case ``margins``: 18 rotations of empty,
+       1-, 3-, 255-, 256-, 2,047-, 2,048- and 2,049-voxel tiles under 30%
+       back-pressure, the nearest read strobe 9 cycles before a rotation and
+       no event in a rotation cycle.
+   * - F1P-6
+     - Only ``sort_error_q``'s reset can be seen at the ports. ``tile_error_q``
+       is written at the rotation before any end token reads it, and
+       ``out_mark_q`` counts only with ``out_keep_q``, which the reset clears
+       and which loads with it. Copies without either reset passed the review
+       bench's ``reset`` case, so mutants there survive, and section 18.7's
+       failing input for a reset holds for one register of three.
+     - minor
+     - ``tile_error_q`` loses its reset in the patch, which saves its AND2,
+       and section 18.5 says that it is written at the first rotation after
+       the reset. ``out_mark_q`` keeps its reset, which F0's select nets
+       carry anyway (F1P-2), and is listed as a survivor with that reason.
+     - ``make f1-mark-review-fails``: the ``reset`` case fails on a copy
+       without ``sort_error_q``'s reset. The copies without the other two
+       resets passed it.
+   * - F1P-7
+     - The fault model flips a bit at once, after the next write of the
+       word, or until the first read, so it cannot aim at a tile's last
+       read, and section 18.7 asks the bench to fail on a mark that misses
+       that read. The margin is also wider than the ``tlast`` argument of
+       section 18.4 needs: with a one-voxel tile the end token entered the
+       buffer 6 cycles after the last read strobe, and a copy with the
+       parity event 4 cycles late to the retire stage still marked the tile.
+     - minor
+     - The fault bench aims a flip as the review bench does: a first run
+       names the tile's last searched-set read, and a second run with the
+       same seed flips a parity bit in the cycle of that read until it is
+       read. Its failing input delays the event five cycles.
+     - ``make f1-mark-review``, case ``last_read`` (one read flipped, tile
+       marked), and ``make f1-mark-review-fails`` (the same case fails with
+       the event five cycles late).
+   * - F1P-8
+     - The end token's AO22 replaces offset bit 0 on its way to the buffer,
+       but the net that carries that bit in F0 also feeds ``offset_q[0]``'s
+       own hold gate. Moving every load changes that register's next state
+       while ``end_q`` is 1, which the RTL does not, and the equivalence check
+       fails.
+     - minor
+     - The ECO stage moves only the 16 loads that reach the buffer's
+       registers, and keeps the register's own hold gate and its scan
+       neighbour on the plain bit, as B1's hit test did with the equal flag
+       (section 13).
+     - Planned: sign-off's equivalence check on the routed F1.
+
+The review of F1's plan found no fault in the following, worked through the
+RTL and the runs named. The two windows bound every read of a tile: the
+sort's reads end at least 9 cycles before their rotation, no searched-set read
+came between an end token and the next rotation, and the end token entered
+the buffer at least 6 cycles after the last read strobe of its tile, where 2
+are needed (case ``margins``). The probe generator claims only words 0 to
+ceil(N/2)-1, no grant goes to a word on the bus, and the top-level entries
+come from the sort's writes. Several end tokens behind a held sink, a ring
+reset and a clear in between kept each tile's mark (case ``tokens``), and a
+core reset in mid-packet left the next tiles unmarked with exact records
+(case ``reset``). The mark never appeared on a beat without ``tlast``, and no
+tile was marked in fault-free traffic of every size, 2,049 voxels included.
+The end token's offset bit 0 reaches no output and no counter, since the hold
+register that takes it is not valid. F1's reference synthesis keeps the three
+registers apart from every other. In F0's netlist the equations of
+``sort_error_q`` and ``tile_error_q`` find their nets: the complement of the
+parity event at the AND4 of the four slices, at the south edge, both
+polarities of ``rotate``, ``end_q`` and ``offset_q[0]`` at the retire stage,
+and a port buffer on the tie of ``m_map_tdata[31]``. Their paths leave wide
+margins on F0's routed database: parity event to the flag +346.1 ps, rotation
+to the retire stage +261.5 ps, ``offset_q[0]`` to the buffer +532.2 ps and
+``end_q`` to the buffer +199.8 ps. The spare flop of the trial was clocked at
+``out_last_q``'s arrival, so the port registers' skew stays F0's.

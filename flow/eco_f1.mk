@@ -17,7 +17,8 @@ f1_RTL_FILES := $(patsubst build/f1/src/%,%,$(shell python3 -c 'import json; pri
 F1_RTL        = $(addprefix $(F1_SRC)/,$(f1_RTL_FILES))
 
 .PHONY: f1-sources f1-synth f1-eco f1-eco-fails f1-gates f1-gates-fails f1-xor f1-xor-fails \
-        f1-checks f1-checks-fails f1-signoff f1-views f1-views-check-fails f1-picture function-f1
+        f1-checks f1-checks-fails f1-signoff f1-views f1-views-check-fails f1-picture function-f1 \
+        f1-mark-review f1-mark-review-fails
 
 # -----------------------------------------------------------------------------
 # Patched sources
@@ -115,6 +116,73 @@ f1-xor-fails: $(F1_LAYOUT_DIR)/6_final.gds
 	$(PYTHON_EXE) checks/xor_bad_input.py $< $(F1_CHECKS_DIR)/xor/moved.gds
 	$(call expect_failure,$(F1_CHECKS_DIR)/xor/check.log,$(PYTHON_EXE) checks/base_layer_xor.py $(XOR_ARGS) \
 	  $(f0_LAYOUT_DIR)/6_final.gds $(F1_CHECKS_DIR)/xor/moved.gds,^FAIL base-layers)
+
+# -----------------------------------------------------------------------------
+# Review cases of the tile error mark
+# -----------------------------------------------------------------------------
+
+# The review bench runs on F1's sources with the SRAM model whose bits it
+# flips. Its last_read case runs twice with one seed: the first run names the
+# tile's last searched-set read, and the second flips a bit for that read
+# alone. The null_beat and pad_read cases fail on the RTL of the plan as it
+# stands (design review, rows F1P-1 and F1P-4).
+F1_REVIEW       := $(F1_DIR)/mark_review
+F1_REVIEW_CASES := null_beat pad_read margins tokens reset
+F1_REVIEW_FILES  = f0/sram_fault_pkg.sv f0/fakeram7_256x34.sv $(CELL_MODEL_DIR)/primitives.v \
+                   $(CELL_MODEL_DIR)/cells_R.v
+
+# $(1) folder with rtl/, $(2) case, $(3) log, $(4) plusargs
+f1_review_run = $(SIM_RUN) mark_review_tb $(SIM_ZERO_DELAY) $(F1_REVIEW_FILES) $(addprefix $(1)/,$(f1_RTL_FILES)) \
+  eco/f1_mark_review_tb.sv +test=$(2) $(4) > $(3) 2>&1 || true
+
+# $(1) folder with rtl/; prints each verdict and fails if one is not a pass
+define f1_review_all
+	@status=0; \
+	for case in $(F1_REVIEW_CASES); do \
+	  $(call f1_review_run,$(1),$$case,$(1)/$$case.log,); \
+	done; \
+	$(call f1_review_run,$(1),last_read,$(1)/last_read_probe.log,+single); \
+	args=$$(sed -n 's/.*LAST_READ //p' $(1)/last_read_probe.log); \
+	$(call f1_review_run,$(1),last_read,$(1)/last_read.log,+single $$args); \
+	for case in $(F1_REVIEW_CASES) last_read_probe last_read; do \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(1)/$$case.log | tail -n 1); \
+	  echo "$$case: $${verdict:-no verdict}"; [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+endef
+
+f1-mark-review: f1-sources $(CELL_MODELS)
+	@rm -rf $(F1_REVIEW)/good && mkdir -p $(F1_REVIEW)/good && cp -r $(F1_SRC)/rtl $(F1_REVIEW)/good/
+	$(call f1_review_all,$(F1_REVIEW)/good)
+
+# The bench must fail on two copies of F1's sources: the parity event reaching
+# the retire stage five cycles late, which misses a one-voxel tile's last
+# read, and sort_error_q without its core reset, which marks the first tile
+# after a reset. Each change must be found exactly where meant.
+F1_REVIEW_LATE     := $(F1_REVIEW)/late_event
+F1_REVIEW_NO_RESET := $(F1_REVIEW)/no_sort_reset
+
+f1-mark-review-fails: f1-sources $(CELL_MODELS)
+	@rm -rf $(F1_REVIEW_LATE) $(F1_REVIEW_NO_RESET)
+	@mkdir -p $(F1_REVIEW_LATE) $(F1_REVIEW_NO_RESET)
+	@cp -r $(F1_SRC)/rtl $(F1_REVIEW_LATE)/ && cp -r $(F1_SRC)/rtl $(F1_REVIEW_NO_RESET)/
+	@sed -i -e '/^    \.rotate         (rotate),$$/{n;s/(parity_event)/(parity_event_late[4])/}' \
+	  -e "s/^  assign parity_event = (parity_error != '0);/&\n  logic [4:0] parity_event_late;\n  always_ff @(posedge clk) parity_event_late <= {parity_event_late[3:0], parity_event};/" \
+	  $(F1_REVIEW_LATE)/rtl/kmb.sv
+	@test "$$(diff $(F1_SRC)/rtl/kmb.sv $(F1_REVIEW_LATE)/rtl/kmb.sv | grep -c '^> ')" = 3 || \
+	  { echo "the parity event's port was not found"; exit 1; }
+	@sed -i '/^      sort_error_q <= 1.b0;$$/d' $(F1_REVIEW_NO_RESET)/rtl/search_retire.sv
+	@test "$$(diff $(F1_SRC)/rtl/search_retire.sv $(F1_REVIEW_NO_RESET)/rtl/search_retire.sv | grep -c '^< ')" = 1 || \
+	  { echo "the reset of sort_error_q was not found"; exit 1; }
+	@$(call f1_review_run,$(F1_REVIEW_LATE),last_read,$(F1_REVIEW_LATE)/last_read_probe.log,+single); \
+	args=$$(sed -n 's/.*LAST_READ //p' $(F1_REVIEW_LATE)/last_read_probe.log); \
+	$(call f1_review_run,$(F1_REVIEW_LATE),last_read,$(F1_REVIEW_LATE)/last_read.log,+single $$args)
+	@$(call f1_review_run,$(F1_REVIEW_NO_RESET),reset,$(F1_REVIEW_NO_RESET)/reset.log,)
+	@grep -q 'its tlast beat carries no mark' $(F1_REVIEW_LATE)/last_read.log || \
+	  { echo "the review bench passed a mark that misses the last read"; exit 1; }
+	@echo "the review bench failed on a parity event five cycles late, as it must"
+	@grep -q 'after the core reset.*marked with no error' $(F1_REVIEW_NO_RESET)/reset.log || \
+	  { echo "the review bench passed a mark that the core reset does not clear"; exit 1; }
+	@echo "the review bench failed on sort_error_q without its reset, as it must"
 
 # -----------------------------------------------------------------------------
 # Project checks, views and sign-off
