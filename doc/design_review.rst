@@ -922,3 +922,34 @@ margins on F0's routed database: parity event to the flag +346.1 ps, rotation
 to the retire stage +261.5 ps, ``offset_q[0]`` to the buffer +532.2 ps and
 ``end_q`` to the buffer +199.8 ps. The spare flop of the trial was clocked at
 ``out_last_q``'s arrival, so the port registers' skew stays F0's.
+
+The findings were resolved as follows when F1's ECO stage was written. The
+figures are from F1's sign-off with ``--only equiv,rtl,frozen,slack`` on the
+routed F1 and from ``make f1-mark-review`` on F1's sources
+(``runs/eco_f1.rst``).
+
+* F1P-1 was not taken. The statement of work keeps an empty tile's null beat
+  all zero, and the interface calls a tile without records empty (section
+  4.2), so bit 31 of a null beat stays 0. Section 18.1 and interface section
+  6.5 state that a tile whose error leaves it without a record is not marked
+  and only the flag reports it. Case ``null_beat`` of the review bench still
+  fails and stands as a listed miss.
+* F1P-2 was met otherwise. The mark reads the held record in the cycle after
+  the load, which then holds the end token, so neither the load's select
+  nor the head's multiplexer feeds a new gate. The only new load on the
+  ``m_map_tready`` path is a spare flop on the hold term, and every gate of
+  bit 31 takes its inputs from a QN. Sign-off gave +20.8 ps at SS, at
+  ``out_last_q`` to ``tiles_count``, and +28.3 ps at ``m_map_tdata[31]``.
+* F1P-3 was taken in interface sections 4.1, 5.3, 6.1 and 6.4 and a new
+  section 6.5.
+* F1P-4 was taken as case 3 of section 18.3. Case ``pad_read`` of the review
+  bench counts that mark as an error and still fails, a listed miss.
+* F1P-5 was taken in sections 18.3 and 18.5.
+* F1P-6 was not taken. The resets of ``tile_error_q`` and ``out_mark_q``
+  stay, because the core reset clears the core's state, and a surviving
+  mutant is met by a test, not by a change of the design.
+* F1P-7 is met by the review bench's case ``last_read``, which passes on
+  F1, and by ``make f1-mark-review-fails``, which fails on a parity event
+  five cycles late.
+* F1P-8 was taken: the ECO stage moves only the 16 loads that reach the
+  record buffer's bit 0.

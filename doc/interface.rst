@@ -480,13 +480,16 @@ search (specification, section 18). Every other beat has bit 31 at 0, bits
 30:27 and 63:32 stay 0, and the null beat of an empty tile stays all zero,
 so an empty tile is never marked. The mark promises the following:
 
-* A packet whose tile had a detected error is marked. An error is detected
-  as for the parity flag of section 6.4.
+* A packet whose tile had a detected error is marked, unless the error left
+  the tile without a record. That tile leaves as a null beat, which stays
+  all zero, and only the flag tells of it. An error is detected as for the
+  parity flag of section 6.4.
 * A packet may also be marked for an error in a read of the tile in flight
   beside it: the search of the tile before it, which runs while this tile
   is loaded and sorted, and the sort of the tile after it, up to the end of
-  this tile's search. An error detected in the cycle of the rotation
-  between two tiles marks both.
+  this tile's search. A tile with an odd number of voxels may also be
+  marked for an error in the padding entry after its last voxel, which is
+  read with that voxel, although its records are exact.
 * No packet is marked while every entry read matches its parity.
 
 The parity flag of ``STATUS`` bit 2 behaves as in F0. A core reset clears

@@ -2271,9 +2271,12 @@ and the search steps of the tile's search. Every other beat has bit 31 at 0,
 the reserved bits 30:27 and 63:32 stay 0, and the null beat of an empty tile
 stays all zero. The sticky flag of ``STATUS`` bit 2 behaves as in F0.
 
-A packet whose tile had such an error is always marked. A packet may also be
-marked for an error in a read of the other tile in flight, in the cases of
-section 18.3. No packet is marked in a run without a fault.
+A packet whose tile had such an error is always marked, unless the error
+left the tile without a record. Such a tile leaves as the null beat of an
+empty tile (interface, section 4.2), which stays all zero, so only the flag
+reports it. A packet may also be marked for an error in a read of the other
+tile in flight, or of a padding entry, in the cases of section 18.3. No
+packet is marked in a run without a fault.
 
 18.2 Mark State
 ---------------
@@ -2355,12 +2358,21 @@ each bank slice.
         N-1 (N is loaded and sorted meanwhile)       ``sort_error_q`` of tile N's window
    2    A read of tile N+1's sort before tile N's    N and N+1, since it falls in both
         end token leaves the retire stage            windows
-   3    The cycle of rotation N                      N and N+1, since both registers take
-                                                     the event in that cycle
+   3    Padding entry N of a tile with N odd, which  N, although its records are exact, since
+        the probe generator's last read takes with   masking that half of the read needs logic
+        entry N-1                                    in F0's bank slices
    ===  ===========================================  ==========================================
 
 An error in the reads of tile N+1's sort after tile N's end token has left
-marks N+1 alone.
+marks N+1 alone. No error is detected in the cycle of a rotation, because
+an event follows its read by two cycles and no SRAM is read in the two
+cycles before a rotation. The sort's last read is a mend read, which its
+write, the next pick, the padding and the ready state follow before the
+rotation, and the search's last read comes before its end token, which the
+rotation waits for. The review bench found the nearest read 9 cycles before
+a rotation in 18 rotations (``make f1-mark-review``, case ``margins``). If
+an event did fall in that cycle, both registers would take it and both
+tiles would be marked.
 
 18.4 Last Check Before the End Token
 ------------------------------------
@@ -2396,8 +2408,11 @@ The cases at the edges are settled as given in the following table.
    ============================================  ==============================================
    Case                                          Outcome
    ============================================  ==============================================
-   Error in the cycle of the rotation            Marks both tiles (section 18.3, case 3)
+   Error in the cycle of the rotation            Cannot occur (section 18.3). It would mark
+                                                 both tiles
    Error in the tile's last read                 Marks the tile, with the margin of section 18.4
+   Error that leaves the tile without a record   No mark, since the null beat stays all zero.
+                                                 The flag reports it
    Error while ``m_map_tready`` is low           Marks as at any other time, since the mark
                                                  rides with the end token in the buffer
    End token waiting for buffer space            ``tile_error_q`` is read when the token enters,
