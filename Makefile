@@ -718,33 +718,33 @@ FINAL_CHECKS := CHECK_DEF_FILE=$(LAYOUT_DIR)/6_final.def CHECK_NETLIST=$(LAYOUT_
 final-checks: final
 	$(MAKE) --no-print-directory checks check-floorplan check-floorplan-fails $(FINAL_CHECKS)
 
-# A0 to GDS, B1 from it by the ECO, C0 to F0 to GDS, the sign-off command on
-# all six, and then for each release the project's own checks with their
-# failing inputs, the worst-path excerpt of its sign-off and its hand-off
-# views with their read-back and failing inputs; for B1 also the base-layer
-# XOR. Every step runs even when an earlier one fails, and the target fails
+# A0 to GDS, B1 from it by the ECO, C0 to F0 to GDS, F1 from F0 by the ECO,
+# the sign-off command on all seven, and then for each release the project's
+# own checks with their failing inputs, the worst-path excerpt of its
+# sign-off and its hand-off views with their read-back and failing inputs;
+# for B1 and F1 also the base-layer XOR. Every step runs even when an earlier one fails, and the target fails
 # if any does. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 export SIGNOFF_FLAGS
 
 # The sign-off runs go side by side, each on SIGNOFF_JOBS jobs, with their
 # logs beside their folders. At most SIGNOFF_AT_ONCE run at a time, the five
-# that the machine's memory held in release 1.3, and the sixth starts as the
-# first ends.
+# that the machine's memory held in release 1.3, and each of the others
+# starts as one ends.
 SIGNOFF_JOBS    ?= 3
 SIGNOFF_AT_ONCE ?= 5
-SIGNOFF_NAMES := kmb kmb_b1 kmb_c0 kmb_d0 kmb_e0 kmb_f0
+SIGNOFF_NAMES := kmb kmb_b1 kmb_c0 kmb_d0 kmb_e0 kmb_f0 kmb_f1
 
 # Files that each sign-off run judges, which the checks after it must find
 # unchanged
 JUDGED_FILES := $(foreach dir,$(A0_LAYOUT_DIR) $(B1_LAYOUT_DIR) $(c0_LAYOUT_DIR) $(d0_LAYOUT_DIR) $(e0_LAYOUT_DIR) \
-                  $(f0_LAYOUT_DIR),$(addprefix $(dir)/6_final.,def gds odb v spef)) \
+                  $(f0_LAYOUT_DIR) $(F1_LAYOUT_DIR),$(addprefix $(dir)/6_final.,def gds odb v spef)) \
                 $(SYNTH_DIR)/kmb.v $(B1_SYNTH_DIR)/kmb.v $(c0_SYNTH_DIR)/kmb.v $(d0_SYNTH_DIR)/kmb.v \
-                $(e0_SYNTH_DIR)/kmb.v $(f0_SYNTH_DIR)/kmb.v
+                $(e0_SYNTH_DIR)/kmb.v $(f0_SYNTH_DIR)/kmb.v $(F1_SYNTH_DIR)/kmb.v
 
 .PHONY: signoff-builds
 
-# A0 with B1, and C0 to F0, are built side by side, each on THREADS. A0's
+# A0 with B1, and C0 to F0 with F1, are built side by side, each on THREADS. A0's
 # synthesis and floorplan and B1's sources come first, because both read
 # them. The stage log gets a line before the builds, so that the stages of
 # this run can be told from earlier ones.
@@ -753,9 +753,9 @@ signoff-builds: | build-folder
 	@$(MAKE) --no-print-directory floorplan b1-sources
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
 	$(MAKE) --no-print-directory final b1-eco b1-synth > $(SIGNOFF_OUT)/build_a0_b1.log 2>&1 & a0=$$!; \
-	$(MAKE) --no-print-directory c0-final d0-final e0-final f0-final > $(SIGNOFF_OUT)/build_c0_to_f0.log 2>&1 & c0=$$!; \
+	$(MAKE) --no-print-directory c0-final d0-final e0-final f0-final f1-eco f1-synth > $(SIGNOFF_OUT)/build_c0_to_f1.log 2>&1 & c0=$$!; \
 	wait $$a0 || { status=1; tail -n 20 $(SIGNOFF_OUT)/build_a0_b1.log; }; \
-	wait $$c0 || { status=1; tail -n 20 $(SIGNOFF_OUT)/build_c0_to_f0.log; }; \
+	wait $$c0 || { status=1; tail -n 20 $(SIGNOFF_OUT)/build_c0_to_f1.log; }; \
 	$(MAKE) --no-print-directory $(F0_FROZEN_START) || status=1; \
 	exit $$status
 
@@ -814,6 +814,13 @@ release-checks-kmb_b1:
 	$(MAKE) --no-print-directory views-check-fails $(B1_VIEWS) || status=1; \
 	exit $$status
 
+release-checks-kmb_f1:
+	@status=0; \
+	$(MAKE) --no-print-directory -o f1-eco -o f1-sources -o $(F1_SYNTH_DIR)/kmb.v \
+	  f1-checks f1-checks-fails f1-xor || status=1; \
+	$(MAKE) --no-print-directory -o f1-eco f1-views-check-fails || status=1; \
+	exit $$status
+
 release-checks-kmb_c0 release-checks-kmb_d0 release-checks-kmb_e0 release-checks-kmb_f0: release-checks-kmb_%:
 	@status=0; \
 	$(MAKE) --no-print-directory -o $*-final $*-checks || status=1; \
@@ -828,10 +835,11 @@ B1_VIEWS = LAYOUT_DIR=$(B1_LAYOUT_DIR) VIEWS_DIR=$(B1_LAYOUT_DIR)/views
 # LEF, Liberty of both modes at SS, TT and FF, SDC, netlist, SPEF and GDS of
 # each release, with their read-back checks.
 .PHONY: handoff
-handoff: final b1-eco c0-final d0-final e0-final f0-final
+handoff: final b1-eco c0-final d0-final e0-final f0-final f1-eco
 	$(MAKE) --no-print-directory views $(A0_VIEWS)
 	$(MAKE) --no-print-directory views $(B1_VIEWS)
 	$(MAKE) --no-print-directory views $(C0_VIEWS)
 	$(MAKE) --no-print-directory views $(D0_VIEWS)
 	$(MAKE) --no-print-directory views $(E0_VIEWS)
 	$(MAKE) --no-print-directory views $(F0_VIEWS)
+	$(MAKE) --no-print-directory views $(F1_VIEWS)
