@@ -565,6 +565,85 @@ parity-bench-fails: f0-sources $(CELL_MODELS)
 	$(call parity_bench_must_fail,$(PARITY_BOTH_HALVES),search,both halves read in the search,entries 127 and 255 of tile 5 were read|entry 318 was read)
 
 # -----------------------------------------------------------------------------
+# Fault bench of release F1
+# -----------------------------------------------------------------------------
+
+# F1's bench of the tile error mark runs in the simulator on F1's sources,
+# with F0's SRAM model and the kit's cell models. A run is named by its test
+# and seed, and passes when its last verdict is BENCH PASS and it has made
+# the check of the searched set's reads, which needs the RTL's retire stage.
+MARK_BENCH      := $(F1_DIR)/mark_bench
+MARK_BENCH_RUNS := search-1 search-2 sort-1 sort-2 clean-1
+
+define newline
+
+
+endef
+
+# $(1) folder, $(2) run
+define mark_bench_run
+	@mkdir -p $(1)
+	@$(SIM_RUN) mark_fault_tb $(SIM_ZERO_DELAY) $(PARITY_BENCH_FILES) $(addprefix $(1)/,$(f1_RTL_FILES)) \
+	  eco/f1_mark_fault_tb.sv +test=$(word 1,$(subst -, ,$(2))) +seed=$(word 2,$(subst -, ,$(2))) \
+	  > $(1)/$(2).log 2>&1 || true
+endef
+
+# $(1) folder, $(2) run, $(3) what is wrong, $(4) pattern of the failure
+define mark_bench_must_fail
+	$(call mark_bench_run,$(1),$(2))
+	@if ! grep -q '^BENCH FAIL' $(1)/$(2).log || grep -q '^BENCH PASS' $(1)/$(2).log; then \
+	  echo "the mark bench passed its $(2) run with $(3), where it must fail"; exit 1; fi
+	@grep -m1 -E '$(4)' $(1)/$(2).log || { echo "the $(2) run failed otherwise than expected, log in $(1)/$(2).log"; exit 1; }
+	@echo "the mark bench failed its $(2) run with $(3), as it must"
+endef
+
+.PHONY: mark-bench mark-bench-fails
+mark-bench: f1-sources $(CELL_MODELS)
+	@rm -rf $(MARK_BENCH)/good && mkdir -p $(MARK_BENCH)/good && cp -r $(F1_SRC)/rtl $(MARK_BENCH)/good/
+	$(foreach run,$(MARK_BENCH_RUNS),$(call mark_bench_run,$(MARK_BENCH)/good,$(run))$(newline))
+	@status=0; for run in $(MARK_BENCH_RUNS); do \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(MARK_BENCH)/good/$$run.log | tail -n 1); \
+	  echo "$$run: $${verdict:-no verdict}"; [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	  grep -q 'no SRAM of the searched set read' $(MARK_BENCH)/good/$$run.log || \
+	    { echo "$$run: the check of the searched set's reads was not made"; status=1; }; \
+	done; exit $$status
+
+# The bench must fail on three copies of F1's sources: a mark that drops the
+# events once the probe generator is done, and so misses the tile's last
+# read; an end token that takes the next window's state, so that a sort
+# fault marks the tile before its own; and a sort window that a core reset
+# leaves set. A fourth copy sends the end token before the contexts are
+# free, which the bench's check of the searched set's reads must catch.
+# Each change must be found exactly where meant.
+MARK_LAST_READ := $(MARK_BENCH)/last_read
+MARK_WRONG     := $(MARK_BENCH)/wrong_packet
+MARK_NO_RESET  := $(MARK_BENCH)/no_reset
+MARK_EARLY_END := $(MARK_BENCH)/early_end
+
+mark-bench-fails: f1-sources $(CELL_MODELS)
+	@rm -rf $(MARK_LAST_READ) $(MARK_WRONG) $(MARK_NO_RESET) $(MARK_EARLY_END)
+	@mkdir -p $(MARK_LAST_READ) $(MARK_WRONG) $(MARK_NO_RESET) $(MARK_EARLY_END)
+	@for copy in $(MARK_LAST_READ) $(MARK_WRONG) $(MARK_NO_RESET) $(MARK_EARLY_END); do cp -r $(F1_SRC)/rtl $$copy/; done
+	@sed -i 's/tile_error_q <= parity_event || (rotate/tile_error_q <= (parity_event \&\& !gen_done) || (rotate/' \
+	  $(MARK_LAST_READ)/rtl/search_retire.sv
+	@test "$$(diff $(F1_SRC)/rtl/search_retire.sv $(MARK_LAST_READ)/rtl/search_retire.sv | grep -c '^> ')" = 1 || \
+	  { echo "the tile window's event was not found"; exit 1; }
+	$(call mark_bench_must_fail,$(MARK_LAST_READ),search-1,the events after the generator dropped,fault in its last read.: not marked)
+	@sed -i 's/end_q ? tile_error_q : offset_q\[0\]/end_q ? sort_error_q : offset_q[0]/' $(MARK_WRONG)/rtl/search_retire.sv
+	@test "$$(diff $(F1_SRC)/rtl/search_retire.sv $(MARK_WRONG)/rtl/search_retire.sv | grep -c '^> ')" = 1 || \
+	  { echo "the end token's mark was not found"; exit 1; }
+	$(call mark_bench_must_fail,$(MARK_WRONG),sort-1,the next window's state on the end token,pass 0 read during a search.: not marked)
+	@sed -i '/if (rst) begin/{N;/\n      sort_error_q <= 1.b0;/s/\n.*//}' $(MARK_NO_RESET)/rtl/search_retire.sv
+	@test "$$(diff $(F1_SRC)/rtl/search_retire.sv $(MARK_NO_RESET)/rtl/search_retire.sv | grep -c '^< ')" = 1 || \
+	  { echo "the sort window's reset was not found"; exit 1; }
+	$(call mark_bench_must_fail,$(MARK_NO_RESET),sort-1,the sort window kept over a core reset,first after the reset.: marked with no fault)
+	@sed -i "s/drained_q <= !rotate \&\& gen_done \&\& top_empty \&\& (ctx_free == '1);/drained_q <= !rotate \&\& gen_done \&\& top_empty;/" \
+	  $(MARK_EARLY_END)/rtl/search_retire.sv
+	@test "$$(diff $(F1_SRC)/rtl/search_retire.sv $(MARK_EARLY_END)/rtl/search_retire.sv | grep -c '^> ')" = 1 || \
+	  { echo "the drained flag was not found"; exit 1; }
+	$(call mark_bench_must_fail,$(MARK_EARLY_END),search-1,an end token before the contexts are free,searched set [0-2] is read (within two cycles before|at edge [0-9]+. after) the end token)
+
+# -----------------------------------------------------------------------------
 # Constraints before routing
 # -----------------------------------------------------------------------------
 

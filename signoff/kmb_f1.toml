@@ -42,7 +42,7 @@ model = ["f0/sram_fault_pkg.sv", "f0/fakeram7_256x34.sv"]
 top       = "mark_fault_tb"
 files     = ["eco/f1_mark_fault_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=search", "+test=sort", "+test=search +seed=2", "+test=sort +seed=2"]
+plusargs  = ["+test=search", "+test=sort", "+test=clean", "+test=search +seed=2", "+test=sort +seed=2"]
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -220,6 +220,7 @@ have the klayout module; with `PYTHON_EXE` unset the XOR fails.
 | `make proofs` | Proofs of the voxel input's hold, of B1's overflow flag and F0's parity flag, of the bank arbiter's grants (also on E0's and F0's sources) and of E0's and F0's SRAM clock enables, their failing inputs, E0's and F0's copies with two SRAM gate enables swapped, on which the bench must fail, and the check of each SRAM's gate wiring on E0's and F0's RTL with its failing input on the same copies |
 | `make sram-clock-wiring-e0`, `make sram-clock-wiring-f0` | Each SRAM's clock gate, gate enable and chip enable, read from the RTL elaborated flat (`checks/sram_clock_wiring.py`); `-fails` after either name runs it on a copy with two enables swapped, where it must fail |
 | `make parity-bench`, `make parity-bench-fails` | F0's fault bench in the simulator, and three bad copies of F0 on which it must fail |
+| `make mark-bench`, `make mark-bench-fails` | F1's fault bench of the tile error mark in the simulator, and four bad copies of F1 on which it must fail |
 | `make sram-gate-duty` | Each SRAM gate's clock and `ce_in` duty by the role of its set, from a sign-off run's activity (`DUTY_RUN`) |
 | `make hold-causes` | The hold repair's endpoints by cause, from scratch copies of a revision's clock tree and global route stages (`HOLD_REV`) |
 | `make signoff` | A0 to GDS with B1 from it, side by side with C0 to F0 to GDS, the six sign-offs side by side, five at a time, their worst-path excerpts, and then for each revision the project's checks, the hand-off views with their read-back and the failing inputs of both, and B1's XOR; it checks that the files that sign-off judged are unchanged after the checks and lists the stages that ran, each of which must run once; `SIGNOFF_FLAGS=--release` for a release, which starts from an empty `build/` |
