@@ -705,7 +705,8 @@ mutants:
 # but for D0's floorplan, whose pins E0 and F0 take.
 CI_LANE_1 := 4 function proofs e0-eq e0-floorplan-check f0-eq f0-floorplan-check
 CI_LANE_2 := 4 mutants function-e0 function-f0 function-f1
-CI_LANE_3 := 4 b1-sources c0-sources d0-sources e0-sources f0-sources f1-sources function-b1 function-c0 function-d0
+CI_LANE_3 := 4 b1-sources c0-sources d0-sources e0-sources f0-sources f1-sources function-b1 function-c0 function-d0 \
+               mark-bench mark-bench-fails
 CI_LANE_4 := 2 synth place early check-sdc eq floorplan_check check-chains check-shift \
                check-vt check-spares check-reset-x check-hooks check-hooks-fails check-flow-fails \
                f0-synth f0-place f0-early
@@ -741,7 +742,7 @@ ci-e0-early ci-e0-eq ci-e0-floorplan-check: ci-e0-place
 ci-f0-sources: ci-e0-sources
 ci-function-f0 ci-f0-synth: ci-f0-sources
 ci-f1-sources: ci-f0-sources
-ci-function-f1 ci-proofs-f1: ci-f1-sources
+ci-function-f1 ci-proofs-f1 ci-mark-bench ci-mark-bench-fails: ci-f1-sources
 ci-f0-place: ci-d0-floorplan
 ci-f0-early ci-f0-eq ci-f0-floorplan-check: ci-f0-place
 
