@@ -95,3 +95,19 @@ kmb_f0,setup_slack_ns,0.030376
 kmb_f0,synth_cells,36676
 kmb_f0,timed_endpoints,31684
 kmb_f0,wire_length_um,352707
+kmb_f1,bench_cycles,44002
+kmb_f1,bench_cycles_per_probe,1.018
+kmb_f1,bench_tile_cycles,7062
+kmb_f1,cell_area_um2,6154.36
+kmb_f1,core_area_um2,22077.6
+kmb_f1,die_area_um2,22737.8
+kmb_f1,excepted_endpoints,8434
+kmb_f1,exceptions,12
+kmb_f1,hold_slack_ns,0.012499
+kmb_f1,max_delays_ns,6.8328
+kmb_f1,period_ns,0.833
+kmb_f1,power_mw,70.7577
+kmb_f1,setup_slack_ns,0.020798
+kmb_f1,synth_cells,35999
+kmb_f1,timed_endpoints,31694
+kmb_f1,wire_length_um,353137

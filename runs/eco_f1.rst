@@ -1,0 +1,185 @@
+.. ============================================================================
+.. eco_f1.rst  Release F1 as a metal-only ECO of the routed F0
+.. ============================================================================
+
+================================================
+Run: Release F1, Metal-only ECO of the Routed F0
+================================================
+
+1 Run
+=====
+
+``make f1-eco`` applied ``eco/f1_rtl.patch`` and ``eco/f1_tb.patch`` to a
+copy of F0's sources, synthesized the patched RTL as the reference netlist
+and ran ``flow/eco_f1.tcl`` on F0's routed database, rebuilt from main by
+``make f0-final`` with its DEF equal to release 1.4's (SHA-256
+e5381610f293). The stage checked the records of both inputs, found the
+change sites by query, rewired 17 spare cells, destroyed the wires of every
+net whose pins changed, routed those nets again and wrote F1's database,
+DEF, netlist, GDS, parasitics, spare table and record to
+``build/f1/layout``. It took 9 s. The stage shares its inputs, procedures,
+routing and outputs with B1's (``flow/eco_begin.tcl``,
+``flow/eco_finish.tcl``), and B1's stage rebuilt from them gave B1's DEF
+unchanged (SHA-256 bbbcc65adac0).
+
+The stage found the change sites as given in the following table. Each is
+found from register names and the gates around them, and the stage stops
+when a site does not have the expected structure.
+
+.. table:: Change sites
+
+   ===============================  =========================================================
+   Site                             Found as
+   ===============================  =========================================================
+   Parity event, complement         The AND4 whose inputs are exactly the QN of the four
+                                    ``parity_error_q`` (``u_ring_node._1425_``)
+   Rotation, both polarities        Nets of ``rotate_q``'s repeater tree, nearest each gate
+   Offset bit 0 to the buffer       The 16 loads of ``offset_q[0]``'s plain net whose only
+                                    endpoints are the record buffer's bit 0 (``_5107_``)
+   ``end_q``, both polarities       Nets of its repeater tree, nearest the end token's gate
+   Load and hold terms              The AO32 before ``out_last_q``: the A input whose fan-in
+                                    is neither the head end flag nor the reset is the load
+                                    term (``net2797``), and the B input beside the
+                                    register's own state is the hold term (``net5872``)
+   Held bit 0                       QN of ``held_record_q[0]``
+   Bit 31                           The buffer that drives ``m_map_tdata[31]`` from a low
+                                    tie (``_7895_``), whose input moves
+   Core reset, low in reset         B1's search of the reset tree, nearest each reset gate
+   Revision bit 0                   Loads of tie 0 moved to the nearest high tie
+   ===============================  =========================================================
+
+2 Spare Cells
+=============
+
+The cells used are given in the following table, 17 of the 29 allowed. The
+distance is from the spare to the point that it serves. The windows' cells
+took group g24 beside the retire stage, and the mark's cells groups g22 and
+g23 between the held register and the port's buffer, which the stage places
+first, since its paths are the tightest.
+
+.. table:: Spare cells used
+
+   ====================  =====  ========  ============================  ===========================================  ========
+   Spare                 Group  Master    Change                        Nets                                         Distance
+   ====================  =====  ========  ============================  ===========================================  ========
+   spare_g23_invx1_3     g23    INVx1     tlast mark, held bit          A=u_map_writer._0001_ Y=eco_held_bit         8.5 um
+   spare_g22_ao22x1_1    g22    AO22x1    tlast mark, held or kept      A1=eco_held_bit A2=eco_mark_take             16.3 um
+                                                                        B1=eco_mark_unloaded B2=spare_g22_flop_1_qn
+                                                                        Y=eco_tile_mark
+   spare_g22_flop_0      g22    SDFHx1    tlast mark, load seen         D=net5872                                    1.9 um
+   spare_g22_flop_1      g22    SDFHx1    tlast mark                    D=eco_mark_n                                 3.4 um
+   spare_g22_invx1_1     g22    INVx1     tlast mark, no load seen      A=spare_g22_flop_0_qn Y=eco_mark_unloaded    0.9 um
+   spare_g22_nor2xp33_3  g22    NOR2xp33  tlast mark, held bit taken    A=eco_mark_unloaded B=eco_record_last_n      1.2 um
+                                                                        Y=eco_mark_take
+   spare_g22_invx1_3     g22    INVx1     tlast mark, next              A=eco_tile_mark Y=eco_mark_n                 0.8 um
+   spare_g23_or2x2_0     g23    OR2x2     tlast beat with a record      A=_0652_ B=_0655_ Y=eco_record_last_n        7.1 um
+   spare_g24_flop_0      g24    SDFHx1    sort window error             D=eco_sort_error_next                        12.8 um
+   spare_g24_oai21xp5_0  g24    OAI21xp5  sort window, set and hold     A1=spare_g24_flop_0_qn A2=net1151            0.6 um
+                                                                        B=u_ring_node._0822_ Y=eco_sort_error_hold
+   spare_g24_and2x2_0    g24    AND2x2    sort window, core reset       A=eco_sort_error_hold B=net2988              0.6 um
+   spare_g24_flop_1      g24    SDFHx1    tile error                    D=eco_tile_error_next                        1.3 um
+   spare_g24_ao22x1_1    g24    AO22x1    tile error, rotation select   A1=net1151 A2=spare_g24_flop_0_qn            2.8 um
+                                                                        B1=net1150 B2=spare_g24_flop_1_qn
+   spare_g24_nand2xp5_3  g24    NAND2xp5  tile error, set               A=u_ring_node._0822_                         1.2 um
+                                                                        B=eco_tile_error_kept_n
+   spare_g24_and2x2_1    g24    AND2x2    tile error, core reset        A=eco_tile_error_hold B=net2988              0.9 um
+   spare_g24_invx1_3     g24    INVx1     tile error to the end token   A=spare_g24_flop_1_qn Y=eco_tile_error       0.6 um
+   spare_g24_ao22x1_0    g24    AO22x1    end token's bit 0             A1=net4299 A2=eco_tile_error B1=net4298      12.5 um
+                                                                        B2=_5107_ Y=eco_token_offset_0
+   ====================  =====  ========  ============================  ===========================================  ========
+
+``_0652_`` and ``_0655_`` are the QN of ``out_keep_q`` and ``out_last_q``,
+``net1151`` and ``net1150`` the rotation and its complement, ``net4299``
+and ``net4298`` ``end_q`` and its complement, ``net2988`` a net of the core
+reset tree low in reset, and ``u_ring_node._0822_`` the parity event's
+complement. The load flag and the mark are held as complements: the flop
+``spare_g22_flop_0`` takes the hold term, so its QN is 1 in the cycle after
+a load, and ``spare_g22_flop_1`` takes the complement of bit 31. The
+spare-gate check (``make f1-gates``) read the table:
+
+::
+
+   PASS spare_gates_used      17 spare cells, gates and flops (at most 29)
+
+3 Routing, Cells and Base Layers
+================================
+
+The stage routed 34 nets again: the 16 new ones, the tie nets of the three
+groups used, the QN nets of the five spare flops and the nets whose pins
+changed, among them the parity event's complement, the rotation, ``end_q``,
+the hold term, the held bit, the tie of ``m_map_tdata[31]`` and revision
+bits 0 and 4. Sign-off counts 36 rerouted nets. The stage's lines were:
+
+::
+
+   eco: 34 nets to route again
+   eco: detailed route took 1 s
+   eco: 0 router violations
+   eco: 95510 cells, each with the base release's master and place
+   eco: 0 slew and 0 capacitance violations
+
+Sign-off's frozen check compared F1's DEF with F0's final DEF and found no
+change in placement, clock tree, base layers, outline, pins or pin order:
+``cells_added`` 0, ``cells_removed`` 0, ``cells_moved`` 0,
+``cells_resized`` 0, ``nets_rerouted`` 36. ``make f1-xor`` XORed the layers
+below M1 of F0's and F1's GDS, flattened:
+
+::
+
+   PASS base-layers            17 layers, 7264175 shapes in the reference, 0 layers differ (28 s)
+   base layer xor check: PASS
+
+On a copy of the F1 GDS with one standard cell moved by a site (``make
+f1-xor-fails``) the check failed, as it must.
+
+4 Development Runs
+==================
+
+The mark's cells took thirteen runs of the stage, each 8 to 10 s, before
+every path met its limit in the stage's own extracted timing at SS. The
+windows' and the end token's cells met theirs in the first run, at +99.7 ps
+or more. Each mark run changed the structure for the path that the one
+before had missed, as given in the following table. Each run before the
+last stopped at a negative slack or a slew over the limit, and none was
+signed off.
+
+.. table:: Runs of the mark's cells
+
+   ====  ==============================================  ==========================================  ========
+   Run   Structure                                       Worst path                                  Slack
+   ====  ==============================================  ==========================================  ========
+   1     Flop loaded with AND2(head end, head bit) by    ``rst_n`` bound through the read            -44.4 ps
+         an AO22 on the load term                        pointer's decode and the head bit
+   2     Head bit straight into the AO22, head end       ``m_map_tready`` through the hold term and  -30.5 ps
+         with the hold term in a NOR2                    the weak NOR2
+   3     Bit 0 of every loaded beat, AO22 with an        ``rst_n`` bound, head bit; bit 31's NOR2    -26.7 ps
+         inverter of the hold term                       driving the 14 um to the port's buffer
+   4     NAND2 pairs in place of the AO22                ``m_map_tready``, flop 16 um off            -35.6 ps
+   5     Mark placed first, windows after                Slew 427 ps at the rotation net that fed    violation
+                                                         both windows' groups
+   6     Each gate takes the rotation and event from     Held record (new), then a flop QN through   -29.6 ps
+         its nearest net; mark from the held record      an inverter to the port path
+   7     Both load flag polarities in flops, AND2 last   Held bit through the far INVxp33 of         -139.5 ps
+                                                         ``held_record_q[0]``
+   8     Select on complements, NOR2 last                AO22 driving the far mark flop and NOR2     -61.4 ps
+   9     Held bit by a spare inverter, AND2 last         Inverter in g24, north of the register      -21.0 ps
+   10    That inverter between the register and port     Held bit to ``m_map_tdata[31]``             +0.3 ps
+   11    Record-last term folded into the select         ``out_keep_q`` through OR2, NOR2, AO22      -2.0 ps
+   12    That OR2 between ``out_keep_q`` and the port    The same path                               +0.8 ps
+   13    Kept mark without the record-last term          ``out_keep_q`` to ``m_map_tdata[31]``       +7.8 ps
+   ====  ==============================================  ==========================================  ========
+
+Runs 1 to 5 took the mark at the buffer head when a beat loads, as the plan
+did. The load term follows ``m_map_tready``, whose input delay leaves it
+921 ps into the 1,028 ps of the capture, and the head bit comes from the
+read multiplexer, whose decode holds the core reset and reaches the head bit
+at 423 ps of the reset's 500 ps bound. No choice of spare gates met both.
+From run 6 the mark reads ``held_record_q[0]`` in the cycle after the load,
+when it holds the end token, and keeps it in a flop until the next load.
+The RTL patch was changed to match, and the design was checked again against
+the specification. Runs 6 to 13 then moved cells and polarities for the
+output path, which has 306 ps after the clock at the register for the clock
+to QN, the logic and the port's buffer. Runs 10 to 13 keep the load flag and the
+mark as complements, so every input of the select comes from a QN, and
+run 13 drops the record-last term from the kept side, which holds it
+already. Run 13 is the run of this record.
