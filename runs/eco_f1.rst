@@ -183,3 +183,116 @@ to QN, the logic and the port's buffer. Runs 10 to 13 keep the load flag and the
 mark as complements, so every input of the select comes from a QN, and
 run 13 drops the record-last term from the kept side, which holds it
 already. Run 13 is the run of this record.
+
+5 Timing of the Changed Paths
+=============================
+
+The slacks through each spare, from the stage's own extraction and timer,
+are given in the following table for the paths into and out of it. Sign-off
+(extracted parasitics, 5% OCV) gave the worst figures of section 6.
+
+.. table:: Changed paths, ECO stage (ps)
+
+   ===========================  ========  =======  ========  =======
+   Spare's change               SS setup  FF hold  SS setup  FF hold
+                                in        in       out       out
+   ===========================  ========  =======  ========  =======
+   tlast mark, held bit         +26.4     +73.7    +26.4     +73.7
+   tlast mark, held or kept     +7.8      +64.3    +7.8      +64.3
+   tlast mark, load seen        +71.4     +60.7    +47.1     +25.6
+   tlast mark                   +463.9    +66.7    +55.2     +37.1
+   tlast mark, no load seen     +47.1     +64.3    +47.1     +64.3
+   tlast mark, held bit taken   +7.8      +76.3    +7.8      +76.3
+   tlast mark, next             +463.9    +66.7    +463.9    +66.7
+   tlast beat with a record     +7.8      +83.9    +7.8      +83.9
+   sort window error            +154.3    +56.4    +551.9    +30.1
+   tile error                   +108.8    +68.2    +427.2    +27.5
+   end token's bit 0            +184.5    +86.5    +184.5    +86.5
+   ===========================  ========  =======  ========  =======
+
+The gates of each window share their flop's figures. Sign-off's worst paths
+that end at the change are given in the following table.
+
+.. table:: Changed paths, sign-off (ps)
+
+   ==============================================  ======  ========
+   Path                                            Corner  Slack
+   ==============================================  ======  ========
+   ``out_last_q`` to ``tiles_count[31]``, func     SS      +20.8
+   ``out_keep_q`` to ``m_map_tdata[31]``, func     SS      +28.3
+   ``out_keep_q`` to ``m_map_tdata[31]``, func     FF      +184.0
+   Worst hold, func and shift (a scan input)       FF      +12.5
+   ==============================================  ======  ========
+
+F0's worst setup path was +30.4 ps. F1's is an F0 path whose start,
+``out_last_q``, now also drives the spare OR2 of the record-last term, 7 um
+away, and it lost 9.6 ps to that load. The worst slew is 260.2 ps at the
+sort window's OAI21 input from the rotation net, against 320 ps.
+
+6 Sign-off
+==========
+
+``signoff run -j 8 signoff/kmb_f1.toml --record`` ran on the files of this
+run, with the locked bench and ``eco/f1_tb.patch``, F1's fault bench as an
+extra bench, both modes and the SS, TT and FF corners, in 1,175 s. It wrote
+F1's rows of ``runs/signoff.csv``, so its record check was not applicable.
+The verdict line was:
+
+::
+
+   SIGNOFF PASS kmb_f1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The main figures are given in the following table beside F0's of release
+1.4 (``runs/release_1_4.rst``). Power and drop take the SRAM's power from
+its typical-only view and the specification's 1.8 mW, and paths through the
+SRAM rest on that view, so those figures are estimates.
+
+.. table:: Sign-off figures of F1
+
+   ================================  ==========================  ================
+   Figure                            F1                          F0
+   ================================  ==========================  ================
+   Setup slack, func, SS             +20.8 ps at 833 ps          +30.4 ps
+   Hold slack, func and shift, FF    +12.5 ps                    +12.5 ps
+   Setup slack, shift, SS            +543.0 ps                   +543.0 ps
+   Port skew, clk and ring_clk, SS   5.7 ps, 1.0 ps              5.7 ps, 1.0 ps
+   Power at SS, workload             70.76 mW (limit 74.1)       70.755 mW
+   Static drop at SS                 0.66% (4.19 mV)             0.67%
+   Router violations, DRC            0, 0                        0, 0
+   Equivalence with the RTL          7,349 of 7,349 registers    as F0's
+   Coverage, lines and branches      100.0%, 99.7%               100.0%, 99.7%
+   Mutants, all and control          93.3%, 85.0%                96.7%, 85.0%
+   Tile time, cycles a probe         7,062, 1.018                7,062, 1.018
+   Frozen against F0                 0 cells added, removed,     --
+                                     moved or resized; 36 nets
+                                     rerouted
+   ================================  ==========================  ================
+
+The power rose by 3 uW over F0's in release 1.4, within the rounding of
+the figure, because the mark's gates switch only with the output beats and
+rotations. Sign-off's mutants survived are 19, 26, 96, 98 and 109, none in
+the mark's logic. 26 and 96 are F0's (caught by the arbiter proof and by
+``make proof-sram-gate-f1-mutant-fails``). 19, 98 and 109 are new to F1's
+draw: bank 0's select of set 2 for the sort's read, bank 0's low-half
+search request, and ``vox_in``'s output-free term. No test of the project
+catches them yet.
+
+The project's checks on the routed F1 (``make f1-checks f1-xor``) all
+passed: the ten chains with all 64 spare flops on them, the five in use
+included, the shift
+through 7,345 flops, the four-state reset run on the patched RTL and the
+routed netlist, the Vt share, 31 spare groups with no cell short, the clock
+tree at both corners with the port registers within 3.4 ps of the clock's
+mean, the floorplan against D0's pins, and the spare-gate count. Each
+bad-input target of the ECO (``make f1-checks-fails``) failed as it must.
+``make f1-views`` wrote the hand-off views of F1 and read them back, and
+``make f1-views-check-fails`` failed on its bad inputs as it must.
+
+7 Not Checked
+=============
+
+The ECO stage's timer and sign-off's differ by up to 20 ps on the mark's
+output path (+7.8 against +28.3 ps), and the record takes sign-off's. The
+mark's runs of section 4 were judged by the stage's timer alone. No run
+targeted the three new survivors. The figures rest on F0's database rebuilt
+from main, whose DEF equals release 1.4's.
