@@ -105,7 +105,7 @@ spare-gate check (``make f1-gates``) read the table:
 ================================
 
 The stage routed 34 nets again: the 16 new ones, the tie nets of the three
-groups used, the QN nets of the five spare flops and the nets whose pins
+groups used, the QN nets of the four spare flops and the nets whose pins
 changed, among them the parity event's complement, the rotation, ``end_q``,
 the hold term, the held bit, the tie of ``m_map_tdata[31]`` and revision
 bits 0 and 4. Sign-off counts 36 rerouted nets. The stage's lines were:
@@ -278,7 +278,7 @@ search request, and ``vox_in``'s output-free term. No test of the project
 catches them yet.
 
 The project's checks on the routed F1 (``make f1-checks f1-xor``) all
-passed: the ten chains with all 64 spare flops on them, the five in use
+passed: the ten chains with all 64 spare flops on them, the four in use
 included, the shift
 through 7,345 flops, the four-state reset run on the patched RTL and the
 routed netlist, the Vt share, 31 spare groups with no cell short, the clock
