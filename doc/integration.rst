@@ -19,10 +19,11 @@ different node number at each copy. The strap must not change while
 The block holds twelve ``fakeram_256x64`` SRAMs and, in release A0, 39,532
 placed cells besides them, taps and fill (41,043 in revision C0 and 40,243
 in revision D0). Revision F0 holds 24 ``fakeram7_256x34`` SRAMs in their
-place and 42,206 placed cells (``runs/layout_f0.rst``, section 4). Its die is
+place and 42,206 placed cells (``runs/layout_f0.rst``, section 4), which
+release F1 keeps. Its die is
 a 3:2 rectangle of 200.88 x 133.92 um, fixed at RTL freeze from the
 synthesized area (specification, section 9.1.1), and 184.68 x 123.12 um in
-D0, E0 and F0 (section 9.6). These and the other figures of A0 in these
+D0, E0, F0 and F1 (section 9.6). These and the other figures of A0 in these
 notes come from its sign-off run after the closure review
 (``runs/signoff_a0.rst``, section 6) unless another run is named. Ports,
 formats and registers are specified in the interface document, and the
@@ -31,7 +32,7 @@ structure behind them in the specification.
 2 Releases
 ==========
 
-Six revisions are delivered. A0 is the released design. B1 is its
+Seven revisions are delivered. A0 is the released design. B1 is its
 metal-only respin, made with spare cells on A0's routed database, so both
 have the same outline, pins, placement, clock tree and layers below M1.
 C0 is a new tapeout of B1's function for the 1.2 GHz speed grade, with
@@ -46,37 +47,45 @@ takes E0 without a change and draws less power from it (section 8). F0 is
 E0's function, clock, die and pins with parity on every stored entry, in 24
 smaller SRAMs whose clocks are gated by half. It adds a sticky parity flag
 in ``STATUS`` bit 2 (section 3), and a parent built for D0 or E0 takes it
-without a change of floorplan or grid (sections 7 and 8). The differences
-are given in the following table.
+without a change of floorplan or grid (sections 7 and 8). F1 is F0's
+metal-only respin, made with spare cells on F0's routed database as B1 was
+on A0's, and adds a tile error mark to the last beat of each packet (section
+2.2). The differences are given in the following table.
 
 .. table:: Differences between the releases
 
-   ===============================  ==========================  ==========================  ====================  ======================  ======================  ========================
-   Item                             Release A0                  Release B1                  Revision C0           Revision D0             Revision E0             Revision F0
-   ===============================  ==========================  ==========================  ====================  ======================  ======================  ========================
-   ``clk``                          937 ps                      937 ps                      833 ps                833 ps                  833 ps                  833 ps
-   Hit test                         Key equal                   Key equal and entry valid   As B1                 As B1                   As B1                   As B1
-   Probe of an empty far corner,    Record with ``in_row`` 0    No record                   As B1                 As B1                   As B1                   As B1
+   ===============================  ==========================  ==========================  ====================  ======================  ======================  ========================  ==========================
+   Item                             Release A0                  Release B1                  Revision C0           Revision D0             Revision E0             Revision F0               Release F1
+   ===============================  ==========================  ==========================  ====================  ======================  ======================  ========================  ==========================
+   ``clk``                          937 ps                      937 ps                      833 ps                833 ps                  833 ps                  833 ps                    833 ps
+   Hit test                         Key equal                   Key equal and entry valid   As B1                 As B1                   As B1                   As B1                     As B1
+   Probe of an empty far corner,    Record with ``in_row`` 0    No record                   As B1                 As B1                   As B1                   As B1                     As B1
    tile of fewer than 2,048 voxels  (erratum)
-   ``STATUS`` bit 1                 Always 0 (erratum)          Sticky overflow flag        As B1                 As B1                   As B1                   As B1
-   ``STATUS`` bit 2                 Always 0                    Always 0                    Always 0              Always 0                Always 0                Sticky parity flag
-   Revision field of ``ID``         ``8'hA0``                   ``8'hB1``                   ``8'hC0``             ``8'hD0``               ``8'hE0``               ``8'hF0``
-   Die                              200.88 x 133.92 um          As A0                       As A0                 184.68 x 123.12 um      As D0, D0's pins        As D0, D0's pins
-   Layout                           Released database           A0's, spare cells rewired   Own, all layers       Own, all layers         Own, all layers         Own, all layers
-   SRAMs                            12 ``fakeram_256x64``       As A0                       As A0                 As A0                   As A0                   24 ``fakeram7_256x34``
-   SRAM clocks                      Ungated                     Ungated                     Ungated               Ungated                 Gated where idle        Gated by half
-   ===============================  ==========================  ==========================  ====================  ======================  ======================  ========================
+   ``STATUS`` bit 1                 Always 0 (erratum)          Sticky overflow flag        As B1                 As B1                   As B1                   As B1                     As B1
+   ``STATUS`` bit 2                 Always 0                    Always 0                    Always 0              Always 0                Always 0                Sticky parity flag        As F0
+   Bit 31 of a ``tlast`` beat       0                           0                           0                     0                       0                       0                         Tile error mark
+   Revision field of ``ID``         ``8'hA0``                   ``8'hB1``                   ``8'hC0``             ``8'hD0``               ``8'hE0``               ``8'hF0``                 ``8'hF1``
+   Die                              200.88 x 133.92 um          As A0                       As A0                 184.68 x 123.12 um      As D0, D0's pins        As D0, D0's pins          As F0, F0's pins
+   Layout                           Released database           A0's, spare cells rewired   Own, all layers       Own, all layers         Own, all layers         Own, all layers           F0's, spare cells rewired
+   SRAMs                            12 ``fakeram_256x64``       As A0                       As A0                 As A0                   As A0                   24 ``fakeram7_256x34``    As F0
+   SRAM clocks                      Ungated                     Ungated                     Ungated               Ungated                 Gated where idle        Gated by half             As F0
+   ===============================  ==========================  ==========================  ====================  ======================  ======================  ========================  ==========================
 
 The hit test and the far corner are specified in the interface, section 4.4,
-the overflow flag in section 6.3 and the parity flag in section 6.4. B1 uses
-eight spare cells and routes 23 nets again, with no cell added, removed,
-moved or resized, and the XOR of the layers below M1 against A0 is empty
-(``runs/eco_b1.rst``). Software reads the release from the revision field,
-so one gather engine and one driver can serve all six. C0, D0, E0 and F0
-behave as B1 in every other respect, but for F0's parity flag. Each was laid
-out and signed off at 833 ps on its own (``runs/layout_c0.rst``,
+the overflow flag in section 6.3, the parity flag in section 6.4 and the
+tile error mark in section 6.5. B1 uses eight spare cells and routes 23 nets
+again, with no cell added, removed, moved or resized, and the XOR of the
+layers below M1 against A0 is empty (``runs/eco_b1.rst``). F1 uses 17 spare
+cells and routes 36 nets again against F0's final DEF, also with no cell
+added, removed, moved or resized, and the XOR of the layers below M1
+against F0 is empty (``runs/eco_f1.rst``). Software reads the release from
+the revision field, so one gather engine and one driver can serve all
+seven. C0, D0, E0 and F0 behave as B1 in every other respect, but for F0's
+parity flag, and F1 behaves as F0 but for its mark. C0 to F0 were each laid
+out and signed off at 833 ps on their own (``runs/layout_c0.rst``,
 ``runs/layout_d0.rst``, ``runs/layout_e0.rst`` and ``runs/layout_f0.rst``,
-run 4).
+run 4), and F1 was signed off at 833 ps on F0's layout
+(``runs/eco_f1.rst``).
 
 A gather engine for A0 must drop a record whose input voxel, the centre's
 coordinates plus the record's offset, is the far corner (127, 127, 63) when
@@ -145,6 +154,47 @@ number of voxels, the last word's high entry is padding that the probe
 generator still reads, so an error there sets the flag without affecting a
 record (specification, section 17.3).
 
+2.2 Release F1
+--------------
+
+F1 marks the packet of a tile whose records may rest on a failed read, so
+that the gather engine need not wait for the flag over the ring. The mark is
+bit 31 of the low slot of a packet's ``tlast`` beat. It is 1 when a parity
+error was detected in a read whose data the tile's records depend on: the
+sort's reads of the tile, the probe generator's centre reads and the search
+steps of the tile's search. Every other beat has bit 31 at 0, and bits
+30:27 and 63:32 stay 0 (interface, section 4.1). The parity flag of
+``STATUS`` bit 2 behaves as in F0. The mark promises the following
+(interface, section 6.5):
+
+* A packet whose tile had a detected error is marked, unless the error left
+  the tile without a record.
+* A packet may also be marked for an error in a read of the other tile in
+  flight: the search of the tile before it, or the sort of the tile after
+  it up to the end of this tile's search. The packet of a tile with an odd
+  number of voxels may also be marked for an error in the padding entry
+  after its last voxel, although its records are exact.
+* No packet is marked while every entry read matches its parity.
+
+The gather engine may drop a marked packet as a whole, since it takes a
+packet as a set. A dropped packet may have been exact, because the block
+cannot tell which set a failing read came from (specification, section
+18.3). A tile whose error removed every record leaves as the null beat of
+an empty tile, with ``m_map_tkeep`` and ``m_map_tdata`` at 0 and no mark,
+and only the flag tells of it. Software that must count every error
+therefore still reads the flag. A core reset clears the mark's state with
+the rest of the core, and a packet that it cuts has no ``tlast`` beat and
+no mark. A ring reset and the clear command leave the mark alone.
+
+F1 keeps F0's die, pins, placement, clock tree and every layer below M1, and
+its timing models have F0's pins, so a parent built for F0 takes it without a
+change of floorplan or grid. In F0 ``m_map_tdata[31]`` is driven from a tie.
+In F1 it comes from the output register and the held record through one
+inverter, two gates and the port's buffer, with +28.3 ps of slack against
+the map output's budget at SS, so a parent must time that pin with F1's
+models. F1 draws 70.76 mW on the workload test at SS, as F0 did in release
+1.4, against at most 74.1 mW (``runs/eco_f1.rst``).
+
 3 Registers
 ===========
 
@@ -160,9 +210,9 @@ interface, section 5.
    ``00``   ``ID``        RO      ring    31:16 ``16'h4B4D``, 7:0 revision (section 2)
    ``01``   ``SCRATCH``   RW      ring    Ring test word, reset 0
    ``02``   ``COMMAND``   WO      core    Bit 0 clears ``TILES``, ``RECORDS`` and, in B1, the
-                                          overflow flag, and in F0 also the parity flag
+                                          overflow flag, and in F0 and F1 also the parity flag
    ``03``   ``STATUS``    RO      core    Bit 0 busy, bit 1 overflow (B1; 0 in A0), bit 2
-                                          parity (F0; 0 in the others)
+                                          parity (F0 and F1; 0 in the others)
    ``04``   ``TILES``     RO      core    Tiles whose last record has left
    ``05``   ``RECORDS``   RO      core    Records that have left
    =======  ============  ======  ======  ======================================================
@@ -170,8 +220,8 @@ interface, section 5.
 Every ``STATUS`` bit is read through the same snapshot as ``TILES`` and
 ``RECORDS``, so one read shows values of one capture. In B1 an overflow event
 and a clear in the same ``clk`` cycle leave the flag set, and in F0 a parity
-error and a clear in the same cycle leave the parity flag set. The parity
-flag's rules are those of the interface, section 6.4.
+error and a clear in the same cycle leave the parity flag set, as in F1. The
+parity flag's rules are those of the interface, section 6.4.
 
 4 Clocks
 ========
@@ -184,7 +234,7 @@ The block has two clocks, listed in the following table with their sources.
    Clock         Period      Source
    ============  ==========  ======================================================
    ``clk``       937 ps      The LPDDR5X-8533 command clock (1.067 GHz) that the
-                             fabric shares; 833 ps in C0 to F0, the
+                             fabric shares; 833 ps in C0 to F1, the
                              LPDDR5X-9600 command clock (1.2 GHz)
    ``ring_clk``  10 ns       The register ring, 100 MHz, asynchronous to ``clk``
    Shift         10 ns       Both clocks at 100 MHz in the ``shift`` mode
@@ -195,12 +245,13 @@ hold uncertainty 8 ps on both. All crossings between the two clocks are inside
 the block, behind two-flop synchronizers.
 
 The clock tree of A0 after routing is described by the figures in the
-last table of this section. B1 keeps A0's clock tree. C0 to F0 have their own, built
-the same way. The release 1.4 sign-off of each revision gave the figures
-of the following table at SS, one measure a column (``runs/release_1_4.rst``,
-section 3).
+last table of this section. B1 keeps A0's clock tree, and F1 keeps F0's.
+C0 to F0 have their own, built the same way. The release 1.4 sign-off of C0
+to F0 and F1's own sign-off gave the figures of the following table at SS,
+one measure a column (``runs/release_1_4.rst``, section 3, and
+``runs/eco_f1.rst``).
 
-.. table:: Clock figures of the revisions, release 1.4
+.. table:: Clock figures of the revisions
 
    ========  =====================  ===============  ==================  =======================
    Revision  Skew, all registers    Latency, clk     Port skew, clk      Port skew, ring_clk
@@ -209,6 +260,7 @@ section 3).
    D0        16.9 ps                239.6 ps         5.1 ps              4.8 ps
    E0        32.7 ps                232.2 ps         17.9 ps             3.6 ps
    F0        18.7 ps                246.7 ps         5.7 ps              1.0 ps
+   F1        18.7 ps                246.7 ps         5.7 ps              1.0 ps
    ========  =====================  ===============  ==================  =======================
 
 In E0 each SRAM is clocked through a clock gate of its own, which stands
@@ -238,14 +290,14 @@ the registers' mean (``runs/layout_e0.rst``).
 The mean arrivals are those of the hand-off constraints check, midway between
 early and late at each register, SRAMs and clock gates left out.
 
-In F0 each of the 24 SRAMs is clocked through a clock gate of its own, which
-stands beside the SRAM's clock pin and is fed by a ``BUFx8`` of its own,
-placed beside the tree buffer three levels above the nearest register leaf.
-A tree net therefore carries one added buffer input, where E0 hung up to
-six gates on one net. A gate runs only for the half that is read or written,
-and it passes every edge while ``scan_en`` or the domain's reset is
-asserted, as E0's do. The enables of the two gates of one bank and set are
-given in the following table for half h, low or high (specification,
+In F0 and F1 each of the 24 SRAMs is clocked through a clock gate of its
+own, which stands beside the SRAM's clock pin and is fed by a ``BUFx8`` of
+its own, placed beside the tree buffer three levels above the nearest
+register leaf. A tree net therefore carries one added buffer input, where E0
+hung up to six gates on one net. A gate runs only for the half that is read
+or written, and it passes every edge while ``scan_en`` or the domain's reset
+is asserted, as E0's do. The enables of the two gates of one bank and set
+are given in the following table for half h, low or high (specification,
 section 17.2).
 
 .. table:: SRAM clock enables of F0
@@ -273,14 +325,14 @@ alone leaves the other running (interface, section 6).
 ``rst_n`` is the cluster's core reset. The voxelizer and the gather engine
 must share it, so that the voxel stream and the map stream both restart at a
 tile boundary after it. A core reset that reached the block alone would leave
-half a tile on either stream. In B1 it also clears the overflow flag, and in
-F0 the parity flag.
+half a tile on either stream. In B1 it also clears the overflow flag, in F0
+and F1 the parity flag, and in F1 the state of the tile error mark.
 
 After ``ring_rst_n`` rises, the ring master must send nothing for three
 ``ring_clk`` cycles, because the ring has no ready signal and the node is
 still held in reset during the first two. A request in the fourth cycle is
-answered. A ring reset leaves the core, the B1 overflow flag and the F0
-parity flag as they are.
+answered. A ring reset leaves the core, the B1 overflow flag, the parity
+flag of F0 and F1 and F1's mark as they are.
 A clear that was answered ``OK`` and then met a reset of either domain before
 it reached the core is not performed. Reads of core registers are answered
 ``RESET`` until ring edge 6 after a ring reset and edge 8 after a core reset,
@@ -309,9 +361,9 @@ arrival at the block's registers.
    =======================  ======  =====  ======================================
 
 The delays of the voxel, map and ring interfaces are absolute figures, the
-same in C0 to F0, because the partner blocks' wires do not shorten with the
+same in C0 to F1, because the partner blocks' wires do not shorten with the
 clock. The clock, reset and test ports take 40% of the period, 333 ps in C0
-to F0.
+to F1.
 
 The block is timed with every input driven by ``BUFx2_ASAP7_75t_R`` and every
 output loading 5 fF. A different driver or load must be checked against the
@@ -338,9 +390,10 @@ to 180.68 um along the north edge, and the clock, reset and test pins from
 keep-out (specification, section 9.6). D0's sign-off holds the order against
 A0's routed DEF. E0 and F0 copy D0's pins, and F0's sign-off holds its
 outline, pins and pin order against D0's final DEF (``runs/layout_f0.rst``,
-section 4). F0's south SRAM row ends at 146.52 um, so the clock, reset and
-test pins keep their place beside the keep-out (specification, section
-17.6.2).
+section 4). F1 keeps F0's pins, and its sign-off holds them and every cell
+against F0's final DEF (``runs/eco_f1.rst``). F0's south SRAM row ends at
+146.52 um, so the clock, reset and test pins keep their place beside the
+keep-out (specification, section 17.6.2).
 
 A 30 x 30 um square at the south-east corner of the block is kept free for
 the chip's process monitor. It holds no cells, no rails and no routing on
@@ -396,8 +449,10 @@ mV (1.29%) to the accelerator's grid (specification, section 15.3). E0 draws
 each, the 3 mW scaled to 1.2 GHz and to a word of 34 bits (specification,
 section 17), and drops 0.67% (4.19 mV), so its share is 4.90 mV (0.78%),
 which leaves 10.85 mV (1.72%) to the accelerator's grid
-(``runs/layout_f0.rst``, sections 4 and 5). E0 and F0 stay within D0's
-share, so a grid built for D0 serves both without a change. The block's
+(``runs/layout_f0.rst``, sections 4 and 5). F1 draws 70.76 mW and drops
+0.66% (4.19 mV) in F0's grid, so F0's share of 4.90 mV holds for it
+(``runs/eco_f1.rst``). E0, F0 and F1 stay within D0's share, so a grid
+built for D0 serves all three without a change. The block's
 figure was measured with every M7 strap at the supply, so the accelerator's
 1.5% must hold at every strap, the vias from its grid into M7 included. All
 figures of power and drop are estimates, because the SRAM has only a typical
@@ -415,7 +470,7 @@ the following table.
    =========  ===========  =============  ==========================================
    Mode       ``scan_en``  ``test_mode``  Clocks
    =========  ===========  =============  ==========================================
-   ``func``   0            0              ``clk`` 937 ps (C0 to F0 833), ``ring_clk`` 10 ns
+   ``func``   0            0              ``clk`` 937 ps (C0 to F1 833), ``ring_clk`` 10 ns
    ``shift``  1            1              Both 10 ns
    =========  ===========  =============  ==========================================
 
@@ -435,7 +490,9 @@ chains of its own, 786 to 793 flops on ``clk`` and 188 on ``ring_clk``,
 chain starts and ends at flops near the scan pins (``runs/layout_e0.rst``).
 F0's chains also start and end at the flops nearest their scan pins and run
 in the clock tree's order between them, with 788 to 796 flops on ``clk`` and
-189 on ``ring_clk`` (``runs/layout_f0.rst``, section 4).
+189 on ``ring_clk`` (``runs/layout_f0.rst``, section 4). The ECO of F1
+rewires the data inputs of four spare flops, and the project's chain and
+shift checks passed on the routed F1 (``runs/eco_f1.rst``).
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n``
 and ``ring_rst_n`` reset their domains directly from the pins. The clock
@@ -455,7 +512,8 @@ The views of each release are made from its routed database by
 ``FOLDER`` is ``build/layout`` for A0, ``build/b1/layout`` for B1,
 ``build/c0/layout`` for C0 (``make c0-views``, with C0's constraints),
 ``build/d0/layout`` for D0 (``make d0-views``), ``build/e0/layout`` for
-E0 (``make e0-views``) and ``build/f0/layout`` for F0 (``make f0-views``).
+E0 (``make e0-views``), ``build/f0/layout`` for F0 (``make f0-views``) and
+``build/f1/layout`` for F1 (``make f1-views``, with F0's constraints).
 The make target refuses a database whose stage record disagrees with its
 files, and it builds no layout stage. The files are given in the following
 table.
@@ -482,10 +540,10 @@ table.
 The corners are those of the kit's libraries: SS at 0.63 V and 100 C, TT at
 0.7 V and 25 C, and FF at 0.77 V and 0 C. The SRAM has only a typical view,
 which the block's timing derates by 10%, so the SRAM paths of the SS and FF
-views are estimates. In F0 the netlist and the layout name the 24 SRAMs'
-macro ``fakeram7_256x34``, so a parent that reads them loads that macro's
-Liberty and LEF in place of those of ``fakeram_256x64``. Its view is the
-256x64 view with its area and word width changed, typical only as well
+views are estimates. In F0 and F1 the netlist and the layout name the 24
+SRAMs' macro ``fakeram7_256x34``, so a parent that reads them loads that
+macro's Liberty and LEF in place of those of ``fakeram_256x64``. Its view is
+the 256x64 view with its area and word width changed, typical only as well
 (``runs/layout_f0.rst``, section 5).
 
 In the LEF every pin shape, with its way to the die edge, is cut out of the
@@ -500,7 +558,8 @@ routed to every pin are recorded in ``runs/views_a0.rst``,
 ``runs/layout_d0.rst``, ``runs/release_1_3.rst`` and
 ``runs/release_1_4.rst``. In release 1.4 the views of all six revisions read
 back with 248 of 248 pins reachable and a parent trial without
-violations.
+violations. F1's views, made by ``make f1-views``, read back after its
+sign-off (``runs/eco_f1.rst``).
 
 Each SDC holds its mode's constraints as the timer read them on the routed
 database, written out with numbers and with no file sourced. The port delays
@@ -591,3 +650,35 @@ F0's tile takes 7,062 cycles on the design's bench against E0's 6,972
 leaves one rule of the flag untested from the ports, an error in the same
 cycle as a clear, which is left to the proof of the flag's next state
 (``make proof-parity-flag``, specification, section 17.5).
+
+Release F1 is held to F0's limits and to F0's final DEF. Its figures come
+from its sign-off with ``--record`` and the project's checks on it
+(``runs/eco_f1.rst``), and are given in the following table.
+
+.. table:: Goals and measured figures of release F1
+
+   ============================  ======================  ==========================  ===========
+   Figure                        Goal                    Release F1                  Run
+   ============================  ======================  ==========================  ===========
+   Die                           F0's outline and pins   184.68 x 123.12 um, F0's    ``eco_f1``
+   Cells against F0's final DEF  None added, removed,    0, 0, 0, 0 of 42,206;       ``eco_f1``
+                                 moved or resized        36 nets rerouted
+   Spare cells used              At most 29              17                          ``eco_f1``
+   XOR below M1 against F0       Empty                   Empty, 17 layers            ``eco_f1``
+   Setup slack, ``func``, SS     Positive at 833 ps      +20.8 ps                    ``eco_f1``
+   Setup slack, bit 31, SS       Positive                +28.3 ps at                 ``eco_f1``
+                                                         ``m_map_tdata[31]``
+   Hold slack, FF, both modes    Positive                +12.5 ps                    ``eco_f1``
+   Power, workload at SS         At most 74.1 mW         70.76 mW                    ``eco_f1``
+   Static drop, SS               2.5% limit, within      0.66% (4.19 mV)             ``eco_f1``
+                                 D0's share of 1.21%
+   Clock skew, port skew         Not planned             18.7 ps, 5.7 ps             ``eco_f1``
+   Router and DRC violations     0                       0, 0                        ``eco_f1``
+   Tile time, cycles a probe     At most 10,667, 1.333   7,062, 1.018                ``eco_f1``
+   Mark, fault bench             Interface, section 6.5  Passed, sign-off's five     ``eco_f1``
+                                                         runs
+   ============================  ======================  ==========================  ===========
+
+F1's setup slack is 9.6 ps below F0's +30.4 ps. Its worst path runs from
+``out_last_q`` to ``tiles_count``, and the QN of ``out_last_q`` now also
+drives the mark's OR2 (Status and Open Items, section 5.12).

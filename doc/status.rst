@@ -43,13 +43,21 @@ swap command that ``make sram-gate-swap-fails`` shares, and ``yosys`` among
 the commands that CI looks for) and changed documents and run records.
 ``make signoff`` runs none of them.
 
+Release F1 came later and is not part of release 1.4. Its own sign-off,
+``signoff run -j 8 signoff/kmb_f1.toml --record``, gave ``SIGNOFF PASS``
+with 29 checks passed in 1,175 s, and the project's checks, the XOR and the
+views passed on it (``runs/eco_f1.rst``). Release 1.5, the first with F1,
+is the next release run.
+
 2 Revisions and Sources
 =======================
 
 Release A0 is the database that masks go out from, and release B1 is its
 metal-only respin with two fixes made from spare cells. C0 to F0 are new
-tapeouts on all layers, timed at 833 ps (1.2 GHz). The sources, layout and
-power of each revision are given in the following table.
+tapeouts on all layers, timed at 833 ps (1.2 GHz), and release F1 is F0's
+metal-only respin with a tile error mark made from spare cells. The
+sources, layout and power of each revision are given in the following
+table.
 
 .. list-table:: Revisions
    :header-rows: 1
@@ -96,6 +104,14 @@ power of each revision are given in the following table.
        section 17).
      - D0's die and pins, in the floorplan of the specification, section
        17.6 (``flow/settings_f0.tcl``). It draws 71.02 mW.
+   * - F1
+     - F0's sources with ``eco/f1_rtl.patch``, which adds the tile error
+       mark in bit 31 of a packet's ``tlast`` beat and sets the revision
+       ties to ``8'hF1``, and ``eco/f1_tb.patch``, which sets the revision
+       that the bench expects (specification, section 18).
+     - F0's routed database, edited by the ECO stage ``flow/eco_f1.tcl``. It
+       uses 17 spare cells, changes no cell, place or layer below M1, and
+       draws 70.76 mW (``runs/eco_f1.rst``).
 
 The timing repair of the flow met every path class of C0 and D0 at 833 ps,
 so neither has a change of the microarchitecture (``runs/layout_c0.rst``,
@@ -114,8 +130,8 @@ The folders of the repository are given in the following table.
    ``model/``                    Reference model, with the release switch, and the bank-occupancy
                                  estimate
    ``tb/``, ``tests/cases/``     Self-checking testbench, its directed inputs and three proofs
-   ``eco/``                      The RTL and testbench changes of release B1 as patches, and B1's design
-                                 description
+   ``eco/``                      The RTL and testbench changes of releases B1 and F1 as patches, their
+                                 design descriptions, and F1's fault bench and review bench of the mark
    ``c0/`` to ``f0/``            The RTL and testbench changes of revisions C0 (over B1), D0 (over C0),
                                  E0 (over D0) and F0 (over E0) as patches, their design descriptions,
                                  E0's and F0's proofs of their SRAM clock enables, F0's parity flag
@@ -126,7 +142,7 @@ The folders of the repository are given in the following table.
                                  scripts
    ``checks/``                   The project's own checks of the layout, scan, reset, base layers, views
                                  and SRAM clock gate wiring
-   ``signoff/``                  Sign-off configurations of A0, B1 and C0 to F0 and the locked limits
+   ``signoff/``                  Sign-off configurations of A0, B1, C0 to F0 and F1 and the locked limits
    ``tools/``                    Everything that names the design tools
    ``doc/``                      Specification, interface, review and integration notes, and this
                                  document
@@ -167,8 +183,9 @@ clones that were timed are given in the following table.
 5 Open Items
 ============
 
-Every revision passed sign-off with the items below. Each is given with its
-reason and the record or proof that bears on it.
+Every revision passed sign-off with the items below, F1 in its own
+sign-off run. Each is given with its reason and the record or proof that
+bears on it.
 
 5.1 Surviving Mutants
 ---------------------
@@ -185,7 +202,7 @@ Sign-off's mutant figure does not count the proofs.
      - Change
      - Why the bench cannot see it
      - Proof or record
-   * - 6 (24 in E0, 26 in F0)
+   * - 6 (24 in E0, 26 in F0 and F1)
      - All
      - A bit of a bank arbiter's round-robin mask after reset
      - Record order is free at the ports.
@@ -203,7 +220,7 @@ Sign-off's mutant figure does not count the proofs.
      - It fails the proof of the SRAM clock enables (``make proofs``,
        ``runs/layout_e0.rst``, section 5).
    * - 96, control
-     - F0
+     - F0, F1
      - Bank 1's word-on-the-bus term of the arbiter's eligibility held at 1,
        which grants a word already on the bus again
      - It only costs reads. The arbiter proof checks that term on bank 2's
@@ -212,9 +229,36 @@ Sign-off's mutant figure does not count the proofs.
        96's change in bank 1 alone, since that bank's gate then runs for a
        request that no rule needs (``make proof-sram-gate-f0-mutant-fails``,
        in ``make proofs``, ``runs/layout_f0.rst``, section 7).
+   * - 19
+     - F1
+     - Bank 0's comparison of the sort read set with set 2 in
+       ``set_active``, with bit 1 of the read set held at 0
+     - Not analysed.
+     - None.
+   * - 98, control
+     - F1
+     - Bank 0's search request for the low half held at 1, which runs the
+       searched set's low gate in every cycle
+     - It adds clock edges while ``ce_in`` is low, which changes power and
+       no port.
+     - Rule (b) of F0's SRAM enable proof forbids it, but the proof was not
+       run with this change.
+   * - 109, control
+     - F1
+     - The voxel input's ``out_free`` taken from ``out_valid_q`` in place
+       of its complement, which acts only while ``load_ready`` is 0
+     - In that state ``out_free`` has no effect, as mutant 107's proof
+       shows on A0's ``vox_in``, which F1 keeps.
+     - ``tb/vox_in_proof.sby`` (``runs/bench_a0.rst``, section 4.4), not run
+       with this change.
 
 In F0 sign-off's mutants leave mutants 26 and 96 alive on the locked bench.
-The fault bench kills every mutant drawn in the parity logic.
+The fault bench kills every mutant drawn in the parity logic. F1's sources
+give a draw of their own, in which mutants 19, 26, 96, 98 and 109 survive
+with the mark bench and on the locked bench alone, and mutant 4 is proved
+equivalent (93.3% of all and 85.0% of control mutants, ``runs/eco_f1.rst``).
+Mutants 19, 98 and 109 lie in F0's logic, which F1 does not change. No test
+yet catches them.
 
 5.2 Rules Left to Proofs
 ------------------------
@@ -264,6 +308,7 @@ on a scan input's path.
    D0        7.9 ps    ``runs/layout_d0.rst``, run 2
    E0        13.5 ps   ``runs/layout_e0.rst``, run 1
    F0        12.5 ps   ``runs/layout_f0.rst``, run 4
+   F1        12.5 ps   ``runs/eco_f1.rst``
    ========  ========  ===============================
 
 5.5 SRAM Clock Gate Wiring
@@ -323,3 +368,54 @@ proof does not bound this wait (specification, section 17.2).
 The placed size is about 40,000 cells against the plan's estimate of about
 50,000. The specification replaces the estimate with the measured size
 (section 2.1).
+
+5.11 Review Bench Cases of F1
+-----------------------------
+
+Two cases of the review bench of F1's mark (``make f1-mark-review``) fail
+on F1's sources and stay in as listed misses, so the target ends in
+failure. It stands in neither ``make ci`` nor ``make signoff``. The cases
+are given in the following table.
+
+.. list-table:: Failing cases of the review bench
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - Case
+     - Why it fails
+     - Design review
+   * - ``null_beat``
+     - The bench expects a tile whose error removed every record to be
+       marked. The interface keeps a null beat all zero (section 4.2), so
+       such a tile leaves unmarked and only the flag reports it.
+     - Row F1P-1, not taken
+   * - ``pad_read``
+     - The bench counts as an error the mark of a tile with an odd number
+       of voxels whose padding entry, read with the last voxel, failed its
+       check. The specification allows that mark (section 18.3, case 3).
+     - Row F1P-4, taken as case 3 of section 18.3
+
+The cases ``margins``, ``tokens``, ``reset`` and ``last_read`` pass on
+F1's sources, and the bench fails on both bad copies of
+``make f1-mark-review-fails``, as it must (design review, resolution of
+rows F1P-1 to F1P-8).
+
+5.12 Setup Slack of F1
+----------------------
+
+F1's setup slack in ``func`` at SS fell from F0's +30.4 ps to +20.8 ps. The
+worst path runs from the QN of ``u_map_writer.out_last_q`` to
+``tiles_count[31]``, and that QN now also drives the mark's OR2
+(``spare_g23_or2x2_0``). The mark takes every input of its gates before the
+port from a QN (specification, section 18.6), and this load is its cost.
+The output path to ``m_map_tdata[31]`` keeps +28.3 ps (``runs/eco_f1.rst``).
+
+5.13 Packet Cut by a Core Reset in F1
+-------------------------------------
+
+A packet cut by a core reset in mid-packet sends no ``tlast`` beat, so no
+mark is sent for its tile, and the core reset clears the parity flag too.
+The gather engine shares the core reset and drops the cut packet with its
+own state (interface, sections 6.1 and 6.5). F1's fault bench resets the
+core in mid-packet and checks the first packet after it (specification,
+section 18.7).
