@@ -11,15 +11,18 @@ Release A0 is the database that masks go out from, and release B1 is its
 metal-only respin with two fixes made from spare cells. Revision C0 is B1's
 function at 1.2 GHz (833 ps) in A0's die and pins, D0 is C0 in a die 15%
 smaller, E0 is D0 with a clock gate ahead of each SRAM, and F0 is E0 with
-parity on every stored entry, in 24 SRAMs of 256x34.
+parity on every stored entry, in 24 SRAMs of 256x34. Release F1 is F0
+respun in metal only, from spare cells, with a tile error mark on the last
+beat of each packet whose tile met a parity error.
 
 ![Routed F0 layout](runs/layout_f0_routed.png)
 
-The routed A0, C0, D0 and E0 are pictured in
+The routed A0, C0, D0, E0 and F1 are pictured in
 [runs/layout_routed.png](runs/layout_routed.png),
 [runs/layout_c0_routed.png](runs/layout_c0_routed.png),
-[runs/layout_d0_routed.png](runs/layout_d0_routed.png) and
-[runs/layout_e0_routed.png](runs/layout_e0_routed.png).
+[runs/layout_d0_routed.png](runs/layout_d0_routed.png),
+[runs/layout_e0_routed.png](runs/layout_e0_routed.png) and
+[runs/layout_f1_routed.png](runs/layout_f1_routed.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, formats and
 registers are in [doc/interface.rst](doc/interface.rst), the review of the
@@ -37,6 +40,9 @@ ran from a clean checkout of commit b07e342 with an empty build folder and
 gave `SIGNOFF PASS` on all six revisions, with every project check passing
 (`runs/release_1_4.rst`). Later commits added a check to `make proofs` and
 changed documents and run records, and `make signoff` runs none of them.
+Release F1 passed its own sign-off with `--record` (`SIGNOFF PASS`, 29
+checks passed, `runs/eco_f1.rst`), and release 1.5, the first with F1, is
+the next release run.
 
 ## Targets and results
 
@@ -44,41 +50,43 @@ The targets of the specification against the measured results of each
 revision are given below. Each figure names the run record under `runs/`
 that gave it: `release_1_1` for A0 and B1 (their final DEFs are release
 1.0's, and the layout flow rebuilds them bit for bit), `layout_c0` run 5
-for C0, `layout_d0` run 2 for D0, `layout_e0` run 1 for E0 and `layout_f0`
-run 4 for F0. The release 1.4 run rebuilt the same six DEFs and gave the
-same sign-off figures, but F0's power (`release_1_4`). B1 shares A0's
-placement, clock tree and base layers, so the figures that only those set
-are A0's in both columns. C0 to F0 are timed at 833 ps, A0 and B1 at 937 ps.
+for C0, `layout_d0` run 2 for D0, `layout_e0` run 1 for E0, `layout_f0`
+run 4 for F0 and `eco_f1` for F1, whose sign-off rows are in
+`runs/signoff.csv`. The release 1.4 run rebuilt the same six DEFs and gave
+the same sign-off figures, but F0's power (`release_1_4`). B1 shares A0's
+placement, clock tree and base layers, and F1 shares F0's, so the figures
+that only those set are the same in both columns. C0 to F1 are timed at
+833 ps, A0 and B1 at 937 ps.
 
-| Target | Specification | A0 | B1 | C0 | D0 | E0 | F0 |
-|---|---|---|---|---|---|---|---|
-| Setup, func, SS | slack >= 0 | +34.8 ps at 937 ps | +34.8 ps at 937 ps | +35.2 ps at 833 ps | +37.9 ps at 833 ps | +25.9 ps at 833 ps | +30.4 ps at 833 ps |
-| Hold, func and shift, FF | slack >= 0 | +14.1 ps | +14.1 ps | +14.8 ps | +7.9 ps | +13.5 ps | +12.5 ps |
-| Setup, shift, SS (10 ns) | slack >= 0 | +676.6 ps | +676.6 ps | +594.5 ps | +593.8 ps | +586.3 ps | +543.0 ps |
-| Tile time, 256-voxel tiles | <= 16,000 x 16/24 = 10,667 cycles | 6,974 cycles | 6,974 cycles | 6,972 cycles | 6,972 cycles | 6,972 cycles | 7,062 cycles |
-| Cycles per searched probe | <= 2.0 x 16/24 = 1.333 | 1.007 | 1.007 | 1.008 | 1.008 | 1.008 | 1.018 |
-| Die area | A0, B1, C0: 26,900 to 26,903 um2; D0, E0, F0: at most 22,866 um2, 3:2 | 26,901.8 um2 (200.88 x 133.92 um) | same die | same die | 22,737.8 um2 (184.68 x 123.12 um) | D0's die | D0's die |
-| Starting utilization | 53% (A0); D0 near 62% | 53.13% | same | 53.28% | 63.19% | 63.12% | 66.73% |
-| Placed cells | estimated at about 50,000; the measured size is stated (specification, section 2.1) | 39,532 | 39,532 | 41,043 | 40,243 | 40,903 | 42,206 |
-| SLVT share | <= 32% of cells | 7.92% | 7.92% | 11.96% | 13.91% | 8.15% | 10.22% |
-| Keep-out, pin edges, layers | 30 x 30 um SE, edges, M1 to M7 | met | met | met, A0's pins | met, A0's pin order | met, D0's pins | met, D0's pins |
-| Spare cells | about 2%, every cell within 25 um | 2.62%, farthest 20.54 um | the same, 8 of them used | 2.53%, farthest 21.70 um | 1.95%, farthest 22.28 um | 1.92%, farthest 22.27 um | 2.06%, farthest 22.03 um |
-| Spare gates of the respin | under 30 | | 8 | | | | |
-| Frozen against A0 (E0, F0: against D0) | B1: placement, clock tree, base layers, outline, pins, pin order; C0: outline, pins, pin order; D0: pin order; E0, F0: outline, pins, pin order | | 0 added, moved, removed, resized; 23 nets rerouted | kept | kept | kept | kept |
-| XOR of the layers below M1 | empty | | empty, 17 layers | | | | |
-| Clock skew over all registers, sign-off at SS (`release_1_4`) | not limited | 19.6 ps | 19.6 ps | 18.5 ps | 16.9 ps | 32.7 ps | 18.7 ps |
-| Port register skew on `clk`, sign-off, func at SS (`release_1_4`) | within 5% of the period | 6.7 ps | 6.8 ps | 6.5 ps | 5.1 ps | 17.9 ps | 5.7 ps |
-| Port register skew on `ring_clk`, sign-off, func at SS (`release_1_4`) | within 5% of the period | 3.2 ps | 3.3 ps | 2.0 ps | 4.8 ps | 3.6 ps | 1.0 ps |
-| Routing overflow, router and DRC violations | 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
-| Static IR drop, 3 mW a SRAM (3.375 mW in C0, D0 and E0, 1.8 mW a 256x34 SRAM in F0) | <= 2.5% a rail | 0.85% at SS | 0.85% at SS | 0.96% at SS | 1.04% at SS | 0.70% at SS | 0.67% at SS |
-| Power, workload test at SS | E0, F0: at most 74.1 mW (80% of D0's); others not limited | 82.2 mW at 937 ps (`signoff_a0`) | 82.2 mW at 937 ps (`eco_b1`) | 93.2 mW (`layout_c0` run 5) | 92.7 mW (`layout_d0` run 2) | 65.96 mW (`layout_e0` run 1) | 71.02 mW (`layout_f0` run 4), 70.76 mW (`release_1_4`) |
-| Coverage, lines and branches | >= 90% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% with the fault bench (`bench_f0_faults`); 99.8%, 99.4% on the locked bench alone (`layout_f0` run 4) |
-| Mutants, all and control | >= 85%, 70% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 93.3%, 95.0% | 96.7%, 85.0% with the fault bench (`bench_f0_faults`) and alone (`layout_f0` run 4) |
-| Revision field (`ID` 7:0) | one a revision | `8'hA0` | `8'hB1` | `8'hC0` | `8'hD0` | `8'hE0` | `8'hF0` |
-| CI, clean clone | about 20 minutes | 593 s for 32 steps on 15 cores, clean clone of 87e4413 (`ci_e0`); with F0's steps 829 s for 39 steps on 15 cores, clean clone of e93928f, 992 s on 65f0aa6, and 861 s on 41a3243 with the SRAM clock wiring check (`ci_f0`) | | | | | |
+| Target | Specification | A0 | B1 | C0 | D0 | E0 | F0 | F1 |
+|---|---|---|---|---|---|---|---|---|
+| Setup, func, SS | slack >= 0 | +34.8 ps at 937 ps | +34.8 ps at 937 ps | +35.2 ps at 833 ps | +37.9 ps at 833 ps | +25.9 ps at 833 ps | +30.4 ps at 833 ps | +20.8 ps at 833 ps |
+| Hold, func and shift, FF | slack >= 0 | +14.1 ps | +14.1 ps | +14.8 ps | +7.9 ps | +13.5 ps | +12.5 ps | +12.5 ps |
+| Setup, shift, SS (10 ns) | slack >= 0 | +676.6 ps | +676.6 ps | +594.5 ps | +593.8 ps | +586.3 ps | +543.0 ps | +543.0 ps |
+| Tile time, 256-voxel tiles | <= 16,000 x 16/24 = 10,667 cycles | 6,974 cycles | 6,974 cycles | 6,972 cycles | 6,972 cycles | 6,972 cycles | 7,062 cycles | 7,062 cycles |
+| Cycles per searched probe | <= 2.0 x 16/24 = 1.333 | 1.007 | 1.007 | 1.008 | 1.008 | 1.008 | 1.018 | 1.018 |
+| Die area | A0, B1, C0: 26,900 to 26,903 um2; D0, E0, F0, F1: at most 22,866 um2, 3:2 | 26,901.8 um2 (200.88 x 133.92 um) | same die | same die | 22,737.8 um2 (184.68 x 123.12 um) | D0's die | D0's die | F0's die |
+| Starting utilization | 53% (A0); D0 near 62% | 53.13% | same | 53.28% | 63.19% | 63.12% | 66.73% | F0's |
+| Placed cells | estimated at about 50,000; the measured size is stated (specification, section 2.1) | 39,532 | 39,532 | 41,043 | 40,243 | 40,903 | 42,206 | 42,206 (F0's) |
+| SLVT share | <= 32% of cells | 7.92% | 7.92% | 11.96% | 13.91% | 8.15% | 10.22% | F0's |
+| Keep-out, pin edges, layers | 30 x 30 um SE, edges, M1 to M7 | met | met | met, A0's pins | met, A0's pin order | met, D0's pins | met, D0's pins | met, F0's pins |
+| Spare cells | about 2%, every cell within 25 um | 2.62%, farthest 20.54 um | the same, 8 of them used | 2.53%, farthest 21.70 um | 1.95%, farthest 22.28 um | 1.92%, farthest 22.27 um | 2.06%, farthest 22.03 um | F0's, 17 of them used |
+| Spare gates of the respin | under 30 | | 8 | | | | | 17 |
+| Frozen against A0 (E0, F0: against D0; F1: against F0's final DEF) | B1: placement, clock tree, base layers, outline, pins, pin order; C0: outline, pins, pin order; D0: pin order; E0, F0: outline, pins, pin order; F1: as B1 | | 0 added, moved, removed, resized; 23 nets rerouted | kept | kept | kept | kept | 0 added, moved, removed, resized; 36 nets rerouted |
+| XOR of the layers below M1 | empty | | empty, 17 layers | | | | | empty, 17 layers |
+| Clock skew over all registers, sign-off at SS (`release_1_4`) | not limited | 19.6 ps | 19.6 ps | 18.5 ps | 16.9 ps | 32.7 ps | 18.7 ps | 18.7 ps (`eco_f1`) |
+| Port register skew on `clk`, sign-off, func at SS (`release_1_4`) | within 5% of the period | 6.7 ps | 6.8 ps | 6.5 ps | 5.1 ps | 17.9 ps | 5.7 ps | 5.7 ps (`eco_f1`) |
+| Port register skew on `ring_clk`, sign-off, func at SS (`release_1_4`) | within 5% of the period | 3.2 ps | 3.3 ps | 2.0 ps | 4.8 ps | 3.6 ps | 1.0 ps | 1.0 ps (`eco_f1`) |
+| Routing overflow, router and DRC violations | 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | no global route, 0, 0 |
+| Static IR drop, 3 mW a SRAM (3.375 mW in C0, D0 and E0, 1.8 mW a 256x34 SRAM in F0 and F1) | <= 2.5% a rail | 0.85% at SS | 0.85% at SS | 0.96% at SS | 1.04% at SS | 0.70% at SS | 0.67% at SS | 0.66% at SS |
+| Power, workload test at SS | E0, F0, F1: at most 74.1 mW (80% of D0's); others not limited | 82.2 mW at 937 ps (`signoff_a0`) | 82.2 mW at 937 ps (`eco_b1`) | 93.2 mW (`layout_c0` run 5) | 92.7 mW (`layout_d0` run 2) | 65.96 mW (`layout_e0` run 1) | 71.02 mW (`layout_f0` run 4), 70.76 mW (`release_1_4`) | 70.76 mW |
+| Coverage, lines and branches | >= 90% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% with the fault bench (`bench_f0_faults`); 99.8%, 99.4% on the locked bench alone (`layout_f0` run 4) | 100.0%, 99.7% with the mark bench; 99.8%, 99.4% on the locked bench alone |
+| Mutants, all and control | >= 85%, 70% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 93.3%, 95.0% | 96.7%, 85.0% with the fault bench (`bench_f0_faults`) and alone (`layout_f0` run 4) | 93.3%, 85.0% with the mark bench and alone |
+| Revision field (`ID` 7:0) | one a revision | `8'hA0` | `8'hB1` | `8'hC0` | `8'hD0` | `8'hE0` | `8'hF0` | `8'hF1` |
+| CI, clean clone | about 20 minutes | 593 s for 32 steps on 15 cores, clean clone of 87e4413 (`ci_e0`); with F0's steps 829 s for 39 steps on 15 cores, clean clone of e93928f, 992 s on 65f0aa6, and 861 s on 41a3243 with the SRAM clock wiring check (`ci_f0`) | | | | | | |
 
 Every figure on a path through an SRAM, and power and drop, rest on the
-SRAM's typical-only view and are estimates. E0's and F0's power rest on the
+SRAM's typical-only view and are estimates. E0's, F0's and F1's power rest on the
 view's clock-pin energy ([doc/status.rst](doc/status.rst), section 3). The DRC deck ran on a
 sample of each die's windows (59 of 294 for A0's die, 50 of 247 for D0's),
 and LVS traces metal to the pins with the SRAMs as black boxes. The sign-off
@@ -93,27 +101,29 @@ with their versions and the step each one runs. The machine's `signoff`
 command is the project's sign-off and must be installed. A release is signed
 off only when one `make signoff` run gives `SIGNOFF PASS` on every revision
 and the project's checks pass. `build/` may be an empty folder or a link to
-one. B1's XOR in `make signoff` and `make b1-xor` runs under the Python that
-`PYTHON_EXE` names in the environment, which must have the klayout module;
-with `PYTHON_EXE` unset the XOR fails.
+one. The XORs of B1 and F1 in `make signoff`, `make b1-xor` and `make f1-xor`
+run under the Python that `PYTHON_EXE` names in the environment, which must
+have the klayout module; with `PYTHON_EXE` unset the XOR fails.
 
 | Command | Result |
 |---|---|
 | `make synth` | Netlist `build/synth/kmb.v`, cells by unit |
 | `make place` | Floorplan, power grid and placed database in `build/layout/` |
 | `make final` | Clock tree, routing, final database, DEF, netlist, SPEF and GDS of A0 |
-| `make b1-sources` | The sources with the patches of `eco/` applied, in `build/b1/src/` |
+| `make b1-sources` | The sources with B1's patches of `eco/` applied, in `build/b1/src/` |
 | `make b1-eco` | Release B1 by the ECO stage on A0's routed database, in `build/b1/layout/` |
 | `make b1-xor` | The XOR of every layer below M1 between the A0 and B1 GDS |
 | `make c0-sources` to `make f0-sources` | B1's sources with the patches of `c0/` applied, in `build/c0/src/`, and those of each later revision with its own patches on the last revision's, in `build/d0/src/`, `build/e0/src/` and `build/f0/src/` |
 | `make c0-final` to `make f0-final` | Synthesis and layout of C0, D0, E0 or F0 at 833 ps to GDS, in `build/c0/` to `build/f0/` |
 | `make c0-checks` to `make f0-checks` | The project's own checks on the routed C0, D0, E0 or F0 |
 | `make c0-signoff` to `make f0-signoff` | The sign-off command on `signoff/kmb_c0.toml` to `kmb_f0.toml` and the project's checks |
+| `make f1-sources`, `f1-synth`, `f1-eco`, `f1-checks`, `f1-xor`, `f1-views`, `f1-picture` | F0's sources with F1's patches of `eco/` in `build/f1/src/`, F1's reference netlist, release F1 by the ECO stage (`flow/eco_f1.tcl`) on F0's routed database in `build/f1/layout/`, the project's checks on it with the spare gates used, the XOR of the layers below M1 against F0's GDS, the hand-off views in `build/f1/layout/views/`, and `runs/layout_f1_routed.png` |
+| `make function-f1`, `f1-signoff`, `proofs-f1`, `f1-mark-review` | Sign-off's lock, design and bench checks on F1, the sign-off command on `signoff/kmb_f1.toml` with the project's checks and the XOR, F0's proofs and wiring check with their failing inputs on F1's sources, and the review bench of the mark (`eco/f1_mark_review_tb.sv`), whose cases `null_beat` and `pad_read` fail as listed misses ([doc/status.rst](doc/status.rst), section 5); `-fails` after the last name runs it on two bad copies, where it must fail |
 | `make power-e0-record`, `make power-f0-record` | E0's or F0's power by unit, SRAM, cell class and Vt class from its sign-off folder (`flow/power_by_unit.py`) |
 | `make port-hold` | The worst hold path from the scan inputs at FF on a routed netlist and its parasitics (`flow/port_hold.tcl`) |
 | `make region-report`, `make f0-region-report` | Placed density by floorplan region, repair buffers and the return bus of a layout (`LAYOUT_DIR`, `REGION_STAGE`) |
 | `make f0-mouth-congestion` | F0's gcell edges over capacity at global route, and the nets, tracks and cells of each SRAM channel mouth (`flow/mouth_congestion.tcl`); `-fails` after the name runs it on a missing database or report and on a report with a moved edge, where it must fail |
-| `make handoff` | GDS, LEF, Liberty of both modes at SS, TT and FF, SDC, netlist and SPEF of the six revisions, in `views/` under each layout folder |
+| `make handoff` | GDS, LEF, Liberty of both modes at SS, TT and FF, SDC, netlist and SPEF of the seven revisions, in `views/` under each layout folder |
 | `make path-stages` | The worst path of each timing class broken into stages (`flow/path_stages.tcl`) |
 | `make ci` | The continuous-integration checks (below) |
 | `make final-checks` | The project's own checks on the routed A0 |
@@ -121,10 +131,10 @@ with `PYTHON_EXE` unset the XOR fails.
 | `make proofs` | Proofs of the voxel input's hold, of B1's overflow flag and F0's parity flag, of the bank arbiter's grants (also on E0's and F0's sources) and of E0's and F0's SRAM clock enables, their failing inputs, E0's and F0's copies with two SRAM gate enables swapped, on which the bench must fail, and the check of each SRAM's gate wiring on E0's and F0's RTL with its failing input on the same copies |
 | `make sram-clock-wiring-e0`, `make sram-clock-wiring-f0` | Each SRAM's clock gate, gate enable and chip enable, read from the RTL elaborated flat (`checks/sram_clock_wiring.py`); `-fails` after either name runs it on a copy with two enables swapped, where it must fail |
 | `make parity-bench`, `make parity-bench-fails` | F0's fault bench in the simulator, and three bad copies of F0 on which it must fail |
-| `make mark-bench`, `make mark-bench-fails` | F1's fault bench of the tile error mark in the simulator, and four bad copies of F1 on which it must fail |
+| `make mark-bench`, `make mark-bench-fails` | F1's fault bench of the tile error mark in the simulator (`eco/f1_mark_fault_tb.sv`), and four bad copies of F1 on which it must fail |
 | `make sram-gate-duty` | Each SRAM gate's clock and `ce_in` duty by the role of its set, from a sign-off run's activity (`DUTY_RUN`) |
 | `make hold-causes` | The hold repair's endpoints by cause, from scratch copies of a revision's clock tree and global route stages (`HOLD_REV`) |
-| `make signoff` | A0 to GDS with B1 from it, side by side with C0 to F0 to GDS, the six sign-offs side by side, five at a time, their worst-path excerpts, and then for each revision the project's checks, the hand-off views with their read-back and the failing inputs of both, and B1's XOR; it checks that the files that sign-off judged are unchanged after the checks and lists the stages that ran, each of which must run once; `SIGNOFF_FLAGS=--release` for a release, which starts from an empty `build/` |
+| `make signoff` | A0 to GDS with B1 from it, side by side with C0 to F0 to GDS and F1 from F0, the seven sign-offs side by side, five at a time, their worst-path excerpts, and then for each revision the project's checks, the hand-off views with their read-back and the failing inputs of both, and the XORs of B1 and F1; it checks that the files that sign-off judged are unchanged after the checks and lists the stages that ran, each of which must run once; `SIGNOFF_FLAGS=--release` for a release, which starts from an empty `build/` |
 
 `THREADS` sets the thread count of every tool (4 unless given). The signed-off
 databases of A0 to E0 were built with `THREADS=8`, and rebuilt with the same
@@ -135,8 +145,9 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs `signoff run signoff/kmb.toml --only lock,design,bench,coverage`,
-the same for B1, C0, D0, E0 and F0 with `--only lock,design,bench`, the mutant
-check, the proofs (E0's and F0's among them), synthesis with its constraint check,
+the same for B1, C0, D0, E0, F0 and F1 with `--only lock,design,bench`, the
+mutant check, the proofs (E0's and F0's among them, and F0's on F1's
+sources), F1's mark bench with its bad copies, synthesis with its constraint check,
 the layout flow through placement with the floorplan check, the project's
 scan, Vt, spare, reset and hook checks and their failing inputs,
 equivalence of the placed netlist with the RTL, and `signoff run --early`
