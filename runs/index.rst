@@ -18,7 +18,8 @@ at SS is in ``runs/signoff.csv``. E0's run 1 gave 65.96 mW and F0's run 4
 71.02 mW against D0's 92.70 mW (``runs/power_d0.rst``), and F1's sign-off
 70.76 mW. The record of F1's ECO stage gives the slack of the new cells'
 paths alone, so its runs have no WNS here. F1's proofs are F0's, run on
-F1's sources (``runs/proofs_f1.rst``).
+F1's sources (``runs/proofs_f1.rst``), and its fault bench is recorded in
+``runs/bench_f1_faults.rst``.
 
 .. table:: Runs
 
@@ -75,6 +76,7 @@ F1's sources (``runs/proofs_f1.rst``).
    release_1_4, E0              release run, PASS      25.9     0        13.5   0         0 (drc)     22,738 die
    release_1_4, F0              release run, PASS      30.4     0        12.5   0         0 (drc)     22,738 die
    proofs_f1                    proofs, PASS           n/a      n/a      n/a    n/a       n/a         n/a
+   bench_f1_faults              fault bench, PASS      n/a      n/a      n/a    n/a       n/a         n/a
    eco_f1, runs 1 to 12         ECO stage, stopped     n/a      n/a      n/a    n/a       n/a         n/a
    eco_f1, run 13               ECO stage              n/a      n/a      n/a    n/a       0           n/a
    eco_f1                       full sign-off, PASS    20.8     0        12.5   n/a       0 (drc)     22,738 die
