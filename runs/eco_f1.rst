@@ -17,7 +17,7 @@ e5381610f293). The stage checked the records of both inputs, found the
 change sites by query, rewired 17 spare cells, destroyed the wires of every
 net whose pins changed, routed those nets again and wrote F1's database,
 DEF, netlist, GDS, parasitics, spare table and record to
-``build/f1/layout``. It took 9 s. The stage shares its inputs, procedures,
+``build/f1/layout``. It took 9 s, and F1's DEF has SHA-256 7e9a0cb7fa7f. The stage shares its inputs, procedures,
 routing and outputs with B1's (``flow/eco_begin.tcl``,
 ``flow/eco_finish.tcl``), and B1's stage rebuilt from them gave B1's DEF
 unchanged (SHA-256 bbbcc65adac0).
