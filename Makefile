@@ -216,9 +216,11 @@ proofs: proof-vox-in proof-vox-in-fails proof-b1-flag proof-b1-flag-fails proof-
         sram-clock-wiring-e0-fails sram-clock-wiring-f0-fails
 
 # F0's proofs and the SRAM clock wiring check on release F1's sources, each
-# with its failing input
+# with its failing input, and the proofs that meet F1's surviving mutants
 PROOFS_F1 := proof-bank-arb-f1 proof-sram-gate-f1 proof-sram-gate-f1-fails proof-sram-gate-f1-mutant-fails \
-             proof-parity-flag-f1 proof-parity-flag-f1-fails sram-clock-wiring-f1 sram-clock-wiring-f1-fails
+             proof-parity-flag-f1 proof-parity-flag-f1-fails sram-clock-wiring-f1 sram-clock-wiring-f1-fails \
+             proof-sram-gate-f1-mutant98-fails proof-sort-roles-f1 proof-sort-roles-f1-fails \
+             proof-vox-in-f1-mutant109
 .PHONY: proofs-f1 $(PROOFS_F1)
 proofs-f1: $(PROOFS_F1)
 
@@ -449,6 +451,107 @@ proof-sram-gate-f0-mutant-fails proof-sram-gate-f1-mutant-fails: proof-sram-gate
 	  echo "the proof passed on mutant 96, where it must fail"; exit 1; \
 	else grep -m1 "Assert failed.*sram_gate_proof.sv:$$line\." ../sby.log || { echo "rule (b) did not fail"; exit 1; }; \
 	  echo "rule (b) failed on mutant 96, as it must"; fi
+
+# -----------------------------------------------------------------------------
+# F1's surviving mutants
+# -----------------------------------------------------------------------------
+
+# Sign-off's control mutant 98 of F1 holds one term of bank 0's low-half
+# search request at 1, so that the searched set's low SRAM in bank 0 is
+# clocked in every cycle. Its ce is unchanged, so only power changes. The
+# copy sets every term of that OR in bank 0, which gives the same request.
+# Rule (b) must fail on it.
+SRAM_GATE_F1_M98 := $(PROOF_DIR)/sram_gate_f1_mutant98
+
+proof-sram-gate-f1-mutant98-fails: f1-sources
+	@rm -rf $(SRAM_GATE_F1_M98) && mkdir -p $(SRAM_GATE_F1_M98)/tb
+	@cp -r $(F1_SRC)/rtl $(SRAM_GATE_F1_M98)/
+	@cp $(SRAM_GATE_F0_FILES) $(SRAM_GATE_F1_M98)/tb/
+	@sed -i 's/search_request\[0\] = search_request\[0\] | (eligible\[c\] & !req_high\[c\]);/search_request[0] = search_request[0] | ((BANK == 0) || (eligible[c] \& !req_high[c]));/' \
+	  $(SRAM_GATE_F1_M98)/rtl/bank_slice.sv
+	@test "$$(diff $(F1_SRC)/rtl/bank_slice.sv $(SRAM_GATE_F1_M98)/rtl/bank_slice.sv | grep -c '^[<>] ')" = 2 && \
+	  test "$$(diff $(F1_SRC)/rtl/bank_slice.sv $(SRAM_GATE_F1_M98)/rtl/bank_slice.sv | grep -c '^> .*search_request\[0\] | ((BANK == 0) ||')" = 1 || \
+	  { echo "the low-half search request was not found"; exit 1; }
+	@line=$$(grep -n -F 'assert (!set_active[s][h]);' $(SRAM_GATE_F1_M98)/tb/sram_gate_proof.sv | cut -d: -f1); \
+	test -n "$$line" || { echo "rule (b) not found"; exit 1; }; \
+	cd $(SRAM_GATE_F1_M98)/tb && if sby -f sram_gate_proof.sby -d ../run prove > ../sby.log 2>&1; then \
+	  echo "the proof passed on mutant 98, where it must fail"; exit 1; \
+	else grep -m1 "Assert failed.*sram_gate_proof.sv:$$line\." ../sby.log || { echo "rule (b) did not fail"; exit 1; }; \
+	  echo "rule (b) failed on mutant 98, as it must"; fi
+
+# The sort's set roles and load handshake, on a copy of F1's sources. Rule (a)
+# keeps every read and write of the sort on sets 0 to 2. Sign-off's mutant 19
+# of F1 changes bank 0's compare with set 1 only for a read of set 3, so it
+# cannot act. Rule (b) is the model of load_ready that the voxel input's
+# proof takes.
+SORT_ROLES_F1 := $(PROOF_DIR)/sort_roles_f1
+
+proof-sort-roles-f1: f1-sources
+	@rm -rf $(SORT_ROLES_F1) && mkdir -p $(SORT_ROLES_F1)/tb
+	@cp -r $(F1_SRC)/rtl $(SORT_ROLES_F1)/
+	@cp eco/f1_sort_roles_proof.sv eco/f1_sort_roles_proof.sby $(SORT_ROLES_F1)/tb/
+	cd $(SORT_ROLES_F1)/tb && sby -f f1_sort_roles_proof.sby --prefix ../run prove cover
+
+# Rule (a) must fail on a sort whose read set resets to 3, and rule (b) on one
+# whose load_ready stays 1 after the tile's last word.
+proof-sort-roles-f1-fails: f1-sources
+	@rm -rf $(SORT_ROLES_F1)_bad && mkdir -p $(SORT_ROLES_F1)_bad/read_set $(SORT_ROLES_F1)_bad/ready
+	@for copy in read_set ready; do \
+	  cp -r $(F1_SRC)/rtl $(SORT_ROLES_F1)_bad/$$copy/ && mkdir -p $(SORT_ROLES_F1)_bad/$$copy/tb && \
+	  cp eco/f1_sort_roles_proof.sv eco/f1_sort_roles_proof.sby $(SORT_ROLES_F1)_bad/$$copy/tb/; \
+	done
+	@sed -i "s/read_set_q      <= 2'd0;/read_set_q      <= 2'd3;/" $(SORT_ROLES_F1)_bad/read_set/rtl/radix_sort.sv
+	@sed -i "/^ *load_ready_q <= 1'b0;$$/d" $(SORT_ROLES_F1)_bad/ready/rtl/radix_sort.sv
+	@test "$$(diff $(F1_SRC)/rtl/radix_sort.sv $(SORT_ROLES_F1)_bad/read_set/rtl/radix_sort.sv | grep -c '^> ')" = 1 || \
+	  { echo "the read set's reset was not found"; exit 1; }
+	@test "$$(diff $(F1_SRC)/rtl/radix_sort.sv $(SORT_ROLES_F1)_bad/ready/rtl/radix_sort.sv | grep -c '^[<>] ')" = 1 || \
+	  { echo "the fall of load_ready was not found"; exit 1; }
+	@for copy in read_set ready; do \
+	  if [ $$copy = read_set ]; then rule=a; keep='assert (read_set_q != 2'"'"'d3);'; \
+	  else rule=b; keep='assert (load_ready_q == !last_word_q);'; fi; \
+	  line=$$(grep -n -F "$$keep" eco/f1_sort_roles_proof.sv | cut -d: -f1); \
+	  test -n "$$line" || { echo "rule ($$rule) not found"; exit 1; }; \
+	  if (cd $(SORT_ROLES_F1)_bad/$$copy/tb && sby -f f1_sort_roles_proof.sby -d ../run prove > ../sby.log 2>&1); then \
+	    echo "the proof passed on the $$copy copy, where rule ($$rule) must fail"; exit 1; \
+	  fi; \
+	  grep -m1 "Assert failed.*f1_sort_roles_proof.sv:$$line\." $(SORT_ROLES_F1)_bad/$$copy/sby.log || \
+	    { echo "rule ($$rule) did not fail"; exit 1; }; \
+	  echo "rule ($$rule) failed on the $$copy copy, as it must"; \
+	done
+
+# Sign-off's control mutant 109 of F1 is A0's mutant 107 drawn again, with
+# out_valid_q inverted in out_free, which changes out_free only while
+# load_ready is 0. The voxel input's proof must pass on a copy of F1's voxel
+# input with that change, and fail on a copy whose out_free ignores
+# load_ready, a change of the same line that does act.
+VOX_IN_F1_M109 := $(PROOF_DIR)/vox_in_f1_mutant109
+
+proof-vox-in-f1-mutant109: f1-sources
+	@rm -rf $(VOX_IN_F1_M109) && mkdir -p $(VOX_IN_F1_M109)
+	@for copy in mutant acting; do \
+	  mkdir -p $(VOX_IN_F1_M109)/$$copy/rtl $(VOX_IN_F1_M109)/$$copy/tb && \
+	  cp $(F1_SRC)/rtl/kmb_pkg.sv $(VOX_IN_F1_M109)/$$copy/rtl/ && \
+	  cp $(F1_SRC)/tb/vox_in_proof.sv $(F1_SRC)/tb/vox_in_proof.sby $(VOX_IN_F1_M109)/$$copy/tb/; \
+	done
+	@sed 's/assign out_free = ~out_valid_q | load_ready;/assign out_free = out_valid_q | load_ready;/' \
+	  $(F1_SRC)/rtl/vox_in.sv > $(VOX_IN_F1_M109)/mutant/rtl/vox_in.sv
+	@sed 's/assign out_free = ~out_valid_q | load_ready;/assign out_free = ~out_valid_q;/' \
+	  $(F1_SRC)/rtl/vox_in.sv > $(VOX_IN_F1_M109)/acting/rtl/vox_in.sv
+	@for copy in mutant acting; do \
+	  test "$$(diff $(F1_SRC)/rtl/vox_in.sv $(VOX_IN_F1_M109)/$$copy/rtl/vox_in.sv | grep -c '^[<>] .*assign out_free')" = 2 && \
+	  test "$$(diff $(F1_SRC)/rtl/vox_in.sv $(VOX_IN_F1_M109)/$$copy/rtl/vox_in.sv | grep -c '^[<>] ')" = 2 || \
+	    { echo "out_free of the $$copy copy was not found"; exit 1; }; \
+	done
+	cd $(VOX_IN_F1_M109)/mutant/tb && sby -f vox_in_proof.sby -d ../run > ../sby.log 2>&1 || \
+	  { grep -m1 -E 'Assert failed|DONE' ../sby.log; echo "the hold proof failed on mutant 109"; exit 1; }
+	@grep -m1 'DONE (PASS' $(VOX_IN_F1_M109)/mutant/sby.log
+	@echo "the hold proof passed on mutant 109, which cannot act"
+	@line=$$(grep -n -F 'assert (!out_valid_q && !flush_q && !head_valid);' $(VOX_IN_F1_M109)/acting/tb/vox_in_proof.sv | cut -d: -f1); \
+	test -n "$$line" || { echo "the hold's assertion not found"; exit 1; }; \
+	cd $(VOX_IN_F1_M109)/acting/tb && if sby -f vox_in_proof.sby -d ../run > ../sby.log 2>&1; then \
+	  echo "the hold proof passed with out_free ignoring load_ready, where it must fail"; exit 1; \
+	else grep -m1 "Assert failed.*vox_in_proof.sv:$$line\." ../sby.log || { echo "the hold's assertion did not fail"; exit 1; }; \
+	  echo "the hold proof failed with out_free ignoring load_ready, as it must"; fi
 
 # The wiring of each SRAM's enable to its own clock gate in kmb is left to the
 # bench, which must fail on a copy of a revision's sources with two enables
