@@ -231,34 +231,44 @@ Sign-off's mutant figure does not count the proofs.
        in ``make proofs``, ``runs/layout_f0.rst``, section 7).
    * - 19
      - F1
-     - Bank 0's comparison of the sort read set with set 2 in
-       ``set_active``, with bit 1 of the read set held at 0
-     - Not analysed.
-     - None.
+     - Bank 0's comparison of the sort read set with set 1 in
+       ``set_active`` (sign-off's text names set 2), with bit 1 of the read
+       set held at 0, true for read sets 1 and 3
+     - It adds a clock only for a sort read of set 3, which the sort never
+       makes, so it cannot act.
+     - ``make proof-sort-roles-f1`` proves by induction that the sort uses
+       sets 0 to 2 only, each role a set of its own, and
+       ``make proof-sort-roles-f1-fails`` fails on two bad copies
+       (``runs/proofs_f1.rst``, section 4).
    * - 98, control
      - F1
      - Bank 0's search request for the low half held at 1, which runs the
        searched set's low gate in every cycle
      - It adds clock edges while ``ce_in`` is low, which changes power and
        no port.
-     - Rule (b) of F0's SRAM enable proof forbids it, but the proof was not
-       run with this change.
+     - Rule (b) of F0's SRAM enable proof fails on a copy of F1 with this
+       change in bank 0 (``make proof-sram-gate-f1-mutant98-fails``,
+       ``runs/proofs_f1.rst``, section 4).
    * - 109, control
      - F1
      - The voxel input's ``out_free`` taken from ``out_valid_q`` in place
        of its complement, which acts only while ``load_ready`` is 0
      - In that state ``out_free`` has no effect, as mutant 107's proof
        shows on A0's ``vox_in``, which F1 keeps.
-     - ``tb/vox_in_proof.sby`` (``runs/bench_a0.rst``, section 4.4), not run
-       with this change.
+     - The voxel input's hold proof passes on a copy with this change and
+       fails on one whose ``out_free`` ignores ``load_ready``
+       (``make proof-vox-in-f1-mutant109``, ``runs/proofs_f1.rst``,
+       section 4).
 
 In F0 sign-off's mutants leave mutants 26 and 96 alive on the locked bench.
 The fault bench kills every mutant drawn in the parity logic. F1's sources
 give a draw of their own, in which mutants 19, 26, 96, 98 and 109 survive
 with the mark bench and on the locked bench alone, and mutant 4 is proved
 equivalent (93.3% of all and 85.0% of control mutants, ``runs/eco_f1.rst``).
-Mutants 19, 98 and 109 lie in F0's logic, which F1 does not change. No test
-yet catches them.
+Mutants 19, 98 and 109 lie in F0's logic, which F1 does not change. No
+bench can see them: 19 and 109 cannot act, and 98 only adds clock edges.
+Proofs in ``make proofs-f1`` show this for each, and sign-off's figures
+count no proof.
 
 5.2 Rules Left to Proofs
 ------------------------

@@ -273,9 +273,10 @@ the figure, because the mark's gates switch only with the output beats and
 rotations. Sign-off's mutants survived are 19, 26, 96, 98 and 109, none in
 the mark's logic. 26 and 96 are F0's (caught by the arbiter proof and by
 ``make proof-sram-gate-f1-mutant-fails``). 19, 98 and 109 are new to F1's
-draw: bank 0's select of set 2 for the sort's read, bank 0's low-half
-search request, and ``vox_in``'s output-free term. No test of the project
-catches them yet.
+draw: bank 0's compare of the sort's read set, bank 0's low-half search
+request, and ``vox_in``'s output-free term. None can be seen at the ports.
+Proofs in ``make proofs-f1`` show that 19 and 109 cannot act and catch 98,
+which only adds clock edges (``runs/proofs_f1.rst``, section 4).
 
 The project's checks on the routed F1 (``make f1-checks f1-xor``) all
 passed: the ten chains with all 64 spare flops on them, the four in use
@@ -294,5 +295,5 @@ bad-input target of the ECO (``make f1-checks-fails``) failed as it must.
 The ECO stage's timer and sign-off's differ by up to 20 ps on the mark's
 output path (+7.8 against +28.3 ps), and the record takes sign-off's. The
 mark's runs of section 4 were judged by the stage's timer alone. No run
-targeted the three new survivors. The figures rest on F0's database rebuilt
+targeted the three new survivors on the locked bench. The figures rest on F0's database rebuilt
 from main, whose DEF equals release 1.4's.

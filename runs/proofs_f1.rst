@@ -230,14 +230,15 @@ Sign-off's mutant figure counts none of the proofs, so F1's stays at
 =========
 
 The bench run on a copy of F1 with two enables swapped was not added.
-F1's sign-off configuration lists the fault bench ``eco/f1_mark_fault_tb.sv``,
-which is not in the tree at commit 9f4fb9f, so the bench group would fail
-on the missing file whatever the swap, and its failure would not show the
-swap. The wiring check covers the swap on F1's RTL.
+When it was left out, F1's fault bench ``eco/f1_mark_fault_tb.sv``, which
+F1's sign-off configuration lists, was not yet in the tree, so the bench
+group would have failed whatever the swap. The wiring check covers the swap
+on F1's RTL.
 
 The arbiter proof has no failing input on F1's slice, as it has none on
 F0's. Its failing inputs, mutant 6 and the lowest-first arbiter, run on
-A0's slice in ``make proofs``. ``make proofs-f1`` stands in no CI lane yet.
+A0's slice in ``make proofs``. ``make proofs-f1`` runs in a CI lane of its
+own.
 E0's targets and the rest of ``make proofs`` were checked by ``make -n``
 alone and not run.
 
