@@ -48,11 +48,11 @@ proc all_match {names pattern} {
   return 1
 }
 
-# Nets of a register's output through its repeaters, each with its polarity
-# against the register's state. The flops give only QN, which is 1.
-proc output_tree {flop} {
+# Nets of a signal through its repeaters, each with its polarity against the
+# signal at the start
+proc repeater_tree {net polarity} {
   set tree {}
-  set queue [list [list [pin_net $flop QN] 1]]
+  set queue [list [list $net $polarity]]
   while {[llength $queue] > 0} {
     set queue [lassign $queue item]
     lappend tree $item
@@ -65,6 +65,11 @@ proc output_tree {flop} {
     }
   }
   return $tree
+}
+
+# A register's output tree. The flops give only QN, which is 1.
+proc output_tree {flop} {
+  return [repeater_tree [pin_net $flop QN] 1]
 }
 
 # net of a polarity in a tree whose nearest pin is nearest a point
@@ -147,19 +152,7 @@ if {![string match AND4* [[$event_gate getMaster] getName]]} {
   error "eco: the parity checks meet in [[$event_gate getMaster] getName], not an AND4 of their QN"
 }
 
-set event_tree {}
-set queue [list [list [pin_net $event_gate Y] 1]]
-while {[llength $queue] > 0} {
-  set queue [lassign $queue item]
-  lappend event_tree $item
-  lassign $item net polarity
-  foreach iterm [input_loads $net] {
-    set master_name [[[$iterm getInst] getMaster] getName]
-    if {[is_repeater $master_name]} {
-      lappend queue [list [pin_net [$iterm getInst] Y] [expr {$polarity ^ [inverts $master_name]}]]
-    }
-  }
-}
+set event_tree [repeater_tree [pin_net $event_gate Y] 1]
 
 # The offset's bit 0 reaches the record buffer through its register's QN and
 # repeaters. Only the loads that reach the buffer's bit 0 move.
