@@ -6,8 +6,38 @@
 Vinaros-KMB Kernel-Map Builder: Status and Open Items
 ======================================================
 
-1 Release 1.4
+1 Release 1.5
 =============
+
+Release 1.5 is signed off. ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
+ran from a clean checkout of commit 06e382a with an empty build folder in
+5,738 s. It rebuilt A0 to F0 as in release 1.4 and built F1 from F0's
+routed database by its ECO stage, and ran ``signoff run --release`` on the
+seven configurations (``runs/release_1_5.rst``). Its results are given in
+the following table.
+
+.. table:: Release 1.5 run
+
+   ===============================================  ==================================
+   Check                                            Result
+   ===============================================  ==================================
+   Sign-off of the seven releases                   ``SIGNOFF PASS`` on all seven
+   Project checks                                   Every check passed on all seven
+   Failing inputs of the checks                     Each of the 60 failed
+   XOR of the layers below M1, B1 and F1            Empty against A0 and F0
+   Files judged by sign-off, after the checks       All 42 unchanged
+   Stages of the run                                Each of the 50 ran once
+   ===============================================  ==================================
+
+The final DEFs of A0 to F0 equal those of release 1.4, and F1's equals that
+of its recorded sign-off run (``runs/eco_f1.rst``, SHA-256 7e9a0cb7fa7f).
+F1 draws 70.76 mW against at most 74.1 mW, with setup +20.8 ps at 833 ps
+and hold +12.5 ps. Later commits gave F1's ECO script one procedure for its
+repeater trees, with F1's DEF rebuilt unchanged, added proofs to
+``make proofs-f1`` and changed documents and run records.
+
+1.1 Release 1.4
+---------------
 
 Release 1.4 is signed off. ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
 ran from a clean checkout of commit b07e342 with an empty build folder in
@@ -46,8 +76,7 @@ the commands that CI looks for) and changed documents and run records.
 Release F1 came later and is not part of release 1.4. Its own sign-off,
 ``signoff run -j 8 signoff/kmb_f1.toml --record``, gave ``SIGNOFF PASS``
 with 29 checks passed in 1,175 s, and the project's checks, the XOR and the
-views passed on it (``runs/eco_f1.rst``). Release 1.5, the first with F1,
-is the next release run.
+views passed on it (``runs/eco_f1.rst``).
 
 2 Revisions and Sources
 =======================

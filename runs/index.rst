@@ -80,4 +80,11 @@ F1's sources (``runs/proofs_f1.rst``), and its fault bench is recorded in
    eco_f1, runs 1 to 12         ECO stage, stopped     n/a      n/a      n/a    n/a       n/a         n/a
    eco_f1, run 13               ECO stage              n/a      n/a      n/a    n/a       0           n/a
    eco_f1                       full sign-off, PASS    20.8     0        12.5   n/a       0 (drc)     22,738 die
+   release_1_5, A0              release run, PASS      34.8     0        14.1   0         0 (drc)     14,419
+   release_1_5, B1              release run, PASS      34.8     0        14.1   0         0 (drc)     14,419
+   release_1_5, C0              release run, PASS      35.2     0        14.8   0         0 (drc)     n/a
+   release_1_5, D0              release run, PASS      37.9     0        7.9    0         0 (drc)     22,738 die
+   release_1_5, E0              release run, PASS      25.9     0        13.5   0         0 (drc)     22,738 die
+   release_1_5, F0              release run, PASS      30.4     0        12.5   0         0 (drc)     22,738 die
+   release_1_5, F1              release run, PASS      20.8     0        12.5   n/a       0 (drc)     22,738 die
    ===========================  =====================  =======  =======  =====  ========  ==========  =============

@@ -35,14 +35,13 @@ recorded under [runs/](runs/index.rst).
 
 ## Status
 
-Release 1.4 is signed off. `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
-ran from a clean checkout of commit b07e342 with an empty build folder and
-gave `SIGNOFF PASS` on all six revisions, with every project check passing
-(`runs/release_1_4.rst`). Later commits added a check to `make proofs` and
-changed documents and run records, and `make signoff` runs none of them.
-Release F1 passed its own sign-off with `--record` (`SIGNOFF PASS`, 29
-checks passed, `runs/eco_f1.rst`), and release 1.5, the first with F1, is
-the next release run.
+Release 1.5 is signed off. `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
+ran from a clean checkout of commit 06e382a with an empty build folder and
+gave `SIGNOFF PASS` on all seven releases, A0 to F1, with every project
+check passing, F1's XOR against F0 empty and the DEFs of A0 to F0 equal to
+release 1.4's (`runs/release_1_5.rst`). Later commits added proofs to
+`make proofs-f1`, gave F1's ECO script one procedure for its repeater trees
+(F1's DEF rebuilt unchanged) and changed documents and run records.
 
 ## Targets and results
 
@@ -53,7 +52,9 @@ that gave it: `release_1_1` for A0 and B1 (their final DEFs are release
 for C0, `layout_d0` run 2 for D0, `layout_e0` run 1 for E0, `layout_f0`
 run 4 for F0 and `eco_f1` for F1, whose sign-off rows are in
 `runs/signoff.csv`. The release 1.4 run rebuilt the same six DEFs and gave
-the same sign-off figures, but F0's power (`release_1_4`). B1 shares A0's
+the same sign-off figures, but F0's power (`release_1_4`), and the release
+1.5 run rebuilt all seven, F1's included, with the same figures
+(`release_1_5`). B1 shares A0's
 placement, clock tree and base layers, and F1 shares F0's, so the figures
 that only those set are the same in both columns. C0 to F1 are timed at
 833 ps, A0 and B1 at 937 ps.
