@@ -207,6 +207,7 @@ clones that were timed are given in the following table.
    e93928f   39      829 s  F0's steps                           ``runs/ci_f0.rst``
    65f0aa6   39      992 s  The proof of mutant 96               ``runs/ci_f0.rst``
    41a3243   39      861 s  The SRAM clock wiring check          ``runs/ci_f0.rst``
+   52cadb5   44      930 s  F1's steps                           ``runs/ci_f1.rst``
    ========  ======  =====  ===================================  ======================
 
 5 Open Items

@@ -84,7 +84,7 @@ that only those set are the same in both columns. C0 to F1 are timed at
 | Coverage, lines and branches | >= 90% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% with the fault bench (`bench_f0_faults`); 99.8%, 99.4% on the locked bench alone (`layout_f0` run 4) | 100.0%, 99.7% with the mark bench; 99.8%, 99.4% on the locked bench alone |
 | Mutants, all and control | >= 85%, 70% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 93.3%, 95.0% | 96.7%, 85.0% with the fault bench (`bench_f0_faults`) and alone (`layout_f0` run 4) | 93.3%, 85.0% with the mark bench and alone |
 | Revision field (`ID` 7:0) | one a revision | `8'hA0` | `8'hB1` | `8'hC0` | `8'hD0` | `8'hE0` | `8'hF0` | `8'hF1` |
-| CI, clean clone | about 20 minutes | 593 s for 32 steps on 15 cores, clean clone of 87e4413 (`ci_e0`); with F0's steps 829 s for 39 steps on 15 cores, clean clone of e93928f, 992 s on 65f0aa6, and 861 s on 41a3243 with the SRAM clock wiring check (`ci_f0`) | | | | | | |
+| CI, clean clone | about 20 minutes | 593 s for 32 steps on 15 cores, clean clone of 87e4413 (`ci_e0`); with F0's steps 829 s for 39 steps on 15 cores, clean clone of e93928f, 992 s on 65f0aa6, and 861 s on 41a3243 with the SRAM clock wiring check (`ci_f0`); with F1's steps 930 s for 44 steps on 15 cores, clean clone of 52cadb5 (`ci_f1`) | | | | | | |
 
 Every figure on a path through an SRAM, and power and drop, rest on the
 SRAM's typical-only view and are estimates. E0's, F0's and F1's power rest on the
