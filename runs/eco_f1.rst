@@ -132,6 +132,10 @@ below M1 of F0's and F1's GDS, flattened:
 On a copy of the F1 GDS with one standard cell moved by a site (``make
 f1-xor-fails``) the check failed, as it must.
 
+``runs/layout_f1_routed.png`` (``make f1-picture``) is the routed F1. At
+that scale it cannot be told from F0's (``runs/layout_f0_routed.png``),
+since the ECO changed 36 nets of 42,778 and no cell.
+
 4 Development Runs
 ==================
 
