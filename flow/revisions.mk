@@ -1,10 +1,10 @@
 # =============================================================================
-# revisions.mk  Revisions C0 to F0, new tapeouts from B1's sources
+# revisions.mk  Revisions C0 to G0, new tapeouts from B1's sources
 # =============================================================================
 
 # A revision's rules are written once for both, with the revision's name as
 # the stem (c0-final, d0-final), and its settings are read by name.
-REVISIONS := c0 d0 e0 f0
+REVISIONS := c0 d0 e0 f0 g0
 
 # A0's floorplan, whose pins C0 keeps and whose pin order D0 keeps
 A0_PIN_DEF := $(A0_LAYOUT_DIR)/1_floorplan.def
@@ -22,35 +22,40 @@ $(foreach rev,$(REVISIONS), \
   $(eval $(rev)_SETTINGS   := flow/settings_$(rev).tcl) \
   $(eval $(rev)_CONFIG     := signoff/kmb_$(rev).toml))
 
-# C0 is patched from B1's copy of the sources, D0 from C0's, E0 from D0's
-# and F0 from E0's.
+# C0 is patched from B1's copy of the sources, D0 from C0's, E0 from D0's,
+# F0 from E0's and G0 from F0's.
 c0_BASE := $(B1_SRC)
 d0_BASE := $(c0_SRC)
 e0_BASE := $(d0_SRC)
 f0_BASE := $(e0_SRC)
+g0_BASE := $(f0_SRC)
 
 # F0 holds each bank position's word in two 256x34 SRAMs, low and high half.
 # Every make of a revision's synthesis, layout or checks names its SRAM.
 f0_SRAM_MASTER := fakeram7_256x34
+g0_SRAM_MASTER := fakeram7_256x34
 rev_sram = $(if $($(1)_SRAM_MASTER),SRAM_MASTER=$($(1)_SRAM_MASTER))
 
 # D0's floorplan, whose die and pins E0 keeps
 D0_PIN_DEF = $(d0_LAYOUT_DIR)/1_floorplan.def
 
 # C0 copies A0's pins. D0 places them for its own outline in A0's order
-# along each edge. E0 and F0 copy D0's pins.
+# along each edge. E0, F0 and G0 copy D0's pins.
 c0_PINS := PIN_REFERENCE_DEF=$(A0_PIN_DEF)
 d0_PINS := PIN_ORDER_DEF=$(A0_PIN_DEF)
 e0_PINS  = PIN_REFERENCE_DEF=$(D0_PIN_DEF)
 f0_PINS  = PIN_REFERENCE_DEF=$(D0_PIN_DEF)
+g0_PINS  = PIN_REFERENCE_DEF=$(D0_PIN_DEF)
 c0_REFERENCE_CHECK := CHECK_REFERENCE_DEF=$(A0_PIN_DEF)
 d0_REFERENCE_CHECK := CHECK_PIN_ORDER_DEF=$(A0_PIN_DEF)
 e0_REFERENCE_CHECK  = CHECK_REFERENCE_DEF=$(D0_PIN_DEF)
 f0_REFERENCE_CHECK  = CHECK_REFERENCE_DEF=$(D0_PIN_DEF)
+g0_REFERENCE_CHECK  = CHECK_REFERENCE_DEF=$(D0_PIN_DEF)
 c0_REFERENCE_ITEM  := reference-outline
 d0_REFERENCE_ITEM  := reference-pin-order
 e0_REFERENCE_ITEM  := reference-outline
 f0_REFERENCE_ITEM  := reference-outline
+g0_REFERENCE_ITEM  := reference-outline
 
 # The floorplan that gives a revision its pins is made first, under a lock,
 # so that two revisions never make it at once.
@@ -59,10 +64,12 @@ c0_PIN_STEP = $(A0_PIN_STEP)
 d0_PIN_STEP = $(A0_PIN_STEP)
 e0_PIN_STEP = $(A0_PIN_STEP) && mkdir -p $(dir $(D0_PIN_DEF)) && flock $(D0_PIN_DEF).lock $(MAKE) --no-print-directory d0-floorplan
 f0_PIN_STEP = $(e0_PIN_STEP)
+g0_PIN_STEP = $(e0_PIN_STEP)
 
 # The Makefile sets RTL after this file is read. A revision that adds a
 # source file lists its sources in its own design file.
 f0_RTL_FILES := $(patsubst build/f0/src/%,%,$(shell python3 -c 'import json; print(" ".join(json.load(open("f0/design_f0.json"))["files"]))' 2>/dev/null))
+g0_RTL_FILES := $(patsubst build/g0/src/%,%,$(shell python3 -c 'import json; print(" ".join(json.load(open("g0/design_g0.json"))["files"]))' 2>/dev/null))
 rev_rtl = $(addprefix $($(1)_SRC)/,$(or $($(1)_RTL_FILES),$(RTL)))
 
 # Each revision keeps no B1 hooks but its revision ties.
@@ -80,7 +87,7 @@ rev_targets = $(foreach rev,$(REVISIONS),$(rev)-$(1))
 
 .PHONY: $(foreach step,sources synth floorplan pdn place cts grt route final picture placed-picture congestion-picture region-report \
           floorplan-check floorplan-check-fails eq early checks signoff views views-check-fails, \
-          $(call rev_targets,$(step))) function-c0 function-d0 function-e0 function-f0
+          $(call rev_targets,$(step))) $(addprefix function-,$(REVISIONS))
 
 .SECONDEXPANSION:
 
@@ -173,7 +180,7 @@ $(call rev_targets,early): %-early: %-place
 	signoff run -j $(THREADS) $($*_CONFIG) --early $($*_LAYOUT_DIR)/3_place.def \
 	  --out $(SIGNOFF_OUT)/kmb_$*.early
 
-function-c0 function-d0 function-e0 function-f0: function-%: %-sources
+$(addprefix function-,$(REVISIONS)): function-%: %-sources
 	signoff run -j $(THREADS) $($*_CONFIG) --only lock,design,bench \
 	  --out $(SIGNOFF_OUT)/kmb_$*.function
 
@@ -207,6 +214,9 @@ $(F0_FROZEN_START): $(d0_LAYOUT_DIR)/6_final.def flow/boundary_def.py
 
 f0-signoff: $(F0_FROZEN_START)
 
+# G0's frozen check reads F0's outline and pins from F0's final DEF.
+g0-signoff: f0-final
+
 $(call rev_targets,signoff): %-signoff: %-final
 	@status=0; \
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) $($*_CONFIG) --out $(SIGNOFF_OUT)/kmb_$* || status=1; \
@@ -223,6 +233,7 @@ C0_VIEWS = $(call rev_views,c0)
 D0_VIEWS = $(call rev_views,d0)
 E0_VIEWS = $(call rev_views,e0)
 F0_VIEWS = $(call rev_views,f0)
+G0_VIEWS = $(call rev_views,g0)
 
 $(call rev_targets,views): %-views: %-final
 	@$(MAKE) --no-print-directory views $(call rev_views,$*)
