@@ -262,50 +262,55 @@ hold-causes-fails: | build-folder
 # -----------------------------------------------------------------------------
 
 MOUTH_SCRIPT  := flow/mouth_congestion.tcl
-MOUTH_LAYOUT  ?= $(f0_LAYOUT_DIR)
 MOUTH_DIR     ?= build/mouths
 MOUTH_BAD_DIR ?= $(MOUTH_DIR)/bad
 
-# $(1) database, $(2) congestion report, $(3) output
-mouth_congestion = env LAYOUT_SETTINGS=$(f0_SETTINGS) MOUTH_ODB=$(1) MOUTH_CONGESTION=$(2) MOUTH_REPORT=$(3) \
+# A revision's own layout folder, unless MOUTH_LAYOUT names another.
+mouth_layout = $(or $(MOUTH_LAYOUT),$($(1)_LAYOUT_DIR))
+
+# $(1) revision, $(2) database, $(3) congestion report, $(4) output
+mouth_congestion = env LAYOUT_SETTINGS=$($(1)_SETTINGS) MOUTH_ODB=$(2) MOUTH_CONGESTION=$(3) MOUTH_REPORT=$(4) \
   $(PNR_CMD) $(MOUTH_SCRIPT)
 
-.PHONY: f0-mouth-congestion f0-mouth-congestion-fails
+.PHONY: $(call rev_targets,mouth-congestion) $(call rev_targets,mouth-congestion-fails)
 
-# F0's global route is read as it stands, so that no layout stage is rebuilt.
-f0-mouth-congestion: | build-folder
+# A revision's global route is read as it stands, so that no layout stage is
+# rebuilt.
+$(call rev_targets,mouth-congestion): %-mouth-congestion: | build-folder
 	@mkdir -p $(MOUTH_DIR)
-	@$(call mouth_congestion,$(MOUTH_LAYOUT)/5_1_grt.odb,$(MOUTH_LAYOUT)/5_1_grt_congestion.rpt,$(MOUTH_DIR)/f0_mouths.txt) \
-	    > $(MOUTH_DIR)/f0_mouths.log 2>&1 \
-	  || { grep 'FAIL\|Error' $(MOUTH_DIR)/f0_mouths.log | head -n 5; exit 1; }
-	@grep '^mouth congestion: ' $(MOUTH_DIR)/f0_mouths.log
+	@$(call mouth_congestion,$*,$(call mouth_layout,$*)/5_1_grt.odb,$(call mouth_layout,$*)/5_1_grt_congestion.rpt,$(MOUTH_DIR)/$*_mouths.txt) \
+	    > $(MOUTH_DIR)/$*_mouths.log 2>&1 \
+	  || { grep 'FAIL\|Error' $(MOUTH_DIR)/$*_mouths.log | head -n 5; exit 1; }
+	@grep '^mouth congestion: ' $(MOUTH_DIR)/$*_mouths.log
 
 # The copy of the report has its first edge moved one gcell east, where the
-# database holds no edge over capacity.
+# database holds no edge over capacity. A report without an edge gets a
+# made-up one of 0.57 um in the middle of the band, which the database then
+# holds within capacity.
 MOUTH_MOVE_EDGE := python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
                      edge = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text); \
-                     edge or sys.exit("mouth congestion: the report has no edge to move"); \
-                     x0, y0, x1, y1 = (float(value) for value in edge.groups()); \
+                     made_up = "violation type: Horizontal congestion\n\tsrcs: net:made_up\n\tcomment: capacity:1 usage:2 congestion:1\n\tbbox = (91.2000, 61.5600) - (91.7700, 62.1300) on Layer -\n"; \
+                     x0, y0, x1, y1 = (float(value) for value in edge.groups()) if edge else (0, 0, 0, 0); \
                      moved = "bbox = (%.4f, %.4f) - (%.4f, %.4f)" % (x1, y0, 2 * x1 - x0, y1); \
-                     open(sys.argv[2], "w").write(text[:edge.start()] + moved + text[edge.end():])'
+                     open(sys.argv[2], "w").write(text[:edge.start()] + moved + text[edge.end():] if edge else text + made_up)'
 
-# $(1) case, $(2) database, $(3) congestion report, $(4) words that the failure must give
+# $(1) revision, $(2) case, $(3) database, $(4) congestion report, $(5) words that the failure must give
 define mouth_bad_input
-	@status=0; $(call mouth_congestion,$(2),$(3),$(MOUTH_BAD_DIR)/$(1).txt) > $(MOUTH_BAD_DIR)/$(1).log 2>&1 \
+	@status=0; $(call mouth_congestion,$(1),$(3),$(4),$(MOUTH_BAD_DIR)/$(1)/$(2).txt) > $(MOUTH_BAD_DIR)/$(1)/$(2).log 2>&1 \
 	  || status=$$?; \
-	  grep '^mouth congestion: FAIL' $(MOUTH_BAD_DIR)/$(1).log | sed 's/^/  /'; \
-	  if [ $$status -eq 1 ] && grep -qF '$(4)' $(MOUTH_BAD_DIR)/$(1).log && [ ! -e $(MOUTH_BAD_DIR)/$(1).txt ]; then \
-	    echo "$(1): failed, as it must"; \
+	  grep '^mouth congestion: FAIL' $(MOUTH_BAD_DIR)/$(1)/$(2).log | sed 's/^/  /'; \
+	  if [ $$status -eq 1 ] && grep -qF '$(5)' $(MOUTH_BAD_DIR)/$(1)/$(2).log && [ ! -e $(MOUTH_BAD_DIR)/$(1)/$(2).txt ]; then \
+	    echo "$(2): failed, as it must"; \
 	  else \
-	    echo "$(1): exit $$status without '$(4)', where a failure was due"; exit 1; \
+	    echo "$(2): exit $$status without '$(5)', where a failure was due"; exit 1; \
 	  fi
 endef
 
-f0-mouth-congestion-fails: | build-folder
-	@rm -rf $(MOUTH_BAD_DIR) && mkdir -p $(MOUTH_BAD_DIR)
-	$(call mouth_bad_input,report_missing,$(MOUTH_LAYOUT)/5_1_grt.odb,$(MOUTH_BAD_DIR)/5_1_grt_congestion.rpt,5_1_grt_congestion.rpt is missing)
-	$(call mouth_bad_input,database_missing,$(MOUTH_BAD_DIR)/5_1_grt.odb,$(MOUTH_LAYOUT)/5_1_grt_congestion.rpt,5_1_grt.odb is missing)
-	@$(MOUTH_MOVE_EDGE) $(MOUTH_LAYOUT)/5_1_grt_congestion.rpt $(MOUTH_BAD_DIR)/edge_moved.rpt
-	@! cmp -s $(MOUTH_LAYOUT)/5_1_grt_congestion.rpt $(MOUTH_BAD_DIR)/edge_moved.rpt \
-	  || { echo "edge_moved: the edit changed nothing"; exit 1; }
-	$(call mouth_bad_input,edge_moved,$(MOUTH_LAYOUT)/5_1_grt.odb,$(MOUTH_BAD_DIR)/edge_moved.rpt,which the database holds within capacity)
+$(call rev_targets,mouth-congestion-fails): %-mouth-congestion-fails: | build-folder
+	@rm -rf $(MOUTH_BAD_DIR)/$* && mkdir -p $(MOUTH_BAD_DIR)/$*
+	$(call mouth_bad_input,$*,report_missing,$(call mouth_layout,$*)/5_1_grt.odb,$(MOUTH_BAD_DIR)/$*/5_1_grt_congestion.rpt,5_1_grt_congestion.rpt is missing)
+	$(call mouth_bad_input,$*,database_missing,$(MOUTH_BAD_DIR)/$*/5_1_grt.odb,$(call mouth_layout,$*)/5_1_grt_congestion.rpt,5_1_grt.odb is missing)
+	@$(MOUTH_MOVE_EDGE) $(call mouth_layout,$*)/5_1_grt_congestion.rpt $(MOUTH_BAD_DIR)/$*/edge_outside.rpt
+	@! cmp -s $(call mouth_layout,$*)/5_1_grt_congestion.rpt $(MOUTH_BAD_DIR)/$*/edge_outside.rpt \
+	  || { echo "edge_outside: the edit changed nothing"; exit 1; }
+	$(call mouth_bad_input,$*,edge_outside,$(call mouth_layout,$*)/5_1_grt.odb,$(MOUTH_BAD_DIR)/$*/edge_outside.rpt,which the database holds within capacity)
