@@ -32,6 +32,54 @@ if {$place_timing} {
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
 
 # -----------------------------------------------------------------------------
+# Placement guides
+# -----------------------------------------------------------------------------
+
+# The floorplan's fences and soft blockages guide global placement alone. The
+# legalizer would move every cell but a fence's own members out of it, the
+# clock tree and repair buffers among them, so both are removed here.
+proc cell_area_in {box} {
+  set area 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      incr count
+    }
+  }
+  return [list $count $area]
+}
+
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  foreach box [$region getBoundaries] {
+    lassign [cell_area_in $box] count area
+    set box_area [expr {[microns [$box getDX]] * [microns [$box getDY]]}]
+    puts [format "place: fence %s (%.2f %.2f) (%.2f %.2f) holds %d cells, %.1f of %.1f um2, %.1f%%" \
+      [$group getName] [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] \
+      $count $area $box_area [expr {100 * $area / $box_area}]]
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lassign [cell_area_in $box] count area
+    puts [format "place: soft blockage (%.2f %.2f) (%.2f %.2f) holds %d cells, %.1f um2" \
+      [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] $count $area]
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Free area
 # -----------------------------------------------------------------------------
 

@@ -22,10 +22,11 @@ set keepout_gap    5.0
 set pin_end_margin 1.0
 
 # Each row holds six pairs, the low and high half of one bank position and
-# set facing their own channel. The north row runs the width of the core and
-# the south row ends 8.2 um west of the keep-out, as D0's, which leaves the
-# south channels half as wide as the north ones. The south row is turned
-# upside down so that the read data pins of both rows face the band.
+# set facing their own channel. Both rows have F0's south channels. The south
+# row ends 8.2 um west of the keep-out's column, as D0's, and the north row
+# at the core's east edge, which leaves the north-west end free for the sort
+# beside the voxel input. The south row is turned upside down so that the
+# read data pins of both rows face the band.
 set sram_rows {
   north {{0 0 low} {0 0 high} {0 1 low} {0 1 high} {0 2 low} {0 2 high}
          {1 2 low} {1 2 high} {1 1 low} {1 1 high} {1 0 low} {1 0 high}}
@@ -37,9 +38,10 @@ set sram_orients {
   south {R180 MX}
 }
 set sram_channels {
-  north 12.50
+  north 6.35
   south 6.35
 }
+set sram_rows_east {north}
 # rows inside the halos of the narrower channels
 set channel_min    4.3
 
@@ -48,12 +50,36 @@ set held_tie_patterns {u_ring_node.u_revision_tie_*}
 set held_tie_count    8
 
 # -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+# The VDD and VSS straps on M5 alternate every 2.7 um in place of standing in
+# pairs 0.19 um apart. A pair's via stacks reach every rail within one
+# 0.57 um gcell of the global route, whose M2, M3 and M4 tracks they block,
+# and the edges over capacity of the first layouts stood in those columns.
+set m5_spacing [expr {$m5_pitch / 2 - $m5_width}]
+
+# -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
 
-# At D0's target of 70% the global route left 15 gcell edges over their
-# adjusted capacity, at the mouths of the middle north channels, and at 62%
-# one. Targets from 58% to 70% gave 1 to 27 such edges, with no trend.
+# Each bank's slice is fenced during global placement to the band's rows
+# at the mouth of its set 2 pair, next to the contexts, and the middle
+# channels of both rows are closed to global placement, so that only the
+# pairs' own nets, and the nets of the gates, hold buffers and spares added
+# later, cross their mouths. Channels 1 and 6 stay open to the sort and the
+# ring node.
+set slice_fence_set     2
+set slice_fence_width {
+  north 24.0
+  south 24.0
+}
+set slice_fence_density 0.6
+set slice_fence_pattern {^g_bank\\?\[%d\\?\]\.u_bank\.}
+set blocked_channels {
+  north {1 2 3 4 5 6}
+  south {1 2 3 4 5 6}
+}
 set place_density  0.62
 
 # SRAMs and their clock gates by half
