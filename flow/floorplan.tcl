@@ -493,86 +493,24 @@ if {$hook_ties != $held_tie_count} {
 # Placement guides
 # -----------------------------------------------------------------------------
 
-# A revision may hold each bank's slice to a fence in the band at the mouth
-# of one of its pairs' channels, and keep global placement out of the
-# channels that it names. The cells that the flow adds later (SRAM gates,
-# hold and repair buffers, spares) still go into those channels. The guides
-# come after the scan swap, which makes every flop anew.
-proc pair_channels {row} {
-  set members [dict get $::sram_rows $row]
-  set channels {}
-  for {set slot 0} {$slot + 1 < [llength $members]} {incr slot 2} {
-    set west [[dict get $::bank_sram [lindex $members $slot]] getBBox]
-    set east [[dict get $::bank_sram [lindex $members [expr {$slot + 1}]]] getBBox]
-    lappend channels [list [lindex $members $slot 0] [lindex $members $slot 1] [$west xMax] [$east xMin] \
-      [expr {min([$west yMin], [$east yMin])}] [expr {max([$west yMax], [$east yMax])}]]
-  }
-  return $channels
-}
-
-# Each fence is as wide as slice_fence_width gives for its row, centred on
-# the mouth of the bank's pair of set slice_fence_set, and has as many rows
-# as its slice needs at slice_fence_density.
-if {[info exists slice_fence_set]} {
-  set row_units [dbu $row_height]
-  set band_top    [expr {[dbu $core_y0] + ([dbu $band_y1] - [dbu $core_y0]) / $row_units * $row_units}]
-  set band_bottom [expr {[dbu $core_y0] + ([dbu $band_y0] - [dbu $core_y0] + $row_units - 1) / $row_units * $row_units}]
-  dict for {row members} $sram_rows {
-    foreach channel [pair_channels $row] {
-      lassign $channel bank set_index x0 x1
-      if {$set_index != $slice_fence_set} {
-        continue
-      }
-      set members {}
-      set area 0.0
-      foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master getType] eq "CORE" && [regexp [format $slice_fence_pattern $bank] [$inst getName]]} {
-          lappend members $inst
-          set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-        }
-      }
-      if {[llength $members] == 0} {
-        error "floorplan: no cell of bank $bank's slice matches $slice_fence_pattern"
-      }
-      set middle [expr {($x0 + $x1) / 2}]
-      set half_width [dbu [expr {[dict get $slice_fence_width $row] / 2}]]
-      set x0 [expr {max([dbu $core_x0], $middle - $half_width)}]
-      set x1 [expr {min([dbu $core_x1], $middle + $half_width)}]
-      set rows [expr {int(ceil($area / ([microns [expr {$x1 - $x0}]] * $row_height * $slice_fence_density)))}]
-      if {$row eq "north"} {
-        set y1 $band_top
-        set y0 [expr {$y1 - $rows * $row_units}]
-      } else {
-        set y0 $band_bottom
-        set y1 [expr {$y0 + $rows * $row_units}]
-      }
-      set region [odb::dbRegion_create $block slice_$bank]
-      odb::dbBox_create $region $x0 $y0 $x1 $y1
-      set group [odb::dbGroup_create $region slice_$bank]
-      foreach inst $members {
-        $group addInst $inst
-      }
-      set fence_area [expr {[microns [expr {$x1 - $x0}]] * [microns [expr {$y1 - $y0}]]}]
-      puts [format "floorplan: bank %d slice fenced to (%.2f %.2f) (%.2f %.2f), %d rows, %d cells, %.1f of %.1f um2, %.1f%%" \
-        $bank [microns $x0] [microns $y0] [microns $x1] [microns $y1] $rows [llength $members] $area $fence_area \
-        [expr {100 * $area / $fence_area}]]
-    }
-  }
-}
-
+# A revision may keep global placement out of the channels that it names,
+# counted from the west end of each row. The cells that the flow adds later
+# (SRAM gates, hold and repair buffers, spares) still go into them.
 if {[info exists blocked_channels]} {
   dict for {row numbers} $blocked_channels {
-    set channels [pair_channels $row]
+    set members [dict get $sram_rows $row]
     foreach number $numbers {
-      if {$number < 1 || $number > [llength $channels]} {
+      set slot [expr {2 * ($number - 1)}]
+      if {$number < 1 || $slot + 1 >= [llength $members]} {
         error "floorplan: the $row row has no channel $number"
       }
-      lassign [lindex $channels [expr {$number - 1}]] bank set_index x0 x1 y0 y1
-      set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+      set west [[dict get $bank_sram [lindex $members $slot]] getBBox]
+      set east [[dict get $bank_sram [lindex $members [expr {$slot + 1}]]] getBBox]
+      set box [list [$west xMax] [expr {min([$west yMin], [$east yMin])}] [$east xMin] [expr {max([$west yMax], [$east yMax])}]]
+      set blockage [odb::dbBlockage_create $block {*}$box]
       $blockage setSoft
-      puts [format "floorplan: %s channel %d (bank %d) soft blockage (%.2f %.2f) (%.2f %.2f)" \
-        $row $number $bank [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+      puts [format "floorplan: %s channel %d (bank %d, set %d) closed to global placement, (%.2f %.2f) (%.2f %.2f)" \
+        $row $number {*}[lrange [lindex $members $slot] 0 1] {*}[lmap value $box {microns $value}]]
     }
   }
 }

@@ -35,13 +35,16 @@ puts "place: global placement took [expr {[clock seconds] - $start}] s"
 # Placement guides
 # -----------------------------------------------------------------------------
 
-# The floorplan's fences and soft blockages guide global placement alone. The
-# legalizer would move every cell but a fence's own members out of it, the
-# clock tree and repair buffers among them, so both are removed here.
-proc cell_area_in {box} {
+# The floorplan's soft blockages guide global placement alone, and go once
+# the cells are spread, so that the spare groups and the checks see only the
+# keep-out's blockage.
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
   set area 0.0
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} {
       continue
@@ -51,32 +54,11 @@ proc cell_area_in {box} {
     set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
     if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
       set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-      incr count
     }
   }
-  return [list $count $area]
-}
-
-foreach group [$block getGroups] {
-  set region [$group getRegion]
-  foreach box [$region getBoundaries] {
-    lassign [cell_area_in $box] count area
-    set box_area [expr {[microns [$box getDX]] * [microns [$box getDY]]}]
-    puts [format "place: fence %s (%.2f %.2f) (%.2f %.2f) holds %d cells, %.1f of %.1f um2, %.1f%%" \
-      [$group getName] [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] \
-      $count $area $box_area [expr {100 * $area / $box_area}]]
-  }
-  odb::dbGroup_destroy $group
-  odb::dbRegion_destroy $region
-}
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    set box [$blockage getBBox]
-    lassign [cell_area_in $box] count area
-    puts [format "place: soft blockage (%.2f %.2f) (%.2f %.2f) holds %d cells, %.1f um2" \
-      [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] $count $area]
-    odb::dbBlockage_destroy $blockage
-  }
+  puts [format "place: soft blockage (%.2f %.2f) (%.2f %.2f) holds %.1f um2 of cells" \
+    [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] $area]
+  odb::dbBlockage_destroy $blockage
 }
 
 # -----------------------------------------------------------------------------

@@ -50,37 +50,18 @@ set held_tie_patterns {u_ring_node.u_revision_tie_*}
 set held_tie_count    8
 
 # -----------------------------------------------------------------------------
-# Power grid
-# -----------------------------------------------------------------------------
-
-# The VDD and VSS straps on M5 alternate every 2.7 um in place of standing in
-# pairs 0.19 um apart. A pair's via stacks reach every rail within one
-# 0.57 um gcell of the global route, whose M2, M3 and M4 tracks they block,
-# and the edges over capacity of the first layouts stood in those columns.
-set m5_spacing [expr {$m5_pitch / 2 - $m5_width}]
-
-# -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
 
-# Each bank's slice is fenced during global placement to the band's rows
-# at the mouth of its set 2 pair, next to the contexts, and the middle
-# channels of both rows are closed to global placement, so that only the
-# pairs' own nets, and the nets of the gates, hold buffers and spares added
-# later, cross their mouths. Channels 1 and 6 stay open to the sort and the
-# ring node.
-set slice_fence_set     2
-set slice_fence_width {
-  north 24.0
-  south 24.0
-}
-set slice_fence_density 0.6
-set slice_fence_pattern {^g_bank\\?\[%d\\?\]\.u_bank\.}
+# Every channel is closed to global placement, so that only the pairs' own
+# nets, and those of the gates, hold buffers and spares added later, cross
+# its mouth. The cells then need 66.8% of the rows left to them, and the
+# timing-driven placement adds about 1%.
 set blocked_channels {
   north {1 2 3 4 5 6}
   south {1 2 3 4 5 6}
 }
-set place_density  0.62
+set place_density  0.68
 
 # SRAMs and their clock gates by half
 set stage_patterns {
