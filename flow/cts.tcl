@@ -709,7 +709,11 @@ report_corner_slack "cts before repair"
 set start [clock seconds]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+set hold_options {}
+if {$hold_setup_margin ne ""} {
+  lappend hold_options -setup_margin $hold_setup_margin
+}
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -45,7 +45,11 @@ set start [clock seconds]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+set hold_options {}
+if {$hold_setup_margin ne ""} {
+  lappend hold_options -setup_margin $hold_setup_margin
+}
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $layout_dir/5_1_grt_congestion.rpt

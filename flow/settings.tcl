@@ -173,6 +173,8 @@ set setup_margin      10
 # Hold repair keeps 15 ps in hand, because the global-route estimate reads up
 # to 14 ps more hold slack than extraction does at the SRAM inputs.
 set hold_margin       15
+# setup slack that hold repair must leave, or none
+set hold_setup_margin {}
 
 # -----------------------------------------------------------------------------
 # Global route

@@ -86,6 +86,12 @@ set held_port_buffers {rst_n ring_rst_n ring_id*}
 set sram_gate_levels 3
 set sram_gate_feed   BUFx8_ASAP7_75t_L
 
+# Hold repair keeps 40 ps of setup slack, the goal of 30.4 ps and 10 ps for
+# the global route's estimate. Without it two hold buffers on the shared logic
+# behind m_map_tready took 69 ps and left the map output's ready path the worst
+# at +22.5 ps, with +49.3 ps of hold.
+set hold_setup_margin 40
+
 # Each chain starts and ends at the flops nearest its scan ports, as in E0,
 # and runs in clock tree order between them, as in D0, since E0's links
 # between leaves far apart in the tree took most of its hold buffers.
