@@ -173,8 +173,8 @@ The folders of the repository are given in the following table.
                                  and SRAM clock gate wiring
    ``signoff/``                  Sign-off configurations of A0, B1, C0 to F0 and F1 and the locked limits
    ``tools/``                    Everything that names the design tools
-   ``doc/``                      Specification, interface, review and integration notes, and this
-                                 document
+   ``doc/``                      Specification, interface, review and integration notes, the commands
+                                 and continuous integration, and this document
    ``runs/``                     Run records, the run table and layout pictures
    ============================  ========================================================================
 
@@ -195,8 +195,9 @@ read or written, keep the clock pins' share near E0's.
 The steps of ``make ci`` run side by side in five lanes, each in its own
 folder, which take 4, 4, 4, 2 and 1 fifteenths of the cores that ``nproc``
 counts when CI starts, at least one each, with no more lanes at once than
-cores. ``make ci`` sets each step's thread count from its lane. The clean
-clones that were timed are given in the following table.
+cores. ``make ci`` sets each step's thread count from its lane. The steps
+themselves are given in Commands and Continuous Integration, section 2. The
+clean clones that were timed are given in the following table.
 
 .. table:: CI on clean clones, 15 cores
 

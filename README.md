@@ -30,8 +30,9 @@ plan and of the signed-off A0 in [doc/design_review.rst](doc/design_review.rst),
 and the notes for chip integration in
 [doc/integration.rst](doc/integration.rst). The release run, the sources of
 each revision and the open items, each with its reason and the record or
-proof that bears on it, are in [doc/status.rst](doc/status.rst). Runs are
-recorded under [runs/](runs/index.rst).
+proof that bears on it, are in [doc/status.rst](doc/status.rst). Every make
+target and what `make ci` runs are in [doc/commands.rst](doc/commands.rst).
+Runs are recorded under [runs/](runs/index.rst).
 
 ## Status
 
@@ -84,7 +85,7 @@ that only those set are the same in both columns. C0 to F1 are timed at
 | Coverage, lines and branches | >= 90% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% with the fault bench (`bench_f0_faults`); 99.8%, 99.4% on the locked bench alone (`layout_f0` run 4) | 100.0%, 99.7% with the mark bench; 99.8%, 99.4% on the locked bench alone |
 | Mutants, all and control | >= 85%, 70% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 93.3%, 95.0% | 96.7%, 85.0% with the fault bench (`bench_f0_faults`) and alone (`layout_f0` run 4) | 93.3%, 85.0% with the mark bench and alone |
 | Revision field (`ID` 7:0) | one a revision | `8'hA0` | `8'hB1` | `8'hC0` | `8'hD0` | `8'hE0` | `8'hF0` | `8'hF1` |
-| CI, clean clone | about 20 minutes | 593 s for 32 steps on 15 cores, clean clone of 87e4413 (`ci_e0`); with F0's steps 829 s for 39 steps on 15 cores, clean clone of e93928f, 992 s on 65f0aa6, and 861 s on 41a3243 with the SRAM clock wiring check (`ci_f0`); with F1's steps 930 s for 44 steps on 15 cores, clean clone of 52cadb5 (`ci_f1`) | | | | | | |
+| CI, clean clone | about 20 minutes | 930 s, 44 steps passed on 15 cores, clean clone of 52cadb5 (`ci_f1`) | | | | | | |
 
 Every figure on a path through an SRAM, and power and drop, rest on the
 SRAM's typical-only view and are estimates. E0's, F0's and F1's power rest on the
@@ -106,55 +107,16 @@ one. The XORs of B1 and F1 in `make signoff`, `make b1-xor` and `make f1-xor`
 run under the Python that `PYTHON_EXE` names in the environment, which must
 have the klayout module; with `PYTHON_EXE` unset the XOR fails.
 
+A user starts from the commands in the following table. Every other
+target and the steps of `make ci` are given in
+[doc/commands.rst](doc/commands.rst), and every clean clone that CI was
+timed on in [doc/status.rst](doc/status.rst), section 4.
+
 | Command | Result |
 |---|---|
-| `make synth` | Netlist `build/synth/kmb.v`, cells by unit |
-| `make place` | Floorplan, power grid and placed database in `build/layout/` |
-| `make final` | Clock tree, routing, final database, DEF, netlist, SPEF and GDS of A0 |
-| `make b1-sources` | The sources with B1's patches of `eco/` applied, in `build/b1/src/` |
-| `make b1-eco` | Release B1 by the ECO stage on A0's routed database, in `build/b1/layout/` |
-| `make b1-xor` | The XOR of every layer below M1 between the A0 and B1 GDS |
-| `make c0-sources` to `make f0-sources` | B1's sources with the patches of `c0/` applied, in `build/c0/src/`, and those of each later revision with its own patches on the last revision's, in `build/d0/src/`, `build/e0/src/` and `build/f0/src/` |
+| `make ci` | The continuous-integration checks, which `.ci/run` calls |
 | `make c0-final` to `make f0-final` | Synthesis and layout of C0, D0, E0 or F0 at 833 ps to GDS, in `build/c0/` to `build/f0/` |
-| `make c0-checks` to `make f0-checks` | The project's own checks on the routed C0, D0, E0 or F0 |
-| `make c0-signoff` to `make f0-signoff` | The sign-off command on `signoff/kmb_c0.toml` to `kmb_f0.toml` and the project's checks |
-| `make f1-sources`, `f1-synth`, `f1-eco`, `f1-checks`, `f1-xor`, `f1-views`, `f1-picture` | F0's sources with F1's patches of `eco/` in `build/f1/src/`, F1's reference netlist, release F1 by the ECO stage (`flow/eco_f1.tcl`) on F0's routed database in `build/f1/layout/`, the project's checks on it with the spare gates used, the XOR of the layers below M1 against F0's GDS, the hand-off views in `build/f1/layout/views/`, and `runs/layout_f1_routed.png` |
-| `make function-f1`, `f1-signoff`, `proofs-f1`, `f1-mark-review` | Sign-off's lock, design and bench checks on F1, the sign-off command on `signoff/kmb_f1.toml` with the project's checks and the XOR, F0's proofs and wiring check with their failing inputs on F1's sources, and the review bench of the mark (`eco/f1_mark_review_tb.sv`), whose cases `null_beat` and `pad_read` fail as listed misses ([doc/status.rst](doc/status.rst), section 5); `-fails` after the last name runs it on two bad copies, where it must fail |
-| `make power-e0-record`, `make power-f0-record` | E0's or F0's power by unit, SRAM, cell class and Vt class from its sign-off folder (`flow/power_by_unit.py`) |
-| `make port-hold` | The worst hold path from the scan inputs at FF on a routed netlist and its parasitics (`flow/port_hold.tcl`) |
-| `make region-report`, `make f0-region-report` | Placed density by floorplan region, repair buffers and the return bus of a layout (`LAYOUT_DIR`, `REGION_STAGE`) |
-| `make f0-mouth-congestion` | F0's gcell edges over capacity at global route, and the nets, tracks and cells of each SRAM channel mouth (`flow/mouth_congestion.tcl`); `-fails` after the name runs it on a missing database or report and on a report with a moved edge, where it must fail |
 | `make handoff` | GDS, LEF, Liberty of both modes at SS, TT and FF, SDC, netlist and SPEF of the seven revisions, in `views/` under each layout folder |
-| `make path-stages` | The worst path of each timing class broken into stages (`flow/path_stages.tcl`) |
-| `make ci` | The continuous-integration checks (below) |
-| `make final-checks` | The project's own checks on the routed A0 |
-| `make b1-checks` | The project's own checks on the routed B1, and the spare gates it used |
-| `make proofs` | Proofs of the voxel input's hold, of B1's overflow flag and F0's parity flag, of the bank arbiter's grants (also on E0's and F0's sources) and of E0's and F0's SRAM clock enables, their failing inputs, E0's and F0's copies with two SRAM gate enables swapped, on which the bench must fail, and the check of each SRAM's gate wiring on E0's and F0's RTL with its failing input on the same copies |
-| `make sram-clock-wiring-e0`, `make sram-clock-wiring-f0` | Each SRAM's clock gate, gate enable and chip enable, read from the RTL elaborated flat (`checks/sram_clock_wiring.py`); `-fails` after either name runs it on a copy with two enables swapped, where it must fail |
-| `make parity-bench`, `make parity-bench-fails` | F0's fault bench in the simulator, and three bad copies of F0 on which it must fail |
-| `make mark-bench`, `make mark-bench-fails` | F1's fault bench of the tile error mark in the simulator (`eco/f1_mark_fault_tb.sv`), and four bad copies of F1 on which it must fail |
-| `make sram-gate-duty` | Each SRAM gate's clock and `ce_in` duty by the role of its set, from a sign-off run's activity (`DUTY_RUN`) |
-| `make hold-causes` | The hold repair's endpoints by cause, from scratch copies of a revision's clock tree and global route stages (`HOLD_REV`) |
 | `make signoff` | A0 to GDS with B1 from it, side by side with C0 to F0 to GDS and F1 from F0, the seven sign-offs side by side, five at a time, their worst-path excerpts, and then for each revision the project's checks, the hand-off views with their read-back and the failing inputs of both, and the XORs of B1 and F1; it checks that the files that sign-off judged are unchanged after the checks and lists the stages that ran, each of which must run once; `SIGNOFF_FLAGS=--release` for a release, which starts from an empty `build/` |
 
-`THREADS` sets the thread count of every tool (4 unless given). The signed-off
-databases of A0 to E0 were built with `THREADS=8`, and rebuilt with the same
-final DEFs at `THREADS=4`. F0's was built with `THREADS=4`.
-
-The test command, which `.ci/run` calls, is
-
-    make ci
-
-It runs `signoff run signoff/kmb.toml --only lock,design,bench,coverage`,
-the same for B1, C0, D0, E0, F0 and F1 with `--only lock,design,bench`, the
-mutant check, the proofs (E0's and F0's among them, and F0's on F1's
-sources), F1's mark bench with its bad copies, synthesis with its constraint check,
-the layout flow through placement with the floorplan check, the project's
-scan, Vt, spare, reset and hook checks and their failing inputs,
-equivalence of the placed netlist with the RTL, and `signoff run --early`
-on the placed DEF; for E0 and F0 their benches, synthesis, placement,
-floorplan check against D0's pins, equivalence and early sign-off; and for
-D0 its synthesis and floorplan, whose pins E0 and F0 take. C0's and D0's
-layout steps run only in `make signoff`, which builds and signs off every
-revision in full. The lanes of `make ci` and the timed clean clones are given
-in [doc/status.rst](doc/status.rst), section 4.
+`THREADS` sets the thread count of every tool (4 unless given).
