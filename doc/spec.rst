@@ -2490,3 +2490,209 @@ packet and a mark that a core reset does not clear. F0's proofs of the bank
 arbiter, the SRAM enables, the parity flag and the SRAM clock wiring run on
 F1's sources with their failing inputs, and sign-off's equivalence check
 holds F1's routed netlist to its RTL.
+
+19 Revision G0
+==============
+
+Revision G0 is the full-layer stepping after F1. It keeps F0's function,
+ports, registers, clock, die, pins and SRAMs, and it makes F1's tile error
+mark exact: a packet is marked for an error in its own tile's reads and for
+no other. A tile whose records were all removed by an error leaves as a
+beat that carries the mark, where F1 sends the all-zero null beat. The bank
+slices are placed in regions of their own, to remove the cause of F0's
+congestion at the north channel mouths (section 17.6.4). G0 is held to F0's
+limits, power included (at most 74.1 mW on the workload test at SS and
+833 ps). Its sources are F0's with the patches of ``g0/``, and F1's spare
+cell changes are not carried over.
+
+19.1 Tile Error Mark
+--------------------
+
+Bit 31 of the low slot of a packet's ``tlast`` beat is the mark. It is 1 if
+and only if a parity error was detected in a read whose data the tile's
+records depend on: the sort's reads of the tile, the probe generator's
+centre reads of the tile and the search steps of its search. No packet is
+marked for an error in a read of another tile, nor for an error in the
+padding entry that the probe generator reads beside an odd tile's last
+voxel. Every other beat has bit 31 at 0, and the reserved bits 30:27 and
+63:32 stay 0. No packet is marked in a run without a fault.
+
+The sticky flag of ``STATUS`` bit 2 behaves as in F0 (section 17.3). It is
+set by every detected error, the padding entry's included, and cleared by
+the clear command and by a core reset.
+
+19.2 Parity Report by Set and Role
+----------------------------------
+
+F0 ORs the six checks of a bank slice into one registered error, so an
+error cannot be told from the set that was read. In G0 each slice registers
+its checks three ways, as given in the following table.
+
+.. table:: Registered checks of a bank slice
+
+   ==================  ====================================================  ==================
+   Register            Checks that it takes                                  Reported to
+   ==================  ====================================================  ==================
+   ``parity_error_q``  Every check, as F0                                    The sticky flag
+   ``search_error_q``  Checks of reads of the searched set, except the       The tile window
+                       high half of a centre read whose high entry is
+                       padding
+   ``sort_error_q``    Checks of reads of the two sort sets                  The sort window
+   ==================  ====================================================  ==================
+
+The role is taken with the read. At the edge after a read each slice keeps,
+beside the read strobes of section 17.3, whether each set was the searched
+set (``read_search_q``) and whether the read was the probe generator's
+claim of an odd tile's last word (``read_pad_q``). The probe generator marks
+that claim with ``claim_pad``, which is set when the tile's count is odd and
+the claim is the tile's last word. The claim still reads both halves, so the
+SRAM enables of section 17.2 and their proof are unchanged, and only the
+high half's check is kept from the tile window. ``kmb`` ORs the four slices'
+registers of each kind into ``parity_event``, ``search_parity_event`` and
+``sort_parity_event``. An error read at edge t is checked at edge t+1 and
+seen as an event in the cycle after edge t+1, as in F0.
+
+The searched set holds only the searched tile, and the sort sets hold only
+the tile being loaded and sorted, since a tile is loaded after the rotation
+that starts the search of the tile before it and sorted up to the rotation
+that starts its own search. Every read of the sort sets is a read of that
+tile's entries: the sort reads an entry only below the tile's count, and
+the mend reads take the high entry that the same pass wrote.
+
+19.3 Mark State
+---------------
+
+The mark is kept in two windows in ``search_retire`` and carried to the map
+output with the tile's end token. The registers are given in the following
+table.
+
+.. table:: Mark registers of G0
+
+   ================  ==============  ==========================================
+   Register          Unit            Holds
+   ================  ==============  ==========================================
+   ``sort_error_q``  search_retire   A sort error of the tile in the sort sets
+   ``tile_error_q``  search_retire   An error of the searched tile
+   ``out_mark_q``    map_writer      Bit 31 of the beat in the output register
+   ================  ==============  ==========================================
+
+At each ``clk`` edge, with ``rst`` the core reset and ``rotate`` the
+rotation strobe of section 4:
+
+::
+
+   if rst:          sort_error_q <= 0
+                    tile_error_q <= 0
+   else if rotate:  sort_error_q <= 0
+                    tile_error_q <= sort_error_q | sort_parity_event
+   else:            sort_error_q <= sort_error_q | sort_parity_event
+                    tile_error_q <= tile_error_q | search_parity_event
+
+Tile N is loaded and sorted between rotation N-1 and rotation N, so
+``sort_error_q`` holds its sort errors at rotation N, which passes them to
+``tile_error_q``. Tile N is searched after rotation N, and its end token
+leaves the retire stage before rotation N+1, so ``tile_error_q`` then holds
+every error of the tile's reads. The end token carries ``tile_error_q`` in
+bit 0 of its offset field, which no field of the token uses, through the
+16-record buffer of section 5.8, as in F1. A tile's mark therefore never
+mixes with another's, also while several end tokens wait behind a low
+``m_map_tready``.
+
+The map writer loads bit 31 with the beat. When the head of the buffer is
+an end token and loads the ``tlast`` beat, ``out_mark_q`` takes the token's
+bit 0, and every other load clears it. The mark is a register of its own
+beside ``out_last_q``, so the path from ``out_last_q`` to the ``TILES``
+counter keeps F0's load, which F1's mark gate had added to
+(``runs/eco_f1.rst``).
+
+19.4 Lost-Tile Beat
+-------------------
+
+A tile may lose every record to an error, for example a one-voxel tile
+whose entry's valid flag is flipped, so that its only probe misses. Such a
+tile has no record to carry the mark, and a null byte carries no
+information by the AXI4-Stream rules, so the null beat cannot be marked. A
+marked tile without a record therefore leaves as the lost-tile beat, given
+in the following table beside the other ``tlast`` beats.
+
+.. table:: Beats that end a packet
+
+   ===============================  ==================  ================  =============================
+   Tile                             ``m_map_tkeep``     Bit 31            Bits 30:0 and 63:32
+   ===============================  ==================  ================  =============================
+   With records, no error           ``8'h0F``           0                 The last record
+   With records, error              ``8'h0F``           1                 The last record
+   No record, no error (empty)      ``8'h00``           0                 0 (the null beat of F0)
+   No record, error (lost tile)     ``8'h08``           1                 0
+   ===============================  ==================  ================  =============================
+
+In the lost-tile beat only byte 3 of the low slot is kept, and it carries
+the mark alone. The record slot is not complete, so the beat holds no
+record, and ``RECORDS`` does not count it. ``TILES`` counts it as the end of
+a tile. The map writer drives ``m_map_tkeep[3]`` from ``out_keep_q`` or
+``out_mark_q``, and ``m_map_tkeep[2:0]`` from ``out_keep_q``.
+
+19.5 Last Check Before the End Token
+------------------------------------
+
+Every check of a tile's reads is complete before its end token leaves the
+retire stage, and so before its ``tlast`` beat is loaded. The argument of
+section 18.4 stands in G0: the last search read of a tile is granted at
+least five cycles before ``end_q`` rises, and its event is held in
+``tile_error_q`` two cycles before. The sort's last read of the tile comes
+before the tile is ready, which is before rotation N, and is followed by at
+least the mend write, the padding and the capture.
+
+The windows move at the rotation, so an event must not be in flight across
+it. No SRAM is read in the rotation cycle or in the two cycles before it:
+the search's last read comes at least six cycles before the rotation, which
+waits for the end token to leave, and the sort's last read is followed by
+its write, the next pick, the padding and the ready state. An event in the
+rotation cycle itself, from a read two cycles before, is counted for the
+tile that the rotation starts when it is a sort event, which is correct,
+and a search event there would belong to a tile whose end token has left.
+G0's fault bench asserts in every run that no SRAM is read from two cycles
+before an end token enters the buffer until the next rotation, and that no
+SRAM is read in the rotation cycle or in the two cycles before it.
+
+19.6 Cases at the Edges
+-----------------------
+
+The cases at the edges are settled as given in the following table.
+
+.. table:: Edge cases of G0's mark
+
+   ============================================  ==============================================
+   Case                                          Outcome
+   ============================================  ==============================================
+   Error in a read of the other tile in flight   Marks only the tile that the read belongs to,
+   (either direction)                            by the role of the set read
+   Error in the padding entry beside an odd      Sets the flag and marks no tile
+   tile's last voxel
+   Error that leaves the tile without a record   The lost-tile beat (section 19.4)
+   Error in the cycle of the rotation            Cannot occur (section 19.5). A sort event
+                                                 there would mark the tile that the rotation
+                                                 starts
+   Error in the tile's last read                 Marks the tile, with the margin of section 18.4
+   Error while ``m_map_tready`` is low           Marks as at any other time, since the mark
+                                                 rides with the end token in the buffer
+   Error in the cycle in which a core reset      Dropped with the rest of the core state. The
+   ends                                          checks' registers are reset too, so no event
+                                                 comes in the first two cycles after the reset
+   Core reset in mid-packet                      The packet is cut as in F0 (interface,
+                                                 section 6.1). ``out_mark_q`` and both windows
+                                                 are 0 from the first reset edge, so the cut
+                                                 packet and the first packet after the reset
+                                                 carry no mark of the tiles before it
+   Ring reset                                    No effect on the mark
+   Parity flag clear command                     No effect on the mark
+   ============================================  ==============================================
+
+19.7 Revision Code
+------------------
+
+F0 and F1 read their revision as two hex digits in ``ID`` 7:0, the stepping's
+letter and its metal revision. G is no hex digit, so from G0 on bits 7:4
+count the steppings after F from 1 and bits 3:0 stay the metal revision.
+G0 reads ``8'h10``, which no earlier revision used, since A0 to F1 hold A to
+F in bits 7:4. The field still comes from kept tie cells (section 8).
