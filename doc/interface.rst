@@ -30,6 +30,10 @@ bit of ``STATUS`` (section 6.4) and differs from E0 in nothing else that is
 seen at the ports but its revision field. Release F1 is F0 respun in metal
 only. It adds the tile error mark, bit 31 of a packet's ``tlast`` beat
 (section 6.5), and differs from F0 in nothing else but its revision field.
+Revision G0 is F0's function in a new layout of F0's die and pins, with the
+tile error mark made exact and a lost-tile beat for a marked tile without a
+record (section 6.6). It differs from F1 in nothing else that is seen at the
+ports but its revision field.
 The ports' external delays are absolute figures, the same for every release
 (integration notes, section 6).
 
@@ -45,7 +49,7 @@ the last column.
    ==================  =====  =====  ==========  ================================================
    Port                Dir    Width  Clock       Function
    ==================  =====  =====  ==========  ================================================
-   ``clk``             in     1      --          Core clock, 937 ps (833 ps in C0 to F0)
+   ``clk``             in     1      --          Core clock, 937 ps (833 ps in C0 to G0)
    ``rst_n``           in     1      async       Core reset, active low
    ``s_vox_tvalid``    in     1      clk         Voxel beat valid
    ``s_vox_tready``    out    1      clk         Voxel beat accepted
@@ -145,14 +149,19 @@ table.
    15:5   ``in_row``   Row of the input (neighbour) voxel
    26:16  ``out_row``  Row of the output (centre) voxel
    30:27  --           0
-   31     ``mark``     F1: the tile error mark on the ``tlast`` beat
-                       (section 6.5), else 0. Others: 0
+   31     ``mark``     F1 and G0: the tile error mark on the ``tlast``
+                       beat (sections 6.5 and 6.6), else 0. Others: 0
    63:32  --           0
    =====  ===========  ===============================================
 
 The offset index is ``9*(dz+1) + 3*(dy+1) + (dx+1)`` for ``dx``, ``dy`` and
 ``dz`` in -1, 0 and 1, so that index 13 is the centre itself. In release A0
 every voxel of a tile yields its own offset-13 record.
+
+In G0 a tile that met a parity error and kept no record ends with the
+lost-tile beat, whose ``m_map_tkeep`` is ``8'h08`` and whose only set bit is
+bit 31 (section 6.6). Its record slot is not complete, so it holds no
+record.
 
 4.2 Tile Framing
 ----------------
@@ -295,7 +304,11 @@ The revision field of each revision is given in the following table.
    E0        ``8'hE0``
    F0        ``8'hF0``
    F1        ``8'hF1``
+   G0        ``8'h10``
    ========  ============
+
+From G0 on, bits 7:4 count the steppings after F from 1, since G is no hex
+digit, and bits 3:0 stay the metal revision.
 
 The ``STATUS`` bits are given in the following table.
 
@@ -306,7 +319,7 @@ The ``STATUS`` bits are given in the following table.
    =====  ============  ==================================================
    0      ``busy``      A tile is being loaded, sorted or searched
    1      ``overflow``  B1: the sticky overflow flag (section 6.3). A0: 0
-   2      ``parity``    F0 and F1: the sticky parity flag (section 6.4).
+   2      ``parity``    F0, F1 and G0: the sticky parity flag (section 6.4).
                         Others: 0
    31:3   --            0
    =====  ============  ==================================================
@@ -348,8 +361,8 @@ rises. Both are register outputs, so a handshake at that first edge is
 dropped together with the voxelizer's and the gather engine's state, which
 the same reset clears. It drops the tile being loaded,
 sorted or searched, the records not yet sent, ``TILES`` and ``RECORDS``, and
-in B1 it clears the overflow flag (in F0 and F1 also the parity flag, and in
-F1 the tile error mark). It
+in B1 it clears the overflow flag (in F0, F1 and G0 also the parity flag,
+and in F1 and G0 the tile error mark). It
 leaves the ring registers (``SCRATCH``) and the ring's traffic untouched. In
 the first cycle in which ``s_vox_tready`` is 1 again, a beat is accepted as the
 start of a new tile.
@@ -428,7 +441,7 @@ those of the table "End of RESET answers" in section 6.2.
 6.4 Parity Flag
 ---------------
 
-In F0 and F1 every entry is stored with two parity bits, and every read of stored
+In F0, F1 and G0 every entry is stored with two parity bits, and every read of stored
 entries whose data the block uses is checked (specification, section 17.1).
 A detected error sets a sticky parity flag in the core domain, read as
 ``STATUS`` bit 2. The flag's next state at each ``clk`` edge is given in the
@@ -497,6 +510,45 @@ the mark's state with the rest of the core, and a packet cut by it carries
 no mark. A ring reset and the clear command leave the mark alone. The gather
 engine may drop a marked packet as a whole, since it takes a packet as a
 set, and software may still read the flag to count errors.
+
+6.6 Exact Tile Error Mark
+-------------------------
+
+In G0 bit 31 of the low slot of a packet's ``tlast`` beat is 1 if and only
+if a parity error was detected in a read whose data the tile's records
+depend on: the sort's reads of the tile, the centre reads and the search
+steps of its search (specification, section 19). An error in a read of the
+tile in flight beside it, before or after it, marks only that tile, and an
+error in the padding entry read beside an odd tile's last voxel marks no
+tile. Every other beat has bit 31 at 0, and bits 30:27 and 63:32 stay 0.
+The beats that end a packet are given in the following table.
+
+.. table:: Last beat of a packet, G0
+
+   ===============================  ==================  ======  =====================
+   Tile                             ``m_map_tkeep``     Bit 31  Other bits
+   ===============================  ==================  ======  =====================
+   Records, no error                ``8'h0F``           0       The last record
+   Records, error                   ``8'h0F``           1       The last record
+   No record, no error (empty)      ``8'h00``           0       0 (the null beat)
+   No record, error (lost tile)     ``8'h08``           1       0
+   ===============================  ==================  ======  =====================
+
+The lost-tile beat keeps byte 3 of the low slot alone, so it carries the
+mark and no record. ``RECORDS`` does not count it and ``TILES`` counts it as
+the end of a tile. The mark promises the following:
+
+* A packet is marked if and only if its own tile had a detected error in a
+  read that its records depend on. An error is detected as for the parity
+  flag of section 6.4.
+* A tile that had such an error and kept no record ends with the lost-tile
+  beat, and an empty tile without an error ends with the null beat.
+* No packet is marked while every entry read matches its parity.
+
+The parity flag of ``STATUS`` bit 2 behaves as in F0, so an error in the
+padding entry sets it, although it marks no packet. A core reset clears
+the mark's state with the rest of the core, and a packet cut by it carries
+no mark. A ring reset and the clear command leave the mark alone.
 
 7 Throughput
 ============
