@@ -42,6 +42,19 @@ mark's cells were tried on a copy of F0's routed database (the DEF of
 release 1.4, SHA-256 e5381610f293, rebuilt by ``make f0-final``), rerouted
 and extracted by the flow's own steps and timed as ``make path-stages``
 times, with the flow's extraction and not sign-off's. That trial is not kept.
+Findings G0P-1 to G0P-5 came from a review of revision G0's plan (section 19,
+with sections 4, 5.3 to 5.8, 17 and 18 that it builds on, interface sections
+4 to 6, and G0's RTL and bench patches over F0's sources) by one reviewer,
+before G0 was synthesized. G0's RTL ran in the review bench
+(``g0/review_tb.sv``, ``make -f Makefile -f g0/review.mk g0-review``), which
+flips stored bits through F0's SRAM model and watches the reads, the pad
+claims, the rotations and the end tokens inside the design. The timing
+arguments of sections 18.4 and 19.5 were worked through the RTL cycle by
+cycle and checked against the bench's margins. The floorplan part of G0's
+plan (the bank slices' regions and the mouth plan) was not written when the
+review ended and was not reviewed. G0 was not synthesized or laid out, so
+no path of the mark was timed, and the locked bench, the proofs and
+gate-level runs were not run on G0 by the review.
 
 Section numbers in the table refer to the specification unless the interface
 is named. A test is a run of the top-level testbench, chosen with
@@ -898,6 +911,107 @@ The findings are listed in the following table.
        neighbour on the plain bit, as B1's hit test did with the equal flag
        (section 13).
      - Planned: sign-off's equivalence check on the routed F1.
+   * - G0P-1
+     - A tile of 191 voxels, all with y of 64 or more, so that every key
+       has bit 19 set. Entry 191, the padding beside the last voxel, is the
+       high half of word 95 (bank 0, address 23), and step 6 of every probe
+       above the 128th entry reads it. When the probe generator's last claim
+       reads word 95, contexts waiting for that word take the high half from
+       the return bus, since the claim drives ``ret_half`` as both halves.
+       The check of that half is kept from the tile window by
+       ``read_pad_q``. With key bit 19 of entry 191 flipped for that read
+       alone, contexts 17 and 18 took the key ``20'h7FFFF``, one of them
+       passed every voxel, and a record was lost: 1,570 of 1,571 records,
+       flag 1, mark 0. Section 19.1 requires the mark for an error in a
+       read that a search step uses. In 24 seeds the claim's high half was
+       taken by 1 to 4 contexts every time, and the flip lost a record in 2
+       of them, all 24 unmarked (seeds 1 to 24, run by hand).
+     - serious
+     - The pad claim puts only its low half on the bus:
+       ``ret_half_q <= search_half & ~{claim_here && claim_pad, 1'b0}``, one
+       gate in each slice. The SRAMs still read both halves, so the
+       enables of section 17.2 and their proof stand, and the arbiter does
+       not look at the halves. A context waiting for entry N is then
+       granted a read of its own, which is checked, as in the wait of
+       section 17.2. Section 19.2 says so.
+     - ``make -f Makefile -f g0/review.mk g0-review``, case ``pad_share``
+       with seed 4: fails on G0's RTL (one record missing, no mark).
+       ``pad_share_fixed``, the same flip on a copy with the fix, passes
+       with 1,571 exact records, no mark and flag 1. The ``margins``,
+       ``lost_tile`` and ``other_tile`` cases passed on that copy by hand.
+   * - G0P-2
+     - Sections 19.1 and 19.6 say that an error in the padding entry beside
+       an odd tile's last voxel marks no tile, but search steps read that
+       entry too. Entry N lies on the search path at step b, b being the
+       number of trailing ones of N, so only N = 128k - 1 (the top-level entries, the case of
+       F1P-4) keeps it from the bank steps. In a one-voxel tile step 1 of
+       every probe reads entry 1. With its key parity bit flipped the tile's
+       one record is exact and the packet is marked, and with 101 voxels the
+       entry was read 58 times and 507 exact records were marked. The RTL is
+       right to mark: with the voxel at (126, 127, 63) and entry 1's valid
+       flag flipped, the far-corner probe hits the padding entry and the
+       record ``27'h000000E`` (offset 14, in_row 0), which the tile does not
+       hold, leaves in a marked packet.
+     - major
+     - None in the RTL. Sections 19.1 and 19.6 limit the exclusion to the
+       probe generator's read of that entry: an error there sets the flag,
+       and marks the tile when a search step of the tile reads the entry
+       as well, which happens in every odd tile with N other than 128k - 1
+       whose probes pass its last key.
+     - ``g0-review`` cases ``pad_search``, ``pad_search_wide`` and
+       ``pad_search_corner``, which expect the rule as written and fail on
+       G0's RTL as listed misses, until their expectation follows the fixed
+       rule. ``pad_read`` (255 voxels, entry 255) passes unmarked.
+   * - G0P-3
+     - Section 19.5 has G0's fault bench assert that no SRAM is read from two
+       cycles before an end token enters the buffer until the next rotation.
+       The sort of the next tile reads the sort sets in that window whenever
+       the search ends first, as for a one-voxel tile before a 2,048-voxel
+       tile (DR-1). In 17 rotations of fault-free traffic under 30%
+       back-pressure, 20,780 sort-set read strobes fell in it, and none of
+       the searched set.
+     - minor
+     - The assertion names the searched set, as section 18.4 does. The rest
+       of the margin claim holds: the nearest read strobe came 9 cycles
+       before a rotation, no event came one or two cycles after one, and the
+       end token left at least 6 cycles after the last searched-set strobe.
+     - ``g0-review`` case ``margins_as_written`` (the assertion as worded)
+       fails as a listed miss, and case ``margins`` passes with the
+       searched-set assertion.
+   * - G0P-4
+     - The interface document, from which the gather engine is built, has no
+       word of G0. Section 4.1 gives every beat ``m_map_tkeep`` ``8'h0F``,
+       4.2 sends a tile without records as the all-zero null beat, 5.3 ends
+       the revision table at ``8'hF1`` and gives ``TILES`` as tiles whose
+       last record has left, and 6.5 keeps F1's rule (a lost tile unmarked,
+       marks for the other tile and for padding). A sink written from it,
+       F1's review bench on G0's RTL, took the lost-tile beat as
+       ``malformed record beat 0000000080000000`` and counted a record.
+     - major
+     - Interface sections 4.1 and 4.2 give the lost-tile beat (``tkeep``
+       ``8'h08``, bit 31 alone) beside the null beat, 5.3 the row ``8'h10``
+       and ``TILES`` counting every ``tlast`` beat, and 6.1, 6.4 and 6.5
+       G0's exact rule with the padding case of G0P-2.
+     - ``g0-review`` case ``f1_sink_lost_tile``, a listed miss. Planned:
+       G0's fault bench checks every packet against the interface's rule as
+       written there.
+   * - G0P-5
+     - Section 19 has no tests and proofs, where sections 17.5 and 18.7 have.
+       The fault bench that section 19.5 names does not exist, no failing
+       input is named, F1's fault bench checks F1's rule (null beat all
+       zero, marks for the other tile) and cannot run on G0 unchanged, and
+       the proofs of the bank arbiter, the SRAM enables, the parity flag and
+       the SRAM clock wiring are not named on G0's sources, though
+       ``bank_slice`` gains a port and four registers.
+     - minor
+     - A section 19.8 lists G0's fault bench (lost tile, both directions of
+       the other tile, the padding read by the claim alone and by search
+       steps, the shared pad claim of G0P-1, the last read, end tokens
+       behind a held sink, a core reset in mid-packet, a ring reset and a
+       clear), its failing inputs (the search and sort events swapped, the
+       pad mask on both halves, a mark without ``tlast``) and the proofs
+       rerun on G0's sources with theirs.
+     - Planned. The review bench's cases can seed the fault bench.
 
 The review of F1's plan found no fault in the following, worked through the
 RTL and the runs named. The two windows bound every read of a tile: the
@@ -953,3 +1067,21 @@ routed F1 and from ``make f1-mark-review`` on F1's sources
   five cycles late.
 * F1P-8 was taken: the ECO stage moves only the 16 loads that reach the
   record buffer's bit 0.
+
+The review of G0's plan found no fault in the following, worked through the
+RTL and the review bench. Each slice takes a read's role from
+``search_set`` in the cycle of the read, and the roles change at the edge
+that raises ``rotate``, so no read is tagged with the other role. A search
+read granted in cycle c is held in ``tile_error_q`` from cycle c+3, and
+``end_q`` rises in cycle c+5 at the earliest and the rotation comes in
+cycle c+7 at the earliest.
+The sort's last read of a full tile is a mend read at least five cycles
+before the rotation. A search read of tile 0 while tile 1 (2,048 voxels) was
+sorted marked tile 0 alone, and a sort read of tile 3 while tile 2 waited
+behind the held sink marked tile 3 alone (case ``other_tile``). The lost-tile
+beat left as ``tkeep`` ``8'h08`` and data ``64'h80000000``, and ``TILES`` (3)
+and ``RECORDS`` (1,224) matched the beats transferred (case ``lost_tile``).
+A flip that only a one-voxel tile's last read saw marked that tile (case
+``last_read``), and a core reset in mid-packet left the next tiles unmarked
+with exact records (case ``reset``). Fault-free traffic of every size, 2,049
+voxels included, marked no packet and set no flag (case ``margins``).
