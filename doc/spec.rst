@@ -2513,9 +2513,12 @@ and only if a parity error was detected in a read whose data the tile's
 records depend on: the sort's reads of the tile, the probe generator's
 centre reads of the tile and the search steps of its search. No packet is
 marked for an error in a read of another tile, nor for an error in the
-padding entry that the probe generator reads beside an odd tile's last
-voxel. Every other beat has bit 31 at 0, and the reserved bits 30:27 and
-63:32 stay 0. No packet is marked in a run without a fault.
+probe generator's read of the padding entry beside an odd tile's last
+voxel, which is no centre. Search steps read padding entries too, that one
+included, and a record depends on every entry that its search compared, so
+an error in such a read marks the tile. Every other beat has bit 31 at 0,
+and the reserved bits 30:27 and 63:32 stay 0. No packet is marked in a run
+without a fault.
 
 The sticky flag of ``STATUS`` bit 2 behaves as in F0 (section 17.3). It is
 set by every detected error, the padding entry's included, and cleared by
@@ -2546,8 +2549,13 @@ set (``read_search_q``) and whether the read was the probe generator's
 claim of an odd tile's last word (``read_pad_q``). The probe generator marks
 that claim with ``claim_pad``, which is set when the tile's count is odd and
 the claim is the tile's last word. The claim still reads both halves, so the
-SRAM enables of section 17.2 and their proof are unchanged, and only the
-high half's check is kept from the tile window. ``kmb`` ORs the four slices'
+SRAM enables of section 17.2 and their proof are unchanged, and the high
+half's check is kept from the tile window. The slice also leaves that half
+off the return bus (``ret_half``), so a context that waits for the padding
+entry does not take it from the claim's read, which is not checked for the
+tile, but reads and checks it with a grant of its own. Without that, a
+context would compare a failing entry and the tile could lose a record
+unmarked (design review, G0P-1). ``kmb`` ORs the four slices'
 registers of each kind into ``parity_event``, ``search_parity_event`` and
 ``sort_parity_event``. An error read at edge t is checked at edge t+1 and
 seen as an event in the cycle after edge t+1, as in F0.
@@ -2651,9 +2659,12 @@ its write, the next pick, the padding and the ready state. An event in the
 rotation cycle itself, from a read two cycles before, is counted for the
 tile that the rotation starts when it is a sort event, which is correct,
 and a search event there would belong to a tile whose end token has left.
-G0's fault bench asserts in every run that no SRAM is read from two cycles
-before an end token enters the buffer until the next rotation, and that no
-SRAM is read in the rotation cycle or in the two cycles before it.
+G0's fault bench asserts in every run that no SRAM of the searched set is
+read from two cycles before an end token enters the buffer until the next
+rotation, and that no SRAM of any set is read in the rotation cycle or in
+the two cycles before it. The sort sets are read in the first window by the
+next tile's sort, which is correct, since those reads count for that tile
+(design review, G0P-3).
 
 19.6 Cases at the Edges
 -----------------------
@@ -2667,8 +2678,9 @@ The cases at the edges are settled as given in the following table.
    ============================================  ==============================================
    Error in a read of the other tile in flight   Marks only the tile that the read belongs to,
    (either direction)                            by the role of the set read
-   Error in the padding entry beside an odd      Sets the flag and marks no tile
-   tile's last voxel
+   Error in the padding entry beside an odd      In the probe generator's read, sets the flag
+   tile's last voxel                             and marks no tile. In a search step's read,
+                                                 marks the tile
    Error that leaves the tile without a record   The lost-tile beat (section 19.4)
    Error in the cycle of the rotation            Cannot occur (section 19.5). A sort event
                                                  there would mark the tile that the rotation
@@ -2696,3 +2708,36 @@ letter and its metal revision. G is no hex digit, so from G0 on bits 7:4
 count the steppings after F from 1 and bits 3:0 stay the metal revision.
 G0 reads ``8'h10``, which no earlier revision used, since A0 to F1 hold A to
 F in bits 7:4. The field still comes from kept tie cells (section 8).
+
+19.8 Tests and Proofs
+---------------------
+
+The locked testbench with ``g0/tb.patch``, which sets only ``8'h10``, must
+pass on G0's RTL and in sign-off (``make function-g0``). G0's fault bench
+(``g0/mark_fault_tb.sv``, ``make g0-mark-bench``) is listed as an extra
+bench of G0's sign-off, so it counts for coverage and mutants. It flips
+stored bits through the SRAM model in the key part, the row and valid part
+and a parity bit, in both halves, in a searched set (a search step and a
+centre read) and in a sort set, in mid-traffic, under ``m_map_tready``
+back-pressure and in a tile's last read, and it resets the core in
+mid-packet and checks the first packet after it. It also runs the cases
+that F1 lists as misses with G0's outcome: a tile whose error removes every
+record (the lost-tile beat), an error in the probe generator's read of the
+padding entry (flag, no mark), and an error in the other tile in flight in
+each direction (only the tile that read it is marked). It checks every
+packet against sections 19.1 and 19.4, the flag as F0's fault bench does,
+and the assertions of section 19.5, and no packet may be marked in
+fault-free runs. It must fail on bad copies of G0's RTL
+(``make g0-mark-bench-fails``): a mark on the tile in flight, a lost tile
+sent as the plain null beat, a mark that misses the last read and a mark
+that a core reset does not clear.
+
+The review bench of the design review's G0 rows (``g0/review_tb.sv``,
+``make g0-review``) keeps the cases that found G0P-1 to G0P-3, and fails as
+it must on a copy without the fix of G0P-1, on the window that section 19.5
+first named, and with F1's sink on the lost-tile beat. F0's proofs run on
+G0's sources with their failing inputs (``make proofs-g0``): the bank
+arbiter as locked, the SRAM enables with the enable of the wrong half and
+mutant 96, the parity flag with the clear before the set, and the SRAM
+clock wiring with two enables swapped. Sign-off's equivalence check holds
+G0's routed netlist to its RTL.
