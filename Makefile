@@ -16,6 +16,7 @@ include tools/tools.mk
 -include flow/revisions.mk
 -include flow/eco_f1.mk
 -include flow/records.mk
+-include g0/review.mk
 
 # -----------------------------------------------------------------------------
 # Sources, libraries and folders
@@ -224,6 +225,13 @@ PROOFS_F1 := proof-bank-arb-f1 proof-sram-gate-f1 proof-sram-gate-f1-fails proof
 .PHONY: proofs-f1 $(PROOFS_F1)
 proofs-f1: $(PROOFS_F1)
 
+# F0's proofs and the SRAM clock wiring check on revision G0's sources, each
+# with its failing input
+PROOFS_G0 := proof-bank-arb-g0 proof-sram-gate-g0 proof-sram-gate-g0-fails proof-sram-gate-g0-mutant-fails \
+             proof-parity-flag-g0 proof-parity-flag-g0-fails sram-clock-wiring-g0 sram-clock-wiring-g0-fails
+.PHONY: proofs-g0 $(PROOFS_G0)
+proofs-g0: $(PROOFS_G0)
+
 proof-vox-in: | build-folder
 	@mkdir -p $(PROOF_DIR)
 	cd tb && sby -f vox_in_proof.sby -d $(abspath $(PROOF_DIR))/vox_in
@@ -357,7 +365,7 @@ f1_SRC := $(F1_SRC)
 # 256x34 SRAM where the locked one reads sram_256x64.sv.
 BANK_ARB_REV = $(PROOF_DIR)/bank_arb_$*
 
-proof-bank-arb-f0 proof-bank-arb-f1: proof-bank-arb-%: %-sources
+proof-bank-arb-f0 proof-bank-arb-f1 proof-bank-arb-g0: proof-bank-arb-%: %-sources
 	@rm -rf $(BANK_ARB_REV) && mkdir -p $(BANK_ARB_REV)/rtl $(BANK_ARB_REV)/tb
 	@cp $($*_SRC)/rtl/kmb_pkg.sv $($*_SRC)/rtl/bank_slice.sv $($*_SRC)/rtl/sram_pair.sv $(BANK_ARB_REV)/rtl/
 	@cp tb/bank_arb_proof.sv f0/fakeram7_256x34_empty.sv $(BANK_ARB_REV)/tb/
@@ -377,17 +385,20 @@ proof-parity-flag proof-parity-flag-fails:       PARITY_REV  := f0
 proof-parity-flag proof-parity-flag-fails:       PARITY_FLAG := $(PROOF_DIR)/parity_flag
 proof-parity-flag-f1 proof-parity-flag-f1-fails: PARITY_REV  := f1
 proof-parity-flag-f1 proof-parity-flag-f1-fails: PARITY_FLAG := $(PROOF_DIR)/parity_flag_f1
+proof-parity-flag-g0 proof-parity-flag-g0-fails: PARITY_REV  := g0
+proof-parity-flag-g0 proof-parity-flag-g0-fails: PARITY_FLAG := $(PROOF_DIR)/parity_flag_g0
 proof-parity-flag proof-parity-flag-fails:       f0-sources
 proof-parity-flag-f1 proof-parity-flag-f1-fails: f1-sources
+proof-parity-flag-g0 proof-parity-flag-g0-fails: g0-sources
 
-proof-parity-flag proof-parity-flag-f1:
+proof-parity-flag proof-parity-flag-f1 proof-parity-flag-g0:
 	@rm -rf $(PARITY_FLAG) && mkdir -p $(PARITY_FLAG)/tb
 	@cp -r $($(PARITY_REV)_SRC)/rtl $(PARITY_FLAG)/
 	@cp f0/parity_flag_proof.sv f0/parity_flag_proof.sby $(PARITY_FLAG)/tb/
 	cd $(PARITY_FLAG)/tb && sby -f parity_flag_proof.sby --prefix ../run prove cover
 
 # The proof must fail on a flag whose clear comes before its set.
-proof-parity-flag-fails proof-parity-flag-f1-fails:
+proof-parity-flag-fails proof-parity-flag-f1-fails proof-parity-flag-g0-fails:
 	@rm -rf $(PARITY_FLAG)_bad && mkdir -p $(PARITY_FLAG)_bad/tb
 	@cp -r $($(PARITY_REV)_SRC)/rtl $(PARITY_FLAG)_bad/
 	@cp f0/parity_flag_proof.sv f0/parity_flag_proof.sby $(PARITY_FLAG)_bad/tb/
@@ -403,7 +414,7 @@ proof-parity-flag-fails proof-parity-flag-f1-fails:
 SRAM_GATE_REV       = $(PROOF_DIR)/sram_gate_$*
 SRAM_GATE_F0_FILES := f0/sram_gate_proof.sv f0/sram_gate_proof.sby f0/fakeram7_256x34_empty.sv
 
-proof-sram-gate-f0 proof-sram-gate-f1: proof-sram-gate-%: %-sources
+proof-sram-gate-f0 proof-sram-gate-f1 proof-sram-gate-g0: proof-sram-gate-%: %-sources
 	@rm -rf $(SRAM_GATE_REV) && mkdir -p $(SRAM_GATE_REV)/tb
 	@cp -r $($*_SRC)/rtl $(SRAM_GATE_REV)/
 	@cp $(SRAM_GATE_F0_FILES) $(SRAM_GATE_REV)/tb/
@@ -412,7 +423,7 @@ proof-sram-gate-f0 proof-sram-gate-f1: proof-sram-gate-%: %-sources
 # Rules (a) and (b) must each fail on a bank slice whose high search half is
 # enabled by the requests for the low half. Each run leaves the other rule
 # out, so that the failure it names is its own rule's.
-proof-sram-gate-f0-fails proof-sram-gate-f1-fails: proof-sram-gate-%-fails: %-sources
+proof-sram-gate-f0-fails proof-sram-gate-f1-fails proof-sram-gate-g0-fails: proof-sram-gate-%-fails: %-sources
 	@rm -rf $(SRAM_GATE_REV)_bad && mkdir -p $(SRAM_GATE_REV)_bad
 	@cp -r $($*_SRC)/rtl $(SRAM_GATE_REV)_bad/
 	@sed -i 's/search_request\[1\] = search_request\[1\] | (eligible\[c\] & req_high\[c\]);/search_request[1] = search_request[1] | (eligible[c] \& !req_high[c]);/' \
@@ -438,7 +449,7 @@ proof-sram-gate-f0-fails proof-sram-gate-f1-fails: proof-sram-gate-%-fails: %-so
 # return bus again, and survives the locked bench, where it only costs reads.
 # Rule (b) must fail on a copy of F0 with that change in bank 1 alone, since
 # the searched set's gate then runs for a request that no rule needs.
-proof-sram-gate-f0-mutant-fails proof-sram-gate-f1-mutant-fails: proof-sram-gate-%-mutant-fails: %-sources
+proof-sram-gate-f0-mutant-fails proof-sram-gate-f1-mutant-fails proof-sram-gate-g0-mutant-fails: proof-sram-gate-%-mutant-fails: %-sources
 	@rm -rf $(SRAM_GATE_REV)_mutant && mkdir -p $(SRAM_GATE_REV)_mutant/tb
 	@cp -r $($*_SRC)/rtl $(SRAM_GATE_REV)_mutant/
 	@cp $(SRAM_GATE_F0_FILES) $(SRAM_GATE_REV)_mutant/tb/
@@ -567,6 +578,8 @@ f0_GATE_ENABLE := .enable      (set_active[b][s][h]),
 f0_GATE_SWAP   := .enable      (set_active[b][((b == 0) && (s < 2)) ? 1 - s : s][h]),
 f1_GATE_ENABLE := $(f0_GATE_ENABLE)
 f1_GATE_SWAP   := $(f0_GATE_SWAP)
+g0_GATE_ENABLE := $(f0_GATE_ENABLE)
+g0_GATE_SWAP   := $(f0_GATE_SWAP)
 SWAP_DIR        = build/$(SWAP_REV)/swap
 SWAP_ENABLES    = python3 -c 'import sys; path, old, new = sys.argv[1:]; text = open(path).read(); \
                     text.count(old) == 1 or sys.exit("%s has no single line with %s" % (path, old)); \
@@ -602,20 +615,23 @@ sram-gate-swap-f0-fails:
 e0_DESIGN        := e0/design_e0.json
 f0_DESIGN        := f0/design_f0.json
 f1_DESIGN        := $(F1_DESIGN)
+g0_DESIGN        := g0/design_g0.json
 e0_WIRING_HALVES := 1
 f0_WIRING_HALVES := 2
 f1_WIRING_HALVES := 2
+g0_WIRING_HALVES := 2
 e0_SRAM_EMPTY    := e0/fakeram_256x64_empty.sv
 f0_SRAM_EMPTY    := f0/fakeram7_256x34_empty.sv
 f1_SRAM_EMPTY    := $(f0_SRAM_EMPTY)
+g0_SRAM_EMPTY    := $(f0_SRAM_EMPTY)
 WIRING_RUN        = python3 checks/sram_clock_wiring.py --primitives $(CELL_MODEL_DIR)/primitives.v \
                     --cells $(CELL_MODEL_DIR)/cells_R.v
 
-sram-clock-wiring-e0 sram-clock-wiring-f0 sram-clock-wiring-f1: sram-clock-wiring-%: %-sources $(CELL_MODELS)
+sram-clock-wiring-e0 sram-clock-wiring-f0 sram-clock-wiring-f1 sram-clock-wiring-g0: sram-clock-wiring-%: %-sources $(CELL_MODELS)
 	$(WIRING_RUN) --design $($*_DESIGN) --sram-model $($*_SRAM_EMPTY) \
 	  --halves $($*_WIRING_HALVES) --work build/$*/wiring
 
-sram-clock-wiring-e0-fails sram-clock-wiring-f0-fails sram-clock-wiring-f1-fails: sram-clock-wiring-%-fails: \
+sram-clock-wiring-e0-fails sram-clock-wiring-f0-fails sram-clock-wiring-f1-fails sram-clock-wiring-g0-fails: sram-clock-wiring-%-fails: \
     %-sources $(CELL_MODELS)
 	@rm -rf build/$*/wiring_bad && mkdir -p build/$*/wiring_bad/src
 	@cp -r $($*_SRC)/rtl build/$*/wiring_bad/src/
@@ -807,13 +823,13 @@ mutants:
 # never outnumber them. C0's and D0's layout steps are left to make signoff,
 # but for D0's floorplan, whose pins E0 and F0 take.
 CI_LANE_1 := 4 function proofs e0-eq e0-floorplan-check f0-eq f0-floorplan-check
-CI_LANE_2 := 4 mutants function-e0 function-f0 function-f1
-CI_LANE_3 := 4 b1-sources c0-sources d0-sources e0-sources f0-sources f1-sources function-b1 function-c0 function-d0 \
-               mark-bench mark-bench-fails
+CI_LANE_2 := 4 mutants function-e0 function-f0 function-f1 function-g0
+CI_LANE_3 := 4 b1-sources c0-sources d0-sources e0-sources f0-sources f1-sources g0-sources function-b1 function-c0 \
+               function-d0 mark-bench mark-bench-fails g0-mark-bench g0-mark-bench-fails g0-review
 CI_LANE_4 := 2 synth place early check-sdc eq floorplan_check check-chains check-shift \
                check-vt check-spares check-reset-x check-hooks check-hooks-fails check-flow-fails \
-               f0-synth f0-place f0-early
-CI_LANE_5 := 1 d0-synth d0-floorplan e0-synth e0-place e0-early proofs-f1
+               f0-synth f0-place f0-early g0-synth g0-place g0-early
+CI_LANE_5 := 1 d0-synth d0-floorplan e0-synth e0-place e0-early proofs-f1 g0-eq g0-floorplan-check proofs-g0
 CI_LANES  := 1 2 3 4 5
 
 CI_CORES  ?= $(shell nproc)
@@ -829,7 +845,7 @@ ci_chain = $(if $(word 2,$(1)),$(eval ci-$(word 2,$(1)): | ci-$(word 1,$(1)))$(c
 $(foreach lane,$(CI_LANES),$(call ci_chain,$(call ci_steps_of,$(lane))))
 
 # A step that reads what another made waits for it. D0's floorplan takes A0's
-# pin order and E0's and F0's take D0's pins, and their floorplan checks
+# pin order and E0's, F0's and G0's take D0's pins, and their floorplan checks
 # compare with them.
 ci-function-b1 ci-c0-sources: ci-b1-sources
 ci-proofs: ci-b1-sources ci-e0-sources ci-f0-sources
@@ -848,6 +864,10 @@ ci-f1-sources: ci-f0-sources
 ci-function-f1 ci-proofs-f1 ci-mark-bench ci-mark-bench-fails: ci-f1-sources
 ci-f0-place: ci-d0-floorplan
 ci-f0-early ci-f0-eq ci-f0-floorplan-check: ci-f0-place
+ci-g0-sources: ci-f0-sources
+ci-function-g0 ci-g0-synth ci-proofs-g0 ci-g0-mark-bench ci-g0-mark-bench-fails ci-g0-review: ci-g0-sources
+ci-g0-place: ci-d0-floorplan
+ci-g0-early ci-g0-eq ci-g0-floorplan-check: ci-g0-place
 
 # A step's make takes the steps that it waits for as done (make -o), so that
 # it does not check their stamps again while another lane may be writing
@@ -901,12 +921,13 @@ FINAL_CHECKS := CHECK_DEF_FILE=$(LAYOUT_DIR)/6_final.def CHECK_NETLIST=$(LAYOUT_
 final-checks: final
 	$(MAKE) --no-print-directory checks check-floorplan check-floorplan-fails $(FINAL_CHECKS)
 
-# A0 to GDS, B1 from it by the ECO, C0 to F0 to GDS, F1 from F0 by the ECO,
-# the sign-off command on all seven, and then for each release the project's
-# own checks with their failing inputs, the worst-path excerpt of its
-# sign-off and its hand-off views with their read-back and failing inputs;
-# for B1 and F1 also the base-layer XOR. Every step runs even when an earlier one fails, and the target fails
-# if any does. SIGNOFF_FLAGS takes --record or --release.
+# A0 to GDS, B1 from it by the ECO, C0 to F0 and G0 to GDS, F1 from F0 by
+# the ECO, the sign-off command on all eight, and then for each release the
+# project's own checks with their failing inputs, the worst-path excerpt of
+# its sign-off and its hand-off views with their read-back and failing
+# inputs; for B1 and F1 also the base-layer XOR. Every step runs even when an
+# earlier one fails, and the target fails if any does. SIGNOFF_FLAGS takes
+# --record or --release.
 SIGNOFF_FLAGS ?=
 export SIGNOFF_FLAGS
 
@@ -916,29 +937,29 @@ export SIGNOFF_FLAGS
 # starts as one ends.
 SIGNOFF_JOBS    ?= 3
 SIGNOFF_AT_ONCE ?= 5
-SIGNOFF_NAMES := kmb kmb_b1 kmb_c0 kmb_d0 kmb_e0 kmb_f0 kmb_f1
+SIGNOFF_NAMES := kmb kmb_b1 kmb_c0 kmb_d0 kmb_e0 kmb_f0 kmb_f1 kmb_g0
 
 # Files that each sign-off run judges, which the checks after it must find
 # unchanged
 JUDGED_FILES := $(foreach dir,$(A0_LAYOUT_DIR) $(B1_LAYOUT_DIR) $(c0_LAYOUT_DIR) $(d0_LAYOUT_DIR) $(e0_LAYOUT_DIR) \
-                  $(f0_LAYOUT_DIR) $(F1_LAYOUT_DIR),$(addprefix $(dir)/6_final.,def gds odb v spef)) \
+                  $(f0_LAYOUT_DIR) $(F1_LAYOUT_DIR) $(g0_LAYOUT_DIR),$(addprefix $(dir)/6_final.,def gds odb v spef)) \
                 $(SYNTH_DIR)/kmb.v $(B1_SYNTH_DIR)/kmb.v $(c0_SYNTH_DIR)/kmb.v $(d0_SYNTH_DIR)/kmb.v \
-                $(e0_SYNTH_DIR)/kmb.v $(f0_SYNTH_DIR)/kmb.v $(F1_SYNTH_DIR)/kmb.v
+                $(e0_SYNTH_DIR)/kmb.v $(f0_SYNTH_DIR)/kmb.v $(F1_SYNTH_DIR)/kmb.v $(g0_SYNTH_DIR)/kmb.v
 
 .PHONY: signoff-builds
 
-# A0 with B1, and C0 to F0 with F1, are built side by side, each on THREADS. A0's
-# synthesis and floorplan and B1's sources come first, because both read
-# them. The stage log gets a line before the builds, so that the stages of
+# A0 with B1, and C0 to F0 with F1 and G0, are built side by side, each on
+# THREADS. A0's synthesis and floorplan and B1's sources come first, because
+# both read them. The stage log gets a line before the builds, so that the stages of
 # this run can be told from earlier ones.
 signoff-builds: | build-folder
 	@echo "$$(date -u +%T) make signoff" >> $(STAGE_LOG)
 	@$(MAKE) --no-print-directory floorplan b1-sources
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
 	$(MAKE) --no-print-directory final b1-eco b1-synth > $(SIGNOFF_OUT)/build_a0_b1.log 2>&1 & a0=$$!; \
-	$(MAKE) --no-print-directory c0-final d0-final e0-final f0-final f1-eco f1-synth > $(SIGNOFF_OUT)/build_c0_to_f1.log 2>&1 & c0=$$!; \
+	$(MAKE) --no-print-directory c0-final d0-final e0-final f0-final f1-eco f1-synth g0-final > $(SIGNOFF_OUT)/build_c0_to_g0.log 2>&1 & c0=$$!; \
 	wait $$a0 || { status=1; tail -n 20 $(SIGNOFF_OUT)/build_a0_b1.log; }; \
-	wait $$c0 || { status=1; tail -n 20 $(SIGNOFF_OUT)/build_c0_to_f1.log; }; \
+	wait $$c0 || { status=1; tail -n 20 $(SIGNOFF_OUT)/build_c0_to_g0.log; }; \
 	$(MAKE) --no-print-directory $(F0_FROZEN_START) || status=1; \
 	exit $$status
 
@@ -1004,7 +1025,7 @@ release-checks-kmb_f1:
 	$(MAKE) --no-print-directory -o f1-eco f1-views-check-fails || status=1; \
 	exit $$status
 
-release-checks-kmb_c0 release-checks-kmb_d0 release-checks-kmb_e0 release-checks-kmb_f0: release-checks-kmb_%:
+release-checks-kmb_c0 release-checks-kmb_d0 release-checks-kmb_e0 release-checks-kmb_f0 release-checks-kmb_g0: release-checks-kmb_%:
 	@status=0; \
 	$(MAKE) --no-print-directory -o $*-final $*-checks || status=1; \
 	$(MAKE) --no-print-directory views $(call rev_views,$*) || status=1; \
@@ -1018,7 +1039,7 @@ B1_VIEWS = LAYOUT_DIR=$(B1_LAYOUT_DIR) VIEWS_DIR=$(B1_LAYOUT_DIR)/views
 # LEF, Liberty of both modes at SS, TT and FF, SDC, netlist, SPEF and GDS of
 # each release, with their read-back checks.
 .PHONY: handoff
-handoff: final b1-eco c0-final d0-final e0-final f0-final f1-eco
+handoff: final b1-eco c0-final d0-final e0-final f0-final f1-eco g0-final
 	$(MAKE) --no-print-directory views $(A0_VIEWS)
 	$(MAKE) --no-print-directory views $(B1_VIEWS)
 	$(MAKE) --no-print-directory views $(C0_VIEWS)
@@ -1026,3 +1047,4 @@ handoff: final b1-eco c0-final d0-final e0-final f0-final f1-eco
 	$(MAKE) --no-print-directory views $(E0_VIEWS)
 	$(MAKE) --no-print-directory views $(F0_VIEWS)
 	$(MAKE) --no-print-directory views $(F1_VIEWS)
+	$(MAKE) --no-print-directory views $(G0_VIEWS)

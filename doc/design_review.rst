@@ -46,7 +46,7 @@ Findings G0P-1 to G0P-5 came from a review of revision G0's plan (section 19,
 with sections 4, 5.3 to 5.8, 17 and 18 that it builds on, interface sections
 4 to 6, and G0's RTL and bench patches over F0's sources) by one reviewer,
 before G0 was synthesized. G0's RTL ran in the review bench
-(``g0/review_tb.sv``, ``make -f Makefile -f g0/review.mk g0-review``), which
+(``g0/review_tb.sv``, ``make g0-review``), which
 flips stored bits through F0's SRAM model and watches the reads, the pad
 claims, the rotations and the end tokens inside the design. The timing
 arguments of sections 18.4 and 19.5 were worked through the RTL cycle by
@@ -54,7 +54,8 @@ cycle and checked against the bench's margins. The floorplan part of G0's
 plan (the bank slices' regions and the mouth plan) was not written when the
 review ended and was not reviewed. G0 was not synthesized or laid out, so
 no path of the mark was timed, and the locked bench, the proofs and
-gate-level runs were not run on G0 by the review.
+gate-level runs were not run on G0 by the review. The fixes below were then
+made, and the review bench was run again on G0's RTL with them.
 
 Section numbers in the table refer to the specification unless the interface
 is named. A test is a run of the top-level testbench, chosen with
@@ -934,11 +935,10 @@ The findings are listed in the following table.
        not look at the halves. A context waiting for entry N is then
        granted a read of its own, which is checked, as in the wait of
        section 17.2. Section 19.2 says so.
-     - ``make -f Makefile -f g0/review.mk g0-review``, case ``pad_share``
-       with seed 4: fails on G0's RTL (one record missing, no mark).
-       ``pad_share_fixed``, the same flip on a copy with the fix, passes
-       with 1,571 exact records, no mark and flag 1. The ``margins``,
-       ``lost_tile`` and ``other_tile`` cases passed on that copy by hand.
+     - ``make g0-review``, case ``pad_share`` with seed 4: on G0's RTL
+       with the fix, 1,571 exact records, no mark and flag 1. Case
+       ``pad_share_unfixed``, the same flip on a copy without the fix,
+       fails as it must (one record missing, no mark).
    * - G0P-2
      - Sections 19.1 and 19.6 say that an error in the padding entry beside
        an odd tile's last voxel marks no tile, but search steps read that
@@ -959,9 +959,10 @@ The findings are listed in the following table.
        as well, which happens in every odd tile with N other than 128k - 1
        whose probes pass its last key.
      - ``g0-review`` cases ``pad_search``, ``pad_search_wide`` and
-       ``pad_search_corner``, which expect the rule as written and fail on
-       G0's RTL as listed misses, until their expectation follows the fixed
-       rule. ``pad_read`` (255 voxels, entry 255) passes unmarked.
+       ``pad_search_corner`` failed against the rule as first written. They
+       now expect the fixed rule (marked, and for the far corner a record
+       that the tile does not hold) and pass on G0's RTL. ``pad_read``
+       (255 voxels, entry 255) passes unmarked.
    * - G0P-3
      - Section 19.5 has G0's fault bench assert that no SRAM is read from two
        cycles before an end token enters the buffer until the next rotation.
@@ -975,9 +976,9 @@ The findings are listed in the following table.
        of the margin claim holds: the nearest read strobe came 9 cycles
        before a rotation, no event came one or two cycles after one, and the
        end token left at least 6 cycles after the last searched-set strobe.
-     - ``g0-review`` case ``margins_as_written`` (the assertion as worded)
-       fails as a listed miss, and case ``margins`` passes with the
-       searched-set assertion.
+     - ``g0-review`` case ``margins_as_written`` (the assertion as first
+       worded) fails as it must, and case ``margins`` passes with the
+       searched-set assertion, which section 19.5 now gives.
    * - G0P-4
      - The interface document, from which the gather engine is built, has no
        word of G0. Section 4.1 gives every beat ``m_map_tkeep`` ``8'h0F``,
@@ -992,9 +993,10 @@ The findings are listed in the following table.
        ``8'h08``, bit 31 alone) beside the null beat, 5.3 the row ``8'h10``
        and ``TILES`` counting every ``tlast`` beat, and 6.1, 6.4 and 6.5
        G0's exact rule with the padding case of G0P-2.
-     - ``g0-review`` case ``f1_sink_lost_tile``, a listed miss. Planned:
-       G0's fault bench checks every packet against the interface's rule as
-       written there.
+     - The interface sections were brought to G0. ``g0-review`` case
+       ``f1_sink_lost_tile``, F1's sink on G0's lost-tile beat, fails as it
+       must. G0's fault bench checks every packet against the interface's
+       rule (``make g0-mark-bench``).
    * - G0P-5
      - Section 19 has no tests and proofs, where sections 17.5 and 18.7 have.
        The fault bench that section 19.5 names does not exist, no failing
@@ -1011,7 +1013,9 @@ The findings are listed in the following table.
        clear), its failing inputs (the search and sort events swapped, the
        pad mask on both halves, a mark without ``tlast``) and the proofs
        rerun on G0's sources with theirs.
-     - Planned. The review bench's cases can seed the fault bench.
+     - Section 19.8 was added. ``make g0-mark-bench`` and
+       ``make g0-mark-bench-fails`` (G0's fault bench and its bad copies),
+       ``make proofs-g0``.
 
 The review of F1's plan found no fault in the following, worked through the
 RTL and the runs named. The two windows bound every read of a tile: the

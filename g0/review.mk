@@ -2,15 +2,16 @@
 # review.mk  Review cases of revision G0's tile error mark
 # =============================================================================
 
-# Run with make -f Makefile -f g0/review.mk g0-review. The bench runs on F0's
-# sources with G0's patches and F0's SRAM model, whose bits it flips. The
-# listed misses fail on G0's RTL as it stands (design review, rows G0P-1 to
-# G0P-4), and pad_share passes on a copy with the fix of row G0P-1.
-G0_REVIEW        := build/g0/review
-G0_REVIEW_SRC    := $(G0_REVIEW)/src
-G0_REVIEW_FIX    := $(G0_REVIEW)/fix
-G0_REVIEW_PASS   := lost_tile pad_read other_tile margins reset
-G0_REVIEW_MISSES := pad_share pad_search pad_search_wide pad_search_corner margins_as_written f1_sink_lost_tile
+# The bench runs on F0's sources with G0's patches and F0's SRAM model,
+# whose bits it flips. Three cases must fail (design review, rows G0P-1,
+# G0P-3 and G0P-4): pad_share on a copy without the fix of row G0P-1, the
+# margins check with the window first written in section 19.5, and F1's
+# sink on G0's lost-tile beat.
+G0_REVIEW         := build/g0/review
+G0_REVIEW_SRC     := $(G0_REVIEW)/src
+G0_REVIEW_UNFIXED := $(G0_REVIEW)/unfixed
+G0_REVIEW_PASS    := lost_tile pad_read other_tile margins reset
+G0_REVIEW_MISSES  := pad_share_unfixed margins_as_written f1_sink_lost_tile
 G0_SHARE_SEED    := 4
 
 # $(1) folder with rtl/, $(2) bench file, $(3) bench top, $(4) case, $(5) log, $(6) plusargs
@@ -23,25 +24,25 @@ g0_run = $(call g0_review_run,$(G0_REVIEW_SRC),g0/review_tb.sv,g0_review_tb,$(1)
 # the first run names
 define g0_share_runs
 	@$(call g0_review_run,$(1),g0/review_tb.sv,g0_review_tb,pad_share,$(G0_REVIEW)/$(2)_probe.log,+seed=$(G0_SHARE_SEED))
-	@args=$$(sed -n 's/.*PAD_SHARE //p' $(G0_REVIEW)/pad_share_probe.log); \
+	@args=$$(sed -n 's/.*PAD_SHARE //p' $(G0_REVIEW)/$(2)_probe.log); \
 	$(call g0_review_run,$(1),g0/review_tb.sv,g0_review_tb,pad_share,$(G0_REVIEW)/$(2).log,+seed=$(G0_SHARE_SEED) $$args)
 endef
 
 .PHONY: g0-review-sources g0-review
 
 g0-review-sources: f0-sources
-	@rm -rf $(G0_REVIEW_SRC) $(G0_REVIEW_FIX) && mkdir -p $(G0_REVIEW_SRC) $(G0_REVIEW_FIX)
+	@rm -rf $(G0_REVIEW_SRC) $(G0_REVIEW_UNFIXED) && mkdir -p $(G0_REVIEW_SRC) $(G0_REVIEW_UNFIXED)
 	@cp -r $(f0_SRC)/rtl $(f0_SRC)/tb $(f0_SRC)/model $(G0_REVIEW_SRC)/
 	@for patch in g0/rtl.patch g0/tb.patch; do \
 	  patch -p1 --quiet --forward --no-backup-if-mismatch -d $(G0_REVIEW_SRC) < $$patch; \
 	done
-	@cp -r $(G0_REVIEW_SRC)/rtl $(G0_REVIEW_FIX)/
-	@sed -i "s/^      ret_half_q  <= search_half;$$/      ret_half_q  <= search_half \& ~{claim_here \&\& claim_pad, 1'b0};/" \
-	  $(G0_REVIEW_FIX)/rtl/bank_slice.sv
-	@test "$$(diff $(G0_REVIEW_SRC)/rtl/bank_slice.sv $(G0_REVIEW_FIX)/rtl/bank_slice.sv | grep -c '^> ')" = 1 || \
+	@cp -r $(G0_REVIEW_SRC)/rtl $(G0_REVIEW_UNFIXED)/
+	@sed -i "s/^      ret_half_q  <= search_half \& ~{claim_here \&\& claim_pad, 1'b0};$$/      ret_half_q  <= search_half;/" \
+	  $(G0_REVIEW_UNFIXED)/rtl/bank_slice.sv
+	@test "$$(diff $(G0_REVIEW_SRC)/rtl/bank_slice.sv $(G0_REVIEW_UNFIXED)/rtl/bank_slice.sv | grep -c '^> ')" = 1 || \
 	  { echo "the return bus's halves were not found"; exit 1; }
 
-# The target fails if a case meant to pass fails, or if a listed miss passes.
+# The target fails if a case meant to pass fails, or if a case meant to fail passes.
 g0-review: g0-review-sources $(CELL_MODELS)
 	@for case in $(G0_REVIEW_PASS); do $(call g0_run,$$case,$$case,); done
 	@$(call g0_run,pad_search,pad_search,)
@@ -52,16 +53,17 @@ g0-review: g0-review-sources $(CELL_MODELS)
 	@$(call g0_run,last_read,last_read_probe,+single)
 	@args=$$(sed -n 's/.*LAST_READ //p' $(G0_REVIEW)/last_read_probe.log); \
 	$(call g0_run,last_read,last_read,+single $$args)
-	$(call g0_share_runs,$(G0_REVIEW_SRC),pad_share)
-	@args=$$(sed -n 's/.*PAD_SHARE //p' $(G0_REVIEW)/pad_share_probe.log); \
-	$(call g0_review_run,$(G0_REVIEW_FIX),g0/review_tb.sv,g0_review_tb,pad_share,$(G0_REVIEW)/pad_share_fixed.log,+seed=$(G0_SHARE_SEED) $$args)
+	$(call g0_share_runs,$(G0_REVIEW_UNFIXED),pad_share_unfixed)
+	@args=$$(sed -n 's/.*PAD_SHARE //p' $(G0_REVIEW)/pad_share_unfixed_probe.log); \
+	$(call g0_review_run,$(G0_REVIEW_SRC),g0/review_tb.sv,g0_review_tb,pad_share,$(G0_REVIEW)/pad_share.log,+seed=$(G0_SHARE_SEED) $$args)
 	@status=0; \
-	for case in $(G0_REVIEW_PASS) last_read_probe last_read pad_share_probe pad_share_fixed; do \
+	for case in $(G0_REVIEW_PASS) pad_search pad_search_wide pad_search_corner last_read_probe last_read \
+	            pad_share_unfixed_probe pad_share; do \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(G0_REVIEW)/$$case.log | tail -n 1); \
 	  echo "$$case: $${verdict:-no verdict}"; [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; \
 	for case in $(G0_REVIEW_MISSES); do \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(G0_REVIEW)/$$case.log | tail -n 1); \
-	  echo "$$case: $${verdict:-no verdict} (listed miss)"; \
+	  echo "$$case: $${verdict:-no verdict} (must fail)"; \
 	  case "$$verdict" in "BENCH FAIL"*) ;; *) status=1;; esac; \
 	done; exit $$status

@@ -818,10 +818,10 @@ module g0_review_tb;
 
   // Tile 1 has one voxel. Entry 1, the high half of word 0, is padding, and
   // step 1 of every probe reads it. Its key parity bit flips, which changes
-  // no record. Section 19.6 says the tile is not marked. With +wide the tile
-  // has 101 voxels. With +corner the voxel is beside the far corner and the
-  // entry's valid flag flips, so the far-corner probe hits the padding entry
-  // and a record that the tile does not hold leaves.
+  // no record, but a search step read it, so the tile must be marked. With
+  // +wide the tile has 101 voxels. With +corner the voxel is beside the far
+  // corner and the entry's valid flag flips, so the far-corner probe hits the
+  // padding entry and a record that the tile does not hold leaves.
   task automatic run_pad_search();
     tile_t first;
     tile_t odd;
@@ -842,6 +842,8 @@ module g0_review_tb;
     end else begin
       odd = one_voxel("one voxel, padding entry 1 flipped");
     end
+    odd.must_mark = 1'b1;
+    odd.exact     = !$test$plusargs("corner");
     after = random_tile("64 voxels", 64, 8, 8, 8);
     sink_hold = 1'b1;
     send_tile(first);
