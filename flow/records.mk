@@ -9,7 +9,7 @@ PATHS_BAD_DIR ?= build/paths/bad
 # The files of a sign-off folder that the excerpt reads.
 PATHS_INPUTS  := report.json layout/export.log timing/*/*/setup.rpt timing/*/*/hold.rpt
 
-.PHONY: signoff-paths signoff-paths-fails power-d0-record power-e0-record power-f0-record power-by-unit-fails
+.PHONY: signoff-paths signoff-paths-fails power-d0-record power-e0-record power-f0-record power-g0-record power-by-unit-fails
 
 # -----------------------------------------------------------------------------
 # Worst paths
@@ -103,6 +103,15 @@ POWER_F0_UNITS ?= runs/power_f0_units.rst
 power-f0-record:
 	python3 $(POWER_SCRIPT) $(POWER_F0_DIR)/power/instances.tsv --report $(POWER_F0_DIR)/report.json \
 	  --title "Power of F0 by Unit" -o $(POWER_F0_UNITS)
+
+# G0's tables from its own sign-off folder, or from the run that POWER_G0_DIR
+# names
+POWER_G0_DIR   ?= $(SIGNOFF_OUT)/kmb_g0
+POWER_G0_UNITS ?= runs/power_g0_units.rst
+
+power-g0-record:
+	python3 $(POWER_SCRIPT) $(POWER_G0_DIR)/power/instances.tsv --report $(POWER_G0_DIR)/report.json \
+	  --title "Power of G0 by Unit" -o $(POWER_G0_UNITS)
 
 # Each bad input is a copy of the table with one edit: the leakage_w column
 # cut, the total_w title renamed, the last field of one line cut, or one

@@ -42,7 +42,7 @@ set sram_channels {
   south 6.35
 }
 set sram_rows_east {north}
-# rows inside the halos of the narrower channels
+# rows inside the halos of each channel
 set channel_min    4.3
 
 # Only the revision ties are held for a later metal-only respin.
@@ -55,7 +55,7 @@ set held_tie_count    8
 
 # Every channel is closed to global placement, so that only the pairs' own
 # nets, and those of the gates, hold buffers and spares added later, cross
-# its mouth. The cells then need 66.8% of the rows left to them, and the
+# its mouth. The cells then need 66.5% of the rows left to them, and the
 # timing-driven placement adds about 1%.
 set blocked_channels {
   north {1 2 3 4 5 6}
@@ -86,10 +86,10 @@ set held_port_buffers {rst_n ring_rst_n ring_id*}
 set sram_gate_levels 3
 set sram_gate_feed   BUFx8_ASAP7_75t_L
 
-# Hold repair keeps 40 ps of setup slack, the goal of 30.4 ps and 10 ps for
-# the global route's estimate. Without it two hold buffers on the shared logic
-# behind m_map_tready took 69 ps and left the map output's ready path the worst
-# at +22.5 ps, with +49.3 ps of hold.
+# Hold repair keeps 40 ps of setup slack, F0's signed-off 30.4 ps and 10 ps
+# for the global route's estimate. Without it two hold buffers on the logic
+# behind m_map_tready took 69 ps and left the map output's ready path the
+# worst at +22.5 ps, with +49.3 ps of hold.
 set hold_setup_margin 40
 
 # Each chain starts and ends at the flops nearest its scan ports, as in E0,

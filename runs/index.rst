@@ -12,14 +12,16 @@ the worst hold slack at FF, all in ps. They come from sign-off where a
 sign-off run is named, else from the flow's own timing. Overflow is the
 global router's, DRC count the detailed router's violations unless the
 drc check is named, and area the design area with the SRAMs, or the die
-area where so named. The runs of revisions C0 to F1 are timed at 833 ps,
+area where so named. The runs of revisions C0 to G0 are timed at 833 ps,
 the others at 937 ps. The power of each signed-off run on the workload test
 at SS is in ``runs/signoff.csv``. E0's run 1 gave 65.96 mW and F0's run 4
 71.02 mW against D0's 92.70 mW (``runs/power_d0.rst``), and F1's sign-off
 70.76 mW. The record of F1's ECO stage gives the slack of the new cells'
 paths alone, so its runs have no WNS here. F1's proofs are F0's, run on
 F1's sources (``runs/proofs_f1.rst``), and its fault bench is recorded in
-``runs/bench_f1_faults.rst``.
+``runs/bench_f1_faults.rst``. G0's runs 9 to 11 left 8, 4 and 11 gcell
+edges over their adjusted capacity, each with free tracks, and run 11 drew
+71.67 mW (``runs/layout_g0.rst``).
 
 .. table:: Runs
 
@@ -87,4 +89,7 @@ F1's sources (``runs/proofs_f1.rst``), and its fault bench is recorded in
    release_1_5, E0              release run, PASS      25.9     0        13.5   0         0 (drc)     22,738 die
    release_1_5, F0              release run, PASS      30.4     0        12.5   0         0 (drc)     22,738 die
    release_1_5, F1              release run, PASS      20.8     0        12.5   n/a       0 (drc)     22,738 die
+   layout_g0, run 9             6_final, slack         22.5     0        10.8   0         0           22,738 die
+   layout_g0, run 10            6_final, slack         30.1     0        10.2   0         0           22,738 die
+   layout_g0, run 11            6_final, slack, power  48.0     0        7.4    0         0           22,738 die
    ===========================  =====================  =======  =======  =====  ========  ==========  =============
