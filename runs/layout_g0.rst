@@ -369,8 +369,13 @@ the clock check at both corners (skew 19.5 ps at SS, SRAMs -11.2 to
 outline and pins. Each failing input failed. ``make g0-floorplan-check``
 passed and ``g0-floorplan-check-fails`` failed as it must, ``make g0-early``
 passed its five checks, ``signoff run signoff/kmb_g0.toml --only frozen``
-passed F0's outline, pins and pin order, and ``make g0-mouth-congestion-fails``
-failed on each of its three inputs. The main figures are given in the
+passed F0's outline, pins and pin order, ``make g0-eq`` proved the placed
+netlist equal to the RTL in 12 s, and ``make g0-mouth-congestion-fails``
+failed on each of its three inputs. With the changed floorplan, placement
+and repair scripts, the rebuilt layouts of A0 to F1 kept their release DEFs
+(A0 747c7507b950, B1 bbbcc65adac0, C0 ba49da2f54e2, D0 01616fc1b46f, E0
+823ae5a756b0, F0 e5381610f293, F1 7e9a0cb7fa7f), and ``make
+f0-mouth-congestion`` still gives F0's figures of section 3. The main figures are given in the
 following table beside F0's run 4.
 
 .. table:: Figures of G0 run 11 against F0 run 4
@@ -403,9 +408,9 @@ where the contexts stand, the hottest.
 =============
 
 G0 had no whole sign-off run. Its sign-off runs were the slack and
-electrical checks on runs 9 to 11, and power and drop on run 11; the bench,
-equivalence, DRC, LVS and the other checks did not run on G0's layout, and
-``make g0-eq`` did not run. The fault bench of the sign-off configuration is
+electrical checks on runs 9 to 11, power, drop and the frozen check on run
+11, and the early run on run 11's placement. The bench, sign-off's equiv and
+rtl checks, DRC, LVS and the other checks did not run on G0's layout. The fault bench of the sign-off configuration is
 F0's. The SRAM's view is typical only, so the power, the drop and every path
 through an SRAM are estimates. The skew between the top levels' two clock
 gates is not bounded (section 5), and the edges over capacity remain
