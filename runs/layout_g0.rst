@@ -14,7 +14,7 @@ is to remove the cause of F0's congestion, the bank slices' 1,486 cells in
 north channel 4 over the contexts' centroid (``runs/layout_f0.rst``,
 section 7). Its settings are ``flow/settings_g0.tcl`` and each run was ``make
 g0-final THREADS=4`` or, where the table says so, ``make g0-grt``. Runs 1 to
-10 took G0's sources before ``g0/rtl.patch`` existed, which are F0's
+10 took G0's sources without ``g0/rtl.patch``, which are F0's
 (36,676 synthesized cells, 5,730.5 um2 with scan flops), and run 11 the
 patched sources (35,971 cells, 5,717.0 um2). With F0's settings G0's layout
 was F0's own (DEF e5381610f293). The runs are given in the following table
