@@ -68,9 +68,10 @@ global placement, because the legalizer moves every cell but a fence's
 members out of it, clock tree and repair buffers among them, and the soft
 blockages too, so that the spare groups and the checks see only the
 keep-out. The middle mouths then carried 121 to 162 nets in the north and 77
-to 108 in the south, mostly the pairs' own. Each context's request reaches all four arbiters, so with the slices
-spread along 165 um of the band every request and return net spanned it,
-and the global route left 412 edges over capacity on M2 and M4 in the band.
+to 108 in the south, mostly the pairs' own. Each context's request reaches
+all four arbiters, so with the slices spread along 165 um of the band every
+request and return net spanned it, and the global route left 412 edges over
+capacity on M2 and M4 in the band.
 Channels 1 and 6 took the logic that the middle channels had held in F0,
 377 and 386 um2 at 72% and 73%, with 351 and 214 nets across their mouths.
 
@@ -185,7 +186,7 @@ At FF that endpoint kept +49.3 ps of hold with both buffers. Hold repair
 had taken setup down to the flow's margin on logic that other endpoints
 share, so run 10 has hold repair keep 40 ps of setup slack
 (``hold_setup_margin``, F0's signed-off 30.4 ps and 10 ps for the global
-route's estimate). Run 10 signed off at +30.1 ps, on the same path, and run
+route's estimate). Run 10 signed off at +30.1 ps, on the same port's paths, and run
 11, with the patch's changes to the map writer, at +48.0 ps. The sign-off
 figures are given in the following table.
 
@@ -221,8 +222,8 @@ following table beside F0's.
 
 The slices stand 10 to 16 um above or below the contexts' centroid and 3 to
 27 um east or west of it. F0's stood in north channel 4, whose mouth lies
-15.9 um above F0's centroid. Cycle 2's worst path runs from
-the context over 31 um to bank 1's slice (294 ps), through the slice
+15.9 um above F0's centroid. Cycle 2's worst path runs from the context over
+31 um to bank 1's slice (294 ps), through the slice
 (326.2 ps, 17.3 um), and over 69.5 um through the pair's wrapper cell to the
 ``ce_in`` pin of set 0's high SRAM in north channel 6, with the SRAM clocked
 47.9 ps before the context register. Cycle 1's worst path crosses 111.4 um
@@ -232,9 +233,10 @@ clocked 64.1 ps after it.
 5 Hold Buffers
 ==============
 
-The flow's hold buffers of run 11 at global route (``flow/report_hold_buffers.tcl``
-on ``5_1_grt.odb``, with ``4_cts.odb`` as the earlier list) are given in the
-following table by the endpoint that each string ends at, beside F0's.
+The flow's hold buffers of run 11 at global route
+(``flow/report_hold_buffers.tcl`` on ``5_1_grt.odb``, with ``4_cts.odb`` as
+the earlier list) are given in the following table by the endpoint that each
+string ends at, beside F0's.
 
 .. table:: Hold buffers at global route by endpoint
 
@@ -252,22 +254,23 @@ following table by the endpoint that each string ends at, beside F0's.
 
 Of the 7,370 scan links 114 are buffered: 91 within a leaf, 13 between
 sibling leaves, 3 between leaves two or more levels apart and 7 from a
-scan port. The count moves with the
-clock tree. Run 8 took 767, with 518 at the data inputs of
+scan port. The count moves with the clock tree. Run 8 took 767, with 518 at
+the data inputs of
 ``u_top_levels.top_q``, which take ``next_q`` at a set rotation: the two
 copies have clock gates of their own, and run 8's tree clocked
 ``top_q[100]`` 41.0 ps after ``next_q[100]`` (207.6 against 166.6 ps, at FF
 with the placement's parasitics), 27.9 ps of it ahead of the two gates.
 Run 7's tree clocked them 24.7 ps apart, with 56.7 ps of data path between
-them, and left 11 buffers at data inputs. The gates' skew is the tree builder's and was not bounded
-in these runs.
+them, and left 11 buffers at data inputs. The gates' skew is the tree
+builder's and was not bounded in these runs.
 
 6 Gcell Edges Over Capacity
 ===========================
 
 Run 11's global route left 11 gcell edges over their adjusted capacity,
 each by one track and each with free tracks, and detailed routing ended with
-0 violations. They are given in the following table (``build/mouths/g0_mouths.txt``).
+0 violations. They are given in the following table
+(``build/mouths/g0_mouths.txt``).
 
 .. table:: Edges over capacity at global route, G0 run 11
 
@@ -316,15 +319,15 @@ for good, as given in the following table.
    band's middle
    ==========================================  ===========  =============
 
-The routability-driven placement found no area over its target, and extra
-rounds stop once every edge has a free track. The coarser M5 pitch freed
-the straps' via pads on M2 to M4 in the band, but the 3 edges that it
-saved lie within the spread of 2 to 11 edges that runs 8 to 11 show with
-F0's straps, and it would double the rails' length between feeds, so it was
-not taken. The strap pitch over the mouths was not
-changed either: the supply shapes take 8 of a mouth's 177 M3 tracks, 6 to 8
-of 133 on M5 and up to 20 of 100 on M7, and the busiest mouth uses 30% of
-what is left. The goal of no edge over capacity is missed in run 11.
+The routability-driven placement gave run 9's placement again, and extra
+rounds stop once every edge has a free track. The coarser M5 pitch halved
+the straps' via pads on M2 to M4 in the band, but the 3 edges that it saved
+lie within the spread of 2 to 11 edges that runs 8 to 11 show with F0's
+straps, and it would double the rails' length between feeds, so it was not
+taken. The strap pitch over the mouths was not changed either: the supply
+shapes take 8 of a mouth's 177 M3 tracks, 6 to 8 of 133 on M5 and up to 20
+of 100 on M7, and the busiest mouth uses 30% of what is left. The goal of no
+edge over capacity is missed in run 11.
 
 7 Power
 =======
@@ -375,8 +378,8 @@ failed on each of its three inputs. With the changed floorplan, placement
 and repair scripts, the rebuilt layouts of A0 to F1 kept their release DEFs
 (A0 747c7507b950, B1 bbbcc65adac0, C0 ba49da2f54e2, D0 01616fc1b46f, E0
 823ae5a756b0, F0 e5381610f293, F1 7e9a0cb7fa7f), and ``make
-f0-mouth-congestion`` still gives F0's figures of section 3. The main figures are given in the
-following table beside F0's run 4.
+f0-mouth-congestion`` still gives F0's figures of section 3. The main figures
+are given in the following table beside F0's run 4.
 
 .. table:: Figures of G0 run 11 against F0 run 4
 
