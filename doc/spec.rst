@@ -2498,9 +2498,10 @@ Revision G0 is the full-layer stepping after F1. It keeps F0's function,
 ports, registers, clock, die, pins and SRAMs, and it makes F1's tile error
 mark exact: a packet is marked for an error in its own tile's reads and for
 no other. A tile whose records were all removed by an error leaves as a
-beat that carries the mark, where F1 sends the all-zero null beat. The bank
-slices are placed in regions of their own, to remove the cause of F0's
-congestion at the north channel mouths (section 17.6.4). G0 is held to F0's
+beat that carries the mark, where F1 sends the all-zero null beat. Every
+SRAM channel is closed to global placement, so that the bank slices stay in
+the band and the cause of F0's congestion at the north channel mouths
+(section 17.6.4) is removed (section 19.9). G0 is held to F0's
 limits, power included (at most 74.1 mW on the workload test at SS and
 833 ps). Its sources are F0's with the patches of ``g0/``, and F1's spare
 cell changes are not carried over.
@@ -2741,3 +2742,179 @@ arbiter as locked, the SRAM enables with the enable of the wrong half and
 mutant 96, the parity flag with the clear before the set, and the SRAM
 clock wiring with two enables swapped. Sign-off's equivalence check holds
 G0's routed netlist to its RTL.
+
+19.9 Floorplan
+--------------
+
+19.9.1 SRAM Rows
+~~~~~~~~~~~~~~~~
+
+G0 keeps F0's die, keep-out, pins and pin order, and the 24
+``fakeram7_256x34`` SRAMs in F0's pairs, bank order and orientations
+(section 17.6.1). Both rows have the south channels of F0, 6.35 um between
+the macros and 4.35 um of rows inside the halos, so each row of twelve
+macros is 145.44 um long. The south row starts at the core's west edge and
+ends at 146.52 um, as F0's and D0's do. The north row ends at the core's
+east edge (38.12 to 183.56 um), and the 37.0 um that F0's wider north
+channels took are free at its west end, beside the voxel input pins. The
+channels of each row are given in the following table, west to east, with
+the centre of each channel.
+
+.. table:: Pairs by channel of G0
+
+   =======  ==========  ==========  ==========  ==========  ==========  ==========
+   Row      Channel 1   Channel 2   Channel 3   Channel 4   Channel 5   Channel 6
+   =======  ==========  ==========  ==========  ==========  ==========  ==========
+   North    Bank 0,     Bank 0,     Bank 0,     Bank 1,     Bank 1,     Bank 1,
+            set 0,      set 1,      set 2,      set 2,      set 1,      set 0,
+            50.2 um     74.5 um     98.7 um     123.0 um    147.2 um    171.4 um
+   South    Bank 2,     Bank 2,     Bank 2,     Bank 3,     Bank 3,     Bank 3,
+            set 0,      set 1,      set 2,      set 2,      set 1,      set 0,
+            13.2 um     37.4 um     61.7 um     85.9 um     110.2 um    134.4 um
+   =======  ==========  ==========  ==========  ==========  ==========  ==========
+
+The ring pins on the north edge (148.6 to 180.6 um) now stand above the
+north row's macros. Their nets reach the band on M5 and M7 over the macros,
+which block only M1 to M4, with the 4.5 ns of the ring's budget.
+
+19.9.2 Channel Mouths
+~~~~~~~~~~~~~~~~~~~~~
+
+A channel holds only what the flow adds after global placement: the two
+clock gates of its pair, the hold buffers at the pair's inputs and a spare
+group. Every channel is closed to global placement by a soft blockage over
+the space between its macros, which the floorplan stage draws and the
+placement stage removes once the cells are spread, so that legalization,
+repair, the clock tree and the spare groups still use its rows. The cells of
+the slices, the contexts and the other units then stay out of the channels,
+and the nets across a mouth are the pair's own and those of the cells in its
+channel.
+
+A mouth is planned for about 150 nets (section 17.6.3), and no mouth may be
+crossed by more than that plan or by more than 60% of its free tracks. A
+mouth of 250 free tracks or more meets both, which at about 46 free tracks a
+micron on M3, M5 and M7 takes 5.5 um, so the 6.35 um of F0's south channels
+serve both rows. The tracks of a mouth are given in the following table
+after the M5 straps' via pads, the straps themselves and the global
+router's adjustments (M3 0.30, M5 0.20, M7 0.15), beside F0's north mouth.
+An M7 strap takes 20 of a mouth's 100 M7 tracks where it falls over the
+channel, and none elsewhere.
+
+.. table:: Channel mouth tracks and plan of G0
+
+   ==============================  ==============  ==============
+   Item                            G0, each mouth  F0, north
+   ==============================  ==============  ==============
+   Mouth width                     6.35 um         12.54 um
+   M3 tracks, free of 177          118             232 of 348
+   M5 tracks, free of 133          99 to 101       195 of 261
+   M7 tracks, free of 100          67 to 85        138 to 149 of 196
+   Tracks in all                   284 to 303      567 to 578
+   Nets across the mouth, plan     about 150       about 150
+   Share of the tracks, plan       50% to 53%      26%
+   ==============================  ==============  ==============
+
+A channel's rows (4.35 x 41.7 um, 181.5 um2) hold its two gates, room for
+five hold buffers at each of the pair's 88 inputs (25.7 um2) and a spare
+group of 28 cells (about 9 um2), 19% of the rows.
+
+19.9.3 Centre Band and Regions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The band runs from 44.08 to 79.02 um, 34.94 um high, as F0's. The placer
+gets no fences. The regions are given in the following table, as
+``flow/region_report.py`` divides the free area (the core less the SRAMs and
+the keep-out).
+
+.. table:: Regions of G0
+
+   ==============================================  ==========  ==========
+   Region                                          G0 (um2)    F0 (um2)
+   ==============================================  ==========  ==========
+   Centre band, full width                         6,742       6,742
+   North channels, six                             1,609       3,163
+   South channels, six                             1,608       1,609
+   West end of the north row                       1,557       0
+   East end of the north row                       1           6
+   East end of the south row and above the         721         720
+   keep-out
+   Free area                                       12,240      12,240
+   ==============================================  ==========  ==========
+
+With the channels closed, the cells of global placement (5,707 um2) fill
+66.5% of the 8,585 um2 of rows left to them, and the timing-driven
+placement adds about 1%, so the placement target density is 0.68. The
+floorplan is judged at placement by the density of each region against 75%
+in the band and 70% in a channel or a row's end, and at global route by the
+nets across each mouth (``make g0-mouth-congestion``) and the gcell edges
+over capacity. The densities of G0 at placement are given in the following
+table (``runs/layout_g0.rst``, run 11).
+
+.. table:: Placed density by region of G0
+
+   ==============================  ==============  ==========
+   Region                          Density         Limit
+   ==============================  ==============  ==========
+   Band, four columns              61.8% to 66.2%  75%
+   North and south channels        1.5% to 3.8%    70%
+   West end of the north row       66.9%           70%
+   East end of the south row       59.4%           70%
+   Above the keep-out              68.6%           70%
+   ==============================  ==============  ==========
+
+The sort fills the west end of the north row, and the voxel input and the
+top levels the west of the band. The contexts hold the middle of the band,
+with their centroid at (116.2, 58.4) um, and the probe generator stands
+west of them. Each bank's slice stands at the band's edge facing its own
+row, between the contexts and its pairs: banks 0 and 1 at (119.2, 71.2) and
+(142.9, 74.4) um, banks 2 and 3 at (107.9, 47.4) and (133.2, 48.5) um. The
+ring node holds the band's north-east corner below the ring pins, the retire
+stage the band's east end, and the map writer the east end of the south row
+and the space above the keep-out.
+
+No mouth is crossed by more than 90 nets, 30% of its free tracks, where
+F0's north channel 4 carried 493 (``runs/layout_g0.rst``, run 11). The
+global route still leaves 11 gcell edges over their adjusted capacity, each
+by one track, ten of them horizontal M2 and M4 edges in the band where the
+contexts' broadcast nets run, and detailed routing ends without a
+violation. The goal of no edge over capacity is missed. Routability-driven
+placement, more rounds of congestion removal, a coarser M5 pitch,
+interleaved straps and fences for the slices left 2 to 351 such edges
+(``runs/layout_g0.rst``, section 6), so the miss is listed as an open item
+with its figure.
+
+19.10 Timing
+------------
+
+G0's RTL changes no path of the bank step: the role registers and the
+error registers of section 19.2 are branches from the read strobes and the
+SRAM outputs, and the pad claim's gate acts on ``ret_half_q``, a register.
+The mark's own logic starts at registers (``tile_error_q`` through the end
+token's bit 0, and ``out_mark_q``), so the path from ``out_last_q`` to the
+``TILES`` counter keeps F0's load. The bank step was timed again on G0's
+layout with sign-off's SS parasitics (``make path-stages``), and its classes
+are given in the following table beside F0's (``runs/layout_g0.rst``, run
+11).
+
+.. table:: Bank step and gate enables of G0 at SS, 833 ps
+
+   ================================  ========  ========
+   Class                             F0        G0
+   ================================  ========  ========
+   Cycle 1, read data                +30.4 ps  +49.0 ps
+   Cycle 1, return address           +58.6 ps  +99.1 ps
+   Cycle 2, context request          +41.7 ps  +56.5 ps
+   Cycle 2, word on the bus          +42.6 ps  +56.1 ps
+   Cycle 2, arbiter state            +56.4 ps  +67.0 ps
+   SRAM gate enables                 +57.8 ps  +81.4 ps
+   ================================  ========  ========
+
+The arbiters did not move farther from the contexts. Each slice stands at
+the band's edge facing its own row, 10 to 16 um above or below the
+contexts' centroid, where F0's stood in north channel 4 over it. Cycle 2's
+worst path crosses 31 um from a context to bank 1's slice (294 ps), passes
+the slice (326 ps) and runs 69.5 um to the ``ce_in`` pin of set 0's high
+SRAM in north channel 6, with 56.5 ps in hand, so its stages call for no
+retiming. Hold repair keeps 40 ps of setup slack in G0 (F0's signed-off
+30.4 ps and 10 ps for the global route's estimate), because without it two
+hold buffers on the ``m_map_tready`` path cost the map output 69 ps.
