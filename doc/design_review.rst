@@ -55,7 +55,20 @@ plan (the bank slices' regions and the mouth plan) was not written when the
 review ended and was not reviewed. G0 was not synthesized or laid out, so
 no path of the mark was timed, and the locked bench, the proofs and
 gate-level runs were not run on G0 by the review. The fixes below were then
-made, and the review bench was run again on G0's RTL with them.
+made, and the review bench was run again on G0's RTL with them. Findings
+G0P-6 to G0P-9 came from a later review of the floorplan and timing part
+(sections 19.9 and 19.10) by one reviewer, after G0 was laid out. It read
+those sections against sections 9, 11, 12 and 17.6 and the requirements,
+with G0's layout record (``runs/layout_g0.rst``, runs 1 to 11), its power
+record, its pictures and the floorplan, power grid, placement and settings
+scripts. It recomputed the figures on run 11's databases: the floorplan,
+placement and global route logs, the mouth report
+(``build/mouths/g0_mouths.txt``), the path stages of sign-off run
+``g0_try_3``, ``flow/region_report.py`` on the routed DEF, and a short
+script of its own that measured spare reach from the groups' centroids and
+traced the ring ports' nets. No layout, sign-off run or DRC was run, runs 1
+to 8 were judged from their record alone, and the ring's routes were read
+net by net for a few nets only.
 
 Section numbers in the table refer to the specification unless the interface
 is named. A test is a run of the top-level testbench, chosen with
@@ -1016,6 +1029,90 @@ The findings are listed in the following table.
      - Section 19.8 was added. ``make g0-mark-bench`` and
        ``make g0-mark-bench-fails`` (G0's fault bench and its bad copies),
        ``make proofs-g0``.
+   * - G0P-6
+     - Section 19.9.1 says that the ring pins now stand above the north
+       row's macros and that their nets reach the band on M5 and M7 over
+       them. F0's north row (1.08 to 183.46 um) already lay under 19.5 um
+       of the pins' 32.1 um (148.57 to 180.64 um), against 23.9 um in G0.
+       On run 11's routed DEF the pins' nets drop to M4 in the strip between
+       the macros' top (122.02 um) and the die edge and run to their port
+       buffers, which legalization put in the nearest rows, those of north
+       channels 5 and 6: 39 and 31 of the 194 port buffers
+       (``flow/region_report.py`` on ``6_final.def``), with ``ring_clk``'s
+       BUFx16f root in channel 6. ``ring_in_data[4]``, for one, runs M5 at
+       the pin, M4 at y = 123.04 um and M3 and M2 to its buffer's pin at
+       (148.5, 121.1) um. The ring's nets then cross those two mouths,
+       which the mouth report counts as 21 and 37 other nets.
+     - minor
+     - None in the layout. The mouths keep 74 and 57 nets, 25% and 19% of
+       their tracks, and the ring has 4.5 ns. Section 19.9.1 is to say that
+       the pins stood over F0's row too, and that the ring's port buffers
+       stand in channels 5 and 6, so that its nets reach the band through
+       their mouths.
+     - ``make g0-region-report REGION_STAGE=6_final`` (port buffers by
+       region) and ``make g0-mouth-congestion`` (other nets by mouth) on
+       each G0 layout.
+   * - G0P-7
+     - Section 19.9.2 gives a channel its pair's two gates, the hold buffers
+       at the pair's inputs and one spare group of about 9 um2, 19% of rows
+       of 4.35 x 41.7 um, and keeps the slices, contexts and other units out
+       of it. On run 11 a group of 28 cells and its tie take 2.7 um2
+       (872 spare cells, 82.6 um2 in 30 groups), north channel 6 and south
+       channel 1 each hold three groups (5, 24, 25 and 6, 12, 13), because
+       the 28 um grid's first and last columns (x = 14.12 and 170.56 um)
+       fall inside them, the rows are 80 sites (4.32 um) wide and 42.0 um
+       long, and the channels also take 2 to 53 repair buffers and up to 52
+       cells of rebuilt logic each, the ring's port buffers (G0P-6) and
+       cells of the slices (bank 1 28 in north channel 5, bank 3 30 in south
+       channel 5). The soft blockages held 0.3 to 4.4 um2 of cells after
+       global placement.
+     - minor
+     - None in the layout. With one group the plan comes to about 16% of the
+       rows, and the fullest channel of the routed DEF holds 13.5 um2
+       (5.1% of its area). Section 19.9.2 is to give the measured group area,
+       the channels with three groups, the repair and port buffers, and the
+       few cells of the units that legalization leaves in a channel.
+     - ``make g0-region-report REGION_STAGE=6_final``, the mouth report's
+       cell areas by owner, and the spare check of ``make g0-checks``.
+   * - G0P-8
+     - Section 19.9.3 and ``flow/settings_g0.tcl`` derive the placement
+       target as 66.5% of the rows left to global placement plus about 1%
+       for the timing-driven placement. Run 11's placement log gives
+       ``Total timing-driven delta area: 131.56 (+2.31%)``, a placed cell
+       area of 5,838.2 um2 in 8,585.1 um2 of free area, and ``Minimum
+       Feasible Density 0.6800``, so the cells fill the target exactly, and
+       the placer raised its own target to 0.6881 and 0.6908 during the
+       run. The 1% is not in the run, and the target has no room left for a
+       larger timing-driven growth.
+     - minor
+     - None in the settings, since the placer raises its target when the
+       growth needs it. Section 19.9.3 and the settings' comment are to
+       derive 0.68 from the measured 2.3% (5,838 / 8,585 um2 = 0.680) and
+       say that the placer's own raise, not the setting, bounds the band's
+       density.
+     - The placement log's lines of free area, timing-driven growth and
+       target density in each G0 run (``3_place.log``).
+   * - G0P-9
+     - Section 19.10 and ``flow/settings_g0.tcl`` say that hold repair keeps
+       40 ps of setup slack, F0's signed-off 30.4 ps and 10 ps for the
+       global route's estimate. Hold repair only refuses to spend setup
+       slack below 40 ps: after it the global route's worst setup slack was
+       26.5 ps in run 10 and 27.1 ps in run 11. The estimate was not
+       optimistic either. The worst setup slack at global route against
+       sign-off was 22.6 and 22.5 ps in run 9, 26.5 and 30.1 ps in run 10,
+       and 27.1 and 48.0 ps in run 11, where the same top-level path
+       (``s1_lo_q[1]`` to ``s2_cand_row_q[6]``) read 27.1 ps at global
+       route and 48.8 ps in the path stages of ``g0_try_3``.
+     - minor
+     - None in the flow. The margin did what run 10 shows, +22.5 to
+       +30.1 ps at sign-off, and in run 11 hold was still repaired to
+       15.0 ps at global route.
+       Section 19.10 is to state it as a limit on what hold repair spends,
+       with that measured effect as its reason, in place of the derivation
+       from F0's slack.
+     - The global route log's slack lines and the sign-off slack run
+       (``signoff run signoff/kmb_g0.toml --only slack,electrical``) of
+       each G0 layout.
 
 The review of F1's plan found no fault in the following, worked through the
 RTL and the runs named. The two windows bound every read of a tile: the
@@ -1089,3 +1186,29 @@ A flip that only a one-voxel tile's last read saw marked that tile (case
 ``last_read``), and a core reset in mid-packet left the next tiles unmarked
 with exact records (case ``reset``). Fault-free traffic of every size, 2,049
 voxels included, marked no packet and set no flag (case ``margins``).
+
+The review of G0's floorplan and timing found no fault in the following,
+recomputed on run 11. The channels are 6.35 and 6.39 um between the macros,
+the north row runs from 38.12 to 183.57 um in a core that ends at 183.60 um,
+and the south row ends at 146.52 um, so the clock, reset and test pins
+(148.57 to 153.66 um) keep their strip between its halo at 147.52 um and the
+keep-out at 154.68 um. A mouth has 177 or 178, 132 or 133 and 99 or 100 tracks on
+M3, M5 and M7, of which 284 to 303 are free, more than the 250 that 150 nets
+at 60% need. The busiest, north 1, carries 90 nets, 30% of 297. The regions
+add up to the free area, 12,239.8 um2 (the core less 9,001.4 um2 of SRAMs and
+836.4 um2 of keep-out), with 1,556.7 um2 at the north-west end and 721 um2 at
+the south-east end. On the routed DEF the fullest regions are the band's
+west column at 68.8%, the north-west end at 68.7% and the space above the
+keep-out at 69.3%, within their limits. The spare grid is 7 by 5 points at
+26.07 by 24.19 um, whose half diagonal is 17.8 um. Every one of the 41,165
+placed cells lies within 21.9 um of a group's centroid, and 842 spares are
+2.0% of them. Every channel row has a tap at each end (312 taps in each
+channel's 156 rows), and the rows leave room for the 440 hold buffers of a
+pair (25.7 um2 of 181.5 um2). The voxel input's unit stands by its pins at
+(6.3, 62.7) um, the sort at (26.4, 91.4) um, and the sort's writes to the far
+SRAMs keep +146.1 ps. The bank step's classes match the path stages of
+``g0_try_3``. Cycle 2's worst path takes 293.9 ps over 31.6 um to bank 1's
+slice, 326.2 ps in it and 35.7 + 33.8 um to the SRAM. The SRAM is clocked
+64.1 ps after the context in cycle 1 and 47.9 ps before it in cycle 2, and
+the two hold buffers of run 9 delayed the map output's ready path by
+68.6 ps.
