@@ -1045,7 +1045,7 @@ The findings are listed in the following table.
        which the mouth report counts as 21 and 37 other nets.
      - minor
      - None in the layout. The mouths keep 74 and 57 nets, 25% and 19% of
-       their tracks, and the ring has 4.5 ns. Section 19.9.1 is to say that
+       their tracks, and the ring has 4.5 ns. Section 19.9.1 now says that
        the pins stood over F0's row too, and that the ring's port buffers
        stand in channels 5 and 6, so that its nets reach the band through
        their mouths.
@@ -1069,7 +1069,7 @@ The findings are listed in the following table.
      - minor
      - None in the layout. With one group the plan comes to about 16% of the
        rows, and the fullest channel of the routed DEF holds 13.5 um2
-       (5.1% of its area). Section 19.9.2 is to give the measured group area,
+       (5.1% of its area). Section 19.9.2 now gives the measured group area,
        the channels with three groups, the repair and port buffers, and the
        few cells of the units that legalization leaves in a channel.
      - ``make g0-region-report REGION_STAGE=6_final``, the mouth report's
@@ -1086,7 +1086,7 @@ The findings are listed in the following table.
        larger timing-driven growth.
      - minor
      - None in the settings, since the placer raises its target when the
-       growth needs it. Section 19.9.3 and the settings' comment are to
+       growth needs it. Section 19.9.3 and the settings' comment now
        derive 0.68 from the measured 2.3% (5,838 / 8,585 um2 = 0.680) and
        say that the placer's own raise, not the setting, bounds the band's
        density.
@@ -1107,7 +1107,8 @@ The findings are listed in the following table.
      - None in the flow. The margin did what run 10 shows, +22.5 to
        +30.1 ps at sign-off, and in run 11 hold was still repaired to
        15.0 ps at global route.
-       Section 19.10 is to state it as a limit on what hold repair spends,
+       Section 19.10 and the settings' comment now state it as a limit on
+       what hold repair spends,
        with that measured effect as its reason, in place of the derivation
        from F0's slack.
      - The global route log's slack lines and the sign-off slack run

@@ -2773,9 +2773,13 @@ the centre of each channel.
             13.2 um     37.4 um     61.7 um     85.9 um     110.2 um    134.4 um
    =======  ==========  ==========  ==========  ==========  ==========  ==========
 
-The ring pins on the north edge (148.6 to 180.6 um) now stand above the
-north row's macros. Their nets reach the band on M5 and M7 over the macros,
-which block only M1 to M4, with the 4.5 ns of the ring's budget.
+The ring pins on the north edge (148.6 to 180.6 um) stand above the north
+row's macros, over 23.9 um of their 32.1 um, as 19.5 um of them stood over
+F0's row. Their nets drop to M4 between the macros' top and the die edge and
+run to their port buffers, which legalization places in north channels 5
+and 6 (39 and 31 of the 194 port buffers, with the ``ring_clk`` root), so
+the ring's nets reach the band through those two mouths, within the 4.5 ns
+of the ring's budget (design review, G0P-6).
 
 19.9.2 Channel Mouths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2814,9 +2818,14 @@ channel, and none elsewhere.
    Share of the tracks, plan       50% to 53%      26%
    ==============================  ==============  ==============
 
-A channel's rows (4.35 x 41.7 um, 181.5 um2) hold its two gates, room for
-five hold buffers at each of the pair's 88 inputs (25.7 um2) and a spare
-group of 28 cells (about 9 um2), 19% of the rows.
+A channel's rows (80 sites, 4.32 um, by 42.0 um) hold its two gates, room
+for five hold buffers at each of the pair's 88 inputs (25.7 um2) and a
+spare group of 28 cells with its tie (2.7 um2), about 16% of the rows. North
+channel 6 and south channel 1 hold three spare groups each, since the spare
+grid's first and last columns fall in them. Legalization and repair also
+place repair buffers, rebuilt logic, the ring's port buffers and a few
+cells of the slices there, and the fullest channel of run 11 holds
+13.5 um2, 5.1% of its area (design review, G0P-7).
 
 19.9.3 Centre Band and Regions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2843,7 +2852,10 @@ the keep-out).
 
 With the channels closed, the cells of global placement (5,707 um2) fill
 66.5% of the 8,585 um2 of rows left to them, and the timing-driven
-placement adds about 1%, so the placement target density is 0.68. The
+placement adds 2.3% (5,838 um2), so the placement target density is 0.68,
+which they fill exactly. The placer raises its own target when its growth
+needs more, as it did to 0.691 in run 11, and that bounds the band's
+density (design review, G0P-8). The
 floorplan is judged at placement by the density of each region against 75%
 in the band and 70% in a channel or a row's end, and at global route by the
 nets across each mouth (``make g0-mouth-congestion``) and the gcell edges
@@ -2915,6 +2927,9 @@ contexts' centroid, where F0's stood in north channel 4 over it. Cycle 2's
 worst path crosses 31 um from a context to bank 1's slice (294 ps), passes
 the slice (326 ps) and runs 69.5 um to the ``ce_in`` pin of set 0's high
 SRAM in north channel 6, with 56.5 ps in hand, so its stages call for no
-retiming. Hold repair keeps 40 ps of setup slack in G0 (F0's signed-off
-30.4 ps and 10 ps for the global route's estimate), because without it two
-hold buffers on the ``m_map_tready`` path cost the map output 69 ps.
+retiming. In G0 hold repair may not spend setup slack below 40 ps, because
+without that limit two hold buffers on the ``m_map_tready`` path cost the
+map output 69 ps and left +22.5 ps at sign-off, and with it the same design
+signed off at +30.1 ps (runs 9 and 10). The limit bounds what hold repair
+spends and keeps no slack by itself: the global route read 27.1 ps on run
+11, which sign-off read as +48.0 ps (design review, G0P-9).

@@ -55,8 +55,9 @@ set held_tie_count    8
 
 # Every channel is closed to global placement, so that only the pairs' own
 # nets, and those of the gates, hold buffers and spares added later, cross
-# its mouth. The cells then need 66.5% of the rows left to them, and the
-# timing-driven placement adds about 1%.
+# its mouth. The cells need 66.5% of the rows left to them, and with the
+# 2.3% that timing-driven placement adds they fill 0.68 exactly. The placer
+# raises its own target when its growth needs more.
 set blocked_channels {
   north {1 2 3 4 5 6}
   south {1 2 3 4 5 6}
@@ -86,10 +87,10 @@ set held_port_buffers {rst_n ring_rst_n ring_id*}
 set sram_gate_levels 3
 set sram_gate_feed   BUFx8_ASAP7_75t_L
 
-# Hold repair keeps 40 ps of setup slack, F0's signed-off 30.4 ps and 10 ps
-# for the global route's estimate. Without it two hold buffers on the logic
-# behind m_map_tready took 69 ps and left the map output's ready path the
-# worst at +22.5 ps, with +49.3 ps of hold.
+# Hold repair may not spend setup slack below 40 ps. Without that limit two
+# hold buffers on the logic behind m_map_tready took 69 ps and left the map
+# output's ready path the worst at +22.5 ps, with +49.3 ps of hold, and
+# with it sign-off read +30.1 ps on the same design.
 set hold_setup_margin 40
 
 # Each chain starts and ends at the flops nearest its scan ports, as in E0,
