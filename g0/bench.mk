@@ -52,11 +52,12 @@ g0-mark-bench: g0-sources $(CELL_MODELS)
 # a lost tile sent as the plain null beat; a tile window blind once the
 # probe generator is done, which misses the tile's last read; a sort window
 # that a core reset leaves set; a mark register that a core reset leaves
-# set; the padding half of an odd tile's last claim kept in the tile
-# window; and an end token sent before the contexts are free, which the
+# set; the padding half of an odd tile's last claim kept in the tile window;
+# that half's exception taken in every bank, which drops a step read beside
+# the claim; and an end token sent before the contexts are free, which the
 # checks of the reads before end tokens and rotations must both catch. Each
 # change must be found exactly where meant.
-G0_MARK_COPIES := in_flight null_lost last_read no_sort_reset no_mark_reset pad_kept early_end
+G0_MARK_COPIES := in_flight null_lost last_read no_sort_reset no_mark_reset pad_kept pad_every_bank early_end
 
 g0-mark-bench-fails: g0-sources $(CELL_MODELS)
 	@for copy in $(G0_MARK_COPIES); do \
@@ -83,6 +84,9 @@ g0-mark-bench-fails: g0-sources $(CELL_MODELS)
 	@sed -i 's/ && !(h == 1 && read_pad_q);/;/' $(G0_MARK_BENCH)/pad_kept/rtl/bank_slice.sv
 	$(call g0_mark_changed,bank_slice.sv,$(G0_MARK_BENCH)/pad_kept,2,the padding half's exception)
 	$(call g0_mark_must_fail,$(G0_MARK_BENCH)/pad_kept,pad_read-1,the padding half in the tile window,padding entry 255 flipped.: marked with no fault in its own reads)
+	@sed -i 's/read_pad_q <= claim_here \&\& claim_pad;/read_pad_q <= claim_pad;/' $(G0_MARK_BENCH)/pad_every_bank/rtl/bank_slice.sv
+	$(call g0_mark_changed,bank_slice.sv,$(G0_MARK_BENCH)/pad_every_bank,2,the padding claim's bank)
+	$(call g0_mark_must_fail,$(G0_MARK_BENCH)/pad_every_bank,pad_read-1,the padding exception in every bank,step fault beside its last claim.: not marked)
 	@sed -i "s/drained_q <= !rotate \&\& gen_done \&\& top_empty \&\& (ctx_free == '1);/drained_q <= !rotate \&\& gen_done \&\& top_empty;/" \
 	  $(G0_MARK_BENCH)/early_end/rtl/search_retire.sv
 	$(call g0_mark_changed,search_retire.sv,$(G0_MARK_BENCH)/early_end,2,the drained flag)

@@ -590,6 +590,7 @@ module g0_mark_fault_tb;
         end
       end
       take_fault_reads(edge_index, searched_set);
+      watch_last_claim(edge_index);
       if (any_read)
         last_any_read = edge_index;
 
@@ -641,6 +642,34 @@ module g0_mark_fault_tb;
       clear_watch();
     end
   end
+
+  // The first step read of a high half in another bank at the edge of the
+  // last claim of claim_tile, an odd tile
+  tile_t    claim_tile = null;
+  longint   claim_edge = -1;
+  int       claim_bank = -1;
+  bit [7:0] claim_addr;
+
+  function automatic void watch_last_claim(longint edge_index);
+    int set;
+    int word;
+    int bank;
+    if (claim_tile == null || claim_edge >= 0)
+      return;
+    set  = set_of(claim_tile);
+    word = claim_tile.count / 2;
+    bank = bank_of(word);
+    if (!(g0_watch_pkg::read_now[bank][set][0] && g0_watch_pkg::read_now[bank][set][1]
+          && g0_watch_pkg::read_addr[bank][set][1] == 8'(word >> 2)))
+      return;
+    for (int b = 0; b < 4; b++) begin
+      if (b != bank && claim_edge < 0 && g0_watch_pkg::read_now[b][set][1] && !g0_watch_pkg::read_now[b][set][0]) begin
+        claim_edge = edge_index;
+        claim_bank = b;
+        claim_addr = g0_watch_pkg::read_addr[b][set][1];
+      end
+    end
+  endfunction
 
   function automatic bit search_ended(tile_t tile);
     return exact ? tile.ended_at >= 0 : tile.done;
@@ -849,7 +878,7 @@ module g0_mark_fault_tb;
 
   // A tile whose own reads had a fault may carry wrong records, so only its
   // beats' format and framing are checked. Every other tile must give
-  // exactly its records. The search's progress is the largest rank whose
+  // exactly its records, a tile whose only fault is a padding read too. The search's progress is the largest rank whose
   // voxel has found itself.
   bit          sink_hold      = 1'b0;
   bit          pressure_hold  = 1'b0;
@@ -1395,8 +1424,8 @@ module g0_mark_fault_tb;
     longint read_at;
     start();
 
-    // Tiles 0 to 9 in one stream. Each fault tile marks itself, the tile
-    // after it may be marked by case 1, and the others must not be marked.
+    // Tiles 0 to 9 in one stream. Each fault tile marks itself alone, and
+    // the tile after it is loaded and sorted while the fault is read.
     quiet        = make_tile("clean", 256, 16, 16, 8);
     step_high    = make_tile("step read of entry 63", 256, 16, 16, 8);
     after_step   = make_tile("after a step fault", 256, 16, 16, 8);
@@ -1942,12 +1971,21 @@ module g0_mark_fault_tb;
   endtask
 
   task automatic run_pad_read();
-    tile_t first;
-    tile_t odd;
-    tile_t after;
-    tile_t ahead;
-    tile_t small_odd;
-    tile_t single;
+    tile_t  first;
+    tile_t  odd;
+    tile_t  after;
+    tile_t  ahead;
+    tile_t  even;
+    tile_t  small_odd;
+    tile_t  single;
+    tile_t  source;
+    tile_t  source_next;
+    tile_t  beside;
+    tile_t  beside_next;
+    longint first_release;
+    longint relative;
+    longint read_at;
+    int     word;
     start();
 
     // F1's review case: the row parity bit of entry 255, flipped for good
@@ -1970,6 +2008,20 @@ module g0_mark_fault_tb;
     if (sram_fault_pkg::word_reads[0] != 1)
       fail($sformatf("bench: entry 255 was read %0d times while flipped, once was meant", sram_fault_pkg::word_reads[0]));
     flag_and_clear("255 voxels, padding entry 255");
+
+    // In a tile of 256 voxels entry 255 is the last centre, which the same
+    // last claim reads, so its fault marks the tile.
+    ahead = make_tile("ahead of the even tile", 64, 8, 8, 8);
+    even  = make_tile("256 voxels, last centre entry 255 flipped", 256, 16, 16, 8);
+    send_tile(ahead);
+    send_tile(even);
+    freeze_before(even, ahead);
+    pressure_hold = 1'b0;
+    flip_bit(3, even, 1'b1, set_of(even), 127, 1, field_bit(seed + 2), 1'b1);
+    await_read(3, "256 voxels, entry 255", 20_000);
+    expect_reader(3, "probe generator", "256 voxels, entry 255");
+    flag_and_clear("256 voxels, entry 255");
+    expect_mark(even, 1'b1, "its last centre read failed");
 
     // 127 voxels, and one voxel, with the output held before each
     ahead     = make_tile("ahead of the 127-voxel tile", 64, 8, 8, 8);
@@ -1994,6 +2046,45 @@ module g0_mark_fault_tb;
     if (pad_reads != 3)
       fail($sformatf("bench: %0d tiles were judged for a padding read, 3 were meant", pad_reads));
     check_counters("after the padding faults");
+
+    // Only the claim's own bank keeps its high half out of the tile window.
+    // A step read of a high half in another bank at the edge of an odd
+    // tile's last claim is found after a core reset, and repeated after a
+    // second one with a fault in it, as the last read of the search run is.
+    core_reset(3);
+    first_release = release_edge;
+    source      = make_tile("odd, its last claim recorded", 63, 8, 8, 4);
+    source_next = make_tile("after the recorded tile", 64, 8, 8, 8);
+    beside      = copy_tile(source, "odd, step fault beside its last claim");
+    beside_next = copy_tile(source_next, "after the step fault beside a claim");
+    claim_tile  = source;
+    send_tile(source);
+    send_tile(source_next);
+    wait_done(source_next);
+    claim_tile = null;
+    if (claim_edge < 0) begin
+      fail($sformatf("bench: no step read of a high half in another bank came with the last claim of %s",
+                     tile_name(source)));
+    end else begin
+      relative = claim_edge - first_release;
+      word     = word_at(claim_bank, claim_addr);
+      note($sformatf("%s: its last claim, %0d edges after the reset, came with a step read of word %0d high in bank %0d",
+                     tile_name(source), relative, word, claim_bank));
+      core_reset(20);
+      send_tile(beside);
+      send_tile(beside_next);
+      read_at = release_edge + relative;
+      while (cycle < read_at)
+        @(negedge clk);
+      flip_bit(4, beside, 1'b1, set_of(beside), word, 1, field_bit(seed + 3), 1'b1);
+      @(negedge clk);
+      if (sram_fault_pkg::word_reads[4] != 1)
+        fail($sformatf("bench: the step read beside the last claim was not repeated at edge %0d", read_at));
+      expect_reader(4, "search step", "the step read beside the last claim");
+      expect_mark(beside, 1'b1, "its step read failed, beside the last claim in another bank");
+      expect_mark(beside_next, 1'b0, "no fault of its own");
+      flag_and_clear("the step read beside the last claim");
+    end
     wait_cycles(20);
     #150;
     check_status("idle at the end", 0, 1'b0);
@@ -2031,7 +2122,7 @@ module g0_mark_fault_tb;
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
 
-    note($sformatf("run %s, seed %0d: %0d packets marked, all for their own faults, %0d lost-tile beats; %0d tiles not marked beside a fault of the other tile in flight, %0d for a padding read; %0d cycles",
+    note($sformatf("run %s, seed %0d: packets marked for their own faults %0d, lost-tile beats %0d, tiles left unmarked beside a fault of the other tile in flight %0d and beside a padding read %0d, cycles %0d",
                    test_name, seed, marked_count, lost_count, other_unmarked, pad_reads, cycle));
     if (exact) begin
       if (tokens_judged == 0)
