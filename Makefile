@@ -16,6 +16,7 @@ include tools/tools.mk
 -include flow/revisions.mk
 -include flow/eco_f1.mk
 -include flow/records.mk
+-include g0/bench.mk
 
 # -----------------------------------------------------------------------------
 # Sources, libraries and folders
