@@ -131,6 +131,12 @@ dict for {row members} $sram_rows {
       set x [expr {$x + $channel}]
     }
   }
+  # A row that a revision aligns east ends at the core's east edge, moved by
+  # whole sites so that its macros keep the site grid.
+  if {[info exists sram_rows_east] && $row in $sram_rows_east} {
+    set shift [snap_down [expr {$core_x1 - [lindex $slot_x end] - $sram_width}] 0 $site_width]
+    set slot_x [lmap x $slot_x {expr {$x + $shift}}]
+  }
   dict set row_slot_x $row $slot_x
   dict set row_ends $row [expr {[lindex $slot_x end] + $sram_width}]
 }
@@ -171,7 +177,7 @@ dict for {row end} $row_ends {
     error [format "floorplan: the %s row ends at %.2f um, beyond the core at %.2f um" $row $end $core_x1]
   }
   puts [format "floorplan: %s SRAM row %.2f um long, channels %.2f um, centre band %.2f um" \
-    $row [expr {$end - $core_x0}] [dict get $row_channel $row] [expr {$band_y1 - $band_y0}]]
+    $row [expr {$end - [lindex [dict get $row_slot_x $row] 0]}] [dict get $row_channel $row] [expr {$band_y1 - $band_y0}]]
 }
 
 # Each entry of a row names a bank, a set and, where a bank position holds
@@ -481,6 +487,32 @@ foreach inst [$block getInsts] {
 }
 if {$hook_ties != $held_tie_count} {
   error "floorplan: $hook_ties hook ties found, $held_tie_count expected"
+}
+
+# -----------------------------------------------------------------------------
+# Placement guides
+# -----------------------------------------------------------------------------
+
+# A revision may keep global placement out of the channels that it names,
+# counted from the west end of each row. The cells that the flow adds later
+# (SRAM gates, hold and repair buffers, spares) still go into them.
+if {[info exists blocked_channels]} {
+  dict for {row numbers} $blocked_channels {
+    set members [dict get $sram_rows $row]
+    foreach number $numbers {
+      set slot [expr {2 * ($number - 1)}]
+      if {$number < 1 || $slot + 1 >= [llength $members]} {
+        error "floorplan: the $row row has no channel $number"
+      }
+      set west [[dict get $bank_sram [lindex $members $slot]] getBBox]
+      set east [[dict get $bank_sram [lindex $members [expr {$slot + 1}]]] getBBox]
+      set box [list [$west xMax] [expr {min([$west yMin], [$east yMin])}] [$east xMin] [expr {max([$west yMax], [$east yMax])}]]
+      set blockage [odb::dbBlockage_create $block {*}$box]
+      $blockage setSoft
+      puts [format "floorplan: %s channel %d (bank %d, set %d) closed to global placement, (%.2f %.2f) (%.2f %.2f)" \
+        $row $number {*}[lrange [lindex $members $slot] 0 1] {*}[lmap value $box {microns $value}]]
+    }
+  }
 }
 
 # -----------------------------------------------------------------------------

@@ -32,6 +32,36 @@ if {$place_timing} {
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
 
 # -----------------------------------------------------------------------------
+# Placement guides
+# -----------------------------------------------------------------------------
+
+# The floorplan's soft blockages guide global placement alone, and go once
+# the cells are spread, so that the spare groups and the checks see only the
+# keep-out's blockage.
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  puts [format "place: soft blockage (%.2f %.2f) (%.2f %.2f) holds %.1f um2 of cells" \
+    [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] $area]
+  odb::dbBlockage_destroy $blockage
+}
+
+# -----------------------------------------------------------------------------
 # Free area
 # -----------------------------------------------------------------------------
 
