@@ -878,8 +878,8 @@ module g0_mark_fault_tb;
 
   // A tile whose own reads had a fault may carry wrong records, so only its
   // beats' format and framing are checked. Every other tile must give
-  // exactly its records, a tile whose only fault is a padding read too. The search's progress is the largest rank whose
-  // voxel has found itself.
+  // exactly its records, a tile whose only fault is a padding read too. The
+  // search's progress is the largest rank whose voxel has found itself.
   bit          sink_hold      = 1'b0;
   bit          pressure_hold  = 1'b0;
   int          ready_percent  = 100;

@@ -36,13 +36,13 @@ model = ["f0/sram_fault_pkg.sv", "f0/fakeram7_256x34.sv"]
 # Fault bench
 # ------------------------------------------------------------------------------
 
-# F0's parity fault bench, which runs on G0's sources until G0 has a fault
-# bench of its own.
+# G0's own fault bench of the tile error mark and the parity flag
 [[extra_bench]]
-top       = "parity_fault_tb"
-files     = ["f0/parity_fault_tb.sv"]
+top       = "g0_mark_fault_tb"
+files     = ["g0/mark_fault_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=search", "+test=sort", "+test=search +seed=2", "+test=sort +seed=2"]
+plusargs  = ["+test=search", "+test=sort", "+test=clean", "+test=null_beat", "+test=pad_read",
+             "+test=search +seed=2", "+test=sort +seed=2"]
 
 # ------------------------------------------------------------------------------
 # Scan
