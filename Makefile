@@ -17,6 +17,7 @@ include tools/tools.mk
 -include flow/eco_f1.mk
 -include flow/records.mk
 -include g0/review.mk
+-include g0/bench.mk
 
 # -----------------------------------------------------------------------------
 # Sources, libraries and folders
