@@ -61,7 +61,7 @@ reason = "scan flops and chains are added by the layout flow; the RTL ties scan_
 [[allow]]
 what   = "constant_output"
 names  = ["m_map_tdata[27]", "m_map_tdata[28]", "m_map_tdata[29]", "m_map_tdata[30]",
-          "m_map_tdata[31]", "m_map_tdata[32]", "m_map_tdata[33]", "m_map_tdata[34]",
+          "m_map_tdata[32]", "m_map_tdata[33]", "m_map_tdata[34]",
           "m_map_tdata[35]", "m_map_tdata[36]", "m_map_tdata[37]", "m_map_tdata[38]",
           "m_map_tdata[39]", "m_map_tdata[40]", "m_map_tdata[41]", "m_map_tdata[42]",
           "m_map_tdata[43]", "m_map_tdata[44]", "m_map_tdata[45]", "m_map_tdata[46]",
@@ -71,7 +71,7 @@ names  = ["m_map_tdata[27]", "m_map_tdata[28]", "m_map_tdata[29]", "m_map_tdata[
           "m_map_tdata[59]", "m_map_tdata[60]", "m_map_tdata[61]", "m_map_tdata[62]",
           "m_map_tdata[63]", "m_map_tkeep[4]", "m_map_tkeep[5]", "m_map_tkeep[6]",
           "m_map_tkeep[7]"]
-reason = "a map beat carries one record in its low slot; the record's reserved bits and the high slot are 0 by the interface's record format"
+reason = "a map beat carries one record in its low slot; the record's reserved bits 30:27 and the high slot are 0 by the interface's record format, and bit 31 is the tile error mark"
 
 [[allow]]
 what   = "unread_input"
