@@ -111,3 +111,19 @@ kmb_f1,setup_slack_ns,0.020798
 kmb_f1,synth_cells,35999
 kmb_f1,timed_endpoints,31694
 kmb_f1,wire_length_um,353137
+kmb_g0,bench_cycles,44002
+kmb_g0,bench_cycles_per_probe,1.018
+kmb_g0,bench_tile_cycles,7062
+kmb_g0,cell_area_um2,6099.15
+kmb_g0,core_area_um2,22077.6
+kmb_g0,die_area_um2,22737.8
+kmb_g0,excepted_endpoints,8484
+kmb_g0,exceptions,12
+kmb_g0,hold_slack_ns,0.007366
+kmb_g0,max_delays_ns,6.8328
+kmb_g0,period_ns,0.833
+kmb_g0,power_mw,71.6722
+kmb_g0,setup_slack_ns,0.047984
+kmb_g0,synth_cells,35971
+kmb_g0,timed_endpoints,31796
+kmb_g0,wire_length_um,335718
