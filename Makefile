@@ -229,7 +229,8 @@ proofs-f1: $(PROOFS_F1)
 # F0's proofs and the SRAM clock wiring check on revision G0's sources, each
 # with its failing input
 PROOFS_G0 := proof-bank-arb-g0 proof-sram-gate-g0 proof-sram-gate-g0-fails proof-sram-gate-g0-mutant-fails \
-             proof-parity-flag-g0 proof-parity-flag-g0-fails sram-clock-wiring-g0 sram-clock-wiring-g0-fails
+             proof-parity-flag-g0 proof-parity-flag-g0-fails sram-clock-wiring-g0 sram-clock-wiring-g0-fails \
+             proof-sram-gate-g0-mutant98-fails proof-bank-arb-g0-mutant27-fails
 .PHONY: proofs-g0 $(PROOFS_G0)
 proofs-g0: $(PROOFS_G0)
 
@@ -468,28 +469,49 @@ proof-sram-gate-f0-mutant-fails proof-sram-gate-f1-mutant-fails proof-sram-gate-
 # F1's surviving mutants
 # -----------------------------------------------------------------------------
 
-# Sign-off's control mutant 98 of F1 holds one term of bank 0's low-half
+# Sign-off's control mutant 98 of F1 and G0 holds one term of bank 0's low-half
 # search request at 1, so that the searched set's low SRAM in bank 0 is
 # clocked in every cycle. Its ce is unchanged, so only power changes. The
 # copy sets every term of that OR in bank 0, which gives the same request.
 # Rule (b) must fail on it.
-SRAM_GATE_F1_M98 := $(PROOF_DIR)/sram_gate_f1_mutant98
+SRAM_GATE_M98 = $(PROOF_DIR)/sram_gate_$*_mutant98
 
-proof-sram-gate-f1-mutant98-fails: f1-sources
-	@rm -rf $(SRAM_GATE_F1_M98) && mkdir -p $(SRAM_GATE_F1_M98)/tb
-	@cp -r $(F1_SRC)/rtl $(SRAM_GATE_F1_M98)/
-	@cp $(SRAM_GATE_F0_FILES) $(SRAM_GATE_F1_M98)/tb/
+proof-sram-gate-f1-mutant98-fails proof-sram-gate-g0-mutant98-fails: proof-sram-gate-%-mutant98-fails: %-sources
+	@rm -rf $(SRAM_GATE_M98) && mkdir -p $(SRAM_GATE_M98)/tb
+	@cp -r $($*_SRC)/rtl $(SRAM_GATE_M98)/
+	@cp $(SRAM_GATE_F0_FILES) $(SRAM_GATE_M98)/tb/
 	@sed -i 's/search_request\[0\] = search_request\[0\] | (eligible\[c\] & !req_high\[c\]);/search_request[0] = search_request[0] | ((BANK == 0) || (eligible[c] \& !req_high[c]));/' \
-	  $(SRAM_GATE_F1_M98)/rtl/bank_slice.sv
-	@test "$$(diff $(F1_SRC)/rtl/bank_slice.sv $(SRAM_GATE_F1_M98)/rtl/bank_slice.sv | grep -c '^[<>] ')" = 2 && \
-	  test "$$(diff $(F1_SRC)/rtl/bank_slice.sv $(SRAM_GATE_F1_M98)/rtl/bank_slice.sv | grep -c '^> .*search_request\[0\] | ((BANK == 0) ||')" = 1 || \
+	  $(SRAM_GATE_M98)/rtl/bank_slice.sv
+	@test "$$(diff $($*_SRC)/rtl/bank_slice.sv $(SRAM_GATE_M98)/rtl/bank_slice.sv | grep -c '^[<>] ')" = 2 && \
+	  test "$$(diff $($*_SRC)/rtl/bank_slice.sv $(SRAM_GATE_M98)/rtl/bank_slice.sv | grep -c '^> .*search_request\[0\] | ((BANK == 0) ||')" = 1 || \
 	  { echo "the low-half search request was not found"; exit 1; }
-	@line=$$(grep -n -F 'assert (!set_active[s][h]);' $(SRAM_GATE_F1_M98)/tb/sram_gate_proof.sv | cut -d: -f1); \
+	@line=$$(grep -n -F 'assert (!set_active[s][h]);' $(SRAM_GATE_M98)/tb/sram_gate_proof.sv | cut -d: -f1); \
 	test -n "$$line" || { echo "rule (b) not found"; exit 1; }; \
-	cd $(SRAM_GATE_F1_M98)/tb && if sby -f sram_gate_proof.sby -d ../run prove > ../sby.log 2>&1; then \
+	cd $(SRAM_GATE_M98)/tb && if sby -f sram_gate_proof.sby -d ../run prove > ../sby.log 2>&1; then \
 	  echo "the proof passed on mutant 98, where it must fail"; exit 1; \
 	else grep -m1 "Assert failed.*sram_gate_proof.sv:$$line\." ../sby.log || { echo "rule (b) did not fail"; exit 1; }; \
 	  echo "rule (b) failed on mutant 98, as it must"; fi
+
+# Sign-off's control mutant 27 of G0 holds bit 0 of bank 2's round-robin mask
+# at 0 in the subtraction that picks the first context after the last grant,
+# as mutant 6 of A0 did (proof-bank-arb-fails), and survives the benches. The
+# arbiter proof must fail on a copy of G0's slice with that change.
+BANK_ARB_M27 := $(PROOF_DIR)/bank_arb_g0_mutant27
+
+proof-bank-arb-g0-mutant27-fails: g0-sources
+	@rm -rf $(BANK_ARB_M27) && mkdir -p $(BANK_ARB_M27)/rtl $(BANK_ARB_M27)/tb
+	@cp $(g0_SRC)/rtl/kmb_pkg.sv $(g0_SRC)/rtl/sram_pair.sv $(BANK_ARB_M27)/rtl/
+	@cp tb/bank_arb_proof.sv f0/fakeram7_256x34_empty.sv $(BANK_ARB_M27)/tb/
+	@sed -e 's/ sram_256x64\.sv / sram_pair.sv fakeram7_256x34_empty.sv /' \
+	  -e 's|^\.\./rtl/sram_256x64\.sv$$|../rtl/sram_pair.sv\nfakeram7_256x34_empty.sv|' \
+	  tb/bank_arb_proof.sby > $(BANK_ARB_M27)/tb/bank_arb_proof.sby
+	@sed "s/~(eligible_after - 1.b1)/~(((BANK == 2) ? {eligible_after[NUM_CONTEXTS-1:1], 1'b0} : eligible_after) - 1'b1)/" \
+	  $(g0_SRC)/rtl/bank_slice.sv > $(BANK_ARB_M27)/rtl/bank_slice.sv
+	@test "$$(diff $(g0_SRC)/rtl/bank_slice.sv $(BANK_ARB_M27)/rtl/bank_slice.sv | grep -c '^> .*BANK == 2')" = 1 || \
+	  { echo "the mask subtraction was not found"; exit 1; }
+	@cd $(BANK_ARB_M27)/tb && if sby -f bank_arb_proof.sby -d ../run prove > ../sby.log 2>&1; then \
+	  echo "the proof passed on mutant 27, where it must fail"; exit 1; \
+	else grep -m1 'Assert failed' ../sby.log || { echo "no assertion failed"; exit 1; }; echo "the proof failed on mutant 27, as it must"; fi
 
 # The sort's set roles and load handshake, on a copy of F1's sources. Rule (a)
 # keeps every read and write of the sort on sets 0 to 2. Sign-off's mutant 19

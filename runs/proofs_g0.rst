@@ -79,3 +79,33 @@ The assertion lines are those of F0's and F1's runs, because the proof files
 and the copies' changes are the same. The proofs say nothing of G0's new
 registers, whose behaviour the fault bench and the review bench check
 (section 19.8).
+
+3 Surviving Mutants
+===================
+
+G0's sign-off with ``--record`` (``runs/layout_g0.rst``, section 10) left
+three mutants alive with the fault bench: 27,
+bit 0 of bank 2's round-robin mask held at 0 in the subtraction that picks
+the first context after the last grant, as mutant 6 of A0; 96, bank 1's
+word-on-the-bus term of the eligibility held at 1; and 98, one term of bank
+0's low-half search request held at 1. None of them touches the mark. Each
+costs only reads, grant order or SRAM clock cycles, which no port shows
+within a bench's run, so a proof holds each. Two targets were added to
+``make proofs-g0`` for them, beside ``proof-sram-gate-g0-mutant-fails``
+for mutant 96, and each ran once after the others, with the verdicts given
+in the following table.
+
+.. table:: Proofs of G0's surviving mutants
+
+   ==================================  =======  ====================================================  ======
+   Target                              Verdict  Key line                                              Time
+                                                                                                      (s)
+   ==================================  =======  ====================================================  ======
+   proof-sram-gate-g0-mutant-fails     Fails    Rule (b) at line 155, mutant 96                       4.4
+   proof-sram-gate-g0-mutant98-fails   Fails    ``rule (b) failed on mutant 98, as it must``          4
+   proof-bank-arb-g0-mutant27-fails    Fails    ``the proof failed on mutant 27, as it must``         5
+   ==================================  =======  ====================================================  ======
+
+Sign-off's mutant figure counts no proof, so the three stay survivors of
+its run.
+
