@@ -410,11 +410,59 @@ where the contexts stand, the hottest.
 9 Not Checked
 =============
 
-G0 had no whole sign-off run. Its sign-off runs were the slack and
-electrical checks on runs 9 to 11, power, drop and the frozen check on run
-11, and the early run on run 11's placement. The bench, sign-off's equiv and
-rtl checks, DRC, LVS and the other checks did not run on G0's layout. The fault bench of the sign-off configuration is
-F0's. The SRAM's view is typical only, so the power, the drop and every path
+The SRAM's view is typical only, so the power, the drop and every path
 through an SRAM are estimates. The skew between the top levels' two clock
 gates is not bounded (section 5), and the edges over capacity remain
-(section 6).
+(section 6). The DRC deck ran on a sample of the die's windows, and LVS
+takes the SRAMs as black boxes (section 10).
+
+10 Sign-off
+===========
+
+Run 11 was signed off with its figures recorded, with G0's own fault bench
+as the extra bench (``signoff run -j 8 signoff/kmb_g0.toml --record --out
+build/signoff/kmb_g0``, at commit 070d666, DEF 78c438d273e4, rebuilt by
+``make g0-final`` in the main build folder with the same SHA-256). It took
+1,870 s and reported::
+
+   PASS  frozen       3 of 3 items passed, 132 s
+   PASS  slack        42 of 42 items passed, 148 s
+   PASS  equiv        6 of 6 items passed, 259 s
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed, 1172 s
+   PASS  drc          3 of 3 items passed, 1305 s
+   PASS  ir           2 of 2 items passed, 1312 s
+   PASS  mutants      2 of 2 items passed, 1862 s
+   figures: ... power_mw=71.672 period_ns=0.833 setup_slack_ns=0.047984 hold_slack_ns=0.007366 ...
+   SIGNOFF PASS kmb_g0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures are given in the following table beside F0's signed-off run 4.
+
+.. table:: Sign-off of G0 against F0
+
+   ==================================  ======================  ======================
+   Figure                              G0, run 11              F0, run 4
+   ==================================  ======================  ======================
+   Setup slack, func, SS (833 ps)      +48.0 ps                +30.4 ps
+   Hold slack, FF, both modes          +7.4 ps                 +12.5 ps
+   Setup slack, shift, SS              +569.8 ps               +543.0 ps
+   Power, workload at SS               71.67 mW (goal 74.1)    71.02 mW
+   Static drop                         0.67% (4.21 mV)         0.67% (4.19 mV)
+   Clock skew, port skew on ``clk``    19.0 ps, 5.5 ps         18.7 ps, 5.7 ps
+   Coverage, lines and branches        100.0%, 99.7% with the  100.0%, 99.7% with the
+                                       fault bench; 99.8%,     fault bench
+                                       99.4% alone
+   Mutants, all and control            96.7%, 85.0% with the   96.7%, 85.0%
+                                       fault bench; 93.3%,
+                                       85.0% alone
+   Tile time, cycles a probe           7,062, 1.018            7,062, 1.018
+   Synthesized, placed cells           35,971, 41,165          --, 42,206
+   ==================================  ======================  ======================
+
+The mutants that survive the benches are 27 (bank 2's round-robin mask bit
+0), 96 and 98, each held by a proof (``runs/proofs_g0.rst``, section 3).
+The DRC deck ran on 50 of the die's 247 windows, LVS traced metal to the
+pins with the SRAMs as black boxes, and the crossing check did not search
+``shift``, as its notes say. ``make g0-checks``, ``make g0-views`` and
+``make g0-views-check-fails`` passed on the same layout, with each failing
+input failing as it must.
