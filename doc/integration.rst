@@ -32,7 +32,7 @@ structure behind them in the specification.
 2 Releases
 ==========
 
-Seven revisions are delivered. A0 is the released design. B1 is its
+Eight revisions are delivered. A0 is the released design. B1 is its
 metal-only respin, made with spare cells on A0's routed database, so both
 have the same outline, pins, placement, clock tree and layers below M1.
 C0 is a new tapeout of B1's function for the 1.2 GHz speed grade, with
@@ -50,26 +50,28 @@ in ``STATUS`` bit 2 (section 3), and a parent built for D0 or E0 takes it
 without a change of floorplan or grid (sections 7 and 8). F1 is F0's
 metal-only respin, made with spare cells on F0's routed database as B1 was
 on A0's, and adds a tile error mark to the last beat of each packet (section
-2.2). The differences are given in the following table.
+2.2). G0 is a new tapeout of F0's function in F0's die and pins, with the
+mark made exact and a lost-tile beat for a marked tile without a record
+(section 2.3). The differences are given in the following table.
 
 .. table:: Differences between the releases
 
-   ===============================  ==========================  ==========================  ====================  ======================  ======================  ========================  ==========================
-   Item                             Release A0                  Release B1                  Revision C0           Revision D0             Revision E0             Revision F0               Release F1
-   ===============================  ==========================  ==========================  ====================  ======================  ======================  ========================  ==========================
-   ``clk``                          937 ps                      937 ps                      833 ps                833 ps                  833 ps                  833 ps                    833 ps
-   Hit test                         Key equal                   Key equal and entry valid   As B1                 As B1                   As B1                   As B1                     As B1
-   Probe of an empty far corner,    Record with ``in_row`` 0    No record                   As B1                 As B1                   As B1                   As B1                     As B1
+   ===============================  ==========================  ==========================  ====================  ======================  ======================  ========================  ==========================  ======================
+   Item                             Release A0                  Release B1                  Revision C0           Revision D0             Revision E0             Revision F0               Release F1                  Revision G0
+   ===============================  ==========================  ==========================  ====================  ======================  ======================  ========================  ==========================  ======================
+   ``clk``                          937 ps                      937 ps                      833 ps                833 ps                  833 ps                  833 ps                    833 ps                      833 ps
+   Hit test                         Key equal                   Key equal and entry valid   As B1                 As B1                   As B1                   As B1                     As B1                       As B1
+   Probe of an empty far corner,    Record with ``in_row`` 0    No record                   As B1                 As B1                   As B1                   As B1                     As B1                       As B1
    tile of fewer than 2,048 voxels  (erratum)
-   ``STATUS`` bit 1                 Always 0 (erratum)          Sticky overflow flag        As B1                 As B1                   As B1                   As B1                     As B1
-   ``STATUS`` bit 2                 Always 0                    Always 0                    Always 0              Always 0                Always 0                Sticky parity flag        As F0
-   Bit 31 of a ``tlast`` beat       0                           0                           0                     0                       0                       0                         Tile error mark
-   Revision field of ``ID``         ``8'hA0``                   ``8'hB1``                   ``8'hC0``             ``8'hD0``               ``8'hE0``               ``8'hF0``                 ``8'hF1``
-   Die                              200.88 x 133.92 um          As A0                       As A0                 184.68 x 123.12 um      As D0, D0's pins        As D0, D0's pins          As F0, F0's pins
-   Layout                           Released database           A0's, spare cells rewired   Own, all layers       Own, all layers         Own, all layers         Own, all layers           F0's, spare cells rewired
-   SRAMs                            12 ``fakeram_256x64``       As A0                       As A0                 As A0                   As A0                   24 ``fakeram7_256x34``    As F0
-   SRAM clocks                      Ungated                     Ungated                     Ungated               Ungated                 Gated where idle        Gated by half             As F0
-   ===============================  ==========================  ==========================  ====================  ======================  ======================  ========================  ==========================
+   ``STATUS`` bit 1                 Always 0 (erratum)          Sticky overflow flag        As B1                 As B1                   As B1                   As B1                     As B1                       As B1
+   ``STATUS`` bit 2                 Always 0                    Always 0                    Always 0              Always 0                Always 0                Sticky parity flag        As F0                       As F0
+   Bit 31 of a ``tlast`` beat       0                           0                           0                     0                       0                       0                         Tile error mark             Exact tile error mark
+   Revision field of ``ID``         ``8'hA0``                   ``8'hB1``                   ``8'hC0``             ``8'hD0``               ``8'hE0``               ``8'hF0``                 ``8'hF1``                   ``8'h10``
+   Die                              200.88 x 133.92 um          As A0                       As A0                 184.68 x 123.12 um      As D0, D0's pins        As D0, D0's pins          As F0, F0's pins            As F0, F0's pins
+   Layout                           Released database           A0's, spare cells rewired   Own, all layers       Own, all layers         Own, all layers         Own, all layers           F0's, spare cells rewired   Own, all layers
+   SRAMs                            12 ``fakeram_256x64``       As A0                       As A0                 As A0                   As A0                   24 ``fakeram7_256x34``    As F0                       As F0
+   SRAM clocks                      Ungated                     Ungated                     Ungated               Ungated                 Gated where idle        Gated by half             As F0                       As F0
+   ===============================  ==========================  ==========================  ====================  ======================  ======================  ========================  ==========================  ======================
 
 The hit test and the far corner are specified in the interface, section 4.4,
 the overflow flag in section 6.3, the parity flag in section 6.4 and the
@@ -195,6 +197,50 @@ the map output's budget at SS, so a parent must time that pin with F1's
 models. F1 draws 70.76 mW on the workload test at SS, as F0 did in release
 1.4, against at most 74.1 mW (``runs/eco_f1.rst``).
 
+2.3 Revision G0
+---------------
+
+G0 marks a packet if and only if its own tile met a detected parity error
+in a read that its records depend on, and it never marks a packet for the
+other tile in flight or for the probe generator's read of a padding entry
+(interface, section 6.6). The parity report of each bank slice tells the
+searched set from the sort sets, so the two windows of F1 no longer
+overlap (specification, section 19). The beats that end a packet are given
+in the following table.
+
+.. table:: Last beat of a packet, G0
+
+   ===============================  ==================  ======  =====================
+   Tile                             ``m_map_tkeep``     Bit 31  Other bits
+   ===============================  ==================  ======  =====================
+   Records, no error                ``8'h0F``           0       The last record
+   Records, error                   ``8'h0F``           1       The last record
+   No record, no error (empty)      ``8'h00``           0       0 (the null beat)
+   No record, error (lost tile)     ``8'h08``           1       0
+   ===============================  ==================  ======  =====================
+
+The gather engine may take an unmarked packet as exact and drop a marked
+packet as a whole, since it takes a packet as a set and every record of a
+marked tile may rest on the failing read. A lost-tile beat tells it that
+the tile had voxels whose records were all lost, so it must treat the tile
+as failed and not as empty, for example by asking for the tile again. The
+beat holds no record, since its record slot is not complete, and an engine
+that counts a record only for ``m_map_tkeep[3:0]`` equal to ``4'hF`` needs
+no change for it. ``RECORDS`` does not count the lost-tile beat and
+``TILES`` does. Software no longer needs the flag to learn of a lost tile,
+but the flag is still set by every detected error, the padding entry's
+included, and counts errors for the whole block.
+
+G0 keeps F0's die, pins and pin order (held by sign-off's frozen check
+against F0's final DEF), so a parent built for F0 or F1 takes it without a
+change of floorplan or grid. Its placement, clock tree and timing models are
+its own, so a parent must be timed again with G0's models.
+G0 draws 71.67 mW on the workload test at SS against at most 74.1 mW, with
+setup +48.0 ps at 833 ps, hold +7.4 ps at FF, a static drop of 0.67%
+(4.21 mV) in its own grid, and port register skew of 5.5 ps on ``clk``
+(``runs/layout_g0.rst``, section 10). A grid built for D0 serves it
+(section 8).
+
 3 Registers
 ===========
 
@@ -210,17 +256,18 @@ interface, section 5.
    ``00``   ``ID``        RO      ring    31:16 ``16'h4B4D``, 7:0 revision (section 2)
    ``01``   ``SCRATCH``   RW      ring    Ring test word, reset 0
    ``02``   ``COMMAND``   WO      core    Bit 0 clears ``TILES``, ``RECORDS`` and, in B1, the
-                                          overflow flag, and in F0 and F1 also the parity flag
+                                          overflow flag, and in F0 to G0 also the parity flag
    ``03``   ``STATUS``    RO      core    Bit 0 busy, bit 1 overflow (B1; 0 in A0), bit 2
-                                          parity (F0 and F1; 0 in the others)
-   ``04``   ``TILES``     RO      core    Tiles whose last record has left
+                                          parity (F0 to G0; 0 in the others)
+   ``04``   ``TILES``     RO      core    Tiles whose ``tlast`` beat has left
    ``05``   ``RECORDS``   RO      core    Records that have left
    =======  ============  ======  ======  ======================================================
 
 Every ``STATUS`` bit is read through the same snapshot as ``TILES`` and
 ``RECORDS``, so one read shows values of one capture. In B1 an overflow event
 and a clear in the same ``clk`` cycle leave the flag set, and in F0 a parity
-error and a clear in the same cycle leave the parity flag set, as in F1. The
+error and a clear in the same cycle leave the parity flag set, as in F1
+and G0. The
 parity flag's rules are those of the interface, section 6.4.
 
 4 Clocks
@@ -234,7 +281,7 @@ The block has two clocks, listed in the following table with their sources.
    Clock         Period      Source
    ============  ==========  ======================================================
    ``clk``       937 ps      The LPDDR5X-8533 command clock (1.067 GHz) that the
-                             fabric shares; 833 ps in C0 to F1, the
+                             fabric shares; 833 ps in C0 to G0, the
                              LPDDR5X-9600 command clock (1.2 GHz)
    ``ring_clk``  10 ns       The register ring, 100 MHz, asynchronous to ``clk``
    Shift         10 ns       Both clocks at 100 MHz in the ``shift`` mode
@@ -246,10 +293,10 @@ the block, behind two-flop synchronizers.
 
 The clock tree of A0 after routing is described by the figures in the
 last table of this section. B1 keeps A0's clock tree, and F1 keeps F0's.
-C0 to F0 have their own, built the same way. The release 1.4 sign-off of C0
-to F0 and F1's own sign-off gave the figures of the following table at SS,
-one measure a column (``runs/release_1_4.rst``, section 3, and
-``runs/eco_f1.rst``).
+C0 to F0 and G0 have their own, built the same way. The release 1.4
+sign-off of C0 to F0 and the own sign-offs of F1 and G0 gave the figures of
+the following table at SS, one measure a column (``runs/release_1_4.rst``,
+section 3, ``runs/eco_f1.rst`` and ``runs/layout_g0.rst``, section 10).
 
 .. table:: Clock figures of the revisions
 
@@ -261,6 +308,7 @@ one measure a column (``runs/release_1_4.rst``, section 3, and
    E0        32.7 ps                232.2 ps         17.9 ps             3.6 ps
    F0        18.7 ps                246.7 ps         5.7 ps              1.0 ps
    F1        18.7 ps                246.7 ps         5.7 ps              1.0 ps
+   G0        19.0 ps                295.1 ps         5.5 ps              0.8 ps
    ========  =====================  ===============  ==================  =======================
 
 In E0 each SRAM is clocked through a clock gate of its own, which stands
@@ -290,7 +338,7 @@ the registers' mean (``runs/layout_e0.rst``).
 The mean arrivals are those of the hand-off constraints check, midway between
 early and late at each register, SRAMs and clock gates left out.
 
-In F0 and F1 each of the 24 SRAMs is clocked through a clock gate of its
+In F0, F1 and G0 each of the 24 SRAMs is clocked through a clock gate of its
 own, which stands beside the SRAM's clock pin and is fed by a ``BUFx8`` of
 its own, placed beside the tree buffer three levels above the nearest
 register leaf. A tree net therefore carries one added buffer input, where E0
@@ -326,13 +374,13 @@ alone leaves the other running (interface, section 6).
 must share it, so that the voxel stream and the map stream both restart at a
 tile boundary after it. A core reset that reached the block alone would leave
 half a tile on either stream. In B1 it also clears the overflow flag, in F0
-and F1 the parity flag, and in F1 the state of the tile error mark.
+to G0 the parity flag, and in F1 and G0 the state of the tile error mark.
 
 After ``ring_rst_n`` rises, the ring master must send nothing for three
 ``ring_clk`` cycles, because the ring has no ready signal and the node is
 still held in reset during the first two. A request in the fourth cycle is
 answered. A ring reset leaves the core, the B1 overflow flag, the parity
-flag of F0 and F1 and F1's mark as they are.
+flag of F0 to G0 and the mark of F1 and G0 as they are.
 A clear that was answered ``OK`` and then met a reset of either domain before
 it reached the core is not performed. Reads of core registers are answered
 ``RESET`` until ring edge 6 after a ring reset and edge 8 after a core reset,
@@ -361,9 +409,9 @@ arrival at the block's registers.
    =======================  ======  =====  ======================================
 
 The delays of the voxel, map and ring interfaces are absolute figures, the
-same in C0 to F1, because the partner blocks' wires do not shorten with the
+same in C0 to G0, because the partner blocks' wires do not shorten with the
 clock. The clock, reset and test ports take 40% of the period, 333 ps in C0
-to F1.
+to G0.
 
 The block is timed with every input driven by ``BUFx2_ASAP7_75t_R`` and every
 output loading 5 fF. A different driver or load must be checked against the
@@ -391,7 +439,9 @@ keep-out (specification, section 9.6). D0's sign-off holds the order against
 A0's routed DEF. E0 and F0 copy D0's pins, and F0's sign-off holds its
 outline, pins and pin order against D0's final DEF (``runs/layout_f0.rst``,
 section 4). F1 keeps F0's pins, and its sign-off holds them and every cell
-against F0's final DEF (``runs/eco_f1.rst``). F0's south SRAM row ends at
+against F0's final DEF (``runs/eco_f1.rst``). G0 copies D0's pins, and its
+sign-off holds its outline, pins and pin order against F0's final DEF
+(``runs/layout_g0.rst``, section 10). F0's and G0's south SRAM rows end at
 146.52 um, so the clock, reset and test pins keep their place beside the
 keep-out (specification, section 17.6.2).
 
@@ -451,8 +501,10 @@ section 17), and drops 0.67% (4.19 mV), so its share is 4.90 mV (0.78%),
 which leaves 10.85 mV (1.72%) to the accelerator's grid
 (``runs/layout_f0.rst``, sections 4 and 5). F1 draws 70.76 mW and drops
 0.66% (4.19 mV) in F0's grid, so F0's share of 4.90 mV holds for it
-(``runs/eco_f1.rst``). E0, F0 and F1 stay within D0's share, so a grid
-built for D0 serves all three without a change. The block's
+(``runs/eco_f1.rst``). G0 draws 71.67 mW and drops 0.67% (4.21 mV) in its
+own grid, laid out as F0's, 0.02 mV above F0 (``runs/layout_g0.rst``).
+E0, F0, F1 and G0 stay within D0's share, so a grid built for D0 serves all
+four without a change. The block's
 figure was measured with every M7 strap at the supply, so the accelerator's
 1.5% must hold at every strap, the vias from its grid into M7 included. All
 figures of power and drop are estimates, because the SRAM has only a typical
