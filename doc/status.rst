@@ -84,7 +84,8 @@ views passed on it (``runs/eco_f1.rst``).
 Release A0 is the database that masks go out from, and release B1 is its
 metal-only respin with two fixes made from spare cells. C0 to F0 are new
 tapeouts on all layers, timed at 833 ps (1.2 GHz), and release F1 is F0's
-metal-only respin with a tile error mark made from spare cells. The
+metal-only respin with a tile error mark made from spare cells. G0 is the
+next stepping of F0 on all layers, with the mark made exact. The
 sources, layout and power of each revision are given in the following
 table.
 
@@ -141,6 +142,17 @@ table.
      - F0's routed database, edited by the ECO stage ``flow/eco_f1.tcl``. It
        uses 17 spare cells, changes no cell, place or layer below M1, and
        draws 70.76 mW (``runs/eco_f1.rst``).
+   * - G0
+     - F0's sources with ``g0/rtl.patch``, which reports each bank slice's
+       parity checks by the role of the set read, makes the tile error mark
+       exact, sends a marked tile without a record as the lost-tile beat and
+       sets the revision ties to ``8'h10``, and ``g0/tb.patch``, which sets
+       the revision that the bench expects (specification, section 19).
+     - F0's die and pins, with every SRAM channel closed to global
+       placement, both rows at 6.35 um channels and the north row at the
+       core's east edge (specification, section 19.9,
+       ``flow/settings_g0.tcl``). It draws 71.67 mW with setup +48.0 ps
+       (``runs/layout_g0.rst``, run 11).
 
 The timing repair of the flow met every path class of C0 and D0 at 833 ps,
 so neither has a change of the microarchitecture (``runs/layout_c0.rst``,
@@ -161,17 +173,19 @@ The folders of the repository are given in the following table.
    ``tb/``, ``tests/cases/``     Self-checking testbench, its directed inputs and three proofs
    ``eco/``                      The RTL and testbench changes of releases B1 and F1 as patches, their
                                  design descriptions, and F1's fault bench and review bench of the mark
-   ``c0/`` to ``f0/``            The RTL and testbench changes of revisions C0 (over B1), D0 (over C0),
-                                 E0 (over D0) and F0 (over E0) as patches, their design descriptions,
-                                 E0's and F0's proofs of their SRAM clock enables, F0's parity flag
-                                 proof, empty SRAM models of E0 and F0 for the proofs and the wiring
-                                 check, and F0's fault bench with its SRAM model
-   ``constraints/``              Constraints by mode (``func.sdc``, ``shift.sdc``, and those of C0 to F0)
+   ``c0/`` to ``g0/``            The RTL and testbench changes of revisions C0 (over B1), D0 (over C0),
+                                 E0 (over D0), F0 (over E0) and G0 (over F0) as patches, their design
+                                 descriptions, E0's and F0's proofs of their SRAM clock enables, F0's
+                                 parity flag proof, empty SRAM models of E0 and F0 for the proofs and
+                                 the wiring check, F0's fault bench with its SRAM model, and G0's fault
+                                 bench and review bench with their make rules
+   ``constraints/``              Constraints by mode (``func.sdc``, ``shift.sdc``, and those of C0 to G0)
    ``flow/``                     Floorplan, power grid, placement, clock tree, routing, ECO and hand-off
                                  scripts
    ``checks/``                   The project's own checks of the layout, scan, reset, base layers, views
                                  and SRAM clock gate wiring
-   ``signoff/``                  Sign-off configurations of A0, B1, C0 to F0 and F1 and the locked limits
+   ``signoff/``                  Sign-off configurations of A0, B1, C0 to F0, F1 and G0, the locked
+                                 limits, and the open goal of G0 (``pending``)
    ``tools/``                    Everything that names the design tools
    ``doc/``                      Specification, interface, review and integration notes, the commands
                                  and continuous integration, and this document
@@ -460,3 +474,41 @@ The gather engine shares the core reset and drops the cut packet with its
 own state (interface, sections 6.1 and 6.5). F1's fault bench resets the
 core in mid-packet and checks the first packet after it (specification,
 section 18.7).
+
+5.14 Gcell Edges Over Capacity in G0
+------------------------------------
+
+G0's goal of no gcell edge over capacity at global route is missed. Run 11
+left 11 edges over their adjusted capacity by one track each, ten of them
+horizontal M2 and M4 edges in the band where the contexts' broadcast nets
+run, and detailed routing ended with 0 violations. Routability-driven
+placement, 100 rounds of congestion removal, a coarser M5 pitch,
+interleaved straps and fences for the slices left 2 to 351 edges, and the
+count moved between 2 and 11 from run to run with F0's straps
+(``runs/layout_g0.rst``, section 6). The goal stands open in
+``signoff/pending`` as ``g0_gcell_edges_over_capacity``. Every other goal
+of the floorplan is met: no mouth carries more than 90 nets (30% of its
+free tracks), and every region is within its density.
+
+5.15 Surviving Mutants of G0
+----------------------------
+
+Mutants 27, 96 and 98 survive sign-off's benches on G0, with the fault
+bench, at 96.7% of all and 85.0% of control. None is in the mark. Mutant 27
+holds bit 0 of bank 2's round-robin mask at 0, as A0's mutant 6 did, and
+the arbiter proof fails on it (``make proof-bank-arb-g0-mutant27-fails``).
+Mutants 96 and 98 fail the SRAM enable proof's rule (b)
+(``make proof-sram-gate-g0-mutant-fails``,
+``make proof-sram-gate-g0-mutant98-fails``). Sign-off counts no proof
+(``runs/proofs_g0.rst``).
+
+5.16 Hold Slack and Clocks of G0
+--------------------------------
+
+G0's hold slack at FF is +7.4 ps, against F0's +12.5 ps, with 214 hold
+buffers against F0's 400. The skew between the clock gates of the two top
+levels' copies is not bounded by a setting, and one trial run's tree
+clocked them 41 ps apart, which took 518 hold buffers there
+(``runs/layout_g0.rst``, section 5). G0's SLVT share rose to 26.13% against
+F0's 10.22%, within the limit of 32% and within the power goal.
+
