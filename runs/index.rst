@@ -21,7 +21,9 @@ paths alone, so its runs have no WNS here. F1's proofs are F0's, run on
 F1's sources (``runs/proofs_f1.rst``), and its fault bench is recorded in
 ``runs/bench_f1_faults.rst``. G0's runs 9 to 11 left 8, 4 and 11 gcell
 edges over their adjusted capacity, each with free tracks, and run 11 drew
-71.67 mW (``runs/layout_g0.rst``).
+71.67 mW (``runs/layout_g0.rst``), which its sign-off with ``--record``
+confirmed (section 10 there). G0's proofs are recorded in
+``runs/proofs_g0.rst``.
 
 .. table:: Runs
 
@@ -92,4 +94,6 @@ edges over their adjusted capacity, each with free tracks, and run 11 drew
    layout_g0, run 9             6_final, slack         22.5     0        10.8   0         0           22,738 die
    layout_g0, run 10            6_final, slack         30.1     0        10.2   0         0           22,738 die
    layout_g0, run 11            6_final, slack, power  48.0     0        7.4    0         0           22,738 die
+   layout_g0, run 11            full sign-off, PASS    48.0     0        7.4    0         0 (drc)     22,738 die
+   proofs_g0                    proofs, PASS           n/a      n/a      n/a    n/a       n/a         n/a
    ===========================  =====================  =======  =======  =====  ========  ==========  =============
