@@ -321,7 +321,10 @@ module g0_mark_fault_tb;
   // Voxels at distinct random places in a box that stays off the far faces.
   // Each voxel's row is its rank in key order, so a record's out_row tells
   // how far the search has come.
-  function automatic tile_t make_tile(string name, int count, int size_x, int size_y, int size_z);
+  // With beside_corner set, one voxel stands at (126, 127, 63), so that one
+  // probe seeks the empty far corner, whose key the padding entries carry.
+  function automatic tile_t make_tile(string name, int count, int size_x, int size_y, int size_z,
+                                      bit beside_corner = 1'b0);
     tile_t     tile;
     int        x0;
     int        y0;
@@ -341,6 +344,11 @@ module g0_mark_fault_tb;
     x0 = rand_range(2, 125 - size_x);
     y0 = rand_range(2, 125 - size_y);
     z0 = rand_range(2, 61 - size_z);
+    if (beside_corner) begin
+      key        = morton(126, 127, 63);
+      voxel[key] = {11'd0, 6'd63, 7'd127, 7'd126};
+      keys.push_back(key);
+    end
     while (keys.size() < count) begin
       x   = x0 + rand_range(0, size_x - 1);
       y   = y0 + rand_range(0, size_y - 1);
@@ -466,12 +474,19 @@ module g0_mark_fault_tb;
     s_vox_tlast  = beat_on && beat.last;
   end
 
+  tile_t  closing_tile = null;
+  longint closing_edge = -1;
+  int     closings     = 0;
+
   always @(posedge clk) begin
     if (rst_n && s_vox_tvalid && s_vox_tready) begin
       beat_on = 1'b0;
       if (beat.tile.started_at < 0)
         beat.tile.started_at = cycle;
       if (beat.last) begin
+        closing_tile        = beat.tile;
+        closing_edge        = cycle;
+        closings++;
         beat.tile.closed    = 1'b1;
         beat.tile.closed_at = cycle;
         tiles_open.push_back(beat.tile);
@@ -670,6 +685,32 @@ module g0_mark_fault_tb;
       end
     end
   endfunction
+
+  // The next tile's load starts at the rotation that starts the search of
+  // the tile whose tlast beat was taken last, and s_vox_tready stays 0 until
+  // then. Without the rotations, the rotation cannot have come while the
+  // tile before has more records to send than the record buffer, the held
+  // record and the output register keep, since its end token has not left
+  // the retire stage.
+  function automatic bit load_barred(tile_t tile);
+    tile_t previous;
+    if (exact)
+      return tile.rotated_at < 0;
+    if (tile.number == 0 || tile.number > tile_list.size())
+      return 1'b0;
+    previous = tile_list[tile.number - 1];
+    return previous.exact && !previous.done && previous.expected.size() > 20;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n && closing_tile != null && cycle != closing_edge) begin
+      if (!load_barred(closing_tile))
+        closing_tile = null;
+      else if (s_vox_tready === 1'b1)
+        fail($sformatf("s_vox_tready is 1 after the tlast beat of %s, before the next tile's load can start",
+                       tile_name(closing_tile)));
+    end
+  end
 
   function automatic bit search_ended(tile_t tile);
     return exact ? tile.ended_at >= 0 : tile.done;
@@ -1273,6 +1314,7 @@ module g0_mark_fault_tb;
     tiles_open.delete();
     tile_list.delete();
     fault_reads.delete();
+    closing_tile = null;
     tile_number  = 0;
     rotations    = 0;
     tokens       = 0;
@@ -1821,6 +1863,10 @@ module g0_mark_fault_tb;
     tiles.push_back(make_tile("clean", 3, 3, 1, 1));
     tiles.push_back(make_tile("clean, empty", 0, 1, 1, 1));
     tiles.push_back(make_tile("clean", 64, 8, 8, 8));
+
+    // The far corner's probe ends on entry 511, the first padding entry,
+    // which is also the top levels' entry of step 9.
+    tiles.push_back(make_tile("clean, 511 voxels beside the far corner", 511, 16, 16, 8, 1'b1));
     foreach (tiles[i])
       send_tile(tiles[i]);
     wait_closed(tiles[2]);
@@ -2131,8 +2177,8 @@ module g0_mark_fault_tb;
         fail("bench: no rotation was seen");
       note($sformatf("run %s, seed %0d: %0d end tokens, no SRAM of the searched set read from two cycles before each until the next rotation, the last read at least %0d edges before its token, at most %0d tokens waiting",
                      test_name, seed, tokens_judged, least_gap, most_waiting));
-      note($sformatf("run %s, seed %0d: %0d rotations, no SRAM read at a rotation's edge or the two edges before it, the nearest read %0d edges before",
-                     test_name, seed, rotations_judged, least_rotate_gap));
+      note($sformatf("run %s, seed %0d: %0d rotations, no SRAM read at a rotation's edge or the two edges before it, the nearest read %0d edges before, s_vox_tready 0 from each of %0d tlast beats until its tile's rotation or a core reset",
+                     test_name, seed, rotations_judged, least_rotate_gap, closings));
     end
     if (errors == 0)
       $display("BENCH PASS");

@@ -77,6 +77,7 @@ F1's sources (``runs/proofs_f1.rst``), and its fault bench is recorded in
    release_1_4, F0              release run, PASS      30.4     0        12.5   0         0 (drc)     22,738 die
    proofs_f1                    proofs, PASS           n/a      n/a      n/a    n/a       n/a         n/a
    bench_f1_faults              fault bench, PASS      n/a      n/a      n/a    n/a       n/a         n/a
+   bench_g0_faults              fault bench, PASS      n/a      n/a      n/a    n/a       n/a         n/a
    eco_f1, runs 1 to 12         ECO stage, stopped     n/a      n/a      n/a    n/a       n/a         n/a
    eco_f1, run 13               ECO stage              n/a      n/a      n/a    n/a       0           n/a
    eco_f1                       full sign-off, PASS    20.8     0        12.5   n/a       0 (drc)     22,738 die
