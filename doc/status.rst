@@ -223,6 +223,7 @@ clean clones that were timed are given in the following table.
    65f0aa6   39      992 s  The proof of mutant 96               ``runs/ci_f0.rst``
    41a3243   39      861 s  The SRAM clock wiring check          ``runs/ci_f0.rst``
    52cadb5   44      930 s  F1's steps                           ``runs/ci_f1.rst``
+   69eca43   55      831 s  G0's steps                           ``runs/ci_g0.rst``
    ========  ======  =====  ===================================  ======================
 
 5 Open Items

@@ -93,7 +93,7 @@ in `signoff/pending`).
 | Coverage, lines and branches | >= 90% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% with the fault bench (`bench_f0_faults`); 99.8%, 99.4% on the locked bench alone (`layout_f0` run 4) | 100.0%, 99.7% with the mark bench; 99.8%, 99.4% on the locked bench alone | 100.0%, 99.7% with the fault bench (`bench_g0_faults`); 99.8%, 99.4% on the locked bench alone |
 | Mutants, all and control | >= 85%, 70% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 93.3%, 95.0% | 96.7%, 85.0% with the fault bench (`bench_f0_faults`) and alone (`layout_f0` run 4) | 93.3%, 85.0% with the mark bench and alone | 96.7%, 85.0% with the fault bench; 93.3%, 85.0% alone |
 | Revision field (`ID` 7:0) | one a revision | `8'hA0` | `8'hB1` | `8'hC0` | `8'hD0` | `8'hE0` | `8'hF0` | `8'hF1` | `8'h10` |
-| CI, clean clone | about 20 minutes | 930 s, 44 steps passed on 15 cores, clean clone of 52cadb5 (`ci_f1`) | | | | | | | |
+| CI, clean clone | about 20 minutes | 831 s, 55 steps passed on 15 cores, clean clone of 69eca43 (`ci_g0`) | | | | | | | |
 
 Every figure on a path through an SRAM, and power and drop, rest on the
 SRAM's typical-only view and are estimates. E0's to G0's power rest on the
