@@ -226,7 +226,10 @@ Sign-off's two-state simulator gives the same log lines and cycle counts as
 the simulator of section 2.1, and takes 0.26 to 0.54 s of processor time a
 run in the coverage check of section 3. Its bench check runs only the
 design's own bench, so the extra bench runs in the coverage and mutant
-checks alone.
+checks alone. ``signoff run -j 4 signoff/kmb_g0.toml --only
+lock,design,bench --out build/signoff/g0_bench`` on commit 76077ba passed
+lock (2 of 2 items), design (14 of 14) and the design's bench (16 of 16,
+7,062 cycles a tile, 1.018 cycles a probe) in 2 min 5 s.
 
 2.3 Bad Copies
 --------------
