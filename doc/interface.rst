@@ -519,8 +519,9 @@ if a parity error was detected in a read whose data the tile's records
 depend on: the sort's reads of the tile, the centre reads and the search
 steps of its search (specification, section 19). An error in a read of the
 tile in flight beside it, before or after it, marks only that tile, and an
-error in the padding entry read beside an odd tile's last voxel marks no
-tile. Every other beat has bit 31 at 0, and bits 30:27 and 63:32 stay 0.
+error in the probe generator's read of the padding entry beside an odd
+tile's last voxel marks no tile. A search step that reads that entry makes
+the tile's records depend on it, so an error in that read marks the tile. Every other beat has bit 31 at 0, and bits 30:27 and 63:32 stay 0.
 The beats that end a packet are given in the following table.
 
 .. table:: Last beat of a packet, G0
