@@ -230,7 +230,7 @@ proofs-f1: $(PROOFS_F1)
 # with its failing input
 PROOFS_G0 := proof-bank-arb-g0 proof-sram-gate-g0 proof-sram-gate-g0-fails proof-sram-gate-g0-mutant-fails \
              proof-parity-flag-g0 proof-parity-flag-g0-fails sram-clock-wiring-g0 sram-clock-wiring-g0-fails \
-             proof-sram-gate-g0-mutant98-fails proof-bank-arb-g0-mutant27-fails
+             proof-sram-gate-g0-mutant98-fails proof-bank-arb-g0-mutant27-fails proof-vox-in-g0-mutant109
 .PHONY: proofs-g0 $(PROOFS_G0)
 proofs-g0: $(PROOFS_G0)
 
@@ -553,36 +553,36 @@ proof-sort-roles-f1-fails: f1-sources
 	  echo "rule ($$rule) failed on the $$copy copy, as it must"; \
 	done
 
-# Sign-off's control mutant 109 of F1 is A0's mutant 107 drawn again, with
+# Sign-off's control mutant 109 of F1 and G0 is A0's mutant 107 drawn again, with
 # out_valid_q inverted in out_free, which changes out_free only while
 # load_ready is 0. The voxel input's proof must pass on a copy of F1's voxel
 # input with that change, and fail on a copy whose out_free ignores
 # load_ready, a change of the same line that does act.
-VOX_IN_F1_M109 := $(PROOF_DIR)/vox_in_f1_mutant109
+VOX_IN_M109 = $(PROOF_DIR)/vox_in_$*_mutant109
 
-proof-vox-in-f1-mutant109: f1-sources
-	@rm -rf $(VOX_IN_F1_M109) && mkdir -p $(VOX_IN_F1_M109)
+proof-vox-in-f1-mutant109 proof-vox-in-g0-mutant109: proof-vox-in-%-mutant109: %-sources
+	@rm -rf $(VOX_IN_M109) && mkdir -p $(VOX_IN_M109)
 	@for copy in mutant acting; do \
-	  mkdir -p $(VOX_IN_F1_M109)/$$copy/rtl $(VOX_IN_F1_M109)/$$copy/tb && \
-	  cp $(F1_SRC)/rtl/kmb_pkg.sv $(VOX_IN_F1_M109)/$$copy/rtl/ && \
-	  cp $(F1_SRC)/tb/vox_in_proof.sv $(F1_SRC)/tb/vox_in_proof.sby $(VOX_IN_F1_M109)/$$copy/tb/; \
+	  mkdir -p $(VOX_IN_M109)/$$copy/rtl $(VOX_IN_M109)/$$copy/tb && \
+	  cp $($*_SRC)/rtl/kmb_pkg.sv $(VOX_IN_M109)/$$copy/rtl/ && \
+	  cp $($*_SRC)/tb/vox_in_proof.sv $($*_SRC)/tb/vox_in_proof.sby $(VOX_IN_M109)/$$copy/tb/; \
 	done
 	@sed 's/assign out_free = ~out_valid_q | load_ready;/assign out_free = out_valid_q | load_ready;/' \
-	  $(F1_SRC)/rtl/vox_in.sv > $(VOX_IN_F1_M109)/mutant/rtl/vox_in.sv
+	  $($*_SRC)/rtl/vox_in.sv > $(VOX_IN_M109)/mutant/rtl/vox_in.sv
 	@sed 's/assign out_free = ~out_valid_q | load_ready;/assign out_free = ~out_valid_q;/' \
-	  $(F1_SRC)/rtl/vox_in.sv > $(VOX_IN_F1_M109)/acting/rtl/vox_in.sv
+	  $($*_SRC)/rtl/vox_in.sv > $(VOX_IN_M109)/acting/rtl/vox_in.sv
 	@for copy in mutant acting; do \
-	  test "$$(diff $(F1_SRC)/rtl/vox_in.sv $(VOX_IN_F1_M109)/$$copy/rtl/vox_in.sv | grep -c '^[<>] .*assign out_free')" = 2 && \
-	  test "$$(diff $(F1_SRC)/rtl/vox_in.sv $(VOX_IN_F1_M109)/$$copy/rtl/vox_in.sv | grep -c '^[<>] ')" = 2 || \
+	  test "$$(diff $($*_SRC)/rtl/vox_in.sv $(VOX_IN_M109)/$$copy/rtl/vox_in.sv | grep -c '^[<>] .*assign out_free')" = 2 && \
+	  test "$$(diff $($*_SRC)/rtl/vox_in.sv $(VOX_IN_M109)/$$copy/rtl/vox_in.sv | grep -c '^[<>] ')" = 2 || \
 	    { echo "out_free of the $$copy copy was not found"; exit 1; }; \
 	done
-	cd $(VOX_IN_F1_M109)/mutant/tb && sby -f vox_in_proof.sby -d ../run > ../sby.log 2>&1 || \
+	cd $(VOX_IN_M109)/mutant/tb && sby -f vox_in_proof.sby -d ../run > ../sby.log 2>&1 || \
 	  { grep -m1 -E 'Assert failed|DONE' ../sby.log; echo "the hold proof failed on mutant 109"; exit 1; }
-	@grep -m1 'DONE (PASS' $(VOX_IN_F1_M109)/mutant/sby.log
+	@grep -m1 'DONE (PASS' $(VOX_IN_M109)/mutant/sby.log
 	@echo "the hold proof passed on mutant 109, which cannot act"
-	@line=$$(grep -n -F 'assert (!out_valid_q && !flush_q && !head_valid);' $(VOX_IN_F1_M109)/acting/tb/vox_in_proof.sv | cut -d: -f1); \
+	@line=$$(grep -n -F 'assert (!out_valid_q && !flush_q && !head_valid);' $(VOX_IN_M109)/acting/tb/vox_in_proof.sv | cut -d: -f1); \
 	test -n "$$line" || { echo "the hold's assertion not found"; exit 1; }; \
-	cd $(VOX_IN_F1_M109)/acting/tb && if sby -f vox_in_proof.sby -d ../run > ../sby.log 2>&1; then \
+	cd $(VOX_IN_M109)/acting/tb && if sby -f vox_in_proof.sby -d ../run > ../sby.log 2>&1; then \
 	  echo "the hold proof passed with out_free ignoring load_ready, where it must fail"; exit 1; \
 	else grep -m1 "Assert failed.*vox_in_proof.sv:$$line\." ../sby.log || { echo "the hold's assertion did not fail"; exit 1; }; \
 	  echo "the hold proof failed with out_free ignoring load_ready, as it must"; fi

@@ -494,13 +494,15 @@ free tracks), and every region is within its density.
 5.15 Surviving Mutants of G0
 ----------------------------
 
-Mutants 27, 96 and 98 survive sign-off's benches on G0, with the fault
-bench, at 96.7% of all and 85.0% of control. None is in the mark. Mutant 27
+Mutants 27, 96, 98 and 109 survive sign-off's benches on G0, with the
+fault bench, at 96.7% of all and 85.0% of control. None is in the mark. Mutant 27
 holds bit 0 of bank 2's round-robin mask at 0, as A0's mutant 6 did, and
 the arbiter proof fails on it (``make proof-bank-arb-g0-mutant27-fails``).
 Mutants 96 and 98 fail the SRAM enable proof's rule (b)
 (``make proof-sram-gate-g0-mutant-fails``,
-``make proof-sram-gate-g0-mutant98-fails``). Sign-off counts no proof
+``make proof-sram-gate-g0-mutant98-fails``), and mutant 109 is shown unable
+to act by the voxel input's hold proof
+(``make proof-vox-in-g0-mutant109``). Sign-off counts no proof
 (``runs/proofs_g0.rst``).
 
 5.16 Hold Slack and Clocks of G0

@@ -460,7 +460,8 @@ Its figures are given in the following table beside F0's signed-off run 4.
    ==================================  ======================  ======================
 
 The mutants that survive the benches are 27 (bank 2's round-robin mask bit
-0), 96 and 98, each held by a proof (``runs/proofs_g0.rst``, section 3).
+0), 96, 98 and 109, each held by a proof (``runs/proofs_g0.rst``, section
+3).
 The DRC deck ran on 50 of the die's 247 windows, LVS traced metal to the
 pins with the SRAMs as black boxes, and the crossing check did not search
 ``shift``, as its notes say. ``make g0-checks``, ``make g0-views`` and

@@ -84,16 +84,17 @@ registers, whose behaviour the fault bench and the review bench check
 ===================
 
 G0's sign-off with ``--record`` (``runs/layout_g0.rst``, section 10) left
-three mutants alive with the fault bench: 27,
+four mutants alive with the fault bench: 27,
 bit 0 of bank 2's round-robin mask held at 0 in the subtraction that picks
 the first context after the last grant, as mutant 6 of A0; 96, bank 1's
-word-on-the-bus term of the eligibility held at 1; and 98, one term of bank
-0's low-half search request held at 1. None of them touches the mark. Each
-costs only reads, grant order or SRAM clock cycles, which no port shows
-within a bench's run, so a proof holds each. Two targets were added to
-``make proofs-g0`` for them, beside ``proof-sram-gate-g0-mutant-fails``
-for mutant 96, and each ran once after the others, with the verdicts given
-in the following table.
+word-on-the-bus term of the eligibility held at 1; 98, one term of bank
+0's low-half search request held at 1; and 109, ``out_valid_q`` inverted in
+the voxel input's ``out_free``, as in F1. None of them touches the mark.
+Each of the first three costs only reads, grant order or SRAM clock cycles,
+which no port shows within a bench's run, and 109 cannot act, so a proof
+holds each. Three targets were added to ``make proofs-g0`` for them,
+beside ``proof-sram-gate-g0-mutant-fails`` for mutant 96, and each ran once
+after the others, with the verdicts given in the following table.
 
 .. table:: Proofs of G0's surviving mutants
 
@@ -104,8 +105,10 @@ in the following table.
    proof-sram-gate-g0-mutant-fails     Fails    Rule (b) at line 155, mutant 96                       4.4
    proof-sram-gate-g0-mutant98-fails   Fails    ``rule (b) failed on mutant 98, as it must``          4
    proof-bank-arb-g0-mutant27-fails    Fails    ``the proof failed on mutant 27, as it must``         5
+   proof-vox-in-g0-mutant109           Pass,    The hold proof passes on mutant 109 and fails on a    2
+                                       fails    copy that ignores ``load_ready``
    ==================================  =======  ====================================================  ======
 
-Sign-off's mutant figure counts no proof, so the three stay survivors of
+Sign-off's mutant figure counts no proof, so the four stay survivors of
 its run.
 
