@@ -6,8 +6,37 @@
 Vinaros-KMB Kernel-Map Builder: Status and Open Items
 ======================================================
 
-1 Release 1.5
+1 Release 1.6
 =============
+
+Release 1.6 is signed off. ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
+ran from a clean checkout of commit 87d9886 with an empty build folder in
+5,521 s. It rebuilt A0 to F0 and F1 as in release 1.5, built G0 to GDS, and
+ran ``signoff run --release`` on the eight configurations
+(``runs/release_1_6.rst``). Its results are given in the following table.
+
+.. table:: Release 1.6 run
+
+   ===============================================  ==================================
+   Check                                            Result
+   ===============================================  ==================================
+   Sign-off of the eight releases                   ``SIGNOFF PASS`` on all eight
+   Project checks                                   Every check passed on all eight
+   Failing inputs of the checks                     Each of the 68 failed
+   XOR of the layers below M1, B1 and F1            Empty against A0 and F0
+   Files judged by sign-off, after the checks       All 48 unchanged
+   Stages of the run                                Each of the 59 ran once
+   ===============================================  ==================================
+
+The final DEFs of A0 to F1 equal those of release 1.5, and G0's equals that
+of its recorded sign-off run (``runs/layout_g0.rst``, SHA-256
+78c438d273e4). G0 draws 71.67 mW against at most 74.1 mW, with setup
++48.0 ps at 833 ps and hold +7.4 ps. Its goal of no gcell edge over
+capacity at global route stays open (section 5.14). Later commits added
+proof targets to ``make proofs-g0`` and changed documents and run records.
+
+1.1 Release 1.5
+---------------
 
 Release 1.5 is signed off. ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
 ran from a clean checkout of commit 06e382a with an empty build folder in
@@ -36,7 +65,7 @@ and hold +12.5 ps. Later commits gave F1's ECO script one procedure for its
 repeater trees, with F1's DEF rebuilt unchanged, added proofs to
 ``make proofs-f1`` and changed documents and run records.
 
-1.1 Release 1.4
+1.2 Release 1.4
 ---------------
 
 Release 1.4 is signed off. ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``

@@ -60,3 +60,18 @@ lane's steps ran one after another on its cores.
 Lanes 1 and 2 set the run's length, at 827 and 830 s. The run took 831 s
 against F1's 930 s, within the 20 minutes aimed at, although it has 11 more
 steps, because ``make proofs`` took 543 s against 623 s.
+
+3 Run on the Released Sources
+=============================
+
+``.ci/run`` ran again in a fresh clone of commit d36952a, which adds the
+proof targets of G0's surviving mutants to commit 87d9886 of release 1.6,
+with ``CI_CORES=6`` while the release's last sign-off runs shared the
+machine, and reported::
+
+   ci: 6 cores, 5 lanes at once of 1 1 1 1 1 cores
+   ci took 1256 s
+   55 passed, 0 failed
+
+That run's time is not a 15-core figure.
+

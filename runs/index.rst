@@ -97,4 +97,6 @@ confirmed (section 10 there). G0's proofs are recorded in
    layout_g0, run 11            6_final, slack, power  48.0     0        7.4    0         0           22,738 die
    layout_g0, run 11            full sign-off, PASS    48.0     0        7.4    0         0 (drc)     22,738 die
    proofs_g0                    proofs, PASS           n/a      n/a      n/a    n/a       n/a         n/a
+   release_1_6, A0 to F1        release run, PASS      as 1.5   0        as 1.5 0         0 (drc)     as 1.5
+   release_1_6, G0              release run, PASS      48.0     0        7.4    0         0 (drc)     22,738 die
    ===========================  =====================  =======  =======  =====  ========  ==========  =============

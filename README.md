@@ -40,13 +40,13 @@ Runs are recorded under [runs/](runs/index.rst).
 
 ## Status
 
-Release 1.5 is signed off. `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
-ran from a clean checkout of commit 06e382a with an empty build folder and
-gave `SIGNOFF PASS` on all seven releases, A0 to F1, with every project
-check passing, F1's XOR against F0 empty and the DEFs of A0 to F0 equal to
-release 1.4's (`runs/release_1_5.rst`). Later commits added proofs to
-`make proofs-f1`, gave F1's ECO script one procedure for its repeater trees
-(F1's DEF rebuilt unchanged) and changed documents and run records.
+Release 1.6 is signed off. `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
+ran from a clean checkout of commit 87d9886 with an empty build folder and
+gave `SIGNOFF PASS` on all eight releases, A0 to G0, with every project
+check passing, F1's XOR against F0 empty and the DEFs of A0 to F1 equal to
+release 1.5's (`runs/release_1_6.rst`). G0's own goal of no gcell edge over
+capacity at global route is open (below). Later commits added proof targets
+to `make proofs-g0` and changed documents and run records.
 
 ## Targets and results
 
@@ -56,7 +56,9 @@ that gave it: `release_1_1` for A0 and B1 (their final DEFs are release
 1.0's, and the layout flow rebuilds them bit for bit), `layout_c0` run 5
 for C0, `layout_d0` run 2 for D0, `layout_e0` run 1 for E0, `layout_f0`
 run 4 for F0, `eco_f1` for F1 and `layout_g0` run 11 for G0, whose
-sign-off rows are in `runs/signoff.csv`. The release 1.4 run rebuilt the same six DEFs and gave
+sign-off rows are in `runs/signoff.csv`. The release 1.6 run rebuilt all eight with the same
+figures, but the mutant figures of F1 and G0, which it gives for the
+design's own bench alone (`release_1_6`). The release 1.4 run rebuilt the same six DEFs and gave
 the same sign-off figures, but F0's power (`release_1_4`), and the release
 1.5 run rebuilt all seven, F1's included, with the same figures
 (`release_1_5`). B1 shares A0's
