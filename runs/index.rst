@@ -97,6 +97,12 @@ confirmed (section 10 there). G0's proofs are recorded in
    layout_g0, run 11            6_final, slack, power  48.0     0        7.4    0         0           22,738 die
    layout_g0, run 11            full sign-off, PASS    48.0     0        7.4    0         0 (drc)     22,738 die
    proofs_g0                    proofs, PASS           n/a      n/a      n/a    n/a       n/a         n/a
-   release_1_6, A0 to F1        release run, PASS      as 1.5   0        as 1.5 0         0 (drc)     as 1.5
+   release_1_6, A0              release run, PASS      34.8     0        14.1   0         0 (drc)     14,419
+   release_1_6, B1              release run, PASS      34.8     0        14.1   0         0 (drc)     14,419
+   release_1_6, C0              release run, PASS      35.2     0        14.8   0         0 (drc)     n/a
+   release_1_6, D0              release run, PASS      37.9     0        7.9    0         0 (drc)     22,738 die
+   release_1_6, E0              release run, PASS      25.9     0        13.5   0         0 (drc)     22,738 die
+   release_1_6, F0              release run, PASS      30.4     0        12.5   0         0 (drc)     22,738 die
+   release_1_6, F1              release run, PASS      20.8     0        12.5   n/a       0 (drc)     22,738 die
    release_1_6, G0              release run, PASS      48.0     0        7.4    0         0 (drc)     22,738 die
    ===========================  =====================  =======  =======  =====  ========  ==========  =============
