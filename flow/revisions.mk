@@ -6,11 +6,16 @@
 # the stem (c0-final, d0-final), and its settings are read by name.
 REVISIONS := c0 d0 e0 f0 g0
 
+# F1's base layers are F0's as they stood before B1's port mends, so F0 is
+# also laid out from its sources with those mends taken out again. That
+# layout has no sign-off of its own.
+LAYOUT_REVISIONS := $(REVISIONS) f1base
+
 # A0's floorplan, whose pins C0 keeps and whose pin order D0 keeps
 A0_PIN_DEF := $(A0_LAYOUT_DIR)/1_floorplan.def
 
 # Folders
-$(foreach rev,$(REVISIONS), \
+$(foreach rev,$(LAYOUT_REVISIONS), \
   $(eval $(rev)_DIR        ?= build/$(rev)) \
   $(eval $(rev)_SRC        := $($(rev)_DIR)/src) \
   $(eval $(rev)_SYNTH_DIR  := $($(rev)_DIR)/synth) \
@@ -29,11 +34,16 @@ d0_BASE := $(c0_SRC)
 e0_BASE := $(d0_SRC)
 f0_BASE := $(e0_SRC)
 g0_BASE := $(f0_SRC)
+f1base_BASE := $(f0_SRC)
+f1base_REVERSE_PATCHES := eco/b1_port_rtl.patch
+f1base_SDC := $(f0_SDC)
+f1base_SETTINGS := $(f0_SETTINGS)
 
 # F0 holds each bank position's word in two 256x34 SRAMs, low and high half.
 # Every make of a revision's synthesis, layout or checks names its SRAM.
 f0_SRAM_MASTER := fakeram7_256x34
 g0_SRAM_MASTER := fakeram7_256x34
+f1base_SRAM_MASTER := fakeram7_256x34
 rev_sram = $(if $($(1)_SRAM_MASTER),SRAM_MASTER=$($(1)_SRAM_MASTER))
 
 # D0's floorplan, whose die and pins E0 keeps
@@ -46,6 +56,7 @@ d0_PINS := PIN_ORDER_DEF=$(A0_PIN_DEF)
 e0_PINS  = PIN_REFERENCE_DEF=$(D0_PIN_DEF)
 f0_PINS  = PIN_REFERENCE_DEF=$(D0_PIN_DEF)
 g0_PINS  = PIN_REFERENCE_DEF=$(D0_PIN_DEF)
+f1base_PINS = $(f0_PINS)
 c0_REFERENCE_CHECK := CHECK_REFERENCE_DEF=$(A0_PIN_DEF)
 d0_REFERENCE_CHECK := CHECK_PIN_ORDER_DEF=$(A0_PIN_DEF)
 e0_REFERENCE_CHECK  = CHECK_REFERENCE_DEF=$(D0_PIN_DEF)
@@ -65,11 +76,13 @@ d0_PIN_STEP = $(A0_PIN_STEP)
 e0_PIN_STEP = $(A0_PIN_STEP) && mkdir -p $(dir $(D0_PIN_DEF)) && flock $(D0_PIN_DEF).lock $(MAKE) --no-print-directory d0-floorplan
 f0_PIN_STEP = $(e0_PIN_STEP)
 g0_PIN_STEP = $(e0_PIN_STEP)
+f1base_PIN_STEP = $(e0_PIN_STEP)
 
 # The Makefile sets RTL after this file is read. A revision that adds a
 # source file lists its sources in its own design file.
 f0_RTL_FILES := $(patsubst build/f0/src/%,%,$(shell python3 -c 'import json; print(" ".join(json.load(open("f0/design_f0.json"))["files"]))' 2>/dev/null))
 g0_RTL_FILES := $(patsubst build/g0/src/%,%,$(shell python3 -c 'import json; print(" ".join(json.load(open("g0/design_g0.json"))["files"]))' 2>/dev/null))
+f1base_RTL_FILES := $(f0_RTL_FILES)
 rev_rtl = $(addprefix $($(1)_SRC)/,$(or $($(1)_RTL_FILES),$(RTL)))
 
 # Each revision keeps no B1 hooks but its revision ties.
@@ -87,7 +100,8 @@ rev_targets = $(foreach rev,$(REVISIONS),$(rev)-$(1))
 
 .PHONY: $(foreach step,sources synth floorplan pdn place cts grt route final picture placed-picture congestion-picture region-report \
           floorplan-check floorplan-check-fails eq early checks signoff views views-check-fails, \
-          $(call rev_targets,$(step))) $(addprefix function-,$(REVISIONS))
+          $(call rev_targets,$(step))) $(addprefix function-,$(REVISIONS)) \
+        $(addprefix f1base-,sources synth $(REV_STAGES))
 
 .SECONDEXPANSION:
 
@@ -95,24 +109,29 @@ rev_targets = $(foreach rev,$(REVISIONS),$(rev)-$(1))
 # Sources
 # -----------------------------------------------------------------------------
 
-$(call rev_targets,sources): %-sources: $$($$*_SRC)/sources.record
+$(call rev_targets,sources) f1base-sources: %-sources: $$($$*_SRC)/sources.record
 
-$(foreach rev,$(REVISIONS),$($(rev)_SRC)/inputs.stamp): build/%/src/inputs.stamp: \
+$(foreach rev,$(LAYOUT_REVISIONS),$($(rev)_SRC)/inputs.stamp): build/%/src/inputs.stamp: \
     $$($$*_BASE)/sources.record FORCE | build-folder
 	@mkdir -p $(@D)
 	@{ cat $($*_BASE)/sources.record; \
 	   $(if $($*_PATCHES),$(call record,patch,$($*_PATCHES)),echo "patch none"); \
+	   $(if $($*_REVERSE_PATCHES),$(call record,reverse,$($*_REVERSE_PATCHES));) \
 	 } > $@.$(MAKE_ID)
 	$(update_stamp)
 
 # The copy is made afresh, so a patch never lands twice.
-$(foreach rev,$(REVISIONS),$($(rev)_SRC)/sources.record): build/%/src/sources.record: build/%/src/inputs.stamp
+$(foreach rev,$(LAYOUT_REVISIONS),$($(rev)_SRC)/sources.record): build/%/src/sources.record: build/%/src/inputs.stamp
 	@rm -rf $($*_SRC)/rtl $($*_SRC)/tb $($*_SRC)/model $@
 	@echo "$$(date -u +%T) $($*_SRC) sources" >> $(STAGE_LOG)
 	@cp -r $($*_BASE)/rtl $($*_BASE)/tb $($*_BASE)/model $($*_SRC)/
 	@for patch in $($*_PATCHES); do \
 	  echo "$*-sources: applying $$patch"; \
 	  patch -p1 --quiet --forward --no-backup-if-mismatch -d $($*_SRC) < $$patch; \
+	done
+	@for patch in $($*_REVERSE_PATCHES); do \
+	  echo "$*-sources: taking out $$patch"; \
+	  patch -p1 --quiet --reverse --no-backup-if-mismatch -d $($*_SRC) < $$patch; \
 	done
 	@cd $($*_SRC) && $(call record,source,$$(find rtl tb model -type f | sort)) > sources.record.$(MAKE_ID)
 	@mv $@.$(MAKE_ID) $@
@@ -123,7 +142,7 @@ $(foreach rev,$(REVISIONS),$($(rev)_SRC)/sources.record): build/%/src/sources.re
 # -----------------------------------------------------------------------------
 
 # The rule stays out of the synthesis run that it starts.
-$(foreach rev,$(filter-out $(patsubst build/%/synth,%,$(SYNTH_DIR)),$(REVISIONS)),$(rev)-synth): %-synth: %-sources
+$(foreach rev,$(filter-out $(patsubst build/%/synth,%,$(SYNTH_DIR)),$(LAYOUT_REVISIONS)),$(rev)-synth): %-synth: %-sources
 	@$(MAKE) --no-print-directory synth $(call rev_synth,$*)
 
 # The layout runs keep A0's SYNTH_DIR, so that no stage can take a revision's
@@ -131,7 +150,7 @@ $(foreach rev,$(filter-out $(patsubst build/%/synth,%,$(SYNTH_DIR)),$(REVISIONS)
 # it gives the pins, and a lock keeps two revisions from making it at once.
 REV_STAGES := floorplan pdn place cts grt route final
 
-$(foreach stage,$(REV_STAGES),$(call rev_targets,$(stage))): %: $$(firstword $$(subst -, ,$$*))-synth
+$(foreach stage,$(REV_STAGES),$(call rev_targets,$(stage)) f1base-$(stage)): %: $$(firstword $$(subst -, ,$$*))-synth
 	@$($(firstword $(subst -, ,$*))_PIN_STEP)
 	@$(MAKE) --no-print-directory $(lastword $(subst -, ,$*)) $(call rev_layout,$(firstword $(subst -, ,$*)))
 
