@@ -944,8 +944,8 @@ FINAL_CHECKS := CHECK_DEF_FILE=$(LAYOUT_DIR)/6_final.def CHECK_NETLIST=$(LAYOUT_
 final-checks: final
 	$(MAKE) --no-print-directory checks check-floorplan check-floorplan-fails $(FINAL_CHECKS)
 
-# A0 to GDS, B1 from it by the ECO, C0 to F0 and G0 to GDS, F1 from F0 by
-# the ECO, the sign-off command on all eight, and then for each release the
+# A0 to GDS, B1 from it by the ECO, C0 to F0 and G0 to GDS, F1 by the ECO
+# from F0 laid out without the port mends, the sign-off command on all eight, and then for each release the
 # project's own checks with their failing inputs, the worst-path excerpt of
 # its sign-off and its hand-off views with their read-back and failing
 # inputs; for B1 and F1 also the base-layer XOR. Every step runs even when an
@@ -965,7 +965,7 @@ SIGNOFF_NAMES := kmb kmb_b1 kmb_c0 kmb_d0 kmb_e0 kmb_f0 kmb_f1 kmb_g0
 # Files that each sign-off run judges, which the checks after it must find
 # unchanged
 JUDGED_FILES := $(foreach dir,$(A0_LAYOUT_DIR) $(B1_LAYOUT_DIR) $(c0_LAYOUT_DIR) $(d0_LAYOUT_DIR) $(e0_LAYOUT_DIR) \
-                  $(f0_LAYOUT_DIR) $(F1_LAYOUT_DIR) $(g0_LAYOUT_DIR),$(addprefix $(dir)/6_final.,def gds odb v spef)) \
+                  $(f0_LAYOUT_DIR) $(f1base_LAYOUT_DIR) $(F1_LAYOUT_DIR) $(g0_LAYOUT_DIR),$(addprefix $(dir)/6_final.,def gds odb v spef)) \
                 $(SYNTH_DIR)/kmb.v $(B1_SYNTH_DIR)/kmb.v $(c0_SYNTH_DIR)/kmb.v $(d0_SYNTH_DIR)/kmb.v \
                 $(e0_SYNTH_DIR)/kmb.v $(f0_SYNTH_DIR)/kmb.v $(F1_SYNTH_DIR)/kmb.v $(g0_SYNTH_DIR)/kmb.v
 
@@ -980,7 +980,7 @@ signoff-builds: | build-folder
 	@$(MAKE) --no-print-directory floorplan b1-sources
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
 	$(MAKE) --no-print-directory final b1-eco b1-synth > $(SIGNOFF_OUT)/build_a0_b1.log 2>&1 & a0=$$!; \
-	$(MAKE) --no-print-directory c0-final d0-final e0-final f0-final f1-eco f1-synth g0-final > $(SIGNOFF_OUT)/build_c0_to_g0.log 2>&1 & c0=$$!; \
+	$(MAKE) --no-print-directory c0-final d0-final e0-final f0-final f1base-final f1-eco f1-synth g0-final > $(SIGNOFF_OUT)/build_c0_to_g0.log 2>&1 & c0=$$!; \
 	wait $$a0 || { status=1; tail -n 20 $(SIGNOFF_OUT)/build_a0_b1.log; }; \
 	wait $$c0 || { status=1; tail -n 20 $(SIGNOFF_OUT)/build_c0_to_g0.log; }; \
 	$(MAKE) --no-print-directory $(F0_FROZEN_START) || status=1; \
@@ -1062,7 +1062,7 @@ B1_VIEWS = LAYOUT_DIR=$(B1_LAYOUT_DIR) VIEWS_DIR=$(B1_LAYOUT_DIR)/views
 # LEF, Liberty of both modes at SS, TT and FF, SDC, netlist, SPEF and GDS of
 # each release, with their read-back checks.
 .PHONY: handoff
-handoff: final b1-eco c0-final d0-final e0-final f0-final f1-eco g0-final
+handoff: final b1-eco c0-final d0-final e0-final f0-final f1base-final f1-eco g0-final
 	$(MAKE) --no-print-directory views $(A0_VIEWS)
 	$(MAKE) --no-print-directory views $(B1_VIEWS)
 	$(MAKE) --no-print-directory views $(C0_VIEWS)

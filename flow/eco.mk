@@ -71,7 +71,7 @@ b1-eco: $(B1_LAYOUT_DIR)/6_final.gds
 # The stage reads A0's routed files and B1's netlist through their records.
 $(B1_LAYOUT_DIR)/6_final.inputs: $(A0_LAYOUT_DIR)/6_final.gds $(B1_SYNTH_DIR)/kmb.v FORCE
 	@mkdir -p $(@D)
-	@{ $(call record,input,flow/eco_b1.tcl flow/eco_begin.tcl flow/eco_finish.tcl flow/stream_gds.py $(LAYOUT_SCRIPTS) $(A0_LAYOUT_DIR)/6_final.record \
+	@{ $(call record,input,flow/eco_b1.tcl flow/eco_begin.tcl flow/eco_port_mends.tcl flow/eco_finish.tcl flow/stream_gds.py $(LAYOUT_SCRIPTS) $(A0_LAYOUT_DIR)/6_final.record \
 	     $(B1_SYNTH_DIR)/synth.record); \
 	   echo "setting sdc=$(SDC_FUNC)"; } > $@.$(MAKE_ID)
 	$(update_stamp)

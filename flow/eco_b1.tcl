@@ -119,6 +119,8 @@ foreach iterm $tie_loads {
   move_pin $iterm $flag
 }
 
+source [file join [file dirname [info script]] eco_port_mends.tcl]
+
 # -----------------------------------------------------------------------------
 # Revision
 # -----------------------------------------------------------------------------

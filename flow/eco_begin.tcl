@@ -223,6 +223,124 @@ proc signal_inputs {inst} {
   return $inputs
 }
 
+
+# Netlist names escape the brackets of the RTL names and append the
+# register's kind after a dollar sign.
+proc plain_name {name} {
+  return [regsub {\$.*$} [string map {\\ ""} $name] ""]
+}
+
+proc find_register {rtl_name} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[plain_name [$inst getName]] eq $rtl_name} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "eco: register $rtl_name matches [llength $found] instances, where one was expected"
+  }
+  return [lindex $found 0]
+}
+
+# registers and ports in the fan-in of a pin
+proc fanin_starts {iterm} {
+  set starts {}
+  foreach pin [get_fanin -to [sta::find_pin [pin_name $iterm]] -flat -startpoints_only] {
+    lappend starts [plain_name [regsub {/[^/]*$} [get_full_name $pin] ""]]
+  }
+  return [lsort -unique $starts]
+}
+
+proc all_match {names pattern} {
+  if {[llength $names] == 0} {
+    return 0
+  }
+  foreach name $names {
+    if {![regexp $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Nets of a signal through its repeaters, each with its polarity against the
+# signal at the start
+proc repeater_tree {net polarity} {
+  set tree {}
+  set queue [list [list $net $polarity]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue item]
+    lappend tree $item
+    lassign $item net polarity
+    foreach iterm [input_loads $net] {
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[is_repeater $master_name]} {
+        lappend queue [list [pin_net [$iterm getInst] Y] [expr {$polarity ^ [inverts $master_name]}]]
+      }
+    }
+  }
+  return $tree
+}
+
+# A register's output tree. The flops give only QN, which is 1.
+proc output_tree {flop} {
+  return [repeater_tree [pin_net $flop QN] 1]
+}
+
+# net of a polarity in a tree whose nearest pin is nearest a point
+proc nearest_net {tree polarity point} {
+  set best ""
+  set best_distance 1e9
+  foreach item $tree {
+    lassign $item net net_polarity
+    if {$net_polarity != $polarity} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set d [distance [$iterm getInst] $point]
+      if {$d < $best_distance} {
+        set best $net
+        set best_distance $d
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no net of polarity $polarity in a tree of [llength $tree] nets"
+  }
+  return [list $best $best_distance]
+}
+
+# A signal of one polarity at a point: the nearest net of its tree, with
+# buffers on the way where that net's nearest pin is more than a span away.
+proc signal_at {tree polarity point change prefix} {
+  lassign [nearest_net $tree $polarity $point] net d
+  if {$d <= $::buffer_span} {
+    puts [format "eco: %s from %s at %.1f um" $change [$net getName] $d]
+    return $net
+  }
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    if {$nearest eq "" || [distance [$iterm getInst] $point] < [distance [$nearest getInst] $point]} {
+      set nearest $iterm
+    }
+  }
+  puts [format "eco: %s from %s at %.1f um, buffered" $change [$net getName] $d]
+  return [buffer_route $net [centre [$nearest getInst]] $point $change $prefix]
+}
+
+proc connect_gate {gate pins output} {
+  foreach {pin net} $pins {
+    move_pin [$gate findITerm $pin] $net
+  }
+  [$gate findITerm Y] connect $output
+}
+
+# register and pin of a full pin name, as the RTL names them
+proc pin_plain {full_name} {
+  return "[plain_name [regsub {/[^/]*$} $full_name ""]]/[lindex [split $full_name /] end]"
+}
+
 set used           {}
 set touched        {}
 set held           {}

@@ -1,5 +1,5 @@
 # =============================================================================
-# eco_f1.mk  Release F1 as a metal-only ECO of the routed F0
+# eco_f1.mk  Release F1 as a metal-only ECO of F0's routed base
 # =============================================================================
 
 F1_DIR          ?= build/f1
@@ -61,20 +61,20 @@ $(F1_SYNTH_DIR)/kmb.v: $(F1_SRC)/sources.record FORCE
 endif
 
 # -----------------------------------------------------------------------------
-# ECO on the routed F0
+# ECO on F0's routed base
 # -----------------------------------------------------------------------------
 
-F1_ECO_ENV = LAYOUT_DIR=$(F1_LAYOUT_DIR) BASE_LAYOUT_DIR=$(f0_LAYOUT_DIR) \
+F1_ECO_ENV = LAYOUT_DIR=$(F1_LAYOUT_DIR) BASE_LAYOUT_DIR=$(f1base_LAYOUT_DIR) \
              NETLIST=$(F1_SYNTH_DIR)/kmb.v NETLIST_RECORD=$(F1_SYNTH_DIR)/synth.record \
              ECO_RTL="$(F1_RTL)" SDC_FUNC=$(F1_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
              LAYOUT_SETTINGS=$(F1_SETTINGS) $(call rev_sram,f0)
 
 f1-eco: $(F1_LAYOUT_DIR)/6_final.gds
 
-$(F1_LAYOUT_DIR)/6_final.inputs: $(f0_LAYOUT_DIR)/6_final.gds $(F1_SYNTH_DIR)/kmb.v FORCE
+$(F1_LAYOUT_DIR)/6_final.inputs: $(f1base_LAYOUT_DIR)/6_final.gds $(F1_SYNTH_DIR)/kmb.v FORCE
 	@mkdir -p $(@D)
-	@{ $(call record,input,flow/eco_f1.tcl flow/eco_begin.tcl flow/eco_finish.tcl flow/stream_gds.py $(LAYOUT_SCRIPTS) $(F1_SETTINGS) \
-	     $(f0_LAYOUT_DIR)/6_final.record $(F1_SYNTH_DIR)/synth.record); \
+	@{ $(call record,input,flow/eco_f1.tcl flow/eco_begin.tcl flow/eco_port_mends.tcl flow/eco_finish.tcl flow/stream_gds.py $(LAYOUT_SCRIPTS) $(F1_SETTINGS) \
+	     $(f1base_LAYOUT_DIR)/6_final.record $(F1_SYNTH_DIR)/synth.record); \
 	   echo "setting sdc=$(F1_SDC)"; } > $@.$(MAKE_ID)
 	$(update_stamp)
 
@@ -85,12 +85,12 @@ $(F1_LAYOUT_DIR)/6_final.gds: $(F1_LAYOUT_DIR)/6_final.inputs
 $(F1_LAYOUT_DIR)/6_final.def $(F1_LAYOUT_DIR)/6_final.v $(F1_LAYOUT_DIR)/6_final.odb \
 $(F1_LAYOUT_DIR)/6_final.spef $(F1_LAYOUT_DIR)/eco_spares.tsv: $(F1_LAYOUT_DIR)/6_final.gds ;
 
-# F0's own netlist offered with F1's synthesis record is a mixed set, which
+# The base's own netlist offered with F1's synthesis record is a mixed set, which
 # the stage must refuse before it reads the database.
 f1-eco-fails: $(F1_SYNTH_DIR)/kmb.v
 	@mkdir -p $(F1_DIR)/mixed
 	$(call expect_failure,$(F1_DIR)/mixed/eco.log,env $(F1_ECO_ENV) LAYOUT_DIR=$(F1_DIR)/mixed \
-	  NETLIST=$(f0_SYNTH_DIR)/kmb.v $(PNR_CMD) flow/eco_f1.tcl,is not among the inputs recorded)
+	  NETLIST=$(f1base_SYNTH_DIR)/kmb.v $(PNR_CMD) flow/eco_f1.tcl,is not among the inputs recorded)
 
 # -----------------------------------------------------------------------------
 # Spare cells and base layers
@@ -108,14 +108,14 @@ f1-gates-fails: $(F1_LAYOUT_DIR)/eco_spares.tsv
 
 f1-xor: $(F1_LAYOUT_DIR)/6_final.gds
 	$(call run_check,$(F1_CHECKS_DIR)/xor.log,$(PYTHON_EXE) checks/base_layer_xor.py $(XOR_ARGS) \
-	  $(f0_LAYOUT_DIR)/6_final.gds $<)
+	  $(f1base_LAYOUT_DIR)/6_final.gds $<)
 
 # One standard cell of the F1 GDS is moved by one site.
 f1-xor-fails: $(F1_LAYOUT_DIR)/6_final.gds
 	@mkdir -p $(F1_CHECKS_DIR)/xor
 	$(PYTHON_EXE) checks/xor_bad_input.py $< $(F1_CHECKS_DIR)/xor/moved.gds
 	$(call expect_failure,$(F1_CHECKS_DIR)/xor/check.log,$(PYTHON_EXE) checks/base_layer_xor.py $(XOR_ARGS) \
-	  $(f0_LAYOUT_DIR)/6_final.gds $(F1_CHECKS_DIR)/xor/moved.gds,^FAIL base-layers)
+	  $(f1base_LAYOUT_DIR)/6_final.gds $(F1_CHECKS_DIR)/xor/moved.gds,^FAIL base-layers)
 
 # -----------------------------------------------------------------------------
 # Review cases of the tile error mark
@@ -188,13 +188,13 @@ f1-mark-review-fails: f1-sources $(CELL_MODELS)
 # Project checks, views and sign-off
 # -----------------------------------------------------------------------------
 
-# F0's checks on the routed F1, with F0's floorplan as the reference of the
-# floorplan check.
+# F0's checks on the routed F1, with its base's floorplan as the reference of
+# the floorplan check.
 F1_CHECKS = CHECKS_DIR=$(F1_CHECKS_DIR) CHECK_DEF_FILE=$(F1_LAYOUT_DIR)/6_final.def \
             CHECK_NETLIST=$(F1_LAYOUT_DIR)/6_final.v CHECK_CTS_ODB=$(F1_LAYOUT_DIR)/6_final.odb \
             CHECK_SYNTH=$(F1_LAYOUT_DIR)/6_final.v CHECK_SPEF=$(F1_LAYOUT_DIR)/6_final.spef \
             CHECK_SDC=$(F1_SDC) LAYOUT_DIR=$(F1_LAYOUT_DIR) LAYOUT_SETTINGS=$(F1_SETTINGS) \
-            CHECK_FLOORPLAN_DEF=$(f0_LAYOUT_DIR)/1_floorplan.def $(f0_REFERENCE_CHECK) \
+            CHECK_FLOORPLAN_DEF=$(f1base_LAYOUT_DIR)/1_floorplan.def $(f0_REFERENCE_CHECK) \
             RTL="$(F1_RTL)" $(call rev_sram,f0)
 
 f1-checks: f1-eco f1-sources

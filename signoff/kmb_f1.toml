@@ -5,8 +5,8 @@
 include = "signoff/kmb_f0.limits.toml"
 design  = "eco/design_f1.json"
 
-# The reference is the patched RTL's netlist, and the layout is F0's routed
-# database after the ECO.
+# The reference is the patched RTL's netlist, and the layout is F1's base,
+# the routed F0 without the port mends, after the ECO.
 [files]
 synth = "build/f1/synth/kmb.v"
 def   = "build/f1/layout/6_final.def"
@@ -144,9 +144,9 @@ reason = "the core reset asserts at once through the second stage of its synchro
 # Spare cells are rewired in metal, so every cell, its place, the clock tree,
 # the layers below M1, the outline and the pins stay as F0 has them.
 [frozen]
-start  = "build/f0/layout/6_final.def"
+start  = "build/f1base/layout/6_final.def"
 keep   = ["placement", "clock_tree", "base_layers", "outline", "pins", "pin_order"]
-reason = "release F1 is a metal-only respin of the routed F0"
+reason = "release F1 is a metal-only respin of the routed F0 as it stood before the port mends (build/f1base)"
 
 [[goal]]
 figure = "cells_added"
