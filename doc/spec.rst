@@ -185,8 +185,11 @@ beat offered while the sort cannot take it is never lost. Present slots are
 packed through a 32-bit pending register, so that voxel n of the tile is always
 entry n. The unit passes words of two voxels to the sort, and at the tile's
 end a last word of zero or one voxel. It counts the tile's voxels, drops
-those past 2,048 and raises ``overflow_event`` for one cycle for each dropped
-voxel. ``overflow_event`` is a named net, kept for release B1.
+those past 2,048 and raises ``overflow_event`` for one cycle for each beat
+that carries a dropped voxel, so a beat leaves the skid buffer in one cycle
+whether its voxels are kept or dropped. ``overflow_event`` is a named net,
+kept for release B1. A0 holds a beat of two dropped voxels for a second
+cycle, which is an erratum (interface, section 6.3).
 
 The load stream from ``vox_in`` to ``radix_sort`` is given in the following
 table. A word moves when ``load_valid`` and ``load_ready`` are both 1.
@@ -518,6 +521,15 @@ snapshot's capture input. Its next state is 0 on the core reset, else 1 on
 and a clear in one cycle leave it set. The revision field reads ``8'hB1``,
 with ties 0 and 4 high. What the ports show is given in the interface,
 sections 4.4 and 6.3.
+
+B1 also mends two faults of A0 at the ports. A beat whose two voxels are
+both dropped leaves ``vox_in`` in one cycle (section 5.1), so
+``s_vox_tready`` stays 1 through a tile of more than 2,048 voxels. ``STATUS``
+bit 0 takes ``rotate`` as a fourth term beside ``vox_in``'s and the sort's
+busy and the search's idle flag, because in the cycle of a rotation the sort
+has returned to its load state and the search leaves idle only at the next
+edge. C0 to G0 take both from B1's sources, and F1 carries them in metal as
+B1 does (section 18.6).
 
 9 Floorplan and Outline
 =======================
@@ -1341,9 +1353,18 @@ QN. The ECO on the routed A0 used the cells in the following table
    Route from ``vox_in`` to the flag            Buffers, one for each span of up to 80 um    3
    ``STATUS`` bit 1                             Inverter from the flag's QN, whose output    1
                                                 takes the tie's two loads
+   One beat a cycle past 2,048 voxels           Inverter from a spare group's tie, for the   1
+                                                loads of ``second_drop_q``
+   ``STATUS`` bit 0 at a rotation               AND2 of the idle term and ``rotate_q``'s QN  1
    Revision field                               Loads of bits 0 and 4 moved to a high tie    0
-   Total, of the 30 allowed                                                                  8
+   Total, of the 30 allowed                                                                  10
    ===========================================  ===========================================  =====
+
+The patched RTL has no ``second_drop_q``. A0's ``pop`` waits on a beat of two
+dropped voxels only while that register is 0, and the register feeds nothing
+else, so every load of it but the scan chain takes its value at 1, which is
+the patched ``pop``. The search's idle flag reaches the busy snapshot alone
+through one load, which takes ``idle & !rotate``.
 
 The plan counted about ten cells. The route of the event is about 190 um, and
 from the QN of its register alone it reached a slew of 421 ps against the
@@ -1352,8 +1373,10 @@ every layer below M1 stay as they are in A0. Sign-off found no cell added,
 removed, moved or resized, and the XOR of the 17 layers below M1 between the
 A0 and B1 GDS was empty (``runs/eco_b1.rst``).
 
-The RTL changes of B1 are the patch ``eco/b1_rtl.patch`` to ``search_retire``,
-``ring_node`` and ``kmb``. The tie ``u_overflow_flag_tie`` stays in the patched
+The RTL changes of B1 are the patches ``eco/b1_rtl.patch`` to ``search_retire``,
+``ring_node`` and ``kmb``, and ``eco/b1_port_rtl.patch`` to ``vox_in`` and
+``kmb`` (the two port mends). The ECO stage makes the mends with
+``flow/eco_port_mends.tcl``, which F1's stage also runs. The tie ``u_overflow_flag_tie`` stays in the patched
 RTL, unloaded, as it stays in the layout. The routed A0 keeps what B1 needs:
 the project's hook check found the five hooks and the eight revision ties,
 and the spare check the 37 groups (``runs/signoff_a0.rst``, section 4).
@@ -2256,8 +2279,12 @@ packet carries a tile error mark, so that the gather engine can drop a
 packet whose records rest on a read that failed its parity check. F0's
 sticky flag (section 17.3) tells software of an error only over the 100 MHz
 ring, long after the tile's records have left. F1 keeps F0's function,
-ports, registers, clock, placement, clock tree and every layer below M1,
-and it reads ``8'hF1`` in ``ID`` 7:0. It is made from F0's spare cells as B1
+ports, registers and clock, and it reads ``8'hF1`` in ``ID`` 7:0. Its
+placement, clock tree and every layer below M1 are those of F0 laid out
+without the two port mends of section 8 (F0's sources with
+``eco/b1_port_rtl.patch`` taken out, built by ``make f1base-final`` in
+``build/f1base/``, whose final DEF is that of F0 in release 1.6), and
+it carries the mends in metal as B1 does. It is made from spare cells as B1
 was made from A0's (section 13), and it is held to F0's limits, power
 included (at most 74.1 mW on the workload test at SS and 833 ps).
 
@@ -2435,8 +2462,9 @@ The cases at the edges are settled as given in the following table.
 
 F1's RTL change is the patch ``eco/f1_rtl.patch`` on F0's sources, to
 ``search_retire``, ``map_writer``, ``ring_node`` (revision tie 0 high) and
-``kmb`` (the parity event to the retire stage). The ECO stage
-(``flow/eco_f1.tcl``) edits a copy of F0's routed database. It finds each
+``kmb`` (the parity event to the retire stage). F0's sources carry the port
+mends, so F1's do too. The ECO stage (``flow/eco_f1.tcl``) edits a copy of
+the routed F1 base and then makes the port mends as B1's stage does. It finds each
 change site by its registers' names and the gates around them, takes each
 spare from the group nearest the point that it serves, routes the changed
 nets again and records the spares used with their distances. F0's flops
@@ -2461,17 +2489,21 @@ following table (``runs/eco_f1.rst``).
    Bit 31                              Inverter of the held bit, OR2 of the ``tkeep`` and   4
                                        ``tlast`` complements, NOR2 (held bit taken), AO22
                                        into the port's buffer
+   One beat a cycle past 2,048         Inverter from a spare group's tie, for the loads     1
+   voxels                              of ``second_drop_q``
+   ``STATUS`` bit 0 at a rotation      AND2 of the idle term and ``rotate_q``'s QN          1
    Revision                            Loads of tie 0 moved to a high tie                   0
-   Total, of the 29 allowed                                                                 17
+   Total, of the 29 allowed                                                                 19
    ==================================  ===================================================  =====
 
 The plan counted 16 to 20 cells with the mark taken at the buffer head. The
 first trials of the stage took it there and missed by up to 44 ps, on the
 core reset's bound through the head's multiplexer and after
 ``m_map_tready``, which led to the held record (``runs/eco_f1.rst``). The
-placement, clock tree and every layer below M1 stay as in F0. Sign-off
-holds F1 to F0's final DEF with no cell added, removed, moved or resized,
-and the project's XOR of the layers below M1 against F0's GDS must be empty.
+placement, clock tree and every layer below M1 stay as in the F1 base.
+Sign-off holds F1 to the base's final DEF with no cell added, removed,
+moved or resized, and the project's XOR of the layers below M1 against the
+base's GDS must be empty.
 
 18.7 Tests and Proofs
 ---------------------
