@@ -254,22 +254,25 @@ done. The codes are given in the following table.
    ======  ==========  ===============================================================
    0       ``OK``      Performed; read data valid
    1       ``RESET``   The core is in reset or leaving it; not performed, data 0
-   2       ``BUSY``    An earlier command has not reached the core; not performed
+   2       ``BUSY``    A write to ``COMMAND`` too soon after the last one (section
+                       5.4); not performed
    3       ``ERROR``   No such register, a write to a read-only one or a read of a
-                       write-only one; not performed
+                       write-only one; not performed, data 0
    ======  ==========  ===============================================================
 
 ``RESET`` is returned for an access to a core register (``COMMAND``, ``STATUS``,
 ``TILES``, ``RECORDS``) from the cycle in which the ring node sees ``rst_n``
 asserted, or leaves its own reset, until the first status snapshot taken
 after both domains have left reset. An access that meets a core reset is
-therefore never lost silently. The ring node sees ``rst_n`` about two
-``ring_clk`` cycles after it falls. In that window a read of a core register
-is answered ``OK`` with the last snapshot. A reset of either domain never
-changes a snapshot, and no snapshot is taken while the core side of the
-crossing is in reset, so a copy that meets a reset still holds the values of
-one snapshot. Every read of a core register is therefore answered either
-``OK`` with the values of one snapshot or ``RESET`` with data 0.
+therefore never lost silently. ``ERROR`` takes precedence over ``RESET``. A
+request to a core register whose header arrives at the third ``ring_clk``
+edge after ``rst_n`` falls, or later, is answered ``RESET``. One that arrives
+at the first or second edge may be answered ``OK`` with the last snapshot. A
+reset of either domain never changes a snapshot, and no snapshot is taken
+while the core side of the crossing is in reset, so a copy that meets a reset
+still holds the values of one snapshot. Every read of ``STATUS``, ``TILES``
+or ``RECORDS`` is therefore answered either ``OK`` with the values of one
+snapshot or ``RESET`` with data 0.
 
 5.3 Register Map
 ----------------
@@ -317,7 +320,9 @@ The ``STATUS`` bits are given in the following table.
    =====  ============  ==================================================
    Bit    Name          Meaning
    =====  ============  ==================================================
-   0      ``busy``      A tile is being loaded, sorted or searched
+   0      ``busy``      A tile is being loaded, sorted or searched.
+                        Records and the ``tlast`` beat that wait in the
+                        output after the search has ended do not hold it.
    1      ``overflow``  B1: the sticky overflow flag (section 6.3). A0: 0
    2      ``parity``    F0, F1 and G0: the sticky parity flag (section 6.4).
                         Others: 0
@@ -336,15 +341,18 @@ parity flag.
 ------------------------------------------
 
 A write to ``COMMAND`` is posted: the response ``OK`` means that the command
-will reach the core, about 10 ns later. A second write to ``COMMAND`` before
-the first has reached the core is answered ``BUSY`` and dropped. A read of a
-core register that arrives while a clear is in flight returns the last
-snapshot, which may precede the clear. The first snapshot that follows the
-core's execution of the clear shows the cleared counters, and in B1 the
-cleared overflow flag unless an overflow event came in the same or a later
-cycle, and in F0 the cleared parity flag unless a parity error was detected
-in the same or a later cycle. A command answered ``OK`` is dropped if a core or ring reset follows it
-before it reaches the core.
+reaches the core within three ``ring_clk`` cycles after its request's header
+arrives. A write to ``COMMAND`` whose header arrives two or three ``ring_clk``
+cycles after the header of the last write to ``COMMAND`` answered ``OK`` is
+answered ``BUSY`` and dropped. A read of a core register that arrives while a
+clear is in flight returns the last snapshot, which may precede the clear.
+The first snapshot that follows the core's execution of the clear shows the
+cleared counters, and in B1 the cleared overflow flag unless an overflow
+event came in the same or a later cycle, and in F0 the cleared parity flag
+unless a parity error was detected in the same or a later cycle. A beat
+transferred at the ``clk`` edge at which the clear acts is not counted. A
+command answered ``OK`` is dropped if a core or ring reset follows it before
+it reaches the core.
 
 6 Resets
 ========
@@ -372,8 +380,9 @@ start of a new tile.
 
 ``ring_rst_n`` is asserted asynchronously and released synchronously to
 ``ring_clk``. It clears ``SCRATCH``, drops packets in the node and a command
-not yet sent to the core, and leaves the core mapping. The counters and the
-B1 overflow flag keep their values. The ring master must
+not yet sent to the core, and leaves the core mapping. ``ring_out_valid`` is
+0 from the first rising edge of ``ring_clk`` after ``ring_rst_n`` falls. The
+counters and the B1 overflow flag keep their values. The ring master must
 send nothing in the first three ``ring_clk`` cycles after ``ring_rst_n``
 rises. A request in the fourth cycle is answered. Core registers are answered
 ``RESET`` until the first snapshot after the ring reset, while ``ID`` and
@@ -415,11 +424,13 @@ decides.
    4         None of the above                           Unchanged
    ========  ==========================================  ==========
 
-The flag is set from the 2,049th voxel of a tile on and stays set over later
-tiles. An overflow event and a clear in the same ``clk`` cycle leave the flag
-set, because the clear acts on the state before the event. The cases in which
-the flag meets a reset are given in the following table. The ring edges are
-those of the table "End of RESET answers" in section 6.2.
+The flag is set at the second ``clk`` edge after the edge that takes the beat
+with the tile's 2,049th voxel, so a snapshot taken at the third edge or later
+shows it. It stays set over later tiles. An overflow event and a clear in the
+same ``clk`` cycle leave the flag set, because the clear acts on the state
+before the event. The cases in which the flag meets a reset are given in the
+following table. The ring edges are those of the table "End of RESET
+answers" in section 6.2.
 
 .. table:: Overflow flag and resets, release B1
 
@@ -557,4 +568,15 @@ no mark. A ring reset and the clear command leave the mark alone.
 The throughput figures are stated for 16 search contexts and scale as
 16/``NUM_CONTEXTS``. A sustained stream of 256-voxel lidar tiles, with
 ``m_map_tready`` held at 1, completes a tile every 16,000 cycles or fewer and
-searches a probe every 2.0 cycles or fewer on average.
+searches a probe every 2.0 cycles or fewer on average. A probe counts when it
+lies inside the tile. A lidar tile holds 256 voxels on the surfaces of a
+sloped ground patch 11 to 14 voxels on a side and of two boxes and two poles
+standing on it, with further voxels scattered beside them. The rate depends
+on where the voxels lie, because probes share bank reads. The figures are
+measured on such tiles, not derived, so other tiles of 256 voxels are not
+covered.
+
+With ``m_map_tready`` at 1, the ``m_map_tlast`` beat of a tile of one voxel
+with P probes, P at most ``NUM_CONTEXTS``, is transferred P + 25 to P + 27
+cycles after the ``clk`` edge at which ``s_vox_tready`` rises again after the
+tile's ``tlast`` beat.
