@@ -48,8 +48,9 @@ E0's function, clock, die and pins with parity on every stored entry, in 24
 smaller SRAMs whose clocks are gated by half. It adds a sticky parity flag
 in ``STATUS`` bit 2 (section 3), and a parent built for D0 or E0 takes it
 without a change of floorplan or grid (sections 7 and 8). F1 is F0's
-metal-only respin, made with spare cells on F0's routed database as B1 was
-on A0's, and adds a tile error mark to the last beat of each packet (section
+metal-only respin, made with spare cells as B1 was made on A0's routed
+database, on F0's routed database as it stood before B1's two port mends,
+and adds a tile error mark to the last beat of each packet (section
 2.2). G0 is a new tapeout of F0's function in F0's die and pins, with the
 mark made exact and a lost-tile beat for a marked tile without a record
 (section 2.3). The differences are given in the following table.
@@ -64,36 +65,44 @@ mark made exact and a lost-tile beat for a marked tile without a record
    Probe of an empty far corner,    Record with ``in_row`` 0    No record                   As B1                 As B1                   As B1                   As B1                     As B1                       As B1
    tile of fewer than 2,048 voxels  (erratum)
    ``STATUS`` bit 1                 Always 0 (erratum)          Sticky overflow flag        As B1                 As B1                   As B1                   As B1                     As B1                       As B1
+   Beats of two dropped voxels      One every two cycles        One a cycle                 As B1                 As B1                   As B1                   As B1                     As B1                       As B1
+                                    (erratum)
+   ``STATUS`` bit 0 at the edge     0 (erratum)                 1                           As B1                 As B1                   As B1                   As B1                     As B1                       As B1
+   after a rotation
    ``STATUS`` bit 2                 Always 0                    Always 0                    Always 0              Always 0                Always 0                Sticky parity flag        As F0                       As F0
    Bit 31 of a ``tlast`` beat       0                           0                           0                     0                       0                       0                         Tile error mark             Exact tile error mark
    Revision field of ``ID``         ``8'hA0``                   ``8'hB1``                   ``8'hC0``             ``8'hD0``               ``8'hE0``               ``8'hF0``                 ``8'hF1``                   ``8'h10``
    Die                              200.88 x 133.92 um          As A0                       As A0                 184.68 x 123.12 um      As D0, D0's pins        As D0, D0's pins          As F0, F0's pins            As F0, F0's pins
-   Layout                           Released database           A0's, spare cells rewired   Own, all layers       Own, all layers         Own, all layers         Own, all layers           F0's, spare cells rewired   Own, all layers
+   Layout                           Released database           A0's, spare cells rewired   Own, all layers       Own, all layers         Own, all layers         Own, all layers           F0's without the port       Own, all layers
+                                                                                                                                                                                            mends, spare cells rewired
    SRAMs                            12 ``fakeram_256x64``       As A0                       As A0                 As A0                   As A0                   24 ``fakeram7_256x34``    As F0                       As F0
    SRAM clocks                      Ungated                     Ungated                     Ungated               Ungated                 Gated where idle        Gated by half             As F0                       As F0
    ===============================  ==========================  ==========================  ====================  ======================  ======================  ========================  ==========================  ======================
 
 The hit test and the far corner are specified in the interface, section 4.4,
 the overflow flag in section 6.3, the parity flag in section 6.4 and the
-tile error mark in section 6.5. B1 uses eight spare cells and routes 23 nets
+tile error mark in section 6.5. B1 uses ten spare cells and routes 29 nets
 again, with no cell added, removed, moved or resized, and the XOR of the
-layers below M1 against A0 is empty (``runs/eco_b1.rst``). F1 uses 17 spare
-cells and routes 36 nets again against F0's final DEF, also with no cell
-added, removed, moved or resized, and the XOR of the layers below M1
-against F0 is empty (``runs/eco_f1.rst``). Software reads the release from
+layers below M1 against A0 is empty (``runs/port_mends.rst``). F1 uses 19
+spare cells and routes 40 nets again against the final DEF of its base,
+F0 laid out without the two port mends, also with no cell added, removed,
+moved or resized, and the XOR of the layers below M1 against that base is
+empty (``runs/port_mends.rst``). Software reads the release from
 the revision field, so one gather engine and one driver can serve all
-seven. C0, D0, E0 and F0 behave as B1 in every other respect, but for F0's
-parity flag, and F1 behaves as F0 but for its mark. C0 to F0 were each laid
-out and signed off at 833 ps on their own (``runs/layout_c0.rst``,
-``runs/layout_d0.rst``, ``runs/layout_e0.rst`` and ``runs/layout_f0.rst``,
-run 4), and F1 was signed off at 833 ps on F0's layout
-(``runs/eco_f1.rst``).
+eight. C0, D0, E0 and F0 behave as B1 in every other respect, but for F0's
+parity flag, and F1 behaves as F0 but for its mark. C0 to F0 and G0 were each
+laid out and signed off at 833 ps on their own, and F1 at 833 ps on its
+base (``runs/port_mends.rst``).
 
 A gather engine for A0 must drop a record whose input voxel, the centre's
 coordinates plus the record's offset, is the far corner (127, 127, 63) when
 the tile has no voxel there. In both releases a tile of more than 2,048
 voxels is mapped with its first 2,048, and only B1 reports it, in
-``STATUS.overflow``.
+``STATUS.overflow``. A0 takes the beats of such a tile that carry two dropped
+voxels at half rate, so a voxelizer for A0 must not count on one beat a
+cycle there. A0's ``STATUS.busy`` can read 0 for one snapshot at the rotation
+that starts a tile's search, so a driver for A0 that waits for the block to
+go idle must see ``busy`` at 0 in two reads in a row.
 
 2.1 Revision F0
 ---------------

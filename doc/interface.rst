@@ -323,6 +323,9 @@ The ``STATUS`` bits are given in the following table.
    0      ``busy``      A tile is being loaded, sorted or searched.
                         Records and the ``tlast`` beat that wait in the
                         output after the search has ended do not hold it.
+                        A0: a snapshot taken at the ``clk`` edge after
+                        the rotation that starts a tile's search reads 0
+                        (erratum)
    1      ``overflow``  B1: the sticky overflow flag (section 6.3). A0: 0
    2      ``parity``    F0, F1 and G0: the sticky parity flag (section 6.4).
                         Others: 0
@@ -405,7 +408,10 @@ just after a ``ring_clk`` edge.
 An overflow event is a voxel past the 2,048th of its tile. Such a voxel is
 accepted with the same ``s_vox_tready`` as any other and then dropped. The
 tile still ends at its ``tlast`` beat and is mapped with its first 2,048
-voxels. This holds in both releases.
+voxels. This holds in every release. A0 takes a beat whose two voxels are
+both dropped in two cycles, with ``s_vox_tready`` 0 in the second, which is
+an erratum. It loses no voxel, but such beats arrive at half rate. B1 and
+every later revision take one beat a cycle through the whole tile.
 
 Release B1 adds a sticky overflow flag in the core domain, read as ``STATUS``
 bit 1. In A0 that bit always reads 0, which is an erratum, and an overflow
