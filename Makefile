@@ -230,7 +230,8 @@ proofs-f1: $(PROOFS_F1)
 # with its failing input
 PROOFS_G0 := proof-bank-arb-g0 proof-sram-gate-g0 proof-sram-gate-g0-fails proof-sram-gate-g0-mutant-fails \
              proof-parity-flag-g0 proof-parity-flag-g0-fails sram-clock-wiring-g0 sram-clock-wiring-g0-fails \
-             proof-sram-gate-g0-mutant98-fails proof-bank-arb-g0-mutant27-fails proof-vox-in-g0-mutant109
+             proof-sram-gate-g0-mutant98-fails proof-bank-arb-g0-mutant27-fails proof-vox-in-g0-mutant109 \
+             proof-sort-roles-g0 proof-sort-roles-g0-fails
 .PHONY: proofs-g0 $(PROOFS_G0)
 proofs-g0: $(PROOFS_G0)
 
@@ -518,37 +519,39 @@ proof-bank-arb-g0-mutant27-fails: g0-sources
 # of F1 changes bank 0's compare with set 1 only for a read of set 3, so it
 # cannot act. Rule (b) is the model of load_ready that the voxel input's
 # proof takes.
-SORT_ROLES_F1 := $(PROOF_DIR)/sort_roles_f1
+SORT_ROLES_DIR = $(PROOF_DIR)/sort_roles_$*
+sort_roles_src = $(if $(filter f1,$*),$(F1_SRC),$($*_SRC))
 
-proof-sort-roles-f1: f1-sources
-	@rm -rf $(SORT_ROLES_F1) && mkdir -p $(SORT_ROLES_F1)/tb
-	@cp -r $(F1_SRC)/rtl $(SORT_ROLES_F1)/
-	@cp eco/f1_sort_roles_proof.sv eco/f1_sort_roles_proof.sby $(SORT_ROLES_F1)/tb/
-	cd $(SORT_ROLES_F1)/tb && sby -f f1_sort_roles_proof.sby --prefix ../run prove cover
+# G0's mutant 20 is F1's mutant 19 drawn again, in G0's bank 0.
+proof-sort-roles-f1 proof-sort-roles-g0: proof-sort-roles-%: %-sources
+	@rm -rf $(SORT_ROLES_DIR) && mkdir -p $(SORT_ROLES_DIR)/tb
+	@cp -r $(sort_roles_src)/rtl $(SORT_ROLES_DIR)/
+	@cp eco/f1_sort_roles_proof.sv eco/f1_sort_roles_proof.sby $(SORT_ROLES_DIR)/tb/
+	cd $(SORT_ROLES_DIR)/tb && sby -f f1_sort_roles_proof.sby --prefix ../run prove cover
 
 # Rule (a) must fail on a sort whose read set resets to 3, and rule (b) on one
 # whose load_ready stays 1 after the tile's last word.
-proof-sort-roles-f1-fails: f1-sources
-	@rm -rf $(SORT_ROLES_F1)_bad && mkdir -p $(SORT_ROLES_F1)_bad/read_set $(SORT_ROLES_F1)_bad/ready
+proof-sort-roles-f1-fails proof-sort-roles-g0-fails: proof-sort-roles-%-fails: %-sources
+	@rm -rf $(SORT_ROLES_DIR)_bad && mkdir -p $(SORT_ROLES_DIR)_bad/read_set $(SORT_ROLES_DIR)_bad/ready
 	@for copy in read_set ready; do \
-	  cp -r $(F1_SRC)/rtl $(SORT_ROLES_F1)_bad/$$copy/ && mkdir -p $(SORT_ROLES_F1)_bad/$$copy/tb && \
-	  cp eco/f1_sort_roles_proof.sv eco/f1_sort_roles_proof.sby $(SORT_ROLES_F1)_bad/$$copy/tb/; \
+	  cp -r $(sort_roles_src)/rtl $(SORT_ROLES_DIR)_bad/$$copy/ && mkdir -p $(SORT_ROLES_DIR)_bad/$$copy/tb && \
+	  cp eco/f1_sort_roles_proof.sv eco/f1_sort_roles_proof.sby $(SORT_ROLES_DIR)_bad/$$copy/tb/; \
 	done
-	@sed -i "s/read_set_q      <= 2'd0;/read_set_q      <= 2'd3;/" $(SORT_ROLES_F1)_bad/read_set/rtl/radix_sort.sv
-	@sed -i "/^ *load_ready_q <= 1'b0;$$/d" $(SORT_ROLES_F1)_bad/ready/rtl/radix_sort.sv
-	@test "$$(diff $(F1_SRC)/rtl/radix_sort.sv $(SORT_ROLES_F1)_bad/read_set/rtl/radix_sort.sv | grep -c '^> ')" = 1 || \
+	@sed -i "s/read_set_q      <= 2'd0;/read_set_q      <= 2'd3;/" $(SORT_ROLES_DIR)_bad/read_set/rtl/radix_sort.sv
+	@sed -i "/^ *load_ready_q <= 1'b0;$$/d" $(SORT_ROLES_DIR)_bad/ready/rtl/radix_sort.sv
+	@test "$$(diff $(sort_roles_src)/rtl/radix_sort.sv $(SORT_ROLES_DIR)_bad/read_set/rtl/radix_sort.sv | grep -c '^> ')" = 1 || \
 	  { echo "the read set's reset was not found"; exit 1; }
-	@test "$$(diff $(F1_SRC)/rtl/radix_sort.sv $(SORT_ROLES_F1)_bad/ready/rtl/radix_sort.sv | grep -c '^[<>] ')" = 1 || \
+	@test "$$(diff $(sort_roles_src)/rtl/radix_sort.sv $(SORT_ROLES_DIR)_bad/ready/rtl/radix_sort.sv | grep -c '^[<>] ')" = 1 || \
 	  { echo "the fall of load_ready was not found"; exit 1; }
 	@for copy in read_set ready; do \
 	  if [ $$copy = read_set ]; then rule=a; keep='assert (read_set_q != 2'"'"'d3);'; \
 	  else rule=b; keep='assert (load_ready_q == !last_word_q);'; fi; \
 	  line=$$(grep -n -F "$$keep" eco/f1_sort_roles_proof.sv | cut -d: -f1); \
 	  test -n "$$line" || { echo "rule ($$rule) not found"; exit 1; }; \
-	  if (cd $(SORT_ROLES_F1)_bad/$$copy/tb && sby -f f1_sort_roles_proof.sby -d ../run prove > ../sby.log 2>&1); then \
+	  if (cd $(SORT_ROLES_DIR)_bad/$$copy/tb && sby -f f1_sort_roles_proof.sby -d ../run prove > ../sby.log 2>&1); then \
 	    echo "the proof passed on the $$copy copy, where rule ($$rule) must fail"; exit 1; \
 	  fi; \
-	  grep -m1 "Assert failed.*f1_sort_roles_proof.sv:$$line\." $(SORT_ROLES_F1)_bad/$$copy/sby.log || \
+	  grep -m1 "Assert failed.*f1_sort_roles_proof.sv:$$line\." $(SORT_ROLES_DIR)_bad/$$copy/sby.log || \
 	    { echo "rule ($$rule) did not fail"; exit 1; }; \
 	  echo "rule ($$rule) failed on the $$copy copy, as it must"; \
 	done
