@@ -8,7 +8,7 @@ B1_SRC          := $(B1_DIR)/src
 B1_SYNTH_DIR    := $(B1_DIR)/synth
 B1_LAYOUT_DIR   := $(B1_DIR)/layout
 B1_CHECKS_DIR   := $(B1_DIR)/checks
-B1_PATCHES      := eco/b1_rtl.patch eco/b1_port_rtl.patch eco/b1_tb.patch
+B1_PATCHES      := eco/b1_rtl.patch eco/b1_port_rtl.patch eco/b1_tb.patch eco/b1_port_tb.patch
 B1_SOURCES      := $(sort $(shell find rtl tb model -type f))
 SPARE_GATES_MAX := 29
 
