@@ -18,6 +18,7 @@ include tools/tools.mk
 -include flow/records.mk
 -include g0/review.mk
 -include g0/bench.mk
+-include eco/port_bench.mk
 
 # -----------------------------------------------------------------------------
 # Sources, libraries and folders
