@@ -849,7 +849,8 @@ mutants:
 CI_LANE_1 := 4 function proofs e0-eq e0-floorplan-check f0-eq f0-floorplan-check
 CI_LANE_2 := 4 mutants function-e0 function-f0 function-f1 function-g0
 CI_LANE_3 := 4 b1-sources c0-sources d0-sources e0-sources f0-sources f1-sources g0-sources function-b1 function-c0 \
-               function-d0 mark-bench mark-bench-fails g0-mark-bench g0-mark-bench-fails g0-review
+               function-d0 mark-bench mark-bench-fails g0-mark-bench g0-mark-bench-fails g0-review port-bench \
+               port-bench-fails
 CI_LANE_4 := 2 synth place early check-sdc eq floorplan_check check-chains check-shift \
                check-vt check-spares check-reset-x check-hooks check-hooks-fails check-flow-fails \
                f0-synth f0-place f0-early g0-synth g0-place g0-early
@@ -892,6 +893,7 @@ ci-g0-sources: ci-f0-sources
 ci-function-g0 ci-g0-synth ci-proofs-g0 ci-g0-mark-bench ci-g0-mark-bench-fails ci-g0-review: ci-g0-sources
 ci-g0-place: ci-d0-floorplan
 ci-g0-early ci-g0-eq ci-g0-floorplan-check: ci-g0-place
+ci-port-bench ci-port-bench-fails: $(addprefix ci-,$(addsuffix -sources,$(PORT_REVISIONS)))
 
 # A step's make takes the steps that it waits for as done (make -o), so that
 # it does not check their stamps again while another lane may be writing
