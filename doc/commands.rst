@@ -115,6 +115,11 @@ each one gives are listed in the following table.
      - F1's fault bench of the tile error mark in the simulator
        (``eco/f1_mark_fault_tb.sv``), and four bad copies of F1 on which
        it must fail
+   * - ``make port-bench``, ``make port-bench-fails``
+     - The bench's runs ``port_rate`` and ``busy_rotate`` in the simulator
+       on the sources of B1, C0 to G0 and F1, and on copies of them
+       without ``eco/b1_port_rtl.patch``, where each run must fail with
+       the message that names its fault
    * - ``make sram-gate-duty``
      - Each SRAM gate's clock and ``ce_in`` duty by the role of its set,
        from a sign-off run's activity (``DUTY_RUN``)
@@ -144,7 +149,8 @@ The test command, which ``.ci/run`` calls, is ``make ci``. It runs
 ``signoff run signoff/kmb.toml --only lock,design,bench,coverage``, the same
 for B1, C0, D0, E0, F0 and F1 with ``--only lock,design,bench``, the mutant
 check, the proofs (E0's and F0's among them, and F0's on F1's sources), F1's
-mark bench with its bad copies, synthesis with its constraint check, the
+mark bench with its bad copies, the port runs of B1 to G0 with their
+unmended copies, synthesis with its constraint check, the
 layout flow through placement with the floorplan check, the project's scan,
 Vt, spare, reset and hook checks and their failing inputs, equivalence of
 the placed netlist with the RTL, and ``signoff run --early`` on the placed

@@ -1371,6 +1371,30 @@ whose record disagrees, so B1 is never timed against A0's database.
 ``make b1-signoff`` runs the sign-off command on that configuration, the
 project's checks on the routed B1, the spare-gate count and the XOR.
 
+B1's sources, and so those of every revision built from them, also carry
+``eco/b1_port_rtl.patch``, which make applies after B1's own patch. With it
+``vox_in`` passes a beat whose two voxels are both dropped in one cycle, and
+``STATUS.busy`` also holds in the cycle of ``rotate``. The testbench runs
+that ``eco/b1_port_tb.patch`` adds for these mends are given in the
+following table. A read's window runs from 60 ns before its request to its
+answer. The design file already holds the twelve runs that sign-off allows
+a bench, so the ``directed`` run ends with both, and ``make port-bench``
+runs each alone in the simulator.
+
+.. table:: Runs of the port mends
+
+   ===============  ==============================================  ==============================================
+   Run              Drives                                          Checks
+   ===============  ==============================================  ==============================================
+   ``port_rate``    One tile of 2,088 voxels in 1,044 beats of two  ``s_vox_tready`` at 1 in every cycle from the
+                    slots, ``s_vox_tvalid`` held at 1, from an      first beat to the ``tlast`` beat, the records
+                    idle block                                      against the model, the overflow bit
+   ``busy_rotate``  Tiles of 18 voxels, each started 0.75 to 1 clk  Busy 1 in every read whose window lies between
+                    cycle later against the snapshots than the one  the tile's first beat and the departure of its
+                    before, over one snapshot period, with          record 20 before the last, and busy 0 in every
+                    ``STATUS`` read every two ring cycles           read between tiles
+   ===============  ==============================================  ==============================================
+
 14 Revision C0
 ==============
 
