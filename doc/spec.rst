@@ -1394,12 +1394,8 @@ whose record disagrees, so B1 is never timed against A0's database.
 ``make b1-signoff`` runs the sign-off command on that configuration, the
 project's checks on the routed B1, the spare-gate count and the XOR.
 
-B1's sources, and so those of every revision built from them, also carry
-``eco/b1_port_rtl.patch``, which make applies after B1's own patch. With it
-``vox_in`` passes a beat whose two voxels are both dropped in one cycle, and
-``STATUS.busy`` also holds in the cycle of ``rotate``. The testbench runs
-that ``eco/b1_port_tb.patch`` adds for these mends are given in the
-following table. A read's window runs from 60 ns before its request to its
+The testbench runs that ``eco/b1_port_tb.patch`` adds for the port mends of
+section 8 are given in the following table. A read's window runs from 60 ns before its request to its
 answer. The design file already holds the twelve runs that sign-off allows
 a bench, so the ``directed`` run ends with both, and ``make port-bench``
 runs each alone in the simulator.
