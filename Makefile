@@ -211,12 +211,12 @@ PROOF_DIR := build/proof
         proof-bank-arb-lowest-fails proof-bank-arb-e0 proof-sram-gate proof-sram-gate-fails proof-sram-gate-mutant-fails \
         proof-bank-arb-f0 proof-sram-gate-f0 proof-sram-gate-f0-fails proof-sram-gate-f0-mutant-fails proof-parity-flag proof-parity-flag-fails \
         sram-gate-swap-fails sram-gate-swap-f0-fails sram-clock-wiring-e0 sram-clock-wiring-f0 \
-        sram-clock-wiring-e0-fails sram-clock-wiring-f0-fails
+        sram-clock-wiring-e0-fails sram-clock-wiring-f0-fails proof-sort-roles-f0 proof-sort-roles-f0-fails
 proofs: proof-vox-in proof-vox-in-fails proof-b1-flag proof-b1-flag-fails proof-bank-arb proof-bank-arb-fails \
         proof-bank-arb-lowest-fails proof-bank-arb-e0 proof-sram-gate proof-sram-gate-fails proof-sram-gate-mutant-fails \
         proof-bank-arb-f0 proof-sram-gate-f0 proof-sram-gate-f0-fails proof-sram-gate-f0-mutant-fails proof-parity-flag proof-parity-flag-fails \
         sram-gate-swap-fails sram-gate-swap-f0-fails sram-clock-wiring-e0 sram-clock-wiring-f0 \
-        sram-clock-wiring-e0-fails sram-clock-wiring-f0-fails
+        sram-clock-wiring-e0-fails sram-clock-wiring-f0-fails proof-sort-roles-f0 proof-sort-roles-f0-fails
 
 # F0's proofs and the SRAM clock wiring check on release F1's sources, each
 # with its failing input, and the proofs that meet F1's surviving mutants
@@ -523,8 +523,8 @@ proof-bank-arb-g0-mutant27-fails: g0-sources
 SORT_ROLES_DIR = $(PROOF_DIR)/sort_roles_$*
 sort_roles_src = $(if $(filter f1,$*),$(F1_SRC),$($*_SRC))
 
-# G0's mutant 20 is F1's mutant 19 drawn again, in G0's bank 0.
-proof-sort-roles-f1 proof-sort-roles-g0: proof-sort-roles-%: %-sources
+# G0's mutant 20 and F0's mutant 19 are F1's mutant 19 drawn again, in bank 0.
+proof-sort-roles-f0 proof-sort-roles-f1 proof-sort-roles-g0: proof-sort-roles-%: %-sources
 	@rm -rf $(SORT_ROLES_DIR) && mkdir -p $(SORT_ROLES_DIR)/tb
 	@cp -r $(sort_roles_src)/rtl $(SORT_ROLES_DIR)/
 	@cp eco/f1_sort_roles_proof.sv eco/f1_sort_roles_proof.sby $(SORT_ROLES_DIR)/tb/
@@ -532,7 +532,7 @@ proof-sort-roles-f1 proof-sort-roles-g0: proof-sort-roles-%: %-sources
 
 # Rule (a) must fail on a sort whose read set resets to 3, and rule (b) on one
 # whose load_ready stays 1 after the tile's last word.
-proof-sort-roles-f1-fails proof-sort-roles-g0-fails: proof-sort-roles-%-fails: %-sources
+proof-sort-roles-f0-fails proof-sort-roles-f1-fails proof-sort-roles-g0-fails: proof-sort-roles-%-fails: %-sources
 	@rm -rf $(SORT_ROLES_DIR)_bad && mkdir -p $(SORT_ROLES_DIR)_bad/read_set $(SORT_ROLES_DIR)_bad/ready
 	@for copy in read_set ready; do \
 	  cp -r $(sort_roles_src)/rtl $(SORT_ROLES_DIR)_bad/$$copy/ && mkdir -p $(SORT_ROLES_DIR)_bad/$$copy/tb && \
