@@ -211,12 +211,14 @@ PROOF_DIR := build/proof
         proof-bank-arb-lowest-fails proof-bank-arb-e0 proof-sram-gate proof-sram-gate-fails proof-sram-gate-mutant-fails \
         proof-bank-arb-f0 proof-sram-gate-f0 proof-sram-gate-f0-fails proof-sram-gate-f0-mutant-fails proof-parity-flag proof-parity-flag-fails \
         sram-gate-swap-fails sram-gate-swap-f0-fails sram-clock-wiring-e0 sram-clock-wiring-f0 \
-        sram-clock-wiring-e0-fails sram-clock-wiring-f0-fails proof-sort-roles-f0 proof-sort-roles-f0-fails
+        sram-clock-wiring-e0-fails sram-clock-wiring-f0-fails proof-sort-roles-f0 proof-sort-roles-f0-fails \
+        proof-sram-gate-f0-mutant98-fails proof-vox-in-f0-mutant109
 proofs: proof-vox-in proof-vox-in-fails proof-b1-flag proof-b1-flag-fails proof-bank-arb proof-bank-arb-fails \
         proof-bank-arb-lowest-fails proof-bank-arb-e0 proof-sram-gate proof-sram-gate-fails proof-sram-gate-mutant-fails \
         proof-bank-arb-f0 proof-sram-gate-f0 proof-sram-gate-f0-fails proof-sram-gate-f0-mutant-fails proof-parity-flag proof-parity-flag-fails \
         sram-gate-swap-fails sram-gate-swap-f0-fails sram-clock-wiring-e0 sram-clock-wiring-f0 \
-        sram-clock-wiring-e0-fails sram-clock-wiring-f0-fails proof-sort-roles-f0 proof-sort-roles-f0-fails
+        sram-clock-wiring-e0-fails sram-clock-wiring-f0-fails proof-sort-roles-f0 proof-sort-roles-f0-fails \
+        proof-sram-gate-f0-mutant98-fails proof-vox-in-f0-mutant109
 
 # F0's proofs and the SRAM clock wiring check on release F1's sources, each
 # with its failing input, and the proofs that meet F1's surviving mutants
@@ -471,14 +473,14 @@ proof-sram-gate-f0-mutant-fails proof-sram-gate-f1-mutant-fails proof-sram-gate-
 # F1's surviving mutants
 # -----------------------------------------------------------------------------
 
-# Sign-off's control mutant 98 of F1 and G0 holds one term of bank 0's low-half
+# Sign-off's control mutant 98 of F0, F1 and G0 holds one term of bank 0's low-half
 # search request at 1, so that the searched set's low SRAM in bank 0 is
 # clocked in every cycle. Its ce is unchanged, so only power changes. The
 # copy sets every term of that OR in bank 0, which gives the same request.
 # Rule (b) must fail on it.
 SRAM_GATE_M98 = $(PROOF_DIR)/sram_gate_$*_mutant98
 
-proof-sram-gate-f1-mutant98-fails proof-sram-gate-g0-mutant98-fails: proof-sram-gate-%-mutant98-fails: %-sources
+proof-sram-gate-f0-mutant98-fails proof-sram-gate-f1-mutant98-fails proof-sram-gate-g0-mutant98-fails: proof-sram-gate-%-mutant98-fails: %-sources
 	@rm -rf $(SRAM_GATE_M98) && mkdir -p $(SRAM_GATE_M98)/tb
 	@cp -r $($*_SRC)/rtl $(SRAM_GATE_M98)/
 	@cp $(SRAM_GATE_F0_FILES) $(SRAM_GATE_M98)/tb/
@@ -557,14 +559,14 @@ proof-sort-roles-f0-fails proof-sort-roles-f1-fails proof-sort-roles-g0-fails: p
 	  echo "rule ($$rule) failed on the $$copy copy, as it must"; \
 	done
 
-# Sign-off's control mutant 109 of F1 and G0 is A0's mutant 107 drawn again, with
+# Sign-off's control mutant 109 of F0, F1 and G0 is A0's mutant 107 drawn again, with
 # out_valid_q inverted in out_free, which changes out_free only while
 # load_ready is 0. The voxel input's proof must pass on a copy of F1's voxel
 # input with that change, and fail on a copy whose out_free ignores
 # load_ready, a change of the same line that does act.
 VOX_IN_M109 = $(PROOF_DIR)/vox_in_$*_mutant109
 
-proof-vox-in-f1-mutant109 proof-vox-in-g0-mutant109: proof-vox-in-%-mutant109: %-sources
+proof-vox-in-f0-mutant109 proof-vox-in-f1-mutant109 proof-vox-in-g0-mutant109: proof-vox-in-%-mutant109: %-sources
 	@rm -rf $(VOX_IN_M109) && mkdir -p $(VOX_IN_M109)
 	@for copy in mutant acting; do \
 	  mkdir -p $(VOX_IN_M109)/$$copy/rtl $(VOX_IN_M109)/$$copy/tb && \
