@@ -17,10 +17,10 @@ different node number at each copy. The strap must not change while
 ``ring_rst_n`` is high.
 
 The block holds twelve ``fakeram_256x64`` SRAMs and, in release A0, 39,532
-placed cells besides them, taps and fill (41,043 in revision C0 and 40,243
+placed cells besides them, taps and fill (41,837 in revision C0 and 40,470
 in revision D0). Revision F0 holds 24 ``fakeram7_256x34`` SRAMs in their
-place and 42,206 placed cells (``runs/layout_f0.rst``, section 4), which
-release F1 keeps. Its die is
+place and 41,681 placed cells, and release F1 keeps the 42,206 of its base
+(``runs/port_mends.rst``). Its die is
 a 3:2 rectangle of 200.88 x 133.92 um, fixed at RTL freeze from the
 synthesized area (specification, section 9.1.1), and 184.68 x 123.12 um in
 D0, E0, F0 and F1 (section 9.6). These and the other figures of A0 in these
@@ -244,10 +244,10 @@ G0 keeps F0's die, pins and pin order (held by sign-off's frozen check
 against F0's final DEF), so a parent built for F0 or F1 takes it without a
 change of floorplan or grid. Its placement, clock tree and timing models are
 its own, so a parent must be timed again with G0's models.
-G0 draws 71.67 mW on the workload test at SS against at most 74.1 mW, with
-setup +48.0 ps at 833 ps, hold +7.4 ps at FF, a static drop of 0.67%
-(4.21 mV) in its own grid, and port register skew of 5.5 ps on ``clk``
-(``runs/layout_g0.rst``, section 10). A grid built for D0 serves it
+G0 draws 71.44 mW on the workload test at SS against at most 74.1 mW, with
+setup +48.0 ps at 833 ps, hold +7.6 ps at FF, a static drop of 0.67%
+(4.21 mV) in its own grid, and port register skew of 4.9 ps on ``clk``
+(``runs/port_mends.rst``). A grid built for D0 serves it
 (section 8).
 
 3 Registers
@@ -302,22 +302,21 @@ the block, behind two-flop synchronizers.
 
 The clock tree of A0 after routing is described by the figures in the
 last table of this section. B1 keeps A0's clock tree, and F1 keeps F0's.
-C0 to F0 and G0 have their own, built the same way. The release 1.4
-sign-off of C0 to F0 and the own sign-offs of F1 and G0 gave the figures of
-the following table at SS, one measure a column (``runs/release_1_4.rst``,
-section 3, ``runs/eco_f1.rst`` and ``runs/layout_g0.rst``, section 10).
+C0 to F0 and G0 have their own, built the same way, and F1 keeps its
+base's. Their sign-offs gave the figures of the following table at SS, one
+measure a column (``runs/port_mends.rst``).
 
 .. table:: Clock figures of the revisions
 
    ========  =====================  ===============  ==================  =======================
    Revision  Skew, all registers    Latency, clk     Port skew, clk      Port skew, ring_clk
    ========  =====================  ===============  ==================  =======================
-   C0        18.5 ps                229.7 ps         6.5 ps              2.0 ps
-   D0        16.9 ps                239.6 ps         5.1 ps              4.8 ps
-   E0        32.7 ps                232.2 ps         17.9 ps             3.6 ps
-   F0        18.7 ps                246.7 ps         5.7 ps              1.0 ps
+   C0        18.0 ps                221.6 ps         3.5 ps              3.0 ps
+   D0        19.7 ps                236.6 ps         6.6 ps              2.1 ps
+   E0        28.6 ps                246.6 ps         8.1 ps              3.5 ps
+   F0        18.7 ps                260.2 ps         5.4 ps              3.5 ps
    F1        18.7 ps                246.7 ps         5.7 ps              1.0 ps
-   G0        19.0 ps                295.1 ps         5.5 ps              0.8 ps
+   G0        20.2 ps                285.2 ps         4.9 ps              3.0 ps
    ========  =====================  ===============  ==================  =======================
 
 In E0 each SRAM is clocked through a clock gate of its own, which stands
@@ -327,8 +326,9 @@ bank slice: for the set being searched, a claim of the bank or any context's
 request to it, and for the two sort sets, the sort's read or write of the
 set (specification, section 16.3). Like every gate of the block, it passes
 every edge while ``scan_en`` or the domain's reset is asserted. The SRAMs
-are clocked 213.1 to 237.1 ps after the port at SS, -14.3 to +9.6 ps from
-the registers' mean (``runs/layout_e0.rst``).
+are clocked 254.3 to 273.0 ps after the port at SS, +9.4 to +28.1 ps from
+the registers' mean (the clock check of ``make e0-checks``,
+``runs/port_mends.rst``).
 
 .. table:: Clock tree of release A0
 
@@ -368,9 +368,9 @@ section 17.2).
    ============  ==================================================================
 
 A claim opens both halves, since the probe generator reads both entries of a
-word. The SRAMs are clocked 217.5 to 249.2 ps after the port at SS, -28.9 to
-+2.8 ps from the registers' mean, and the gates' enables keep +57.8 ps of
-slack at sign-off (``runs/layout_f0.rst``, section 3).
+word. The SRAMs are clocked 233.2 to 264.7 ps after the port at SS, -23.4 to
++8.2 ps from the registers' mean (the clock check of ``make f0-checks``,
+``runs/port_mends.rst``).
 
 5 Resets
 ========
@@ -447,10 +447,10 @@ to 180.68 um along the north edge, and the clock, reset and test pins from
 keep-out (specification, section 9.6). D0's sign-off holds the order against
 A0's routed DEF. E0 and F0 copy D0's pins, and F0's sign-off holds its
 outline, pins and pin order against D0's final DEF (``runs/layout_f0.rst``,
-section 4). F1 keeps F0's pins, and its sign-off holds them and every cell
-against F0's final DEF (``runs/eco_f1.rst``). G0 copies D0's pins, and its
-sign-off holds its outline, pins and pin order against F0's final DEF
-(``runs/layout_g0.rst``, section 10). F0's and G0's south SRAM rows end at
+section 4). F1 keeps its base's pins, which are F0's, and its sign-off holds
+them and every cell against its base's final DEF. G0 copies D0's pins, and
+its sign-off holds its outline, pins and pin order against F0's final DEF
+(``runs/port_mends.rst``). F0's and G0's south SRAM rows end at
 146.52 um, so the clock, reset and test pins keep their place beside the
 keep-out (specification, section 17.6.2).
 
@@ -495,25 +495,24 @@ specification, 72.3 mW in the first sign-off run of A0
 standard cells therefore draw about 16 mA of the 130.5 mA. Twice the
 workload's cell power would raise the current by an eighth, and the drop by
 about as much if it follows the current, which the 17% above the measured
-drop still covers. B1 changes the wiring of eight spare cells and not the
-grid, so its drop is taken as A0's. C0 draws 93.2 mW and drops 0.96% (6.02
+drop still covers. B1 changes the wiring of ten spare cells and not the
+grid, so its drop is taken as A0's. C0 draws 92.8 mW and drops 0.96% (6.02
 mV), with its SRAMs at 3.375 mW each, the 3 mW scaled to 1.2 GHz, and its
 share is 7.04 mV (1.12%), which leaves 8.71 mV (1.38%) to the accelerator's
-grid (specification, section 14.3). D0 draws 92.7 mW and drops 1.04% (6.53
-mV) in its smaller grid, so its share is 7.64 mV (1.21%), which leaves 8.11
-mV (1.29%) to the accelerator's grid (specification, section 15.3). E0 draws
-65.96 mW and drops 0.70% (4.41 mV) in D0's grid, so its share is 5.16 mV
-(0.82%), which leaves 10.59 mV (1.68%) to the accelerator's grid
-(``runs/layout_e0.rst``). F0 draws 71.02 mW, with its 24 SRAMs at 1.8 mW
-each, the 3 mW scaled to 1.2 GHz and to a word of 34 bits (specification,
-section 17), and drops 0.67% (4.19 mV), so its share is 4.90 mV (0.78%),
-which leaves 10.85 mV (1.72%) to the accelerator's grid
-(``runs/layout_f0.rst``, sections 4 and 5). F1 draws 70.76 mW and drops
-0.66% (4.19 mV) in F0's grid, so F0's share of 4.90 mV holds for it
-(``runs/eco_f1.rst``). G0 draws 71.67 mW and drops 0.67% (4.21 mV) in its
-own grid, laid out as F0's, 0.02 mV above F0 (``runs/layout_g0.rst``).
-E0, F0, F1 and G0 stay within D0's share, so a grid built for D0 serves all
-four without a change. The block's
+grid (specification, section 14.3). D0 draws 93.0 mW and drops 1.13% (7.11
+mV) in its smaller grid, so its share is 8.32 mV (1.32%), which leaves 7.43
+mV (1.18%) to the accelerator's grid (specification, section 15.3). E0 draws
+66.40 mW and drops 0.70% (4.42 mV) in D0's grid, so its share is 5.17 mV
+(0.82%), which leaves 10.58 mV (1.68%) to the accelerator's grid. F0 draws
+71.44 mW, with its 24 SRAMs at 1.8 mW each, the 3 mW scaled to 1.2 GHz and
+to a word of 34 bits (specification, section 17), and drops 0.67% (4.19
+mV), so its share is 4.90 mV (0.78%), which leaves 10.85 mV (1.72%) to the
+accelerator's grid. F1 draws 70.76 mW and drops 0.66% (4.19 mV) in its
+base's grid, so F0's share of 4.90 mV holds for it. G0 draws 71.44 mW and
+drops 0.67% (4.21 mV) in its own grid, laid out as F0's. These figures come
+from the sign-off runs of ``runs/port_mends.rst``. E0, F0, F1 and G0 stay
+within D0's share, so a grid built for D0 serves all four without a
+change. The block's
 figure was measured with every M7 strap at the supply, so the accelerator's
 1.5% must hold at every strap, the vias from its grid into M7 included. All
 figures of power and drop are estimates, because the SRAM has only a typical
@@ -544,16 +543,14 @@ flops and chain 9 holds 188, 7,317 scan flops in all with the 76 spare flops
 shift check of the same run. The ECO of B1 rewires the data input of one
 spare flop for the overflow flag, and the project's chain check found the
 same chains in B1, that flop included (``runs/views_b1.rst``). C0 has
-chains of its own, 786 to 793 flops on ``clk`` and 188 on ``ring_clk``,
-7,318 scan flops with its 76 spare flops (``runs/layout_c0.rst``), and D0
-784 to 791 flops on ``clk`` and 188 on ``ring_clk``
-(``runs/layout_d0.rst``). E0 has the same chain lengths as D0, and each
-chain starts and ends at flops near the scan pins (``runs/layout_e0.rst``).
-F0's chains also start and end at the flops nearest their scan pins and run
-in the clock tree's order between them, with 788 to 796 flops on ``clk`` and
-189 on ``ring_clk`` (``runs/layout_f0.rst``, section 4). The ECO of F1
-rewires the data inputs of four spare flops, and the project's chain and
-shift checks passed on the routed F1 (``runs/eco_f1.rst``).
+chains of its own, 785 to 793 flops on ``clk`` and 188 on ``ring_clk``,
+7,317 scan flops with its 76 spare flops, and D0 and E0 783 to 791 flops on
+``clk`` and 188 on ``ring_clk``. F0's chains start and end at the flops
+nearest their scan pins and run in the clock tree's order between them,
+with 795 flops on each chain of ``clk`` and 189 on ``ring_clk``
+(``runs/port_mends.rst``). The ECO of F1 rewires the data inputs of four
+spare flops, and the project's chain and shift checks passed on the routed
+F1.
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n``
 and ``ring_rst_n`` reset their domains directly from the pins. The clock
@@ -652,14 +649,14 @@ SRAM, power and drop rest on the SRAM's typical-only view and are estimates.
    Figure                        Planned            Release A0                  Release B1                  Runs
    ============================  =================  ==========================  ==========================  ======================
    Die                           About 197 x 131    200.88 x 133.92 um          Same as A0                  ``signoff_a0``,
-                                 um                                                                         ``eco_b1``
-   Placed cells                  About 50,000       39,532                      A0's, 8 spares rewired      ``signoff_a0``,
-                                                                                                            ``eco_b1``
+                                 um                                                                         ``port_mends``
+   Placed cells                  About 50,000       39,532                      A0's, 10 spares rewired     ``signoff_a0``,
+                                                                                                            ``port_mends``
    Setup slack, ``func``, SS     Positive           +34.8 ps                    +34.8 ps                    ``signoff_a0``,
-                                                                                                            ``eco_b1``
+                                                                                                            ``port_mends``
    Hold slack, ``func``, FF      Positive           +14.1 ps                    +14.1 ps                    ``signoff_a0``,
-                                                                                                            ``eco_b1``
-   Base-layer XOR to A0          Empty              n/a                         0 layers differ             ``eco_b1``
+                                                                                                            ``port_mends``
+   Base-layer XOR to A0          Empty              n/a                         0 layers differ             ``port_mends``
    Static drop, SS               Share of 1.0%      0.85% (5.37 mV)             Taken as A0's               ``signoff_a0``
    Scan chain lengths            About 700 on each  785 to 793 on ``clk``,      785 to 793 on ``clk``,      ``signoff_a0``,
                                  ``clk`` chain      188 on ``ring_clk``         188 on ``ring_clk``         ``views_b1``
@@ -671,14 +668,12 @@ SRAM, power and drop rest on the SRAM's typical-only view and are estimates.
                                                                                                             ``views_b1``
    ============================  =================  ==========================  ==========================  ======================
 
-The planned and measured figures of revisions C0, D0, E0 and F0 are those
-of the specification, sections 14.4, 15.4, 16.6 and 17.7, from
-``runs/layout_c0.rst``, ``runs/layout_d0.rst``, ``runs/layout_e0.rst`` and
-``runs/layout_f0.rst``.
+The measured figures of revisions C0, D0, E0 and F0 are those of the
+README's table, from ``runs/port_mends.rst``.
 
 The specification sets F0's figures beside E0's, and the following table
-sets them beside its goals. They come from its sign-off run 4 and the
-project's checks on it (``runs/layout_f0.rst``), and the fault bench's from
+sets them beside its goals. They come from its sign-off run and the
+project's checks on it (``runs/port_mends.rst``), and the fault bench's from
 ``runs/bench_f0_faults.rst``. The goals are those of E0 (specification,
 section 17).
 
@@ -689,32 +684,32 @@ section 17).
    ============================  ======================  ==========================  ===========================
    Die                           At most 22,866 um2,     184.68 x 123.12 um          ``layout_f0``, section 4
                                  D0's outline and pins   (22,737.8 um2)
-   Placed cells                  Not planned             42,206                      ``layout_f0``, section 4
-   Setup slack, ``func``, SS     Positive at 833 ps      +30.4 ps                    ``layout_f0``, section 4
-   Hold slack, FF, both modes    Positive                +12.5 ps                    ``layout_f0``, section 4
-   SRAM gate enables, SS         Positive                +57.8 ps                    ``layout_f0``, section 3
-   Power, workload at SS         At most 74.1 mW         71.02 mW                    ``layout_f0``, section 5
-   Static drop, SS               2.5% limit, within      0.67% (4.19 mV)             ``layout_f0``, section 4
-                                 D0's share of 1.21%
-   Clock skew, port skew         Not planned             18.7 ps, 5.7 ps             ``layout_f0``, section 4
-   Router and DRC violations     0                       0, 0 (DRC on 50 of 247      ``layout_f0``, section 4
+   Placed cells                  Not planned             41,681                      ``port_mends``
+   Setup slack, ``func``, SS     Positive at 833 ps      +36.6 ps                    ``port_mends``
+   Hold slack, FF, both modes    Positive                +14.5 ps                    ``port_mends``
+   Power, workload at SS         At most 74.1 mW         71.44 mW                    ``port_mends``
+   Static drop, SS               2.5% limit, within      0.67% (4.19 mV)             ``port_mends``
+                                 D0's share of 1.32%
+   Clock skew, port skew         Not planned             18.7 ps, 5.4 ps             ``port_mends``
+   Router and DRC violations     0                       0, 0 (DRC on 50 of 247      ``port_mends``
                                                          windows)
-   Tile time, cycles a probe     At most 10,667, 1.333   7,062, 1.018                ``layout_f0``, section 4
-   Scan chain lengths            Not planned             788 to 796 on ``clk``,      ``layout_f0``, section 4
-                                                         189 on ``ring_clk``
+   Tile time, cycles a probe     At most 10,667, 1.333   7,062, 1.018                ``port_mends``
+   Scan chain lengths            Not planned             795 on ``clk``, 189 on      ``port_mends``
+                                                         ``ring_clk``
    Parity flag, fault bench      Set by every read       Passed, seeds 1 to 8 and    ``bench_f0_faults``,
                                  fault, 0 otherwise      sign-off's four runs        section 2
    ============================  ======================  ==========================  ===========================
 
-F0's tile takes 7,062 cycles on the design's bench against E0's 6,972
-(``runs/layout_e0.rst``), 1.3% more, well inside the goal. The fault bench
+F0's tile takes 7,062 cycles on the design's bench against E0's 6,972,
+1.3% more, well inside the goal. The fault bench
 leaves one rule of the flag untested from the ports, an error in the same
 cycle as a clear, which is left to the proof of the flag's next state
 (``make proof-parity-flag``, specification, section 17.5).
 
-Release F1 is held to F0's limits and to F0's final DEF. Its figures come
-from its sign-off with ``--record`` and the project's checks on it
-(``runs/eco_f1.rst``), and are given in the following table.
+Release F1 is held to F0's limits and to its base's final DEF, F0 laid out
+without the port mends. Its figures come from its sign-off with
+``--record`` and the project's checks on it (``runs/port_mends.rst``), and
+are given in the following table.
 
 .. table:: Goals and measured figures of release F1
 
@@ -722,24 +717,23 @@ from its sign-off with ``--record`` and the project's checks on it
    Figure                        Goal                    Release F1                  Run
    ============================  ======================  ==========================  ===========
    Die                           F0's outline and pins   184.68 x 123.12 um, F0's    ``eco_f1``
-   Cells against F0's final DEF  None added, removed,    0, 0, 0, 0 of 42,206;       ``eco_f1``
-                                 moved or resized        36 nets rerouted
-   Spare cells used              At most 29              17                          ``eco_f1``
-   XOR below M1 against F0       Empty                   Empty, 17 layers            ``eco_f1``
-   Setup slack, ``func``, SS     Positive at 833 ps      +20.8 ps                    ``eco_f1``
-   Setup slack, bit 31, SS       Positive                +28.3 ps at                 ``eco_f1``
-                                                         ``m_map_tdata[31]``
-   Hold slack, FF, both modes    Positive                +12.5 ps                    ``eco_f1``
-   Power, workload at SS         At most 74.1 mW         70.76 mW                    ``eco_f1``
-   Static drop, SS               2.5% limit, within      0.66% (4.19 mV)             ``eco_f1``
-                                 D0's share of 1.21%
-   Clock skew, port skew         Not planned             18.7 ps, 5.7 ps             ``eco_f1``
-   Router and DRC violations     0                       0, 0                        ``eco_f1``
-   Tile time, cycles a probe     At most 10,667, 1.333   7,062, 1.018                ``eco_f1``
-   Mark, fault bench             Interface, section 6.5  Passed, sign-off's five     ``eco_f1``
+   Cells against the base's      None added, removed,    0, 0, 0, 0 of 42,206;       ``port_mends``
+   final DEF                     moved or resized        42 nets rerouted
+   Spare cells used              At most 29              19                          ``port_mends``
+   XOR below M1 against the      Empty                   Empty, 17 layers            ``port_mends``
+   base
+   Setup slack, ``func``, SS     Positive at 833 ps      +20.8 ps                    ``port_mends``
+   Hold slack, FF, both modes    Positive                +13.6 ps                    ``port_mends``
+   Power, workload at SS         At most 74.1 mW         70.76 mW                    ``port_mends``
+   Static drop, SS               2.5% limit, within      0.66% (4.19 mV)             ``port_mends``
+                                 D0's share of 1.32%
+   Clock skew, port skew         Not planned             18.7 ps, 5.7 ps             ``port_mends``
+   Router and DRC violations     0                       0, 0                        ``port_mends``
+   Tile time, cycles a probe     At most 10,667, 1.333   7,062, 1.018                ``port_mends``
+   Mark, fault bench             Interface, section 6.5  Passed, sign-off's five     ``port_mends``
                                                          runs
    ============================  ======================  ==========================  ===========
 
-F1's setup slack is 9.6 ps below F0's +30.4 ps. Its worst path runs from
+F1's setup slack is 9.6 ps below that of its base, +30.4 ps. Its worst path runs from
 ``out_last_q`` to ``tiles_count``, and the QN of ``out_last_q`` now also
 drives the mark's OR2 (Status and Open Items, section 5.12).

@@ -529,7 +529,9 @@ bit 0 takes ``rotate`` as a fourth term beside ``vox_in``'s and the sort's
 busy and the search's idle flag, because in the cycle of a rotation the sort
 has returned to its load state and the search leaves idle only at the next
 edge. C0 to G0 take both from B1's sources, and F1 carries them in metal as
-B1 does (section 18.6).
+B1 does (section 18.6). C0 to G0 were laid out again with them, their
+settings unchanged, and the figures of those layouts are given in
+``runs/port_mends.rst``.
 
 9 Floorplan and Outline
 =======================
@@ -1495,7 +1497,8 @@ The figures rest on the SRAM's typical-only view and are estimates
 
 The main figures of C0 are given in the following table, from its sign-off
 run and project checks with the revision ties at ``8'hC0``
-(``runs/layout_c0.rst``, section 9), beside A0's from the release run
+(``runs/layout_c0.rst``, section 9, a layout without the port mends of
+section 8), beside A0's from the release run
 (``runs/release_1_1.rst``). Figures on paths through the SRAM, power and
 drop are estimates.
 
@@ -1581,7 +1584,8 @@ The figures rest on the SRAM's typical-only view and are estimates
 
 The main figures of D0 are given in the following table, from its sign-off
 run and project checks (``runs/layout_d0.rst``, run 2), beside C0's
-(``runs/layout_c0.rst``, run 5). Figures on paths through the SRAM, power and
+(``runs/layout_c0.rst``, run 5), both layouts without the port mends of
+section 8. Figures on paths through the SRAM, power and
 drop are estimates.
 
 .. table:: Figures of D0
@@ -1773,7 +1777,8 @@ section 5).
 E0 met its power goal with the plan of section 16.2 in its first layout.
 Its main figures are given in the following table, from its sign-off run and
 project checks (``runs/layout_e0.rst``), beside D0's
-(``runs/layout_d0.rst``, run 2). Figures on paths through the SRAM, power and
+(``runs/layout_d0.rst``, run 2), both layouts without the port mends of
+section 8. Figures on paths through the SRAM, power and
 drop are estimates, and the power saving rests on the SRAM view's clock-pin
 energy (section 16.2).
 
@@ -2259,7 +2264,8 @@ that each string of buffers ends at (``runs/layout_f0.rst``).
 F0 met every target in its first routed layout that passed sign-off. Its
 main figures are given in the following table, from its sign-off run and
 project checks (``runs/layout_f0.rst``, run 4, and ``runs/power_f0_units.rst``),
-beside E0's (``runs/layout_e0.rst``). Figures on paths through the SRAM,
+beside E0's (``runs/layout_e0.rst``), both layouts without the port mends of
+section 8. Run 4's database is the base of F1. Figures on paths through the SRAM,
 power and drop are estimates, and the power rests on the SRAM view's
 clock-pin energy (section 17.4).
 
@@ -2958,7 +2964,7 @@ token's bit 0, and ``out_mark_q``), so the path from ``out_last_q`` to the
 ``TILES`` counter keeps F0's load. The bank step was timed again on G0's
 layout with sign-off's SS parasitics (``make path-stages``), and its classes
 are given in the following table beside F0's (``runs/layout_g0.rst``, run
-11).
+11, both layouts without the port mends of section 8).
 
 .. table:: Bank step and gate enables of G0 at SS, 833 ps
 

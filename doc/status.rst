@@ -114,9 +114,11 @@ Release A0 is the database that masks go out from, and release B1 is its
 metal-only respin with two fixes made from spare cells. C0 to F0 are new
 tapeouts on all layers, timed at 833 ps (1.2 GHz), and release F1 is F0's
 metal-only respin with a tile error mark made from spare cells. G0 is the
-next stepping of F0 on all layers, with the mark made exact. The
-sources, layout and power of each revision are given in the following
-table.
+next stepping of F0 on all layers, with the mark made exact. B1 and every
+later revision also carry the mends of two faults at the ports, one beat a
+cycle past the 2,048th voxel and ``STATUS.busy`` at a rotation, which A0
+keeps as errata (``runs/port_mends.rst``). The sources, layout and power of
+each revision are given in the following table.
 
 .. list-table:: Revisions
    :header-rows: 1
@@ -131,9 +133,12 @@ table.
        reset and the overflow flag's tie, review rows A0C-1 to A0C-6).
      - The released database.
    * - B1
-     - A0 with the two patches of ``eco/``. A hit needs the entry's valid
-       flag, and a sticky overflow flag reads in ``STATUS`` bit 1.
-     - A0's database. It uses eight spare cells and changes no cell, place
+     - A0 with the patches of ``eco/``. A hit needs the entry's valid
+       flag, a sticky overflow flag reads in ``STATUS`` bit 1
+       (``eco/b1_rtl.patch``), and the two port mends
+       (``eco/b1_port_rtl.patch``) with their bench runs
+       (``eco/b1_port_tb.patch``).
+     - A0's database. It uses ten spare cells and changes no cell, place
        or layer below M1.
    * - C0
      - B1's RTL with ``c0/rtl.patch``, which removes the tie that B1 keeps
@@ -146,14 +151,13 @@ table.
      - C0's function at 833 ps in a die 15% smaller, 184.68 x 123.12 um,
        with A0's pins in A0's order along each edge, in the floorplan of the
        specification, section 9.6 (``flow/settings_d0.tcl``). It draws
-       92.70 mW on the workload test at SS.
+       93.03 mW on the workload test at SS.
    * - E0
      - D0's RTL with ``e0/rtl.patch``, which clocks each SRAM through a clock
        gate of its own, open in cycles where its set may be read or written,
        and sets the revision ties to ``8'hE0`` (specification, section 16).
-     - D0's die and pins. Its first layout met the power goal of at most
-       74.1 mW with 65.96 mW, against D0's 92.70 mW, and passed sign-off
-       (``runs/layout_e0.rst``).
+     - D0's die and pins. It meets the power goal of at most 74.1 mW with
+       66.40 mW, against D0's 93.03 mW.
    * - F0
      - E0's RTL with ``f0/rtl.patch``, which stores each entry with a parity
        bit over its key and one over its row and valid flag in two
@@ -162,15 +166,17 @@ table.
        bit 2, and sets the revision ties to ``8'hF0`` (specification,
        section 17).
      - D0's die and pins, in the floorplan of the specification, section
-       17.6 (``flow/settings_f0.tcl``). It draws 71.02 mW.
+       17.6 (``flow/settings_f0.tcl``). It draws 71.44 mW.
    * - F1
      - F0's sources with ``eco/f1_rtl.patch``, which adds the tile error
        mark in bit 31 of a packet's ``tlast`` beat and sets the revision
        ties to ``8'hF1``, and ``eco/f1_tb.patch``, which sets the revision
        that the bench expects (specification, section 18).
-     - F0's routed database, edited by the ECO stage ``flow/eco_f1.tcl``. It
-       uses 17 spare cells, changes no cell, place or layer below M1, and
-       draws 70.76 mW (``runs/eco_f1.rst``).
+     - The routed database of F0 laid out without the port mends
+       (``make f1base-final``, whose DEF is release 1.6's F0), edited by the
+       ECO stage ``flow/eco_f1.tcl``, which also makes the port mends. It
+       uses 19 spare cells, changes no cell, place or layer below M1, and
+       draws 70.76 mW.
    * - G0
      - F0's sources with ``g0/rtl.patch``, which reports each bank slice's
        parity checks by the role of the set read, makes the tile error mark
@@ -180,8 +186,8 @@ table.
      - F0's die and pins, with every SRAM channel closed to global
        placement, both rows at 6.35 um channels and the north row at the
        core's east edge (specification, section 19.9,
-       ``flow/settings_g0.tcl``). It draws 71.67 mW with setup +48.0 ps
-       (``runs/layout_g0.rst``, run 11).
+       ``flow/settings_g0.tcl``). It draws 71.44 mW with setup +48.0 ps
+       (``runs/port_mends.rst``).
 
 The timing repair of the flow met every path class of C0 and D0 at 833 ps,
 so neither has a change of the microarchitecture (``runs/layout_c0.rst``,
@@ -265,10 +271,12 @@ bears on it.
 5.1 Surviving Mutants
 ---------------------
 
-The mutants that survive sign-off's bench are given in the following table.
+Each revision's mutants are drawn from its own RTL, so the port mends gave
+B1 to G0 new draws (``runs/port_mends.rst``, section 4). The mutants that
+survive sign-off's benches in those draws are given in the following table.
 Sign-off's mutant figure does not count the proofs.
 
-.. list-table:: Mutants that survive sign-off's bench
+.. list-table:: Mutants that survive sign-off's benches
    :header-rows: 1
    :widths: 12 10 28 24 26
 
@@ -277,73 +285,71 @@ Sign-off's mutant figure does not count the proofs.
      - Change
      - Why the bench cannot see it
      - Proof or record
-   * - 6 (24 in E0, 26 in F0 and F1)
+   * - 6 (24 in E0, 26 in F0 and F1, 27 in G0)
      - All
      - A bit of a bank arbiter's round-robin mask after reset
      - Record order is free at the ports.
      - The proof of the bank arbiter catches it (``make proofs``,
-       ``runs/bench_a0.rst``, section 4.5).
-   * - 107
+       ``runs/bench_a0.rst``, section 4.5; ``make
+       proof-bank-arb-g0-mutant27-fails``).
+   * - 107, control
      - A0 to E0
      - The voxel input's ``out_free`` changed while ``load_ready`` is 0
      - It is proved unable to act.
      - ``tb/vox_in_proof.sby`` (``runs/bench_a0.rst``, section 4.4).
-   * - 5
-     - E0
-     - An idle SRAM is clocked in extra cycles
-     - It changes power and no port.
-     - It fails the proof of the SRAM clock enables (``make proofs``,
-       ``runs/layout_e0.rst``, section 5).
+   * - 109, control
+     - B1 to E0
+     - ``load`` inverted in the state update of context 11, which then
+       stays busy and is never given a probe
+     - The other 23 contexts carry every probe. Only the rate, which stays
+       within its goal, and the clock of that group of contexts change.
+     - None. No port-level figure of the specification tells 23 working
+       contexts from 24, so no test was added. It stays open.
+   * - 19 (20 in G0)
+     - F0, G0
+     - Bank 0's comparison of the sort read set with set 1 in
+       ``set_active``, with bit 1 of the read set held at 0, true for read
+       sets 1 and 3
+     - It adds a clock only for a sort read of set 3, which the sort never
+       makes, so it cannot act.
+     - ``make proof-sort-roles-f0`` and ``make proof-sort-roles-g0`` prove
+       by induction that the sort uses sets 0 to 2 only, and their
+       ``-fails`` targets fail on two bad copies. The report names the line,
+       not the set, and the comparison with set 2 would stop the sort's
+       reads of set 2, which the records would show.
    * - 96, control
-     - F0, F1
+     - F0, F1, G0
      - Bank 1's word-on-the-bus term of the arbiter's eligibility held at 1,
        which grants a word already on the bus again
      - It only costs reads. The arbiter proof checks that term on bank 2's
        copy only.
-     - Rule (b) of F0's SRAM enable proof fails on a copy of F0 with mutant
-       96's change in bank 1 alone, since that bank's gate then runs for a
-       request that no rule needs (``make proof-sram-gate-f0-mutant-fails``,
-       in ``make proofs``, ``runs/layout_f0.rst``, section 7).
-   * - 19
-     - F1
-     - Bank 0's comparison of the sort read set with set 1 in
-       ``set_active`` (sign-off's text names set 2), with bit 1 of the read
-       set held at 0, true for read sets 1 and 3
-     - It adds a clock only for a sort read of set 3, which the sort never
-       makes, so it cannot act.
-     - ``make proof-sort-roles-f1`` proves by induction that the sort uses
-       sets 0 to 2 only, each role a set of its own, and
-       ``make proof-sort-roles-f1-fails`` fails on two bad copies
-       (``runs/proofs_f1.rst``, section 4).
+     - Rule (b) of F0's SRAM enable proof fails on a copy with this change
+       in bank 1 alone (``make proof-sram-gate-f0-mutant-fails`` and its F1
+       and G0 forms).
    * - 98, control
-     - F1
+     - F0, F1, G0
      - Bank 0's search request for the low half held at 1, which runs the
        searched set's low gate in every cycle
      - It adds clock edges while ``ce_in`` is low, which changes power and
        no port.
-     - Rule (b) of F0's SRAM enable proof fails on a copy of F1 with this
-       change in bank 0 (``make proof-sram-gate-f1-mutant98-fails``,
-       ``runs/proofs_f1.rst``, section 4).
+     - Rule (b) of F0's SRAM enable proof fails on a copy with this change
+       in bank 0 (``make proof-sram-gate-f0-mutant98-fails`` and its F1 and
+       G0 forms).
    * - 109, control
-     - F1
+     - F0, F1, G0
      - The voxel input's ``out_free`` taken from ``out_valid_q`` in place
        of its complement, which acts only while ``load_ready`` is 0
      - In that state ``out_free`` has no effect, as mutant 107's proof
-       shows on A0's ``vox_in``, which F1 keeps.
+       shows.
      - The voxel input's hold proof passes on a copy with this change and
        fails on one whose ``out_free`` ignores ``load_ready``
-       (``make proof-vox-in-f1-mutant109``, ``runs/proofs_f1.rst``,
-       section 4).
+       (``make proof-vox-in-f0-mutant109`` and its F1 and G0 forms).
 
-In F0 sign-off's mutants leave mutants 26 and 96 alive on the locked bench.
-The fault bench kills every mutant drawn in the parity logic. F1's sources
-give a draw of their own, in which mutants 19, 26, 96, 98 and 109 survive
-with the mark bench and on the locked bench alone, and mutant 4 is proved
-equivalent (93.3% of all and 85.0% of control mutants, ``runs/eco_f1.rst``).
-Mutants 19, 98 and 109 lie in F0's logic, which F1 does not change. No
-bench can see them: 19 and 109 cannot act, and 98 only adds clock edges.
-Proofs in ``make proofs-f1`` show this for each, and sign-off's figures
-count no proof.
+The figures are 96.7% of all and 90.0% of control mutants in B1 to E0,
+93.3% and 85.0% in F0, 96.7% and 85.0% in F1 and 93.3% and 85.0% in G0,
+with F0's, F1's and G0's fault benches. On the design's own bench alone G0
+gives 90.0% and 85.0%. The fault benches kill every mutant drawn in the
+parity logic and in the mark.
 
 5.2 Rules Left to Proofs
 ------------------------
@@ -508,39 +514,26 @@ section 18.7).
 5.14 Gcell Edges Over Capacity in G0
 ------------------------------------
 
-G0's goal of no gcell edge over capacity at global route is missed. Run 11
-left 11 edges over their adjusted capacity by one track each, ten of them
-horizontal M2 and M4 edges in the band where the contexts' broadcast nets
-run, and detailed routing ended with 0 violations. Routability-driven
-placement, 100 rounds of congestion removal, a coarser M5 pitch,
-interleaved straps and fences for the slices left 2 to 351 edges, and the
-count moved between 2 and 11 from run to run with F0's straps
+G0's goal of no gcell edge over capacity at global route is missed. The
+layout with the port mends leaves 15 edges over their adjusted capacity by
+one track each, all horizontal M2 and M4 edges in the band where the
+contexts' broadcast nets run, and detailed routing ends with 0 violations
+(``runs/port_mends.rst``, section 5). On the earlier layout
+routability-driven placement, 100 rounds of congestion removal, a coarser
+M5 pitch, interleaved straps and fences for the slices left 2 to 351 edges,
+and the count moved between 2 and 11 from run to run with F0's straps
 (``runs/layout_g0.rst``, section 6). The goal stands open in
 ``signoff/pending`` as ``g0_gcell_edges_over_capacity``. Every other goal
-of the floorplan is met: no mouth carries more than 90 nets (30% of its
-free tracks), and every region is within its density.
+of the floorplan is met: no mouth carries more than 95 nets (33% of its
+free tracks).
 
-5.15 Surviving Mutants of G0
-----------------------------
-
-Mutants 27, 96, 98 and 109 survive sign-off's benches on G0, with the
-fault bench, at 96.7% of all and 85.0% of control. None is in the mark. Mutant 27
-holds bit 0 of bank 2's round-robin mask at 0, as A0's mutant 6 did, and
-the arbiter proof fails on it (``make proof-bank-arb-g0-mutant27-fails``).
-Mutants 96 and 98 fail the SRAM enable proof's rule (b)
-(``make proof-sram-gate-g0-mutant-fails``,
-``make proof-sram-gate-g0-mutant98-fails``), and mutant 109 is shown unable
-to act by the voxel input's hold proof
-(``make proof-vox-in-g0-mutant109``). Sign-off counts no proof
-(``runs/proofs_g0.rst``).
-
-5.16 Hold Slack and Clocks of G0
+5.15 Hold Slack and Clocks of G0
 --------------------------------
 
-G0's hold slack at FF is +7.4 ps, against F0's +12.5 ps, with 214 hold
-buffers against F0's 400. The skew between the clock gates of the two top
+G0's hold slack at FF is +7.6 ps, against F0's +14.5 ps. On the earlier
+layout it had 214 hold buffers against F0's 400. The skew between the clock gates of the two top
 levels' copies is not bounded by a setting, and one trial run's tree
 clocked them 41 ps apart, which took 518 hold buffers there
-(``runs/layout_g0.rst``, section 5). G0's SLVT share rose to 26.13% against
-F0's 10.22%, within the limit of 32% and within the power goal.
+(``runs/layout_g0.rst``, section 5). G0's SLVT share is 21.92% against F0's
+17.78%, within the limit of 32% and within the power goal.
 

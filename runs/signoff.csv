@@ -82,19 +82,19 @@ kmb_e0,wire_length_um,316138
 kmb_f0,bench_cycles,44002
 kmb_f0,bench_cycles_per_probe,1.018
 kmb_f0,bench_tile_cycles,7062
-kmb_f0,cell_area_um2,6154.36
+kmb_f0,cell_area_um2,6143.75
 kmb_f0,core_area_um2,22077.6
 kmb_f0,die_area_um2,22737.8
-kmb_f0,excepted_endpoints,8422
+kmb_f0,excepted_endpoints,8418
 kmb_f0,exceptions,12
-kmb_f0,hold_slack_ns,0.012474
+kmb_f0,hold_slack_ns,0.014463
 kmb_f0,max_delays_ns,6.8328
 kmb_f0,period_ns,0.833
-kmb_f0,power_mw,71.0212
-kmb_f0,setup_slack_ns,0.030376
-kmb_f0,synth_cells,36676
-kmb_f0,timed_endpoints,31684
-kmb_f0,wire_length_um,352707
+kmb_f0,power_mw,71.4441
+kmb_f0,setup_slack_ns,0.036558
+kmb_f0,synth_cells,35831
+kmb_f0,timed_endpoints,31680
+kmb_f0,wire_length_um,350895
 kmb_f1,bench_cycles,44002
 kmb_f1,bench_cycles_per_probe,1.018
 kmb_f1,bench_tile_cycles,7062
