@@ -51,11 +51,15 @@ each one gives are listed in the following table.
        ``f1-xor``, ``f1-views``, ``f1-picture``
      - F0's sources with F1's patches of ``eco/`` in ``build/f1/src/``,
        F1's reference netlist, release F1 by the ECO stage
-       (``flow/eco_f1.tcl``) on F0's routed database in
+       (``flow/eco_f1.tcl``) on the routed F1 base in
        ``build/f1/layout/``, the project's checks on it with the spare
-       gates used, the XOR of the layers below M1 against F0's GDS, the
+       gates used, the XOR of the layers below M1 against the base's GDS, the
        hand-off views in ``build/f1/layout/views/``, and
        ``runs/layout_f1_routed.png``
+   * - ``make f1base-final``
+     - F1's base: F0's sources with ``eco/b1_port_rtl.patch`` taken out,
+       synthesized and laid out with F0's settings to GDS in
+       ``build/f1base/``
    * - ``make function-f1``, ``f1-signoff``, ``proofs-f1``,
        ``f1-mark-review``
      - Sign-off's lock, design and bench checks on F1, the sign-off
@@ -102,7 +106,8 @@ each one gives are listed in the following table.
        inputs, E0's and F0's copies with two SRAM gate enables swapped,
        on which the bench must fail, and the check of each SRAM's gate
        wiring on E0's and F0's RTL with its failing input on the same
-       copies
+       copies, and the proofs that meet F0's surviving mutants 19, 98 and
+       109
    * - ``make sram-clock-wiring-e0``, ``make sram-clock-wiring-f0``
      - Each SRAM's clock gate, gate enable and chip enable, read from the
        RTL elaborated flat (``checks/sram_clock_wiring.py``); ``-fails``
