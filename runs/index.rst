@@ -23,7 +23,9 @@ F1's sources (``runs/proofs_f1.rst``), and its fault bench is recorded in
 edges over their adjusted capacity, each with free tracks, and run 11 drew
 71.67 mW (``runs/layout_g0.rst``), which its sign-off with ``--record``
 confirmed (section 10 there). G0's proofs are recorded in
-``runs/proofs_g0.rst``.
+``runs/proofs_g0.rst``. The port mends' runs of B1 to G0 are recorded in
+``runs/port_mends.rst``, where G0's new layout leaves 15 gcell edges over
+their adjusted capacity.
 
 .. table:: Runs
 
@@ -105,4 +107,11 @@ confirmed (section 10 there). G0's proofs are recorded in
    release_1_6, F0              release run, PASS      30.4     0        12.5   0         0 (drc)     22,738 die
    release_1_6, F1              release run, PASS      20.8     0        12.5   n/a       0 (drc)     22,738 die
    release_1_6, G0              release run, PASS      48.0     0        7.4    0         0 (drc)     22,738 die
+   port_mends, B1               full sign-off, PASS    34.8     0        14.1   0         0 (drc)     14,419
+   port_mends, C0               full sign-off, PASS    21.3     0        14.4   0         0 (drc)     n/a
+   port_mends, D0               full sign-off, PASS    36.9     0        14.7   0         0 (drc)     22,738 die
+   port_mends, E0               full sign-off, PASS    31.0     0        11.9   0         0 (drc)     22,738 die
+   port_mends, F0               full sign-off, PASS    36.6     0        14.5   0         0 (drc)     22,738 die
+   port_mends, F1               full sign-off, PASS    20.8     0        13.6   n/a       0 (drc)     22,738 die
+   port_mends, G0               full sign-off, PASS    48.0     0        7.6    0         0 (drc)     22,738 die
    ===========================  =====================  =======  =======  =====  ========  ==========  =============
