@@ -6,8 +6,23 @@
 Vinaros-KMB Kernel-Map Builder: Status and Open Items
 ======================================================
 
-1 Release 1.6
+1 Release 1.7
 =============
+
+Release 1.7 is signed off. ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
+ran from a clean checkout of commit 1750c61 with an empty build folder in
+7,051 s. It built A0, B1 and C0 to G0 with the port mends, F1 by its ECO on
+its base, which is release 1.6's F0, and ran ``signoff run --release`` on
+the eight configurations: ``SIGNOFF PASS`` on all eight, every project
+check passed, each of the 68 failing inputs failed, the XORs of B1 and F1
+were empty, all 53 judged files were unchanged after the checks and each of
+the 68 stages ran once (``runs/release_1_7.rst``). A first attempt from
+commit b634753 failed F0's record check, because that commit's recorded
+rows were those of the layout without the mends. G0's goal of no gcell edge
+over capacity at global route stays open (section 5.14).
+
+1.1 Release 1.6
+---------------
 
 Release 1.6 is signed off. ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
 ran from a clean checkout of commit 87d9886 with an empty build folder in
@@ -35,7 +50,7 @@ of its recorded sign-off run (``runs/layout_g0.rst``, SHA-256
 capacity at global route stays open (section 5.14). Later commits added
 proof targets to ``make proofs-g0`` and changed documents and run records.
 
-1.1 Release 1.5
+1.2 Release 1.5
 ---------------
 
 Release 1.5 is signed off. ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
@@ -65,7 +80,7 @@ and hold +12.5 ps. Later commits gave F1's ECO script one procedure for its
 repeater trees, with F1's DEF rebuilt unchanged, added proofs to
 ``make proofs-f1`` and changed documents and run records.
 
-1.2 Release 1.4
+1.3 Release 1.4
 ---------------
 
 Release 1.4 is signed off. ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
@@ -260,6 +275,12 @@ clean clones that were timed are given in the following table.
    52cadb5   44      930 s  F1's steps                           ``runs/ci_f1.rst``
    69eca43   55      831 s  G0's steps                           ``runs/ci_g0.rst``
    ========  ======  =====  ===================================  ======================
+
+A clean clone of commit b634753, which adds the port bench's two steps,
+passed all 57 steps in 1,770 s with ``CI_CORES=6`` while a release run
+shared the machine, so that time is not a figure of 15 cores
+(``runs/port_mends.rst``, section 6). The proof targets of F0's surviving
+mutants joined ``make proofs`` after that commit and were run on their own.
 
 5 Open Items
 ============

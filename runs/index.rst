@@ -24,7 +24,8 @@ edges over their adjusted capacity, each with free tracks, and run 11 drew
 71.67 mW (``runs/layout_g0.rst``), which its sign-off with ``--record``
 confirmed (section 10 there). G0's proofs are recorded in
 ``runs/proofs_g0.rst``. The port mends' runs of B1 to G0 are recorded in
-``runs/port_mends.rst``, where G0's new layout leaves 15 gcell edges over
+``runs/port_mends.rst``, and release 1.7 in ``runs/release_1_7.rst``, whose
+row of B1 to G0 gives the worst of the seven, where G0's new layout leaves 15 gcell edges over
 their adjusted capacity.
 
 .. table:: Runs
@@ -114,4 +115,7 @@ their adjusted capacity.
    port_mends, F0               full sign-off, PASS    36.6     0        14.5   0         0 (drc)     22,738 die
    port_mends, F1               full sign-off, PASS    20.8     0        13.6   n/a       0 (drc)     22,738 die
    port_mends, G0               full sign-off, PASS    48.0     0        7.6    0         0 (drc)     22,738 die
+   release_1_7, first           release run, FAIL      36.6     0        14.5   0         0 (drc)     F0's record
+   release_1_7, A0              release run, PASS      34.8     0        14.1   0         0 (drc)     14,419
+   release_1_7, B1 to G0        release run, PASS      20.8     0        7.6    0         0 (drc)     as port_mends
    ===========================  =====================  =======  =======  =====  ========  ==========  =============

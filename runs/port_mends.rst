@@ -179,7 +179,17 @@ on the earlier layout (``make g0-mouth-congestion``). The goal of none stays
 open in ``signoff/pending``. The busiest mouth, South 2, carries 95 nets on
 33% of its free tracks.
 
-6 Not Run
+6 Continuous Integration
+========================
+
+``.ci/run`` ran in a clean clone of commit b634753 with only ``PATH`` in its
+environment and ``CI_CORES=6``, while the first release attempt shared the
+machine. All 57 steps passed, ``port-bench`` and
+``port-bench-fails`` among them (40 s each), in 1,770 s as ``make ci``
+timed it. Each lane had one core. The time is not a figure of 15
+cores.
+
+7 Not Run
 =========
 
 The sign-off runs of this record took the testbench before the port runs

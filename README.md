@@ -40,62 +40,63 @@ Runs are recorded under [runs/](runs/index.rst).
 
 ## Status
 
-Release 1.6 is signed off. `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
-ran from a clean checkout of commit 87d9886 with an empty build folder and
+Release 1.7 is signed off. `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
+ran from a clean checkout of commit 1750c61 with an empty build folder and
 gave `SIGNOFF PASS` on all eight releases, A0 to G0, with every project
-check passing, F1's XOR against F0 empty and the DEFs of A0 to F1 equal to
-release 1.5's (`runs/release_1_6.rst`). G0's own goal of no gcell edge over
-capacity at global route is open (below). Later commits added proof targets
-to `make proofs-g0` and changed documents and run records.
+check passing and the XORs of B1 against A0 and of F1 against its base
+empty (`runs/release_1_7.rst`). A first attempt from commit b634753 failed
+F0's record check, whose recorded rows were still those of the layout
+without the port mends. G0's own goal of no gcell edge over capacity at
+global route is open (below). Later commits changed documents and run
+records.
 
 ## Targets and results
 
 The targets of the specification against the measured results of each
 revision are given below. Each figure names the run record under `runs/`
-that gave it: `release_1_1` for A0 and B1 (their final DEFs are release
-1.0's, and the layout flow rebuilds them bit for bit), `layout_c0` run 5
-for C0, `layout_d0` run 2 for D0, `layout_e0` run 1 for E0, `layout_f0`
-run 4 for F0, `eco_f1` for F1 and `layout_g0` run 11 for G0, whose
-sign-off rows are in `runs/signoff.csv`. The release 1.6 run rebuilt all eight with the same
-figures, but the mutant figures of F1 and G0, which it gives for the
-design's own bench alone (`release_1_6`). The release 1.4 run rebuilt the same six DEFs and gave
-the same sign-off figures, but F0's power (`release_1_4`), and the release
-1.5 run rebuilt all seven, F1's included, with the same figures
-(`release_1_5`). B1 shares A0's
-placement, clock tree and base layers, and F1 shares F0's, so the figures
-that only those set are the same in both columns. C0 to G0 are timed at
-833 ps, A0 and B1 at 937 ps. G0 misses one goal of its own, no gcell edge
-over capacity at global route: 11 edges stay over by one track each, in the
-band's M2 and M4 under the contexts' broadcast nets, after five trials, and
-detailed routing ends with none (`runs/layout_g0.rst`, section 6; the row
-in `signoff/pending`).
+that gave it: `release_1_1` for A0 (its final DEF is release 1.0's, and the
+layout flow rebuilds it bit for bit) and `port_mends` for B1 to G0, whose
+sign-off rows are in `runs/signoff.csv`, but the mutants, which come from
+the release 1.7 run on the design's own bench with the port runs
+(`release_1_7`). B1 to G0 carry the mends of two
+faults at the ports, one beat a cycle past the 2,048th voxel and
+`STATUS.busy` at a rotation, which A0 keeps as errata. C0 to G0 were laid
+out again for them, B1 and F1 were made again by their ECOs, and F1's base
+is F0 laid out without the mends, which is release 1.6's F0. B1 shares A0's
+placement, clock tree and base layers, and F1 shares its base's, so the
+figures that only those set are the same in both columns. C0 to G0 are
+timed at 833 ps, A0 and B1 at 937 ps. G0 misses one goal of its own, no
+gcell edge over capacity at global route: 15 edges stay over by one track
+each, in the band's M2 and M4 under the contexts' broadcast nets, and
+detailed routing ends with none (`runs/port_mends.rst`, section 5;
+`runs/layout_g0.rst`, section 6; the row in `signoff/pending`).
 
 | Target | Specification | A0 | B1 | C0 | D0 | E0 | F0 | F1 | G0 |
-|---|---|---|---|---|---|---|---|---| --- |
-| Setup, func, SS | slack >= 0 | +34.8 ps at 937 ps | +34.8 ps at 937 ps | +35.2 ps at 833 ps | +37.9 ps at 833 ps | +25.9 ps at 833 ps | +30.4 ps at 833 ps | +20.8 ps at 833 ps | +48.0 ps at 833 ps |
-| Hold, func and shift, FF | slack >= 0 | +14.1 ps | +14.1 ps | +14.8 ps | +7.9 ps | +13.5 ps | +12.5 ps | +12.5 ps | +7.4 ps |
-| Setup, shift, SS (10 ns) | slack >= 0 | +676.6 ps | +676.6 ps | +594.5 ps | +593.8 ps | +586.3 ps | +543.0 ps | +543.0 ps | +569.8 ps |
+|---|---|---|---|---|---|---|---|---|---|
+| Setup, func, SS | slack >= 0 | +34.8 ps at 937 ps | +34.8 ps at 937 ps | +21.3 ps at 833 ps | +36.9 ps at 833 ps | +31.0 ps at 833 ps | +36.6 ps at 833 ps | +20.8 ps at 833 ps | +48.0 ps at 833 ps |
+| Hold, func and shift, FF | slack >= 0 | +14.1 ps | +14.1 ps | +14.4 ps | +14.7 ps | +11.9 ps | +14.5 ps | +13.6 ps | +7.6 ps |
+| Setup, shift, SS (10 ns) | slack >= 0 | +676.6 ps | +676.6 ps | +553.0 ps | +556.9 ps | +564.7 ps | +473.4 ps | +543.0 ps | +518.0 ps |
 | Tile time, 256-voxel tiles | <= 16,000 x 16/24 = 10,667 cycles | 6,974 cycles | 6,974 cycles | 6,972 cycles | 6,972 cycles | 6,972 cycles | 7,062 cycles | 7,062 cycles | 7,062 cycles |
 | Cycles per searched probe | <= 2.0 x 16/24 = 1.333 | 1.007 | 1.007 | 1.008 | 1.008 | 1.008 | 1.018 | 1.018 | 1.018 |
 | Die area | A0, B1, C0: 26,900 to 26,903 um2; D0 to G0: at most 22,866 um2, 3:2 | 26,901.8 um2 (200.88 x 133.92 um) | same die | same die | 22,737.8 um2 (184.68 x 123.12 um) | D0's die | D0's die | F0's die | F0's die |
-| Starting utilization | 53% (A0); D0 near 62% | 53.13% | same | 53.28% | 63.19% | 63.12% | 66.73% | F0's | 66.67% |
-| Placed cells | estimated at about 50,000; the measured size is stated (specification, section 2.1) | 39,532 | 39,532 | 41,043 | 40,243 | 40,903 | 42,206 | 42,206 (F0's) | 41,165 |
-| SLVT share | <= 32% of cells | 7.92% | 7.92% | 11.96% | 13.91% | 8.15% | 10.22% | F0's | 26.13% |
+| Starting utilization | 53% (A0); D0 near 62% | 53.13% | same | 53.24% | 63.20% | 63.13% | 66.54% | 66.73% (its base) | 66.70% |
+| Placed cells | estimated at about 50,000; the measured size is stated (specification, section 2.1) | 39,532 | 39,532 | 41,837 | 40,470 | 41,553 | 41,681 | 42,206 (its base's) | 41,679 |
+| SLVT share | <= 32% of cells | 7.92% | 7.92% | 10.41% | 13.97% | 10.00% | 17.78% | 10.22% (its base's) | 21.92% |
 | Keep-out, pin edges, layers | 30 x 30 um SE, edges, M1 to M7 | met | met | met, A0's pins | met, A0's pin order | met, D0's pins | met, D0's pins | met, F0's pins | met, F0's pins |
-| Spare cells | about 2%, every cell within 25 um | 2.62%, farthest 20.54 um | the same, 8 of them used | 2.53%, farthest 21.70 um | 1.95%, farthest 22.28 um | 1.92%, farthest 22.27 um | 2.06%, farthest 22.03 um | F0's, 17 of them used | 2.04%, farthest 21.78 um |
-| Spare gates of the respin | under 30 | | 8 | | | | | 17 | |
-| Frozen against A0 (E0, F0: against D0; F1, G0: against F0's final DEF) | B1: placement, clock tree, base layers, outline, pins, pin order; C0: outline, pins, pin order; D0: pin order; E0, F0, G0: outline, pins, pin order; F1: as B1 | | 0 added, moved, removed, resized; 23 nets rerouted | kept | kept | kept | kept | 0 added, moved, removed, resized; 36 nets rerouted | outline, pins, pin order kept |
-| XOR of the layers below M1 | empty | | empty, 17 layers | | | | | empty, 17 layers | |
-| Clock skew over all registers, sign-off at SS (`release_1_4`) | not limited | 19.6 ps | 19.6 ps | 18.5 ps | 16.9 ps | 32.7 ps | 18.7 ps | 18.7 ps (`eco_f1`) | 19.0 ps (`layout_g0`) |
-| Port register skew on `clk`, sign-off, func at SS (`release_1_4`) | within 5% of the period | 6.7 ps | 6.8 ps | 6.5 ps | 5.1 ps | 17.9 ps | 5.7 ps | 5.7 ps (`eco_f1`) | 5.5 ps (`layout_g0`) |
-| Port register skew on `ring_clk`, sign-off, func at SS (`release_1_4`) | within 5% of the period | 3.2 ps | 3.3 ps | 2.0 ps | 4.8 ps | 3.6 ps | 1.0 ps | 1.0 ps (`eco_f1`) | 0.8 ps (`layout_g0`) |
-| Routing overflow, router and DRC violations | 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | no global route, 0, 0 | 11 gcell edges over capacity at global route (goal 0, open), 0, 0 |
-| Static IR drop, 3 mW a SRAM (3.375 mW in C0, D0 and E0, 1.8 mW a 256x34 SRAM in F0 to G0) | <= 2.5% a rail | 0.85% at SS | 0.85% at SS | 0.96% at SS | 1.04% at SS | 0.70% at SS | 0.67% at SS | 0.66% at SS | 0.67% at SS |
-| Power, workload test at SS | E0 to G0: at most 74.1 mW (80% of D0's); others not limited | 82.2 mW at 937 ps (`signoff_a0`) | 82.2 mW at 937 ps (`eco_b1`) | 93.2 mW (`layout_c0` run 5) | 92.7 mW (`layout_d0` run 2) | 65.96 mW (`layout_e0` run 1) | 71.02 mW (`layout_f0` run 4), 70.76 mW (`release_1_4`) | 70.76 mW | 71.67 mW |
-| Coverage, lines and branches | >= 90% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% with the fault bench (`bench_f0_faults`); 99.8%, 99.4% on the locked bench alone (`layout_f0` run 4) | 100.0%, 99.7% with the mark bench; 99.8%, 99.4% on the locked bench alone | 100.0%, 99.7% with the fault bench (`bench_g0_faults`); 99.8%, 99.4% on the locked bench alone |
-| Mutants, all and control | >= 85%, 70% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 93.3%, 95.0% | 96.7%, 85.0% with the fault bench (`bench_f0_faults`) and alone (`layout_f0` run 4) | 93.3%, 85.0% with the mark bench and alone | 96.7%, 85.0% with the fault bench; 93.3%, 85.0% alone |
+| Spare cells | about 2%, every cell within 25 um | 2.62%, farthest 20.54 um | the same, 10 of them used | 2.48%, farthest 21.74 um | 1.94%, farthest 22.29 um | 1.89%, farthest 22.29 um | 2.09%, farthest 21.99 um | its base's, 2.06%, farthest 22.03 um, 19 of them used | 2.02%, farthest 21.59 um |
+| Spare gates of the respin | under 30 |  | 10 |  |  |  |  | 19 |  |
+| Frozen against A0 (E0, F0: against D0; F1: against its base; G0: against F0's final DEF) | B1: placement, clock tree, base layers, outline, pins, pin order; C0: outline, pins, pin order; D0: pin order; E0, F0, G0: outline, pins, pin order; F1: as B1 |  | 0 added, moved, removed, resized; 30 nets rerouted | kept | kept | kept | kept | 0 added, moved, removed, resized; 42 nets rerouted | outline, pins, pin order kept |
+| XOR of the layers below M1 | empty |  | empty, 17 layers |  |  |  |  | empty, 17 layers |  |
+| Clock skew over all registers, sign-off at SS | not limited | 19.6 ps (`release_1_4`) | 19.6 ps | 18.0 ps | 19.7 ps | 28.6 ps | 18.7 ps | 18.7 ps | 20.2 ps |
+| Port register skew on `clk`, sign-off, func at SS | within 5% of the period | 6.7 ps (`release_1_4`) | 6.8 ps | 3.5 ps | 6.6 ps | 8.1 ps | 5.4 ps | 5.7 ps | 4.9 ps |
+| Port register skew on `ring_clk`, sign-off, func at SS | within 5% of the period | 3.2 ps (`release_1_4`) | 3.3 ps | 3.0 ps | 2.1 ps | 3.5 ps | 3.5 ps | 1.0 ps | 3.0 ps |
+| Routing overflow, router and DRC violations | 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | no global route, 0, 0 | 15 gcell edges over capacity at global route (goal 0, open), 0, 0 |
+| Static IR drop, 3 mW a SRAM (3.375 mW in C0, D0 and E0, 1.8 mW a 256x34 SRAM in F0 to G0) | <= 2.5% a rail | 0.85% at SS | 0.85% at SS | 0.96% at SS | 1.13% at SS | 0.70% at SS | 0.67% at SS | 0.66% at SS | 0.67% at SS |
+| Power, workload test at SS | E0 to G0: at most 74.1 mW (80% of D0's); others not limited | 82.2 mW at 937 ps (`signoff_a0`) | 82.2 mW at 937 ps | 92.8 mW | 93.0 mW | 66.40 mW | 71.44 mW | 70.76 mW | 71.44 mW |
+| Coverage, lines and branches | >= 90% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% | 100.0%, 99.7% with the fault bench; 99.8%, 99.4% alone | 100.0%, 99.7% with the mark bench; 99.8%, 99.4% on the design's own bench alone | 100.0%, 99.7% with the fault bench; 99.8%, 99.4% alone |
+| Mutants, all and control | >= 85%, 70% | 96.7%, 95.0% | 96.7%, 90.0% | 96.7%, 90.0% | 96.7%, 90.0% | 93.3%, 90.0% | 93.3%, 85.0% | 96.7%, 90.0% | 90.0%, 85.0% |
 | Revision field (`ID` 7:0) | one a revision | `8'hA0` | `8'hB1` | `8'hC0` | `8'hD0` | `8'hE0` | `8'hF0` | `8'hF1` | `8'h10` |
-| CI, clean clone | about 20 minutes | 831 s, 55 steps passed on 15 cores, clean clone of 69eca43 (`ci_g0`) | | | | | | | |
+| CI, clean clone | about 20 minutes | 1,770 s, 57 steps passed with 6 cores beside a release run, clean clone of b634753 (`port_mends`); 831 s on 15 cores at 69eca43 (`ci_g0`) |  |  |  |  |  |  |  |
 
 Every figure on a path through an SRAM, and power and drop, rest on the
 SRAM's typical-only view and are estimates. E0's to G0's power rest on the
@@ -103,9 +104,7 @@ view's clock-pin energy ([doc/status.rst](doc/status.rst), section 3). The DRC d
 sample of each die's windows (59 of 294 for A0's die, 50 of 247 for D0's),
 and LVS traces metal to the pins with the SRAMs as black boxes. The sign-off
 records quote the worst setup path of each mode at SS and the worst hold
-path at FF (`runs/signoff_a0.rst`, `runs/eco_b1.rst`, `runs/layout_c0.rst`,
-`runs/layout_d0.rst`, `runs/layout_e0.rst`, `runs/layout_f0.rst`,
-`runs/layout_g0.rst`).
+path at FF (`runs/signoff_a0.rst`, and for B1 to G0 `runs/port_mends.rst`).
 
 ## Building
 
