@@ -24,9 +24,9 @@ edges over their adjusted capacity, each with free tracks, and run 11 drew
 71.67 mW (``runs/layout_g0.rst``), which its sign-off with ``--record``
 confirmed (section 10 there). G0's proofs are recorded in
 ``runs/proofs_g0.rst``. The port mends' runs of B1 to G0 are recorded in
-``runs/port_mends.rst``, and release 1.7 in ``runs/release_1_7.rst``, whose
-row of B1 to G0 gives the worst of the seven, where G0's new layout leaves 15 gcell edges over
-their adjusted capacity.
+``runs/port_mends.rst``, where G0's new layout leaves 15 gcell edges over
+their adjusted capacity, and release 1.7 in ``runs/release_1_7.rst``. Its
+row of B1 to G0 gives the worst figure of the seven in each column.
 
 .. table:: Runs
 
